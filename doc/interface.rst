@@ -1,0 +1,348 @@
+Shortwing-KDT interface
+=======================
+
+Shortwing-KDT keeps a local map of up to 3,072 points and answers five-nearest-neighbor
+queries against it. This page defines everything that can be seen at the ports of the
+three levels (``kdt_top``, ``kdt_tile``, ``kdt_rebuild``) and in the node store, with the
+outcome wherever two requests can meet on one point, node or resource. It is written so
+that a testbench can be built from it alone. Sizes and codes live in ``rtl/kdt_pkg.sv``
+under the names given here.
+
+Top ports
+---------
+
+All ports are on ``kdt_top``. Every handshake is valid/ready: a word is transferred on a
+rising edge of its clock where both are 1. A sender holds valid and data until the
+transfer.
+
+==================  =====  ========  ===========================================
+port                dir    clock     meaning
+==================  =====  ========  ===========================================
+``clk_core``        in               core clock, 800 MHz
+``clk_fe``          in               front-end clock, 500 MHz, asynchronous
+``rst_core_n``      in               core reset, asynchronous, active low
+``rst_fe_n``        in               front-end reset, asynchronous, active low
+``q_valid``         in     clk_core  query offered
+``q_ready``         out    clk_core  query accepted
+``q_data[63:0]``    in     clk_core  query word
+``r_valid``         out    clk_core  result offered
+``r_ready``         in     clk_core  result accepted
+``r_data[415:0]``   out    clk_core  result word
+``u_valid``         in     clk_fe    update offered
+``u_ready``         out    clk_fe    update accepted
+``u_data[127:0]``   in     clk_fe    update word
+``scan_en``         in               scan shift enable
+``scan_mode``       in               test mode: reset synchronizers bypassed
+``scan_in[N-1:0]``  in               scan chain inputs, ``N = TOP_CHAINS``
+``scan_out[N-1:0]`` out              scan chain outputs
+==================  =====  ========  ===========================================
+
+``scan_en`` and ``scan_mode`` are 0 in functional operation.
+
+Words
+-----
+
+A point is three signed 16-bit coordinates: x in bits [15:0], y in [31:16], z in [47:32].
+Squared distances between points are exact and need up to 34 bits. Inside the engine and on
+the links between levels they are carried as 36-bit values, with ``DIST_NONE`` (all ones)
+for a missing neighbor.
+
+Query (``q_data``)
+
+=========  ======================
+bits       field
+=========  ======================
+[47:0]     query point
+[63:48]    tag
+=========  ======================
+
+Result (``r_data``)
+
+================  ====================================================
+bits              field
+================  ====================================================
+[15:0]            tag of the query
+[16+80i+47:16+80i]  point of neighbor i (i = 0 to 4, nearest first)
+[16+80i+79:16+80i+48]  squared distance of neighbor i
+================  ====================================================
+
+A neighbor's distance on ``r_data`` saturates at 0xFFFFFFFE. A missing neighbor (the map
+holds fewer than five live points) has distance 0xFFFFFFFF and point 0, and missing
+neighbors always follow the present ones.
+
+Update (``u_data``)
+
+=========  =============  ==========================================================
+opcode     name           payload
+[127:124]
+=========  =============  ==========================================================
+0          nop            none; ignored and not counted
+1          insert         [47:0] point
+2          delete         [47:0] point
+3          box delete     [47:0] low corner, [95:48] high corner; ignored and counted
+                          in this revision
+4          cell size      [3:0] c, cells of 2^c coordinate units
+5          thresholds     [3:0] ``alpha_bal``, [7:4] ``alpha_del``, both in sixteenths
+6          clear map      none
+7          status         [15:0] tag
+8 to 15    reserved       ignored and counted as unknown
+=========  =============  ==========================================================
+
+Bits that a payload does not use are ignored.
+
+Status result. A status packet makes the top emit one result word with the packet's tag in
+[15:0] and twelve 32-bit counters above it, counter k in bits [48+32k-1:16+32k]:
+
+==  ============================  ===================================================
+k   counter                       counts
+==  ============================  ===================================================
+0   ``refused_full``              inserts refused because the home tile holds 768 points
+1   ``refused_depth``             inserts refused by the depth limit
+2   ``ignored_cell_size``         cell-size packets while the map was not empty
+3   ``ignored_box``               box-delete packets (this revision)
+4   ``unknown_opcode``            packets with a reserved opcode
+5   ``delete_miss``               deletes of a point that the map does not hold
+6   ``jobs_done``                 rebuild jobs that swapped a new copy in
+7   ``cycles``                    core clock cycles since reset
+8   ``visits_0`` .. 11 ``visits_3``  node visits retired by tile 0 to 3
+==  ============================  ===================================================
+
+Bits [403:400] hold ``SEARCH_SLOTS`` and [407:404] the cell size c; [415:408] are 0.
+Counters wrap at 2^32 and are cleared only by ``rst_core_n``. ``cycles`` and the visit
+counters are sampled in the same cycle, when the status packet is decoded, so the
+difference of two status words gives the node visits per cycle over the interval.
+
+Searches
+--------
+
+A search returns the five nearest live points to the query point by squared Euclidean
+distance over all three coordinates, nearest first. Points at equal distance may come in
+any order, and where several points tie for the fifth place any of them may be returned.
+Identical points are separate entries of the map, so an identical point can appear more
+than once in a result.
+
+Results leave in completion order, not query order, and are matched by tag. The top holds up
+to 32 queries for each home tile that have not been dispatched, and any number of tags may be
+equal.
+
+The map is split into regions. The x-y plane is cut into square cells of 2^c units, and a
+point belongs to tile ``x[c] + 2*y[c]`` (bit c of each two's-complement coordinate, which
+is the parity of the cell). A query starts in its home tile, the tile of its point. After
+each tile's search the top computes, for every other tile, the squared distance from the
+query to that tile's nearest cell among the 3x3 cells around the query's cell, and sends the
+search on to the lowest-numbered tile not yet searched whose distance is below the current
+fifth distance (all tiles are below a missing fifth). A search carries its five-best list
+from tile to tile, so the list that leaves the last tile is the result.
+
+Example, c = 10: query (1000, 5, 0) is in cell (0, 0), home tile 0. Tile 1 (odd x cell)
+lies 24 units away in x, tile 2 (odd y cell) 6 units away in y, and tile 3 at
+24^2 + 6^2 = 612. With a fifth distance of 100 after the home search, only tile 2 is
+searched next (36 < 100).
+
+Updates
+-------
+
+Updates are taken from the front end on ``clk_fe`` into a 128-entry queue and applied in
+arrival order. An insert or delete goes to the tile of its point.
+
+Insert adds a point. It is refused, and counted, when the home tile already holds 768 points
+that are live, deleted or waiting for release (``refused_full``), or when the new point
+would sit deeper than ``MAX_DEPTH`` (18) levels below the root (``refused_depth``). A refused
+insert changes nothing else.
+
+Delete removes one point equal to its payload in all three coordinates. Where the map holds
+several identical points, exactly one of them is removed, and which one is not specified. A
+delete of a point that is not in the map is counted as ``delete_miss``.
+
+Configuration:
+
+- Cell size takes effect only while the map is empty, that is, when no insert has been
+  accepted since the last reset or clear map. Otherwise it is ignored and counted. The
+  default is c = 10.
+- Thresholds set ``alpha_bal`` (default 11) and ``alpha_del`` (default 8) in every tile
+  for the updates that follow. A node is unbalanced when its larger child holds more than
+  ``alpha_bal``/16 of its subtree, and deleted-heavy when more than ``alpha_del``/16 of its
+  subtree is deleted. These only decide when the tree is rebuilt and never change results.
+- Clear map empties the map. Queries accepted after the clear see an empty map.
+- Status emits the status result once every earlier update has been applied.
+
+A rebuild keeps the tree balanced without any action from the ports. Searches meanwhile use
+the old copy of the subtree, and their results are unaffected.
+
+Reset
+-----
+
+Both resets are asynchronous and active low, and each must be held for at least 16 ns
+(eight ``clk_core`` cycles and four ``clk_fe`` cycles) with both clocks running. That covers
+the three-stage reset synchronizer of the other domain and the two-stage reset pipeline to
+the partitions.
+
+- ``rst_core_n`` alone resets the core domain: the map is emptied, queued and running queries
+  are dropped, the configuration returns to its defaults and the counters clear. Because the
+  update queue's read side is in the core domain, its queued updates are dropped too.
+- ``rst_fe_n`` alone drops the queued updates and resets the front-end side. The map,
+  queries, results and counters are kept, and an update that had already left the queue is
+  applied.
+- Both together reset everything.
+
+While the logic behind a port is in reset, the port accepts nothing: ``q_ready`` and
+``r_valid`` are 0 while the core domain is in reset, and ``u_ready`` is 0 until both domains
+are out of reset. The first transfer can take place in the first cycle after a port's ready
+rises.
+
+Meeting requests
+----------------
+
+Ordering between a search and the updates applied while it runs. Let A be the set of points
+live during the whole time from the query's acceptance at ``q_*`` to its result leaving at
+``r_*``, and B the set of points live at some moment in that time. The result is the five
+nearest of some set S with A in S and S in B. So a query with no update applied during its
+lifetime gets the exact answer, a point that a search already holds in its list may still be
+returned after its delete, and an insert that completes during a search may or may not be
+seen.
+
+==============================================  =============================================
+case                                            outcome
+==============================================  =============================================
+search and insert or delete on one node         the search sees the node before or after the
+                                                update, never a mix: an insert links its leaf
+                                                last, and a delete sets one flag
+delete of a point that a search holds           the search may still return it
+two updates to one point                        applied in arrival order
+delete of one of several identical points       exactly one copy is removed, any one
+update for a tile with a rebuild running        waits until the job's release has finished;
+                                                later updates wait behind it
+configuration packet during traffic             thresholds apply to the next update; cell
+                                                size is ignored unless the map is empty
+clear map or cell size with queries in flight   the top stops dispatch, waits until every
+                                                dispatched query has left at ``r_*`` and any
+                                                running job has been released, then acts;
+                                                queued queries then run on the new map and,
+                                                after a cell-size change, their new home
+                                                tiles
+clear map between a job's swap and release      waits for the release, then clears, and
+                                                drops the queued rebuild requests
+result order                                    completion order
+equal distances                                 any order among them
+fewer than five live points                     missing neighbors at the end, 0xFFFFFFFF
+refused insert                                  counted, map unchanged
+status packet                                   after every earlier update is applied; its
+                                                place among query results is free
+==============================================  =============================================
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition next to its pin, and the top
+registers its side too. Neither side may assume a fixed latency between the two registers.
+
+``kdt_tile``
+
+=================================  ====  =================================================
+port                               dir   meaning
+=================================  ====  =================================================
+``clk_core``, ``rst_core_n``       in    clock; reset, synchronous, active low
+``scan_en``, ``scan_mode``         in    scan controls
+``scan_in``, ``scan_out``          in,   ``TILE_CHAINS`` chains
+                                   out
+``req_valid``                      in    search request beat
+``req_kind[1:0]``                  in    with beat 0: home, follow-up into a slot, or
+                                         follow-up into the follow-up context
+``req_data[99:0]``                 in    beat
+``free_valid``, ``free_kind[1:0]`` out   one resource freed: slot, inbox or follow-up
+                                         context
+``offer_valid``                    out   a finished search is offered
+``offer_slot[2:0]``                out   its slot, or ``SLOT_FOLLOW``
+``offer_data[99:0]``               out   its header beat
+``accept_valid``                   in    the top takes the finished search of
+``accept_slot[2:0]``               in    this slot
+``res_valid``, ``res_data[99:0]``  out   result beats
+``upd_valid``                      in    one update word
+``upd_data[111:0]``                in    [95:0] payload as ``u_data``, [99:96] opcode,
+                                         rest 0
+``upd_done``, ``upd_status[1:0]``  out   the update is finished: done, refused full,
+                                         refused depth, delete miss
+``rb_req``                         out   the tile has a rebuild request (level)
+``rb_grant``                       in    the job may start (one cycle)
+``rb_done``                        out   the job is released or dropped (one cycle)
+``tr_valid``, ``tr_data[71:0]``    out   rebuild link, tile to rebuild
+``rt_valid``, ``rt_data[71:0]``    in    rebuild link, rebuild to tile
+``visit``                          out   a node visit retired in this cycle
+=================================  ====  =================================================
+
+A search request or result is six consecutive beats: a header, then neighbors 1 to 5,
+nearest first.
+
+==========  =========================================================================
+beat        bits
+==========  =========================================================================
+header      [15:0] tag, [63:16] query point, [99:64] fifth distance (``DIST_NONE``
+            while fewer than five neighbors are held)
+neighbor    [47:0] point, [83:48] distance, [84] present, [99:85] 0
+==========  =========================================================================
+
+The top sends a request only to a resource that it knows to be free. It counts free slots,
+the inbox and the follow-up context for each tile from ``free_*``. A home query goes to a
+free slot, else the inbox; its neighbors are sent as missing. A follow-up goes to the
+follow-up context if free (``KIND_FOLLOW_CONTEXT``), else a free slot
+(``KIND_FOLLOW_SLOT``). The tile accepts every beat that it is sent. When a slot empties and
+the inbox holds a query, the query moves into the slot and the tile returns ``FREE_INBOX``
+instead of ``FREE_SLOT``.
+
+A finished search is offered with its header. The tile offers its finished searches in
+turn, one per cycle, until one is accepted. The top accepts an offer only when the
+destination (the next tile's request link and a resource there, or the result port) has
+room, and accepts at most one search from a tile until that search's six result beats have
+arrived. After ``accept_valid`` the tile sends the six beats of that slot on ``res_*`` in
+consecutive cycles and then frees the resource.
+
+Update words are sent one at a time per tile: the top sends the next only after ``upd_done``.
+Thresholds, clear map and box delete go to all four tiles, insert and delete to one.
+
+The rebuild link carries 72-bit beats, the type in [71:68]:
+
+========  =========  ==============================================================
+type      direction  payload
+========  =========  ==============================================================
+1 point   to rb      [47:0] a live point of the flattened subtree
+2 end     to rb      [9:0] number of points sent
+3 index   to rb      [9:0] node index that the tile allocated for the last node
+4 node A  to tile    [47:0] point, [49:48] split axis, [59:50] subtree size
+5 node B  to tile    [47:0] box low corner, [57:48] left child, [58] left present
+6 node C  to tile    [47:0] box high corner, [57:48] right child, [58] right present
+7 done    to tile    [9:0] new subtree root, [10] present (0: the subtree is empty)
+========  =========  ==============================================================
+
+The rebuild sends each node as beats A, B, C and waits for its index before the next node.
+``kdt_rebuild`` has ``clk_core``, ``rst_core_n``, its scan ports (``REBUILD_CHAINS``
+chains), ``tr_valid``/``tr_data`` as inputs and ``rt_valid``/``rt_data`` as outputs. The
+top connects the granted tile's rebuild link to the rebuild until that tile's ``rb_done``.
+
+Node store
+----------
+
+Each tile holds 1,024 nodes. Node index bits [1:0] choose the bank and bits [9:2] the
+address; a node is three 64-bit words at that address, one in each SRAM of the bank.
+
+=====  =======  =========================================================
+word   bits     field
+=====  =======  =========================================================
+0      [47:0]   point
+0      [63:48]  box low x
+1      [31:0]   box low y, z
+1      [63:32]  box high x, y
+2      [15:0]   box high z
+2      [17:16]  split axis (0 x, 1 y, 2 z)
+2      [18]     point deleted
+2      [19]     subtree deleted (set only by box delete)
+2      [29:20]  left child, [30] present
+2      [40:31]  right child, [41] present
+2      [51:42]  subtree size, nodes of every state
+2      [61:52]  deleted count in the subtree
+=====  =======  =========================================================
+
+Order. Points are compared on the split axis first, then on the other two axes in the
+rotation x, y, z, x (from y: z then x). A point that is equal or greater goes right. A
+rebuild sorts a segment in that order, takes the point at position floor(n/2), moves down to
+the first of a run of identical points, and splits the rest left and right of it. A new leaf
+takes the axis after its parent's.

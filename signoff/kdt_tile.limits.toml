@@ -1,0 +1,29 @@
+# Search tile partition: the specification's limits. Port budgets of the
+# partition are derived from the top's and kept in the tile's own configuration.
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the planned 22,000
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% per rail
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 2.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]

@@ -1,0 +1,86 @@
+# Shortwing-KDT top level: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 20000                  # ceiling on the top's own cells: twice the planned 10,000
+
+[limits]
+ir_drop_pct = 2.0              # the top grid's share of the 3% per rail; partitions take 1%
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 1.25            # crossings between clk_fe and clk_core, and the raw resets
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = "clk_fe"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = "clk_fe"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.060]
+
+# Port budgets by interface
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "q_*"                   # estimator's query port, core clock
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "r_*"                   # estimator's result port, core clock
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "u_*"                   # front end's update port, front-end clock
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "*"                     # every port while scan shifts
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Outline and throughput
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
+
+[[goal]]
+figure = "visit_efficiency_pct"
+value = "bench_visits_per_kcycle / (40.0 * min(1.0, bench_searches_per_tile / 6.0))"
+min = 80.0
