@@ -96,7 +96,7 @@ Status result. A status packet makes the top emit one result word with the packe
 ==  ============================  ===================================================
 k   counter                       counts
 ==  ============================  ===================================================
-0   ``refused_full``              inserts refused because the home tile holds 768 points
+0   ``refused_full``              inserts refused: 768 live points or no free node
 1   ``refused_depth``             inserts refused by the depth limit
 2   ``ignored_cell_size``         cell-size packets while the map was not empty
 3   ``ignored_box``               box-delete packets (this revision)
@@ -145,10 +145,11 @@ Updates
 Updates are taken from the front end on ``clk_fe`` into a 128-entry queue and applied in
 arrival order. An insert or delete goes to the tile of its point.
 
-Insert adds a point. It is refused, and counted, when the home tile already holds 768 points
-that are live, deleted or waiting for release (``refused_full``), or when the new point
-would sit deeper than ``MAX_DEPTH`` (18) levels below the root (``refused_depth``). A refused
-insert changes nothing else.
+Insert adds a point. It is refused, and counted, when the home tile already holds 768 live
+points or has no free node (``refused_full``), or when the new point would sit deeper than
+``MAX_DEPTH`` (18) levels, the root being level 1 (``refused_depth``). A refused insert
+changes nothing else: the tile finds the leaf's place in a first walk that writes nothing,
+and only then walks again to widen bounds, count the new node and link it.
 
 Delete removes one point equal to its payload in all three coordinates. Where the map holds
 several identical points, exactly one of them is removed, and which one is not specified. A
