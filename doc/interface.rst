@@ -15,27 +15,27 @@ All ports are on ``kdt_top``. Every handshake is valid/ready: a word is transfer
 rising edge of its clock where both are 1. A sender holds valid and data until the
 transfer.
 
-==================  =====  ========  ===========================================
-port                dir    clock     meaning
-==================  =====  ========  ===========================================
-``clk_core``        in               core clock, 800 MHz
-``clk_fe``          in               front-end clock, 500 MHz, asynchronous
-``rst_core_n``      in               core reset, asynchronous, active low
-``rst_fe_n``        in               front-end reset, asynchronous, active low
-``q_valid``         in     clk_core  query offered
-``q_ready``         out    clk_core  query accepted
-``q_data[63:0]``    in     clk_core  query word
-``r_valid``         out    clk_core  result offered
-``r_ready``         in     clk_core  result accepted
-``r_data[415:0]``   out    clk_core  result word
-``u_valid``         in     clk_fe    update offered
-``u_ready``         out    clk_fe    update accepted
-``u_data[127:0]``   in     clk_fe    update word
-``scan_en``         in               scan shift enable
-``scan_mode``       in               test mode: reset synchronizers bypassed
-``scan_in[N-1:0]``  in               scan chain inputs, ``N = TOP_CHAINS``
-``scan_out[N-1:0]`` out              scan chain outputs
-==================  =====  ========  ===========================================
+======================  =====  =========  ============================================
+port                    dir    clock      meaning
+======================  =====  =========  ============================================
+``clk_core``            in                core clock, 800 MHz
+``clk_fe``              in                front-end clock, 500 MHz, asynchronous
+``rst_core_n``          in                core reset, asynchronous, active low
+``rst_fe_n``            in                front-end reset, asynchronous, active low
+``q_valid``             in     clk_core   query offered
+``q_ready``             out    clk_core   query accepted
+``q_data[63:0]``        in     clk_core   query word
+``r_valid``             out    clk_core   result offered
+``r_ready``             in     clk_core   result accepted
+``r_data[415:0]``       out    clk_core   result word
+``u_valid``             in     clk_fe     update offered
+``u_ready``             out    clk_fe     update accepted
+``u_data[127:0]``       in     clk_fe     update word
+``scan_en``             in                scan shift enable
+``scan_mode``           in                test mode: reset synchronizers bypassed
+``scan_in[N-1:0]``      in                scan chain inputs, ``N = TOP_CHAINS``
+``scan_out[N-1:0]``     out               scan chain outputs
+======================  =====  =========  ============================================
 
 ``scan_en`` and ``scan_mode`` are 0 in functional operation.
 
@@ -56,15 +56,15 @@ bits       field
 [63:48]    tag
 =========  ======================
 
-Result (``r_data``)
+Result (``r_data``), for neighbor i = 0 to 4, nearest first
 
-================  ====================================================
-bits              field
-================  ====================================================
-[15:0]            tag of the query
-[16+80i+47:16+80i]  point of neighbor i (i = 0 to 4, nearest first)
-[16+80i+79:16+80i+48]  squared distance of neighbor i
-================  ====================================================
+=========================  ==========================
+bits                       field
+=========================  ==========================
+[15:0]                     tag of the query
+[16+80i+47 : 16+80i]       point of neighbor i
+[16+80i+79 : 16+80i+48]    squared distance of neighbor i
+=========================  ==========================
 
 A neighbor's distance on ``r_data`` saturates at 0xFFFFFFFE. A missing neighbor (the map
 holds fewer than five live points) has distance 0xFFFFFFFF and point 0, and missing
@@ -93,19 +93,19 @@ Bits that a payload does not use are ignored.
 Status result. A status packet makes the top emit one result word with the packet's tag in
 [15:0] and twelve 32-bit counters above it, counter k in bits [48+32k-1:16+32k]:
 
-==  ============================  ===================================================
-k   counter                       counts
-==  ============================  ===================================================
-0   ``refused_full``              inserts refused: 768 live points or no free node
-1   ``refused_depth``             inserts refused by the depth limit
-2   ``ignored_cell_size``         cell-size packets while the map was not empty
-3   ``ignored_box``               box-delete packets (this revision)
-4   ``unknown_opcode``            packets with a reserved opcode
-5   ``delete_miss``               deletes of a point that the map does not hold
-6   ``jobs_done``                 rebuild jobs that swapped a new copy in
-7   ``cycles``                    core clock cycles since reset
-8   ``visits_0`` .. 11 ``visits_3``  node visits retired by tile 0 to 3
-==  ============================  ===================================================
+=======  ======================  =====================================================
+k        counter                 counts
+=======  ======================  =====================================================
+0        ``refused_full``        inserts refused: 768 live points or no free node
+1        ``refused_depth``       inserts refused by the depth limit
+2        ``ignored_cell_size``   cell-size packets while the map was not empty
+3        ``ignored_box``         box-delete packets (this revision)
+4        ``unknown_opcode``      packets with a reserved opcode
+5        ``delete_miss``         deletes of a point that the map does not hold
+6        ``jobs_done``           rebuild jobs that swapped a new copy in
+7        ``cycles``              core clock cycles since reset
+8 to 11  ``visits_0`` to ``_3``  node visits retired by tile 0 to 3
+=======  ======================  =====================================================
 
 Bits [403:400] hold ``SEARCH_SLOTS`` and [407:404] the cell size c; [415:408] are 0.
 Counters wrap at 2^32 and are cleared only by ``rst_core_n``. ``cycles`` and the visit
@@ -121,7 +121,9 @@ any order, and where several points tie for the fifth place any of them may be r
 Identical points are separate entries of the map, so an identical point can appear more
 than once in a result.
 
-Results leave in completion order, not query order, and are matched by tag. The top holds up
+Results leave in completion order, not query order, and are matched by tag. ``q_ready`` is
+0 while the ring of the query waiting in the top's input register is full, so a full ring
+also holds back queries for the other tiles behind it. The top holds up
 to 32 queries for each home tile that have not been dispatched, and any number of tags may be
 equal.
 
@@ -147,7 +149,9 @@ arrival order. An insert or delete goes to the tile of its point.
 
 Insert adds a point. It is refused, and counted, when the home tile already holds 768 live
 points or has no free node (``refused_full``), or when the new point would sit deeper than
-``MAX_DEPTH`` (18) levels, the root being level 1 (``refused_depth``). A refused insert
+``MAX_DEPTH`` levels, the root being level 1 (``refused_depth``). ``MAX_DEPTH`` equals the
+stack entries of one search, 128 / (``SEARCH_SLOTS`` + 2) rounded down, which is 18 at five
+slots. A refused insert
 changes nothing else: the tile finds the leaf's place in a first walk that writes nothing,
 and only then walks again to widen bounds, count the new node and link it.
 
@@ -235,41 +239,39 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition next to its pin, and the top
-registers its side too. Neither side may assume a fixed latency between the two registers.
+registers its side too. Neither side may assume a fixed latency between the two registers. A
+partition's ``rst_core_n`` is synchronous and comes from the top's reset pipeline. While it
+is low the partition drives every valid and pulse output to 0, and the top sends nothing on
+a link until the partition is out of reset.
 
 ``kdt_tile``
 
-=================================  ====  =================================================
-port                               dir   meaning
-=================================  ====  =================================================
-``clk_core``, ``rst_core_n``       in    clock; reset, synchronous, active low
-``scan_en``, ``scan_mode``         in    scan controls
-``scan_in``, ``scan_out``          in,   ``TILE_CHAINS`` chains
-                                   out
-``req_valid``                      in    search request beat
-``req_kind[1:0]``                  in    with beat 0: home, follow-up into a slot, or
-                                         follow-up into the follow-up context
-``req_data[99:0]``                 in    beat
-``free_valid``, ``free_kind[1:0]`` out   one resource freed: slot, inbox or follow-up
-                                         context
-``offer_valid``                    out   a finished search is offered
-``offer_slot[2:0]``                out   its slot, or ``SLOT_FOLLOW``
-``offer_data[99:0]``               out   its header beat
-``accept_valid``                   in    the top takes the finished search of
-``accept_slot[2:0]``               in    this slot
-``res_valid``, ``res_data[99:0]``  out   result beats
-``upd_valid``                      in    one update word
-``upd_data[111:0]``                in    [95:0] payload as ``u_data``, [99:96] opcode,
-                                         rest 0
-``upd_done``, ``upd_status[1:0]``  out   the update is finished: done, refused full,
-                                         refused depth, delete miss
-``rb_req``                         out   the tile has a rebuild request (level)
-``rb_grant``                       in    the job may start (one cycle)
-``rb_done``                        out   the job is released or dropped (one cycle)
-``tr_valid``, ``tr_data[71:0]``    out   rebuild link, tile to rebuild
-``rt_valid``, ``rt_data[71:0]``    in    rebuild link, rebuild to tile
-``visit``                          out   a node visit retired in this cycle
-=================================  ====  =================================================
+========================================  ====  ==================================================
+port                                      dir   meaning
+========================================  ====  ==================================================
+``clk_core``, ``rst_core_n``              in    clock; reset, synchronous, active low
+``scan_en``, ``scan_mode``                in    scan controls
+``scan_in``                               in    ``TILE_CHAINS`` chain inputs
+``scan_out``                              out   chain outputs
+``req_valid``                             in    search request beat
+``req_kind[1:0]``                         in    with beat 0: home, follow-up into a slot, or follow-up into the follow-up context
+``req_data[99:0]``                        in    beat
+``free_valid``, ``free_kind[1:0]``        out   one resource freed: slot, inbox or follow-up context
+``offer_valid``                           out   a finished search is offered
+``offer_slot[2:0]``                       out   its slot, or ``SLOT_FOLLOW``
+``offer_data[99:0]``                      out   its header beat
+``accept_valid``, ``accept_slot[2:0]``    in    the top takes the finished search of this slot
+``res_valid``, ``res_data[99:0]``         out   result beats
+``upd_valid``                             in    one update word
+``upd_data[111:0]``                       in    [95:0] payload as ``u_data``, [99:96] opcode, rest 0
+``upd_done``, ``upd_status[1:0]``         out   the update is finished: done, refused full, refused depth, delete miss
+``rb_req``                                out   the tile has a rebuild request (level)
+``rb_grant``                              in    the job may start (one cycle)
+``rb_done``                               out   the job is released or dropped (one cycle)
+``tr_valid``, ``tr_data[71:0]``           out   rebuild link, tile to rebuild
+``rt_valid``, ``rt_data[71:0]``           in    rebuild link, rebuild to tile
+``visit``                                 out   a node visit retired in this cycle
+========================================  ====  ==================================================
 
 A search request or result is six consecutive beats: a header, then neighbors 1 to 5,
 nearest first.

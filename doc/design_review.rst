@@ -1,0 +1,144 @@
+Shortwing-KDT design review
+===========================
+
+The plan was reviewed before any design work, against the requirements alone, by working
+concrete cases through it step by step. Each finding below came with its failing case, and the
+plan, now Shortwing-KDT specification, carries its fix. Runs named in the last column
+are testbench runs (``+test=NAME``) unless they are run records in runs/.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two inserts through one unbalanced node queue two requests while another tile's job
+       runs, and the second job flattens whatever index the node holds after the first has
+       freed it, dropping live points. Nested deleted-heavy requests and a clear between swap
+       and release free nodes that are in use.
+     - High
+     - One request per tile, thresholds tested as states, subtree chosen when the job starts
+       by walking the kept path again, job dropped if nothing qualifies, clear waits for the
+       release and empties the request queue.
+     - ``rebuild``
+   * - 2
+     - A skewed fill sends a 470-node subtree against 341 free nodes, so write-back stops, the
+       job never swaps and the in-order update stream stops for good.
+     - High
+     - A job takes the highest qualifying node of at most ``JOB_LIMIT`` nodes and never more
+       than the free nodes, for balance and for deletes alike.
+     - ``capacity``, ``rebuild``
+   * - 3
+     - Points equal to the median's split coordinate land on both sides, so a delete walks
+       the wrong way, misses its point and corrupts sizes.
+     - High
+     - One total order everywhere, equal points right, and the build takes the first of a run
+       of identical points at the median.
+     - ``grid``
+   * - 4
+     - Keeping a slot free for follow-ups caps five slots at four home searches, exactly 80%
+       of the ideal before any turnaround loss.
+     - High
+     - Home queries use every slot, a separate follow-up context takes only follow-ups, and
+       an inbox restarts an emptied slot in its next round.
+     - ``workload``, ``stress``
+   * - 5
+     - A quadrant split puts a drifting ±50 m window into one tile, which then refuses inserts
+       past its limit and takes every query.
+     - High
+     - Tiles by cell parity, with the follow-up distance taken to the nearest cell of each
+       other tile.
+     - ``drift``
+   * - 6
+     - A reset of one clock domain alone leaves the update FIFO's pointers out of step, so
+       stale updates are read or applied updates replayed.
+     - High
+     - Either reset clears both pointers through synchronizers into the other domain,
+       ``u_ready`` stays low until both sides are out of reset, queued updates are dropped.
+     - ``reset``, ``reset_sweep``
+   * - 7
+     - A 32-bit fifth distance on the links reads all ones for an empty home region and stops
+       the follow-up to a region 4.6e9 away, so a far query reports missing neighbors.
+     - Medium
+     - Distances are 36 bits inside the engine and on the links, and only ``r_data``
+       saturates.
+     - ``limits``
+   * - 8
+     - Inserts queued during a job are applied right after the swap, while the old copy
+       still holds its nodes, and are refused.
+     - High
+     - The tile's updates and its next request wait for the job's release, not the swap.
+     - ``capacity``
+   * - 9
+     - A four-entry dispatch window fills with queries for one busy tile and leaves the other
+       three idle.
+     - Medium
+     - The query queue holds four rings of 32, one per home tile, each with its own head.
+     - ``azimuth``, ``workload``
+   * - 10
+     - With the rebuild in the middle of the band, the channel cut between tiles 1 and 2
+       needs more horizontal tracks than 12 um hold, and tile 0's links grow to about 500 um.
+     - Medium
+     - Band ordered west to east as rebuild, update path, query and result path. Links over
+       about 400 um get a retiming stage, and the rebuild is sized for 54%.
+     - the top's placement and global-route congestion record in runs/
+
+The cases below were found later by working through the plan. Each held and is entered with its
+status in this revision.
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 4 30 8 30 10 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 11
+     - A map that moves one way grows subtrees over ``JOB_LIMIT`` that can't be rebuilt.
+       After about 1,300 inserts at the high-x end and deletes at the low-x end, some ten of
+       them stand above the growing end, and inserts there are refused by the depth limit
+       though the tile has room.
+     - High
+     - Splice out a deleted node with an empty child by linking its parent to the other child,
+       and release it after the searches busy at that moment have finished.
+     - Open, not built
+     - none yet
+   * - 12
+     - In the box-delete revision an insert below a subtree-deleted node is hidden by the
+       flag and lost.
+     - High
+     - Before descending, set subtree-deleted on both children, then in one write set the
+       node's point-deleted flag and clear its subtree-deleted flag.
+     - In the specification, not built
+     - the box-delete revision's runs
+   * - 13
+     - Clear map or cell size acting with queries in flight gives duplicate results, a stack
+       overrun, or wrong home tiles after the cell size changes.
+     - High
+     - The top stops dispatch and waits until every dispatched query has left through the
+       result port and any running job is released, then acts.
+     - Fixed in the specification
+     - ``config``
+   * - 14
+     - Deleted nodes used up the capacity, so a full map refused a replacement point.
+     - Medium
+     - Refuse only at ``LIVE_LIMIT`` live points or with no free node, and cap each job at the
+       free nodes. Deleted nodes that no job reaches still hold nodes, so with more than 256 of
+       them an insert can still be refused below the live limit.
+     - Partly fixed, open
+     - ``capacity``
+   * - 15
+     - Ancestor sizes and deleted counts stayed wrong after a rebuild removed deleted nodes,
+       and after a refused insert had already counted its point.
+     - High
+     - The swap subtracts the removed deleted nodes from every ancestor on the kept path, and
+       an insert finds its place in a first walk that writes nothing.
+     - Fixed in the specification
+     - ``rebuild``, ``capacity`` (counts are not visible at the ports)
