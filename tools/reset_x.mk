@@ -1,0 +1,18 @@
+# Four-state reset check in poppy, on the RTL and on the synthesized netlists
+
+BUILD        ?= build
+RTL_DIR      ?= rtl
+RESET_X_DIR  ?= $(BUILD)/xcheck
+RESET_X_THREADS ?= 2
+RESET_X_RUN   = SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) XCHECK_DIR=$(RESET_X_DIR) THREADS=$(RESET_X_THREADS) tools/reset_x_check.sh
+
+RESET_X_NETLISTS = $(BUILD)/kdt_top/synth/netlist.v \
+                   $(BUILD)/kdt_tile/synth/netlist.v \
+                   $(BUILD)/kdt_rebuild/synth/netlist.v
+
+.PHONY: reset-x reset-x-netlist
+reset-x:
+	$(RESET_X_RUN)
+
+reset-x-netlist: $(RESET_X_NETLISTS)
+	$(RESET_X_RUN) $(RESET_X_NETLISTS)
