@@ -1,0 +1,881 @@
+// Update context of one tile, for inserts, deletes and the walks of a rebuild job. It reads
+// nodes in the last phase's rounds that it wins and writes them through a one-node buffer into
+// banks that no search reads in that cycle. Inserts and deletes walk twice, so that a refused
+// insert or a missed delete writes nothing, and a job frees the old copy of its subtree only
+// after every search that was running at the swap has finished.
+module kdt_tile_update
+  import kdt_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // port registers
+  input  logic                 upd_valid,
+  input  logic [3:0]           upd_opcode,
+  input  logic [POINT_W-1:0]   upd_point,
+  input  logic                 rb_grant,
+  input  logic                 rt_valid,
+  input  logic [3:0]           rt_type,
+  input  logic [59:0]          rt_payload,
+
+  // towards the output registers
+  output logic                 upd_done,
+  output logic [1:0]           upd_status,
+  output logic                 rb_req,
+  output logic                 rb_done,
+  output logic                 tr_valid,
+  output logic [RB_W-1:0]      tr_data,
+
+  // tree root for new searches
+  output logic                 root_valid,
+  output logic [IDX_W-1:0]     root_index,
+
+  // rounds in the last phase
+  output logic                 round_request,
+  output logic                 read,
+  output logic [IDX_W-1:0]     read_index,
+  output logic                 stack,
+  output logic                 stack_write,
+  output logic [4:0]           stack_position,
+  output logic [IDX_W-1:0]     stack_wdata,
+  input  logic                 v0,
+  input  logic                 v1,
+  input  logic                 v2,
+  input  logic [3*64-1:0]      node,
+  input  logic [IDX_W-1:0]     stack_rdata,
+  input  logic [7:0]           running,
+
+  // node writes
+  output logic                 write_request,
+  output logic [IDX_W-1:0]     write_index,
+  output logic [2:0]           write_mask,
+  output logic [3*64-1:0]      write_data,
+  input  logic                 write_grant
+);
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_READ,
+    S_FINISH,
+    S_INS_WALK1,
+    S_INS_ALLOCATE,
+    S_INS_ALLOCATED,
+    S_INS_BEGIN2,
+    S_INS_WALK2,
+    S_INS_LINK,
+    S_INS_ROOT,
+    S_DEL_WALK1,
+    S_DEL_WALK2,
+    S_JOB_WALK,
+    S_JOB_DROP,
+    S_FLAT_NODE,
+    S_FLAT_POP,
+    S_FLAT_END,
+    S_WB_WAIT,
+    S_WB_ALLOCATE,
+    S_WB_ALLOCATED,
+    S_WB_WRITE,
+    S_WB_INDEX,
+    S_SWAP_START,
+    S_SWAP_NODE,
+    S_SWAP_DRAIN,
+    S_SWAP_SETTLE,
+    S_RELEASE_WAIT,
+    S_REL_NODE,
+    S_REL_POP,
+    S_JOB_END
+  } step_t;
+
+  typedef struct packed {
+    logic [POINT_W-1:0] point;
+    logic [POINT_W-1:0] low;
+    logic [POINT_W-1:0] high;
+    logic [1:0]         axis;
+    logic               point_deleted;
+    logic               subtree_deleted;
+    logic [IDX_W:0]     left;
+    logic [IDX_W:0]     right;
+    logic [IDX_W-1:0]   size;
+    logic [IDX_W-1:0]   deleted;
+  } node_t;
+
+  function automatic node_t unpack_node(logic [3*64-1:0] w);
+    node_t n;
+    n.point = w[POINT_W-1:0];
+    n.low = {w[64+16 +: 16], w[64 +: 16], w[48 +: 16]};
+    n.high = {w[128 +: 16], w[64+48 +: 16], w[64+32 +: 16]};
+    n.axis = w[128+16 +: 2];
+    n.point_deleted = w[128+18];
+    n.subtree_deleted = w[128+19];
+    n.left = {w[128+30], w[128+20 +: IDX_W]};
+    n.right = {w[128+41], w[128+31 +: IDX_W]};
+    n.size = w[128+42 +: IDX_W];
+    n.deleted = w[128+52 +: IDX_W];
+    return n;
+  endfunction
+
+  function automatic logic [3*64-1:0] pack_node(node_t n);
+    logic [3*64-1:0] w;
+    w = '0;
+    w[POINT_W-1:0] = n.point;
+    w[48 +: 16] = n.low[15:0];
+    w[64 +: 16] = n.low[31:16];
+    w[64+16 +: 16] = n.low[47:32];
+    w[64+32 +: 16] = n.high[15:0];
+    w[64+48 +: 16] = n.high[31:16];
+    w[128 +: 16] = n.high[47:32];
+    w[128+16 +: 2] = n.axis;
+    w[128+18] = n.point_deleted;
+    w[128+19] = n.subtree_deleted;
+    w[128+20 +: IDX_W] = n.left[IDX_W-1:0];
+    w[128+30] = n.left[IDX_W];
+    w[128+31 +: IDX_W] = n.right[IDX_W-1:0];
+    w[128+41] = n.right[IDX_W];
+    w[128+42 +: IDX_W] = n.size;
+    w[128+52 +: IDX_W] = n.deleted;
+    return w;
+  endfunction
+
+  function automatic logic [POINT_W-1:0] widen_low(logic [POINT_W-1:0] low, logic [POINT_W-1:0] p);
+    logic [POINT_W-1:0] r;
+    for (int k = 0; k < 3; k++) begin
+      r[k*COORD_W +: COORD_W] = ($signed(p[k*COORD_W +: COORD_W]) < $signed(low[k*COORD_W +: COORD_W]))
+                              ? p[k*COORD_W +: COORD_W] : low[k*COORD_W +: COORD_W];
+    end
+    return r;
+  endfunction
+
+  function automatic logic [POINT_W-1:0] widen_high(logic [POINT_W-1:0] high, logic [POINT_W-1:0] p);
+    logic [POINT_W-1:0] r;
+    for (int k = 0; k < 3; k++) begin
+      r[k*COORD_W +: COORD_W] = ($signed(p[k*COORD_W +: COORD_W]) > $signed(high[k*COORD_W +: COORD_W]))
+                              ? p[k*COORD_W +: COORD_W] : high[k*COORD_W +: COORD_W];
+    end
+    return r;
+  endfunction
+
+  // The larger child is the path child or the rest of the subtree beside it.
+  function automatic logic unbalanced(logic [IDX_W-1:0] size, logic [IDX_W-1:0] child, logic [3:0] alpha);
+    logic [IDX_W-1:0] other;
+    logic [IDX_W-1:0] larger;
+    other = size - child - IDX_W'(1);
+    larger = (child > other) ? child : other;
+    return {larger, 4'd0} > (14'(alpha) * 14'(size));
+  endfunction
+
+  function automatic logic heavy(logic [IDX_W-1:0] deleted, logic [IDX_W-1:0] size, logic [3:0] alpha);
+    return {deleted, 4'd0} > (14'(alpha) * 14'(size));
+  endfunction
+
+  // Registers of this context sit behind one clock gate: it is idle between updates.
+
+  step_t                 step;
+
+  // map state
+  logic                  head_valid;
+  logic [IDX_W-1:0]      head;
+  logic [IDX_W:0]        high_water;
+  logic [IDX_W:0]        free_nodes;
+  logic [IDX_W-1:0]      live;
+  logic [3:0]            alpha_bal;
+  logic [3:0]            alpha_del;
+
+  // command
+  logic                  command_pending;
+  logic [3:0]            opcode;
+  logic [POINT_W-1:0]    point;
+  logic                  grant_pending;
+
+  // walk
+  step_t                 after;
+  logic [1:0]            status;
+  logic [IDX_W-1:0]      current;
+  logic [4:0]            depth;
+  logic [4:0]            found_depth;
+  logic [3*64-1:0]       node_word;
+  logic [IDX_W-1:0]      popped;
+  logic                  previous_valid;
+  logic [IDX_W-1:0]      previous_size;
+  logic [IDX_W-1:0]      previous_deleted;
+  logic                  previous_heavy;
+  logic                  qualified;
+  logic [IDX_W-1:0]      new_index;
+
+  // kept path
+  logic                  path_valid;
+  logic [4:0]            path_length;
+  logic [IDX_W-1:0]      path [MAX_DEPTH];
+  logic [IDX_W-1:0]      next_on_path;
+
+  // job
+  logic [4:0]            job_level;
+  logic                  job_right;
+  logic                  current_right;
+  logic                  previous_right;
+  logic [IDX_W-1:0]      previous_index;
+  logic [IDX_W-1:0]      job_root;
+  logic [IDX_W-1:0]      job_deleted;
+  logic [IDX_W:0]        job_new;
+  logic [4:0]            stack_depth;
+  logic [IDX_W-1:0]      flat_count;
+  logic [7:0]            busy;
+
+  // rebuilt node beats
+  logic [POINT_W-1:0]    rebuilt_point;
+  logic [1:0]            rebuilt_axis;
+  logic [IDX_W-1:0]      rebuilt_size;
+  logic [POINT_W-1:0]    rebuilt_low;
+  logic [IDX_W:0]        rebuilt_left;
+  logic [POINT_W-1:0]    rebuilt_high;
+  logic [IDX_W:0]        rebuilt_right;
+
+  // round request
+  logic                  request_armed;
+  logic                  request_read;
+  logic [IDX_W-1:0]      request_index;
+  logic                  request_stack;
+  logic                  request_stack_write;
+  logic [4:0]            request_stack_position;
+  logic [IDX_W-1:0]      request_stack_wdata;
+  logic                  request_served;
+
+  // write buffer
+  logic                  write_pending;
+  logic [IDX_W-1:0]      write_node;
+  logic [2:0]            write_words;
+  logic [3*64-1:0]       write_value;
+
+  logic                  gated_clk;
+  logic                  active;
+
+  assign active = step != S_IDLE || command_pending || grant_pending || write_pending
+                || upd_valid || rb_grant || rt_valid || !rst_n;
+
+  kdt_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (active),
+    .test_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  assign round_request = request_armed && !write_pending;
+  assign read = request_read;
+  assign read_index = request_index;
+  assign stack = request_stack;
+  assign stack_write = request_stack_write;
+  assign stack_position = request_stack_position;
+  assign stack_wdata = request_stack_wdata;
+
+  assign write_request = write_pending;
+  assign write_index = write_node;
+  assign write_mask = write_words;
+  assign write_data = write_value;
+
+  // Decoded node and tests
+
+  node_t            n;
+  logic             goes_right;
+  logic             same_point;
+  logic [IDX_W:0]   child;
+  logic [IDX_W:0]   job_limit;
+  logic             previous_qualifies;
+  logic [IDX_W-1:0] size_plus;
+  logic [IDX_W-1:0] deleted_plus;
+
+  assign n = unpack_node(node_word);
+
+  // The path entry below the current depth is looked up a cycle ahead, while the read waits.
+  always_ff @(posedge gated_clk) begin
+    next_on_path <= (depth < 5'(MAX_DEPTH - 1)) ? path[depth+5'd1] : '0;
+  end
+
+  kdt_tile_order u_order (
+    .point      (point),
+    .node_point (n.point),
+    .axis       (n.axis),
+    .goes_right (goes_right),
+    .equal      (same_point)
+  );
+
+  assign child = goes_right ? n.right : n.left;
+  assign job_limit = (free_nodes < (IDX_W+1)'(JOB_LIMIT)) ? free_nodes : (IDX_W+1)'(JOB_LIMIT);
+  assign size_plus = n.size + IDX_W'(1);
+  assign deleted_plus = n.deleted + IDX_W'(1);
+
+  always_comb begin
+    logic [IDX_W-1:0] path_child_size;
+    path_child_size = (step == S_INS_WALK2) ? size_plus : n.size;
+    previous_qualifies = previous_valid
+                       && (previous_heavy || unbalanced(previous_size, path_child_size, alpha_bal));
+  end
+
+  // node written by the second insert walk
+  node_t widened;
+
+  always_comb begin
+    widened = n;
+    widened.low = widen_low(n.low, point);
+    widened.high = widen_high(n.high, point);
+    widened.size = size_plus;
+  end
+
+  node_t leaf;
+
+  always_comb begin
+    leaf = '0;
+    leaf.point = point;
+    leaf.low = point;
+    leaf.high = point;
+    leaf.axis = 2'd0;
+    if (step == S_INS_LINK || step == S_INS_WALK2) begin
+      leaf.axis = (n.axis == 2'd2) ? 2'd0 : n.axis + 2'd1;
+    end
+    leaf.size = IDX_W'(1);
+  end
+
+  node_t rebuilt;
+
+  always_comb begin
+    rebuilt = '0;
+    rebuilt.point = rebuilt_point;
+    rebuilt.low = rebuilt_low;
+    rebuilt.high = rebuilt_high;
+    rebuilt.axis = rebuilt_axis;
+    rebuilt.left = rebuilt_left;
+    rebuilt.right = rebuilt_right;
+    rebuilt.size = rebuilt_size;
+  end
+
+  // Outputs
+
+  logic skip_subtree;
+  logic live_point;
+
+  assign skip_subtree = n.subtree_deleted || n.deleted == n.size;
+  assign live_point = !skip_subtree && !n.point_deleted;
+
+  assign upd_done = step == S_FINISH && !write_pending;
+  assign upd_status = status;
+  assign rb_done = (step == S_JOB_END && !write_pending) || step == S_JOB_DROP;
+
+  always_comb begin
+    tr_valid = 1'b0;
+    tr_data = '0;
+    if (step == S_FLAT_NODE && live_point) begin
+      tr_valid = 1'b1;
+      tr_data = {RB_POINT, 20'd0, n.point};
+    end else if (step == S_FLAT_END) begin
+      tr_valid = 1'b1;
+      tr_data = {RB_FLAT_END, 58'd0, flat_count};
+    end else if (step == S_WB_INDEX && !write_pending) begin
+      tr_valid = 1'b1;
+      tr_data = {RB_INDEX, 58'd0, new_index};
+    end
+  end
+
+  // Control
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      step <= S_IDLE;
+      root_valid <= 1'b0;
+      head_valid <= 1'b0;
+      high_water <= '0;
+      free_nodes <= (IDX_W+1)'(NODES);
+      live <= '0;
+      alpha_bal <= ALPHA_BAL_DEFAULT;
+      alpha_del <= ALPHA_DEL_DEFAULT;
+      command_pending <= 1'b0;
+      grant_pending <= 1'b0;
+      rb_req <= 1'b0;
+      path_valid <= 1'b0;
+      request_armed <= 1'b0;
+      request_served <= 1'b0;
+      write_pending <= 1'b0;
+    end else begin
+
+      // inputs
+      if (upd_valid) begin
+        command_pending <= 1'b1;
+        opcode <= upd_opcode;
+        point <= upd_point;
+      end
+      if (rb_grant) begin
+        grant_pending <= 1'b1;
+        rb_req <= 1'b0;
+      end
+
+      if (write_grant) begin
+        write_pending <= 1'b0;
+      end
+
+      case (step)
+        S_IDLE: begin
+          if (grant_pending) begin
+            grant_pending <= 1'b0;
+            previous_valid <= 1'b0;
+            current_right <= 1'b0;
+            depth <= '0;
+            if (path_valid && path_length != '0) begin
+              issue_read(path[0], S_JOB_WALK);
+            end else begin
+              step <= S_JOB_DROP;
+            end
+          end else if (command_pending) begin
+            command_pending <= 1'b0;
+            status <= UPD_DONE;
+            step <= S_FINISH;
+            case (opcode)
+              OP_INSERT: begin
+                if (live >= IDX_W'(LIVE_LIMIT) || free_nodes == '0) begin
+                  status <= UPD_REFUSED_FULL;
+                end else if (!root_valid) begin
+                  depth <= '0;
+                  step <= S_INS_ALLOCATE;
+                end else begin
+                  depth <= 5'd1;
+                  issue_read(root_index, S_INS_WALK1);
+                end
+              end
+              OP_DELETE: begin
+                if (!root_valid) begin
+                  status <= UPD_DELETE_MISS;
+                end else begin
+                  depth <= 5'd1;
+                  issue_read(root_index, S_DEL_WALK1);
+                end
+              end
+              OP_THRESHOLDS: begin
+                alpha_bal <= point[3:0];
+                alpha_del <= point[7:4];
+              end
+              OP_CLEAR: begin
+                root_valid <= 1'b0;
+                head_valid <= 1'b0;
+                high_water <= '0;
+                free_nodes <= (IDX_W+1)'(NODES);
+                live <= '0;
+                rb_req <= 1'b0;
+                path_valid <= 1'b0;
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        S_READ: begin
+          if (request_armed && v0) begin
+            request_armed <= 1'b0;
+            request_served <= 1'b1;
+          end else if (request_served && request_read && v2) begin
+            request_served <= 1'b0;
+            node_word <= node;
+            step <= after;
+          end else if (request_served && !request_read && v1) begin
+            request_served <= 1'b0;
+            popped <= stack_rdata;
+            step <= after;
+          end
+        end
+
+        S_FINISH: begin
+          if (!write_pending) begin
+            step <= S_IDLE;
+          end
+        end
+
+        // first insert walk: place and depth, no writes
+        S_INS_WALK1: begin
+          if (child[IDX_W]) begin
+            depth <= depth + 5'd1;
+            issue_read(child[IDX_W-1:0], S_INS_WALK1);
+          end else if (depth >= 5'(MAX_DEPTH)) begin
+            status <= UPD_REFUSED_DEPTH;
+            step <= S_FINISH;
+          end else begin
+            step <= S_INS_ALLOCATE;
+          end
+        end
+
+        S_INS_ALLOCATE: begin
+          if (head_valid) begin
+            issue_read(head, S_INS_ALLOCATED);
+          end else begin
+            new_index <= high_water[IDX_W-1:0];
+            high_water <= high_water + 1'b1;
+            free_nodes <= free_nodes - 1'b1;
+            step <= S_INS_BEGIN2;
+          end
+        end
+
+        S_INS_ALLOCATED: begin
+          new_index <= head;
+          head <= n.left[IDX_W-1:0];
+          head_valid <= n.left[IDX_W];
+          free_nodes <= free_nodes - 1'b1;
+          step <= S_INS_BEGIN2;
+        end
+
+        S_INS_BEGIN2: begin
+          previous_valid <= 1'b0;
+          qualified <= 1'b0;
+          if (root_valid) begin
+            depth <= 5'd1;
+            issue_read(root_index, S_INS_WALK2);
+          end else begin
+            post_write(new_index, 3'b111, pack_node(leaf));
+            step <= S_INS_ROOT;
+          end
+        end
+
+        // second insert walk: widen, count, then the leaf and its link
+        S_INS_WALK2: begin
+          if (!path_valid) begin
+            path[depth-5'd1] <= current;
+          end
+          if (child[IDX_W]) begin
+            post_write(current, 3'b111, pack_node(widened));
+            previous_valid <= 1'b1;
+            previous_size <= size_plus;
+            previous_heavy <= heavy(n.deleted, size_plus, alpha_del);
+            qualified <= qualified | previous_qualifies;
+            depth <= depth + 5'd1;
+            issue_read(child[IDX_W-1:0], S_INS_WALK2);
+          end else begin
+            qualified <= qualified | previous_qualifies
+                       | heavy(n.deleted, size_plus, alpha_del)
+                       | unbalanced(size_plus, IDX_W'(1), alpha_bal);
+            if (!path_valid) begin
+              path[depth] <= new_index;
+              path_length <= depth + 5'd1;
+            end
+            post_write(new_index, 3'b111, pack_node(leaf));
+            step <= S_INS_LINK;
+          end
+        end
+
+        S_INS_LINK: begin
+          if (!write_pending) begin
+            node_t linked;
+            linked = widened;
+            if (goes_right) begin
+              linked.right = {1'b1, new_index};
+            end else begin
+              linked.left = {1'b1, new_index};
+            end
+            post_write(current, 3'b111, pack_node(linked));
+            live <= live + 1'b1;
+            if (!path_valid && qualified) begin
+              path_valid <= 1'b1;
+              rb_req <= 1'b1;
+            end
+            step <= S_FINISH;
+          end
+        end
+
+        S_INS_ROOT: begin
+          if (!write_pending) begin
+            root_valid <= 1'b1;
+            root_index <= new_index;
+            live <= live + 1'b1;
+            step <= S_FINISH;
+          end
+        end
+
+        // first delete walk: find a live equal point on the insert path
+        S_DEL_WALK1: begin
+          if (same_point && !n.point_deleted && !n.subtree_deleted) begin
+            found_depth <= depth;
+            depth <= 5'd1;
+            previous_valid <= 1'b0;
+            qualified <= 1'b0;
+            issue_read(root_index, S_DEL_WALK2);
+          end else if (child[IDX_W]) begin
+            depth <= depth + 5'd1;
+            issue_read(child[IDX_W-1:0], S_DEL_WALK1);
+          end else begin
+            status <= UPD_DELETE_MISS;
+            step <= S_FINISH;
+          end
+        end
+
+        // second delete walk: count down the same path and flag the point
+        S_DEL_WALK2: begin
+          node_t counted;
+          counted = n;
+          counted.deleted = deleted_plus;
+          if (!path_valid) begin
+            path[depth-5'd1] <= current;
+          end
+          if (depth == found_depth) begin
+            counted.point_deleted = 1'b1;
+            post_write(current, 3'b100, pack_node(counted));
+            live <= live - 1'b1;
+            if (!path_valid) begin
+              path_length <= depth;
+              if (qualified || previous_qualifies || heavy(deleted_plus, n.size, alpha_del)) begin
+                path_valid <= 1'b1;
+                rb_req <= 1'b1;
+              end
+            end
+            step <= S_FINISH;
+          end else begin
+            post_write(current, 3'b100, pack_node(counted));
+            previous_valid <= 1'b1;
+            previous_size <= n.size;
+            previous_heavy <= heavy(deleted_plus, n.size, alpha_del);
+            qualified <= qualified | previous_qualifies;
+            depth <= depth + 5'd1;
+            issue_read(child[IDX_W-1:0], S_DEL_WALK2);
+          end
+        end
+
+        // job: the highest node of the kept path that qualifies and fits
+        S_JOB_WALK: begin
+          if (previous_qualifies && (IDX_W+1)'(previous_size) <= job_limit) begin
+            job_level <= depth - 5'd1;
+            job_root <= previous_index;
+            job_right <= previous_right;
+            job_deleted <= previous_deleted;
+            start_flatten(previous_index);
+          end else if (depth + 5'd1 == path_length) begin
+            if (heavy(n.deleted, n.size, alpha_del) && (IDX_W+1)'(n.size) <= job_limit) begin
+              job_level <= depth;
+              job_root <= current;
+              job_right <= current_right;
+              job_deleted <= n.deleted;
+              start_flatten(current);
+            end else begin
+              step <= S_JOB_DROP;
+            end
+          end else begin
+            previous_valid <= 1'b1;
+            previous_size <= n.size;
+            previous_deleted <= n.deleted;
+            previous_heavy <= heavy(n.deleted, n.size, alpha_del);
+            previous_index <= current;
+            previous_right <= current_right;
+            current_right <= n.right[IDX_W] && n.right[IDX_W-1:0] == next_on_path;
+            depth <= depth + 5'd1;
+            issue_read(next_on_path, S_JOB_WALK);
+          end
+        end
+
+        S_JOB_DROP: begin
+          path_valid <= 1'b0;
+          step <= S_IDLE;
+        end
+
+        // flatten: depth-first, live points to the rebuild
+        S_FLAT_NODE: begin
+          if (live_point) begin
+            flat_count <= flat_count + 1'b1;
+          end
+          walk_children(!skip_subtree, S_FLAT_NODE, S_FLAT_POP, S_FLAT_END);
+        end
+
+        S_FLAT_POP: begin
+          issue_read(popped, S_FLAT_NODE);
+        end
+
+        S_FLAT_END: begin
+          step <= S_WB_WAIT;
+        end
+
+        // write-back: one node per A, B, C triple
+        S_WB_WAIT: begin
+          if (rt_valid) begin
+            case (rt_type)
+              RB_NODE_A: begin
+                rebuilt_point <= rt_payload[POINT_W-1:0];
+                rebuilt_axis <= rt_payload[49:48];
+                rebuilt_size <= rt_payload[59:50];
+              end
+              RB_NODE_B: begin
+                rebuilt_low <= rt_payload[POINT_W-1:0];
+                rebuilt_left <= {rt_payload[58], rt_payload[57:48]};
+              end
+              RB_NODE_C: begin
+                rebuilt_high <= rt_payload[POINT_W-1:0];
+                rebuilt_right <= {rt_payload[58], rt_payload[57:48]};
+                step <= S_WB_ALLOCATE;
+              end
+              RB_DONE: begin
+                job_new <= rt_payload[IDX_W:0];
+                step <= S_SWAP_START;
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        S_WB_ALLOCATE: begin
+          if (head_valid) begin
+            issue_read(head, S_WB_ALLOCATED);
+          end else begin
+            new_index <= high_water[IDX_W-1:0];
+            high_water <= high_water + 1'b1;
+            free_nodes <= free_nodes - 1'b1;
+            step <= S_WB_WRITE;
+          end
+        end
+
+        S_WB_ALLOCATED: begin
+          new_index <= head;
+          head <= n.left[IDX_W-1:0];
+          head_valid <= n.left[IDX_W];
+          free_nodes <= free_nodes - 1'b1;
+          step <= S_WB_WRITE;
+        end
+
+        S_WB_WRITE: begin
+          post_write(new_index, 3'b111, pack_node(rebuilt));
+          step <= S_WB_INDEX;
+        end
+
+        S_WB_INDEX: begin
+          if (!write_pending) begin
+            step <= S_WB_WAIT;
+          end
+        end
+
+        // swap, then take the old deleted count off every ancestor
+        S_SWAP_START: begin
+          if (job_level == '0) begin
+            root_valid <= job_new[IDX_W];
+            root_index <= job_new[IDX_W-1:0];
+            step <= S_SWAP_SETTLE;
+          end else begin
+            depth <= job_level - 5'd1;
+            issue_read(path[job_level-5'd1], S_SWAP_NODE);
+          end
+        end
+
+        S_SWAP_NODE: begin
+          node_t reduced;
+          reduced = n;
+          reduced.size = n.size - job_deleted;
+          reduced.deleted = n.deleted - job_deleted;
+          if (depth + 5'd1 == job_level) begin
+            if (job_right) begin
+              reduced.right = job_new;
+            end else begin
+              reduced.left = job_new;
+            end
+          end
+          post_write(current, 3'b100, pack_node(reduced));
+          if (depth == '0 || job_deleted == '0) begin
+            step <= S_SWAP_DRAIN;
+          end else begin
+            depth <= depth - 5'd1;
+            issue_read(path[depth-5'd1], S_SWAP_NODE);
+          end
+        end
+
+        S_SWAP_DRAIN: begin
+          if (!write_pending) begin
+            step <= S_SWAP_SETTLE;
+          end
+        end
+
+        // A search running now may hold an index of the old copy.
+        S_SWAP_SETTLE: begin
+          busy <= running;
+          step <= S_RELEASE_WAIT;
+        end
+
+        S_RELEASE_WAIT: begin
+          busy <= busy & running;
+          if ((busy & running) == '0) begin
+            stack_depth <= '0;
+            issue_read(job_root, S_REL_NODE);
+          end
+        end
+
+        // release: every node of the old copy back to the free list
+        S_REL_NODE: begin
+          node_t link;
+          link = '0;
+          link.left = {head_valid, head};
+          post_write(current, 3'b100, pack_node(link));
+          head <= current;
+          head_valid <= 1'b1;
+          free_nodes <= free_nodes + 1'b1;
+          walk_children(1'b1, S_REL_NODE, S_REL_POP, S_JOB_END);
+        end
+
+        S_REL_POP: begin
+          issue_read(popped, S_REL_NODE);
+        end
+
+        S_JOB_END: begin
+          if (!write_pending) begin
+            path_valid <= 1'b0;
+            step <= S_IDLE;
+          end
+        end
+
+        default: begin
+          step <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Steps shared by the walks
+
+  task automatic issue_read(input logic [IDX_W-1:0] index, input step_t next);
+    request_armed <= 1'b1;
+    request_read <= 1'b1;
+    request_index <= index;
+    request_stack <= 1'b0;
+    request_stack_write <= 1'b0;
+    current <= index;
+    after <= next;
+    step <= S_READ;
+  endtask
+
+  task automatic post_write(input logic [IDX_W-1:0] index, input logic [2:0] words,
+                            input logic [3*64-1:0] value);
+    write_pending <= 1'b1;
+    write_node <= index;
+    write_words <= words;
+    write_value <= value;
+  endtask
+
+  task automatic start_flatten(input logic [IDX_W-1:0] index);
+    stack_depth <= '0;
+    flat_count <= '0;
+    issue_read(index, S_FLAT_NODE);
+  endtask
+
+  // Depth-first step: go left and push right, go to a single child, or pop.
+  task automatic walk_children(input logic descend, input step_t visit_step, input step_t pop_step,
+                               input step_t end_step);
+    if (descend && n.left[IDX_W] && n.right[IDX_W]) begin
+      issue_read(n.left[IDX_W-1:0], visit_step);
+      request_stack <= 1'b1;
+      request_stack_write <= 1'b1;
+      request_stack_position <= stack_depth;
+      request_stack_wdata <= n.right[IDX_W-1:0];
+      stack_depth <= stack_depth + 5'd1;
+    end else if (descend && (n.left[IDX_W] || n.right[IDX_W])) begin
+      issue_read(n.left[IDX_W] ? n.left[IDX_W-1:0] : n.right[IDX_W-1:0], visit_step);
+    end else if (stack_depth != '0) begin
+      request_armed <= 1'b1;
+      request_read <= 1'b0;
+      request_stack <= 1'b1;
+      request_stack_write <= 1'b0;
+      request_stack_position <= stack_depth - 5'd1;
+      stack_depth <= stack_depth - 5'd1;
+      after <= pop_step;
+      step <= S_READ;
+    end else begin
+      step <= end_step;
+    end
+  endtask
+
+endmodule
