@@ -1,0 +1,177 @@
+# Shortwing-KDT implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+LEVELS     := kdt_tile kdt_rebuild kdt_top
+PARTITIONS := kdt_tile kdt_rebuild
+THREADS    ?= 8
+BUILD      ?= build
+
+include tools/flow.mk
+
+# kit
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR   := $(PLATFORM)/lib/NLDM
+VT_ORDER  := RVT LVT SLVT
+CORNER_DATES := AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz
+cell_libs = $(foreach vt,$(VT_ORDER),$(foreach part,$(CORNER_DATES),\
+  $(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$(part)))_$(vt)_$(1)_nldm_$(word 2,$(subst _, ,$(part)))))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+# sources
+RTL_DIR   ?= rtl
+RTL_FILES  = $(RTL_DIR)/kdt_pkg.sv $(filter-out $(RTL_DIR)/kdt_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+sdc_of     = $(or $(SDC_$(1)),$(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/sdc/$(1).sdc))
+blackboxes_of = $(if $(filter kdt_top,$(1)),$(PARTITIONS))
+
+# Content stamps: a stage reruns when the hash of its inputs changes, not
+# their dates. The stamp file is rewritten only when its content differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(2) ; echo '$(strip $(3))' ; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+.PHONY: all $(LEVELS) FORCE
+all: $(LEVELS)
+$(LEVELS): %: %-place
+FORCE:
+
+# synthesis
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(call sdc_of,$*) $(SYNTH_SCRIPT) tools/flow.mk,\
+	  $(call cell_libs,SS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(call blackboxes_of,$*))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
+	@echo "synthesis $*"
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=$* SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(call sdc_of,$*) \
+	SYNTH_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(call blackboxes_of,$*)" \
+	$(SYNTH) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
+
+.PHONY: $(addsuffix -synth,$(LEVELS))
+$(addsuffix -synth,$(LEVELS)): %-synth: $(BUILD)/%/synth/netlist.v
+
+# layout inputs
+CELL_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+abstract_lefs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
+abstract_libs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_$(2).lib))
+layout_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) PLATFORM=$(PLATFORM) \
+  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$(1))" \
+  FLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(call abstract_libs,$(1),SS)" \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v FLOW_SDC=$(call sdc_of,$(1))
+COMMON_TCL := flow/common/setup.tcl flow/common/pins.tcl
+level_tcl   = $(wildcard flow/$(1)/*.tcl)
+
+# floorplan: outline, macros, pins, taps, grid, scan flops
+FLOORPLAN_TCL := flow/common/floorplan.tcl flow/common/pdn_partition.tcl flow/common/scan_swap.tcl
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$(call abstract_lefs,$$*) FORCE
+	$(call stamp,$@,$(BUILD)/$*/synth/netlist.v $(call sdc_of,$*) $(COMMON_TCL) $(FLOORPLAN_TCL) \
+	  $(call level_tcl,$*) $(call abstract_lefs,$*) $(call abstract_libs,$*,SS),$(MACRO_LEFS))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	@echo "floorplan $*"
+	@$(call layout_env,$*) $(PNR) -log $(BUILD)/$*/2_floorplan.log flow/common/floorplan.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*/2_floorplan.log; exit 1; }
+
+.PHONY: $(addsuffix -floorplan,$(LEVELS))
+$(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD)/%/2_floorplan.odb
+
+# global placement, scan stitching
+GLOBAL_TCL := flow/common/place_global.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl
+
+$(BUILD)/%/place_global.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$@,$(BUILD)/$*/2_floorplan.odb $(call sdc_of,$*) $(COMMON_TCL) $(GLOBAL_TCL) flow/$*/settings.tcl)
+
+$(BUILD)/%/3_place_global.odb: $(BUILD)/%/place_global.stamp
+	@echo "global placement $*"
+	@$(call layout_env,$*) FLOW_LOG=$(BUILD)/$*/3_place_global.log \
+	  $(PNR) -log $(BUILD)/$*/3_place_global.log flow/common/place_global.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*/3_place_global.log; exit 1; }
+
+.PHONY: $(addsuffix -place_global,$(LEVELS))
+$(addsuffix -place_global,$(LEVELS)): %-place_global: $(BUILD)/%/3_place_global.odb
+
+# detailed placement and timing
+DETAIL_TCL := flow/common/place_detail.tcl flow/common/report_timing.tcl
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/3_place_global.odb FORCE
+	$(call stamp,$@,$(BUILD)/$*/3_place_global.odb $(call sdc_of,$*) $(COMMON_TCL) $(DETAIL_TCL) flow/$*/settings.tcl)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/place.stamp
+	@echo "detailed placement $*"
+	@$(call layout_env,$*) $(PNR) -log $(BUILD)/$*/4_place.log flow/common/place_detail.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*/4_place.log; exit 1; }
+	@grep -h '^timing 4_place' $(BUILD)/$*/4_place.log
+
+.PHONY: $(addsuffix -place,$(LEVELS))
+$(addsuffix -place,$(LEVELS)): %-place: $(BUILD)/%/4_place.odb
+
+# partition abstracts, from an SDC without driving cells, since the model
+# would count the clock port's driver into every arc
+CORNERS := SS TT FF
+
+define abstract_rules
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/4_place.odb $(call sdc_of,$(1)) $(COMMON_TCL) flow/common/abstract.tcl)
+
+$(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
+	@echo "abstract $(1) $$*"
+	@mkdir -p $$(dir $$@)
+	@grep -v set_driving_cell $(call sdc_of,$(1)) > $(BUILD)/$(1)/abstract/$(1)_$$*.sdc
+	@$$(call layout_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/abstract/$(1)_$$*.sdc FLOW_CORNER=$$* \
+	  FLOW_LIBS="$$(call cell_libs,$$*) $$(MACRO_LIBS)" \
+	  $$(PNR) -log $(BUILD)/$(1)/abstract/$(1)_$$*.log flow/common/abstract.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/abstract/$(1)_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_SS.lib
+	@test -f $$@ && touch $$@
+
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+.PHONY: abstracts $(addsuffix -abstract,$(PARTITIONS))
+abstracts: $(addsuffix -abstract,$(PARTITIONS))
+
+# floorplan and scan targets on a placed level
+CHECK_STAGE ?= 4_place
+
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
+	@CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/$(CHECK_STAGE).def CHECK_LEGAL=$(if $(filter 4_place,$(CHECK_STAGE)),1,0) \
+	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$*)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING ODB'
+
+# CI: the tile through global placement with its checks, then the
+# equivalence of that netlist with the RTL
+.PHONY: ci-place ci-equiv
+ci-place:
+	@$(MAKE) --no-print-directory kdt_tile-place_global
+	@$(MAKE) --no-print-directory check-floorplan-kdt_tile CHECK_STAGE=3_place_global
+
+ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
+	@echo "equivalence kdt_tile"
+	@THREADS=$(THREADS) $(EQUIV) kdt_tile $(BUILD)/kdt_tile/3_place_global.v $(BUILD)/kdt_tile/synth/stages \
+	  $(BUILD)/kdt_tile/equiv clk_core rst_core_n=0 -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES)
+
+.PHONY: clean $(addprefix clean-,$(LEVELS))
+clean: $(addprefix clean-,$(LEVELS))
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(BUILD)/$*
+
+# CI and the reset check, where present
+-include flow/ci.mk
+-include tools/reset_x.mk

@@ -1,0 +1,2 @@
+# kdt_rebuild grid
+source flow/common/pdn_partition.tcl

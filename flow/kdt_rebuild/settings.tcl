@@ -1,0 +1,19 @@
+# kdt_rebuild layout settings
+
+# Outline from the first synthesis: 1,800 um2 of placed cells with
+# 5,620 um2 of SRAMs at 54% of the core, 3,570 sites by 264 rows inside a
+# 1.08 um margin
+set die_area {0 0 194.94 73.44}
+set core_area {1.08 1.08 193.86 72.36}
+
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M4
+
+set macro_halo 2.0
+set tap_distance 25
+
+set place_density 0.65
+
+set scan_chains {clk_core 6}
+set scan_chain_limit 600

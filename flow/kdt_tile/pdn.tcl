@@ -1,0 +1,2 @@
+# kdt_tile grid
+source flow/common/pdn_partition.tcl
