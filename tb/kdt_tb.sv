@@ -1,0 +1,1758 @@
+// Self-checking top-level testbench of kdt_top with a brute-force scoreboard
+module kdt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kdt_pkg::*;
+
+  // clocks, resets and ports
+  localparam int FE_OFFSET_PS = 370;
+  localparam int FE_HALF_PS = 1000;
+
+  logic clk_core = 1'b0;
+  logic clk_fe = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fe_n = 1'b1;
+
+  logic q_valid = 1'b0;
+  logic q_ready;
+  logic [Q_W-1:0] q_data = '0;
+  logic r_valid;
+  logic r_ready = 1'b0;
+  logic [R_W-1:0] r_data;
+  logic u_valid = 1'b0;
+  logic u_ready;
+  logic [U_W-1:0] u_data = '0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  kdt_top dut (
+    .clk_core(clk_core),
+    .clk_fe(clk_fe),
+    .rst_core_n(rst_core_n),
+    .rst_fe_n(rst_fe_n),
+    .q_valid(q_valid),
+    .q_ready(q_ready),
+    .q_data(q_data),
+    .r_valid(r_valid),
+    .r_ready(r_ready),
+    .r_data(r_data),
+    .u_valid(u_valid),
+    .u_ready(u_ready),
+    .u_data(u_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  real core_period_ns = 1.25;
+  int core_half_ps = 625;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_half_ps = int'(core_period_ns * 500.0);
+    forever begin
+      #(core_half_ps * 1ps);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The front-end clock starts off the core clock's edge grid, so that no edge of one
+  // ever coincides with an edge of the other.
+  initial begin
+    #(FE_OFFSET_PS * 1ps);
+    forever begin
+      clk_fe = ~clk_fe;
+      #(FE_HALF_PS * 1ps);
+    end
+  end
+
+  // run control
+  string test_name = "random";
+  int seed = 1;
+  int errors = 0;
+  longint core_cycle = 0;
+  bit in_reset_core = 1'b0;
+  bit in_reset_fe = 1'b0;
+  bit checks_on = 1'b0;
+
+  longint total_cycles = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    total_cycles <= total_cycles + 1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, core_cycle, $realtime);
+    $error("%s", message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %s: %s (core cycle %0d)", test_name, message, core_cycle);
+  endfunction
+
+  // random numbers
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    longint span = longint'(high) - longint'(low) + 1;
+    return int'(longint'(low) + longint'(next_random()) % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // points and distances
+  typedef logic [POINT_W-1:0] point_t;
+
+  function automatic point_t make_point(int x, int y, int z);
+    point_t p;
+    p[15:0] = 16'(x);
+    p[31:16] = 16'(y);
+    p[47:32] = 16'(z);
+    return p;
+  endfunction
+
+  function automatic longint squared_distance(point_t a, point_t b);
+    longint dx = longint'($signed(a[15:0])) - longint'($signed(b[15:0]));
+    longint dy = longint'($signed(a[31:16])) - longint'($signed(b[31:16]));
+    longint dz = longint'($signed(a[47:32])) - longint'($signed(b[47:32]));
+    return dx * dx + dy * dy + dz * dz;
+  endfunction
+
+  function automatic string point_text(point_t p);
+    return $sformatf("(%0d, %0d, %0d)", $signed(p[15:0]), $signed(p[31:16]), $signed(p[47:32]));
+  endfunction
+
+  int cell_size = CELL_SIZE_DEFAULT;
+  bit cell_size_known = 1'b1;
+
+  function automatic int tile_of(point_t p);
+    return int'(p[cell_size]) + 2 * int'(p[16 + cell_size]);
+  endfunction
+
+  function automatic point_t random_point(int x_low, int x_high, int y_low, int y_high, int z_low, int z_high);
+    return make_point(random_range(x_low, x_high), random_range(y_low, y_high), random_range(z_low, z_high));
+  endfunction
+
+  // A point in the given tile, drawn from a box and moved by whole cells until it lands there.
+  function automatic point_t random_point_in_tile(int tile, int x_low, int x_high, int y_low, int y_high, int z_low, int z_high);
+    point_t p;
+    int x;
+    int y;
+    p = random_point(x_low, x_high, y_low, y_high, z_low, z_high);
+    x = $signed(p[15:0]);
+    y = $signed(p[31:16]);
+    if (p[cell_size] != 1'(tile & 1)) begin
+      x = (x + (1 << cell_size) <= x_high) ? x + (1 << cell_size) : x - (1 << cell_size);
+    end
+    if (p[16 + cell_size] != 1'(tile >> 1)) begin
+      y = (y + (1 << cell_size) <= y_high) ? y + (1 << cell_size) : y - (1 << cell_size);
+    end
+    return make_point(x, y, $signed(p[47:32]));
+  endfunction
+
+  // scoreboard state
+  typedef struct {
+    logic [3:0] opcode;
+    logic [95:0] payload;
+    bit maybe_dropped;
+    longint sent_cycle;
+  } update_entry_t;
+
+  typedef struct {
+    point_t point;
+    int window_low;
+    longint accepted_cycle;
+  } query_entry_t;
+
+  update_entry_t update_log[$];
+  int confirmed = 0;
+
+  int count_min[point_t];
+  int count_max[point_t];
+  bit uncertain[point_t];
+  bit ever_inserted[point_t];
+  int pending_delete[point_t];
+  int tile_min[TILES];
+  int tile_max[TILES];
+  bit inserted_min = 1'b0;
+  bit inserted_max = 1'b0;
+  point_t live_list[$];
+
+  query_entry_t outstanding[int];
+  bit tag_busy[int];
+  logic [R_W-1:0] finished[int];
+  bit want_result[int];
+  int next_query_tag = 0;
+  int next_status_tag = 0;
+  int status_index[int];
+  logic [31:0] last_counter[12];
+
+  bit strict_refusals = 1'b0;
+  int results_checked = 0;
+  int statuses_checked = 0;
+  int probes_resolved = 0;
+  int results_across_clear = 0;
+  longint last_result_cycle = 0;
+
+  // traffic queues
+  logic [Q_W-1:0] q_fifo[$];
+  logic [U_W-1:0] u_fifo[$];
+  int q_gap_percent = 0;
+  int u_gap_percent = 0;
+  int r_ready_mode = 0;
+  int r_stretch = 0;
+
+  // query port driver
+  bit q_hold = 1'b0;
+  longint q_transfers = 0;
+  longint q_stalls = 0;
+  longint q_idle = 0;
+  longint results_taken = 0;
+
+  always @(posedge clk_core) begin
+    automatic int tag;
+    if (q_valid && !q_ready) q_stalls++;
+    if (!q_valid) q_idle++;
+    if (q_valid && q_ready) begin
+      q_transfers++;
+      tag = int'(q_data[63:48]);
+      outstanding[tag] = '{point: q_data[47:0], window_low: confirmed, accepted_cycle: core_cycle};
+      void'(q_fifo.pop_front());
+      q_hold = 1'b0;
+    end
+    if (!q_hold) begin
+      if (q_fifo.size() > 0 && !chance(q_gap_percent)) begin
+        q_valid <= 1'b1;
+        q_data <= q_fifo[0];
+        q_hold = 1'b1;
+      end else begin
+        q_valid <= 1'b0;
+        q_data <= {16'h0, 48'(next_random())};
+      end
+    end
+  end
+
+  // update port driver
+  bit u_hold = 1'b0;
+  longint u_stalls = 0;
+  longint r_held = 0;
+
+  always @(posedge clk_fe) begin
+    automatic update_entry_t entry;
+    if (u_valid && !u_ready && rst_fe_n && rst_core_n) u_stalls++;
+    if (u_valid && u_ready) begin
+      entry.opcode = u_data[127:124];
+      entry.payload = u_data[95:0];
+      entry.maybe_dropped = 1'b0;
+      entry.sent_cycle = core_cycle;
+      if (entry.opcode == OP_STATUS) begin
+        status_index[int'(u_data[15:0])] = update_log.size();
+      end
+      update_log.push_back(entry);
+      void'(u_fifo.pop_front());
+      u_hold = 1'b0;
+    end
+    if (!u_hold) begin
+      if (u_fifo.size() > 0 && !chance(u_gap_percent)) begin
+        u_valid <= 1'b1;
+        u_data <= u_fifo[0];
+        u_hold = 1'b1;
+      end else begin
+        u_valid <= 1'b0;
+        u_data <= {next_random(), next_random(), next_random(), next_random()};
+      end
+    end
+  end
+
+  // result port: ready pattern and monitor
+  always @(posedge clk_core) begin
+    if (r_valid && r_ready && rst_core_n && checks_on) begin
+      take_result(r_data);
+    end
+    if (r_valid && !r_ready) r_held++;
+    case (r_ready_mode)
+      0: r_ready <= 1'b1;
+      1: r_ready <= chance(70);
+      default: begin
+        // long stretches low, short ones high
+        if (r_stretch > 0) begin
+          r_stretch <= r_stretch - 1;
+        end else begin
+          r_ready <= ~r_ready;
+          r_stretch <= r_ready ? random_range(300, 2500) : random_range(20, 120);
+        end
+      end
+    endcase
+  end
+
+  // port protocol assertions
+  logic r_valid_prev = 1'b0;
+  logic r_ready_prev = 1'b0;
+  logic [R_W-1:0] r_data_prev = '0;
+  logic rst_core_prev = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (checks_on) begin
+      if (!rst_core_n) begin
+        assert (q_ready !== 1'b1) else fail("q_ready high while the core domain is in reset");
+        assert (r_valid !== 1'b1) else fail("r_valid high while the core domain is in reset");
+      end else begin
+        assert (!$isunknown(q_ready) && !$isunknown(r_valid)) else fail("q_ready or r_valid unknown after reset");
+        if (r_valid_prev && !r_ready_prev && rst_core_prev) begin
+          assert (r_valid === 1'b1) else fail("r_valid dropped before the transfer");
+          assert (r_data === r_data_prev) else fail("r_data changed before the transfer");
+        end
+      end
+    end
+    r_valid_prev <= r_valid;
+    r_ready_prev <= r_ready;
+    r_data_prev <= r_data;
+    rst_core_prev <= rst_core_n;
+  end
+
+  logic q_valid_prev = 1'b0;
+  logic q_ready_prev = 1'b0;
+  logic [Q_W-1:0] q_data_prev = '0;
+
+  always @(posedge clk_core) begin
+    if (checks_on && q_valid_prev && !q_ready_prev) begin
+      assert (q_valid && q_data == q_data_prev) else fail("query not held until its transfer");
+    end
+    q_valid_prev <= q_valid;
+    q_ready_prev <= q_ready;
+    q_data_prev <= q_data;
+  end
+
+  logic u_valid_prev = 1'b0;
+  logic u_ready_prev = 1'b0;
+  logic [U_W-1:0] u_data_prev = '0;
+
+  always @(posedge clk_fe) begin
+    if (checks_on) begin
+      if (!rst_core_n || !rst_fe_n) begin
+        assert (u_ready !== 1'b1) else fail("u_ready high while a domain is in reset");
+      end else if (!in_reset_fe && !in_reset_core) begin
+        assert (!$isunknown(u_ready)) else fail("u_ready unknown after reset");
+      end
+      if (u_valid_prev && !u_ready_prev) begin
+        assert (u_valid && u_data == u_data_prev) else fail("update not held until its transfer");
+      end
+    end
+    u_valid_prev <= u_valid;
+    u_ready_prev <= u_ready;
+    u_data_prev <= u_data;
+  end
+
+  // point bookkeeping
+  function automatic void add_count(point_t p, int delta_min, int delta_max);
+    int t = tile_of(p);
+    if (!count_min.exists(p)) begin
+      count_min[p] = 0;
+      count_max[p] = 0;
+    end
+    count_min[p] += delta_min;
+    count_max[p] += delta_max;
+    tile_min[t] += delta_min;
+    tile_max[t] += delta_max;
+    if (count_min[p] != count_max[p]) begin
+      uncertain[p] = 1'b1;
+    end else if (uncertain.exists(p)) begin
+      uncertain.delete(p);
+    end
+    if (count_max[p] == 0) begin
+      count_min.delete(p);
+      count_max.delete(p);
+    end
+  endfunction
+
+  function automatic int min_of(point_t p);
+    return count_min.exists(p) ? count_min[p] : 0;
+  endfunction
+
+  function automatic int max_of(point_t p);
+    return count_max.exists(p) ? count_max[p] : 0;
+  endfunction
+
+  function automatic void clear_map_state(bit certain);
+    if (certain) begin
+      count_min.delete();
+      count_max.delete();
+      uncertain.delete();
+      foreach (tile_min[t]) begin
+        tile_min[t] = 0;
+        tile_max[t] = 0;
+      end
+      inserted_max = 1'b0;
+    end else begin
+      foreach (count_min[p]) begin
+        int t = tile_of(p);
+        tile_min[t] = tile_min[t] - count_min[p];
+        count_min[p] = 0;
+        uncertain[p] = 1'b1;
+      end
+    end
+    inserted_min = 1'b0;
+  endfunction
+
+  // Counters checked at each status: refused_full, refused_depth, ignored_cell_size,
+  // ignored_box, unknown_opcode, delete_miss.
+  int expect_low[6];
+  int expect_high[6];
+
+  function automatic void confirm_through(int index, logic [R_W-1:0] word);
+    int tentative[$];
+    logic [31:0] counter[12];
+    logic [31:0] delta[12];
+    bit cell_size_changed = 1'b0;
+    bit inserted_at_start = inserted_min;
+    int refused;
+    foreach (expect_low[k]) begin
+      expect_low[k] = 0;
+      expect_high[k] = 0;
+    end
+
+    // apply the updates that the status result confirms
+    for (int i = confirmed; i < index; i++) begin
+      update_entry_t e = update_log[i];
+      point_t p = e.payload[47:0];
+      int sure = e.maybe_dropped ? 0 : 1;
+      case (e.opcode)
+        OP_INSERT: begin
+          int t = tile_of(p);
+          ever_inserted[p] = 1'b1;
+          if (tile_min[t] >= LIVE_LIMIT) begin
+            expect_low[0] += sure;
+            expect_high[0]++;
+          end else if (tile_max[t] >= LIVE_LIMIT || e.maybe_dropped) begin
+            if (tile_max[t] >= LIVE_LIMIT) expect_high[0]++;
+            add_count(p, 0, 1);
+            inserted_max = 1'b1;
+          end else begin
+            add_count(p, 1, 1);
+            tentative.push_back(i);
+            inserted_min = 1'b1;
+            inserted_max = 1'b1;
+          end
+        end
+        OP_DELETE: begin
+          if (pending_delete.exists(p)) begin
+            pending_delete[p]--;
+            if (pending_delete[p] <= 0) pending_delete.delete(p);
+          end
+          if (min_of(p) >= 1) begin
+            add_count(p, -1, -sure);
+          end else if (max_of(p) == 0) begin
+            expect_low[5] += sure;
+            expect_high[5]++;
+          end else begin
+            expect_high[5]++;
+            add_count(p, 0, -1);
+          end
+        end
+        OP_BOX_DELETE: begin
+          expect_low[3] += sure;
+          expect_high[3]++;
+        end
+        OP_CELL_SIZE: begin
+          if (!inserted_max && sure == 1) begin
+            cell_size = int'(e.payload[3:0]);
+            cell_size_changed = 1'b1;
+          end else if (inserted_min) begin
+            expect_low[2] += sure;
+            expect_high[2]++;
+          end else begin
+            expect_high[2]++;
+            cell_size_known = 1'b0;
+          end
+        end
+        OP_CLEAR: begin
+          clear_map_state(sure == 1);
+        end
+        OP_NOP, OP_THRESHOLDS, OP_STATUS: begin
+        end
+        default: begin
+          expect_low[4] += sure;
+          expect_high[4]++;
+        end
+      endcase
+    end
+
+    // compare the counters
+    for (int k = 0; k < 12; k++) begin
+      counter[k] = word[16 + 32 * k +: 32];
+      delta[k] = counter[k] - last_counter[k];
+    end
+    refused = int'(delta[0]) + int'(delta[1]);
+    if (int'(delta[0]) < expect_low[0]) begin
+      fail($sformatf("status %0d: refused_full rose by %0d, expected at least %0d", index, delta[0], expect_low[0]));
+    end
+    if (strict_refusals && (delta[1] != 0 || int'(delta[0]) > expect_high[0])) begin
+      fail($sformatf("status %0d: %0d inserts refused as full and %0d by depth, expected %0d and 0",
+                     index, delta[0], delta[1], expect_high[0]));
+    end
+    if (refused > expect_high[0] + tentative.size()) begin
+      fail($sformatf("status %0d: %0d inserts refused, only %0d could be", index, refused,
+                     expect_high[0] + tentative.size()));
+    end else if (refused > expect_high[0] || delta[1] != 0) begin
+      // The depth limit and the free-node count depend on the tree, so each insert that the
+      // scoreboard took as applied may have been refused. Probes settle them later.
+      note($sformatf("status %0d: %0d inserts refused as full and %0d by depth, %0d predicted",
+                     index, delta[0], delta[1], expect_high[0]));
+      foreach (tentative[j]) begin
+        add_count(update_log[tentative[j]].payload[47:0], -1, 0);
+      end
+      inserted_min = inserted_at_start;
+    end
+    for (int k = 2; k < 6; k++) begin
+      if (int'(delta[k]) < expect_low[k] || int'(delta[k]) > expect_high[k]) begin
+        fail($sformatf("status %0d: counter %0d rose by %0d, expected %0d to %0d", index, k, delta[k],
+                       expect_low[k], expect_high[k]));
+      end
+    end
+    if (delta[6] > 32'd1000) begin
+      fail($sformatf("status %0d: jobs_done jumped by %0d", index, delta[6]));
+    end
+    for (int k = 8; k < 12; k++) begin
+      if (delta[k] > 32'd12 * delta[7] + 32'd12) begin
+        fail($sformatf("status %0d: visits_%0d rose by %0d in %0d cycles", index, k - 8, delta[k], delta[7]));
+      end
+    end
+    if (word[403:400] != 4'(SEARCH_SLOTS)) begin
+      fail($sformatf("status %0d: SEARCH_SLOTS field %0d", index, word[403:400]));
+    end
+    if (cell_size_known && int'(word[407:404]) != cell_size) begin
+      fail($sformatf("status %0d: cell size field %0d, expected %0d", index, word[407:404], cell_size));
+    end
+    if (!cell_size_known) begin
+      cell_size = int'(word[407:404]);
+      cell_size_known = 1'b1;
+    end
+    if (word[415:408] != 8'h0) begin
+      fail($sformatf("status %0d: bits [415:408] are %0h", index, word[415:408]));
+    end
+    if (cell_size_changed) begin
+      note($sformatf("cell size %0d", cell_size));
+    end
+    last_counter = counter;
+    confirmed = index + 1;
+    statuses_checked++;
+  endfunction
+
+  // status results arrive at r_*; each confirms the updates before it
+  function automatic void take_status(int tag, logic [R_W-1:0] word);
+    int index = status_index[tag];
+    logic [31:0] cycles = word[16 + 32 * 7 +: 32];
+    status_index.delete(tag);
+    tag_busy.delete(tag);
+    if (index < confirmed) begin
+      note($sformatf("status %0d arrived after a later one", index));
+      if (want_result.exists(tag)) finished[tag] = word;
+      return;
+    end
+    if (longint'(cycles) > core_cycle + 16) begin
+      fail($sformatf("status %0d: cycles %0d, but only %0d core cycles since reset", index, cycles, core_cycle));
+    end
+    if (longint'(cycles) + 32 < update_log[index].sent_cycle) begin
+      fail($sformatf("status %0d: cycles %0d, sent at cycle %0d", index, cycles, update_log[index].sent_cycle));
+    end
+    confirm_through(index, word);
+    if (want_result.exists(tag)) begin
+      finished[tag] = word;
+    end
+  endfunction
+
+  // inserts before the latest clear seen by a result, kept between results
+  int before_clear[point_t];
+  int before_clear_end = -1;
+
+  // query results: the five nearest of some S, with the points live throughout the query
+  // in S and S within the points live at some time
+  function automatic void check_result(int tag, logic [R_W-1:0] word);
+    query_entry_t q = outstanding[tag];
+    int high = update_log.size();
+    int extra_up[point_t];
+    int extra_down[point_t];
+    int result_count[point_t];
+    bit clear_in_window = 1'b0;
+    int last_clear = 0;
+    int after_clear[point_t];
+    bit all_after = 1'b1;
+    bit all_before = 1'b1;
+    int present = 0;
+    longint exact[NEIGHBORS];
+    longint fifth;
+    string where;
+
+    outstanding.delete(tag);
+    tag_busy.delete(tag);
+    where = $sformatf("query %0h at %s", tag, point_text(q.point));
+
+    // updates that may have been applied during the query
+    for (int i = q.window_low; i < high; i++) begin
+      point_t p = update_log[i].payload[47:0];
+      if (update_log[i].opcode == OP_CLEAR) begin
+        clear_in_window = 1'b1;
+        last_clear = i;
+        after_clear.delete();
+      end
+      if (update_log[i].opcode == OP_INSERT) begin
+        after_clear[p] = (after_clear.exists(p) ? after_clear[p] : 0) + 1;
+        if (i < confirmed) extra_down[p] = (extra_down.exists(p) ? extra_down[p] : 0) + 1;
+        else extra_up[p] = (extra_up.exists(p) ? extra_up[p] : 0) + 1;
+      end
+      if (update_log[i].opcode == OP_DELETE) begin
+        if (i < confirmed) extra_up[p] = (extra_up.exists(p) ? extra_up[p] : 0) + 1;
+        else extra_down[p] = (extra_down.exists(p) ? extra_down[p] : 0) + 1;
+      end
+    end
+
+    // form of each neighbor
+    for (int i = 0; i < NEIGHBORS; i++) begin
+      point_t p = word[16 + 80 * i +: 48];
+      logic [31:0] shown = word[16 + 80 * i + 48 +: 32];
+      if ($isunknown(word[16 + 80 * i +: 80])) begin
+        fail($sformatf("%s: neighbor %0d is unknown", where, i));
+        return;
+      end
+      if (shown == 32'hFFFF_FFFF) begin
+        if (p != '0) fail($sformatf("%s: missing neighbor %0d has point %s", where, i, point_text(p)));
+        continue;
+      end
+      if (present != i) begin
+        fail($sformatf("%s: neighbor %0d follows a missing one", where, i));
+        return;
+      end
+      exact[i] = squared_distance(p, q.point);
+      if (shown != ((exact[i] > 64'hFFFF_FFFE) ? 32'hFFFF_FFFE : 32'(exact[i]))) begin
+        fail($sformatf("%s: neighbor %0d %s has distance %0d, exact %0d", where, i, point_text(p), shown, exact[i]));
+      end
+      if (i > 0 && exact[i] < exact[i - 1]) begin
+        fail($sformatf("%s: neighbor %0d is nearer than neighbor %0d", where, i, i - 1));
+      end
+      result_count[p] = (result_count.exists(p) ? result_count[p] : 0) + 1;
+      present++;
+    end
+    fifth = (present == NEIGHBORS) ? exact[NEIGHBORS - 1] : 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // every returned point was live at some time
+    foreach (result_count[p]) begin
+      int bound = max_of(p) + (extra_up.exists(p) ? extra_up[p] : 0);
+      if (!clear_in_window && result_count[p] > bound) begin
+        fail($sformatf("%s: returned %s %0d times, at most %0d live", where, point_text(p), result_count[p], bound));
+      end
+    end
+
+    // A clear waits for the dispatched queries and the queued ones then run on the new map,
+    // so a result holds points from one side of the last clear only.
+    if (clear_in_window) begin
+      if (before_clear_end != last_clear) begin
+        before_clear.delete();
+        for (int i = 0; i < last_clear; i++) begin
+          if (update_log[i].opcode == OP_INSERT) begin
+            point_t p = update_log[i].payload[47:0];
+            before_clear[p] = (before_clear.exists(p) ? before_clear[p] : 0) + 1;
+          end
+        end
+        before_clear_end = last_clear;
+      end
+      foreach (result_count[p]) begin
+        if (!after_clear.exists(p) || after_clear[p] < result_count[p]) all_after = 1'b0;
+        if (!before_clear.exists(p) || before_clear[p] < result_count[p]) all_before = 1'b0;
+      end
+      if (!all_after && !all_before) fail($sformatf("%s: result mixes points from both sides of a clear", where));
+      results_across_clear++;
+    end
+
+    // no point live throughout is missed
+    if (!clear_in_window) begin
+      foreach (count_min[p]) begin
+        int must = count_min[p] - (extra_down.exists(p) ? extra_down[p] : 0);
+        if (must > 0 && squared_distance(p, q.point) < fifth) begin
+          int got = result_count.exists(p) ? result_count[p] : 0;
+          if (got < must) begin
+            fail($sformatf("%s: missed %s at %0d (fifth %0d, %0d present)", where, point_text(p),
+                           squared_distance(p, q.point), fifth, present));
+          end
+        end
+      end
+    end
+
+    // settle uncertain points once nothing is in flight
+    if (q.window_low == high && high == confirmed && uncertain.size() > 0) begin
+      point_t settled[$];
+      foreach (uncertain[p]) begin
+        if (squared_distance(p, q.point) < fifth) settled.push_back(p);
+      end
+      foreach (settled[j]) begin
+        point_t p = settled[j];
+        int got = result_count.exists(p) ? result_count[p] : 0;
+        if (got < min_of(p) || got > max_of(p)) begin
+          fail($sformatf("%s: %s returned %0d times, expected %0d to %0d", where, point_text(p), got, min_of(p), max_of(p)));
+        end else begin
+          add_count(p, got - min_of(p), got - max_of(p));
+          probes_resolved++;
+        end
+      end
+    end
+    results_checked++;
+  endfunction
+
+  function automatic void take_result(logic [R_W-1:0] word);
+    int tag = int'(word[15:0]);
+    last_result_cycle = core_cycle;
+    results_taken++;
+    if ($isunknown(word[15:0])) begin
+      fail("result with an unknown tag value");
+    end else if (status_index.exists(tag)) begin
+      take_status(tag, word);
+    end else if (outstanding.exists(tag)) begin
+      check_result(tag, word);
+      if (want_result.exists(tag)) finished[tag] = word;
+    end else begin
+      fail($sformatf("result with tag %0h that no query or status is waiting for", tag));
+    end
+  endfunction
+
+  // stimulus tasks
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  function automatic int new_query_tag();
+    int tag;
+    do begin
+      tag = next_query_tag;
+      next_query_tag = (next_query_tag + 1) & 16'h7FFF;
+    end while (tag_busy.exists(tag));
+    tag_busy[tag] = 1'b1;
+    return tag;
+  endfunction
+
+  function automatic int query(point_t p);
+    int tag = new_query_tag();
+    q_fifo.push_back({16'(tag), p});
+    return tag;
+  endfunction
+
+  task automatic query_wait(point_t p, output logic [R_W-1:0] word);
+    int tag = query(p);
+    want_result[tag] = 1'b1;
+    while (!finished.exists(tag)) @(posedge clk_core);
+    word = finished[tag];
+    finished.delete(tag);
+    want_result.delete(tag);
+  endtask
+
+  function automatic void send_update(logic [3:0] opcode, logic [95:0] payload, int used_bits);
+    logic [123:0] filler = {next_random(), next_random(), next_random(), next_random()};
+    logic [123:0] word = filler;
+    for (int b = 0; b < used_bits; b++) word[b] = payload[b];
+    u_fifo.push_back({opcode, word});
+  endfunction
+
+  function automatic void insert(point_t p);
+    send_update(OP_INSERT, 96'(p), POINT_W);
+    live_list.push_back(p);
+  endfunction
+
+  function automatic void delete_point(point_t p);
+    send_update(OP_DELETE, 96'(p), POINT_W);
+    pending_delete[p] = (pending_delete.exists(p) ? pending_delete[p] : 0) + 1;
+  endfunction
+
+  // A live point that is certain to be in the map once the deletes already sent are applied.
+  function automatic bit pick_live(output point_t p);
+    for (int tries = 0; tries < 64 && live_list.size() > 0; tries++) begin
+      int i = random_range(0, live_list.size() - 1);
+      point_t c = live_list[i];
+      if (min_of(c) - (pending_delete.exists(c) ? pending_delete[c] : 0) >= 1) begin
+        p = c;
+        return 1'b1;
+      end
+      if (max_of(c) == 0 && ever_inserted.exists(c)) begin
+        live_list[i] = live_list[live_list.size() - 1];
+        void'(live_list.pop_back());
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int send_status();
+    int tag = 16'h8000 | next_status_tag;
+    next_status_tag = (next_status_tag + 1) & 16'h7FFF;
+    tag_busy[tag] = 1'b1;
+    send_update(OP_STATUS, 96'(tag), TAG_W);
+    return tag;
+  endfunction
+
+  // Send a status packet and wait until its result has confirmed every earlier update.
+  task automatic sync(output logic [R_W-1:0] word);
+    int tag = send_status();
+    want_result[tag] = 1'b1;
+    while (!finished.exists(tag)) @(posedge clk_core);
+    word = finished[tag];
+    finished.delete(tag);
+    want_result.delete(tag);
+  endtask
+
+  task automatic sync_quiet();
+    logic [R_W-1:0] word;
+    sync(word);
+  endtask
+
+  task automatic wait_queries();
+    while (q_fifo.size() > 0 || outstanding.size() > 0) @(posedge clk_core);
+  endtask
+
+  task automatic wait_updates_sent();
+    while (u_fifo.size() > 0 || u_valid) @(posedge clk_fe);
+  endtask
+
+  // Query every uncertain point with nothing in flight, so that its count becomes known.
+  task automatic settle();
+    point_t probes[$];
+    logic [R_W-1:0] word;
+    sync_quiet();
+    foreach (uncertain[p]) probes.push_back(p);
+    foreach (probes[i]) begin
+      query_wait(probes[i], word);
+    end
+    if (uncertain.size() > 0) begin
+      note($sformatf("%0d points still uncertain after probes", uncertain.size()));
+    end
+  endtask
+
+  function automatic int counter_of(logic [R_W-1:0] word, int k);
+    return int'(word[16 + 32 * k +: 32]);
+  endfunction
+
+  // background query traffic
+  bit traffic_on = 1'b0;
+  int traffic_depth = 48;
+  int traffic_kind = 0;
+  int traffic_tile = 0;
+  int region_x = 0;
+  int region_y = 0;
+  int region_half = 3000;
+
+  function automatic point_t traffic_point();
+    int corner_x;
+    int corner_y;
+    case (traffic_kind)
+      1: begin
+        // near a cell corner, so that the search visits every tile
+        corner_x = (random_range(-3, 3)) << cell_size;
+        corner_y = (random_range(-3, 3)) << cell_size;
+        return random_point(corner_x - 48, corner_x + 48, corner_y - 48, corner_y + 48, -200, 200);
+      end
+      2: begin
+        return random_point_in_tile(traffic_tile, region_x - region_half, region_x + region_half - 1,
+                                    region_y - region_half, region_y + region_half - 1, -300, 300);
+      end
+      3: begin
+        return make_point(256 * random_range(-9, 8) + random_range(-1, 1) * 128, 256 * random_range(-9, 8), 256 * random_range(-1, 3));
+      end
+      default: begin
+        return random_point(region_x - region_half, region_x + region_half - 1, region_y - region_half,
+                            region_y + region_half - 1, -300, 300);
+      end
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      while (traffic_on && q_fifo.size() < traffic_depth && outstanding.size() + q_fifo.size() < 30000) begin
+        void'(query(traffic_point()));
+      end
+    end
+  end
+
+  // resets
+  function automatic void reset_core_model();
+    foreach (outstanding[tag]) tag_busy.delete(tag);
+    outstanding.delete();
+    foreach (status_index[tag]) tag_busy.delete(tag);
+    status_index.delete();
+    finished.delete();
+    update_log.delete();
+    before_clear.delete();
+    before_clear_end = -1;
+    confirmed = 0;
+    count_min.delete();
+    count_max.delete();
+    uncertain.delete();
+    pending_delete.delete();
+    live_list.delete();
+    foreach (tile_min[t]) begin
+      tile_min[t] = 0;
+      tile_max[t] = 0;
+    end
+    inserted_min = 1'b0;
+    inserted_max = 1'b0;
+    cell_size = CELL_SIZE_DEFAULT;
+    cell_size_known = 1'b1;
+    foreach (last_counter[k]) last_counter[k] = '0;
+  endfunction
+
+  function automatic void reset_fe_model();
+    // Queued updates are dropped, but one that already left the queue is applied.
+    for (int i = confirmed; i < update_log.size(); i++) update_log[i].maybe_dropped = 1'b1;
+  endfunction
+
+  // A reset time that lies on no clock edge, so that no race decides the outcome.
+  function automatic longint off_grid(longint t_ps);
+    while (t_ps % core_half_ps == 0 || (t_ps - FE_OFFSET_PS) % FE_HALF_PS == 0) t_ps += 7;
+    return t_ps;
+  endfunction
+
+  task automatic wait_until_ps(longint t_ps);
+    longint now_ps = longint'($realtime * 1000.0);
+    if (t_ps > now_ps) #((t_ps - now_ps) * 1ps);
+  endtask
+
+  // Hold a reset for length_ps and check that its ports come back within a bound.
+  int log_size_at_reset = 0;
+
+  task automatic pulse_reset(bit core, bit fe, longint length_ps);
+    longint start_ps = off_grid(longint'($realtime * 1000.0) + 1);
+    wait_until_ps(start_ps);
+    log_size_at_reset = update_log.size();
+    if (core) begin
+      rst_core_n = 1'b0;
+      in_reset_core = 1'b1;
+      reset_core_model();
+    end
+    if (fe) begin
+      rst_fe_n = 1'b0;
+      in_reset_fe = 1'b1;
+    end
+    if (fe && !core) reset_fe_model();
+    wait_until_ps(off_grid(start_ps + length_ps));
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    if (core) begin
+      core_cycle = 0;
+      last_result_cycle = 0;
+    end
+    fork
+      begin
+        int waited = 0;
+        while (core && q_ready !== 1'b1 && waited < 64) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (core && q_ready !== 1'b1) fail("q_ready not up 64 core cycles after the core reset");
+        if (core) note($sformatf("q_ready up %0d core cycles after the reset", waited));
+        in_reset_core = 1'b0;
+      end
+      begin
+        int waited = 0;
+        while (u_ready !== 1'b1 && waited < 48) begin
+          @(posedge clk_fe);
+          waited++;
+        end
+        if (u_ready !== 1'b1) fail("u_ready not up 48 front-end cycles after reset");
+        note($sformatf("u_ready up %0d front-end cycles after the reset", waited));
+        in_reset_fe = 1'b0;
+      end
+    join
+  endtask
+
+  // figures and the workload window
+  function automatic longint visits_of(logic [R_W-1:0] word);
+    longint total = 0;
+    for (int k = 8; k < 12; k++) total += longint'(word[16 + 32 * k +: 32]);
+    return total;
+  endfunction
+
+  // shared steps of the runs
+  function automatic void covers(string findings);
+    $display("COVERS %s: review findings %s", test_name, findings);
+  endfunction
+
+  function automatic void set_thresholds(int balance, int deleted);
+    send_update(OP_THRESHOLDS, 96'({4'(deleted), 4'(balance)}), 8);
+  endfunction
+
+  function automatic void set_cell_size(int size);
+    send_update(OP_CELL_SIZE, 96'(size), 4);
+  endfunction
+
+  // A status follows each clear, so that queries soon stop counting it as in flight.
+  function automatic void clear_map();
+    send_update(OP_CLEAR, '0, 0);
+    void'(send_status());
+  endfunction
+
+  // Keep the update queue from growing without bound while a run streams updates.
+  task automatic throttle(int limit);
+    while (u_fifo.size() > limit) @(posedge clk_fe);
+  endtask
+
+  task automatic fill(int count, int half, int z_half);
+    for (int i = 0; i < count; i++) begin
+      insert(random_point(region_x - half, region_x + half - 1, region_y - half, region_y + half - 1, -z_half, z_half));
+      if (i % 64 == 63) void'(send_status());
+      throttle(32);
+    end
+  endtask
+
+  task automatic fill_tile(int tile, int count, int half);
+    for (int i = 0; i < count; i++) begin
+      insert(random_point_in_tile(tile, region_x - half, region_x + half - 1, region_y - half, region_y + half - 1, -300, 300));
+      if (i % 64 == 63) void'(send_status());
+      throttle(32);
+    end
+  endtask
+
+  // Poll status words until jobs_done passes a value; returns the last word.
+  task automatic wait_jobs(int above, int interval, int limit, output logic [R_W-1:0] word);
+    int polls = 0;
+    sync(word);
+    while (counter_of(word, 6) <= above && polls < limit) begin
+      wait_core(interval);
+      sync(word);
+      polls++;
+    end
+  endtask
+
+  // Wait until jobs_done holds still over an interval, so that no job is left running.
+  task automatic wait_jobs_idle(int interval, output logic [R_W-1:0] word);
+    logic [R_W-1:0] later;
+    sync(word);
+    for (int polls = 0; polls < 20; polls++) begin
+      wait_core(interval);
+      sync(later);
+      if (counter_of(later, 6) == counter_of(word, 6)) break;
+      word = later;
+    end
+    word = later;
+  endtask
+
+  function automatic point_t absent_point();
+    point_t p;
+    do p = random_point(-20000, 20000, -20000, 20000, 5000, 9000);
+    while (max_of(p) != 0 || pending_delete.exists(p));
+    return p;
+  endfunction
+
+  function automatic void check_all_missing(logic [R_W-1:0] word, int present, string what);
+    for (int i = present; i < NEIGHBORS; i++) begin
+      if (word[16 + 80 * i + 48 +: 32] != 32'hFFFF_FFFF) fail($sformatf("%s: neighbor %0d should be missing", what, i));
+    end
+    for (int i = 0; i < present; i++) begin
+      if (word[16 + 80 * i + 48 +: 32] == 32'hFFFF_FFFF) fail($sformatf("%s: neighbor %0d should be present", what, i));
+    end
+  endfunction
+
+  // random mix of searches, inserts and deletes
+  task automatic test_random();
+    point_t p;
+    covers("none alone; every result and status word is checked");
+    region_half = 3000;
+    traffic_on = 1'b1;
+    traffic_depth = 16;
+    r_ready_mode = 1;
+    q_gap_percent = 10;
+    u_gap_percent = 20;
+    fill(400, 3000, 300);
+    for (int step = 0; step < 1000; step++) begin
+      int choice = random_range(0, 99);
+      if (choice < 45) begin
+        if (chance(10) && pick_live(p)) insert(p);
+        else insert(random_point(-3000, 2999, -3000, 2999, -300, 300));
+      end else if (choice < 80) begin
+        if (pick_live(p)) delete_point(p);
+      end else if (choice < 84) begin
+        delete_point(absent_point());
+      end else if (choice < 90) begin
+        void'(send_status());
+      end else if (choice < 92) begin
+        set_thresholds(random_range(9, 14), random_range(5, 12));
+      end else begin
+        wait_core(random_range(1, 60));
+      end
+      throttle(48);
+    end
+    traffic_on = 1'b0;
+  endtask
+
+  // rebuild jobs under search traffic
+  task automatic test_rebuild();
+    logic [R_W-1:0] word;
+    point_t p;
+    int jobs;
+    covers("1 (stale, repeated and nested rebuild requests, clear between swap and release)");
+    region_half = 4096;
+    traffic_on = 1'b1;
+    traffic_depth = 32;
+
+    // tile 2 is left unbalanced while a job runs in tile 1
+    fill(300, 4096, 300);
+    sync(word);
+    set_thresholds(8, 8);
+    insert(random_point_in_tile(1, -4096, 4095, -4096, 4095, -300, 300));
+    for (int i = 0; i < 12; i++) begin
+      insert(random_point_in_tile(2, 1024, 2047, 1024, 2047, -300, 300));
+    end
+    for (int i = 0; i < 12; i++) begin
+      if (pick_live(p) && tile_of(p) == 2) delete_point(p);
+      insert(random_point_in_tile(2, -4096, 4095, -4096, 4095, -300, 300));
+    end
+    set_thresholds(11, 8);
+    wait_jobs(counter_of(word, 6) + 1, 200, 400, word);
+    note($sformatf("jobs_done %0d after the unbalanced phase", counter_of(word, 6)));
+
+    // nested deleted-heavy subtrees in tile 3
+    set_thresholds(15, 4);
+    fill_tile(3, 150, 4096);
+    sync(word);
+    foreach (live_list[i]) begin
+      p = live_list[i];
+      if (tile_of(p) == 3 && $signed(p[15:0]) > 0 && $signed(p[31:16]) > 0 && chance(70)
+          && min_of(p) - (pending_delete.exists(p) ? pending_delete[p] : 0) >= 1) begin
+        delete_point(p);
+      end
+      throttle(32);
+    end
+    foreach (live_list[i]) begin
+      p = live_list[i];
+      if (tile_of(p) == 3 && chance(40) && min_of(p) - (pending_delete.exists(p) ? pending_delete[p] : 0) >= 1) begin
+        delete_point(p);
+      end
+      throttle(32);
+    end
+    set_thresholds(11, 8);
+    wait_jobs(counter_of(word, 6), 200, 200, word);
+
+    // clear right after a swap, while searches in the old copy hold the release back
+    for (int trial = 0; trial < 2; trial++) begin
+      clear_map();
+      fill_tile(0, 100 + 60 * trial, 4096);
+      fill(60, 4096, 300);
+      wait_jobs_idle(1000, word);
+      traffic_kind = 2;
+      traffic_tile = 0;
+      traffic_depth = 64;
+      wait_core(200);
+      jobs = counter_of(word, 6);
+      set_thresholds(8, 8);
+      insert(random_point_in_tile(0, -4096, 4095, -4096, 4095, -300, 300));
+      wait_jobs(jobs, 8, 400, word);
+      clear_map();
+      set_thresholds(11, 8);
+      fill(60, 4096, 300);
+      traffic_kind = 0;
+      sync(word);
+      wait_core(500);
+      note($sformatf("clear trial %0d after jobs_done %0d", trial, counter_of(word, 6)));
+    end
+    traffic_on = 1'b0;
+  endtask
+
+  // coarse grid with shared coordinates and duplicate points
+  function automatic point_t grid_point();
+    return make_point(256 * random_range(-8, 7), 256 * random_range(-8, 7), 256 * random_range(0, 2));
+  endfunction
+
+  task automatic test_grid();
+    logic [R_W-1:0] word;
+    point_t p;
+    int jobs;
+    covers("3 (equal coordinates on both sides of a split, deletes after rebuilds)");
+    traffic_on = 1'b1;
+    traffic_kind = 3;
+    traffic_depth = 24;
+    for (int i = 0; i < 420; i++) begin
+      p = grid_point();
+      if (max_of(p) + 2 < 4 || chance(50)) insert(p);
+      throttle(32);
+    end
+    sync(word);
+    jobs = counter_of(word, 6);
+    set_thresholds(9, 6);
+    for (int i = 0; i < 100; i++) begin
+      p = grid_point();
+      if (max_of(p) < 3) insert(p);
+      throttle(32);
+    end
+    wait_jobs(jobs + 3, 200, 300, word);
+    note($sformatf("jobs_done %0d before the deletes", counter_of(word, 6)));
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 120; i++) begin
+        if (pick_live(p)) delete_point(p);
+        if (chance(10)) delete_point(make_point(256 * random_range(-8, 7) + 128, 256 * random_range(-8, 7), 0));
+        if (chance(20)) insert(grid_point());
+        throttle(32);
+      end
+      sync(word);
+      wait_jobs(counter_of(word, 6), 200, 100, word);
+    end
+    set_thresholds(11, 8);
+    traffic_on = 1'b0;
+  endtask
+
+  // one tile filled to its cap, and inserts held behind a rebuild above 518 nodes
+  task automatic test_capacity();
+    logic [R_W-1:0] word;
+    int jobs;
+    int refused_before;
+    covers("2 (one tile filled to 768 by skewed inserts), 8 (inserts queued during a rebuild above 518 nodes)");
+    // Tile 0 takes 800 skewed inserts and tile 1 takes 600 in between, both by the 64-unit
+    // cells of c = 6, so that a design that ignored the cell size would spread them.
+    set_cell_size(6);
+    sync(word);
+    traffic_on = 1'b1;
+    region_half = 2048;
+    traffic_depth = 16;
+    for (int i = 0; i < 800; i++) begin
+      if (chance(80)) insert(random_point_in_tile(0, 1024, 2047, -2048, 2047, -300, 300));
+      else insert(random_point_in_tile(0, -2048, 1023, -2048, 2047, -300, 300));
+      if (i % 4 != 3) insert(random_point_in_tile(1, -2048, 2047, -2048, 2047, -300, 300));
+      if (i % 32 == 31) void'(send_status());
+      throttle(32);
+    end
+    sync(word);
+    if (counter_of(word, 0) < 32) fail($sformatf("refused_full is %0d after 800 inserts into one tile", counter_of(word, 0)));
+    note($sformatf("tile 0 holds %0d to %0d points and tile 1 %0d, refused_full %0d, refused_depth %0d", tile_min[0],
+                   tile_max[0], tile_min[1], counter_of(word, 0), counter_of(word, 1)));
+
+    // a job in tile 1 above 518 nodes, with inserts queued behind it
+    wait_jobs_idle(1000, word);
+    jobs = counter_of(word, 6);
+    refused_before = counter_of(word, 0) + counter_of(word, 1);
+    strict_refusals = 1'b1;
+    set_thresholds(8, 8);
+    insert(random_point_in_tile(1, -2048, 2047, -2048, 2047, -300, 300));
+    set_thresholds(11, 8);
+    for (int i = 0; i < 60; i++) insert(random_point_in_tile(1, -2048, 2047, -2048, 2047, -300, 300));
+    sync(word);
+    if (counter_of(word, 6) <= jobs) note("no job swapped while the inserts were held");
+    if (counter_of(word, 0) + counter_of(word, 1) != refused_before) fail("inserts held behind a rebuild were refused");
+    note($sformatf("tile 1 holds %0d points after %0d jobs", tile_min[1], counter_of(word, 6) - jobs));
+    strict_refusals = 1'b0;
+    traffic_on = 1'b0;
+  endtask
+
+  // back-pressure on every port with searches that cross cell corners
+  task automatic test_stress();
+    point_t p;
+    covers("4 (no deadlock and no lost result with r_ready low for long stretches and every query near a cell corner)");
+    region_half = 3072;
+    fill(600, 3072, 200);
+    sync_quiet();
+    traffic_on = 1'b1;
+    traffic_kind = 1;
+    traffic_depth = 200;
+    r_ready_mode = 2;
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int i = 0; i < 200; i++) begin
+        if (chance(60)) insert(random_point(-3072, 3071, -3072, 3071, -200, 200));
+        else if (pick_live(p)) delete_point(p);
+      end
+      void'(send_status());
+      wait_core(6000);
+    end
+    r_ready_mode = 1;
+    wait_core(4000);
+    traffic_on = 1'b0;
+    r_ready_mode = 0;
+  endtask
+
+  // a window that drifts with the vehicle
+  task automatic test_drift();
+    logic [R_W-1:0] word;
+    point_t p;
+    int total;
+    covers("5 (a drifting window spreads over all tiles and no insert is refused below capacity)");
+    strict_refusals = 1'b1;
+    // The window starts far from the origin, so that a fixed split of the plane would put
+    // all of it into one tile and refuse inserts past 768.
+    region_x = 6000;
+    region_y = 6000;
+    region_half = 1600;
+    traffic_on = 1'b1;
+    traffic_depth = 24;
+    fill(800, 1600, 300);
+    for (int step = 0; step < 3; step++) begin
+      region_x += 300;
+      region_y += 200;
+      foreach (live_list[i]) begin
+        p = live_list[i];
+        if (($signed(p[15:0]) < region_x - region_half || $signed(p[31:16]) < region_y - region_half)
+            && min_of(p) - (pending_delete.exists(p) ? pending_delete[p] : 0) >= 1) begin
+          delete_point(p);
+          throttle(32);
+        end
+      end
+      repeat (80) begin
+        insert(random_point(region_x + region_half - 400, region_x + region_half - 1, region_y - region_half,
+                            region_y + region_half - 1, -300, 300));
+        throttle(32);
+      end
+      void'(send_status());
+    end
+    sync(word);
+    total = tile_min[0] + tile_min[1] + tile_min[2] + tile_min[3];
+    note($sformatf("tiles hold %0d %0d %0d %0d points", tile_min[0], tile_min[1], tile_min[2], tile_min[3]));
+    foreach (tile_min[t]) begin
+      if (tile_min[t] * 8 < total) fail($sformatf("tile %0d holds %0d of %0d points", t, tile_min[t], total));
+    end
+    traffic_on = 1'b0;
+    strict_refusals = 1'b0;
+  endtask
+
+  // Queries in runs for one home tile at a time, longer than one ring.
+  task automatic azimuth_runs(int runs, int length, output longint visits, output longint cycles);
+    logic [R_W-1:0] first;
+    logic [R_W-1:0] last;
+    sync(first);
+    for (int run = 0; run < runs; run++) begin
+      repeat (length) begin
+        void'(query(random_point_in_tile(run % TILES, region_x - region_half, region_x + region_half - 1,
+                                         region_y - region_half, region_y + region_half - 1, -300, 300)));
+      end
+      while (q_fifo.size() > length / 2) @(posedge clk_core);
+    end
+    sync(last);
+    visits = visits_of(last) - visits_of(first);
+    cycles = longint'(counter_of(last, 7)) - longint'(counter_of(first, 7));
+  endtask
+
+  task automatic test_azimuth();
+    longint visits;
+    longint cycles;
+    covers("9 (azimuth-ordered query runs for one tile at a time)");
+    region_half = 3072;
+    fill(1000, 3072, 300);
+    sync_quiet();
+    azimuth_runs(16, 48, visits, cycles);
+    wait_queries();
+    $display("azimuth runs: %0d visits in %0d cycles, %0d per 1000 cycles", visits, cycles,
+             cycles > 0 ? 1000 * visits / cycles : 0);
+  endtask
+
+  // limits
+  task automatic test_limits();
+    logic [R_W-1:0] word;
+    logic [R_W-1:0] status_word;
+    point_t p;
+    int depth_before;
+    int miss_before;
+    covers("7 (far query across the map), 3 (identical points on one path, deleted copy by copy)");
+
+    // empty map, then fewer than five
+    query_wait(make_point(10, 20, 30), word);
+    check_all_missing(word, 0, "empty map");
+    insert(make_point(100, 0, 0));
+    insert(make_point(0, 200, 0));
+    insert(make_point(0, 0, -300));
+    sync_quiet();
+    query_wait(make_point(0, 0, 0), word);
+    check_all_missing(word, 3, "three points");
+
+    // equal distances, and ties for the fifth place
+    insert(make_point(540, 500, 0));
+    insert(make_point(460, 500, 0));
+    insert(make_point(500, 540, 0));
+    insert(make_point(500, 460, 0));
+    insert(make_point(500, 500, 40));
+    insert(make_point(500, 500, -40));
+    sync_quiet();
+    query_wait(make_point(500, 500, 0), word);
+    for (int i = 0; i < NEIGHBORS; i++) begin
+      if (word[16 + 80 * i + 48 +: 32] != 32'd1600) fail("equal distances: each of the five should be at 1600");
+    end
+
+    // points on the region split at c = 10
+    for (int dx = -2; dx <= 1; dx++) begin
+      for (int dy = -2; dy <= 1; dy++) begin
+        insert(make_point(1024 + dx, -1024 + dy, 7));
+        insert(make_point(dx, dy, 9));
+      end
+    end
+    sync_quiet();
+    for (int dx = -3; dx <= 2; dx++) begin
+      query_wait(make_point(1024 + dx, -1024 - dx, 8), word);
+      query_wait(make_point(dx, -dx, 8), word);
+    end
+
+    // the far query: the only points lie in another tile's region 4.6e9 away
+    clear_map();
+    for (int i = 0; i < 10; i++) insert(make_point(30000 + i % 3, 30000 + i / 3, 0));
+    sync_quiet();
+    query_wait(make_point(-32000, -32000, 0), word);
+    check_all_missing(word, 5, "far query");
+    for (int i = 0; i < NEIGHBORS; i++) begin
+      if (word[16 + 80 * i + 48 +: 32] != 32'hFFFF_FFFE) fail("far query: distances should saturate at 0xFFFFFFFE");
+    end
+
+    // extreme coordinates
+    insert(make_point(-32768, -32768, -32768));
+    insert(make_point(32767, 32767, 32767));
+    sync_quiet();
+    query_wait(make_point(-32768, -32768, -32768), word);
+    query_wait(make_point(32767, -32768, 0), word);
+
+    // maximum depth: identical points form one chain, so copies 19 and 20 are refused
+    clear_map();
+    sync(status_word);
+    depth_before = counter_of(status_word, 1);
+    p = make_point(100, 100, 100);
+    repeat (MAX_DEPTH + 2) insert(p);
+    sync(status_word);
+    if (counter_of(status_word, 1) - depth_before != 2) begin
+      fail($sformatf("maximum depth: %0d of %0d identical inserts refused by depth, expected 2",
+                     counter_of(status_word, 1) - depth_before, MAX_DEPTH + 2));
+    end
+    add_count(p, MAX_DEPTH - min_of(p), MAX_DEPTH - max_of(p));
+    query_wait(p, word);
+    query_wait(make_point(101, 100, 100), word);
+    miss_before = counter_of(status_word, 5);
+    repeat (MAX_DEPTH + 1) delete_point(p);
+    sync(status_word);
+    if (counter_of(status_word, 5) - miss_before != 1) fail("maximum depth: deleting the chain should miss exactly once");
+    query_wait(p, word);
+    check_all_missing(word, 0, "after the chain was deleted");
+  endtask
+
+  // configuration packets
+  task automatic test_config();
+    logic [R_W-1:0] word;
+    point_t p;
+    covers("none alone; cell size, thresholds, clear with queries in flight and status");
+    sync(word);
+    if (counter_of(word, 0) != 0 || counter_of(word, 6) != 0) fail("counters not zero after reset");
+    set_cell_size(8);
+    sync(word);
+    region_half = 2048;
+    fill(200, 2048, 300);
+    set_cell_size(6);
+    sync(word);
+    traffic_on = 1'b1;
+    traffic_depth = 40;
+    for (int i = 0; i < 4; i++) begin
+      set_thresholds(random_range(10, 15), random_range(4, 15));
+      fill(50, 2048, 300);
+      repeat (20) if (pick_live(p)) delete_point(p);
+    end
+    wait_core(300);
+
+    // clear with queries queued and running, then a new cell size on the empty map
+    traffic_depth = 120;
+    wait_core(100);
+    clear_map();
+    set_cell_size(12);
+    sync(word);
+    traffic_depth = 40;
+    region_half = 8192;
+    fill(200, 8192, 300);
+    sync(word);
+
+    // ignored and counted packets
+    repeat (3) send_update(OP_BOX_DELETE, {next_random(), next_random(), next_random()}, 96);
+    for (int op = 8; op < 16; op++) send_update(4'(op), {next_random(), next_random(), next_random()}, 96);
+    repeat (2) send_update(OP_NOP, {next_random(), next_random(), next_random()}, 96);
+    repeat (5) delete_point(absent_point());
+    sync(word);
+
+    // a map emptied by deletes is not empty for the cell size
+    clear_map();
+    insert(make_point(5, 5, 5));
+    delete_point(make_point(5, 5, 5));
+    set_cell_size(9);
+    sync(word);
+    if (int'(word[407:404]) != 12) fail("cell size changed after an insert since the clear");
+    clear_map();
+    set_cell_size(10);
+    region_half = 3000;
+    fill(150, 3000, 300);
+    sync(word);
+    wait_core(300);
+    traffic_on = 1'b0;
+  endtask
+
+  // resets alone and together, in mid-traffic and at their minimum length
+  localparam longint RESET_MIN_PS = 16000;
+
+  task automatic test_reset();
+    logic [R_W-1:0] word;
+    point_t p;
+    covers("6 (each reset alone in mid-traffic, both together, minimum length, access in the first cycle after each)");
+    region_half = 3000;
+    traffic_on = 1'b1;
+    traffic_depth = 24;
+    fill(300, 3000, 300);
+    sync_quiet();
+
+    // core reset alone with an update burst and queries in flight
+    fill(40, 3000, 300);
+    wait_core(random_range(5, 40));
+    pulse_reset(1'b1, 1'b0, RESET_MIN_PS);
+    sync(word);
+    if (int'(word[407:404]) != CELL_SIZE_DEFAULT) fail("cell size survived the core reset");
+    query_wait(make_point(0, 0, 0), word);
+    fill(200, 3000, 300);
+    sync_quiet();
+
+    // front-end reset alone with an update burst in flight
+    repeat (30) begin
+      if (pick_live(p) && chance(30)) delete_point(p);
+      else insert(random_point(-3000, 2999, -3000, 2999, -300, 300));
+    end
+    wait_core(random_range(5, 40));
+    pulse_reset(1'b0, 1'b1, RESET_MIN_PS);
+    settle();
+    fill(100, 3000, 300);
+    sync_quiet();
+
+    // both together in mid-traffic
+    fill(40, 3000, 300);
+    wait_core(random_range(5, 40));
+    pulse_reset(1'b1, 1'b1, RESET_MIN_PS);
+    sync_quiet();
+    fill(100, 3000, 300);
+    sync_quiet();
+
+    // each alone and both at the minimum length while quiet, with a query and an update
+    // held on the ports so that each transfers in the first cycle that ready allows
+    traffic_on = 1'b0;
+    wait_queries();
+    for (int kind = 0; kind < 3; kind++) begin
+      wait_core(20);
+      fork
+        pulse_reset(kind != 1, kind != 0, RESET_MIN_PS);
+        begin
+          #(2ns);
+          void'(query(random_point(-3000, 2999, -3000, 2999, -300, 300)));
+          insert(random_point(-3000, 2999, -3000, 2999, -300, 300));
+        end
+      join
+      wait_queries();
+      settle();
+    end
+    traffic_on = 1'b1;
+    fill(100, 3000, 300);
+    sync_quiet();
+    traffic_on = 1'b0;
+  endtask
+
+  // a reset edge swept across an update's crossing, front-end reset then core reset
+  task automatic test_reset_sweep();
+    logic [R_W-1:0] word;
+    point_t fresh[3];
+    int size_before;
+    longint start_ps;
+    int count[3];
+    int sent_before;
+    int applied = 0;
+    int dropped = 0;
+    covers("6 (a reset in each cycle of a transfer between clocks)");
+    region_half = 3000;
+    fill(60, 3000, 300);
+    sync_quiet();
+    for (int step = 0; step < 64; step++) begin
+      bit core = step >= 32;
+      wait_updates_sent();
+      size_before = update_log.size();
+      foreach (fresh[i]) begin
+        fresh[i] = make_point(-2000 + 150 * step + 40 * i, 1500 - 60 * step, 11 + i);
+        insert(fresh[i]);
+      end
+      while (update_log.size() == size_before) @(posedge clk_fe);
+      start_ps = longint'($realtime * 1000.0);
+      wait_until_ps(off_grid(start_ps + 5 + (step % 32) * 430));
+      pulse_reset(core, !core, RESET_MIN_PS);
+      sent_before = log_size_at_reset - size_before;
+      settle();
+      foreach (fresh[i]) begin
+        count[i] = min_of(fresh[i]);
+        if (count[i] != max_of(fresh[i])) fail($sformatf("step %0d: insert %0d still uncertain after its probe", step, i));
+      end
+
+      // Words that crossed before a front-end reset are applied as a prefix of the queue, and
+      // the words still held by the bench are sent after it. A core reset empties the map.
+      for (int i = 0; i < 3; i++) begin
+        if (i >= sent_before && count[i] != 1) fail($sformatf("step %0d: insert %0d sent after the reset was lost", step, i));
+        if (i > 0 && i < sent_before && count[i] > count[i - 1]) begin
+          fail($sformatf("step %0d: inserts applied %0d %0d %0d are not a prefix of the queue", step, count[0], count[1], count[2]));
+        end
+      end
+      if (!core && sent_before > 0) begin
+        if (count[0] == 1) applied++;
+        else dropped++;
+      end
+      if (core) fill(10, 3000, 300);
+    end
+    $display("front-end resets: the first insert was applied in %0d steps and dropped in %0d", applied, dropped);
+  endtask
+
+  // sustained workload with a rebuild running
+  task automatic test_workload();
+    logic [R_W-1:0] idle_word;
+    logic [R_W-1:0] start;
+    logic [R_W-1:0] stop;
+    logic [R_W-1:0] after;
+    longint visits;
+    longint cycles;
+    longint rate;
+    int window = 3000;
+    longint transfers;
+    longint stalls;
+    longint idle;
+    longint results;
+    bit within_job = 1'b0;
+    covers("4 (visits per cycle during a rebuild), 9 (azimuth-ordered phase)");
+    region_half = 4096;
+    fill(1600, 4096, 300);
+    sync(idle_word);
+    traffic_on = 1'b1;
+    traffic_depth = 160;
+    wait_core(1000);
+
+    // the same load before the trigger, for comparison
+    sync(start);
+    wait_core(window);
+    sync(stop);
+    visits = visits_of(stop) - visits_of(start);
+    cycles = longint'(counter_of(stop, 7)) - longint'(counter_of(start, 7));
+    $display("before the trigger: %0d visits in %0d cycles, %0d per 1000 cycles, jobs_done %0d to %0d", visits, cycles,
+             cycles > 0 ? 1000 * visits / cycles : 0, counter_of(start, 6), counter_of(stop, 6));
+
+    for (int attempt = 0; attempt < 3 && !within_job; attempt++) begin
+      wait_jobs_idle(1500, idle_word);
+      set_thresholds(8, 8);
+      insert(random_point_in_tile(attempt % TILES, -4096, 4095, -4096, 4095, -300, 300));
+      sync(start);
+      transfers = q_transfers;
+      stalls = q_stalls;
+      idle = q_idle;
+      results = results_taken;
+      wait_core(window);
+      sync(stop);
+      $display("window %0d: %0d queries taken, %0d cycles stalled by q_ready, %0d idle, %0d results", attempt,
+               q_transfers - transfers, q_stalls - stalls, q_idle - idle, results_taken - results);
+      set_thresholds(11, 8);
+      sync(after);
+      within_job = counter_of(start, 6) == counter_of(stop, 6) && counter_of(after, 6) != counter_of(stop, 6);
+      $display("window %0d: jobs_done %0d at its start, %0d at its end, %0d after it", attempt,
+               counter_of(start, 6), counter_of(stop, 6), counter_of(after, 6));
+      if (!within_job) window = window / 2;
+    end
+    if (!within_job) fail("no window lay inside a rebuild job");
+    for (int k = 8; k < 12; k++) begin
+      if (counter_of(stop, k) == counter_of(start, k)) fail($sformatf("tile %0d retired no visit in the window", k - 8));
+    end
+    visits = visits_of(stop) - visits_of(start);
+    cycles = longint'(counter_of(stop, 7)) - longint'(counter_of(start, 7));
+    rate = cycles > 0 ? 1000 * visits / cycles : 0;
+    $display("window: %0d visits in %0d cycles, target %0d per 1000 cycles", visits, cycles,
+             8 * TILES * SEARCH_SLOTS * 1000 / (10 * PHASES));
+    $display("FIGURE visits_per_kcycle %0d", rate);
+    $display("FIGURE searches_per_tile %0d", SEARCH_SLOTS);
+    traffic_on = 1'b0;
+    wait_queries();
+    azimuth_runs(8, 48, visits, cycles);
+    wait_queries();
+    $display("azimuth runs: %0d visits in %0d cycles, %0d per 1000 cycles", visits, cycles,
+             cycles > 0 ? 1000 * visits / cycles : 0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "random": test_random();
+      "rebuild": test_rebuild();
+      "grid": test_grid();
+      "capacity": test_capacity();
+      "stress": test_stress();
+      "drift": test_drift();
+      "azimuth": test_azimuth();
+      "limits": test_limits();
+      "config": test_config();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // watchdog
+  longint watchdog_cycles = 600000;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (total_cycles > watchdog_cycles) begin
+        $display("BENCH FAIL %s: watchdog after %0d core cycles, %0d queries outstanding, %0d queued, %0d updates queued, %0d of %0d confirmed",
+                 test_name, total_cycles, outstanding.size(), q_fifo.size(), u_fifo.size(), confirmed, update_log.size());
+        $fatal(1, "watchdog");
+      end
+      if (checks_on && outstanding.size() > 0 && r_ready_mode == 0 && !in_reset_core
+          && core_cycle - last_result_cycle > 40000) begin
+        $display("BENCH FAIL %s: no result for 40000 cycles with %0d queries outstanding", test_name, outstanding.size());
+        $fatal(1, "result watchdog");
+      end
+    end
+  end
+
+  // main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    repeat (8) void'(next_random());
+    foreach (last_counter[k]) last_counter[k] = '0;
+    foreach (tile_min[t]) begin
+      tile_min[t] = 0;
+      tile_max[t] = 0;
+    end
+
+    // Both resets fall after time 0, so that an asynchronous reset sees its edge whatever
+    // state the simulator started the design in.
+    #(300ps);
+    checks_on = 1'b1;
+    pulse_reset(1'b1, 1'b1, 40000);
+    $display("run %s seed %0d, core period %0d ps", test_name, seed, 2 * core_half_ps);
+    run_test();
+    traffic_on = 1'b0;
+    r_ready_mode = 0;
+    settle();
+    for (int waited = 0; waited < 100000 && (q_fifo.size() > 0 || outstanding.size() > 0); waited++) begin
+      @(posedge clk_core);
+    end
+    if (outstanding.size() > 0) begin
+      foreach (outstanding[tag]) begin
+        fail($sformatf("lost result: query %0h at %s accepted at cycle %0d", tag, point_text(outstanding[tag].point),
+                       outstanding[tag].accepted_cycle));
+      end
+    end
+    sync_quiet();
+    $display("checked %0d results (%0d across a clear) and %0d status words, %0d uncertain inserts settled by probes",
+             results_checked, results_across_clear, statuses_checked, probes_resolved);
+    $display("ports: %0d queries taken, q_ready low for %0d offered cycles, u_ready low for %0d, r_valid held for %0d",
+             q_transfers, q_stalls, u_stalls, r_held);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
