@@ -254,13 +254,13 @@ port                                      dir   meaning
 ``scan_in``                               in    ``TILE_CHAINS`` chain inputs
 ``scan_out``                              out   chain outputs
 ``req_valid``                             in    search request beat
-``req_kind[1:0]``                         in    with beat 0: home, follow-up into a slot, or follow-up into the follow-up context
+``req_kind[1:0]``                         in    with beat 0: home, follow-up into a slot or the inbox, or follow-up into the follow-up context
 ``req_data[99:0]``                        in    beat
 ``free_valid``, ``free_kind[1:0]``        out   one resource freed: slot, inbox or follow-up context
 ``offer_valid``                           out   a finished search is offered
-``offer_slot[2:0]``                       out   its slot, or ``SLOT_FOLLOW``
+``offer_slot[2:0]``                       out   its buffer entry, or ``SLOT_FOLLOW``
 ``offer_data[99:0]``                      out   its header beat
-``accept_valid``, ``accept_slot[2:0]``    in    the top takes the finished search of this slot
+``accept_valid``, ``accept_slot[2:0]``    in    the top takes the finished search of this entry
 ``res_valid``, ``res_data[99:0]``         out   result beats
 ``upd_valid``                             in    one update word
 ``upd_data[111:0]``                       in    [95:0] payload as ``u_data``, [99:96] opcode, rest 0
@@ -287,17 +287,25 @@ neighbor    [47:0] point, [83:48] distance, [84] present, [99:85] 0
 The top sends a request only to a resource that it knows to be free. It counts free slots,
 the inbox and the follow-up context for each tile from ``free_*``. A home query goes to a
 free slot, else the inbox; its neighbors are sent as missing. A follow-up goes to the
-follow-up context if free (``KIND_FOLLOW_CONTEXT``), else a free slot
+follow-up context if free (``KIND_FOLLOW_CONTEXT``), else a free slot or the inbox
 (``KIND_FOLLOW_SLOT``). The tile accepts every beat that it is sent. When a slot empties and
-the inbox holds a query, the query moves into the slot and the tile returns ``FREE_INBOX``
-instead of ``FREE_SLOT``.
+the inbox holds a search, the search moves into the slot and the tile returns ``FREE_INBOX``
+instead of ``FREE_SLOT``. A follow-up in the inbox can move only once its last beat is in.
 
-A finished search is offered with its header. The tile offers its finished searches in
-turn, one per cycle, until one is accepted. The top accepts an offer only when the
-destination (the next tile's request link and a resource there, or the result port) has
-room, and accepts at most one search from a tile until that search's six result beats have
-arrived. After ``accept_valid`` the tile sends the six beats of that slot on ``res_*`` in
-consecutive cycles and then frees the resource.
+A finished search leaves its slot or the follow-up context for a buffer entry in the tile,
+and the tile frees the resource on ``free_*`` in the same cycle. The tile has
+``FINISHED_SLOTS`` entries for its slots and one for the follow-up context, so a follow-up
+context never waits for the slots' searches. A search that finds no free entry waits in its
+context.
+
+The tile offers each finished search once, with its header, as it enters the buffer.
+``offer_slot`` names the entry, 0 to ``FINISHED_SLOTS`` - 1, or ``SLOT_FOLLOW`` for the
+follow-up context's entry. The top keeps every offer until it accepts it. It accepts an offer
+only when the destination (the next tile's request link and a resource there, or the result
+port) has room, and accepts at most one search from a tile until that search's six result
+beats have arrived. After ``accept_valid`` the tile sends the six beats of the accepted entry
+on ``res_*`` in consecutive cycles and then frees the entry. An entry is offered again only
+after it has been sent, so the top never holds two offers for one entry.
 
 Update words are sent one at a time per tile: the top sends the next only after ``upd_done``.
 Thresholds, clear map and box delete go to all four tiles, insert and delete to one.

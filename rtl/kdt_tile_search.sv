@@ -1,7 +1,9 @@
 // Search barrel of one tile. Each of the six phases owns a context that travels round the
 // barrel with it and visits one node per round: V0 read, V1 bank mux, V2 and V3 distances,
-// V4 compares, V5 list insert and next node. Requests, results and the turns of the last
-// phase's sharers are handled where a context passes from V5 back to V0.
+// V4 compares, V5 list insert and next node. Requests and the turns of the last phase's
+// sharers are handled where a context passes from V5 back to V0. A finished search leaves its
+// context there for a small buffer that offers it to the top and sends its result beats, so
+// the context starts its next search in the same round.
 module kdt_tile_search
   import kdt_pkg::*;
 (
@@ -63,7 +65,11 @@ module kdt_tile_search
   localparam logic [2:0] S_LOAD = 3'd1;
   localparam logic [2:0] S_RUN = 3'd2;
   localparam logic [2:0] S_DONE = 3'd3;
-  localparam logic [2:0] S_SEND = 3'd4;
+
+  // finished-search buffer entries, the slots' first and the follow-up context's last
+  localparam int FINISHED = FINISHED_SLOTS + 1;
+  localparam int FINISHED_W = $clog2(FINISHED);
+  localparam logic [FINISHED_W-1:0] FINISHED_FOLLOW = FINISHED_W'(FINISHED_SLOTS);
 
   localparam logic [6:0] UPDATE_BASE = 7'((SEARCH_SLOTS + 1) * STACK_ENTRIES);
 
@@ -152,8 +158,11 @@ module kdt_tile_search
   logic [5:0][2:0]              field_target;
   logic [TAG_W+POINT_W-1:0]     field_header;
   logic [NEIGHBORS-1:0][84:0]   field_neighbor;
+  logic                         assembly_inbox;
   logic                         inbox_full;
+  logic                         inbox_follow;
   logic [TAG_W+POINT_W-1:0]     inbox;
+  logic [NEIGHBORS-1:0][84:0]   inbox_neighbor;
 
   // target of a new request
   logic       slot_free;
@@ -188,6 +197,7 @@ module kdt_tile_search
       end
       KIND_FOLLOW_SLOT: begin
         to_context = slot_free;
+        to_inbox = !slot_free;
         target = slot_lowest;
       end
       KIND_FOLLOW_CONTEXT: begin
@@ -199,10 +209,14 @@ module kdt_tile_search
     endcase
   end
 
+  // A home query in the inbox can be taken in the cycle of its header, a follow-up only once
+  // its last beat is in.
   logic inbox_filling;
+  logic inbox_follow_filled;
   logic inbox_taken;
 
-  assign inbox_filling = first_beat && to_inbox;
+  assign inbox_filling = first_beat && to_inbox && req_kind == KIND_HOME;
+  assign inbox_follow_filled = req_valid && beat == 3'd5 && assembly_inbox;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,6 +224,7 @@ module kdt_tile_search
       assembling <= 1'b0;
       assembly_skip <= 1'b0;
       assembly_target <= ID_NONE;
+      assembly_inbox <= 1'b0;
       inbox_full <= 1'b0;
     end else begin
       if (req_valid) begin
@@ -218,12 +233,14 @@ module kdt_tile_search
           assembling <= to_context;
           assembly_skip <= !to_context;
           assembly_target <= target;
+          assembly_inbox <= to_inbox && req_kind == KIND_FOLLOW_SLOT;
         end else if (beat == 3'd5) begin
           assembling <= 1'b0;
+          assembly_inbox <= 1'b0;
         end
       end
 
-      if (inbox_filling && !inbox_taken) begin
+      if ((inbox_filling || inbox_follow_filled) && !inbox_taken) begin
         inbox_full <= 1'b1;
       end else if (inbox_taken) begin
         inbox_full <= 1'b0;
@@ -251,7 +268,10 @@ module kdt_tile_search
         end
         if (to_inbox) begin
           inbox <= req_data[TAG_W+POINT_W-1:0];
+          inbox_follow <= req_kind == KIND_FOLLOW_SLOT;
         end
+      end else if (assembly_inbox) begin
+        inbox_neighbor[beat-3'd1] <= req_data[84:0];
       end else if (!assembly_skip) begin
         field_neighbor[beat-3'd1] <= req_data[84:0];
       end
@@ -377,6 +397,7 @@ module kdt_tile_search
   logic [IDX_W-1:0]  s5_next_index;
   logic              s5_push_valid;
   logic              s5_stack_dead;
+  logic              s5_top_dead;
   logic [IDX_W-1:0]  s5_push_index;
   logic [DIST_W-1:0] s5_push_bound;
 
@@ -388,6 +409,7 @@ module kdt_tile_search
   logic              plan_pop;
   logic              plan_push;
   logic              plan_refill;
+  logic              plan_drop;
   logic              plan_finish;
   logic              plan_stack;
   logic              plan_stack_write;
@@ -423,7 +445,7 @@ module kdt_tile_search
       v0.top_bound = ring[0].push_bound;
       v0.push_valid = 1'b0;
     end
-    if (plan_pop) begin
+    if (plan_pop || plan_drop) begin
       v0.top_valid = 1'b0;
     end
     if (plan_refill) begin
@@ -488,6 +510,7 @@ module kdt_tile_search
   logic                 discarded;
   logic                 pruned;
   logic                 visited;
+  logic                 top_dead;
   logic                 stack_dead;
   logic [NEIGHBORS-1:0] keep;
   logic                 near_present;
@@ -499,7 +522,8 @@ module kdt_tile_search
   assign discarded = s4_popped & (s4_pop_bound >= fifth);
   assign pruned = s4_subtree_deleted | (s4_box_distance >= fifth);
   assign visited = s4_active & !discarded & !pruned;
-  assign stack_dead = ring[4].top_bound >= fifth && ring[4].below >= fifth;
+  assign top_dead = ring[4].top_bound >= fifth;
+  assign stack_dead = top_dead && ring[4].below >= fifth;
 
   always_comb begin
     for (int i = 0; i < NEIGHBORS; i++) begin
@@ -625,81 +649,101 @@ module kdt_tile_search
     s5_push_valid <= visited & near_present & far_present;
     s5_push_index <= far_index;
     s5_stack_dead <= stack_dead;
+    s5_top_dead <= top_dead;
     s5_push_bound <= s4_plane_distance;
   end
 
   assign visit = s5_retire | s5_update_read;
 
-  // V0 entry: loads, offers, results and the last phase's turn
+  // V0 entry: loads, finished searches and the last phase's turn
 
-  logic          accept_pending;
-  logic [2:0]    accept_id;
-  context_t      entry;
-  logic [2:0]    entry_state;
-  logic          send_start;
-  logic [5:0]    take_fields;
+  context_t                 entry;
+  logic [2:0]               entry_state;
+  logic [5:0]               take_fields;
   logic [TAG_W+POINT_W-1:0] inbox_header;
+  logic                     finishing;
+  logic                     follow_entry;
+  logic [FINISHED-1:0]      finished_full;
+  logic                     finished_room;
+  logic [FINISHED_W-1:0]    finished_free;
+  logic                     capture;
+  logic [FINISHED_W-1:0]    capture_entry;
 
   assign inbox_header = inbox_full ? inbox : req_data[TAG_W+POINT_W-1:0];
+  assign follow_entry = v5.id == ID_FOLLOW;
+
+  always_comb begin
+    finished_free = '0;
+    for (int e = FINISHED_SLOTS - 1; e >= 0; e--) begin
+      if (!finished_full[e]) begin
+        finished_free = FINISHED_W'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    if (follow_entry) begin
+      finished_room = !finished_full[FINISHED_FOLLOW];
+      capture_entry = FINISHED_FOLLOW;
+    end else begin
+      finished_room = !(&finished_full[FINISHED_SLOTS-1:0]);
+      capture_entry = finished_free;
+    end
+  end
+
+  assign finishing = (state[v5.id] == S_RUN && v5_done) || state[v5.id] == S_DONE;
+  assign capture = finishing && finished_room;
 
   always_comb begin
     entry = v5;
     entry_state = state[v5.id];
-    send_start = 1'b0;
     inbox_taken = 1'b0;
     free_valid = 1'b0;
     free_kind = FREE_SLOT;
-    offer_valid = 1'b0;
     take_fields = fields_for(v5.id, field_full, field_target);
     take_entry = '0;
 
-    case (state[v5.id])
-      S_LOAD: begin
-        take_entry = take_fields;
-        entry = load_fields(v5, take_fields, field_header, field_neighbor);
-        if (!(assembling && assembly_target == v5.id)) begin
-          entry_state = S_RUN;
-          entry = start_search(entry, root_valid, root_index);
+    if (state[v5.id] == S_LOAD) begin
+      take_entry = take_fields;
+      entry = load_fields(v5, take_fields, field_header, field_neighbor);
+      if (!(assembling && assembly_target == v5.id)) begin
+        entry_state = S_RUN;
+        entry = start_search(entry, root_valid, root_index);
+      end
+    end
+
+    // A finished search waits in its context only while the buffer has no entry for it.
+    if (finishing) begin
+      entry_state = S_DONE;
+    end
+
+    if (capture) begin
+      free_valid = 1'b1;
+      if (!follow_entry && (inbox_full || inbox_filling)) begin
+        free_kind = FREE_INBOX;
+        inbox_taken = 1'b1;
+        entry_state = S_RUN;
+        entry.tag = inbox_header[TAG_W-1:0];
+        entry.query = inbox_header[TAG_W +: POINT_W];
+        entry.kept_present = '0;
+        for (int i = 0; i < NEIGHBORS; i++) begin
+          entry.kept_point[i] = '0;
+          entry.kept_distance[i] = DIST_NONE;
         end
-      end
-      S_RUN: begin
-        if (v5_done) begin
-          entry_state = S_DONE;
+        if (inbox_full && inbox_follow) begin
+          entry = load_fields(entry, 6'b111110, inbox_header, inbox_neighbor);
         end
+        entry = start_search(entry, root_valid, root_index);
+      end else begin
+        entry_state = S_IDLE;
+        free_kind = follow_entry ? FREE_FOLLOW : FREE_SLOT;
       end
-      S_DONE: begin
-        if (accept_pending && accept_id == v5.id) begin
-          entry_state = S_SEND;
-          send_start = 1'b1;
-        end else begin
-          offer_valid = 1'b1;
-        end
-      end
-      S_SEND: begin
-        free_valid = 1'b1;
-        if (v5.id != ID_FOLLOW && (inbox_full || inbox_filling)) begin
-          free_kind = FREE_INBOX;
-          inbox_taken = 1'b1;
-          entry_state = S_RUN;
-          entry.tag = inbox_header[TAG_W-1:0];
-          entry.query = inbox_header[TAG_W +: POINT_W];
-          entry.kept_present = '0;
-          for (int i = 0; i < NEIGHBORS; i++) begin
-            entry.kept_point[i] = '0;
-            entry.kept_distance[i] = DIST_NONE;
-          end
-          entry = start_search(entry, root_valid, root_index);
-        end else begin
-          entry_state = S_IDLE;
-          free_kind = (v5.id == ID_FOLLOW) ? FREE_FOLLOW : FREE_SLOT;
-        end
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
-  assign offer_slot = v5.id;
+  // Each finished search is offered once, as it enters the buffer.
+  assign offer_valid = capture;
+  assign offer_slot = follow_entry ? SLOT_FOLLOW : SLOT_W'(capture_entry);
   assign offer_data = {v5.kept_distance[NEIGHBORS-1], v5.query, v5.tag};
 
   // last phase: round-robin among the ring context, the parked context and the update context
@@ -711,12 +755,10 @@ module kdt_tile_search
   logic [1:0] turn;
   logic       park_need;
   logic       ring_need;
-  logic       ring_stay;
   logic [2:0] need;
 
   assign ring_need = entry_state == S_RUN;
-  assign ring_stay = entry_state == S_SEND;
-  assign need = {update_round_request, park_need && !ring_stay, ring_need};
+  assign need = {update_round_request, park_need, ring_need};
 
   always_comb begin
     turn = TURN_RING;
@@ -805,19 +847,33 @@ module kdt_tile_search
   logic       incoming_hold;
   logic [2:0] incoming_state;
   logic       incoming_run;
+  logic       incoming_top_dead;
+  logic       incoming_drop;
+  logic       incoming_refill;
 
   always_comb begin
     if (v5.last && turn == TURN_PARK) begin
       incoming = park_loaded;
       incoming_hold = 1'b0;
       incoming_state = state[park.id];
+      incoming_top_dead = 1'b0;
     end else begin
       incoming = entry;
       incoming_hold = v5.last && turn == TURN_UPDATE;
       incoming_state = entry_state;
+      incoming_top_dead = s5_top_dead;
     end
     incoming_run = incoming_state == S_RUN && !incoming_hold;
   end
+
+  // A context that goes down without a push leaves the stack port free, so it drops a top
+  // entry that can no longer beat the fifth and refills it from the stack. Otherwise the
+  // entry would cost a round without a visit when it is popped. The test uses the fifth from
+  // before this round's insert, which only keeps an entry that could have gone.
+  assign incoming_drop = incoming_run && incoming.next_valid && !incoming.push_valid
+                      && incoming.top_valid && incoming_top_dead;
+  assign incoming_refill = incoming_run && (!incoming.next_valid || incoming_drop)
+                        && incoming.top_valid && incoming.depth != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -826,6 +882,7 @@ module kdt_tile_search
       plan_pop <= 1'b0;
       plan_push <= 1'b0;
       plan_refill <= 1'b0;
+      plan_drop <= 1'b0;
       plan_finish <= 1'b0;
       plan_stack <= 1'b0;
       plan_stack_write <= 1'b0;
@@ -835,6 +892,7 @@ module kdt_tile_search
       plan_pop <= 1'b0;
       plan_push <= 1'b0;
       plan_refill <= 1'b0;
+      plan_drop <= 1'b0;
       plan_finish <= 1'b0;
       plan_stack <= update_stack;
       plan_stack_write <= update_stack_write;
@@ -843,11 +901,11 @@ module kdt_tile_search
       plan_active <= incoming_run && (incoming.next_valid || incoming.top_valid);
       plan_pop <= incoming_run && !incoming.next_valid && incoming.top_valid;
       plan_push <= incoming_run && incoming.next_valid && incoming.push_valid;
-      plan_refill <= incoming_run && !incoming.next_valid && incoming.top_valid && incoming.depth != '0;
+      plan_refill <= incoming_refill;
+      plan_drop <= incoming_drop;
       plan_finish <= incoming_run && !incoming.next_valid && !incoming.top_valid;
-      plan_stack <= incoming_run
-                  && ((incoming.next_valid && incoming.push_valid && incoming.top_valid)
-                   || (!incoming.next_valid && incoming.top_valid && incoming.depth != '0));
+      plan_stack <= incoming_refill
+                 || (incoming_run && incoming.next_valid && incoming.push_valid && incoming.top_valid);
       plan_stack_write <= incoming_run && incoming.next_valid && incoming.push_valid && incoming.top_valid;
     end
   end
@@ -858,8 +916,7 @@ module kdt_tile_search
       plan_stack_address <= UPDATE_BASE + 7'(update_stack_position);
     end else begin
       plan_index <= incoming.next_valid ? incoming.next_index : incoming.top_index;
-      plan_stack_address <= segment_base(incoming.id) + 7'(incoming.depth)
-                          - ((incoming.next_valid || incoming.depth == '0) ? 7'd0 : 7'd1);
+      plan_stack_address <= segment_base(incoming.id) + 7'(incoming.depth) - 7'(incoming_refill);
     end
   end
 
@@ -907,45 +964,90 @@ module kdt_tile_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_pending <= 1'b0;
-      accept_id <= '0;
-    end else if (accept_valid) begin
-      accept_pending <= 1'b1;
-      accept_id <= accept_slot;
-    end else if (send_start) begin
-      accept_pending <= 1'b0;
+  // Finished-search buffer
+
+  typedef struct packed {
+    logic [TAG_W-1:0]                  tag;
+    logic [POINT_W-1:0]                query;
+    logic [NEIGHBORS-1:0][POINT_W-1:0] kept_point;
+    logic [NEIGHBORS-1:0][DIST_W-1:0]  kept_distance;
+    logic [NEIGHBORS-1:0]              kept_present;
+  } finished_t;
+
+  finished_t [FINISHED-1:0] finished;
+  logic [FINISHED-1:0]      finished_clk;
+  logic                     sending;
+  logic [2:0]               send_count;
+  logic [FINISHED_W-1:0]    send_entry;
+  logic [FINISHED_W-1:0]    accept_entry;
+  logic [FINISHED_W-1:0]    beat_entry;
+  logic [2:0]               beat_index;
+  finished_t                beat_source;
+
+  assign accept_entry = (accept_slot == SLOT_FOLLOW) ? FINISHED_FOLLOW : FINISHED_W'(accept_slot);
+
+  for (genvar e = 0; e < FINISHED; e++) begin : g_finished
+    kdt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture && capture_entry == FINISHED_W'(e)),
+      .test_en   (scan_en),
+      .gated_clk (finished_clk[e])
+    );
+
+    finished_t held;
+
+    always_ff @(posedge finished_clk[e]) begin
+      held.tag <= v5.tag;
+      held.query <= v5.query;
+      held.kept_point <= v5.kept_point;
+      held.kept_distance <= v5.kept_distance;
+      held.kept_present <= v5.kept_present;
     end
+
+    assign finished[e] = held;
   end
 
-  // Result beats: beat j is taken from the accepted context while it sits in stage Vj.
+  // Result beats. The top accepts one search at a time, and its header beat leaves in the
+  // cycle of the accept.
+  assign beat_entry = accept_valid ? accept_entry : send_entry;
+  assign beat_index = accept_valid ? 3'd0 : send_count;
+  assign beat_source = finished[beat_entry];
+  assign res_valid = accept_valid || sending;
 
-  logic       sending;
-  logic [2:0] send_count;
+  always_comb begin
+    res_data = {beat_source.kept_distance[NEIGHBORS-1], beat_source.query, beat_source.tag};
+    for (int j = 1; j < BEATS; j++) begin
+      if (beat_index == 3'(j)) begin
+        res_data = {15'd0, beat_source.kept_present[j-1], beat_source.kept_distance[j-1],
+                    beat_source.kept_point[j-1]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sending <= 1'b0;
       send_count <= '0;
-    end else if (send_start) begin
-      sending <= 1'b1;
-      send_count <= '0;
-    end else if (sending) begin
-      send_count <= send_count + 3'd1;
-      if (send_count == 3'd5) begin
-        sending <= 1'b0;
+      send_entry <= '0;
+      finished_full <= '0;
+    end else begin
+      if (accept_valid) begin
+        sending <= 1'b1;
+        send_count <= 3'd1;
+        send_entry <= accept_entry;
+      end else if (sending) begin
+        send_count <= send_count + 3'd1;
+        if (send_count == 3'(BEATS - 1)) begin
+          sending <= 1'b0;
+        end
       end
-    end
-  end
 
-  assign res_valid = sending;
-
-  always_comb begin
-    res_data = {ring[0].kept_distance[NEIGHBORS-1], ring[0].query, ring[0].tag};
-    for (int j = 1; j < BEATS; j++) begin
-      if (send_count == 3'(j)) begin
-        res_data = {15'd0, ring[j].kept_present[j-1], ring[j].kept_distance[j-1], ring[j].kept_point[j-1]};
+      for (int e = 0; e < FINISHED; e++) begin
+        if (capture && capture_entry == FINISHED_W'(e)) begin
+          finished_full[e] <= 1'b1;
+        end else if (res_valid && beat_index == 3'(BEATS - 1) && beat_entry == FINISHED_W'(e)) begin
+          finished_full[e] <= 1'b0;
+        end
       end
     end
   end

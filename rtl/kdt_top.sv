@@ -106,7 +106,6 @@ module kdt_top
   logic [TILES-1:0]              route_valid;
   logic [TILES-1:0][SLOT_W-1:0]  route_slot;
   logic [TILES-1:0][2:0]         route_dest;
-  logic [TILES-1:0]              source_block;
 
   // Each raw reset is synchronized into both clocks. The update queue's sides use the AND
   // of both, so either reset clears both of its pointers.
@@ -211,7 +210,6 @@ module kdt_top
       .offer_slot  (offer_slot[t]),
       .offer_data  (offer_data[t]),
       .cell_size   (cell_size),
-      .block       (source_block[t]),
       .route_valid (route_valid[t]),
       .route_slot  (route_slot[t]),
       .route_dest  (route_dest[t])
@@ -229,7 +227,6 @@ module kdt_top
     .route_valid       (route_valid),
     .route_slot        (route_slot),
     .route_dest        (route_dest),
-    .source_block      (source_block),
     .free_valid        (free_valid),
     .free_kind         (free_kind),
     .res_valid         (res_valid),

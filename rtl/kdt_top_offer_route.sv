@@ -14,7 +14,6 @@ module kdt_top_offer_route
   input  logic [SLOT_W-1:0] offer_slot,
   input  logic [BEAT_W-1:0] offer_data,
   input  logic [3:0]        cell_size,
-  input  logic              block,
   output logic              route_valid,
   output logic [SLOT_W-1:0] route_slot,
   output logic [2:0]        route_dest
@@ -103,7 +102,7 @@ module kdt_top_offer_route
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0] & {4{!block}}, offer_valid && !block};
+      valid <= {valid[3:0], offer_valid};
     end
   end
 

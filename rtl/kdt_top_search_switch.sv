@@ -1,8 +1,9 @@
 // Search dispatcher and switch. It counts each tile's free search resources from free_*,
-// sends ring heads to their home tiles as six-beat home requests, and accepts routed offers
-// round-robin per destination when the destination has room. An accepted search reserves its
-// destination's request link, or one of the two result assembly buffers, until its six result
-// beats have been passed through.
+// sends ring heads to their home tiles as six-beat home requests, and keeps the routed offer
+// of every finished search that a tile buffers until it accepts it. Each tile's waiting
+// searches take turns, and each destination accepts round-robin among the tiles when it has
+// room. An accepted search reserves its destination's request link, or one of the two result
+// assembly buffers, until its six result beats have been passed through.
 module kdt_top_search_switch
   import kdt_pkg::*;
 (
@@ -20,7 +21,6 @@ module kdt_top_search_switch
   input  logic [TILES-1:0]               route_valid,
   input  logic [TILES-1:0][SLOT_W-1:0]   route_slot,
   input  logic [TILES-1:0][2:0]          route_dest,
-  output logic [TILES-1:0]               source_block,
 
   // tile links
   input  logic [TILES-1:0]               free_valid,
@@ -47,6 +47,8 @@ module kdt_top_search_switch
   localparam logic [2:0] DEST_RESULT = 3'd4;
   localparam int POOL_W = $clog2(SEARCH_SLOTS + 2);
   localparam int FLIGHT_W = 6;
+  localparam int OFFERS = FINISHED_SLOTS + 1;
+  localparam logic [1:0] OFFER_FOLLOW = 2'(FINISHED_SLOTS);
   localparam logic [BEAT_W-1:0] MISSING_BEAT = {{(BEAT_W - POINT_W - DIST_W){1'b0}}, DIST_NONE,
                                                 {POINT_W{1'b0}}};
 
@@ -57,6 +59,15 @@ module kdt_top_search_switch
   logic [TILES-1:0][2:0]              home_beats;
   logic [TILES-1:0]                   source_busy;
   logic [TILES-1:0][2:0]              source_dest;
+  logic [TILES-1:0][OFFERS-1:0]       offer_waiting;
+  logic [TILES-1:0][OFFERS-1:0][2:0]  offer_dest;
+  logic [TILES-1:0][1:0]              offer_first;
+  logic [TILES-1:0][1:0]              route_entry;
+  logic [TILES-1:0][3:0]              pick_request;
+  logic [TILES-1:0]                   pick_any;
+  logic [TILES-1:0][1:0]              pick_entry;
+  logic [TILES-1:0][2:0]              pick_dest;
+  logic [TILES-1:0]                   waiting_for;
   logic [TILES-1:0][1:0]              source_kind;
   logic [TILES-1:0][2:0]              source_beat;
   logic [TILES-1:0]                   source_buffer;
@@ -85,23 +96,44 @@ module kdt_top_search_switch
 
   // room at each destination
   //
-  // We count the slots and the inbox as one pool, because a home request sent to a full
-  // tile's inbox may find a slot freed on the way and take that instead. The tile fills its
-  // inbox only when no slot is free, so a pool of two or more always includes a free slot,
-  // and only then may a follow-up go into a slot.
+  // We count the slots and the inbox as one pool, because a request sent to a full tile's
+  // inbox may find a slot freed on the way and take that instead. Home queries and follow-ups
+  // both take a free slot, else the inbox.
   always_comb begin
     for (int d = 0; d < TILES; d++) begin
       link_idle[d] = !link_reserved[d] && (home_beats[d] == '0);
-      room[d] = link_idle[d] && (follow_free[d] || pool_free[d] > POOL_W'(1));
+      room[d] = link_idle[d] && (follow_free[d] || pool_free[d] != '0);
     end
     room[TILES] = (result_room != '0);
+  end
+
+  // waiting searches of each tile, one candidate per tile whose destination has room
+  always_comb begin
+    for (int s = 0; s < TILES; s++) begin
+      route_entry[s] = (route_slot[s] == SLOT_FOLLOW) ? OFFER_FOLLOW : route_slot[s][1:0];
+      pick_request[s] = '0;
+      for (int e = 0; e < OFFERS; e++) begin
+        pick_request[s][e] = offer_waiting[s][e] && room[offer_dest[s][e]] && !source_busy[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < TILES; s++) begin : g_pick
+    kdt_top_round_robin u_pick (
+      .request (pick_request[s]),
+      .first   (offer_first[s]),
+      .any     (pick_any[s]),
+      .winner  (pick_entry[s])
+    );
+
+    assign pick_dest[s] = offer_dest[s][pick_entry[s]];
   end
 
   // accept, round-robin per destination
   for (genvar d = 0; d < DESTS; d++) begin : g_accept
     always_comb begin
       for (int s = 0; s < TILES; s++) begin
-        accept_request[d][s] = route_valid[s] && route_dest[s] == 3'(d);
+        accept_request[d][s] = pick_any[s] && pick_dest[s] == 3'(d);
       end
     end
 
@@ -112,7 +144,7 @@ module kdt_top_search_switch
       .winner  (accept_winner[d])
     );
 
-    assign accept_grant[d] = accept_any[d] && room[d];
+    assign accept_grant[d] = accept_any[d];
   end
 
   always_comb begin
@@ -123,8 +155,53 @@ module kdt_top_search_switch
           accept_valid[s] = 1'b1;
         end
       end
-      accept_slot[s] = route_slot[s];
-      source_block[s] = source_busy[s] || accept_valid[s];
+      accept_slot[s] = (pick_entry[s] == OFFER_FOLLOW) ? SLOT_FOLLOW : SLOT_W'(pick_entry[s]);
+    end
+  end
+
+  // Tiles that a search still waits for after this cycle get no home query.
+  always_comb begin
+    waiting_for = '0;
+    for (int s = 0; s < TILES; s++) begin
+      for (int e = 0; e < OFFERS; e++) begin
+        if (offer_waiting[s][e] && !(accept_valid[s] && pick_entry[s] == 2'(e))
+            && offer_dest[s][e] != DEST_RESULT) begin
+          waiting_for[offer_dest[s][e][1:0]] = 1'b1;
+        end
+      end
+      if (route_valid[s] && route_dest[s] != DEST_RESULT) begin
+        waiting_for[route_dest[s][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_waiting <= '0;
+      offer_first <= '0;
+    end else begin
+      for (int s = 0; s < TILES; s++) begin
+        for (int e = 0; e < OFFERS; e++) begin
+          if (route_valid[s] && route_entry[s] == 2'(e)) begin
+            offer_waiting[s][e] <= 1'b1;
+          end else if (accept_valid[s] && pick_entry[s] == 2'(e)) begin
+            offer_waiting[s][e] <= 1'b0;
+          end
+        end
+        if (accept_valid[s]) begin
+          offer_first[s] <= pick_entry[s] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < TILES; s++) begin
+      for (int e = 0; e < OFFERS; e++) begin
+        if (route_valid[s] && route_entry[s] == 2'(e)) begin
+          offer_dest[s][e] <= route_dest[s];
+        end
+      end
     end
   end
 
@@ -134,9 +211,9 @@ module kdt_top_search_switch
 
   // home dispatch, one ring per cycle
   //
-  // A tile that has refused a follow-up gets no new home query until it takes one. Otherwise
-  // home queries fill every slot, follow-ups queue for the one follow-up context, and the
-  // finished searches that wait to send them hold the slots.
+  // A tile that a finished search waits for gets no new home query. Otherwise home queries
+  // fill every slot, follow-ups queue for the one follow-up context, and the searches that
+  // wait to send them fill the tiles' buffers.
   //
   // Each head's home tile is registered, so a head waits one cycle before its first try. A
   // target worked out under another cell size is not used.
@@ -257,9 +334,9 @@ module kdt_top_search_switch
   always_ff @(posedge clk) begin
     for (int s = 0; s < TILES; s++) begin
       if (accept_valid[s]) begin
-        source_dest[s] <= route_dest[s];
+        source_dest[s] <= pick_dest[s];
         source_buffer[s] <= result_room[1];
-        if (route_dest[s] != DEST_RESULT && follow_free[route_dest[s][1:0]]) begin
+        if (pick_dest[s] != DEST_RESULT && follow_free[pick_dest[s][1:0]]) begin
           source_kind[s] <= KIND_FOLLOW_CONTEXT;
         end else begin
           source_kind[s] <= KIND_FOLLOW_SLOT;
@@ -303,11 +380,7 @@ module kdt_top_search_switch
           link_reserved[d] <= 1'b0;
         end
 
-        if (accept_grant[d]) begin
-          follow_waiting[d] <= 1'b0;
-        end else if (accept_any[d]) begin
-          follow_waiting[d] <= 1'b1;
-        end
+        follow_waiting[d] <= waiting_for[d];
 
         if (home_here) begin
           home_beats[d] <= 3'(BEATS);
