@@ -37,9 +37,9 @@ package kdt_pkg;
   localparam int SLOT_W = 3;
 
   // scan chains per level
-  localparam int TILE_CHAINS = 12;
+  localparam int TILE_CHAINS = 18;
   localparam int REBUILD_CHAINS = 6;
-  localparam int TOP_CORE_CHAINS = 8;
+  localparam int TOP_CORE_CHAINS = 16;
   localparam int TOP_FE_CHAINS = 1;
   localparam int TOP_CHAINS = TILES * TILE_CHAINS + REBUILD_CHAINS + TOP_CORE_CHAINS + TOP_FE_CHAINS;
 
@@ -85,5 +85,9 @@ package kdt_pkg;
   localparam logic [3:0] RB_NODE_B = 4'h5;
   localparam logic [3:0] RB_NODE_C = 4'h6;
   localparam logic [3:0] RB_DONE = 4'h7;
+
+  // Finished searches that a tile buffers for its slots, offered as offer_slot 0 and up. The
+  // top picks among these and the follow-up context's entry in four ways, so it is at most 3.
+  localparam int FINISHED_SLOTS = 3;
 
 endpackage
