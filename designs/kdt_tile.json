@@ -37,7 +37,7 @@
     "inc": [],
     "data": [],
     "seconds": 8,
-    "instance": "dut.g_tile[0].u_tile",
+    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=random +seed=1",
       "+test=rebuild +seed=2",

@@ -324,35 +324,35 @@ module kdt_top
     .rt_data    (rebuild_pin_rt_data)
   );
 
+  // tile pins, one entry a tile
+  logic                 pin_req_valid [TILES];
+  logic [1:0]           pin_req_kind [TILES];
+  logic [BEAT_W-1:0]    pin_req_data [TILES];
+  logic                 pin_accept_valid [TILES];
+  logic [SLOT_W-1:0]    pin_accept_slot [TILES];
+  logic                 pin_upd_valid [TILES];
+  logic [UPD_W-1:0]     pin_upd_data [TILES];
+  logic                 pin_rb_grant [TILES];
+  logic                 pin_rt_valid [TILES];
+  logic [RB_W-1:0]      pin_rt_data [TILES];
+  logic                 pin_free_valid [TILES];
+  logic [1:0]           pin_free_kind [TILES];
+  logic                 pin_offer_valid [TILES];
+  logic [SLOT_W-1:0]    pin_offer_slot [TILES];
+  logic [BEAT_W-1:0]    pin_offer_data [TILES];
+  logic                 pin_res_valid [TILES];
+  logic [BEAT_W-1:0]    pin_res_data [TILES];
+  logic                 pin_upd_done [TILES];
+  logic [1:0]           pin_upd_status [TILES];
+  logic                 pin_rb_req [TILES];
+  logic                 pin_rb_done [TILES];
+  logic                 pin_tr_valid [TILES];
+  logic [RB_W-1:0]      pin_tr_data [TILES];
+  logic                 pin_visit [TILES];
+
   // tiles and their links
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     localparam int STAGES = (t < 2) ? 2 : 1;
-
-    logic                  pin_req_valid;
-    logic [1:0]            pin_req_kind;
-    logic [BEAT_W-1:0]     pin_req_data;
-    logic                  pin_accept_valid;
-    logic [SLOT_W-1:0]     pin_accept_slot;
-    logic                  pin_upd_valid;
-    logic [UPD_W-1:0]      pin_upd_data;
-    logic                  pin_rb_grant;
-    logic                  pin_rt_valid;
-    logic [RB_W-1:0]       pin_rt_data;
-
-    logic                  pin_free_valid;
-    logic [1:0]            pin_free_kind;
-    logic                  pin_offer_valid;
-    logic [SLOT_W-1:0]     pin_offer_slot;
-    logic [BEAT_W-1:0]     pin_offer_data;
-    logic                  pin_res_valid;
-    logic [BEAT_W-1:0]     pin_res_data;
-    logic                  pin_upd_done;
-    logic [1:0]            pin_upd_status;
-    logic                  pin_rb_req;
-    logic                  pin_rb_done;
-    logic                  pin_tr_valid;
-    logic [RB_W-1:0]       pin_tr_data;
-    logic                  pin_visit;
 
     kdt_top_link_stage #(
       .CONTROL_W (DOWN_CONTROL_W),
@@ -363,8 +363,8 @@ module kdt_top
       .rst_n       (core_rst_n),
       .control_in  ({req_valid[t], accept_valid[t], upd_valid[t], rb_grant[t], rt_valid[t]}),
       .data_in     ({req_kind[t], req_data[t], accept_slot[t], upd_data, rt_data}),
-      .control_out ({pin_req_valid, pin_accept_valid, pin_upd_valid, pin_rb_grant, pin_rt_valid}),
-      .data_out    ({pin_req_kind, pin_req_data, pin_accept_slot, pin_upd_data, pin_rt_data})
+      .control_out ({pin_req_valid[t], pin_accept_valid[t], pin_upd_valid[t], pin_rb_grant[t], pin_rt_valid[t]}),
+      .data_out    ({pin_req_kind[t], pin_req_data[t], pin_accept_slot[t], pin_upd_data[t], pin_rt_data[t]})
     );
 
     kdt_top_link_stage #(
@@ -374,49 +374,149 @@ module kdt_top
     ) u_up (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
-      .control_in  ({pin_free_valid, pin_offer_valid, pin_res_valid, pin_upd_done,
-                     pin_rb_req, pin_rb_done, pin_tr_valid, pin_visit}),
-      .data_in     ({pin_free_kind, pin_offer_slot, pin_offer_data, pin_res_data,
-                     pin_upd_status, pin_tr_data}),
+      .control_in  ({pin_free_valid[t], pin_offer_valid[t], pin_res_valid[t], pin_upd_done[t],
+                     pin_rb_req[t], pin_rb_done[t], pin_tr_valid[t], pin_visit[t]}),
+      .data_in     ({pin_free_kind[t], pin_offer_slot[t], pin_offer_data[t], pin_res_data[t],
+                     pin_upd_status[t], pin_tr_data[t]}),
       .control_out ({free_valid[t], offer_valid[t], res_valid[t], upd_done[t],
                      rb_req[t], rb_done[t], tr_valid[t], visit[t]}),
       .data_out    ({free_kind[t], offer_slot[t], offer_data[t], res_data[t],
                      upd_status[t], tr_data[t]})
     );
 
-    kdt_tile u_tile (
-      .clk_core     (clk_core),
-      .rst_core_n   (partition_rst_n),
-      .scan_en      (scan_en),
-      .scan_mode    (scan_mode),
-      .scan_in      (scan_in[t*TILE_CHAINS +: TILE_CHAINS]),
-      .scan_out     (scan_out[t*TILE_CHAINS +: TILE_CHAINS]),
-      .req_valid    (pin_req_valid),
-      .req_kind     (pin_req_kind),
-      .req_data     (pin_req_data),
-      .free_valid   (pin_free_valid),
-      .free_kind    (pin_free_kind),
-      .offer_valid  (pin_offer_valid),
-      .offer_slot   (pin_offer_slot),
-      .offer_data   (pin_offer_data),
-      .accept_valid (pin_accept_valid),
-      .accept_slot  (pin_accept_slot),
-      .res_valid    (pin_res_valid),
-      .res_data     (pin_res_data),
-      .upd_valid    (pin_upd_valid),
-      .upd_data     (pin_upd_data),
-      .upd_done     (pin_upd_done),
-      .upd_status   (pin_upd_status),
-      .rb_req       (pin_rb_req),
-      .rb_grant     (pin_rb_grant),
-      .rb_done      (pin_rb_done),
-      .tr_valid     (pin_tr_valid),
-      .tr_data      (pin_tr_data),
-      .rt_valid     (pin_rt_valid),
-      .rt_data      (pin_rt_data),
-      .visit        (pin_visit)
-    );
   end
+
+  kdt_tile u_tile0 (
+    .clk_core     (clk_core),
+    .rst_core_n   (partition_rst_n),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out     (scan_out[0*TILE_CHAINS +: TILE_CHAINS]),
+    .req_valid    (pin_req_valid[0]),
+    .req_kind     (pin_req_kind[0]),
+    .req_data     (pin_req_data[0]),
+    .free_valid   (pin_free_valid[0]),
+    .free_kind    (pin_free_kind[0]),
+    .offer_valid  (pin_offer_valid[0]),
+    .offer_slot   (pin_offer_slot[0]),
+    .offer_data   (pin_offer_data[0]),
+    .accept_valid (pin_accept_valid[0]),
+    .accept_slot  (pin_accept_slot[0]),
+    .res_valid    (pin_res_valid[0]),
+    .res_data     (pin_res_data[0]),
+    .upd_valid    (pin_upd_valid[0]),
+    .upd_data     (pin_upd_data[0]),
+    .upd_done     (pin_upd_done[0]),
+    .upd_status   (pin_upd_status[0]),
+    .rb_req       (pin_rb_req[0]),
+    .rb_grant     (pin_rb_grant[0]),
+    .rb_done      (pin_rb_done[0]),
+    .tr_valid     (pin_tr_valid[0]),
+    .tr_data      (pin_tr_data[0]),
+    .rt_valid     (pin_rt_valid[0]),
+    .rt_data      (pin_rt_data[0]),
+    .visit        (pin_visit[0])
+  );
+
+  kdt_tile u_tile1 (
+    .clk_core     (clk_core),
+    .rst_core_n   (partition_rst_n),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out     (scan_out[1*TILE_CHAINS +: TILE_CHAINS]),
+    .req_valid    (pin_req_valid[1]),
+    .req_kind     (pin_req_kind[1]),
+    .req_data     (pin_req_data[1]),
+    .free_valid   (pin_free_valid[1]),
+    .free_kind    (pin_free_kind[1]),
+    .offer_valid  (pin_offer_valid[1]),
+    .offer_slot   (pin_offer_slot[1]),
+    .offer_data   (pin_offer_data[1]),
+    .accept_valid (pin_accept_valid[1]),
+    .accept_slot  (pin_accept_slot[1]),
+    .res_valid    (pin_res_valid[1]),
+    .res_data     (pin_res_data[1]),
+    .upd_valid    (pin_upd_valid[1]),
+    .upd_data     (pin_upd_data[1]),
+    .upd_done     (pin_upd_done[1]),
+    .upd_status   (pin_upd_status[1]),
+    .rb_req       (pin_rb_req[1]),
+    .rb_grant     (pin_rb_grant[1]),
+    .rb_done      (pin_rb_done[1]),
+    .tr_valid     (pin_tr_valid[1]),
+    .tr_data      (pin_tr_data[1]),
+    .rt_valid     (pin_rt_valid[1]),
+    .rt_data      (pin_rt_data[1]),
+    .visit        (pin_visit[1])
+  );
+
+  kdt_tile u_tile2 (
+    .clk_core     (clk_core),
+    .rst_core_n   (partition_rst_n),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out     (scan_out[2*TILE_CHAINS +: TILE_CHAINS]),
+    .req_valid    (pin_req_valid[2]),
+    .req_kind     (pin_req_kind[2]),
+    .req_data     (pin_req_data[2]),
+    .free_valid   (pin_free_valid[2]),
+    .free_kind    (pin_free_kind[2]),
+    .offer_valid  (pin_offer_valid[2]),
+    .offer_slot   (pin_offer_slot[2]),
+    .offer_data   (pin_offer_data[2]),
+    .accept_valid (pin_accept_valid[2]),
+    .accept_slot  (pin_accept_slot[2]),
+    .res_valid    (pin_res_valid[2]),
+    .res_data     (pin_res_data[2]),
+    .upd_valid    (pin_upd_valid[2]),
+    .upd_data     (pin_upd_data[2]),
+    .upd_done     (pin_upd_done[2]),
+    .upd_status   (pin_upd_status[2]),
+    .rb_req       (pin_rb_req[2]),
+    .rb_grant     (pin_rb_grant[2]),
+    .rb_done      (pin_rb_done[2]),
+    .tr_valid     (pin_tr_valid[2]),
+    .tr_data      (pin_tr_data[2]),
+    .rt_valid     (pin_rt_valid[2]),
+    .rt_data      (pin_rt_data[2]),
+    .visit        (pin_visit[2])
+  );
+
+  kdt_tile u_tile3 (
+    .clk_core     (clk_core),
+    .rst_core_n   (partition_rst_n),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out     (scan_out[3*TILE_CHAINS +: TILE_CHAINS]),
+    .req_valid    (pin_req_valid[3]),
+    .req_kind     (pin_req_kind[3]),
+    .req_data     (pin_req_data[3]),
+    .free_valid   (pin_free_valid[3]),
+    .free_kind    (pin_free_kind[3]),
+    .offer_valid  (pin_offer_valid[3]),
+    .offer_slot   (pin_offer_slot[3]),
+    .offer_data   (pin_offer_data[3]),
+    .accept_valid (pin_accept_valid[3]),
+    .accept_slot  (pin_accept_slot[3]),
+    .res_valid    (pin_res_valid[3]),
+    .res_data     (pin_res_data[3]),
+    .upd_valid    (pin_upd_valid[3]),
+    .upd_data     (pin_upd_data[3]),
+    .upd_done     (pin_upd_done[3]),
+    .upd_status   (pin_upd_status[3]),
+    .rb_req       (pin_rb_req[3]),
+    .rb_grant     (pin_rb_grant[3]),
+    .rb_done      (pin_rb_done[3]),
+    .tr_valid     (pin_tr_valid[3]),
+    .tr_data      (pin_tr_data[3]),
+    .rt_valid     (pin_rt_valid[3]),
+    .rt_data      (pin_rt_data[3]),
+    .visit        (pin_visit[3])
+  );
 
   // The top's own chains are stitched after synthesis.
   assign scan_out[TOP_CHAINS-1:PARTITION_CHAINS] = '0;
