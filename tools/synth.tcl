@@ -29,6 +29,14 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# Reset synchronizers stay whole, so that their scan bypass remains one mux
+# cell: folded into the registers behind it, the raw reset would reach their
+# reset logic directly.
+set reset_syncs [get_cells -quiet -hierarchical u_*reset*]
+if {[llength $reset_syncs] > 0} {
+  set_dont_touch $reset_syncs
+}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.rpt
