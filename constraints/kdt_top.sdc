@@ -104,9 +104,10 @@ set_output_delay {*}$fe_outside -min 0 [get_ports "scan_out\[$fe_chain\]"]
 
 # Test controls in the flow
 if {$timing_mode eq "flow"} {
-  # scan_en and scan_mode reach both clocks and settle long before the tester clocks, so we bound them like the resets.
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-  set_false_path -hold -from [get_ports {scan_en scan_mode}]
+  # The flow times scan_en and scan_mode against both clocks that they reach, so that their trees are
+  # placed, buffered and repaired for hold like other inputs. Sign-off holds them constant instead.
+  set_input_delay {*}$core_outside 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$fe_outside 0 -add_delay [get_ports {scan_en scan_mode}]
 
   # Through the reset bypass scan_mode also reaches the handshake outputs, which the tester reads only
   # after both controls have settled, so these paths carry no output budget.

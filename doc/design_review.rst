@@ -31,20 +31,22 @@ are testbench runs (``+test=NAME``) unless they are run records in runs/.
      - High
      - A job takes the highest qualifying node of at most ``JOB_LIMIT`` nodes and never more
        than the free nodes, for balance and for deletes alike.
-     - ``capacity``, ``rebuild``
+     - ``capacity``
    * - 3
      - Points equal to the median's split coordinate land on both sides, so a delete walks
        the wrong way, misses its point and corrupts sizes.
      - High
      - One total order everywhere, equal points right, and the build takes the first of a run
        of identical points at the median.
-     - ``grid``
+     - ``grid``, ``limits``
    * - 4
      - Keeping a slot free for follow-ups caps five slots at four home searches, exactly 80%
        of the ideal before any turnaround loss.
      - High
      - Home queries use every slot, a separate follow-up context takes only follow-ups, and
-       an inbox restarts an emptied slot in its next round.
+       an inbox restarts an emptied slot in the same round. Follow-ups bound for a slot may
+       now wait in the inbox too, but the follow-up context never takes from it, so the
+       inbox still never stands between a follow-up and the follow-up context.
      - ``workload``, ``stress``
    * - 5
      - A quadrant split puts a drifting ±50 m window into one tile, which then refuses inserts
@@ -85,7 +87,7 @@ are testbench runs (``+test=NAME``) unless they are run records in runs/.
      - Medium
      - Band ordered west to east as rebuild, update path, query and result path. Links over
        about 400 um get a retiming stage, and the rebuild is sized for 54%.
-     - the top's placement and global-route congestion record in runs/
+     - the top's placement and global-route congestion record in runs/, not yet recorded
 
 The cases below were found later by working through the plan. Each held and is entered with its
 status in this revision.
@@ -108,7 +110,7 @@ status in this revision.
      - High
      - Splice out a deleted node with an empty child by linking its parent to the other child,
        and release it after the searches busy at that moment have finished.
-     - Open, not built
+     - Open
      - none yet
    * - 12
      - In the box-delete revision an insert below a subtree-deleted node is hidden by the
@@ -116,7 +118,7 @@ status in this revision.
      - High
      - Before descending, set subtree-deleted on both children, then in one write set the
        node's point-deleted flag and clear its subtree-deleted flag.
-     - In the specification, not built
+     - Rule for the box-delete revision, not built yet
      - the box-delete revision's runs
    * - 13
      - Clear map or cell size acting with queries in flight gives duplicate results, a stack
@@ -124,7 +126,7 @@ status in this revision.
      - High
      - The top stops dispatch and waits until every dispatched query has left through the
        result port and any running job is released, then acts.
-     - Fixed in the specification
+     - Fixed
      - ``config``
    * - 14
      - Deleted nodes used up the capacity, so a full map refused a replacement point.
@@ -132,7 +134,7 @@ status in this revision.
      - Refuse only at ``LIVE_LIMIT`` live points or with no free node, and cap each job at the
        free nodes. Deleted nodes that no job reaches still hold nodes, so with more than 256 of
        them an insert can still be refused below the live limit.
-     - Partly fixed, open
+     - Partly fixed, still open
      - ``capacity``
    * - 15
      - Ancestor sizes and deleted counts stayed wrong after a rebuild removed deleted nodes,
@@ -140,5 +142,28 @@ status in this revision.
      - High
      - The swap subtracts the removed deleted nodes from every ancestor on the kept path, and
        an insert finds its place in a first walk that writes nothing.
-     - Fixed in the specification
+     - Fixed
      - ``rebuild``, ``capacity`` (counts are not visible at the ports)
+
+Two changes to the tile's design came after the review. Neither changes a port, word or
+outcome of the top. The tile's offer and accept fields now name buffer entries (Shortwing-KDT
+interface, Partition ports).
+
+.. list-table:: Design changes after the review
+   :header-rows: 1
+   :widths: 40 32 14 14
+
+   * - Change
+     - Reason
+     - Status
+     - Covered by
+   * - A finished search leaves its slot at once for one of ``FINISHED_SLOTS`` buffer
+       entries, or the follow-up context's own entry, and the top keeps each offer until it
+       accepts it. Each stack entry carries a rounded-down minimum of the bounds beneath it,
+       so a search ends once nothing left can beat its fifth.
+     - The buffer frees a slot without waiting for the top's round trip. With the kept offers
+       and dead entries dropped while descending, it raised the workload rate from 1,754 to
+       3,049 visits per 1,000 cycles. The minima let a search stop without popping entries
+       that cannot win.
+     - Checked by the full bench
+     - every run, ``workload`` for the rate

@@ -10,5 +10,5 @@ map of up to 3,072 points in four search tiles and answers five-nearest-neighbor
 - Shortwing-KDT interface, everything seen at the ports and in the node
   store, written to verify from.
 - Shortwing-KDT integration notes, for connecting the block in the chip.
-- Shortwing-KDT design review, the plan review's findings and the runs
-  that cover them.
+- Shortwing-KDT design review, the plan review's findings, the later design
+  changes and the runs that cover them.

@@ -121,11 +121,12 @@ any order, and where several points tie for the fifth place any of them may be r
 Identical points are separate entries of the map, so an identical point can appear more
 than once in a result.
 
-Results leave in completion order, not query order, and are matched by tag. ``q_ready`` is
-0 while the ring of the query waiting in the top's input register is full, so a full ring
-also holds back queries for the other tiles behind it. The top holds up
-to 32 queries for each home tile that have not been dispatched, and any number of tags may be
-equal.
+Results leave in completion order, not query order, and are matched by tag. The top holds at
+least 32 queries for each home tile that have not been dispatched, and any number of tags may
+be equal. ``q_ready`` is 0 while the ring of the query waiting in the top's input register is
+full, so a full ring also holds back queries for the other tiles behind it. It can also be 0
+while a clear-map or cell-size packet holds dispatch, and for one cycle after a transfer while
+any ring is nearly full, so a sender must not count on it.
 
 The map is split into regions. The x-y plane is cut into square cells of 2^c units, and a
 point belongs to tile ``x[c] + 2*y[c]`` (bit c of each two's-complement coordinate, which
@@ -144,8 +145,12 @@ searched next (36 < 100).
 Updates
 -------
 
-Updates are taken from the front end on ``clk_fe`` into a 128-entry queue and applied in
-arrival order. An insert or delete goes to the tile of its point.
+Updates are taken from the front end on ``clk_fe`` into a 128-entry queue. An insert or
+delete goes to the tile of its point. Updates for one tile are applied in arrival order, and
+every packet that reaches all tiles (thresholds, clear map, cell size, status) waits until
+all earlier updates have been applied. An insert or delete may overtake an earlier one for
+another tile that is still waiting, which a search can see only as the ordering rule under
+Meeting requests allows.
 
 Insert adds a point. It is refused, and counted, when the home tile already holds 768 live
 points or has no free node (``refused_full``), or when the new point would sit deeper than
@@ -177,10 +182,11 @@ the old copy of the subtree, and their results are unaffected.
 Reset
 -----
 
-Both resets are asynchronous and active low, and each must be held for at least 16 ns
-(eight ``clk_core`` cycles and four ``clk_fe`` cycles) with both clocks running. That covers
-the three-stage reset synchronizer of the other domain and the two-stage reset pipeline to
-the partitions.
+Both resets are asynchronous and active low, and each must be held for at least 16 ns with
+both clocks running, which is 12.8 ``clk_core`` cycles and 8 ``clk_fe`` cycles. The reset
+synchronizers assert at once in both domains. The length covers the two-stage reset pipeline
+to the partitions and gives every register with a synchronous reset several edges of its
+clock while the reset is held, in either clock, with a wide margin.
 
 - ``rst_core_n`` alone resets the core domain: the map is emptied, queued and running queries
   are dropped, the configuration returns to its defaults and the counters clear. Because the
@@ -216,7 +222,8 @@ delete of a point that a search holds           the search may still return it
 two updates to one point                        applied in arrival order
 delete of one of several identical points       exactly one copy is removed, any one
 update for a tile with a rebuild running        waits until the job's release has finished;
-                                                later updates wait behind it
+                                                later updates for that tile, and packets for
+                                                all tiles, wait behind it
 configuration packet during traffic             thresholds apply to the next update; cell
                                                 size is ignored unless the map is empty
 clear map or cell size with queries in flight   the top stops dispatch, waits until every

@@ -11,8 +11,9 @@ built as three levels: the top ``kdt_top``, four copies of the hardened search t
 What the ports show, the word formats, the outcomes where requests meet and the node packing
 are defined in Shortwing-KDT interface. This page explains how the engine produces that
 behavior and derives the sizes and margins of the implementation. Sizes and codes are named
-as in ``kdt_pkg``. Every area, delay and power figure here is a plan estimate, since no run
-has been made yet. The run records in runs/ replace them as they arrive.
+as in ``kdt_pkg``. Outlines come from the floorplan scripts, throughput from the testbench's
+workload run, and flop counts from synthesis of this revision. Every other area, delay and
+power figure is an estimate unless a run record in runs/ gives it.
 
 Levels and data flow
 --------------------
@@ -21,11 +22,13 @@ Levels and data flow
 level            copies  contents                                    macros
 ===============  ======  ==========================================  ==========================
 ``kdt_top``      1       update FIFO and decoder, query queue,       1 ``fakeram7_128x64``,
-                         dispatcher, result port, status counters,   2 ``fakeregfile_128x64``
-                         rebuild arbiter, reset synchronizers
+                         dispatcher and follow-up routing, result    2 ``fakeregfile_128x64``
+                         port, status counters, rebuild arbiter,
+                         reset synchronizers, link registers
 ``kdt_tile``     4       node store (1,024 nodes), barrel search     12 ``fakeram_256x64``,
-                         pipeline, update walks, search stack        1 ``fakeram7_128x64``
-``kdt_rebuild``  1       flatten buffer, merge sort, tree build,     8 ``fakeram_256x64``
+                         pipeline, finished-search buffer, update    1 ``fakeram7_128x64``
+                         walks, search stack
+``kdt_rebuild``  1       point buffers, merge sort, tree build,      8 ``fakeram_256x64``
                          write-back
 ===============  ======  ==========================================  ==========================
 
@@ -62,9 +65,9 @@ Node store
 ~~~~~~~~~~
 
 A tile stores 1,024 nodes in four banks. Each bank is three ``sram_256x64`` side by side, so
-one read returns the three words of a node (192 bits, 188 used) in one cycle, and one write
-stores a whole node. Node index bits [1:0] select the bank, so nodes allocated one after
-another fall in different banks. The packing is in Shortwing-KDT interface, Node store.
+one read returns the three words of a node (192 bits, 188 used) in one cycle. Node index bits
+[1:0] select the bank, so nodes allocated one after another fall in different banks. The
+packing is in Shortwing-KDT interface, Node store.
 
 A node holds its point, split axis, subtree size (nodes of every state), deleted count,
 point-deleted and subtree-deleted flags, two child links and the bounding box of its subtree.
@@ -78,26 +81,25 @@ The search datapath is a barrel of six stages. Each stage holds one context in e
 and a context moves one stage per cycle, so every context comes back to V0 six cycles after
 it left. One trip round the barrel is one node visit.
 
-=====  ==========================================================================  =========
-stage  work                                                                        SS delay
-=====  ==========================================================================  =========
-V0     next index from the child select or the popped stack entry, bank select,    0.45 ns
-       SRAM address
-V1     SRAM read (218 ps plus 10% derate), 4:1 bank multiplexer of 192 bits,       0.75 ns
-       register
-V2     coordinate differences, box clamps, partial products of six 17-bit          0.90 ns
-       squares
-V3     square sums: point distance and box distance, 36 bits each                  0.90 ns
-V4     compare with the five kept distances, prune test against the fifth,         0.80 ns
-       split test
-V5     insert into the kept list, push of the far child, choice of the next        0.80 ns
-       index, stack access
-=====  ==========================================================================  =========
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+V0     bank read and stack access, both from registers set a cycle earlier
+V1     4:1 bank multiplexer of 192 bits, refill of the top stack entry
+V2     order test, coordinate differences, box clamps, partial products of the
+       six squares
+V3     square sums, giving point, box and split-plane distances of 36 bits
+V4     compare with the five kept distances, prune and discard tests against the
+       fifth, child select, dead-stack tests
+V5     insert into the kept list, next index and push, then requests, finished
+       searches and the plan of the next V0
+=====  ==========================================================================
 
-The context (query point and tag, five kept neighbors, stack pointer, next index) travels with
-its stage. No context is ever selected by a wide multiplexer, and the only shared resources
-are the bank read port in V1 and the stack port in V5, each used by exactly one context per
-cycle.
+The read address and the stack address of V0 are decided as the context passes from V5 to
+V0 and are held in registers, so the bank read starts at a clock edge. The context (query
+point and tag, five kept neighbors, top stack entry, stack depth, next index) travels with
+its stage. No context is ever selected by a wide multiplexer, and the shared resources, the
+bank read port and the stack port, are both used in V0 by exactly one context per cycle.
 
 The six phases of the barrel are shared among the contexts as follows.
 
@@ -105,89 +107,115 @@ The six phases of the barrel are shared among the contexts as follows.
 slots           phase use
 ==============  ====================================================================
 4               four search slots, the follow-up context, the update context
-5 (planned)     five search slots, then the follow-up and update contexts alternating
-                in the last phase while both have work
+5 (built)       five search slots, then the follow-up and update contexts taking
+                turns in the last phase while both have work
 6               six search slots, slot 5 sharing the last phase in turn with the
                 follow-up and update contexts
 ==============  ====================================================================
 
 Home queries use the search slots. The follow-up context takes only follow-ups, so a
-follow-up always finds a context that drains, whatever the slots hold. Each tile also holds
-one home query in an inbox, so a slot that empties restarts in its next round instead of
-waiting for the top's round trip.
+follow-up always finds a context that drains, whatever the slots hold.
+
+Requests, inbox and finished searches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request's six beats are kept in one set of field registers, and the target context loads them
+as it passes from V5 into V0. Besides the slots, each tile has an inbox that holds one whole
+request, header and five neighbors. A home query or a follow-up bound for a slot goes to a free
+slot, else into the inbox. A follow-up bound for the follow-up context goes there directly, and
+the follow-up context never takes a search from the inbox, so the inbox never stands between a
+follow-up and the follow-up context.
+
+A finished search leaves its context at once for an entry of the finished-search buffer. The
+buffer has ``FINISHED_SLOTS`` (3) entries for the slots and one for the follow-up context. In
+the same round the slot restarts from the inbox if the inbox holds a search, and the tile
+returns ``FREE_INBOX`` instead of ``FREE_SLOT``. A home query in the inbox can be taken in the
+cycle of its header, a follow-up only once its last beat is in. A search that finds no free
+entry stays in its context until one frees.
+
+Each finished search is offered to the top once, with its header, as it enters the buffer.
+After the top accepts it, the buffer sends its six beats on ``res_*`` and frees the entry.
 
 Search walk
 ~~~~~~~~~~~
 
 A search starts at the tile's root with the list it was given (all missing for a home
 query, the running list for a follow-up). At each visit the tile computes the squared box
-distance from the query to the node's bounds and the squared distance to its point.
+distance from the query to the node's bounds, the squared distance to its point and the
+squared distance to its split plane.
 
 - If the box distance is not below the fifth kept distance, the subtree is pruned, and so is
   a subtree whose node carries the subtree-deleted flag.
 - Otherwise a live point nearer than the fifth is inserted into the kept list.
 - The split test compares the query with the node's point in the order of Shortwing-KDT
   interface, Node store, and the walk goes on into the near child.
-- The far child is pushed with a bound, the larger of the squared distance from the query to
-  the split plane and the node's box distance, but only when that bound is below the fifth
-  distance at that moment. An entry that could never be taken is not written.
+- When the node has both children, the far child is pushed with the split-plane distance as
+  its bound.
 
-When there is no child to go to, the context pops its stack. A popped entry whose bound is
-no longer below the fifth distance is dropped, and the context spends that round without a
-visit. The search finishes when the stack is empty, and the finished search is offered to the
-top with its header beat (Shortwing-KDT interface, Partition ports).
+When there is no child to go to, the context pops its top stack entry. A popped entry whose
+bound is no longer below the fifth distance is discarded, and the context spends that round
+without a visit. To save those rounds, a context that goes down without a push drops a top
+entry that can no longer beat the fifth and refills it from the stack in the same round.
 
 Stack
 ~~~~~
 
 The search stack is one ``sram_128x64``. Each search slot, the follow-up context and the
 update context own a segment of ``STACK_ENTRIES`` = 128 / (``SEARCH_SLOTS`` + 2) entries,
-which is 18 at five slots. An entry holds a node index and a 36-bit bound. A depth-first walk
-holds at most one entry per level above its current node, and inserts are refused below
-``MAX_DEPTH`` = ``STACK_ENTRIES`` levels (Shortwing-KDT interface, Updates), so no segment can
-overflow. The stack is read and written only in V5, so its single port is never contended.
+which is 18 at five slots. The top entry of each context is held in the context itself, and
+the entries beneath it are in the SRAM. An entry holds the node index, its 36-bit bound, and
+a rounded-down minimum of the bounds of every entry beneath it (12 bits of mantissa and a
+5-bit shift). A search therefore ends as soon as its next step is a pop and neither the top
+entry nor that minimum is below the fifth distance, since nothing left in the stack can beat
+the fifth. Rounding down only keeps entries that could have gone.
+
+A depth-first walk holds at most one entry per level above its current node, and inserts are
+refused below ``MAX_DEPTH`` = ``STACK_ENTRIES`` levels (Shortwing-KDT interface, Updates), so
+no segment can overflow.
 
 Update walks
 ~~~~~~~~~~~~
 
 Inserts, deletes and the walks of a rebuild job run in the update context, one at a time per
-tile. Every walk follows one total order: the split coordinate first, then the other two in a
-fixed rotation, with an equal point going right. Identical points therefore all lie on the one
-path that an insert of that point would take, and a delete finds any copy there.
+tile. The update context reads a node in each round of the last phase that it wins, and it
+alternates with the follow-up context while both have work. Every walk follows one total
+order: the split coordinate first, then the other two in a fixed rotation, with an equal point
+going right. Identical points therefore all lie on the one path that an insert of that point
+would take, and a delete finds any copy there.
 
-An insert makes two walks. The first walk reads the path down to the place of the new leaf and
-writes nothing. It finds the depth and checks the tile's capacity, and a refused insert ends
-there with no trace in the tree. The second walk follows the same turns, widens each bound and
-increments each size on the way down, tests each node for the rebuild thresholds, writes the
-new leaf into a free node, and links it into its parent last. A search sees the tree either
-with or without the new point.
+An insert is refused at once when the tile holds ``LIVE_LIMIT`` live points or has no free
+node. Otherwise it makes two walks. The first walk reads the path down to the place of the
+new leaf and writes nothing. It finds the depth, and an insert that would go too deep ends
+there with no trace in the tree. The tile then takes a free node. The second walk follows the
+same turns, widens each bound and increments each size on the way down, tests each node for
+the rebuild thresholds, writes the new leaf and links it into its parent last. A search sees
+the tree either with or without the new point.
 
 A delete also makes two walks. The first looks for a live point equal to the payload on the
 insert path. If there is none, the delete is a miss and nothing is written. Otherwise the
-second walk increments the deleted count of every node on the path, tests the thresholds, and
-sets the found node's point-deleted flag. Node sizes count nodes of every state and are not
-changed by a delete.
+second walk increments the deleted count of every node on the path down to the found node,
+tests the thresholds, and sets the found node's point-deleted flag. Node sizes count nodes of
+every state and are not changed by a delete.
 
-Each walk keeps its path as the turns taken from the root, one bit per level, which also
-serves as the kept path of a rebuild request.
+The second walk of an update records its path, the node index at each level, which becomes
+the kept path of a rebuild request.
 
 Node writes and bank sharing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A search read takes the bank of the node it visits. Writes from update walks and from rebuild
-write-back wait in a small queue and take any bank that no read uses in that cycle. Since only
-one read is issued per cycle, three banks are always free, and a write waits at most until the
-next cycle in which its bank is not read. A node write stores all three words at once, so a
-read sees every node whole, before or after the write.
+A search read takes the bank of the node it visits. The update context writes through a
+one-node buffer, and a write takes its bank in any cycle in which no read uses that bank.
+Since only one read is issued per cycle, three banks are always free, and a write waits at
+most until the next cycle in which its bank is not read. A write stores every word that it
+changes in one cycle (all three for inserts and write-back, the third alone for deletes, the
+swap and the free list), so a read sees every node whole, before or after the write.
 
 Free nodes and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Free nodes form a list threaded through the child field, behind a high-water mark that hands
-out never-used nodes first, so reset does not have to write 1,024 nodes. An insert is refused
-when the tile holds ``LIVE_LIMIT`` live points or has no free node (Shortwing-KDT interface,
-Updates). Deleted nodes do not count against the live limit. They hold their nodes until a
-rebuild job removes them.
+out never-used nodes first, so reset does not have to write 1,024 nodes. Deleted nodes do not
+count against the live limit. They hold their nodes until a rebuild job removes them.
 
 Rebuild requests
 ~~~~~~~~~~~~~~~~
@@ -198,15 +226,15 @@ states on every node of every update path, not as crossings, so a node that stay
 threshold is found again by the next update through it.
 
 A tile raises at most one request (``rb_req``) and keeps the path of the update that raised
-it. The subtree is chosen when the job is granted, not when it is asked for: the tile walks
+it. The subtree is chosen when the job is granted, not when it is asked for. The tile walks
 the kept path again and takes the highest node that is unbalanced or deleted-heavy and whose
 subtree holds at most ``JOB_LIMIT`` nodes and at most as many nodes as are free at that moment.
 If no node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits
 the free nodes, and a stale or nested request can never rebuild a subtree that is gone.
 
 The tile starts a granted job only between updates. From the grant until the job's release
-the update context belongs to the job, and the top holds the tile's updates (and every later
-update, since updates are applied in arrival order) until ``rb_done``.
+the update context belongs to the job, and an update sent to the tile meanwhile waits in the
+tile until the release. The top sends the tile nothing more until that update's ``upd_done``.
 
 Imbalance in a subtree larger than ``JOB_LIMIT`` stays, and the depth limit on inserts bounds
 it (see Known limits).
@@ -214,44 +242,55 @@ it (see Known limits).
 Rebuild job
 -----------
 
-One job runs at a time in the whole engine. The top queues the tiles' requests round-robin and
+One job runs at a time in the whole engine. The top grants the tiles' requests round-robin and
 connects the granted tile's rebuild link to ``kdt_rebuild`` until that tile's ``rb_done``. The
 link's beats are defined in Shortwing-KDT interface, Partition ports. A job runs in five steps.
 
-1. Flatten. The tile walks the chosen subtree in its update context and sends each live point.
-   The rebuild writes them into buffer A and gathers the bounding box of the segment.
-2. Sort and build. For each segment, the rebuild merge-sorts the points on the axis of largest
-   extent, in the total order of that axis, takes the point at position floor(n/2), moves down
-   to the first of a run of identical points, and makes it the node. Both halves are pushed
-   on an explicit segment stack. Buffers A and B swap roles on each merge pass. The two
-   buffers are four ``sram_256x64`` each, 1,024 records of 64 bits.
-3. Write-back. Nodes are sent in post-order, so every parent follows its children and knows
-   their indices and bounds. The tile allocates each node from its free list and returns the
-   index. New nodes have no deleted points and a deleted count of zero.
+1. Flatten. The tile walks the chosen subtree depth-first in its update context, skipping
+   subtrees that hold no live point, and sends each live point. The rebuild writes them into
+   buffer A in arrival order and gathers the bounding box.
+2. Sort and build. Each segment is merge-sorted bottom-up on its widest axis, ties to the
+   lowest axis, in passes of doubling run width at one element per cycle. A pass reads one
+   buffer and writes the other, so the buffers swap roles on every pass, and a segment that is
+   already in order on that axis is only read once. The last pass yields the node, the point
+   at position floor(n/2) moved down to the first of its run of identical points, and the
+   boxes of both halves. The larger half goes on an eight-entry segment stack and the build
+   goes on with the smaller one. A run of identical points that holds more than half of a
+   segment becomes a chain of nodes, each the right child of the one before, without further
+   sorting.
+3. Write-back. Each node is recorded under its post-order slot in the upper half of the
+   buffers, so write-back reads the slots in order and needs no traversal stack. The slots
+   limit a build to 512 points, twice ``JOB_LIMIT``. For each node the rebuild sends beats A, B
+   and C, and the tile allocates a node, writes it and returns its index, which the parent's
+   beats carry later. New nodes have no deleted points and a deleted count of zero.
 4. Swap. One write of the parent's child link (or of the root register) makes the new copy
-   visible. In the same walk the tile subtracts the number of deleted nodes that the job
-   removed from the size and the deleted count of every ancestor on the kept path, so the
-   counts above the new copy are exact.
-5. Release. The tile marks the search contexts that are busy at the swap, waits until each of
-   them has finished, then walks the old subtree in its update context and returns its nodes
-   to the free list. Only then does it raise ``rb_done``. The tile's updates resume, and it may
-   raise its next request, after the release.
+   visible. The same walk up the kept path subtracts the number of deleted nodes that the job
+   removed from the size and the deleted count of every ancestor, so the counts above the new
+   copy are exact.
+5. Release. The tile marks the search contexts that are running at the swap, waits until each
+   of them has finished, then walks the old subtree in its update context and returns its
+   nodes to the free list. Only then does it raise ``rb_done``. The tile's updates resume, and
+   it may raise its next request, after the release.
 
 Searches use the old copy until the swap and either copy after it. Both hold the same live
 points, so results are not affected. A clear-map packet waits for a running job's release,
-then empties the map and the request queue.
+then empties the map, and each tile drops its request.
 
-Job length for a full 256-node subtree, estimated:
+Job length for 256 random points, from a unit harness of the rebuild that sends one point per
+cycle and answers each index five cycles after beat C:
 
-===============  =================================================  ============
-step             work                                               cycles
-===============  =================================================  ============
-flatten          256 visits in the shared phase, one per 12 cycles  3,100
-sort and build   about 256 x 8 x 8 merge steps, one per cycle       16,400
-write-back       256 nodes of three beats and an index round trip   2,000
-release          256 visits in the shared phase                     3,100
-total                                                               about 25,000
-===============  =================================================  ============
+===============  ==============================================  ============
+step             work                                            cycles
+===============  ==============================================  ============
+receive          256 points                                      about 260
+sort and build   every segment down to single points             about 12,600
+write-back       256 nodes, about 20 cycles each                 about 5,100
+total                                                            about 17,900
+===============  ==============================================  ============
+
+In the engine each index takes longer to return, through the links and the tile's allocation,
+and the flatten and release walks take one node per round that the update context wins, every
+6 to 12 cycles. A whole job there is therefore longer. It has not been measured.
 
 Top
 ---
@@ -261,74 +300,101 @@ Update path
 
 ``u_*`` is registered at the pins on ``clk_fe`` and written into the update FIFO, two
 ``regfile_2clk_128x64`` side by side for 128 bits, with Gray-coded pointers synchronized into
-the other clock. Either reset clears both pointers (see Clocks, resets and modes).
+the other clock. Either reset clears both pointers (see Clocks, resets and modes). The read
+side reads a word only into an empty output register, so the decoder's pop stays off the
+register file's read path. That limits the read side to one word per three core cycles, below
+the front end's peak rate. The queue absorbs bursts, and each insert or delete keeps its tile
+busy for far longer than three cycles.
 
-The decoder reads the FIFO on ``clk_core`` in order. An insert or delete goes to the tile of its
-point, and thresholds, clear map and box delete go to all four tiles, each tile taking one
-update at a time and answering ``upd_done`` with its status. The decoder sends an update as soon
-as every tile it needs is idle and has no job under way, and never passes an update that is
-held. Updates to different tiles may therefore overlap, while two updates to one tile, and
-every configuration packet, keep their order. The decoder counts the outcomes in the status
-counters, and a status packet waits until every earlier update is done.
+The decoder takes the words in order. An insert or delete goes to the tile of its point as
+soon as that tile has answered its previous update with ``upd_done``. Thresholds and box
+delete go to all four tiles once all four are idle, and box delete is counted as ignored. A
+word never passes the word ahead of it. Updates to different tiles may therefore overlap,
+while two updates to one tile, and every configuration packet, keep their order. The decoder
+counts the outcomes in the status counters, and a status packet waits until every earlier
+update is done.
 
 Query path
 ~~~~~~~~~~
 
-``q_*`` is registered at the pins into a two-entry input buffer, so ``q_ready`` comes from a
-register and the port still takes a query every cycle while the query's ring has room. The
-query queue is one ``sram_128x64`` kept as four rings of 32 entries, one per home tile, each
-with its own head. A run of queries for one tile therefore does not block the others.
+``q_*`` is registered at the pins into one input register. The query queue is one
+``sram_128x64`` kept as four rings of 32 entries, one per home tile, each with its own head
+register that is read ahead for the dispatcher. A run of queries for one tile therefore does
+not block the others. The SRAM has one port, so a query in the input register is written
+first and head reads take the other cycles. ``q_ready`` comes from a register. While every
+ring is at least two short of full, the port takes a query every cycle. Once any ring holds 31
+queries, ``q_ready`` drops after each query until that query is written, and a query whose ring
+is full waits in the input register, holding back the queries behind it.
 
-The dispatcher keeps, for each tile, the number of free search slots, whether the inbox is
-free and whether the follow-up context is free, and updates them from ``free_*``. It sends the
-head of a ring to its tile whenever that tile has a free slot or a free inbox. The ring is
-chosen with the cell size in force when the query arrives, and the home tile is computed again
-at dispatch. The two differ only for queries that were queued across a cell-size change. Such
-a query waits at the head of its ring for a resource of its new home tile.
+The ring is chosen with the cell size in force when the query arrives, and the home tile is
+computed again at dispatch. The two differ only for queries that were queued across a
+cell-size change.
+
+Dispatch
+~~~~~~~~
+
+The dispatcher counts, for each tile, the slots and the inbox as one pool and the follow-up
+context on its own, from ``free_*``. A pool is one resource larger than the slots, and a
+request sent to a full tile's inbox may find a slot freed on the way. A ring's head goes to its
+tile when the pool has room, the tile's request link is idle and no finished search is
+waiting to go to that tile, so follow-ups take priority over new home queries. One ring is
+dispatched per cycle, round-robin.
 
 Follow-ups
 ~~~~~~~~~~
 
-When a tile offers a finished search, the top compares the search's fifth distance with the
-cell distance of every tile that the search has not visited. The search goes next to the
-lowest-numbered such tile whose distance is below the fifth, and to the result port when there
-is none. The top accepts the offer only when that destination has room, that is, a free
-follow-up context or a free slot in the tile, or a free result register. A refused offer does
-not hold the link, and the tile offers its next finished search in the following cycle. Offers
-for one destination are accepted round-robin.
+For each tile's offers the top works out the destination in a five-stage pipeline. It squares
+the query's distances to the nearest cells of the other parities and compares them and their
+sum with the search's fifth distance. A home search goes next to the lowest-numbered other
+tile that is near enough, a follow-up to the lowest such tile above its own that is not its
+home tile, and a search with no such tile goes to the result port.
+
+The top keeps every routed offer until it accepts it, up to one per buffer entry of each tile.
+Each tile's waiting searches take turns, and each destination accepts round-robin among the
+tiles whose candidate it is. A destination has room when its request link is idle and its
+follow-up context or pool has a free resource, or, for the result port, when an assembly
+buffer is free. A follow-up goes into the follow-up context if it is free, else into the pool.
+The accepted search holds its destination's link until its six beats have passed.
 
 After its home tile a search visits the remaining tiles in ascending order, so a follow-up
-waits only on a higher-numbered tile or on the result port. The follow-up context of tile 3
-drains into the result port, and by induction every follow-up context drains, so no cycle of
-waits can form as long as ``r_ready`` is eventually 1.
+waits only on a higher-numbered tile or on the result port. The follow-up context of every
+tile keeps running and has a buffer entry of its own, and tile 3's follow-ups drain into the
+result port, so by induction every follow-up drains and no cycle of waits can form as long as
+``r_ready`` is eventually 1.
 
 Result port
 ~~~~~~~~~~~
 
-The result port assembles the six beats of a finished search into ``r_data``. Distances are
-carried as exact 36-bit values everywhere inside the engine, and only here are they saturated
-to 32 bits. A missing neighbor is written with distance all ones and point 0. The port holds
-one result and drives ``r_valid`` and ``r_data`` from registers next to the pins.
+The result port has two assembly buffers, each taking the six beats of one search, so two
+searches can arrive at once and one can fill while the other waits for ``r_ready``. A search is
+accepted for the result port only when a buffer is free for it, so a beat never stalls. Full
+buffers move into the ``r_data`` register in turn. Distances are carried as exact 36-bit
+values everywhere inside the engine, and only here are they saturated to 32 bits. A missing
+neighbor is written with distance all ones and point 0.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
 The counters of Shortwing-KDT interface, Words, live in the top. The refusal and miss counters
-count ``upd_status``, ``jobs_done`` counts swaps, and the four visit counters count each
-tile's ``visit`` output. ``cycles`` and the visit counters are sampled in the cycle in which the
-status packet is decoded. The status word leaves through the result port like a search result.
+count ``upd_status``, ``jobs_done`` counts jobs that swapped, and the four
+visit counters count each tile's ``visit`` output. Each counter is four bytes with the carries
+between them registered, so no 32-bit carry chain limits the clock. A status packet is loaded,
+with every counter in the same cycle, only when no carry is pending, every tile has finished
+its updates and assembly buffer 0 is free. A status word waiting for buffer 0 keeps searches
+out of it.
 
 Clear map and cell size
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Both packets change what every search depends on, so neither acts while a search is in a tile.
-When the decoder reaches one, the top stops dispatch, waits until every dispatched query has
-left through the result port and any running rebuild job has been released, and then acts.
-Dispatch resumes from the queue afterwards. Without this, a clear during a search could
-return points of the old map twice or overrun a stack through half-freed nodes, and a
-cell-size change could send a follow-up to the wrong tile. A clear also empties the rebuild
-request queue. A cell-size packet takes effect only when the map is empty (Shortwing-KDT
-interface, Updates).
+When the decoder reaches one, the top stops dispatch and rebuild grants and holds ``q_ready``
+low, waits until every dispatched query has left through the result port, any running
+rebuild job has been released and every tile has finished its updates, and then acts. Without
+this, a clear during a search could return points of the old map twice or overrun a stack
+through half-freed nodes, and a cell-size change could send a follow-up to the wrong tile. A
+clear goes to all four tiles, and each drops its rebuild request. A cell-size packet that
+arrives while the map is not empty is counted as ignored at once and holds nothing
+(Shortwing-KDT interface, Updates).
 
 Box-delete revision
 -------------------
@@ -375,38 +441,44 @@ across the north, tile 0 in the west. A band along the south holds the rebuild p
 west end, then the update path, whose pins are packed just west of the die's centre, then the
 query and result path from the centre eastward, next to the estimator's pins. Every tile's
 interface pins are on its south edge, facing the band, so its links run straight south into the
-12 um channel above the band.
+channel above the band.
 
 .. table:: Placement of the levels (die origin at the south-west corner)
 
    ============  ==========================  ======================
    block         outline (um)                lower-left corner (um)
    ============  ==========================  ======================
-   die           497.28 x 310.80
-   tile 0        112.32 x 216.00             (6.00, 93.72)
-   tile 1        112.32 x 216.00             (130.32, 93.72)
-   tile 2        112.32 x 216.00             (254.64, 93.72)
-   tile 3        112.32 x 216.00             (378.96, 93.72)
-   rebuild       216.00 x 73.44              (6.00, 8.28)
+   die           562.680 x 351.810
+   tile 0        130.68 x 228.42             (2.160, 121.200)
+   tile 1        130.68 x 228.42             (144.720, 121.200)
+   tile 2        130.68 x 228.42             (287.280, 121.200)
+   tile 3        130.68 x 228.42             (429.840, 121.200)
+   rebuild       194.94 x 73.44              (2.160, 35.856)
    ============  ==========================  ======================
 
-The band runs from y = 8.28 um to 81.72 um, and the channel between band and tiles from
-81.72 um to 93.72 um. The top's logic and its three macros stand in the band east of the
-rebuild partition: the update FIFO next to the update pins, the query queue at the centre.
+The floorplan script places each partition on the site grid, so the channels between tiles
+are 11.88 um, and the channel between the rebuild and the tiles, from y = 109.296 um to
+121.2 um, is 11.904 um. The rest of the band's height lies below the rebuild and east of it,
+where the top's own logic and its pins are. The two FIFO register files stand back to
+back 24 um west of the centre, just above the update pins, and the query queue's SRAM stands
+24 um east of the centre with its pins facing the dispatcher. Both touch the top of the band.
 
 Tile. Ten node SRAMs stand in two columns of five along the west and east edges, with their
-pins facing inward (the west column mirrored). The other two node SRAMs and the stack SRAM
-stand in a row in the middle of the north edge with pin channels between them. The columns
-take 210 um of the 213.84 um core height and 33.44 um of its width. Logic fills the middle, and
-the interface pins sit in one row at the middle of the south edge.
+pins facing inward (the west column mirrored). The columns take the northern 210 um of the
+226.26 um core height. Along the north edge between the columns stand a back-to-back pair of
+node SRAMs and the stack SRAM, whose pins face the pair, with three pin channels of about 11 um.
+Logic fills the middle and the strip below the columns, and the interface pins sit in one row
+on M5 at the middle of the south edge, from west to east rebuild link, updates, clock, reset
+and scan, search requests and finished searches, following the top's band.
 
-Rebuild. The eight SRAMs stand in back-to-back pairs along the north edge, with pin channels
-between the pairs, and the logic in the 29 um strip below them. The link pins are on the east
-edge, facing the top's rebuild arbiter.
+Rebuild. The eight SRAMs stand in four back-to-back pairs along the north edge, with five pin
+channels of about 11.8 um at both ends and between the pairs, and the logic in the 29 um strip
+below them. The link pins are in one row on M4 on the east edge beside the logic, facing the
+top's update path.
 
 No SRAM is rotated. Partitions route signals up to M6 and carry their power grid up to M6 with
-their pins there. The top routes signals up to M7, and over the partitions on M7 only. Its
-power grid uses M8 and M9 and is fed at bump sites on a 50 um pitch on M9.
+their power pins there. The top routes signals up to M7, and over the partitions on M7 only.
+Its power grid uses M8 and M9 and is fed at bump sites on a 50 um pitch on M9.
 
 Clocks, resets and modes
 ------------------------
@@ -423,19 +495,25 @@ shift mode     10 ns, both     every scan flop, with ``scan_en`` and ``scan_mode
 Each partition builds its own clock tree. The top's ``clk_core`` tree runs up the middle of the
 band and along the channel, and is balanced to the partitions' pin-to-register latency, so the
 registers on either side of every link are within 30 ps of each other. SRAM clock pins hang on
-the register tree. ``clk_fe`` stays inside the update path's part of the band. Wide register
-groups that load rarely (the query input buffer, the query queue's heads, the result register,
-the rebuild datapath and the tile's request intake) are clock-gated through ``kdt_clock_gate``,
-whose test enable is ``scan_en``.
+the register tree. ``clk_fe`` stays inside the update path's part of the band.
 
-Each raw reset is synchronized into both clocks by three-stage synchronizers that assert at
-once and release after three edges. The update FIFO's write side is reset by either reset as
+Register groups that load rarely are clock-gated through ``kdt_clock_gate``, whose test enable
+is ``scan_en``. They are the FIFO's input and output registers, the query input register and
+ring heads, each beat's field of the result buffers and the ``r_data`` register in the top, the
+request fields, the finished-search entries and the whole update context in the tile, and the
+whole rebuild partition, whose clock runs only around a job and in reset.
+
+Each raw reset is synchronized into both clocks, by four three-stage synchronizers that assert
+at once and release after three edges. The update FIFO's write side is reset by either reset as
 seen on ``clk_fe``, and its read side by either reset as seen on ``clk_core``, so a reset of one
-domain clears both pointers and drops the queued updates. ``u_ready`` stays low until both
-sides are out of reset. The partitions get ``rst_core_n`` from a two-register pipeline in the
-top and use it as a synchronous reset. The top must not send a beat to a partition before that
-pipeline releases, and the path from ``q_*`` or ``u_*`` through the queues to a link is longer
-than the pipeline. What each reset alone does is given in Shortwing-KDT interface, Reset. In
+domain clears both pointers and drops the queued updates. ``q_ready`` and ``r_valid`` are
+gated by the synchronized core reset, and ``u_ready`` by the write side's reset, so each drops
+as soon as a reset asserts and not only at the next edge. The partitions get ``rst_core_n``
+from a two-register pipeline in the top and use it as a synchronous reset. They enter and
+leave reset two cycles after the top's logic, so a beat that the top was sending when the reset
+came may arrive cut short just before the partition's own reset. Every path from ``q_*`` or
+``u_*`` to a link is longer than the pipeline, so the top sends nothing to a partition that is
+still in reset. What each reset alone does is given in Shortwing-KDT interface, Reset. In
 ``scan_mode`` the reset pins drive the synchronizer outputs directly.
 
 Sizes and margins
@@ -444,12 +522,11 @@ Sizes and margins
 Outline per level
 ~~~~~~~~~~~~~~~~~
 
-Utilization is standard cells, taps and macros over the core area, and the core is the outline
-less a 1.08 um margin on each side. The outline is sized for the final revision, so we book
-the box-delete logic (about 8% of the engine, 9,300 cells) entirely to the tiles, about 2,300
-cells each. Cell area is estimated at 0.135 um2 per placed cell, scan, tree and repair buffers
-included. That figure assumes about one flop in four at 0.36 um2 and logic at about
-0.07 um2, and it must be redone from the first synthesis.
+Utilization is standard cells, taps and macros over the core area, and a partition's core is
+its outline less a 1.08 um margin on each side. The outline is sized for the final revision,
+so the tile books the box-delete logic as 8% more cell area. Cores are whole sites (0.054 um)
+and rows (0.27 um). The cell areas below are those of the first synthesis, which the layout
+settings record.
 
 .. table:: Macro areas
 
@@ -461,48 +538,53 @@ included. That figure assumes about one flop in four at 0.36 um2 and logic at ab
    ``fakeregfile_128x64``    8.36 x 33.60     280.9
    ========================  ===============  ========
 
-.. table:: Outline of the partitions, final revision
+.. table:: Outline of the partitions
 
-   ==========================  ===============  ===============
-   item                        tile             rebuild
-   ==========================  ===============  ===============
-   macros                      8,788 um2        5,618 um2
-   cells                       24,300           18,000
-   cell area                   3,281 um2        2,430 um2
-   taps and end caps           80 um2           40 um2
-   total                       12,149 um2       8,088 um2
-   target utilization          52%              54%
-   core needed                 23,363 um2       14,978 um2
-   core chosen (um)            110.16 x 213.84  213.84 x 71.28
-   core area                   23,557 um2       15,242 um2
-   utilization, final          51.6%            53.1%
-   utilization, base revision  50.3%            53.1%
-   room before the target      about 750 cells  about 1,050 cells
-   outline (um)                112.32 x 216.00  216.00 x 73.44
-   ==========================  ===============  ===============
+   ===========================  ===================  ==================
+   item                         tile                 rebuild
+   ===========================  ===================  ==================
+   macros                       8,788 um2            5,618 um2
+   placed cells and taps        5,747 um2            1,808 um2
+   box-delete growth            8% of the cells      none
+   target utilization           52%                  54%
+   core (um)                    128.52 x 226.26      192.78 x 71.28
+   core area                    29,079 um2           13,741 um2
+   utilization, base revision   50.0%                54.0%
+   utilization, final           51.6%, estimate      54.0%, estimate
+   outline (um)                 130.68 x 228.42      194.94 x 73.44
+   ===========================  ===================  ==================
 
-The tile's core height is set by the macro columns, 5 x 42 um plus about 3.8 um of gaps, and
-its width by the area. The rebuild's height is set by one row of SRAMs over a strip of logic,
-and its width by the area. Both cores are whole sites (0.054 um) and rows (0.27 um).
+The SRAM columns fix the tile's height, 210 um of columns with about 16 um of logic below
+them, so its area sets its width: 2,380 sites of core, 130.68 um with the margins. The figures
+of cells and utilization come from the placement run recorded in runs/ (placement trial), and
+the final revision's figure adds 8% to the cells.
+
+The rebuild's height is one row of SRAMs over a strip of logic, and its width follows from the
+area. Its eight SRAMs take 133.76 um of the 192.78 um core width, and the rest makes the five
+pin channels.
+
+The first outline, 118.80 um wide, was sized from the first synthesis. The finished-search
+buffer and the inbox's neighbor fields brought the tile to about 9,500 flops and 55% in that
+outline, so the tile was widened to its present size.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die width is four tiles, three 12 um channels and a 6 um margin at each end, 497.28 um.
-At 1.6:1 the height is 310.80 um, which holds the 216 um tiles, the 12 um channel, the 73.44 um
-band and margins of 8.28 um in the south and 1.08 um in the north. Every gap between a partition
-and its neighbor or the die edge is 12 um or less. The top's own content (923 um2 of macros and
-about 1,350 um2 of cells) fills only about 6% of the 41,600 um2 that the partitions leave, so the
+The die width is four tiles and three channels of 11.88 um inside a 2.16 um core margin,
+10,340 sites, 562.68 um. For 1.6:1 the height is 1,287 rows of core, 351.81 um of die
+(aspect 1.599), which holds the 228.42 um tiles, the channel, the 73.44 um rebuild and a
+35.856 um strip below it. The top's own content, 923 um2 of macros and 4,762 um2 of placed
+cells, fills under a tenth of the 60,308 um2 that the partitions leave in the core, so the
 top's area is set by the aspect ratio and the tile row, not by its logic.
 
 Horizontal routing of the top is possible only in the channel, the margins and the band east of
-the rebuild, since M7 over the partitions runs north-south. The tightest cut is between tiles 0
-and 1, above the rebuild. There tile 0's search link (315 wires), its update link (104 wires)
-and the rebuild link (about 150 wires) pass, about 570 in all. The 12 um channel offers about
-770 tracks on M2, M4 and M6, of which we count 540 as usable, so part of tile 0's links must
-drop on M7 over the rebuild and run along the 8.28 um south margin. Together the two give about
-910 usable tracks, 63% of them used. The cut between tiles 1 and 2 lies over the open band and
-is not tight.
+the rebuild, since the top routes over the partitions on M7 only and M7 runs north-south. The
+rebuild lies under tile 0 and the west half of tile 1, so the links of tile 0, and part of tile
+1's, run east along the channel to the top's logic. The tightest cut is between tiles 0 and 1,
+where tile 0's search, update and rebuild links (315, 116 and 149 wires) and its 36 scan wires
+pass, about 620 in all. The 11.9 um channel offers about 740 horizontal tracks on M2, M4 and
+M6, so tile 0's links use most of the channel there. The top's global-route congestion record
+in runs/ is still to come.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -524,8 +606,8 @@ scan pins                   shift     4 ns each way      10 - 4 - 0.04 = 5.96 ns
 ==========================  ========  =================  ============================
 
 The output budget of ``u_ready`` is half the period, as for the results, because the
-requirements give none. ``r_ready`` fans out to the 418 enables of the result register, about
-180 um of the south edge, which fits in its 650 ps with a buffer tree.
+requirements give none. ``q_ready``, ``r_valid`` and ``u_ready`` each pass one AND gate with
+their synchronized reset after the register, which the 585 ps and 940 ps leave room for.
 
 Link budgets
 ~~~~~~~~~~~~
@@ -536,14 +618,11 @@ pin uses about 100 ps of that. On the top's side a link is a register-to-registe
 register in one partition to one in the top or in another partition. It has the period less
 40 ps of uncertainty, 30 ps of skew between the two registers, about 100 ps inside the
 partition and about 30 ps of setup, so about 1,050 ps are left for the top's wire and buffers,
-which the plan takes as about 400 um of channel. A longer link gets one retiming register in
-the top.
+which we take as about 400 um of channel.
 
-On this floorplan the longest links are tile 0's search links to the dispatcher, about 320 um
-through the channel and about 400 um where they take the south margin. Tile 3's search links
-are about 160 um, the update bus reaches tile 3 in about 250 um and the rebuild arbiter reaches
-tile 3 in about 250 um. No retiming stage is planned. The top's placement record in runs/
-decides for tile 0.
+The top registers every link once. The links of tiles 0 and 1, which run along the channel
+above the rebuild, get a second register stage in the top. The rebuild's link has one stage
+each way.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -562,20 +641,19 @@ top        128x64, 2 x regfile   6 mW         2 mW            8 mW       13 mA
 engine     63 macros             182 mW       25 mW           207 mW     330 mA
 =========  ====================  ===========  ==============  =========  ==========
 
-Macro power is 3.0 mW per 256x64 and 2.0 mW per 128x64 at SS. The die has room for about 60
-bump sites on the 50 um pitch, about 30 per rail, so each carries about 11 mA. Macros draw 88%
-of the power, so the partitions' grids are densest over the SRAM columns, where each 256x64
-draws about 4.8 mA through its M4 power pins.
+Macro power is 3.0 mW per 256x64 and 2.0 mW per 128x64 at SS. The cell power is an estimate.
+The die has room for about 60 bump sites on the 50 um pitch, about 30 per rail, so each carries
+about 11 mA. Macros draw about 88% of the power, so the partitions' grids are densest over the
+SRAM columns, where each 256x64 draws about 4.8 mA through its M4 power pins.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Flops and the clock trees are RVT, and LVT and SLVT are used where a path needs them, with
 SLVT at most 32% of each level's cells. The paths that need speed are the squares and sums of
-V2 and V3 and the compares of V4, about 2,600 cells per tile (11%). In the rebuild it is the
-merge compare and its pointer update, about 1,000 cells (6%), and in the top the cell
-distances and the result saturation, about 800 cells (8%). Even if all of them went to SLVT,
-each level would stay well below the limit.
+V2 and V3 and the compares of V4 in the tile, the merge compare and its pointer update in the
+rebuild, and the cell distances of the follow-up routing and the result saturation in the top.
+They are a small share of each level's cells.
 
 Throughput
 ~~~~~~~~~~
@@ -583,56 +661,60 @@ Throughput
 A tile can retire at most ``SEARCH_SLOTS``/6 node visits per cycle from its search slots,
 capped at one, so the ideal rate at five slots is 5/6 per tile and 3.33 visits per cycle for the
 engine. The sustained workload must reach 80% of it during a rebuild, 2.67 visits per cycle or
-2,667 per 1,000 cycles. The workload run prints the figure as ``visits_per_kcycle``.
+2,667 per 1,000 cycles. The workload run prints the figure as ``visits_per_kcycle``, counted
+over every context of every tile in a window of up to 3,000 cycles that lies inside a rebuild
+job.
 
-We expect the following losses and gains against the ideal at five slots.
+The design keeps the slots busy in these ways.
 
-- Dropped stack entries cost a round without a visit. With the push test of the Search walk
-  section we estimate them at about one round in six, 16%.
-- A slot that empties restarts from the inbox in its next round, so turnaround costs about one
-  round per search of about 30 rounds, 3%.
-- The follow-up context adds visits in the shared phase whenever it holds a follow-up, up to
-  1/6 per cycle per tile, less the share that the flatten and release walks of a job take.
+- A finished search leaves its slot for the finished-search buffer at once, and the slot
+  restarts from the inbox in the same round, so the top's round trip costs no slot time.
+- The top counts slots and inbox as one pool and keeps the inbox filled, so an emptied slot
+  finds work waiting.
+- Each search is offered once and the top keeps the offer until its destination has room, so a
+  busy destination does not hold back searches bound elsewhere.
+- The stack minima end a search as soon as nothing left can beat its fifth, and dead entries
+  dropped while descending cost no round.
 
-The slots alone then give about 5/6 x 0.84 x 0.97 = 0.68 visits per cycle per tile, 81% of the
-ideal, before the follow-up context's share. The margin is small, so the workload figure is
-watched from the first landing of the tile.
+The workload run (``+test=workload +seed=12``) gives 3,049 visits per 1,000 cycles since
+commit ``9b9862c``, 91% of the ideal, against 1,754 before these changes. Seeds 1 to 16 give
+2,794 to 3,215, all above the target.
 
 Scan chains
 ~~~~~~~~~~~
 
-Chains hold at most 600 flops and one clock domain each. The reset synchronizers' flops stay
-out of the chains and are bypassed by ``scan_mode``.
+Chains hold at most 600 flops and one clock domain each. The reset synchronizers' flops, the
+only ones with an asynchronous reset, stay out of the chains and are bypassed by
+``scan_mode``. The flop counts are those of synthesis of this revision.
 
-===============  ===========  ================================  ======  =============
-domain           flops, est.  largest groups                    chains  flops a chain
-===============  ===========  ================================  ======  =============
-tile             6,200        six staged contexts (3,000),      12      about 520
-                              stage data, request buffer,
-                              port registers
-rebuild          2,000        segment stack, merge heads,       6       about 330
-                              node assembly, ports
-top, clk_core    4,100        link registers (2,300),           8       about 510
-                              result register, counters
-top, clk_fe      170          ``u_*`` registers, write pointer  1       about 170
-                              and its synchronizers
-===============  ===========  ================================  ======  =============
+===============  ================================  ======  =============
+domain           flops                             chains  flops a chain
+===============  ================================  ======  =============
+tile             about 9,500, about 10,200 with    18      at most 570
+                 the box-delete growth
+rebuild          about 2,350                       6       about 390
+top, clk_core    about 7,400                       16      about 460
+top, clk_fe      about 160                         1       about 160
+===============  ================================  ======  =============
 
-The top therefore has 4 x 12 + 6 + 8 + 1 = 63 chains, ``TOP_CHAINS`` scan inputs and outputs.
-If the first synthesis finds more flops than a level's chains can hold, its chain count must
-grow before the pins freeze.
+The tile's 10,200 flops would fill 17 chains to the limit, so 18 chains leave each about 5%
+below it. The top's core logic needs at least 13 chains, and 16 leave room for it to grow, as
+it has grown since the plan. The rebuild's six chains were sized for the plan and still hold
+well under the limit. The top therefore has 4 x 18 + 6 + 16 + 1 = 95 chains, ``TOP_CHAINS``
+scan inputs and outputs.
 
 Reset minimum length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must stay low long enough that every chain it has to clear sees it with both clocks
-running, wherever its edges fall against the clocks. For ``rst_core_n`` the longest such chain
-is the three-stage synchronizer on ``clk_fe`` that clears the FIFO's write side (6 ns) and the
-two-register pipeline to the partitions (2.5 ns), plus one period of the other clock for the
-unknown phase (2 ns), 10.5 ns. For ``rst_fe_n`` it is the three-stage synchronizer on
-``clk_core`` (3.75 ns) plus 1.25 ns, 5 ns. The minimum given in Shortwing-KDT interface, Reset,
-covers both with more than 5 ns to spare, and the reset runs of the testbench use exactly that
-length.
+A reset must stay low long enough that everything it has to clear sees it, wherever its edges
+fall against the clocks. Every synchronizer clears at once when its raw reset falls and
+releases on the third edge of its clock after the raw reset rises, so its output is low for at
+least two whole cycles of its own clock however short the pulse. The partition pipeline and the
+tile's own reset register follow that output, and the FIFO's pointer synchronizers are reset by
+it, so each of them sees at least two edges in reset as well. No pipeline or handshake
+therefore sets the length. It only has to meet the synchronizer flops' asynchronous clear, and
+the 16 ns minimum of Shortwing-KDT interface, Reset, leaves wide margin for that. The reset
+runs of the testbench use exactly that length.
 
 Verification
 ------------
@@ -640,6 +722,7 @@ Verification
 The reference model keeps the live point multiset and answers each query by brute force, so it
 shares nothing with the tree. The top-level testbench is written from Shortwing-KDT interface
 and checks every result and status word against a scoreboard of its own, accepting any order
-among equal distances. Its sustained workload keeps every tile's slots full while a rebuild
-writes back and prints the visit figure above. The runs that cover the plan review are listed
-in Shortwing-KDT design review.
+among equal distances. It has twelve runs (``+test=NAME``), and all pass on the RTL of this
+revision. Its sustained workload keeps every tile's slots full while a rebuild writes back and
+prints the visit figure above. The runs that cover the plan review are listed in Shortwing-KDT
+design review.

@@ -19,6 +19,10 @@ module kdt_reset_sync #(
     end
   end
 
-  assign rst_n = scan_mode ? arst_n : stage[STAGES-1];
+  // Scan bypass as AND-OR rather than a mux: with scan_mode held at 0 the raw
+  // reset is then blocked at one gate, so it reaches only the synchronizer.
+  // A low arst_n clears the stages at once, so in scan mode the output
+  // follows arst_n exactly as a mux would.
+  assign rst_n = stage[STAGES-1] | (scan_mode & arst_n);
 
 endmodule

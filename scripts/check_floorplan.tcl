@@ -10,9 +10,9 @@ source flow/$level/settings.tcl
 
 # targets
 set targets {
-  kdt_tile {utilization 0.52 growth 0.08 pin_edge south top_layer M6 grid_layer M6 chains 12}
+  kdt_tile {utilization 0.52 growth 0.08 pin_edge south top_layer M6 grid_layer M6 chains 18}
   kdt_rebuild {utilization 0.54 growth 0.0 pin_edge east top_layer M6 grid_layer M6 chains 6}
-  kdt_top {pin_edge south top_layer M7 grid_layer M9 chains 9 aspect {1.59 1.61} channel 12.0}
+  kdt_top {pin_edge south top_layer M7 grid_layer M9 chains 17 aspect {1.59 1.61} channel 12.0}
 }
 set target [dict get $targets $level]
 set chain_limit 600

@@ -37,24 +37,16 @@ proc flop_centre {inst} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose data
-# comes from another clock domain or straight from a port.
-proc first_sync_stage {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]] > 0} {
+# comes from another clock domain. Synchronizers are the kdt_sync wrapper,
+# whose first stage is named stage[0] (escaped in the database); its reset
+# gating hides the foreign flop behind a gate, so we go by the name. A flop
+# fed straight from a port counts too.
+proc first_sync_stage {inst} {
+  if {[regexp {sync\.stage\\?\[0\\?\]} [$inst getName]]} {
     return 1
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set clock [[$driver getInst] findITerm CLK]
-  if {$clock eq "NULL"} {
-    return 0
-  }
-  return [expr {[clock_root $clock] ne $domain}]
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
 # Free scan ports: inputs that drive nothing and outputs that nothing
@@ -121,7 +113,7 @@ dict for {domain count} $scan_chains {
       puts "WARNING scan: chain $chain_index has [llength $chain] flops, over $scan_chain_limit"
     }
     for {set k [expr {[llength $chain] - 1}]} {$k > 0} {incr k -1} {
-      if {![first_sync_stage [lindex $chain $k] $domain]} {
+      if {![first_sync_stage [lindex $chain $k]]} {
         break
       }
     }

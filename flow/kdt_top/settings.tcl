@@ -1,10 +1,9 @@
 # kdt_top layout settings
 
-# Outline: four tiles and three channels across, 9,544 sites by 1,193 rows
-# for exactly 1.6 to 1, which leaves room down for the tiles, a channel
-# and the band
-set die_area {0 0 515.376 322.11}
-set core_area {2.16 2.16 513.216 319.95}
+# Outline: four tiles and three channels across, 10,340 sites by 1,287 rows
+# for 1.6 to 1, which leaves room down for the tiles, a channel and the band
+set die_area {0 0 562.68 351.81}
+set core_area {2.16 2.16 560.52 349.65}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
