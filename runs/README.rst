@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
+tree is with ideal clocks. Records: slots.rst, throughput.rst, placement.rst.
+
+==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+record      commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
+==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+slots       23ef36f  kdt_tile     synthesis, 4/5/6      met       0    -         -         -    27,297 / 27,041 / 31,415 cells
+placement   27696d8  kdt_tile     detailed placement    +46.2     0    -11.7     -         -    26,410 cells, 50.5%
+placement   27696d8  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
+placement   27696d8  kdt_top      global placement      -         -    -         -         -    stopped: 7,587 unconstrained
+throughput  9b9862c  kdt_tile     detailed placement    +26.9     0    -         -         -    32,135 cells
+throughput  9b9862c  kdt_top      detailed placement    +48.8     0    -         -         -    28,269 cells
+placement   f530cb5  kdt_tile     detailed placement    +61.2     0    -11.8     -         -    32,086 cells, 50.0%
+placement   f530cb5  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
+placement   f530cb5  kdt_top      detailed placement    +56.8     0    +25.0     -         -    27,298 cells, 9.4%
+==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+
+The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``
+and 3,049 at ``9b9862c`` and later (runs/throughput.rst).
