@@ -119,7 +119,9 @@ status in this revision.
      - Before descending, set subtree-deleted on both children, then in one write set the
        node's point-deleted flag and clear its subtree-deleted flag.
      - Rule for the box-delete revision, not built yet
-     - the box-delete revision's runs
+     - planned for the box-delete revision: delete a box that covers a whole subtree, insert
+       a point whose path passes through it, and check that queries find the new point and
+       none of the deleted ones
    * - 13
      - Clear map or cell size acting with queries in flight gives duplicate results, a stack
        overrun, or wrong home tiles after the cell size changes.
