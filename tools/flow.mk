@@ -7,4 +7,5 @@ SIM_TOOL     := poppy
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH        = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR          = $(PNR_TOOL) -threads $(THREADS) -exit -no_splash
+PNR_HOOKS    := tools/layout_hooks.tcl
 EQUIV        = tools/equiv.sh
