@@ -39,7 +39,7 @@ endef
 
 .PHONY: all $(LEVELS) FORCE
 all: $(LEVELS)
-$(LEVELS): %: %-place
+$(LEVELS): %: %-route
 FORCE:
 
 # synthesis
@@ -118,19 +118,82 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/place.stamp
 .PHONY: $(addsuffix -place,$(LEVELS))
 $(addsuffix -place,$(LEVELS)): %-place: $(BUILD)/%/4_place.odb
 
-# partition abstracts, from an SDC without driving cells, since the model
-# would count the clock port's driver into every arc
+# stages from the clock tree on, timed at SS and FF
+corner_env = FLOW_LIBS="" FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_SLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(call abstract_libs,$(1),SS)" \
+  FLOW_FAST_LIBS="$(call cell_libs,FF) $(MACRO_LIBS) $(call abstract_libs,$(1),FF)"
+STAGE_TCL := flow/common/corners.tcl flow/common/report_timing.tcl
+
+# stage, database, previous database, script, message
+define layout_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(3).odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$$*/$(3).odb $$(call sdc_of,$$*) $(COMMON_TCL) $(STAGE_TCL) \
+	  flow/common/$(4).tcl $(PNR_HOOKS) flow/$$*/settings.tcl $$(call abstract_libs,$$*,FF))
+
+$(BUILD)/%/$(2).odb: $(BUILD)/%/$(1).stamp
+	@echo "$(5) $$*"
+	@$$(call layout_env,$$*) $$(call corner_env,$$*) FLOW_LOG=$(BUILD)/$$*/$(2).log \
+	  $$(PNR) -log $(BUILD)/$$*/$(2).log flow/common/$(4).tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$$*/$(2).log; exit 1; }
+	@grep -h '^timing $(2)\|^overflow\|^final' $(BUILD)/$$*/$(2).log || true
+
+.PHONY: $(addsuffix -$(1),$(LEVELS))
+$(addsuffix -$(1),$(LEVELS)): %-$(1): $(BUILD)/%/$(2).odb
+endef
+
+$(eval $(call layout_stage,clock_tree,5_clock_tree,4_place,clock_tree,clock tree))
+$(eval $(call layout_stage,clock_repair,6_clock_repair,5_clock_tree,clock_repair,clock tree repair))
+$(eval $(call layout_stage,global_route,7_global_route,6_clock_repair,global_route,global route))
+$(eval $(call layout_stage,detail_route,8_detail_route,7_global_route,detail_route,detailed route))
+$(eval $(call layout_stage,fill,9_fill,8_detail_route,fill,fill))
+$(eval $(call layout_stage,final,final,9_fill,final,final))
+
+# GDS: the final DEF with the cells' layouts, the partitions' at the top
+GDS_TECH  := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+block_gds  = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
+
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb $$(call block_gds,$$*) FORCE
+	$(call stamp,$@,$(BUILD)/$*/final.def flow/common/gds_merge.py $(call block_gds,$*),$(CELL_GDS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	@echo "gds $*"
+	@GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(GDS_TECH) \
+	GDS_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$*)" \
+	GDS_CELLS="$(CELL_GDS) $(call block_gds,$*)" GDS_ALLOW_EMPTY="fakeram.* fakeregfile.*" \
+	  klayout -zz -r flow/common/gds_merge.py > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	@grep -h '^gds' $(BUILD)/$*/gds.log
+
+# Sign-off reads the synthesized netlist under this name.
+$(BUILD)/%/synth.v: $(BUILD)/%/synth/netlist.v
+	@cp $< $@
+
+IMAGE_RESOLUTION ?= 0.1
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb
+	@$(call layout_env,$*) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+	@test -f $@ || { grep -h GUI $(BUILD)/$*/image.log; exit 1; }
+
+.PHONY: $(addsuffix -gds,$(LEVELS)) $(addsuffix -route,$(LEVELS))
+$(addsuffix -gds,$(LEVELS)): %-gds: $(BUILD)/%/final.gds
+$(addsuffix -route,$(LEVELS)): %-route: $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/synth.v
+
+# partition abstracts of the routed layout, from an SDC without driving
+# cells, since the model would count the clock port's driver into every arc
 CORNERS := SS TT FF
 
 define abstract_rules
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/4_place.odb $(call sdc_of,$(1)) $(COMMON_TCL) flow/common/abstract.tcl)
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/final.odb $(call sdc_of,$(1)) $(COMMON_TCL) flow/common/abstract.tcl $(PNR_HOOKS))
 
 $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
 	@echo "abstract $(1) $$*"
 	@mkdir -p $$(dir $$@)
 	@grep -v set_driving_cell $(call sdc_of,$(1)) > $(BUILD)/$(1)/abstract/$(1)_$$*.sdc
-	@$$(call layout_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/abstract/$(1)_$$*.sdc FLOW_CORNER=$$* \
+	@$$(call layout_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/abstract/$(1)_$$*.sdc FLOW_CORNER=$$* FLOW_HOOKS=$(PNR_HOOKS) \
 	  FLOW_LIBS="$$(call cell_libs,$$*) $$(MACRO_LIBS)" \
 	  $$(PNR) -log $(BUILD)/$(1)/abstract/$(1)_$$*.log flow/common/abstract.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/abstract/$(1)_$$*.log; exit 1; }

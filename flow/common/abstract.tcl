@@ -1,9 +1,15 @@
-# Partition views for the top, one corner a session
+# Partition views for the top from the routed layout, one corner a session
 
 source flow/common/setup.tcl
-load_stage 4_place
-read_constraints
-estimate_parasitics -placement
+source $::env(FLOW_HOOKS)
+load_stage final
+source $platform/setRC.tcl
+hook_extraction_rules $platform/rcx_patterns.rules
+hook_extract
+
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set corner $::env(FLOW_CORNER)
 file mkdir $out/abstract

@@ -26,6 +26,9 @@ set clock_max_skew 25
 set clock_cluster_size 24
 
 # repair
+set slew_margin 10
+set cap_margin 10
+
 # Hold gets 10 ps in hand, since hold inside a partition reads a few ps
 # worse in flat timing than alone.
 set setup_margin 10

@@ -57,3 +57,29 @@ place_macro -macro_name [lindex $fifo_rams 1] -location [list [expr {$fifo_x + $
 # query queue east of the centre, pins facing the dispatcher in the middle
 set queue_y [snap_down [expr {$band_uy - 21.6}]]
 place_macro -macro_name [lindex $queue_rams 0] -location [list [expr {$centre + 24.0}] $queue_y] -orientation MY
+
+# No logic above the band. A cell in a channel between the tiles could
+# reach the band only by a horizontal wire over a tile, where the top has
+# no horizontal layer, so those channels get no rows. The channel under
+# the tiles is left to the links: a soft blockage keeps the placer out
+# and lets repair put buffers on long links, such as tile 0's, which all
+# cross the rebuild partition there.
+set tile_bottom [[[$block findInst [lindex $tiles 0]] getBBox] yMin]
+set band_top [[[$block findInst [lindex $rebuilds 0]] getBBox] yMax]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $tile_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+set core [$block getCoreArea]
+set channel [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] $tile_bottom]
+$channel setSoft
+
+# Tile 0's links leave that channel at the rebuild partition's north-east
+# corner and turn east into the band. A soft blockage keeps the placer
+# from crowding the corner with their registers.
+set rebuild_box [[$block findInst [lindex $rebuilds 0]] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set mouth [odb::dbBlockage_create $block [$rebuild_box xMax] [expr {$band_top - 30 * $dbu}] \
+  [expr {[$rebuild_box xMax] + 30 * $dbu}] $band_top]
+$mouth setSoft

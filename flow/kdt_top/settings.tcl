@@ -27,6 +27,9 @@ set clock_max_skew 25
 set clock_cluster_size 24
 
 # repair
+set slew_margin 10
+set cap_margin 10
+
 # Hold gets 10 ps in hand, since the partitions' views leave out the
 # few ps that flat timing finds at their pins.
 set setup_margin 10
