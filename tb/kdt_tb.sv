@@ -1021,6 +1021,14 @@ module kdt_tb;
     end
   endtask
 
+  task automatic fill_box(int count, int x_low, int x_high, int y_low, int y_high, int z_low, int z_high);
+    for (int i = 0; i < count; i++) begin
+      insert(random_point(x_low, x_high, y_low, y_high, z_low, z_high));
+      if (i % 64 == 63) void'(send_status());
+      throttle(32);
+    end
+  endtask
+
   // Poll status words until jobs_done passes a value; returns the last word.
   task automatic wait_jobs(int above, int interval, int limit, output logic [R_W-1:0] word);
     int polls = 0;
@@ -1164,6 +1172,43 @@ module kdt_tb;
       note($sformatf("clear trial %0d after jobs_done %0d", trial, counter_of(word, 6)));
     end
     traffic_on = 1'b0;
+    swap_under_searches(5);
+  endtask
+
+  // Jobs over a whole tile while searches run there in pairs: a short one in the first slot
+  // and, in the second, one from high above the far corner. The highest points lie in the
+  // near corner, which that search reaches last and a release frees first, so it is still
+  // walking the old copy towards them after most swaps. Each result must still be exact.
+  task automatic swap_under_searches(int rounds);
+    logic [R_W-1:0] word;
+    int jobs;
+    bit pairs_on = 1'b1;
+    wait_queries();
+    clear_map();
+    fill_box(110, 0, 1023, 0, 1023, -300, 0);
+    fill_box(30, 0, 255, 0, 255, 100, 300);
+    wait_jobs_idle(500, word);
+    fork
+      while (pairs_on) begin
+        void'(query(random_point(0, 1023, 0, 1023, -300, 300)));
+        void'(query(random_point(960, 1023, 960, 1023, 20000, 30000)));
+        wait_queries();
+      end
+      begin
+        // With alpha_del at 0 one deleted point makes the root deleted-heavy, so each round
+        // rebuilds the whole tile.
+        for (int round = 0; round < rounds; round++) begin
+          point_t p;
+          jobs = counter_of(word, 6);
+          set_thresholds(11, 0);
+          if (pick_live(p)) delete_point(p);
+          set_thresholds(11, 8);
+          wait_jobs(jobs, 100, 100, word);
+          note($sformatf("swap round %0d: jobs_done %0d to %0d", round, jobs, counter_of(word, 6)));
+        end
+        pairs_on = 1'b0;
+      end
+    join
   endtask
 
   // coarse grid with shared coordinates and duplicate points
@@ -1218,10 +1263,13 @@ module kdt_tb;
     // cells of c = 6, so that a design that ignored the cell size would spread them.
     set_cell_size(6);
     sync(word);
-    traffic_on = 1'b1;
     region_half = 2048;
     traffic_depth = 16;
+
+    // Searches join once tile 0 is close to its cap. Before that, inserts alone fill it
+    // faster, and the other runs check searches against inserts.
     for (int i = 0; i < 800; i++) begin
+      traffic_on = i >= 700;
       if (chance(80)) insert(random_point_in_tile(0, 1024, 2047, -2048, 2047, -300, 300));
       else insert(random_point_in_tile(0, -2048, 1023, -2048, 2047, -300, 300));
       if (i % 4 != 3) insert(random_point_in_tile(1, -2048, 2047, -2048, 2047, -300, 300));
@@ -1287,9 +1335,9 @@ module kdt_tb;
     region_x = 6000;
     region_y = 6000;
     region_half = 1600;
-    traffic_on = 1'b1;
     traffic_depth = 24;
     fill(800, 1600, 300);
+    traffic_on = 1'b1;
     for (int step = 0; step < 3; step++) begin
       region_x += 300;
       region_y += 200;
@@ -1356,6 +1404,17 @@ module kdt_tb;
     int depth_before;
     int miss_before;
     covers("7 (far query across the map), 3 (identical points on one path, deleted copy by copy)");
+
+    // no node visits while nothing searches or updates
+    sync(status_word);
+    wait_core(400);
+    sync(word);
+    for (int k = 8; k < 12; k++) begin
+      if (counter_of(word, k) != counter_of(status_word, k)) begin
+        fail($sformatf("tile %0d counted %0d visits on an idle empty map", k - 8,
+                       counter_of(word, k) - counter_of(status_word, k)));
+      end
+    end
 
     // empty map, then fewer than five
     query_wait(make_point(10, 20, 30), word);
@@ -1430,6 +1489,54 @@ module kdt_tb;
     if (counter_of(status_word, 5) - miss_before != 1) fail("maximum depth: deleting the chain should miss exactly once");
     query_wait(p, word);
     check_all_missing(word, 0, "after the chain was deleted");
+
+    unbalanced_root();
+    deep_flatten();
+  endtask
+
+  // In each tile, a root with six points on its right takes one on its left. Its larger child
+  // then holds 6 of 8 points, more than the default 11/16, so that insert must lead to a job.
+  task automatic unbalanced_root();
+    logic [R_W-1:0] word;
+    int jobs;
+    for (int tile = 0; tile < TILES; tile++) begin
+      int x = 500 + ((tile & 1) << cell_size);
+      int y = 500 + ((tile >> 1) << cell_size);
+      clear_map();
+      set_thresholds(15, 8);
+      for (int i = 0; i < 7; i++) insert(make_point(x + 10 * i, y + 10 * i, 10 * i));
+      sync(word);
+      jobs = counter_of(word, 6);
+      set_thresholds(11, 8);
+      insert(make_point(x - 100, y - 100, -100));
+      wait_jobs(jobs, 100, 40, word);
+      if (counter_of(word, 6) <= jobs) begin
+        fail($sformatf("tile %0d: no job after its root was left holding 6 of 8 points in one child", tile));
+      end
+    end
+  endtask
+
+  // A left spine of twelve points, each with one point to its right, rebuilt as one job. The
+  // walk that flattens it holds all twelve right points at once, and each must come back.
+  task automatic deep_flatten();
+    logic [R_W-1:0] word;
+    int jobs;
+    clear_map();
+    set_thresholds(15, 8);
+    for (int i = 0; i < 12; i++) begin
+      insert(make_point(900 - 30 * i, 900 - 30 * i, 900 - 30 * i));
+      insert(make_point(901 - 30 * i, 901 - 30 * i, 901 - 30 * i));
+    end
+    sync(word);
+    jobs = counter_of(word, 6);
+    set_thresholds(8, 8);
+    insert(make_point(500, 500, 500));
+    set_thresholds(11, 8);
+    wait_jobs(jobs, 100, 100, word);
+    if (counter_of(word, 6) <= jobs) fail("no job after the spine was unbalanced");
+    for (int i = 0; i < 12; i++) begin
+      query_wait(make_point(901 - 30 * i, 901 - 30 * i, 901 - 30 * i), word);
+    end
   endtask
 
   // configuration packets
@@ -1486,6 +1593,21 @@ module kdt_tb;
     sync(word);
     wait_core(300);
     traffic_on = 1'b0;
+    wait_queries();
+
+    // every cell size, with points and queries spread over a few cells of that size
+    for (int size = 0; size < 16; size++) begin
+      int reach = (size >= 12) ? 32000 : (4 << size) + 64;
+      int height = reach / 8 + 1;
+      clear_map();
+      set_cell_size(size);
+      sync(word);
+      if (int'(word[407:404]) != size) fail($sformatf("cell size %0d not taken on an empty map", size));
+      repeat (40) insert(random_point(-reach, reach - 1, -reach, reach - 1, -height, height));
+      sync_quiet();
+      repeat (16) void'(query(random_point(-reach, reach - 1, -reach, reach - 1, -height, height)));
+      wait_queries();
+    end
   endtask
 
   // resets alone and together, in mid-traffic and at their minimum length
