@@ -76,9 +76,13 @@ level_tcl   = $(wildcard flow/$(1)/*.tcl)
 # floorplan: outline, macros, pins, taps, grid, scan flops
 FLOORPLAN_TCL := flow/common/floorplan.tcl flow/common/pdn_partition.tcl flow/common/scan_swap.tcl
 
-$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$(call abstract_lefs,$$*) FORCE
+# The top's floorplan waits for the partitions' views at every corner, since
+# its repair and sign-off read the fast and typical ones as well.
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$(call abstract_lefs,$$*) \
+  $$(foreach corner,SS TT FF,$$(call abstract_libs,$$*,$$(corner))) FORCE
 	$(call stamp,$@,$(BUILD)/$*/synth/netlist.v $(call sdc_of,$*) $(COMMON_TCL) $(FLOORPLAN_TCL) \
-	  $(call level_tcl,$*) $(call abstract_lefs,$*) $(call abstract_libs,$*,SS),$(MACRO_LEFS))
+	  $(call level_tcl,$*) $(call abstract_lefs,$*) \
+	  $(foreach corner,SS TT FF,$(call abstract_libs,$*,$(corner))),$(MACRO_LEFS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 	@echo "floorplan $*"

@@ -86,3 +86,8 @@ names = [
   "rt_data[60]", "rt_data[61]", "rt_data[62]", "rt_data[63]", "rt_data[64]", "rt_data[65]", "rt_data[66]", "rt_data[67]",
 ]
 reason = "no beat from the rebuild carries payload above bit 59"
+
+[[allow]]
+what = "unread_input"
+names = ["accept_slot[2]"]
+reason = "the buffer entries 0 to 2 and SLOT_FOLLOW (7) differ in bits 1 and 0 alone, so the tile needs no bit 2 to tell them apart"
