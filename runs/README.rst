@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
-tree is with ideal clocks. Records: slots.rst, throughput.rst, placement.rst.
+tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
+placement.rst, routed.rst, checks.rst.
 
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 record      commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
@@ -16,6 +17,9 @@ throughput  9b9862c  kdt_top      detailed placement    +48.8     0    -        
 placement   f530cb5  kdt_tile     detailed placement    +61.2     0    -11.8     -         -    32,086 cells, 50.0%
 placement   f530cb5  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
 placement   f530cb5  kdt_top      detailed placement    +56.8     0    +25.0     -         -    27,298 cells, 9.4%
+routed      b9254e2  kdt_tile     GDS, sign-off         +35.6     0    +12.9     0         8    38,851 cells, 51.6%
+routed      b9254e2  kdt_rebuild  GDS, sign-off         +68.8     0    +15.0     0         0    12,874 cells, 54.8%
+routed      b9254e2  kdt_top      GDS, flow timer       +12.7     0    +12.7     0         0    34,617 cells
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``
