@@ -70,7 +70,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) PLATFORM=$(PLATFORM) \
   FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$(1))" \
   FLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(call abstract_libs,$(1),SS)" \
   FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v FLOW_SDC=$(call sdc_of,$(1))
-COMMON_TCL := flow/common/setup.tcl flow/common/pins.tcl
+COMMON_TCL := flow/common/setup.tcl flow/common/settings.tcl flow/common/pins.tcl
 level_tcl   = $(wildcard flow/$(1)/*.tcl)
 
 # floorplan: outline, macros, pins, taps, grid, scan flops

@@ -12,6 +12,7 @@ foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 
+source flow/common/settings.tcl
 source flow/$level/settings.tcl
 
 proc load_netlist {} {

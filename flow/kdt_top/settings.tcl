@@ -20,33 +20,12 @@ set place_density 0.55
 set scan_chains {clk_core 16 clk_fe 1}
 set scan_chain_limit 600
 
-# clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_max_skew 25
-set clock_cluster_size 24
-
-# repair
-set slew_margin 10
-set cap_margin 10
-
-# Hold gets 10 ps in hand, since the partitions' views leave out the
-# few ps that flat timing finds at their pins.
-set setup_margin 10
-set hold_margin 10
-
 # Repair would otherwise buffer every net into or over a partition
 # against crosstalk, which no limit asks for. At the top that is some
 # 7,000 buffers, and the channel under the tiles overflows.
 set noise_cures 0
 
-# routing
 # The links from the tiles run in the channel under them and over the
 # band, where every track counts, so global routing keeps the full
 # capacity.
 set route_adjustments {}
-set routed_repair 1
-
-# fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
