@@ -19,10 +19,14 @@ lassign $core_area core_lx core_ly core_ux core_uy
 set ram_width 16.72
 set ram_height 42.0
 
+# Stacked SRAMs stand 1.08 um apart. Abutted, their edge pins and rails
+# broke the M4 spacing rule at each seam.
+set ram_gap 1.08
+
 # The west column is mirrored so that both columns show their pins to the
 # logic in the middle.
 for {set k 0} {$k < 5} {incr k} {
-  set y [snap_down [expr {$core_uy - ($k + 1) * $ram_height}]]
+  set y [snap_down [expr {$core_uy - ($k + 1) * $ram_height - $k * $ram_gap}]]
   place_macro -macro_name [lindex $node_rams $k] -location [list $core_lx $y] -orientation MY
   place_macro -macro_name [lindex $node_rams [expr {$k + 5}]] \
     -location [list [expr {$core_ux - $ram_width}] $y] -orientation R0
