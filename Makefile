@@ -242,3 +242,6 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # CI and the reset check, where present
 -include flow/ci.mk
 -include tools/reset_x.mk
+
+# scan flush and floorplan targets of the final layouts
+include flow/checks.mk

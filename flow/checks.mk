@@ -1,0 +1,47 @@
+# Scan flush and floorplan targets of the final layouts, included by the Makefile
+
+SCAN_FLUSH_DIR ?= $(BUILD)/scanflush
+TARGETS_DIR    ?= $(BUILD)/targets
+CHECK_THREADS  ?= 2
+
+include tools/scan_flush.mk
+
+# The top's netlist runs with the partitions' final netlists.
+final_netlists = $(BUILD)/$(1)/final.v $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.v))
+targets_lefs   = $(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$(1))
+TARGETS_RUN    = openroad -exit -no_splash -threads $(CHECK_THREADS)
+TARGETS_NOISE  = '^\[INFO\|^\[WARNING ODB\|^OpenROAD\|^Features\|^This program\|^license'
+
+# scan flush
+.PHONY: scan-flush $(addprefix scan-flush-,$(LEVELS))
+scan-flush: $(addprefix scan-flush-,$(LEVELS))
+$(addprefix scan-flush-,$(LEVELS)): scan-flush-%:
+	@python3 scripts/scan_flush.py --level $* --out $(SCAN_FLUSH_DIR)/$* \
+	  $(addprefix --netlist ,$(call final_netlists,$*)) --simulator "$(SCAN_FLUSH_SIM)"
+
+# targets
+.PHONY: targets $(addprefix targets-,$(LEVELS))
+targets: $(addprefix targets-,$(LEVELS))
+# A run that stops before its verdict fails, such as on a Tcl error.
+$(addprefix targets-,$(LEVELS)): targets-%:
+	@mkdir -p $(TARGETS_DIR)
+	@TARGETS_LEVEL=$* TARGETS_DEF=$(BUILD)/$*/final.def TARGETS_OUT=$(TARGETS_DIR)/$*.txt \
+	TARGETS_LEFS="$(call targets_lefs,$*)" \
+	  $(TARGETS_RUN) scripts/check_targets.tcl > $(TARGETS_DIR)/$*.log 2>&1 || true
+	@grep -v $(TARGETS_NOISE) $(TARGETS_DIR)/$*.log || true
+	@grep -q '^check_targets $*: PASS' $(TARGETS_DIR)/$*.log || \
+	  { grep -q '^check_targets $*: FAIL' $(TARGETS_DIR)/$*.log || echo "check_targets $*: FAIL, no verdict (log $(TARGETS_DIR)/$*.log)"; exit 1; }
+
+# Both checks on bad inputs made from the tile's and the rebuild's final
+# layouts: each must pass the good one and fail every bad one.
+.PHONY: checks-bad scan-flush-bad targets-bad
+checks-bad: scan-flush-bad targets-bad
+
+scan-flush-bad:
+	@python3 tests/scan_flush_bad.py --level kdt_rebuild --netlist $(BUILD)/kdt_rebuild/final.v \
+	  --out $(SCAN_FLUSH_DIR)/bad --simulator "$(SCAN_FLUSH_SIM)"
+
+targets-bad:
+	@TARGETS_LEFS="$(call targets_lefs,kdt_tile)" \
+	  python3 tests/targets_bad.py --level kdt_tile --def $(BUILD)/kdt_tile/final.def \
+	  --out $(TARGETS_DIR)/bad --run "$(TARGETS_RUN)"
