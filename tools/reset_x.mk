@@ -16,3 +16,11 @@ reset-x:
 
 reset-x-netlist: $(RESET_X_NETLISTS)
 	$(RESET_X_RUN) $(RESET_X_NETLISTS)
+
+# the same on the final netlists of every level
+RESET_X_FINAL = $(BUILD)/kdt_top/final.v $(BUILD)/kdt_tile/final.v $(BUILD)/kdt_rebuild/final.v
+
+.PHONY: reset-x-final
+reset-x-final: $(RESET_X_FINAL)
+	SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) XCHECK_DIR=$(RESET_X_DIR)/final THREADS=$(RESET_X_THREADS) \
+	  tools/reset_x_check.sh $(RESET_X_FINAL)
