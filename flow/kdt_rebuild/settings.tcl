@@ -1,10 +1,10 @@
 # kdt_rebuild layout settings
 
-# Outline from the first synthesis: 1,800 um2 of placed cells with
-# 5,620 um2 of SRAMs at 54% of the core, 3,570 sites by 264 rows inside a
+# Outline from the first routed rebuild: 1,870 um2 of cells and taps with
+# 5,620 um2 of SRAMs at 53% of the core, 3,672 sites by 264 rows inside a
 # 1.08 um margin
-set die_area {0 0 194.94 73.44}
-set core_area {1.08 1.08 193.86 72.36}
+set die_area {0 0 200.448 73.44}
+set core_area {1.08 1.08 199.368 72.36}
 
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -1,9 +1,9 @@
 # kdt_top layout settings
 
-# Outline: four tiles and three channels across, 10,340 sites by 1,287 rows
+# Outline: four tiles and three channels across, 10,620 sites by 1,321 rows
 # for 1.6 to 1, which leaves room down for the tiles, a channel and the band
-set die_area {0 0 562.68 351.81}
-set core_area {2.16 2.16 560.52 349.65}
+set die_area {0 0 577.8 360.99}
+set core_area {2.16 2.16 575.64 358.83}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
