@@ -1,7 +1,7 @@
 // Shortwing-KDT top level. It holds the update queue and decoder, the query queue, search
 // dispatch and routing, the result port and the rebuild arbiter, around four tiles and the
-// rebuild partition. Every link to a partition is registered here, with one more stage for
-// the far tiles 0 and 1.
+// rebuild partition. Every link to a partition is registered here, with one more stage on
+// the search links of the far tiles 0 and 1.
 module kdt_top
   import kdt_pkg::*;
 (
@@ -28,10 +28,11 @@ module kdt_top
   output logic [TOP_CHAINS-1:0] scan_out
 );
 
-  localparam int DOWN_CONTROL_W = 5;
-  localparam int DOWN_DATA_W = 2 + BEAT_W + SLOT_W + UPD_W + RB_W;
-  localparam int UP_CONTROL_W = 8;
-  localparam int UP_DATA_W = 2 + SLOT_W + 2 * BEAT_W + 2 + RB_W;
+  localparam int SEARCH_DOWN_W = 2 + BEAT_W + SLOT_W;
+  localparam int SEARCH_UP_W = 2 + SLOT_W + 2 * BEAT_W;
+  localparam int UPD_USED_W = 100;
+  localparam int UPDATE_DOWN_W = UPD_USED_W + RB_W;
+  localparam int UPDATE_UP_W = 2 + RB_W;
   localparam int PARTITION_CHAINS = TILES * TILE_CHAINS + REBUILD_CHAINS;
 
   // resets
@@ -206,6 +207,7 @@ module kdt_top
     ) u_route (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .offer_valid (offer_valid[t]),
       .offer_slot  (offer_slot[t]),
       .offer_data  (offer_data[t]),
@@ -324,17 +326,18 @@ module kdt_top
     .rt_data    (rebuild_pin_rt_data)
   );
 
-  // tile pins, one entry a tile
+  // tile pins
   logic                 pin_req_valid [TILES];
   logic [1:0]           pin_req_kind [TILES];
   logic [BEAT_W-1:0]    pin_req_data [TILES];
   logic                 pin_accept_valid [TILES];
   logic [SLOT_W-1:0]    pin_accept_slot [TILES];
-  logic                 pin_upd_valid [TILES];
-  logic [UPD_W-1:0]     pin_upd_data [TILES];
-  logic                 pin_rb_grant [TILES];
-  logic                 pin_rt_valid [TILES];
-  logic [RB_W-1:0]      pin_rt_data [TILES];
+  logic [TILES-1:0]     pin_upd_valid;
+  logic [UPD_USED_W-1:0] pin_upd_used;
+  logic [UPD_W-1:0]     pin_upd_data;
+  logic [TILES-1:0]     pin_rb_grant;
+  logic [TILES-1:0]     pin_rt_valid;
+  logic [RB_W-1:0]      pin_rt_data;
   logic                 pin_free_valid [TILES];
   logic [1:0]           pin_free_kind [TILES];
   logic                 pin_offer_valid [TILES];
@@ -350,40 +353,69 @@ module kdt_top
   logic [RB_W-1:0]      pin_tr_data [TILES];
   logic                 pin_visit [TILES];
 
-  // tiles and their links
+  // tile links
+  //
+  // The search links of tiles 0 and 1 run to the dispatcher east of the centre and take two
+  // stages. Their update and rebuild links end in the west half of the band, so one stage
+  // serves them, as it does tiles 2 and 3. The update word and the rebuild beat are the same
+  // for every tile and share one register, and update bits above the opcode are 0 and need
+  // none.
+  kdt_top_link_stage #(
+    .CONTROL_W (3 * TILES),
+    .DATA_W    (UPDATE_DOWN_W),
+    .STAGES    (1)
+  ) u_update_down (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .control_in  ({upd_valid, rb_grant, rt_valid}),
+    .data_in     ({upd_data[UPD_USED_W-1:0], rt_data}),
+    .control_out ({pin_upd_valid, pin_rb_grant, pin_rt_valid}),
+    .data_out    ({pin_upd_used, pin_rt_data})
+  );
+
+  assign pin_upd_data = {{(UPD_W - UPD_USED_W){1'b0}}, pin_upd_used};
+
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     localparam int STAGES = (t < 2) ? 2 : 1;
 
     kdt_top_link_stage #(
-      .CONTROL_W (DOWN_CONTROL_W),
-      .DATA_W    (DOWN_DATA_W),
+      .CONTROL_W (2),
+      .DATA_W    (SEARCH_DOWN_W),
       .STAGES    (STAGES)
-    ) u_down (
+    ) u_search_down (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
-      .control_in  ({req_valid[t], accept_valid[t], upd_valid[t], rb_grant[t], rt_valid[t]}),
-      .data_in     ({req_kind[t], req_data[t], accept_slot[t], upd_data, rt_data}),
-      .control_out ({pin_req_valid[t], pin_accept_valid[t], pin_upd_valid[t], pin_rb_grant[t], pin_rt_valid[t]}),
-      .data_out    ({pin_req_kind[t], pin_req_data[t], pin_accept_slot[t], pin_upd_data[t], pin_rt_data[t]})
+      .control_in  ({req_valid[t], accept_valid[t]}),
+      .data_in     ({req_kind[t], req_data[t], accept_slot[t]}),
+      .control_out ({pin_req_valid[t], pin_accept_valid[t]}),
+      .data_out    ({pin_req_kind[t], pin_req_data[t], pin_accept_slot[t]})
     );
 
     kdt_top_link_stage #(
-      .CONTROL_W (UP_CONTROL_W),
-      .DATA_W    (UP_DATA_W),
+      .CONTROL_W (3),
+      .DATA_W    (SEARCH_UP_W),
       .STAGES    (STAGES)
-    ) u_up (
+    ) u_search_up (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
-      .control_in  ({pin_free_valid[t], pin_offer_valid[t], pin_res_valid[t], pin_upd_done[t],
-                     pin_rb_req[t], pin_rb_done[t], pin_tr_valid[t], pin_visit[t]}),
-      .data_in     ({pin_free_kind[t], pin_offer_slot[t], pin_offer_data[t], pin_res_data[t],
-                     pin_upd_status[t], pin_tr_data[t]}),
-      .control_out ({free_valid[t], offer_valid[t], res_valid[t], upd_done[t],
-                     rb_req[t], rb_done[t], tr_valid[t], visit[t]}),
-      .data_out    ({free_kind[t], offer_slot[t], offer_data[t], res_data[t],
-                     upd_status[t], tr_data[t]})
+      .control_in  ({pin_free_valid[t], pin_offer_valid[t], pin_res_valid[t]}),
+      .data_in     ({pin_free_kind[t], pin_offer_slot[t], pin_offer_data[t], pin_res_data[t]}),
+      .control_out ({free_valid[t], offer_valid[t], res_valid[t]}),
+      .data_out    ({free_kind[t], offer_slot[t], offer_data[t], res_data[t]})
     );
 
+    kdt_top_link_stage #(
+      .CONTROL_W (5),
+      .DATA_W    (UPDATE_UP_W),
+      .STAGES    (1)
+    ) u_update_up (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .control_in  ({pin_upd_done[t], pin_rb_req[t], pin_rb_done[t], pin_tr_valid[t], pin_visit[t]}),
+      .data_in     ({pin_upd_status[t], pin_tr_data[t]}),
+      .control_out ({upd_done[t], rb_req[t], rb_done[t], tr_valid[t], visit[t]}),
+      .data_out    ({upd_status[t], tr_data[t]})
+    );
   end
 
   kdt_tile u_tile0 (
@@ -406,7 +438,7 @@ module kdt_top
     .res_valid    (pin_res_valid[0]),
     .res_data     (pin_res_data[0]),
     .upd_valid    (pin_upd_valid[0]),
-    .upd_data     (pin_upd_data[0]),
+    .upd_data     (pin_upd_data),
     .upd_done     (pin_upd_done[0]),
     .upd_status   (pin_upd_status[0]),
     .rb_req       (pin_rb_req[0]),
@@ -415,7 +447,7 @@ module kdt_top
     .tr_valid     (pin_tr_valid[0]),
     .tr_data      (pin_tr_data[0]),
     .rt_valid     (pin_rt_valid[0]),
-    .rt_data      (pin_rt_data[0]),
+    .rt_data      (pin_rt_data),
     .visit        (pin_visit[0])
   );
 
@@ -439,7 +471,7 @@ module kdt_top
     .res_valid    (pin_res_valid[1]),
     .res_data     (pin_res_data[1]),
     .upd_valid    (pin_upd_valid[1]),
-    .upd_data     (pin_upd_data[1]),
+    .upd_data     (pin_upd_data),
     .upd_done     (pin_upd_done[1]),
     .upd_status   (pin_upd_status[1]),
     .rb_req       (pin_rb_req[1]),
@@ -448,7 +480,7 @@ module kdt_top
     .tr_valid     (pin_tr_valid[1]),
     .tr_data      (pin_tr_data[1]),
     .rt_valid     (pin_rt_valid[1]),
-    .rt_data      (pin_rt_data[1]),
+    .rt_data      (pin_rt_data),
     .visit        (pin_visit[1])
   );
 
@@ -472,7 +504,7 @@ module kdt_top
     .res_valid    (pin_res_valid[2]),
     .res_data     (pin_res_data[2]),
     .upd_valid    (pin_upd_valid[2]),
-    .upd_data     (pin_upd_data[2]),
+    .upd_data     (pin_upd_data),
     .upd_done     (pin_upd_done[2]),
     .upd_status   (pin_upd_status[2]),
     .rb_req       (pin_rb_req[2]),
@@ -481,7 +513,7 @@ module kdt_top
     .tr_valid     (pin_tr_valid[2]),
     .tr_data      (pin_tr_data[2]),
     .rt_valid     (pin_rt_valid[2]),
-    .rt_data      (pin_rt_data[2]),
+    .rt_data      (pin_rt_data),
     .visit        (pin_visit[2])
   );
 
@@ -505,7 +537,7 @@ module kdt_top
     .res_valid    (pin_res_valid[3]),
     .res_data     (pin_res_data[3]),
     .upd_valid    (pin_upd_valid[3]),
-    .upd_data     (pin_upd_data[3]),
+    .upd_data     (pin_upd_data),
     .upd_done     (pin_upd_done[3]),
     .upd_status   (pin_upd_status[3]),
     .rb_req       (pin_rb_req[3]),
@@ -514,7 +546,7 @@ module kdt_top
     .tr_valid     (pin_tr_valid[3]),
     .tr_data      (pin_tr_data[3]),
     .rt_valid     (pin_rt_valid[3]),
-    .rt_data      (pin_rt_data[3]),
+    .rt_data      (pin_rt_data),
     .visit        (pin_visit[3])
   );
 

@@ -1,4 +1,4 @@
-// One result assembly buffer: six beats of a finished search, or a whole status word
+// One result assembly buffer: six beats of a finished search, or a whole word at once
 module kdt_top_result_buffer
   import kdt_pkg::*;
 (
@@ -10,8 +10,9 @@ module kdt_top_result_buffer
   input  logic              beat_valid,
   input  logic [2:0]        beat_index,
   input  logic [BEAT_W-1:0] beat_data,
-  input  logic              status_load,
-  input  logic [R_W-1:0]    status_word,
+  input  logic              word_load,
+  input  logic [R_W-1:0]    load_word,
+  input  logic              load_status,
   input  logic              take,
 
   output logic              free,
@@ -31,6 +32,7 @@ module kdt_top_result_buffer
   } buffer_state_t;
 
   buffer_state_t      state;
+  logic               filling;
   logic [BEATS-1:0]   chunk_clk;
   logic [BEATS-1:0]   chunk_load;
   logic               present;
@@ -57,9 +59,15 @@ module kdt_top_result_buffer
   assign entry = {distance_out, present ? point : {POINT_W{1'b0}}};
 
   // one clock gate per beat's field
+  //
+  // Beats arrive only while the buffer fills and whole words only while it does not, so the
+  // state picks the field's input and the late word_load, which can come from r_ready, only
+  // drives the clock gates.
+  assign filling = (state == BUFFER_FILLING);
+
   always_comb begin
     for (int k = 0; k < BEATS; k++) begin
-      chunk_load[k] = status_load || (beat_valid && beat_index == 3'(k));
+      chunk_load[k] = word_load || (beat_valid && beat_index == 3'(k));
     end
   end
 
@@ -75,10 +83,10 @@ module kdt_top_result_buffer
       logic [TAG_W-1:0] tag;
 
       always_ff @(posedge chunk_clk[k]) begin
-        if (status_load) begin
-          tag <= status_word[TAG_W-1:0];
-        end else begin
+        if (filling) begin
           tag <= beat_data[TAG_W-1:0];
+        end else begin
+          tag <= load_word[TAG_W-1:0];
         end
       end
 
@@ -89,10 +97,10 @@ module kdt_top_result_buffer
       logic [ENTRY_W-1:0] field;
 
       always_ff @(posedge chunk_clk[k]) begin
-        if (status_load) begin
-          field <= status_word[LOW +: ENTRY_W];
-        end else begin
+        if (filling) begin
           field <= entry;
+        end else begin
+          field <= load_word[LOW +: ENTRY_W];
         end
       end
 
@@ -101,6 +109,8 @@ module kdt_top_result_buffer
   end
 
   // state
+  //
+  // A full buffer that is taken may load a new whole word in the same cycle.
   assign free = (state == BUFFER_FREE);
   assign full = (state == BUFFER_FULL);
 
@@ -111,9 +121,9 @@ module kdt_top_result_buffer
     end else begin
       case (state)
         BUFFER_FREE: begin
-          if (status_load) begin
+          if (word_load) begin
             state <= BUFFER_FULL;
-            is_status <= 1'b1;
+            is_status <= load_status;
           end else if (reserve) begin
             state <= BUFFER_FILLING;
             is_status <= 1'b0;
@@ -125,7 +135,9 @@ module kdt_top_result_buffer
           end
         end
         default: begin
-          if (take) begin
+          if (word_load) begin
+            is_status <= load_status;
+          end else if (take) begin
             state <= BUFFER_FREE;
           end
         end

@@ -1,7 +1,8 @@
-// Result port: two assembly buffers feed the r_data register. Each buffer takes the six
-// beats of one finished search, or a whole status word (buffer 0 only), so two searches can
-// arrive at once and one can fill while the other waits for r_ready. A search is accepted for
-// the result port only when a buffer is free for it, so a beat never has to stall.
+// Result port: a holding buffer and the r_data register itself each take the six beats of one
+// finished search, so two searches can arrive at once, and a status word goes into the
+// holding buffer. A full holding buffer moves into r_data as soon as r_data is free or being
+// taken, and keeps new searches out of r_data until then. A search is accepted for the result
+// port only when a buffer is free for it, so a beat never has to stall.
 module kdt_top_result_port
   import kdt_pkg::*;
 (
@@ -23,70 +24,60 @@ module kdt_top_result_port
   output logic [R_W-1:0]         r_data
 );
 
-  logic [1:0]          full;
-  logic [1:0]          is_status;
-  logic [1:0][R_W-1:0] word;
-  logic [1:0]          take;
-  logic                last_taken;
-  logic                move;
-  logic                move_from;
-  logic                r_valid_q;
-  logic                r_status_q;
-  logic                r_clk;
+  logic           hold_free;
+  logic           hold_full;
+  logic           hold_status;
+  logic [R_W-1:0] hold_word;
+  logic           out_free;
+  logic           out_full;
+  logic           out_status;
+  logic           out_take;
+  logic           move;
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    kdt_top_result_buffer u_buffer (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .reserve     (reserve[b]),
-      .beat_valid  (beat_valid[b]),
-      .beat_index  (beat_index[b]),
-      .beat_data   (beat_data[b]),
-      .status_load (b == 0 ? status_load : 1'b0),
-      .status_word (status_word),
-      .take        (take[b]),
-      .free        (free[b]),
-      .full        (full[b]),
-      .is_status   (is_status[b]),
-      .word        (word[b])
-    );
-  end
+  // hand-over to r_data
+  assign out_take = out_full && r_ready;
+  assign move = hold_full && (out_free || out_take);
 
-  // move a full buffer out, taking turns when both are full
-  assign move = (full != '0) && (!r_valid_q || r_ready);
-  assign move_from = (full == 2'b11) ? !last_taken : full[1];
-  assign take[0] = move && !move_from;
-  assign take[1] = move && move_from;
-
-  kdt_clock_gate u_r_gate (
-    .clk       (clk),
-    .enable    (move),
-    .test_en   (scan_en),
-    .gated_clk (r_clk)
+  kdt_top_result_buffer u_hold (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .reserve     (reserve[0]),
+    .beat_valid  (beat_valid[0]),
+    .beat_index  (beat_index[0]),
+    .beat_data   (beat_data[0]),
+    .word_load   (status_load),
+    .load_word   (status_word),
+    .load_status (1'b1),
+    .take        (move),
+    .free        (hold_free),
+    .full        (hold_full),
+    .is_status   (hold_status),
+    .word        (hold_word)
   );
 
-  always_ff @(posedge r_clk) begin
-    r_data <= word[move_from];
-  end
+  kdt_top_result_buffer u_out (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .reserve     (reserve[1]),
+    .beat_valid  (beat_valid[1]),
+    .beat_index  (beat_index[1]),
+    .beat_data   (beat_data[1]),
+    .word_load   (move),
+    .load_word   (hold_word),
+    .load_status (hold_status),
+    .take        (out_take),
+    .free        (out_free),
+    .full        (out_full),
+    .is_status   (out_status),
+    .word        (r_data)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid_q <= 1'b0;
-      r_status_q <= 1'b0;
-      last_taken <= 1'b0;
-    end else begin
-      if (move) begin
-        r_valid_q <= 1'b1;
-        r_status_q <= is_status[move_from];
-        last_taken <= move_from;
-      end else if (r_ready) begin
-        r_valid_q <= 1'b0;
-      end
-    end
-  end
+  // port side
+  assign free = {out_free && !hold_full, hold_free};
 
-  assign r_valid = r_valid_q & rst_n;
-  assign result_left = r_valid_q && r_ready && !r_status_q;
+  assign r_valid = out_full & rst_n;
+  assign result_left = out_take && !out_status;
 
 endmodule

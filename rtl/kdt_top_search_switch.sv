@@ -205,8 +205,9 @@ module kdt_top_search_switch
     end
   end
 
-  assign result_reserve[1] = accept_grant[TILES] && result_room[1];
-  assign result_reserve[0] = accept_grant[TILES] && !result_room[1];
+  // Buffer 1 is the result port's output register, so we fill buffer 0 first.
+  assign result_reserve[0] = accept_grant[TILES] && result_room[0];
+  assign result_reserve[1] = accept_grant[TILES] && !result_room[0];
   assign tile_grant = accept_grant[TILES-1:0];
 
   // home dispatch, one ring per cycle
@@ -274,6 +275,7 @@ module kdt_top_search_switch
   //
   // A home request starts the cycle after its dispatch. Its ring's head register still
   // holds the query then, because a new head lands two cycles after the take at the earliest.
+  // A tile never routes a search to itself, so each link muxes the other three tiles only.
   always_comb begin
     for (int d = 0; d < TILES; d++) begin
       req_valid[d] = 1'b0;
@@ -287,7 +289,7 @@ module kdt_top_search_switch
         req_valid[d] = 1'b1;
       end else begin
         for (int s = 0; s < TILES; s++) begin
-          if (beat_passing[s] && source_dest[s] == 3'(d)) begin
+          if (s != d && beat_passing[s] && source_dest[s] == 3'(d)) begin
             req_valid[d] = 1'b1;
             req_kind[d] = source_kind[s];
             req_data[d] = res_data[s];
@@ -335,7 +337,7 @@ module kdt_top_search_switch
     for (int s = 0; s < TILES; s++) begin
       if (accept_valid[s]) begin
         source_dest[s] <= pick_dest[s];
-        source_buffer[s] <= result_room[1];
+        source_buffer[s] <= !result_room[0];
         if (pick_dest[s] != DEST_RESULT && follow_free[pick_dest[s][1:0]]) begin
           source_kind[s] <= KIND_FOLLOW_CONTEXT;
         end else begin

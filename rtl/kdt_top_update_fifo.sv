@@ -97,6 +97,9 @@ module kdt_top_update_fifo
   );
 
   // storage
+  //
+  // Bits [123:96] belong to no payload, so we store 0 there and need no input register for
+  // them.
   regfile_2clk_128x64 u_regfile_low (
     .wclk  (clk_fe),
     .we    (in_valid),
@@ -112,7 +115,7 @@ module kdt_top_update_fifo
     .wclk  (clk_fe),
     .we    (in_valid),
     .waddr (write_bin[6:0]),
-    .wdata (in_data[127:64]),
+    .wdata ({in_data[127:124], 28'd0, in_data[95:64]}),
     .rclk  (clk_core),
     .re    (read_issue),
     .raddr (read_bin[6:0]),
