@@ -343,9 +343,12 @@ dispatched per cycle, round-robin.
 Follow-ups
 ~~~~~~~~~~
 
-For each tile's offers the top works out the destination in a five-stage pipeline. It squares
+For each tile's offers the top works out the destination in a three-stage pipeline. It squares
 the query's distances to the nearest cells of the other parities and compares them and their
-sum with the search's fifth distance. A home search goes next to the lowest-numbered other
+sum with the search's fifth distance. Each square stays in two parts, and each compare adds the
+fifth distance to the inverted parts with rows of full adders, so that the sign of fifth less
+the distance less one decides it. Offers are rare, so each stage is clocked only when it takes
+one. A home search goes next to the lowest-numbered other
 tile that is near enough, a follow-up to the lowest such tile above its own that is not its
 home tile, and a search with no such tile goes to the result port.
 
@@ -365,10 +368,12 @@ result port, so by induction every follow-up drains and no cycle of waits can fo
 Result port
 ~~~~~~~~~~~
 
-The result port has two assembly buffers, each taking the six beats of one search, so two
-searches can arrive at once and one can fill while the other waits for ``r_ready``. A search is
-accepted for the result port only when a buffer is free for it, so a beat never stalls. Full
-buffers move into the ``r_data`` register in turn. Distances are carried as exact 36-bit
+The result port assembles searches in two buffers, a holding buffer and the ``r_data``
+register itself, each taking the six beats of one search, so two searches can arrive at once
+and one can fill while the other waits for ``r_ready``. The switch fills the holding buffer
+first. A full holding buffer moves into ``r_data`` when that is free or being taken, and new
+searches stay out of it until then. A search is accepted for the result port only when a
+buffer is free for it, so a beat never stalls. Distances are carried as exact 36-bit
 values everywhere inside the engine, and only here are they saturated to 32 bits. A missing
 neighbor is written with distance all ones and point 0.
 
@@ -380,7 +385,7 @@ count ``upd_status``, ``jobs_done`` counts jobs that swapped, and the four
 visit counters count each tile's ``visit`` output. Each counter is four bytes with the carries
 between them registered, so no 32-bit carry chain limits the clock. A status packet is loaded,
 with every counter in the same cycle, only when no carry is pending, every tile has finished
-its updates and assembly buffer 0 is free. A status word waiting for buffer 0 keeps searches
+its updates and the holding buffer is free. A status word waiting for the holding buffer keeps searches
 out of it.
 
 Clear map and cell size
@@ -620,9 +625,12 @@ register in one partition to one in the top or in another partition. It has the 
 partition and about 30 ps of setup, so about 1,050 ps are left for the top's wire and buffers,
 which we take as about 400 um of channel.
 
-The top registers every link once. The links of tiles 0 and 1, which run along the channel
-above the rebuild, get a second register stage in the top. The rebuild's link has one stage
-each way.
+The top registers every link once. The search links of tiles 0 and 1, which run along the
+channel above the rebuild, get a second register stage in the top. Their update and rebuild
+links reach the west half of the band and keep one stage, with 320 ps or more to spare after
+placement. The update word and the rebuild link's data are the same for every tile, so one
+register set in the top feeds all four, and only the valids and grants are kept per tile. The
+rebuild's link has one stage each way.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
