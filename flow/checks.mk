@@ -45,3 +45,11 @@ targets-bad:
 	@TARGETS_LEFS="$(call targets_lefs,kdt_tile)" \
 	  python3 tests/targets_bad.py --level kdt_tile --def $(BUILD)/kdt_tile/final.def \
 	  --out $(TARGETS_DIR)/bad --run "$(TARGETS_RUN)"
+
+# The top's supply bump feed points in its sign-off configuration, from its grid
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(BUILD)/kdt_top/2_floorplan.def
+	@python3 scripts/bump_sources.py --def $< --config signoff/kdt_top.toml
+
+bump-sources-check: $(BUILD)/kdt_top/2_floorplan.def
+	@python3 scripts/bump_sources.py --def $< --config signoff/kdt_top.toml --check

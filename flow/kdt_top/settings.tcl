@@ -1,9 +1,11 @@
 # kdt_top layout settings
 
-# Outline: four tiles and three channels across, 10,620 sites by 1,321 rows
-# for 1.6 to 1, which leaves room down for the tiles, a channel and the band
-set die_area {0 0 577.8 360.99}
-set core_area {2.16 2.16 575.64 358.83}
+# Outline: four tiles and three channels across, 10,622 sites by 1,321 rows
+# for 1.6 to 1, which leaves room down for the tiles, a channel and the band.
+# The tiles go down on the 48 nm track grid, which moves each one up to
+# 47 nm east, so the row has two sites to spare.
+set die_area {0 0 577.908 360.99}
+set core_area {2.16 2.16 575.748 358.83}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
