@@ -234,6 +234,31 @@ ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
 	@THREADS=$(THREADS) $(EQUIV) kdt_tile $(BUILD)/kdt_tile/3_place_global.v $(BUILD)/kdt_tile/synth/stages \
 	  $(BUILD)/kdt_tile/equiv clk_core rst_core_n=0 -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES)
 
+# Sign-off of every level: the layouts to GDS, the project's own checks,
+# the sign-off command on the partitions before the top, and the hand-off
+# views. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing
+
+.PHONY: signoff own-checks
+own-checks: $(OWN_CHECKS)
+
+signoff:
+	@$(MAKE) --no-print-directory $(PARTITIONS)
+	@$(MAKE) --no-print-directory abstracts
+	@$(MAKE) --no-print-directory kdt_top
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed+=" $$check"; \
+	done; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed+=" signoff-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 .PHONY: clean $(addprefix clean-,$(LEVELS))
 clean: $(addprefix clean-,$(LEVELS))
 $(addprefix clean-,$(LEVELS)): clean-%:
@@ -242,6 +267,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # CI and the reset check, where present
 -include flow/ci.mk
 -include tools/reset_x.mk
+include flow/signoff.mk
 
 # scan flush and floorplan targets of the final layouts
 include flow/checks.mk

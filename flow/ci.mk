@@ -3,7 +3,7 @@
 
 CI_OUT     ?= $(BUILD)/ci
 CI_THREADS ?= 8
-CI_CHECKS  ?= lock,design,bench
+CI_CHECKS  ?= lock,design,bench,coverage
 
 # Mutants are drawn at the top, whose RTL holds every module. Each partition's own draw runs in the full sign-off.
 CI_TOP_CHECKS ?= $(CI_CHECKS),mutants

@@ -1,0 +1,126 @@
+# Parasitics, flat timing across the levels and the hand-off views
+
+# parasitics of each routed level, one corner a session
+spef_files = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
+
+# A stamp for each corner. With one stamp for all three, the later corners were made again on
+# every call.
+define spef_rule
+$(BUILD)/%/spef_$(1).stamp: $(BUILD)/%/final.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$$*/final.odb $(COMMON_TCL) flow/common/spef.tcl $(PNR_HOOKS),$$(call cell_libs,$(1)))
+
+$(BUILD)/%/final_$(1).spef: $(BUILD)/%/spef_$(1).stamp
+	@echo "parasitics $$* $(1)"
+	@$$(call layout_env,$$*) FLOW_CORNER=$(1) FLOW_HOOKS=$(PNR_HOOKS) \
+	  FLOW_LIBS="$$(call cell_libs,$(1)) $$(MACRO_LIBS) $$(call abstract_libs,$$*,$(1))" \
+	  $$(PNR) -log $(BUILD)/$$*/final_$(1)_spef.log flow/common/spef.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$$*/final_$(1)_spef.log; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(eval $(call spef_rule,$(corner))))
+
+.PHONY: spef $(addprefix spef-,$(LEVELS))
+spef: $(addprefix spef-,$(LEVELS))
+$(addprefix spef-,$(LEVELS)): spef-%: $$(call spef_files,$$*)
+
+# Flat timing: every level's netlist and parasitics under the top's functional constraints, one
+# corner a session. The partitions' SDCs are not read, since their ports are inner nets here.
+FLAT_OUT := $(BUILD)/flat
+flat_inputs = constraints/kdt_top.sdc scripts/flat_timing.tcl \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_$(1).spef)
+
+# The report of a failed corner stays, so the target is a mark of its own.
+define flat_rule
+$(FLAT_OUT)/$(1)/passed: $(call flat_inputs,$(1))
+	@echo "flat timing $(1)"
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@ $$(dir $$@)flat_timing.rpt
+	@TIMING_MODE=func FLAT_CORNER=$(1) FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT_OUT)/$(1) PLATFORM=$(PLATFORM) \
+	FLAT_TOP=kdt_top FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=constraints/kdt_top.sdc \
+	FLAT_LIBS="$$(call cell_libs,$(1)) $$(MACRO_LIBS)" \
+	  $$(PNR) -log $(FLAT_OUT)/$(1)/flat_timing.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -h '^flat .*\(FAIL\|WNS\)' $(FLAT_OUT)/$(1)/flat_timing.log; exit 1; }
+	@grep -q '^flat $(1) PASS' $$(dir $$@)flat_timing.rpt \
+	  || { echo "flat timing $(1): no verdict in $$(dir $$@)flat_timing.rpt"; exit 1; }
+	@grep -h '^flat $(1) \(clk_\|all\|boundary\)' $$(dir $$@)flat_timing.rpt
+	@touch $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call flat_rule,$(corner))))
+
+.PHONY: flat-timing
+flat-timing: $(foreach corner,$(CORNERS),$(FLAT_OUT)/$(corner)/passed)
+
+# The top's own views, written as the partitions' are, with its partitions' views at the same corner
+define top_abstract_rule
+$(BUILD)/kdt_top/abstract_$(1).stamp: $(BUILD)/kdt_top/final.odb $(call abstract_libs,kdt_top,$(1)) FORCE
+	$$(call stamp,$$@,$(BUILD)/kdt_top/final.odb $(call sdc_of,kdt_top) $(COMMON_TCL) flow/common/abstract.tcl \
+	  $(PNR_HOOKS) $(call abstract_libs,kdt_top,$(1)),$$(call cell_libs,$(1)))
+
+$(BUILD)/kdt_top/abstract/kdt_top_$(1).lib: $(BUILD)/kdt_top/abstract_$(1).stamp
+	@echo "abstract kdt_top $(1)"
+	@mkdir -p $$(dir $$@)
+	@grep -v set_driving_cell $(call sdc_of,kdt_top) > $(BUILD)/kdt_top/abstract/kdt_top_$(1).sdc
+	@$$(call layout_env,kdt_top) FLOW_SDC=$(BUILD)/kdt_top/abstract/kdt_top_$(1).sdc FLOW_CORNER=$(1) \
+	  FLOW_HOOKS=$(PNR_HOOKS) FLOW_LIBS="$$(call cell_libs,$(1)) $$(MACRO_LIBS) $$(call abstract_libs,kdt_top,$(1))" \
+	  $$(PNR) -log $(BUILD)/kdt_top/abstract/kdt_top_$(1).log flow/common/abstract.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/kdt_top/abstract/kdt_top_$(1).log; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_abstract_rule,$(corner))))
+
+$(BUILD)/kdt_top/abstract/kdt_top.lef: $(BUILD)/kdt_top/abstract/kdt_top_SS.lib
+	@test -f $@ && touch $@
+
+# Hand-off views of each level, with a manifest and a note of the runs that made them
+HANDOFF_OUT := $(BUILD)/handoff
+view_lef  = $(BUILD)/$(1)/abstract/$(1).lef
+view_libs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+# file, content, source, log
+handoff_row = printf '   * - %s\n     - %s\n     - %s of %s, log %s\n' '$(1)' '$(2)' '$(3)' \
+  "$$$$(date -u -r $(3) '+%Y-%m-%d %H:%M UTC')" '$(4)'
+
+define handoff_rule
+$(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) \
+  $(call view_libs,$(1)) $(call spef_files,$(1)) $(call sdc_of,$(1))
+	@echo "handoff $(1)"
+	@rm -rf $$(dir $$@)
+	@mkdir -p $$(dir $$@)
+	@cp $(BUILD)/$(1)/final.gds $$(dir $$@)$(1).gds
+	@cp $(call view_lef,$(1)) $$(dir $$@)$(1).lef
+	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/abstract/$(1)_$(corner).lib $$(dir $$@)$(1)_$(corner).lib;)
+	@cp $(BUILD)/$(1)/final.v $$(dir $$@)$(1).v
+	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/final_$(corner).spef $$(dir $$@)$(1)_$(corner).spef;)
+	@cp $(call sdc_of,$(1)) $$(dir $$@)$(1).sdc
+	@{ \
+	  echo "$(1) hand-off views"; \
+	  echo "$(1) hand-off views" | tr '[:print:]' '='; \
+	  echo; \
+	  echo "These files were collected by \`\`make handoff\`\` from the routed layout of $(1), at commit"; \
+	  echo "$$$$(git describe --always --dirty) on $$$$(date -u '+%Y-%m-%d %H:%M UTC'). Each row names the file that was"; \
+	  echo "copied, its date and the log of the run that wrote it. \`\`manifest.txt\`\` gives each file's size"; \
+	  echo "in bytes and its SHA-256."; \
+	  echo; \
+	  echo ".. list-table::"; \
+	  echo "   :header-rows: 1"; \
+	  echo; \
+	  printf '   * - File\n     - Content\n     - Made by\n'; \
+	  $(call handoff_row,$(1).gds,Layout with the layouts of the standard cells$(if $(filter kdt_top,$(1)),$(comma) and of the partitions$(comma)) merged in. The memories are empty cells,$(BUILD)/$(1)/final.gds,$(BUILD)/$(1)/gds.log); \
+	  $(call handoff_row,$(1).lef,Abstract with the outline$(comma) the pins and the blocked layers,$(call view_lef,$(1)),$(BUILD)/$(1)/abstract/$(1)_SS.log); \
+	  $(foreach corner,$(CORNERS),$(call handoff_row,$(1)_$(corner).lib,Timing view at $(corner) from the extracted layout and an SDC without driving cells,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib,$(BUILD)/$(1)/abstract/$(1)_$(corner).log);) \
+	  $(call handoff_row,$(1).v,Netlist of the final layout$(comma) fill and tap cells included,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/final.log); \
+	  $(foreach corner,$(CORNERS),$(call handoff_row,$(1)_$(corner).spef,Parasitics of the final layout$(comma) extracted in the $(corner) session,$(BUILD)/$(1)/final_$(corner).spef,$(BUILD)/$(1)/final_$(corner)_spef.log);) \
+	  printf '   * - %s\n     - %s\n     - %s\n' $(1).sdc 'Constraints by mode, chosen by TIMING_MODE (func or shift)' \
+	    '$(call sdc_of,$(1)) of the repository'; \
+	  echo; \
+	  echo "The extraction has one rule set for every corner$(comma) so the three SPEF files hold the same wires."; \
+	  echo "The SDC sources the sign-off clock procedures for its port budgets$(comma) which count from the mean clock"; \
+	  echo "arrival at the level's own registers."; \
+	} > $$(dir $$@)README.rst
+	@cd $$(dir $$@) && for file in $$$$(ls | grep -v '^manifest'); do \
+	  printf '%-24s %12s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d ' ' -f 1); \
+	done > manifest.txt.new && mv manifest.txt.new manifest.txt
+endef
+comma := ,
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_OUT)/$(level)/manifest.txt)
