@@ -681,8 +681,8 @@ module kdt_tb;
     // no point live throughout is missed
     if (!clear_in_window) begin
       foreach (count_min[p]) begin
-        int must = count_min[p] - (extra_down.exists(p) ? extra_down[p] : 0);
-        if (must > 0 && squared_distance(p, q.point) < fifth) begin
+        if (squared_distance(p, q.point) < fifth) begin
+          int must = count_min[p] - (extra_down.exists(p) ? extra_down[p] : 0);
           int got = result_count.exists(p) ? result_count[p] : 0;
           if (got < must) begin
             fail($sformatf("%s: missed %s at %0d (fifth %0d, %0d present)", where, point_text(p),
@@ -1492,6 +1492,7 @@ module kdt_tb;
 
     unbalanced_root();
     deep_flatten();
+    split_axis_visits();
   endtask
 
   // In each tile, a root with six points on its right takes one on its left. Its larger child
@@ -1537,6 +1538,296 @@ module kdt_tb;
     for (int i = 0; i < 12; i++) begin
       query_wait(make_point(901 - 30 * i, 901 - 30 * i, 901 - 30 * i), word);
     end
+  endtask
+
+  // rebuilt tree model
+  point_t tree_point[$];
+  point_t tree_low[$];
+  point_t tree_high[$];
+  int tree_axis[$];
+  int tree_left[$];
+  int tree_right[$];
+
+  function automatic bit order_before(point_t a, point_t b, int axis);
+    for (int i = 0; i < 3; i++) begin
+      int k = (axis + i) % 3;
+      int ka = $signed(a[16 * k +: 16]);
+      int kb = $signed(b[16 * k +: 16]);
+      if (ka != kb) return ka < kb;
+    end
+    return 1'b0;
+  endfunction
+
+  point_t work[$];
+
+  function automatic void sort_work(int low, int count, int axis);
+    for (int i = low + 1; i < low + count; i++) begin
+      point_t p = work[i];
+      int j = i;
+      while (j > low && order_before(p, work[j - 1], axis)) begin
+        work[j] = work[j - 1];
+        j--;
+      end
+      work[j] = p;
+    end
+  endfunction
+
+  // A rebuild sorts each segment on its widest axis, ties to the lowest, and takes the point
+  // at floor(n/2), moved down to the first of its run of identical points, as the node.
+  function automatic int build_tree(point_t points[$]);
+    int segment_low[$];
+    int segment_count[$];
+    int segment_parent[$];
+    bit segment_right[$];
+    int root = -1;
+    work = points;
+    tree_point.delete();
+    tree_low.delete();
+    tree_high.delete();
+    tree_axis.delete();
+    tree_left.delete();
+    tree_right.delete();
+    segment_low.push_back(0);
+    segment_count.push_back(work.size());
+    segment_parent.push_back(-1);
+    segment_right.push_back(1'b0);
+    while (segment_low.size() > 0) begin
+      int low;
+      int count;
+      int parent;
+      bit right;
+      int extent[3];
+      int axis;
+      int middle;
+      int node;
+      point_t box_low;
+      point_t box_high;
+      low = segment_low.pop_back();
+      count = segment_count.pop_back();
+      parent = segment_parent.pop_back();
+      right = segment_right.pop_back();
+      if (count == 0) continue;
+
+      // box and widest axis
+      box_low = work[low];
+      box_high = work[low];
+      for (int i = low + 1; i < low + count; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          if ($signed(work[i][16 * k +: 16]) < $signed(box_low[16 * k +: 16])) box_low[16 * k +: 16] = work[i][16 * k +: 16];
+          if ($signed(work[i][16 * k +: 16]) > $signed(box_high[16 * k +: 16])) box_high[16 * k +: 16] = work[i][16 * k +: 16];
+        end
+      end
+      for (int k = 0; k < 3; k++) extent[k] = $signed(box_high[16 * k +: 16]) - $signed(box_low[16 * k +: 16]);
+      if (extent[0] >= extent[1] && extent[0] >= extent[2]) axis = 0;
+      else if (extent[1] >= extent[2]) axis = 1;
+      else axis = 2;
+
+      // sort and take the median
+      sort_work(low, count, axis);
+      middle = count / 2;
+      while (middle > 0 && work[low + middle - 1] == work[low + middle]) middle--;
+
+      node = tree_point.size();
+      tree_point.push_back(work[low + middle]);
+      tree_low.push_back(box_low);
+      tree_high.push_back(box_high);
+      tree_axis.push_back(axis);
+      tree_left.push_back(-1);
+      tree_right.push_back(-1);
+      if (parent < 0) root = node;
+      else if (right) tree_right[parent] = node;
+      else tree_left[parent] = node;
+
+      segment_low.push_back(low);
+      segment_count.push_back(middle);
+      segment_parent.push_back(node);
+      segment_right.push_back(1'b0);
+      segment_low.push_back(low + middle + 1);
+      segment_count.push_back(count - middle - 1);
+      segment_parent.push_back(node);
+      segment_right.push_back(1'b1);
+    end
+    return root;
+  endfunction
+
+  // Medians level by level, on the axis that an inserted leaf takes at that depth, so that
+  // inserts in this order build a tree that is balanced all the way.
+  function automatic void balanced_order(point_t points[$], output point_t order[$]);
+    int segment_low[$];
+    int segment_count[$];
+    int segment_axis[$];
+    work = points;
+    order.delete();
+    segment_low.push_back(0);
+    segment_count.push_back(work.size());
+    segment_axis.push_back(0);
+    while (segment_low.size() > 0) begin
+      int low;
+      int count;
+      int axis;
+      low = segment_low.pop_front();
+      count = segment_count.pop_front();
+      axis = segment_axis.pop_front();
+      if (count == 0) continue;
+      sort_work(low, count, axis);
+      order.push_back(work[low + count / 2]);
+      segment_low.push_back(low);
+      segment_count.push_back(count / 2);
+      segment_axis.push_back((axis + 1) % 3);
+      segment_low.push_back(low + count / 2 + 1);
+      segment_count.push_back(count - count / 2 - 1);
+      segment_axis.push_back((axis + 1) % 3);
+    end
+  endfunction
+
+  function automatic longint box_distance(point_t q, point_t low, point_t high);
+    longint total = 0;
+    for (int k = 0; k < 3; k++) begin
+      longint c = $signed(q[16 * k +: 16]);
+      longint d = 0;
+      if (c < $signed(low[16 * k +: 16])) d = longint'($signed(low[16 * k +: 16])) - c;
+      if (c > $signed(high[16 * k +: 16])) d = c - longint'($signed(high[16 * k +: 16]));
+      total += d * d;
+    end
+    return total;
+  endfunction
+
+  // Every node read counts as a visit, even when its box prunes it. A popped entry that can no
+  // longer beat the fifth is dropped without one.
+  function automatic int model_visits(point_t q, int root);
+    longint kept[NEIGHBORS];
+    int stack_node[$];
+    longint stack_bound[$];
+    int node = root;
+    int visits = 0;
+    foreach (kept[i]) kept[i] = longint'(DIST_NONE);
+    forever begin
+      longint distance;
+      int near;
+      int far;
+      while (node < 0 && stack_node.size() > 0) begin
+        int entry;
+        longint bound;
+        entry = stack_node.pop_back();
+        bound = stack_bound.pop_back();
+        if (bound < kept[NEIGHBORS - 1]) node = entry;
+      end
+      if (node < 0) break;
+      visits++;
+      if (box_distance(q, tree_low[node], tree_high[node]) >= kept[NEIGHBORS - 1]) begin
+        node = -1;
+        continue;
+      end
+
+      // kept list
+      distance = squared_distance(q, tree_point[node]);
+      if (distance < kept[NEIGHBORS - 1]) begin
+        int i = NEIGHBORS - 1;
+        while (i > 0 && kept[i - 1] > distance) begin
+          kept[i] = kept[i - 1];
+          i--;
+        end
+        kept[i] = distance;
+      end
+
+      // near child first
+      if (order_before(q, tree_point[node], tree_axis[node])) begin
+        near = tree_left[node];
+        far = tree_right[node];
+      end else begin
+        near = tree_right[node];
+        far = tree_left[node];
+      end
+      if (near >= 0 && far >= 0) begin
+        longint plane = longint'($signed(q[16 * tree_axis[node] +: 16])) - longint'($signed(tree_point[node][16 * tree_axis[node] +: 16]));
+        stack_node.push_back(far);
+        stack_bound.push_back(plane * plane);
+        node = near;
+      end else begin
+        node = (near >= 0) ? near : far;
+      end
+    end
+    return visits;
+  endfunction
+
+  // Tiles 0 to 2 each get a map of 63 points whose rebuild meets an edge of the split-axis
+  // choice, then single searches whose visits must stay within those of the rebuilt tree. A
+  // wrong axis or a box that is too wide leaves results right but costs visits.
+  task automatic split_axis_visits();
+    logic [R_W-1:0] earlier;
+    logic [R_W-1:0] later;
+    point_t maps[3][$];
+    point_t spare[3];
+    int jobs;
+    int root;
+    int total_model = 0;
+    int total_seen = 0;
+    clear_map();
+
+    // x extent 682 against y extent 300
+    for (int i = 0; i < 63; i++) begin
+      maps[0].push_back(make_point(100 + 11 * i, (i == 40) ? 600 : 300 + 4 * random_range(0, 1), random_range(0, 3)));
+    end
+
+    // z extent two below x extent
+    for (int i = 0; i < 63; i++) begin
+      int z = (i == 0) ? 4 : (i == 20) ? 312 : random_range(4, 7);
+      maps[1].push_back(make_point(1124 + 5 * i, 300 + random_range(0, 1), z));
+    end
+
+    // equal extents in the right half
+    for (int i = 0; i < 63; i++) begin
+      maps[2].push_back(make_point(100 + 10 * i, (i == 46) ? 1524 : 1224 + random_range(0, 1), random_range(0, 3)));
+    end
+    foreach (spare[t]) spare[t] = make_point(((t & 1) << 10) + 900, ((t >> 1) << 10) + 900, 900);
+
+    // balanced inserts, with no job
+    for (int t = 0; t < 3; t++) begin
+      point_t order[$];
+      balanced_order(maps[t], order);
+      foreach (order[i]) begin
+        insert(order[i]);
+        throttle(32);
+      end
+      insert(spare[t]);
+    end
+    wait_jobs_idle(2000, earlier);
+    jobs = counter_of(earlier, 6);
+
+    // With alpha_del at 0 one delete makes each root deleted-heavy, so each job takes the
+    // whole tile.
+    set_thresholds(11, 0);
+    for (int t = 0; t < 3; t++) delete_point(spare[t]);
+    wait_jobs(jobs + 2, 200, 400, earlier);
+    if (counter_of(earlier, 6) != jobs + 3) fail($sformatf("%0d jobs where 3 whole-tile jobs were due", counter_of(earlier, 6) - jobs));
+
+    // The thresholds wait in each tile until its job's release, so no release walk adds to
+    // the visits that follow.
+    set_thresholds(11, 8);
+    sync(earlier);
+
+    // searches one at a time
+    for (int t = 0; t < 3; t++) begin
+      root = build_tree(maps[t]);
+      for (int n = 0; n < 12; n++) begin
+        logic [R_W-1:0] word;
+        int seen;
+        int expected;
+        point_t q = maps[t][random_range(2, 60)];
+        q = make_point($signed(q[15:0]) + random_range(-3, 3), $signed(q[31:16]) + random_range(-2, 2), random_range(0, 5));
+        query_wait(q, word);
+        sync(later);
+        seen = counter_of(later, 8 + t) - counter_of(earlier, 8 + t);
+        expected = model_visits(q, root);
+        total_model += expected;
+        total_seen += seen;
+        if (seen > expected) begin
+          fail($sformatf("tile %0d: query at %s took %0d visits, the rebuilt tree needs %0d", t, point_text(q), seen, expected));
+        end
+        earlier = later;
+      end
+    end
+    note($sformatf("split choice: %0d visits against %0d from the rebuilt trees", total_seen, total_model));
   endtask
 
   // configuration packets
