@@ -239,6 +239,7 @@ ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
 # views. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS ?= $(LEVELS)
 OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing
 
 .PHONY: signoff own-checks
@@ -252,7 +253,7 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed+=" $$check"; \
 	done; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed+=" signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
