@@ -17,9 +17,29 @@ placement checks                 a macro moved outside the core                 
 placement checks                 the tile after global placement with one        fails: "supply pin _33374_/VDD is
                                  cell's VDD pin disconnected                     unconnected"
 four-state reset check           reset of ``r_valid`` removed, RTL and netlist   fails: r_valid is x from edge 4
-four-state reset check           reset of ``u_ready`` or of ``q_ready`` removed   fails on one unknown cycle at edge 4
+four-state reset check           reset of ``u_ready`` or of ``q_ready``          fails on one unknown cycle at edge 4
+                                 removed
 four-state reset check           simulator missing, netlist missing, time-out    fails (exit 2, 2 and 1)
+scan flush                       the rebuild's netlist with a clock gate's SE    fails: "SE from constant 0, not scan_en",
+                                 tied to 0                                       no pattern on all six chains
+scan flush                       one scan input tied to 0                        fails: "no scan paths after 37 flops"
+scan flush                       one flop bypassed                               fails: pattern after 391 cycles, inverted
+scan flush                       one flop clocked from ``rst_core_n``            fails: flops of two clocks in one chain
+scan flush                       chain limit lowered to 300, netlist missing     fails: "392 flops, over 300", "missing"
+targets                          the tile's DEF with an SRAM at R270, an         fails on macro orientation (both)
+                                 unmirrored west-column SRAM
+targets                          ``scan_in[0]`` and ``[1]`` swapped, a pin       fails on pin order, on pin side
+                                 moved off the edge
+targets                          every cell renamed to SLVT, DEF missing         fails on SLVT share (100%), cannot read
+bump feed points                 one feed point moved by 0.1 um, a DEF without   fails: table differs, no M9 straps
+                                 M9 straps
+flat timing                      unknown corner, no Liberty, a missing SPEF      fails on each
+flat timing                      a 1,200 ps clock in a copy of the constraints   fails: setup -23.3 ps
+flat timing                      the tile's SPEF given to the rebuild's copy     fails: parasitics do not match the netlist
 ===============================  ==============================================  ===========================================
 
 The supply case ran the placement checks alone on the tile's database of commit ``f530cb5``,
 with the timing part left out, since it needs the constraints session of the flow.
+
+The scan-flush and targets cases run with ``make checks-bad`` on the final layouts of commit
+``38f124b`` (about 70 s); the others were run by hand on the layouts of the same commit.
