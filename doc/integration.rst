@@ -5,30 +5,33 @@ Shortwing-KDT is delivered as one hard block, ``kdt_top``, with its two partitio
 ``kdt_tile`` (four instances) and ``kdt_rebuild`` already placed inside it. The chip connects
 only to the top's pins on its south edge, its supply on M9 and its clocks and resets. The
 behavior at the ports is defined in Shortwing-KDT interface, and the design in Shortwing-KDT
-specification. The outline and pin positions below are those of the floorplan scripts, and the
-LEF of the delivered revision is the reference for positions.
+specification. The outline and pin positions below are those that the floorplan scripts set,
+as read from the routed top of commit ``54a3546``. The LEF of the delivered revision is the
+reference for positions.
 
 Outline and pins
 ----------------
 
-The block is 562.68 x 351.81 um, a 1.6:1 rectangle, and routes signals up to M7. Every signal
-pin is on the south edge, in one row on M5 at a 0.192 um pitch. The update port sits just west
-of the centre and the query and result ports east of it, so the block can face the front end
-on one side and the estimator on the other.
+The block is 577.908 x 360.99 um, a 1.6:1 rectangle (1.601), and routes signals up to M7. Every
+signal pin is on the south edge, in one row on M5 at a 0.192 um pitch, 810 pins in all. The
+update port sits just west of the centre (x = 288.954 um) and the query and result ports east
+of it, so the block can face the front end on one side and the estimator on the other. The
+positions below are the x of the first and last pin of each group, from the block's
+south-west corner.
 
 .. table:: Pin groups on the south edge, west to east
 
    =====  ================================================  ==========================
-   group  pins, in order                                    position
+   group  pins, in order                                    position (um)
    =====  ================================================  ==========================
-   1      ``clk_fe``, ``rst_fe_n``, ``u_valid``,            ending 2 um west of the
-          ``u_ready``, ``u_data[0]`` to ``u_data[127]``     centre
-   2      ``clk_core``, ``rst_core_n``, ``scan_en``,        starting 2 um east of the
-          ``scan_mode``, ``scan_in[0]`` to                  centre
-          ``scan_in[94]``, ``scan_out[0]`` to
+   1      ``clk_fe``, ``rst_fe_n``, ``u_valid``,            261.612 to 286.764, ending
+          ``u_ready``, ``u_data[0]`` to ``u_data[127]``     2 um west of the centre
+   2      ``clk_core``, ``rst_core_n``, ``scan_en``,        290.940 to 327.996,
+          ``scan_mode``, ``scan_in[0]`` to                  starting 2 um east of the
+          ``scan_in[94]``, ``scan_out[0]`` to               centre
           ``scan_out[94]``
-   3      ``q_valid``, ``q_ready``, ``q_data[0]`` to        following group 2
-          ``q_data[63]``, ``r_valid``, ``r_ready``,
+   3      ``q_valid``, ``q_ready``, ``q_data[0]`` to        328.188 to 420.924,
+          ``q_data[63]``, ``r_valid``, ``r_ready``,         following group 2
           ``r_data[0]`` to ``r_data[415]``
    =====  ================================================  ==========================
 
@@ -37,8 +40,9 @@ have placed bit 0 westmost in every bus, and the chip team should confirm that o
 the facing blocks before the pins freeze at RTL freeze, since the box-delete revision keeps
 every pin and its order as first closed.
 
-The partitions' pins stay inside the block. For reference, each tile has one row of link pins
-in the middle of its south edge, and the rebuild has its link pins on its east edge.
+The partitions' pins stay inside the block. For reference, each tile (134.46 x 228.42 um) has
+one row of link pins in the middle of its south edge, and the rebuild (200.448 x 73.44 um) has
+its link pins on its east edge.
 
 Timing at the pins
 ------------------
@@ -62,6 +66,12 @@ Every port is registered next to its pin inside the block. ``q_ready``, ``r_vali
 them is in reset. A port on ``clk_fe`` gets the front end's clock at the block boundary, and the
 query and result ports get ``clk_core`` there.
 
+The block's constraints count each port budget from the mean arrival of the clock at the
+registers, so the budgets follow the clock tree at every corner. They get that reference by
+sourcing the sign-off command's SDC procedures (``at_mean_arrival``), and so does the delivered
+SDC view. A team without that command needs the budgets written out as input and output delays
+referred to the clock at the port registers.
+
 Clocks
 ------
 
@@ -76,8 +86,9 @@ shift          100 MHz     both clock pins, with ``scan_en`` and ``scan_mode`` a
 The two functional clocks are asynchronous, and the only crossings between them are the
 update FIFO's Gray-coded pointers and the reset synchronizers inside the block. The chip
 needs no timing between them beyond the block's own constraints. ``clk_core`` enters just east
-of the centre of the south edge and ``clk_fe`` at the west end of the update pins. The block's
-own clock trees start at those pins, and the block's Liberty view gives their insertion delay.
+of the centre of the south edge (x = 290.940 um) and ``clk_fe`` at the west end of the update
+pins (x = 261.612 um). The block's own clock trees start at those pins, and the block's
+Liberty view gives their insertion delay.
 
 Resets and sequencing
 ---------------------
@@ -135,34 +146,44 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's nominal voltage, characterized
-at 0.63 V for the slow corner. Its grid uses M8 and M9 and is fed at bump sites on a 50 um
-pitch on M9, where its straps repeat every 25 um with VDD and VSS alternating. The chip's own
-grid should land on those sites and not along every strap.
+at 0.63 V for the slow corner. Its grid fills M8 and M9 with 1.6 um straps at 1 um spacing,
+VDD and VSS alternating, so each layer has one pair every 5.2 um. The power pins are on M9.
 
-The block meets its IR-drop limit of 3% per rail with 2% in the top's grid and 1% in each
+The grid is fed at bump sites, not along its straps. Each rail has a 16 um pad every 50 um, in
+12 columns at x = 10.9 + 50n um, with VDD rows at y = 19.2 + 50n um and VSS rows 25 um above
+them, 84 sites a rail and 168 in all. Each pad covers two or three M9 straps of its own rail.
+The block's drop was analysed with its current entering at these pads only, so the chip's
+bumps should land on them.
+
+The block's IR-drop limit of 3% per rail is shared as 2% in the top's grid and 1% in each
 partition, counted from the bump sites. Any drop in the chip's supply network above the bumps
-comes on top of that. At the slow corner the block draws an estimated 207 mW, about 330 mA,
-of which 182 mW is in its 63 SRAMs (Shortwing-KDT specification, Power and IR drop).
+comes on top of that. On a routed trial of the top at commit ``54a3546`` the top's grid read
+1.15% on VDD and 1.46% on VSS, and the partitions' own grids read 0.60% (tile) and 0.32%
+(rebuild) in their first whole sign-off runs, at earlier outlines. At the slow corner the block
+draws about 350 mW, about 560 mA, from the partitions' last runs (75.9 mW a tile, 38.7 mW the
+rebuild) and an estimate of 8 mW for the top's own logic. The 63 SRAMs' stated power is 182 mW
+of that (Shortwing-KDT specification, Power and IR drop).
 
 Hand-off views
 --------------
 
 The base revision and the box-delete revision each ship a full set of views, with a check that
-no pin or macro moved between them. At this revision the Makefile builds the levels through
-placement and the partitions' LEF and Liberty abstracts. The other views follow with the
-routing stages.
+no pin or macro moved between them. ``make handoff`` collects every level's views from its
+routed layout, with a manifest of the files and a note of the runs that made them.
 
 ==========  ==================================================  =========================
 view        contents                                            levels
 ==========  ==================================================  =========================
-GDS         merged layout with the SRAM and cell layouts        ``kdt_top``
+GDS         merged layout of the level and its cells, with the  every level
+            partitions inside the top's, and empty SRAM cells
 LEF         abstract with pins, obstructions to M7 and the M9   ``kdt_top``, and each
             power pins                                          partition inside it
-Liberty     timing at SS 0.63 V 100 C and at FF, from the       ``kdt_top``, partitions
-            routed design
+Liberty     timing at SS 0.63 V 100 C, TT and FF, from the      ``kdt_top``, partitions
+            extracted layout
 netlist     Verilog of the routed design, partitions as         every level
             instances
-SPEF        extracted parasitics of the routed design           every level
+SPEF        extracted parasitics of the routed design, one a    every level
+            corner
 SDC         constraints of the ``func`` and ``shift`` modes     every level
 ==========  ==================================================  =========================
 

@@ -453,37 +453,44 @@ channel above the band.
    ============  ==========================  ======================
    block         outline (um)                lower-left corner (um)
    ============  ==========================  ======================
-   die           562.680 x 351.810
-   tile 0        130.68 x 228.42             (2.160, 121.200)
-   tile 1        130.68 x 228.42             (144.720, 121.200)
-   tile 2        130.68 x 228.42             (287.280, 121.200)
-   tile 3        130.68 x 228.42             (429.840, 121.200)
-   rebuild       194.94 x 73.44              (2.160, 35.856)
+   die           577.908 x 360.990
+   tile 0        134.46 x 228.42             (2.256, 130.368)
+   tile 1        134.46 x 228.42             (148.560, 130.368)
+   tile 2        134.46 x 228.42             (294.912, 130.368)
+   tile 3        134.46 x 228.42             (441.264, 130.368)
+   rebuild       200.448 x 73.44             (2.160, 45.024)
    ============  ==========================  ======================
 
-The floorplan script places each partition on the site grid, so the channels between tiles
-are 11.88 um, and the channel between the rebuild and the tiles, from y = 109.296 um to
-121.2 um, is 11.904 um. The rest of the band's height lies below the rebuild and east of it,
-where the top's own logic and its pins are. The two FIFO register files stand back to
-back 24 um west of the centre, just above the update pins, and the query queue's SRAM stands
+The corners are those of the routed top at commit ``54a3546``. The floorplan script centres the
+row of tiles in the core with channels of 11.88 um, and each tile then goes down with its
+corner on the 48 nm track grid, up to 47 nm east of where it was asked for. The channels
+between the tiles therefore measure 11.844, 11.892 and 11.892 um from west to east. The
+channel between the rebuild and the tiles runs from y = 118.464 um to 130.368 um and is
+11.904 um high, and the band takes the 118.464 um of die height below it. The rebuild takes the
+band's top 73.44 um at the west end, and the 45.024 um strip below the rebuild and the whole
+band east of it hold the top's own logic and its pins. The two FIFO register files stand back
+to back 24 um west of the centre, just above the update pins, and the query queue's SRAM stands
 24 um east of the centre with its pins facing the dispatcher. Both touch the top of the band.
 
 Tile. Ten node SRAMs stand in two columns of five along the west and east edges, with their
-pins facing inward (the west column mirrored). The columns take the northern 210 um of the
-226.26 um core height. Along the north edge between the columns stand a back-to-back pair of
-node SRAMs and the stack SRAM, whose pins face the pair, with three pin channels of about 11 um.
-Logic fills the middle and the strip below the columns, and the interface pins sit in one row
-on M5 at the middle of the south edge, from west to east rebuild link, updates, clock, reset
-and scan, search requests and finished searches, following the top's band.
+pins facing inward (the west column mirrored). Stacked SRAMs stand 1.08 um apart, because
+abutted SRAMs broke the M4 spacing rule at their seams. The columns therefore take the northern
+214.32 um of the 226.26 um core height. Along the north edge between the columns stand a
+back-to-back pair of node SRAMs and the stack SRAM, whose pins face the pair, with three pin
+channels of about 16.2 um. Logic fills the middle and the 11.9 um strip below the columns, and
+the interface pins sit in one row on M5 at the middle of the south edge, from west to east
+rebuild link, updates, clock, reset and scan, search requests and finished searches, following
+the top's band.
 
 Rebuild. The eight SRAMs stand in four back-to-back pairs along the north edge, with five pin
-channels of about 11.8 um at both ends and between the pairs, and the logic in the 29 um strip
+channels of about 12.9 um at both ends and between the pairs, and the logic in the 29 um strip
 below them. The link pins are in one row on M4 on the east edge beside the logic, facing the
 top's update path.
 
 No SRAM is rotated. Partitions route signals up to M6 and carry their power grid up to M6 with
 their power pins there. The top routes signals up to M7, and over the partitions on M7 only.
-Its power grid uses M8 and M9 and is fed at bump sites on a 50 um pitch on M9.
+Its power grid uses M8 and M9 and is fed at bump pads on a 50 um pitch per rail on M9 (see
+Power and IR drop).
 
 Clocks, resets and modes
 ------------------------
@@ -499,8 +506,14 @@ shift mode     10 ns, both     every scan flop, with ``scan_en`` and ``scan_mode
 
 Each partition builds its own clock tree. The top's ``clk_core`` tree runs up the middle of the
 band and along the channel, and is balanced to the partitions' pin-to-register latency, so the
-registers on either side of every link are within 30 ps of each other. SRAM clock pins hang on
-the register tree. ``clk_fe`` stays inside the update path's part of the band.
+registers on either side of every link are within 30 ps of each other. ``clk_fe`` stays inside
+the update path's part of the band.
+
+SRAM clock pins are fed from the register tree, not from a tree of their own. After the tree
+is built, each SRAM clock pin gets a ``BUFx8`` of its own placed beside the pin, driven from
+the net above the leaf of the register nearest to that pin. We first hung the pins on that leaf
+directly, and in the tile four SRAMs shared one leaf, whose long wires to the SRAMs slowed the
+whole leaf past the slew limit.
 
 Register groups that load rarely are clock-gated through ``kdt_clock_gate``, whose test enable
 is ``scan_en``. They are the FIFO's input and output registers, the query input register and
@@ -530,8 +543,8 @@ Outline per level
 Utilization is standard cells, taps and macros over the core area, and a partition's core is
 its outline less a 1.08 um margin on each side. The outline is sized for the final revision,
 so the tile books the box-delete logic as 8% more cell area. Cores are whole sites (0.054 um)
-and rows (0.27 um). The cell areas below are those of the first synthesis, which the layout
-settings record.
+and rows (0.27 um). The cell areas and utilizations below are those of the routed layouts of
+commit ``54a3546``, as the targets check measures them.
 
 .. table:: Macro areas
 
@@ -549,38 +562,49 @@ settings record.
    item                         tile                 rebuild
    ===========================  ===================  ==================
    macros                       8,788 um2            5,618 um2
-   placed cells and taps        5,747 um2            1,808 um2
+   routed cells and taps        6,227 um2            1,849 um2
    box-delete growth            8% of the cells      none
    target utilization           52%                  54%
-   core (um)                    128.52 x 226.26      192.78 x 71.28
-   core area                    29,079 um2           13,741 um2
-   utilization, base revision   50.0%                54.0%
-   utilization, final           51.6%, estimate      54.0%, estimate
-   outline (um)                 130.68 x 228.42      194.94 x 73.44
+   core (um)                    132.30 x 226.26      198.288 x 71.28
+   core (sites x rows)          2,450 x 838          3,672 x 264
+   core area                    29,934 um2           14,134 um2
+   utilization, base revision   50.2%                52.8%
+   utilization, final           51.8%, estimate      52.8%, estimate
+   outline (um)                 134.46 x 228.42      200.448 x 73.44
    ===========================  ===================  ==================
 
-The SRAM columns fix the tile's height, 210 um of columns with about 16 um of logic below
-them, so its area sets its width: 2,380 sites of core, 130.68 um with the margins. The figures
-of cells and utilization come from the placement run recorded in runs/ (placement trial), and
-the final revision's figure adds 8% to the cells.
+The SRAM columns fix the tile's height, 214.32 um of columns with about 12 um of logic below
+them, so its area sets its width. The first routed tile, 130.68 um wide, held 6,160 um2 of
+cells and taps, which with the 8% growth would have stood at 53.1% of its core. The tile was
+therefore widened by 70 sites to 2,450 sites of core, 134.46 um with the margins. At that
+width the routed tile holds 6,227 um2 of cells and taps, 50.2% of the core, and the final
+revision's figure adds 8% to the cells for 51.8%. That figure is an estimate until the
+box-delete logic is built.
 
 The rebuild's height is one row of SRAMs over a strip of logic, and its width follows from the
-area. Its eight SRAMs take 133.76 um of the 192.78 um core width, and the rest makes the five
-pin channels.
+area. The first routed rebuild, 194.94 um wide, read 54.5% against 54%, so it was widened by
+102 sites to 3,672 sites of core, 200.448 um with the margins, where it reads 52.8%. The
+box-delete revision does not change it. Its eight SRAMs take 133.76 um of the 198.288 um core
+width, and the rest makes the five pin channels.
 
-The first outline, 118.80 um wide, was sized from the first synthesis. The finished-search
-buffer and the inbox's neighbor fields brought the tile to about 9,500 flops and 55% in that
-outline, so the tile was widened to its present size.
+The first outline of the tile, 118.80 um wide, was sized from the first synthesis. The
+finished-search buffer and the inbox's neighbor fields brought the tile to about 9,500 flops
+and 55% in that outline, so the tile was widened to 130.68 um, and then to its present size
+from the routed figures above.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die width is four tiles and three channels of 11.88 um inside a 2.16 um core margin,
-10,340 sites, 562.68 um. For 1.6:1 the height is 1,287 rows of core, 351.81 um of die
-(aspect 1.599), which holds the 228.42 um tiles, the channel, the 73.44 um rebuild and a
-35.856 um strip below it. The top's own content, 923 um2 of macros and 4,762 um2 of placed
-cells, fills under a tenth of the 60,308 um2 that the partitions leave in the core, so the
-top's area is set by the aspect ratio and the tile row, not by its logic.
+The core width is four tiles and three channels of 11.88 um, 573.48 um or 10,620 sites, and two
+spare sites. With the 2.16 um core margin that gives 10,622 sites and 577.908 um of die. The
+two spare sites are there because the tiles go down with their corners on the 48 nm track
+grid, which moves each one up to 47 nm east of its place in the row. With the row exactly as
+wide as the core, tile 3 ended 36 nm past the core's east edge. For 1.6:1 the height is 1,321
+rows of core, 360.99 um of die (aspect 1.601), which holds the 228.42 um tiles, the 11.904 um
+channel, the 73.44 um rebuild and a 45.024 um strip below it. The top's own content, 923 um2 of
+macros and 4,142 um2 of routed cells and taps, fills under a tenth of the 67,007 um2 that the
+partitions leave in the core, so the top's area is set by the aspect ratio and the tile row,
+not by its logic.
 
 Horizontal routing of the top is possible only in the channel, the margins and the band east of
 the rebuild, since the top routes over the partitions on M7 only and M7 runs north-south. The
@@ -588,8 +612,9 @@ rebuild lies under tile 0 and the west half of tile 1, so the links of tile 0, a
 1's, run east along the channel to the top's logic. The tightest cut is between tiles 0 and 1,
 where tile 0's search, update and rebuild links (315, 116 and 149 wires) and its 36 scan wires
 pass, about 620 in all. The 11.9 um channel offers about 740 horizontal tracks on M2, M4 and
-M6, so tile 0's links use most of the channel there. The top's global-route congestion record
-in runs/ is still to come.
+M6, so tile 0's links use most of the channel there. The routed top of commit ``54a3546`` has
+no global-route overflow and no router marker (Closing the first full pass, Routed figures at
+commit 54a3546).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -649,10 +674,55 @@ top        128x64, 2 x regfile   6 mW         2 mW            8 mW       13 mA
 engine     63 macros             182 mW       25 mW           207 mW     330 mA
 =========  ====================  ===========  ==============  =========  ==========
 
-Macro power is 3.0 mW per 256x64 and 2.0 mW per 128x64 at SS. The cell power is an estimate.
-The die has room for about 60 bump sites on the 50 um pitch, about 30 per rail, so each carries
-about 11 mA. Macros draw about 88% of the power, so the partitions' grids are densest over the
-SRAM columns, where each 256x64 draws about 4.8 mA through its M4 power pins.
+Macro power is 3.0 mW per 256x64 and 2.0 mW per 128x64 at SS. The cell power is an estimate,
+and the runs show it to be low. The partitions' own last runs read 75.9 mW for a tile and
+38.7 mW for the rebuild, so with the top's estimate the engine draws about 350 mW, about
+560 mA, at SS. Each 256x64 draws about 4.8 mA through its M4 power pins, which join the M5
+straps that cross it.
+
+The top's grid is built in four parts.
+
+.. table:: The top's power grid
+
+   ==========  =====================================================================
+   part        straps
+   ==========  =====================================================================
+   mesh        M8 and M9 filled with 1.6 um straps at 1 um spacing, VDD and VSS
+               alternating, one pair every 5.2 um
+   band        M1 and M2 rails along the rows, M5 and M6 straps every 5.4 um, M7
+               pairs every 21.6 um
+   partitions  two VDD and two VSS M7 straps alternating across the middle of the
+               partition's M6 supply pins, 1.088 um apart, and M7 pairs every 10.8 um
+               elsewhere
+   SRAMs       M5 straps every 1.152 um from the middle of the M4 supply pins, and one
+               M7 pair across that middle
+   ==========  =====================================================================
+
+M8 and M9 carry no signals at the top, so the mesh fills them and carries each bump's current
+sideways to the partitions. The M7 straps over the partitions are placed for the way the drop
+is analysed. The analysis takes a partition's whole current at the middle of each of its M6
+supply pins, and a 0.288 um pin costs about 1.3 ohm for every micron between a via and that
+middle, so the straps cross the pins right there. Elsewhere they stay sparse, which leaves most
+M7 tracks to the links that cross the partitions. The SRAMs of the top get the same treatment
+on their M4 pins.
+
+The grid is fed at bump pads, not along its straps. Each rail has a 16 um pad every 50 um, in
+12 columns at x = 10.9 + 50n um, with VDD rows at y = 19.2 + 50n um and VSS rows 25 um above
+them, so 84 pads a rail and 168 in all. The columns pass within 9 um of the middle of every
+partition. Each pad feeds the two or three M9 straps of its rail that lie under it, at five
+points 3.2 um apart, which gives 1,155 feed points a rail and about 6.6 mA a pad.
+``make bump-sources`` writes these points into the top's sign-off configuration from the
+floorplan's grid, and ``make bump-sources-check`` fails when the two differ.
+
+Fed along every M9 strap, with one M8 strap a rail every 25 um and sparse M7 pairs, the earlier
+top grid read 7.76% of drop on VDD and 6.97% on VSS. Between 8 and 30 mV of that lay in the
+partitions' M6 pins between the nearest M7 via and the pin's middle, and the rest in M7, the
+vias and M8. With the present grid and the bump feed, sign-off's ir group read 1.15% on VDD and
+1.46% on VSS against the top's 2%, on a routed trial top at commit ``54a3546`` with the
+partitions' powers set to the figures above (Closing the first full pass, The top's grid). That
+figure rests on the trial run of the ir group alone. Inside the partitions the drop read 0.60%
+in the tile and 0.32% in the rebuild against 1%, in their first whole sign-off runs at the
+earlier outlines (First routed pass and whole sign-off runs, Sign-off of the partitions).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -684,9 +754,10 @@ The design keeps the slots busy in these ways.
 - The stack minima end a search as soon as nothing left can beat its fifth, and dead entries
   dropped while descending cost no round.
 
-The workload run (``+test=workload +seed=12``) gives 3,049 visits per 1,000 cycles since
-commit ``9b9862c``, 91% of the ideal, against 1,754 before these changes. Seeds 1 to 16 give
-2,794 to 3,215, all above the target.
+The workload run (``+test=workload +seed=12``) gave 3,049 visits per 1,000 cycles at commit
+``9b9862c``, against 1,754 before these changes, and seeds 1 to 16 gave 2,794 to 3,215, all
+above the target. The smaller top logic of commit ``cf0b722`` gives 3,023, 91% of the ideal,
+which lies within the 4% that the figure moves from seed to seed.
 
 Scan chains
 ~~~~~~~~~~~
