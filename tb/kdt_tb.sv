@@ -1493,6 +1493,8 @@ module kdt_tb;
     unbalanced_root();
     deep_flatten();
     split_axis_visits();
+    home_only_visits();
+    released_nodes_reused();
   endtask
 
   // In each tile, a root with six points on its right takes one on its left. Its larger child
@@ -1828,6 +1830,114 @@ module kdt_tb;
       end
     end
     note($sformatf("split choice: %0d visits against %0d from the rebuilt trees", total_seen, total_model));
+  endtask
+
+  // fifth nearest distance within the query's home tile
+  function automatic longint home_fifth(point_t q);
+    longint best[NEIGHBORS];
+    foreach (best[i]) best[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+    foreach (count_min[p]) begin
+      if (tile_of(p) == tile_of(q)) begin
+        for (int copy = 0; copy < count_min[p]; copy++) begin
+          longint d = squared_distance(p, q);
+          for (int i = 0; i < NEIGHBORS; i++) begin
+            if (d < best[i]) begin
+              longint swap = best[i];
+              best[i] = d;
+              d = swap;
+            end
+          end
+        end
+      end
+    end
+    return best[NEIGHBORS - 1];
+  endfunction
+
+  // gap along one axis to the nearest cell of the other parity
+  function automatic longint cell_gap(logic [15:0] coord);
+    int size = 1 << cell_size;
+    int offset = int'(coord) & (size - 1);
+    return (offset + 1 < size - offset) ? offset + 1 : size - offset;
+  endfunction
+
+  // Queries near the middle of their cells in a dense map, so that every other tile's nearest
+  // cell lies at or beyond the fifth distance of the home search. Those tiles must retire no
+  // visit, and a route that sends a search on anyway shows only there.
+  task automatic home_only_visits();
+    logic [R_W-1:0] earlier;
+    logic [R_W-1:0] later;
+    int size = 1 << cell_size;
+    int jobs;
+    clear_map();
+    set_thresholds(15, 15);
+    fill_box(480, -2 * size, 2 * size - 1, -2 * size, 2 * size - 1, -100, 100);
+    sync(earlier);
+    jobs = counter_of(earlier, 6);
+    for (int home = 0; home < TILES; home++) begin
+      int sent = 0;
+      for (int tries = 0; tries < 400 && sent < 40; tries++) begin
+        int cell_x = 2 * random_range(-1, 0) + (home & 1);
+        int cell_y = 2 * random_range(-1, 0) + (home >> 1);
+        point_t q = make_point(cell_x * size + size / 2 + random_range(-size / 4, size / 4),
+                               cell_y * size + size / 2 + random_range(-size / 4, size / 4), random_range(-100, 100));
+        longint gap_x = cell_gap(q[15:0]);
+        longint gap_y = cell_gap(q[31:16]);
+        longint fifth = home_fifth(q);
+        if (fifth <= gap_x * gap_x && fifth <= gap_y * gap_y) begin
+          void'(query(q));
+          sent++;
+        end
+      end
+      wait_queries();
+      sync(later);
+      for (int t = 0; t < TILES; t++) begin
+        int seen = counter_of(later, 8 + t) - counter_of(earlier, 8 + t);
+        if (t != home && seen != 0) begin
+          fail($sformatf("tile %0d retired %0d visits for %0d searches that tile %0d settles alone", t, seen, sent, home));
+        end
+        if (t == home && sent > 0 && seen == 0) fail($sformatf("tile %0d retired no visit for its %0d searches", t, sent));
+      end
+      if (sent < 20) fail($sformatf("only %0d queries of home tile %0d lie far enough from the other tiles", sent, home));
+      earlier = later;
+    end
+    if (counter_of(earlier, 6) != jobs) fail("a job ran while the home searches were counted");
+    set_thresholds(11, 8);
+  endtask
+
+  // Jobs on one subtree of tile 2 at a time, each new copy in free nodes and each old one
+  // released, until the tile has allocated more nodes than it holds. The root and the nodes
+  // near it were allocated first and never move, so an allocator that lost the released
+  // nodes would come back over them.
+  task automatic released_nodes_reused();
+    logic [R_W-1:0] word;
+    point_t points[$];
+    point_t order[$];
+    int jobs;
+    clear_map();
+    set_thresholds(15, 15);
+    for (int i = 0; i < 300; i++) points.push_back(random_point_in_tile(2, -2048, 2047, -2048, 2047, -300, 300));
+    balanced_order(points, order);
+    foreach (order[i]) begin
+      insert(order[i]);
+      throttle(32);
+    end
+    wait_jobs_idle(1000, word);
+
+    // With alpha_del at 0 a deleted leaf makes its whole path deleted-heavy, and the highest
+    // node there with at most 256 nodes is a child of the root, about 150 nodes.
+    for (int round = 0; round < 6; round++) begin
+      jobs = counter_of(word, 6);
+      set_thresholds(15, 0);
+      delete_point(order[order.size() - 1 - round]);
+      set_thresholds(15, 15);
+      wait_jobs(jobs, 200, 200, word);
+      if (counter_of(word, 6) <= jobs) fail($sformatf("round %0d: no job after a delete with alpha_del at 0", round));
+    end
+    for (int i = 0; i < 40; i++) insert(random_point_in_tile(2, -2048, 2047, -2048, 2047, -300, 300));
+    sync(word);
+    for (int i = 0; i < 60; i++) void'(query(random_point_in_tile(2, -2048, 2047, -2048, 2047, -300, 300)));
+    wait_queries();
+    set_thresholds(11, 8);
   endtask
 
   // configuration packets
