@@ -6,7 +6,7 @@ Shortwing-KDT is delivered as one hard block, ``kdt_top``, with its two partitio
 only to the top's pins on its south edge, its supply on M9 and its clocks and resets. The
 behavior at the ports is defined in Shortwing-KDT interface, and the design in Shortwing-KDT
 specification. The outline and pin positions below are those that the floorplan scripts set,
-as read from the routed top of commit ``54a3546``. The LEF of the delivered revision is the
+as read from the routed top of commit ``b1420a9``. The LEF of the delivered revision is the
 reference for positions.
 
 Outline and pins
@@ -157,7 +157,7 @@ bumps should land on them.
 
 The block's IR-drop limit of 3% per rail is shared as 2% in the top's grid and 1% in each
 partition, counted from the bump sites. Any drop in the chip's supply network above the bumps
-comes on top of that. On a routed trial of the top at commit ``54a3546`` the top's grid read
+comes on top of that. On a routed trial of the top at commit ``b1420a9`` the top's grid read
 1.15% on VDD and 1.46% on VSS, and the partitions' own grids read 0.60% (tile) and 0.32%
 (rebuild) in their first whole sign-off runs, at earlier outlines. At the slow corner the block
 draws about 350 mW, about 560 mA, from the partitions' last runs (75.9 mW a tile, 38.7 mW the

@@ -461,7 +461,7 @@ channel above the band.
    rebuild       200.448 x 73.44             (2.160, 45.024)
    ============  ==========================  ======================
 
-The corners are those of the routed top at commit ``54a3546``. The floorplan script centres the
+The corners are those of the routed top at commit ``b1420a9``. The floorplan script centres the
 row of tiles in the core with channels of 11.88 um, and each tile then goes down with its
 corner on the 48 nm track grid, up to 47 nm east of where it was asked for. The channels
 between the tiles therefore measure 11.844, 11.892 and 11.892 um from west to east. The
@@ -544,7 +544,7 @@ Utilization is standard cells, taps and macros over the core area, and a partiti
 its outline less a 1.08 um margin on each side. The outline is sized for the final revision,
 so the tile books the box-delete logic as 8% more cell area. Cores are whole sites (0.054 um)
 and rows (0.27 um). The cell areas and utilizations below are those of the routed layouts of
-commit ``54a3546``, as the targets check measures them.
+commit ``b1420a9``, as the targets check measures them.
 
 .. table:: Macro areas
 
@@ -612,9 +612,9 @@ rebuild lies under tile 0 and the west half of tile 1, so the links of tile 0, a
 1's, run east along the channel to the top's logic. The tightest cut is between tiles 0 and 1,
 where tile 0's search, update and rebuild links (315, 116 and 149 wires) and its 36 scan wires
 pass, about 620 in all. The 11.9 um channel offers about 740 horizontal tracks on M2, M4 and
-M6, so tile 0's links use most of the channel there. The routed top of commit ``54a3546`` has
+M6, so tile 0's links use most of the channel there. The routed top of commit ``b1420a9`` has
 no global-route overflow and no router marker (Closing the first full pass, Routed figures at
-commit 54a3546).
+commit b1420a9).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -718,7 +718,7 @@ Fed along every M9 strap, with one M8 strap a rail every 25 um and sparse M7 pai
 top grid read 7.76% of drop on VDD and 6.97% on VSS. Between 8 and 30 mV of that lay in the
 partitions' M6 pins between the nearest M7 via and the pin's middle, and the rest in M7, the
 vias and M8. With the present grid and the bump feed, sign-off's ir group read 1.15% on VDD and
-1.46% on VSS against the top's 2%, on a routed trial top at commit ``54a3546`` with the
+1.46% on VSS against the top's 2%, on a routed trial top at commit ``b1420a9`` with the
 partitions' powers set to the figures above (Closing the first full pass, The top's grid). That
 figure rests on the trial run of the ir group alone. Inside the partitions the drop read 0.60%
 in the tile and 0.32% in the rebuild against 1%, in their first whole sign-off runs at the

@@ -25,7 +25,7 @@ Outlines
 The targets check (``make targets``) read the routed tile at 51.4% and the rebuild at 54.5%.
 With 8% more cell area for box delete the tile would stand at 53.1% of its core, against 52%,
 and the rebuild was over 54% already. Commit ``38f124b`` sized the outlines again from the
-routed cell areas, and ``54a3546`` widened the top's core by two sites, because the tiles go
+routed cell areas, and ``b1420a9`` widened the top's core by two sites, because the tiles go
 down on the 48 nm track grid and tile 3 ended 36 nm past the core.
 
 ===========  ======================  ===================  ===========================
@@ -53,13 +53,13 @@ Fed along every M9 strap, the old top grid read 7.76% of drop on VDD and 6.97% o
 solver takes a partition's current at the middle of each M6 supply pin, and a 0.288 um pin
 costs about 1.3 ohm a micron between the nearest M7 via and that middle: 8 to 30 mV of the
 drop lay there, the rest in M7, the vias and M8 with one strap per rail every 25 um. Commit
-``54a3546`` fills M8 and M9 with 1.6 um straps at 1 um spacing, puts two M7 straps of each rail
+``b1420a9`` fills M8 and M9 with 1.6 um straps at 1 um spacing, puts two M7 straps of each rail
 across every partition's and SRAM's pin middle, and feeds the grid at the bumps (16 um pads
 every 50 um per rail, ``scripts/bump_sources.py``). On a routed trial top, with the partitions'
 powers set to their own last runs' (75.9 and 38.7 mW), sign-off's ir group read 1.15% on VDD
 and 1.46% on VSS.
 
-Routed figures at commit ``54a3546``
+Routed figures at commit ``b1420a9``
 ------------------------------------
 
 The flow's own timer, at the final stage:
