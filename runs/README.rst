@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
-placement.rst, routed.rst, checks.rst.
+placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst.
 
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 record      commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
@@ -20,7 +20,16 @@ placement   f530cb5  kdt_top      detailed placement    +56.8     0    +25.0    
 routed      b9254e2  kdt_tile     GDS, sign-off         +35.6     0    +12.9     0         8    38,851 cells, 51.6%
 routed      b9254e2  kdt_rebuild  GDS, sign-off         +68.8     0    +15.0     0         0    12,874 cells, 54.8%
 routed      b9254e2  kdt_top      GDS, flow timer       +12.7     0    +12.7     0         0    34,617 cells
+closure     d271e37  kdt_tile     GDS, sign-off groups  +49.4     0    +9.9      0         0    38,188 cells, 51.4%
+closure     d271e37  kdt_rebuild  GDS, sign-off groups  +71.3     0    +10.3     0         0    12,364 cells, 54.5%
+closure     38f124b  kdt_tile     GDS, flow timer       +24.6     0    +13.0     0         0    39,048 cells, 50.2%
+closure     38f124b  kdt_rebuild  GDS, flow timer       +93.5     0    +10.3     0         0    12,138 cells, 52.8%
+closure     b1420a9  kdt_top      GDS, flow timer       +70.2     0    +12.6     0         0    29,957 cells
+closure     b1420a9  all levels   flat timing           +24.6     0    +10.3     -         -    every level flat
+signoff     38f124b  kdt_tile     whole sign-off, PASS  +36.9     0    +12.7     0         0    39,048 cells, 50.2%
+signoff     38f124b  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
-The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``
-and 3,049 at ``9b9862c`` and later (runs/throughput.rst).
+The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
+3,049 at ``9b9862c`` (runs/throughput.rst) and 3,023 at ``cf0b722`` and later, with the top's
+smaller own logic (runs/closure.rst).

@@ -1,0 +1,29 @@
+name,figure,value
+kdt_rebuild,bench_searches_per_tile,5
+kdt_rebuild,bench_visits_per_kcycle,3023
+kdt_rebuild,cell_area_um2,1784.49
+kdt_rebuild,core_area_um2,14134
+kdt_rebuild,die_area_um2,14720.9
+kdt_rebuild,excepted_endpoints,0
+kdt_rebuild,exceptions,4
+kdt_rebuild,hold_slack_ns,0.009838
+kdt_rebuild,period_ns,1.25
+kdt_rebuild,power_mw,38.1715
+kdt_rebuild,setup_slack_ns,0.093593
+kdt_rebuild,synth_cells,10720
+kdt_rebuild,timed_endpoints,10756
+kdt_rebuild,wire_length_um,108497
+kdt_tile,bench_searches_per_tile,5
+kdt_tile,bench_visits_per_kcycle,3023
+kdt_tile,cell_area_um2,6131.6
+kdt_tile,core_area_um2,29934.2
+kdt_tile,die_area_um2,30713.4
+kdt_tile,excepted_endpoints,0
+kdt_tile,exceptions,4
+kdt_tile,hold_slack_ns,0.012718
+kdt_tile,period_ns,1.25
+kdt_tile,power_mw,75.8531
+kdt_tile,setup_slack_ns,0.036938
+kdt_tile,synth_cells,32077
+kdt_tile,timed_endpoints,40364
+kdt_tile,wire_length_um,360202

@@ -1,0 +1,101 @@
+Whole sign-off runs of the first full pass
+==========================================
+
+Each level ran whole with ``signoff run signoff/<level>.toml`` (the partitions with ``-j 4``
+and ``-j 6``, the top with ``-j 8``), partitions first, on the layouts recorded in
+``closure.rst``. The excerpts below are the runs' own summary lines, with the notes left out.
+The figures of each passing run are recorded in ``signoff.csv`` (``--record``).
+
+kdt_rebuild
+-----------
+
+Layout of commit ``38f124b`` (RTL of ``cf0b722``), sign-off at commit ``c4529a4`` with the
+bench of ``33e4982``. Earlier runs on the same layout ended FAIL only on pending rows that no
+longer failed (the mutants row and the record row), which were then removed.
+
+::
+
+   signoff 1.6d: kdt_rebuild (block, asap7); logs in build/signoff/kdt_rebuild
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  lvs          7 of 7 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  routing      6 of 6 items passed, 151 s
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  grid         7 of 7 items passed, 247 s
+   PASS  rtl          6 of 6 items passed, 249 s
+   PASS  crossings    2 of 2 items passed, 308 s
+   PASS  macros       7 of 7 items passed, 394 s
+   PASS  bench        15 of 15 items passed, 529 s
+   PASS  electrical   13 of 13 items passed, 531 s
+   PASS  parasitics   3 of 3 items passed, 532 s
+   PASS  corners      11 of 11 items passed, 532 s
+   PASS  slack        36 of 36 items passed, 532 s
+   PASS  coverage     3 of 3 items passed, 671 s
+   PASS  power        3 of 3 items passed, 711 s
+   PASS  constrained  19 of 19 items passed, 797 s
+   PASS  clocks       10 of 10 items passed, 797 s
+   PASS  exceptions   3 of 3 items passed, 797 s
+   PASS  sdc          20 of 20 items passed, 797 s
+   PASS  ir           2 of 2 items passed, 890 s
+   PASS  drc          3 of 3 items passed, 1044 s
+   PASS  gatesim      24 of 24 items passed, 1052 s
+   PASS  mutants      2 of 2 items passed, 1424 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=10720 die_area_um2=14721 core_area_um2=14134 cell_area_um2=1784.5 wire_length_um=1.085e+05 power_mw=38.172 period_ns=1.25 setup_slack_ns=0.093593 hold_slack_ns=0.009838 timed_endpoints=10756 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+kdt_tile
+--------
+
+Layout of commit ``38f124b`` (RTL of ``cf0b722``), sign-off at commit ``a0fb685`` with the
+bench of ``8242267``. The run before it, on the same layout, ended FAIL only on the record
+row, which no longer failed.
+
+::
+
+   signoff 1.6d: kdt_tile (block, asap7); logs in build/signoff/kdt_tile
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 28 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  lvs          7 of 7 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 170 s
+   PASS  placement    4 of 4 items passed, 322 s
+   PASS  grid         7 of 7 items passed, 336 s
+   PASS  parasitics   3 of 3 items passed, 337 s
+   PASS  electrical   13 of 13 items passed, 337 s
+   PASS  slack        36 of 36 items passed, 339 s
+   PASS  corners      11 of 11 items passed, 339 s
+   PASS  coverage     3 of 3 items passed, 384 s
+   PASS  crossings    2 of 2 items passed, 460 s
+   PASS  routing      6 of 6 items passed, 605 s
+   PASS  rtl          7 of 7 items passed, 716 s
+   PASS  exceptions   3 of 3 items passed, 827 s
+   PASS  constrained  19 of 19 items passed, 827 s
+   PASS  clocks       10 of 10 items passed, 827 s
+   PASS  sdc          20 of 20 items passed, 828 s
+   PASS  macros       11 of 11 items passed, 841 s
+   PASS  bench        15 of 15 items passed, 858 s
+   PASS  power        3 of 3 items passed, 896 s
+   PASS  ir           2 of 2 items passed, 1094 s
+   PASS  gatesim      24 of 24 items passed, 1571 s
+   PASS  drc          3 of 3 items passed, 1628 s
+   PASS  mutants      2 of 2 items passed, 1848 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=32077 die_area_um2=30713 core_area_um2=29934 cell_area_um2=6131.6 wire_length_um=3.602e+05 power_mw=75.853 period_ns=1.25 setup_slack_ns=0.036938 hold_slack_ns=0.012718 timed_endpoints=40364 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
