@@ -59,26 +59,38 @@ every 50 um per rail, ``scripts/bump_sources.py``). On a routed trial top, with 
 powers set to their own last runs' (75.9 and 38.7 mW), sign-off's ir group read 1.15% on VDD
 and 1.46% on VSS.
 
-Routed figures at commit ``b1420a9``
-------------------------------------
+Routed figures
+--------------
 
-The flow's own timer, at the final stage:
+The flow's own timer, at the final stage, for the partitions' layouts of commit ``38f124b``
+and the top's of ``07190eb``:
 
 ===========  ======  ========  ========  ========  ========  ============  =====
 level        cells   SS setup  SS hold   FF hold   overflow  router marks  SLVT
 ===========  ======  ========  ========  ========  ========  ============  =====
 kdt_tile     39,048  +24.6 ps  +33.5 ps  +13.0 ps  0         0             4.2%
 kdt_rebuild  12,138  +93.5 ps  +22.8 ps  +10.3 ps  0         0             2.9%
-kdt_top      29,957  +70.2 ps  +34.3 ps  +12.6 ps  0         0             4.7%
+kdt_top      29,943  +70.1 ps  +34.2 ps  +12.6 ps  0         0             4.7%
 ===========  ======  ========  ========  ========  ========  ============  =====
 
-Flat timing of the whole engine (``make flat-timing``, every level's routed netlist and
-parasitics under the top's functional constraints) read +24.6 ps setup and +30.8 ps hold at
-SS, +244.2 and +21.0 ps at TT, and +316.7 and +10.3 ps at FF, within 0.4 ps of each level
-alone. The worst path across a partition's edge had +78.7 ps of setup at SS and +54.6 ps of
-hold at FF. The tiles' registers are clocked 49 to 86 ps before the top's own at SS, and the
-rebuild's 45 ps before.
+Flat timing of the whole engine with the top of commit ``07190eb`` (``make flat-timing``, every
+level's routed netlist and parasitics under the top's functional constraints) read +24.6 ps
+setup and +30.8 ps hold at SS, +241.8 and +21.0 ps at TT, and +318.1 and +10.3 ps at FF,
+within 0.4 ps of each level alone on the earlier top of ``b1420a9``. The worst path across a
+partition's edge had +80.6 ps of setup at SS and +78.9 ps of hold at TT. On the earlier top the
+tiles' registers were clocked 49 to 86 ps before the top's own at SS, and the rebuild's 45 ps
+before.
 
-The own checks on these layouts (``make own-checks``): the scan flush passes 18, 6 and 95
+The own checks on the layouts of ``07190eb`` (``make own-checks``): the scan flush passes 18, 6 and 95
 chains, the targets pass on every level, the bump table matches the grid, and the four-state
 reset check on the three final netlists finds no unknown control output after either reset.
+
+A port buffer put back
+----------------------
+
+The top's first whole run on these layouts failed one item of the electrical group: hold
+repair had hung ``u_fe_reset.stage[0]`` on the net of the port ``rst_fe_n``, beside the port's
+buffer. From commit ``07190eb`` the repair stage gives any logic left on an input port's net a
+BUFx2 of its own. Only the top was rebuilt from that stage: at the partitions every input port's
+net already met only buffers, as their passing electrical groups show, so the step has nothing
+to do there. The top's figures above are those of the rebuilt layout.
