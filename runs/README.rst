@@ -24,10 +24,11 @@ closure     d271e37  kdt_tile     GDS, sign-off groups  +49.4     0    +9.9     
 closure     d271e37  kdt_rebuild  GDS, sign-off groups  +71.3     0    +10.3     0         0    12,364 cells, 54.5%
 closure     38f124b  kdt_tile     GDS, flow timer       +24.6     0    +13.0     0         0    39,048 cells, 50.2%
 closure     38f124b  kdt_rebuild  GDS, flow timer       +93.5     0    +10.3     0         0    12,138 cells, 52.8%
-closure     b1420a9  kdt_top      GDS, flow timer       +70.2     0    +12.6     0         0    29,957 cells
-closure     b1420a9  all levels   flat timing           +24.6     0    +10.3     -         -    every level flat
+closure     07190eb  kdt_top      GDS, flow timer       +70.1     0    +12.6     0         0    29,943 cells
+closure     07190eb  all levels   flat timing           +24.6     0    +10.3     -         -    every level flat
 signoff     38f124b  kdt_tile     whole sign-off, PASS  +36.9     0    +12.7     0         0    39,048 cells, 50.2%
 signoff     38f124b  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
+signoff     07190eb  kdt_top      whole sign-off, OPEN  +73.8     0    +12.5     0         0    29,943 cells, IR 1.44%
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

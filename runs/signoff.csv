@@ -27,3 +27,20 @@ kdt_tile,setup_slack_ns,0.036938
 kdt_tile,synth_cells,32077
 kdt_tile,timed_endpoints,40364
 kdt_tile,wire_length_um,360202
+kdt_top,bench_searches_per_tile,5
+kdt_top,bench_visits_per_kcycle,3023
+kdt_top,cell_area_um2,3985.06
+kdt_top,core_area_um2,73407.8
+kdt_top,die_area_um2,208619
+kdt_top,die_aspect,1.6009
+kdt_top,excepted_endpoints,1677
+kdt_top,exceptions,11
+kdt_top,hold_slack_ns,0.012502
+kdt_top,max_delays_ns,1.25
+kdt_top,period_ns,1.25
+kdt_top,power_mw,361.385
+kdt_top,setup_slack_ns,0.073808
+kdt_top,synth_cells,18642
+kdt_top,timed_endpoints,24820
+kdt_top,visit_efficiency_pct,90.69
+kdt_top,wire_length_um,515642

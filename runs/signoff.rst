@@ -99,3 +99,53 @@ row, which no longer failed.
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=32077 die_area_um2=30713 core_area_um2=29934 cell_area_um2=6131.6 wire_length_um=3.602e+05 power_mw=75.853 period_ns=1.25 setup_slack_ns=0.036938 hold_slack_ns=0.012718 timed_endpoints=40364 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+kdt_top
+-------
+
+Layout of commit ``07190eb`` (RTL of ``cf0b722``) with the partitions' views and GDS of
+``38f124b``, sign-off at commit ``07190eb`` with the bench of ``8242267``. The run before it, on
+the layout of ``b1420a9``, was stopped after its electrical group failed on ``rst_fe_n``
+(``closure.rst``, A port buffer put back), and one before that after its structure group named
+28 unread bits of ``u_data``, which were then listed under ``[[allow]]``.
+
+::
+
+   signoff 1.6d: kdt_top (block, asap7); logs in build/signoff/kdt_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  equiv        6 of 6 items passed, 56 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    5 of 5 items passed, 148 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  rtl          7 of 7 items passed, 226 s
+   PASS  gatesim      24 of 24 items passed, 261 s
+   PASS  grid         7 of 7 items passed, 461 s
+   PASS  placement    4 of 4 items passed, 568 s
+   OPEN  mutants      1 of 2 items passed, 823 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/kdt_top/mutants/mutants.csv [open: 80%, with 24 of 30 caught against 26 needed, on the RTL of commit cf0b722; the six survivors change nothing at the ports (a switch data path that no accepted search reaches, a link stage's reset and a reset synchronizer's first stage that a reset of 
+   PASS  lvs          7 of 7 items passed, 875 s
+   PASS  parasitics   3 of 3 items passed, 1431 s
+   PASS  electrical   13 of 13 items passed, 1431 s
+   PASS  slack        42 of 42 items passed, 1431 s
+   PASS  corners      11 of 11 items passed, 1431 s
+   PASS  power        4 of 4 items passed, 1577 s
+   PASS  drc          3 of 3 items passed, 1748 s
+   PASS  exceptions   3 of 3 items passed, 1918 s
+   PASS  clocks       16 of 16 items passed, 1918 s
+   PASS  constrained  19 of 19 items passed, 1918 s
+   PASS  sdc          23 of 23 items passed, 1918 s
+   PASS  ir           2 of 2 items passed, 2396 s
+   PASS  macros       19 of 19 items passed, 2495 s
+   PASS  routing      6 of 6 items passed, 2660 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=18642 die_area_um2=2.0862e+05 core_area_um2=73408 cell_area_um2=3985.1 wire_length_um=5.1564e+05 power_mw=361.39 period_ns=1.25 setup_slack_ns=0.073808 hold_slack_ns=0.012502 timed_endpoints=24820 exceptions=11 excepted_endpoints=1677 max_delays_ns=1.25 die_aspect=1.6009 visit_efficiency_pct=90.69
+   SIGNOFF OPEN kdt_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record

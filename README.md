@@ -9,56 +9,82 @@ SRAM macros.
 
 ![Routed top level](runs/layout.png)
 
-The picture shows the routed top level at commit `b9254e2`, drawn by the flow's picture stage
-and scaled down: the four tiles across the north, the rebuild partition at the west end of the
-band, and every pin on the south edge.
+The picture shows the routed top level of commit `07190eb`, drawn by the flow's picture
+stage and scaled down: the four tiles across the north, the rebuild partition at the west end
+of the band, every pin on the south edge, and the M8 and M9 supply mesh over all of it.
+
+## Status
+
+The base revision has been taken through its first full pass: every level has a GDS and a
+whole sign-off run in both modes, and the project's own checks run in `make signoff`.
+
+| level | die (um) | whole sign-off run | layout of commit |
+|---|---|---|---|
+| `kdt_tile` | 134.46 x 228.42 | SIGNOFF PASS, 28 checks passed | `38f124b` |
+| `kdt_rebuild` | 200.448 x 73.44 | SIGNOFF PASS, 28 checks passed | `38f124b` |
+| `kdt_top` | 577.908 x 360.99 | SIGNOFF OPEN, 28 checks passed, mutants open | `07190eb` |
+
+RTL freeze is declared at commit `cf0b722`. Later RTL changes need a reason from a report, a
+review or a failing test. The box-delete revision will be an ECO on the floorplan, pins, pin
+order, macro positions and power grid of these layouts.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), each with its
-commit. Nothing is signed off yet: the partitions' whole sign-off runs are open (rebuild) and
-failing (tile), and the top's failed on a stale view; `signoff/pending` lists every miss.
+Figures come from the runs named in the last column, each with its commit. "Whole runs" are
+the sign-off runs of `runs/signoff.rst`: the partitions on their layouts of commit `38f124b`,
+the top on its layout of `07190eb`, all with the RTL of `cf0b722`. The other records are in
+`runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.25 ns | sign-off setup slack +35.6 ps tile, +68.8 ps rebuild; top +12.7 ps by the flow's timer (its sign-off timing crashed) | routed, `b9254e2` |
-| hold at SS and FF | 0 ps | sign-off +12.9 ps tile, +15.0 ps rebuild; top +12.7 ps at FF by the flow's timer | routed, `b9254e2` |
-| front-end clock | 2.0 ns | in the top's figure above | routed, `b9254e2` |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,049 (91.5%); seeds 13 to 17: 2,794 to 3,120 | throughput, `9b9862c`, unchanged since |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 38,851 routed | routed, `b9254e2` |
-| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,874 routed | routed, `b9254e2` |
-| cells, top's own | about 10,000 planned, 20,000 ceiling | 22,489 synthesized, over the ceiling | placement, `f530cb5` |
-| utilization, tile with box-delete growth | 52% | 51.6% (sign-off, base revision) | routed, `b9254e2` |
-| utilization, rebuild | 54% | 54.8% (sign-off) | routed, `b9254e2` |
-| die aspect | 1.59 to 1.61 | 1.599 (562.68 x 351.81 um) | placement, `f530cb5` |
-| partition channels | 12 um | 11.88 um between tiles, 11.904 um above the rebuild | placement, `f530cb5` |
-| scan chain length | 600 flops | 527 tile, 393 rebuild, 463 top | placement, `f530cb5` |
-| SLVT share per level | 32% | 3.9% tile, 1.4% rebuild, 5.7% top | routed, `b9254e2` |
-| static IR drop | 1% per partition, 2% top | 0.60% tile, 0.32% rebuild, 7.76% top (miss) | routed, `b9254e2` |
-| router markers | 0 | 8 tile (M4 at SRAM seams) in sign-off, 0 rebuild, 0 top by the router | routed, `b9254e2` |
-| clock slew at TT | 60 ps | 177 ps tile, 212 ps rebuild behind clock gates (miss) | routed, `b9254e2` |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 15, tile 27 and 17, rebuild 23 (miss) and 16 | routed, `b9254e2` |
+| core clock at SS, 5% OCV | 1.25 ns | sign-off setup slack +36.9 ps tile, +93.6 ps rebuild, +73.8 ps top; flat timing of all levels +24.6 ps | whole runs; flat timing `07190eb` |
+| hold at SS, TT and FF | 0 ps | sign-off +12.7 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | whole runs; flat timing `07190eb` |
+| front-end clock | 2.0 ns | flat +277.0 ps setup at SS, +15.5 ps hold at FF | flat timing `07190eb` |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,023 (90.7%) | bench in every whole run, RTL `cf0b722` |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 39,048 routed | tile whole run |
+| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | rebuild whole run |
+| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,650 synthesized, 29,943 routed with taps and tree | synthesis `cf0b722`, routed `07190eb` |
+| utilization, tile with box-delete growth | 52% | 50.2% now, 51.8% with 8% more cells (estimate) | targets check, layouts `38f124b` |
+| utilization, rebuild | 54% | 52.8% | targets check, layouts `38f124b` |
+| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | targets check, `07190eb` |
+| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check, `07190eb` |
+| scan chain length | 600 flops | 526 to 527 tile, 392 to 393 rebuild, 134 to 328 top; all 95 flush | scan flush, `07190eb` |
+| SLVT share per level | 32% | 4.2% tile, 2.9% rebuild, 4.7% top | targets check |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.13% VDD and 1.44% VSS, fed at the bumps, top | whole runs |
+| clock slew at TT | 60 ps | 27.7 ps tile, 28.6 ps rebuild, 31.2 ps top | whole runs |
+| router and deck markers | 0 | 0 on every level | whole runs |
+| line and branch coverage | 90% | 98.4% and 97.0% tile, 99.6% and 99.6% rebuild, 99.1% and 98.4% top | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 27 and 18, rebuild 26 and 16, top 24 (miss) and 15 | whole runs |
+| power at SS on the workload | none | 75.9 mW tile, 38.2 mW rebuild, 361.4 mW whole block | whole runs |
 
 ## What is closed and what is open
 
-Closed at commit `b9254e2`: the specification and interface, the full RTL of all three levels,
-the self-checking testbench (twelve runs, all passing, 3,049 visits per 1,000 cycles), the
-reference model, constraints for both modes, the sign-off configurations, and the flow from
-synthesis through scan, clock trees, routing and GDS on every level, with the partitions'
-abstracts.
+Closed: the specification and interface, the RTL of all three levels (frozen), the
+self-checking testbench (twelve runs), the reference model, constraints for the functional
+and shift modes, the flow from synthesis through scan, clock trees, routing and GDS on every
+level with the partitions' views at every corner, the top's grid fed at its bumps, and the own
+checks: scan flush through every chain, four-state reset on the final netlists, flat timing
+across the hierarchy, the plan's targets and the bump table.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's sign-off timing must be rerun on fresh partition views (the flow now waits for
-  every corner's view), and its grid must be strengthened for IR drop.
-- The tile's SRAM columns need a gap at their seams, and gated clock branches in both
-  partitions need buffering for slew.
-- The rebuild's seven surviving mutants change nothing at the top's ports; the bench still
-  catches 23 of 30 there.
-- The top's own logic is over its cell ceiling.
+- The top's mutant draw catches 24 of 30 against 26. The six survivors change nothing at the
+  ports or only the result port's timing, which the interface does not bound; no port-level
+  test can catch them, and the draw is not changed.
 - A map drifting in one direction can still reach the depth limit, and deleted nodes below
   the deleted-share threshold can still fill a tile (design review, second set, cases 1 and 4).
-- RTL freeze is not declared, and the box-delete revision is not started.
+  Neither has a directed test yet.
+- The locked `cells` figures allow three times the requirements' estimates; the project holds
+  itself to the stated ceilings (pending row `locked_cells_figures`).
+Also open, not in `signoff/pending` because no check of the sign-off command covers them:
+
+- The hand-off SDC sources the sign-off command's SDC procedures for its port budgets; a
+  stand-alone SDC with the budgets written out is not produced yet.
+- Flat timing runs in the functional mode only, and the scan flush tests shifting, not
+  capture.
+- The partitions were not rebuilt after the port-buffer step of commit `07190eb`; their signed
+  layouts are those of `38f124b`, where that step has nothing to do.
+- The box-delete revision is not started.
 
 ## Building and testing
 
@@ -66,25 +92,38 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on every level with mutants at
-the top, the reference model's tests, the tile's flow through global placement with its
-equivalence proof, the early constraint checks on every level, and the floorplan check.
+It runs the sign-off command's lock, design, bench and coverage checks on every level with
+mutants at the top, the reference model's tests, the tile's flow through global placement with
+its equivalence proof, the early constraint checks on every level, and the floorplan check.
+
+`make signoff` builds every level to GDS (partitions, their views at SS, TT and FF, then the
+top), runs the own checks (`scan-flush`, `targets`, `bump-sources-check`, `reset-x-final`,
+`flat-timing`), runs the sign-off command whole on `kdt_tile`, `kdt_rebuild` and `kdt_top` in
+that order (`SIGNOFF_LEVELS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`),
+and collects the hand-off views with `make handoff`: GDS, LEF, Liberty per corner, netlist,
+SPEF per corner and SDC of each level, with a manifest, in `build/handoff/`. It fails if any
+step fails. A whole run of all three levels takes about two hours on 8 cores.
 
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
 `-place_global`, `-place`, `-clock_tree`, `-clock_repair`, `-global_route`, `-detail_route`,
-`-fill`, `-final`, `-gds`, and `abstracts`, `check-floorplan`, `reset-x` (four-state reset
-check), with `THREADS=N`. There is no `make signoff` target yet; the whole runs above were
-`signoff run signoff/<level>.toml`, partitions first. Results go to `build/`, which should be a link to a scratch folder.
+`-fill`, `-final`, `-gds`, and `abstracts`, `spef`, `check-floorplan`, `checks-bad` (the own
+checks on damaged copies of the layouts), `reset-x` (on the RTL), with `THREADS=N`. Stages
+rerun when the content of their inputs changes. Results go to `build/`, which should be a link
+to a scratch folder.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, which is the
-project's sign-off. The tools behind synthesis, layout, simulation and equivalence, with their
-versions, are listed in `tools/README.rst`.
+project's sign-off. The constraints source the sign-off command's SDC procedures for port
+budgets that follow the clock tree. The tools behind synthesis, layout, simulation and
+equivalence, with their versions, are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the design, floorplan, clocking and derivations.
-- `doc/interface.rst`: ports, words, links, node store and the outcome where requests meet.
-- `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the plan review's findings and their cover.
-- `runs/`: the run table and records.
+- Shortwing-KDT specification (`doc/specification.rst`): the design, floorplan, clocking and
+  derivations.
+- Shortwing-KDT interface (`doc/interface.rst`): ports, words, links, node store and the
+  outcome where requests meet.
+- Shortwing-KDT integration notes (`doc/integration.rst`): notes for chip integration.
+- Shortwing-KDT design review (`doc/design_review.rst`): the plan review's findings and their
+  cover.
+- Runs (`runs/README.rst`): the run table and records.
