@@ -50,7 +50,7 @@ the top on its layout of `07190eb`, all with the RTL of `cf0b722`. The other rec
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check, `07190eb` |
 | scan chain length | 600 flops | 526 to 527 tile, 392 to 393 rebuild, 134 to 328 top; all 95 flush | scan flush, `07190eb` |
 | SLVT share per level | 32% | 4.2% tile, 2.9% rebuild, 4.7% top | targets check |
-| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.13% VDD and 1.44% VSS, fed at the bumps, top | whole runs |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild; top 1.13% VDD and 1.44% VSS, fed at the bumps | whole runs |
 | clock slew at TT | 60 ps | 27.7 ps tile, 28.6 ps rebuild, 31.2 ps top | whole runs |
 | router and deck markers | 0 | 0 on every level | whole runs |
 | line and branch coverage | 90% | 98.4% and 97.0% tile, 99.6% and 99.6% rebuild, 99.1% and 98.4% top | whole runs |
@@ -69,13 +69,14 @@ across the hierarchy, the plan's targets and the bump table.
 Open, each listed with its figure in `signoff/pending`:
 
 - The top's mutant draw catches 24 of 30 against 26. The six survivors change nothing at the
-  ports or only the result port's timing, which the interface does not bound; no port-level
-  test can catch them, and the draw is not changed.
+  ports or only the result port's timing, which the interface does not bound. By the
+  reasoning in `signoff/pending` no port-level test can catch them; the draw is not changed.
 - A map drifting in one direction can still reach the depth limit, and deleted nodes below
   the deleted-share threshold can still fill a tile (design review, second set, cases 1 and 4).
   Neither has a directed test yet.
 - The locked `cells` figures allow three times the requirements' estimates; the project holds
   itself to the stated ceilings (pending row `locked_cells_figures`).
+
 Also open, not in `signoff/pending` because no check of the sign-off command covers them:
 
 - The hand-off SDC sources the sign-off command's SDC procedures for its port budgets; a
