@@ -91,6 +91,7 @@ A port buffer put back
 The top's first whole run on these layouts failed one item of the electrical group: hold
 repair had hung ``u_fe_reset.stage[0]`` on the net of the port ``rst_fe_n``, beside the port's
 buffer. From commit ``07190eb`` the repair stage gives any logic left on an input port's net a
-BUFx2 of its own. Only the top was rebuilt from that stage: at the partitions every input port's
-net already met only buffers, as their passing electrical groups show, so the step has nothing
-to do there. The top's figures above are those of the rebuilt layout.
+BUFx2 of its own. The top was rebuilt from that stage, and its figures above are those of the
+rebuilt layout. The partitions, rebuilt from that stage as well, found no port to buffer and
+came out identical: the same repair database and the same final DEF as their signed layouts of
+``38f124b``.

@@ -32,7 +32,8 @@ order, macro positions and power grid of these layouts.
 
 Figures come from the runs named in the last column, each with its commit. "Whole runs" are
 the sign-off runs of `runs/signoff.rst`: the partitions on their layouts of commit `38f124b`,
-the top on its layout of `07190eb`, all with the RTL of `cf0b722`. The other records are in
+which the flow of `07190eb` rebuilds to the same final DEF, the top on its layout of
+`07190eb`, all with the RTL of `cf0b722`. The other records are in
 `runs/`.
 
 | target | limit | measured | run, commit |
@@ -83,8 +84,6 @@ Also open, not in `signoff/pending` because no check of the sign-off command cov
   stand-alone SDC with the budgets written out is not produced yet.
 - Flat timing runs in the functional mode only, and the scan flush tests shifting, not
   capture.
-- The partitions were not rebuilt after the port-buffer step of commit `07190eb`; their signed
-  layouts are those of `38f124b`, where that step has nothing to do.
 - The box-delete revision is not started.
 
 ## Building and testing
