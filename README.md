@@ -50,7 +50,7 @@ which the flow of `07190eb` rebuilds to the same final DEF, the top on its layou
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | targets check, `07190eb` |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check, `07190eb` |
 | scan chain length | 600 flops | 526 to 527 tile, 392 to 393 rebuild, 134 to 328 top; all 95 flush | scan flush, `07190eb` |
-| SLVT share per level | 32% | 4.2% tile, 2.9% rebuild, 4.7% top | targets check |
+| SLVT share per level | 32% | 4.2% tile, 2.9% rebuild, 4.7% top | targets check, layouts `38f124b` and `07190eb` |
 | static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild; top 1.13% VDD and 1.44% VSS, fed at the bumps | whole runs |
 | clock slew at TT | 60 ps | 27.7 ps tile, 28.6 ps rebuild, 31.2 ps top | whole runs |
 | router and deck markers | 0 | 0 on every level | whole runs |
