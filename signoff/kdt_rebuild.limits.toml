@@ -6,6 +6,7 @@ cells = 36000                  # ceiling: twice the planned 18,000
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% per rail
+size_ratio = 1.0               # the synthesized count may not pass the ceiling above
 
 [power]
 corner = "SS"
@@ -26,3 +27,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14100.0
+max = 14730.0

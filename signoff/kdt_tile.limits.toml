@@ -6,6 +6,7 @@ cells = 44000                  # ceiling: twice the planned 22,000
 
 [limits]
 ir_drop_pct = 1.0              # the tile's share of the 3% per rail
+size_ratio = 1.0               # the synthesized count may not pass the ceiling above
 
 [power]
 corner = "SS"
@@ -27,3 +28,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: 52% utilization with the box-delete logic
+[[goal]]
+figure = "die_area_um2"
+min = 30000.0
+max = 30720.0

@@ -5,6 +5,7 @@ cells = 20000                  # ceiling on the top's own cells: twice the plann
 
 [limits]
 ir_drop_pct = 2.0              # the top grid's share of the 3% per rail; partitions take 1%
+size_ratio = 1.0               # the synthesized count may not pass the ceiling above
 
 [power]
 corner = "SS"
@@ -84,3 +85,8 @@ max = 1.61
 figure = "visit_efficiency_pct"
 value = "bench_visits_per_kcycle / (40.0 * min(1.0, bench_searches_per_tile / 6.0))"
 min = 80.0
+
+[[goal]]
+figure = "die_area_um2"          # four tiles, channels of up to 12 um, the band, at 1.6:1
+min = 204000.0
+max = 208700.0
