@@ -96,7 +96,7 @@ Status result. A status packet makes the top emit one result word with the packe
 =======  ======================  =====================================================
 k        counter                 counts
 =======  ======================  =====================================================
-0        ``refused_full``        inserts refused: 768 live points or no free node
+0        ``refused_full``        inserts refused: 768 live points in the home tile
 1        ``refused_depth``       inserts refused by the depth limit
 2        ``ignored_cell_size``   cell-size packets while the map was not empty
 3        ``ignored_box``         box-delete packets (this revision)
@@ -153,12 +153,15 @@ another tile that is still waiting, which a search can see only as the ordering 
 Meeting requests allows.
 
 Insert adds a point. It is refused, and counted, when the home tile already holds 768 live
-points or has no free node (``refused_full``), or when the new point would sit deeper than
-``MAX_DEPTH`` levels, the root being level 1 (``refused_depth``). ``MAX_DEPTH`` equals the
-stack entries of one search, 128 / (``SEARCH_SLOTS`` + 2) rounded down, which is 18 at five
-slots. A refused insert
-changes nothing else: the tile finds the leaf's place in a first walk that writes nothing,
-and only then walks again to widen bounds, count the new node and link it.
+points (``refused_full``), or when the new point would sit deeper than ``MAX_DEPTH`` levels,
+the root being level 1 (``refused_depth``). ``MAX_DEPTH`` equals the stack entries of one
+search, 128 / (``SEARCH_SLOTS`` + 2) rounded down, which is 18 at five slots. Below 768 live
+points the tile makes room for the insert by itself, taking deleted points out of its tree
+first, and the insert may then take longer. The depth limit is reached only by more than
+``MAX_DEPTH`` identical points, whose nodes form a chain, and a steadily moving map does not
+reach it. A refused insert changes nothing else: the tile finds the leaf's place in a first
+walk that writes nothing, and only then walks again to widen bounds, count the new node and
+link it.
 
 Delete removes one point equal to its payload in all three coordinates. Where the map holds
 several identical points, exactly one of them is removed, and which one is not specified. A

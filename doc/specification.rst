@@ -192,10 +192,19 @@ the rebuild thresholds, writes the new leaf and links it into its parent last. A
 the tree either with or without the new point.
 
 A delete also makes two walks. The first looks for a live point equal to the payload on the
-insert path. If there is none, the delete is a miss and nothing is written. Otherwise the
-second walk increments the deleted count of every node on the path down to the found node,
-tests the thresholds, and sets the found node's point-deleted flag. Node sizes count nodes of
-every state and are not changed by a delete.
+insert path. If there is none, the delete is a miss and nothing is written. Otherwise what the
+second walk does depends on the found node.
+
+- A found node with at most one child is spliced out. Its parent's link to it (or the root
+  register) is set to its only child, or to no child, and the size of every node above it
+  drops by one. The node goes onto the retired list (see Free nodes and capacity).
+- A found node with two children keeps its place as a router. The second walk increments the
+  deleted count of every node on the path down to it, tests the thresholds, and sets its
+  point-deleted flag.
+
+Node sizes count nodes of every state that are still linked into the tree, so a flagged node
+counts in its ancestors' sizes and deleted counts until a job removes it, and a spliced node
+counts in neither.
 
 The second walk of an update records its path, the node index at each level, which becomes
 the kept path of a rebuild request.
@@ -214,8 +223,39 @@ Free nodes and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Free nodes form a list threaded through the child field, behind a high-water mark that hands
-out never-used nodes first, so reset does not have to write 1,024 nodes. Deleted nodes do not
-count against the live limit. They hold their nodes until a rebuild job removes them.
+out never-used nodes first, so reset does not have to write 1,024 nodes. Every node is in one
+of four places: linked into the tree live, linked into the tree with its point deleted (a
+flagged router), on a retired list, or free. ``LIVE_LIMIT`` is 768, so whatever the flagged
+and retired nodes hold, the tile must get them back before it refuses an insert below 768
+live points.
+
+A spliced node, and a router that a job's swap unlinks (see Rebuild job), may still be read by
+a search that was already running, so it is not freed at once. It goes onto the collecting
+list, threaded through its size field, which no search reads. When no list is waiting, the
+tile moves the collecting list to the waiting list and records which search contexts are
+running at that moment, at least one cycle after the last write that unlinked those nodes.
+Each context clears its mark when its search finishes. When no mark is left and the update
+context is idle, the tile walks the waiting list and puts its nodes onto the free list, one
+read and one write each. A search that started after the unlink cannot reach those nodes, so
+none is reused while a search can still read it.
+
+Flagged routers are removed only by a job, which copies the live points of a subtree and
+frees the old copy. Besides the balance and deleted-share requests (next section), a tile
+makes a reclaim request when an insert finds fewer than ``RECLAIM_NODES`` (64) free nodes
+while the tree holds flagged routers. The insert then waits in the tile until that job has
+ended. A reclaim job takes the subtree found by walking down from the root towards the child
+that holds more flagged routers, until it reaches a node whose live points fit the free nodes
+and whose subtree holds a flagged router. If the walk finds none, the job is dropped, and the
+tile makes no further reclaim request until a delete flags a router or nodes are freed. An
+insert is then refused for want of a node only when no node is free and no retired node is
+waiting. An insert that finds no free node while retired nodes wait is held until their
+release.
+
+With splicing at delete, a flagged router always has two children. A tile of 1,024 nodes and
+at most 18 levels holds at most 18 x 1,024 / s nodes whose subtrees hold s nodes or more, so
+with more than 256 flagged routers at least one of them heads a subtree of at most 72 nodes.
+The reclaim walk follows the flagged routers downward and normally finds such a subtree
+while 64 or fewer free nodes remain, although its greedy choice does not guarantee it.
 
 Rebuild requests
 ~~~~~~~~~~~~~~~~
@@ -226,18 +266,23 @@ states on every node of every update path, not as crossings, so a node that stay
 threshold is found again by the next update through it.
 
 A tile raises at most one request (``rb_req``) and keeps the path of the update that raised
-it. The subtree is chosen when the job is granted, not when it is asked for. The tile walks
-the kept path again and takes the highest node that is unbalanced or deleted-heavy and whose
-subtree holds at most ``JOB_LIMIT`` nodes and at most as many nodes as are free at that moment.
-If no node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits
-the free nodes, and a stale or nested request can never rebuild a subtree that is gone.
+it, or for a reclaim request no path. The subtree is chosen when the job is granted, not when
+it is asked for. For a balance or deleted-share request, the tile walks the kept path again
+and takes the highest node that is unbalanced or deleted-heavy and whose live points (size
+less deleted count) number at most ``JOB_LIMIT`` (512, the rebuild's slots) and at most the
+free nodes at that moment. A reclaim request takes the subtree of the reclaim walk above. If no
+node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits the
+free nodes and the rebuild's slots, and a stale or nested request can never rebuild a subtree
+that is gone. A splice that unlinks a node of the kept path marks the request stale, and a
+stale request is dropped when it is granted.
 
-The tile starts a granted job only between updates. From the grant until the job's release
-the update context belongs to the job, and an update sent to the tile meanwhile waits in the
-tile until the release. The top sends the tile nothing more until that update's ``upd_done``.
+The tile starts a granted job only between updates, or while an insert waits for its reclaim
+job. From the grant until the job's release the update context belongs to the job, and an
+update sent to the tile meanwhile waits in the tile until the release. The top sends the tile nothing more until that update's ``upd_done``.
 
-Imbalance in a subtree larger than ``JOB_LIMIT`` stays, and the depth limit on inserts bounds
-it (see Known limits).
+Imbalance in a subtree of more than ``JOB_LIMIT`` live points stays. With at most 768 live
+points in a tile, that is only the root and the nodes just below it, and as a window moves on,
+their trailing sides empty and they are spliced out (see Rebuild job, swap).
 
 Rebuild job
 -----------
@@ -260,13 +305,17 @@ link's beats are defined in Shortwing-KDT interface, Partition ports. A job runs
    sorting.
 3. Write-back. Each node is recorded under its post-order slot in the upper half of the
    buffers, so write-back reads the slots in order and needs no traversal stack. The slots
-   limit a build to 512 points, twice ``JOB_LIMIT``. For each node the rebuild sends beats A, B
+   limit a build to 512 points, which is ``JOB_LIMIT``. For each node the rebuild sends beats A, B
    and C, and the tile allocates a node, writes it and returns its index, which the parent's
    beats carry later. New nodes have no deleted points and a deleted count of zero.
 4. Swap. One write of the parent's child link (or of the root register) makes the new copy
    visible. The same walk up the kept path subtracts the number of deleted nodes that the job
    removed from the size and the deleted count of every ancestor, so the counts above the new
-   copy are exact.
+   copy are exact. A job over a subtree with no live point leaves an empty link. If the parent
+   is then a flagged router with one child, the swap splices the parent out as well: the
+   grandparent's link (or the root register) takes the parent's other child, the counts above
+   drop by one more, and the parent goes onto the retired list. This is how a window that
+   moves on empties the nodes above its trailing side.
 5. Release. The tile marks the search contexts that are running at the swap, waits until each
    of them has finished, then walks the old subtree in its update context and returns its
    nodes to the free list. Only then does it raise ``rb_done``. The tile's updates resume, and
@@ -426,17 +475,17 @@ macro positions and power grid.
 Known limits
 ------------
 
-Two limits of this revision are known and open.
+An insert is refused by the depth limit only where no rebuild can shorten its path. A run of
+identical points is built as a chain (see Rebuild job), so more than ``MAX_DEPTH`` copies of one
+point reach the limit. Subtrees of more than ``JOB_LIMIT`` live points are not rebuilt, and a
+tile holds at most 768 live points, so the imbalance that stays is at most a few levels near
+the root.
 
-- A map that moves steadily in one direction grows a tree that leans toward the growing end.
-  Subtrees over ``JOB_LIMIT`` nodes cannot be rebuilt, so after about 1,300 inserts at the
-  high-x end and deletes at the low-x end, some ten such nodes stand above the growing end and
-  inserts there reach the depth limit and are refused, although the tile has room. Splicing
-  out deleted nodes that have an empty child, with release after the searches busy at that
-  moment, would remove the cause. It is not built.
-- Deleted nodes that no job reaches still hold nodes. With more than 256 of them, each below
-  the deleted-share threshold of its ancestors, a tile can run out of free nodes and refuse an
-  insert below ``LIVE_LIMIT`` live points.
+The reclaim walk is greedy. A tile whose flagged routers all head subtrees larger than its free
+nodes, while the walk's path misses the smaller ones, can refuse an insert below 768 live
+points. Splicing at delete keeps flagged routers to nodes with two children, and the
+counting bound under Free nodes and capacity says that a small enough subtree with a flagged
+router exists whenever they hold more than 256 nodes.
 
 Floorplan
 ---------
