@@ -235,7 +235,7 @@ ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
 	  $(BUILD)/kdt_tile/equiv clk_core rst_core_n=0 -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES)
 
 # Sign-off of every level: the layouts to GDS, the project's own checks,
-# the sign-off command on the partitions before the top, and the hand-off
+# the sign-off command on the partitions (side by side) before the top, and the hand-off
 # views. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
@@ -253,8 +253,19 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed+=" $$check"; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed+=" signoff-$$level"; \
+	mkdir -p $(BUILD)/signoff-logs; \
+	for level in $(filter $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$level.log 2>&1 & \
+	  eval "pid_$$level=$$!"; \
+	done; \
+	for level in $(filter $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
+	  eval "pid=\$$pid_$$level"; \
+	  wait $$pid || failed+=" signoff-$$level"; \
+	  tail -n 3 $(BUILD)/signoff-logs/$$level.log; \
+	done; \
+	for level in $(filter-out $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-logs/$$level.log \
+	    || failed+=" signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
