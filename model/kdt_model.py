@@ -16,6 +16,10 @@ OP_THRESHOLDS = 5
 OP_CLEAR = 6
 OP_STATUS = 7
 
+REVISION_BASE = "base"
+REVISION_BOX_DELETE = "box-delete"
+REVISIONS = (REVISION_BASE, REVISION_BOX_DELETE)
+
 COUNTERS = ("refused_full", "refused_depth", "ignored_cell_size", "ignored_box",
             "unknown_opcode", "delete_miss")
 
@@ -28,9 +32,30 @@ def coordinate_bit(value, bit):
     return ((value & 0xFFFF) >> bit) & 1
 
 
+def point_of(bits):
+    """A point from its 48-bit field: x in [15:0], y in [31:16], z in [47:32], each signed."""
+    coordinates = []
+    for k in range(3):
+        value = (bits >> (16 * k)) & 0xFFFF
+        coordinates.append(value - 0x10000 if value & 0x8000 else value)
+    return tuple(coordinates)
+
+
+def box_of(payload):
+    """The corners of a box-delete payload: low in [47:0], high in [95:48]."""
+    return point_of(payload & (1 << 48) - 1), point_of(payload >> 48 & (1 << 48) - 1)
+
+
+def inside(point, low, high):
+    return all(l <= c <= h for c, l, h in zip(point, low, high))
+
+
 class KdtModel:
 
-    def __init__(self):
+    def __init__(self, revision=REVISION_BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.cell_size = 10
         self.alpha_bal = 11
         self.alpha_del = 8
@@ -64,6 +89,21 @@ class KdtModel:
             del self.points[point]
         return True
 
+    def box_delete(self, low, high):
+        """Every live point inside the inclusive box leaves the map; returns how many did.
+
+        The base revision, and a box whose low corner lies above its high corner on some
+        axis, delete nothing and count the packet as ignored; None is returned then.
+        """
+        if self.revision == REVISION_BASE or any(l > h for l, h in zip(low, high)):
+            self.counters["ignored_box"] += 1
+            return None
+        doomed = [p for p in self.points if inside(p, low, high)]
+        removed = sum(self.points[p] for p in doomed)
+        for p in doomed:
+            del self.points[p]
+        return removed
+
     def clear(self):
         self.points.clear()
         self.inserted_since_clear = False
@@ -81,8 +121,9 @@ class KdtModel:
         if opcode == OP_DELETE:
             return self.delete(payload)
         if opcode == OP_BOX_DELETE:
-            self.counters["ignored_box"] += 1
-        elif opcode == OP_CELL_SIZE:
+            low, high = payload if payload is not None else (None, None)
+            return self.box_delete(low, high) is not None
+        if opcode == OP_CELL_SIZE:
             return self.set_cell_size(payload)
         elif opcode == OP_THRESHOLDS:
             self.alpha_bal, self.alpha_del = payload
