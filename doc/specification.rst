@@ -453,24 +453,209 @@ arrives while the map is not empty is counted as ignored at once and holds nothi
 Box-delete revision
 -------------------
 
-The final revision adds the box-delete opcode. The tile's update context walks the tree and
-skips every subtree whose bounds miss the box. It sets point-deleted on each live point inside
-the box, and where a subtree's bounds lie wholly inside the box it sets subtree-deleted on that
-node, sets its deleted count equal to its size, and does not descend. Ancestors' deleted counts
-are raised by the number of points that the walk deleted. While a node carries the
-subtree-deleted flag, the counts below it are not maintained.
+The box-delete revision lets the front end drop a whole region of the map with one update word.
+The word carries an axis-aligned box, and every tile removes each live point inside it by
+walking its tree once. Both revisions ship. The base revision counts the word as ignored, and
+the sections above describe it. The revision changes the decoder, the tile's update
+context and its node management, and keeps every port, word format and search stage of the
+base. The command's format and its outcomes at the ports are defined in Shortwing-KDT
+interface, Box delete and Meeting requests.
 
-An insert whose path passes through a subtree-deleted node must not hide the new point under
-the flag. Before descending, the insert first sets subtree-deleted on both children of that
-node (with each child's deleted count set to its size), and then, in one write, sets the
-node's point-deleted flag and clears its subtree-deleted flag. The insert then goes on through
-the child, which is handled the same way if it is on the path. A delete that meets a
-subtree-deleted node stops there, since every point below it is deleted.
+It is an ECO on the base layouts, which keeps the floorplan, pins and pin order, macro
+positions and power grid. The update bus and the tile's pins already carry both corners, and
+the tile's outline books the revision's logic as 8% more cell area (see Outline per level).
 
-The base design leaves room for the revision. The update bus and the tile's pins already carry
-the box, the outline is sized for the final cell count, and the delete and bounds logic in V3
-to V5 keeps its slack. The revision is an ECO that keeps the floorplan, pins and pin order,
-macro positions and power grid.
+Decoder
+~~~~~~~
+
+A box delete waits at the head of the queue until all four tiles are idle and then goes to all
+four in the same cycle, as thresholds do. Before that, the decoder compares the corners on
+each axis as signed values. A box whose low coordinate lies above its high coordinate on some
+axis holds no point, so it is counted in ``ignored_box`` at once and not sent. Every other box
+is sent and counted nowhere. The decoder learns nothing about how many points a box removed,
+so a box never changes whether the map counts as empty for a cell-size packet.
+
+Box walk
+~~~~~~~~
+
+Each tile runs the box in its update context as a depth-first walk from the root. The walk
+reads a node, compares its bounds and its point with the box, and acts on the first row of the
+table that matches.
+
+.. table:: What the box walk does at a node
+
+   =============================================  ==============================================
+   node                                           action
+   =============================================  ==============================================
+   subtree-deleted, or deleted count equal to     skip the subtree, no write
+   the size
+   bounds miss the box on some axis               skip the subtree, no write
+   bounds lie wholly inside the box               set subtree-deleted and the deleted count to
+                                                  the size, skip the subtree, and add size less
+                                                  the old deleted count to the tally
+   otherwise                                      flag the node's point if it is live and inside
+                                                  the box, visit both children, then raise the
+                                                  deleted count by the node's tally
+   =============================================  ==============================================
+
+Because bounds only grow, a node whose bounds lie inside the box has only points inside the
+box below it, and a node whose bounds miss the box has none. The flag therefore never hides a
+point that the box does not delete.
+
+The walk keeps one entry per level of its current path in the update context's stack segment:
+the node index, the child still to visit and a tally of the points deleted so far below that
+node. The tree is at most ``MAX_DEPTH`` levels deep, the same number as the segment's entries,
+so the segment cannot overflow. When a child's subtree is finished, its tally is added to the
+parent's.
+
+Each node is written at most once, and only its third word, when its subtree is finished. A
+node that is written after its children were visited is read again first, since the write
+needs the whole word. A node whose subtree lost no point is not written at all. A
+search therefore sees each node before or after the box, never a mix, as for a delete. When
+the walk ends, the tile's live count drops by the root's tally and the tile answers
+``upd_done`` with done.
+
+Every node that the walk writes is tested for the deleted share, and the walk keeps its
+current path in the kept-path registers while the tile holds no request. The first node that
+it finds deleted-heavy raises the request with the path down to that node. Its ancestors are
+still on the walk's stack and are tested later as they are finished, and the job takes the
+highest node of the kept path that qualifies and fits, as for any request. The balance test is
+left out because a box changes no size. A box that deletes at least one point allows a new
+reclaim request, as a delete that flags a router does.
+
+The walk never splices. A splice rewrites the parent's link and the sizes above, and takes its
+node through the retired lists, so doing that for every leaf in a large box would cost several
+writes per point. Flagged nodes are instead left to the jobs, and a subtree-deleted node is the
+cheapest job of all, since it has no live point to flatten or write back.
+
+Cost of a walk
+~~~~~~~~~~~~~~
+
+The walk reads every node whose bounds meet the box without lying inside it, once when it
+arrives and once more when the subtree is finished if anything below was deleted. Each child
+that is skipped costs the one read that tests it. Every return to a level costs one round for
+the stack read. The figures below count node reads for a tile whose tree is balanced.
+
+.. table:: Node reads of one box walk
+
+   =====================================  ===============================  ==================
+   box                                    reads                            writes
+   =====================================  ===============================  ==================
+   holds the root's bounds (whole map)    1                                1
+   holds the bounds of one subtree at     about 3(L - 1) + 1, for example  L
+   level L and nothing else               22 at level 8
+   misses the root's bounds               1                                0
+   meets some bounds but holds no point   one per node whose bounds meet   0
+                                          the box, one per skipped child
+   cuts through part of the tree          at most 2 per linked node        at most 1 per node
+   =====================================  ===============================  ==================
+
+The worst case, a tile of 1,024 linked nodes that the box cuts everywhere, takes at most
+2,048 reads and 1,023 stack reads, 3,071 rounds or 18,400 to 36,900 cycles at one round every
+6 to 12 cycles. The tile takes no other update during the walk, and the search slots keep
+their rate.
+
+Inserts and deletes through a subtree-deleted node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An insert whose path passes a subtree-deleted node must not put the new point under that flag,
+where every search would prune it (Shortwing-KDT design review, Further cases, No. 12). The
+insert's first walk follows the links through such a node like any other and writes nothing.
+When the second walk reaches it, it works in this order before it descends.
+
+1. It reads each child of the node and writes it with subtree-deleted set and its deleted count
+   set to its size.
+2. In one write of the node, it sets point-deleted and clears subtree-deleted, together with
+   the widened bounds and the size plus one that every node of an insert path gets. The node's
+   deleted count keeps its value, the old size.
+
+The child on the path is then itself subtree-deleted and is treated the same way, down to the
+new leaf's parent, which is linked to the leaf last as in any insert. Each such level costs two
+reads and two writes more. A search that reads the node before step 2 prunes it whole, and one
+that reads it after prunes both children, so no deleted point ever becomes visible, and the new
+point appears with its link. The node is now deleted-heavy, so unless the tile already holds
+a request, the insert raises one that can take the old points out.
+
+A delete's first walk stops at a subtree-deleted node, since neither the node nor anything
+below it is live. If the walk found no live equal point above it, the delete is a miss and is
+counted in ``delete_miss``, even though a deleted copy of the point lies below.
+
+Counts under the flag
+~~~~~~~~~~~~~~~~~~~~~
+
+While a node carries the subtree-deleted flag, the deleted counts below it are not raised and
+its descendants' point-deleted flags are not set. The counts stay exact wherever they are read,
+because no reader goes below such a node.
+
+.. table:: Counts in the box-delete revision
+
+   ======================  ==========================================  ========================
+   count                   exact at                                    read by
+   ======================  ==========================================  ========================
+   size                    every linked node                           balance test, job fit
+   deleted count           every node that is not below a              deleted-share test, job
+                           subtree-deleted node                        fit, reclaim walk
+   tile's live count       the tile                                    ``LIVE_LIMIT`` test
+   root's deleted count    the tile                                    reclaim request
+   ======================  ==========================================  ========================
+
+Sizes stay exact below the flag because nothing links or unlinks a node there. Deletes stop at
+the flag, the box walk skips it, an insert pushes the flag down before it goes through, and no
+job is chosen below it. The deleted counts are kept exact above the flag by the box walk's
+tallies, and a flagged node's own count equals its size.
+
+The readers never need a count below the flag for these reasons.
+
+- The thresholds are tested only on nodes that an update writes, and the box walk, deletes and
+  inserts write no node below a subtree-deleted node.
+- A subtree-deleted node is deleted-heavy for every value of ``alpha_del``, since its whole
+  size is deleted, and its live points (size less deleted count) are zero, so it fits any job.
+  The job walk along the kept path therefore takes it, or a node above it, and never goes
+  further down.
+- The reclaim walk stops there for the same reason, since the node holds flagged nodes and its
+  live points fit the free nodes. The walk's choice between two children compares counts that
+  are exact, because both children sit below a node that is not flagged.
+- The flatten skips the subtree, and the swap subtracts the job root's deleted count, which
+  lies at or above the flag.
+
+In the revision, a flagged node may be a leaf or a node under a subtree-deleted flag as well as
+a router. The deleted count counts every such node that is still linked, and the reclaim walk
+uses it unchanged.
+
+Box delete and other requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The box reaches a tile only when the decoder sees every tile idle, so it follows every earlier
+insert and delete, and later ones for a tile wait until that tile has finished its walk. An
+insert for a tile that has finished may therefore run while another tile still walks, since
+its point cannot be in the other tile's tree.
+
+A tile that holds a granted job keeps its update context for the job until the release, so the
+box waits there until the old copy has been freed and then walks the new copy. A box never
+walks between a swap and its release, and never sees two copies of a subtree. A grant that
+arrives during a walk waits until the walk has ended, and the job then chooses its subtree with
+the counts that the box left. A job over a subtree-deleted node sends no point, writes back
+nothing and leaves an empty link, and the swap may splice its parent (see Rebuild job).
+
+Clear map and cell size wait until every tile has finished its updates, walks included. A clear
+then empties the tree with every flag in it. The box goes to all four tiles whatever the cell
+size, and each tile removes its own points, so a box that spans several cells removes the
+points of every tile inside it.
+
+Timing
+~~~~~~
+
+The walk needs 18 signed 16-bit compares per node: on each axis, the point against both
+corners, the node's bounds against the opposite corners for the miss test, and against the
+same corners for the inside test. They are made in the update context from its own register
+copy of the node, the one that the insert's order test and bound widening read, in the cycle
+after the read. The box's corners are held in the command register, which grows by the
+48-bit high corner. Each of the three tests then combines six compare results, so the update
+context's paths stay about as short as the insert's.
+
+The search stages get no new logic. The subtree-deleted flag is already a prune input in V4 of
+the base, and the walk's writes go through the update context's write buffer like every other
+update. V3 to V5 therefore keep the slack of the base layouts.
 
 Known limits
 ------------
