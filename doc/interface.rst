@@ -80,7 +80,7 @@ opcode     name           payload
 1          insert         [47:0] point
 2          delete         [47:0] point
 3          box delete     [47:0] low corner, [95:48] high corner; ignored and counted
-                          in this revision
+                          in the base revision (see Box delete)
 4          cell size      [3:0] c, cells of 2^c coordinate units
 5          thresholds     [3:0] ``alpha_bal``, [7:4] ``alpha_del``, both in sixteenths
 6          clear map      none
@@ -99,7 +99,8 @@ k        counter                 counts
 0        ``refused_full``        inserts refused: 768 live points in the home tile
 1        ``refused_depth``       inserts refused by the depth limit
 2        ``ignored_cell_size``   cell-size packets while the map was not empty
-3        ``ignored_box``         box-delete packets (this revision)
+3        ``ignored_box``         box-delete packets ignored: every one in the base
+                                 revision, an empty box in the box-delete revision
 4        ``unknown_opcode``      packets with a reserved opcode
 5        ``delete_miss``         deletes of a point that the map does not hold
 6        ``jobs_done``           rebuild jobs that swapped a new copy in
@@ -182,6 +183,58 @@ Configuration:
 A rebuild keeps the tree balanced without any action from the ports. Searches meanwhile use
 the old copy of the subtree, and their results are unaffected.
 
+Box delete (box-delete revision)
+--------------------------------
+
+In the base revision a box-delete word changes nothing. It is counted in ``ignored_box``, and
+the map keeps every point. The rest of this section holds for the box-delete revision.
+
+A box-delete word removes every live point inside its box from the map, in all four tiles. The
+corners are points with signed coordinates, and both belong to the box, so a point p is inside
+when low <= p <= high holds on each of x, y and z. Every copy of an identical point inside is
+removed, and a box whose corners are equal removes every copy of that one point. For example,
+the box from (-10, 20, -30) to (10, 40, -20) gives these outcomes.
+
+=================  ===========================================
+point              outcome
+=================  ===========================================
+(-10, 20, -30)     removed, the low corner
+(10, 40, -20)      removed, the high corner
+(0, 30, -25)       removed
+(11, 30, -25)      kept, x above the high corner
+(0, 19, -25)       kept, y below the low corner
+(0, 30, -19)       kept, z above the high corner
+=================  ===========================================
+
+A box whose low coordinate lies above its high coordinate on any axis is empty. It removes
+nothing and is counted in ``ignored_box``. Any other box is not counted, whether it removes
+points or not, and no counter tells how many points a box removed. ``delete_miss`` counts
+single deletes only, and the status word keeps its format.
+
+The box is applied after every earlier update, as thresholds are, and every later update is
+applied after it. An insert ahead of the box whose point lies inside is therefore removed, and
+one behind the box stays. A later delete of a point that the box removed is counted as
+``delete_miss`` unless the point was inserted again in between. The removed points stop
+counting towards their tile's 768 live points as soon as the box is applied there. A box that
+removes every point does not make the map empty for a cell-size packet. Only clear map and
+reset do that.
+
+The box is complete when every tile has applied it. Completion is not seen at the ports, but a
+status packet sent behind the box emits its result only once the box is complete. Each point
+that the box removes stops being live at some moment between the box word's acceptance at
+``u_*`` and the box's completion, tile by tile, and the rule for searches under Meeting
+requests holds with those moments.
+
+- A query accepted at ``q_*`` before the box's completion may return points inside the box.
+  It may even return one after the completion, if its search already held the point.
+- A query accepted at ``q_*`` after the box's completion returns no point inside the box other
+  than those inserted by updates behind the box word. This holds in particular for a query
+  accepted after the result of a status packet sent behind the box has left at ``r_*``.
+
+At the tile ports the box is one word on ``upd_data``, with the corners in [95:0], sent to all
+four tiles in the same cycle. Each tile answers ``upd_done`` with done. An empty box is not sent
+to the tiles.
+
 Reset
 -----
 
@@ -243,6 +296,22 @@ fewer than five live points                     missing neighbors at the end, 0x
 refused insert                                  counted, map unchanged
 status packet                                   after every earlier update is applied; its
                                                 place among query results is free
+box delete, base revision                       counted in ``ignored_box``, map unchanged
+box delete and the updates ahead of it          applied after them, so an insert inside the
+(box-delete revision)                           box is removed
+box delete and the updates behind it            applied before them, so an insert inside the
+(box-delete revision)                           box stays and a delete of a removed point is
+                                                a ``delete_miss``
+box delete and a search in flight (box-delete   the search may return points inside the box
+revision)                                       if its query was accepted before the box's
+                                                completion, and none if after (Box delete)
+box delete for a tile with a rebuild running    waits in that tile until the job's release,
+(box-delete revision)                           then walks the new copy; results unaffected
+box delete and clear map or cell size           applied in arrival order; a cell size after a
+(box-delete revision)                           box that removed every point is still ignored
+empty box (box-delete revision)                 counted in ``ignored_box``, map unchanged
+status packet behind a box delete (box-delete   emitted after every tile has applied the box
+revision)
 ==============================================  =============================================
 
 Partition ports
