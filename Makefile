@@ -49,13 +49,16 @@ $(BUILD)/%/synth.stamp: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(call sdc_of,$*) $(SYNTH_SCRIPT) tools/flow.mk,\
 	  $(call cell_libs,SS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(call blackboxes_of,$*))
 
+# level, output folder
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
+  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(call sdc_of,$(1)) \
+  SYNTH_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(call blackboxes_of,$(1))"
+
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis $*"
 	@mkdir -p $(dir $@)
-	@SYNTH_TOP=$* SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(call sdc_of,$*) \
-	SYNTH_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(call blackboxes_of,$*)" \
+	@$(call synth_env,$*,$(dir $@)) \
 	$(SYNTH) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
 
 .PHONY: $(addsuffix -synth,$(LEVELS))
@@ -272,3 +275,6 @@ include flow/signoff.mk
 
 # scan flush and floorplan targets of the final layouts
 include flow/checks.mk
+
+# cells and flops per unit
+include flow/unit_sizes.mk

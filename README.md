@@ -107,7 +107,9 @@ step fails. A whole run of all three levels takes about two hours on 8 cores.
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
 `-place_global`, `-place`, `-clock_tree`, `-clock_repair`, `-global_route`, `-detail_route`,
 `-fill`, `-final`, `-gds`, and `abstracts`, `spef`, `check-floorplan`, `checks-bad` (the own
-checks on damaged copies of the layouts), `reset-x` (on the RTL), with `THREADS=N`. Stages
+checks on damaged copies of the layouts), `reset-x` (on the RTL), `unit-sizes` (cells and flops
+per unit into `doc/unit_sizes.rst`, from a synthesis that keeps the hierarchy, the routed
+netlists in `build/` and sign-off's placement figures), with `THREADS=N`. Stages
 rerun when the content of their inputs changes. Results go to `build/`, which should be a link
 to a scratch folder.
 
