@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and flops per unit of each level, written as an reStructuredText fragment."""
+"""Cells and flops per unit of each level, written as a reStructuredText fragment."""
 import argparse
 import hashlib
 import json
