@@ -69,6 +69,51 @@ $(foreach corner,$(CORNERS),$(eval $(call top_abstract_rule,$(corner))))
 $(BUILD)/kdt_top/abstract/kdt_top.lef: $(BUILD)/kdt_top/abstract/kdt_top_SS.lib
 	@test -f $@ && touch $@
 
+# Stand-alone SDC of each level, mode and corner: the project's constraints read on the routed
+# netlist and parasitics, written out by the timer with every clock arrival as a number, then read
+# alone into a fresh session, which must give each port's and the level's worst slack again.
+HANDOFF_MODES   := func shift
+SDC_TOLERANCE   ?= 0.1
+alone_dir        = $(BUILD)/$(1)/sdc
+alone_sdcs       = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call alone_dir,$(1))/$(1)_$(mode)_$(corner).sdc))
+alone_marks      = $(patsubst %.sdc,%.passed,$(call alone_sdcs,$(1)))
+alone_env        = SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_NETLIST=$(BUILD)/$(1)/final.v \
+  SDC_SPEF=$(BUILD)/$(1)/final_$(3).spef SDC_LIBS="$(call cell_libs,$(3)) $(MACRO_LIBS) $(call abstract_libs,$(1),$(3))"
+ALONE_TCL       := scripts/handoff_sdc.tcl scripts/handoff_sdc_slack.tcl
+
+# level, mode, corner
+define alone_rule
+$(call alone_dir,$(1))/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(3).spef \
+  $(call sdc_of,$(1)) $(ALONE_TCL) $(call abstract_libs,$(1),$(3))
+	@echo "stand-alone SDC $(1) $(2) $(3)"
+	@mkdir -p $$(dir $$@)
+	@$(call alone_env,$(1),$(2),$(3)) SDC_SOURCE=$(call sdc_of,$(1)) SDC_OUT=$$@ \
+	  $$(PNR) -log $$(basename $$@).log scripts/handoff_sdc.tcl > /dev/null \
+	  || { grep -h '^handoff_sdc' $$(basename $$@).log; rm -f $$@; exit 1; }
+
+$(call alone_dir,$(1))/$(1)_$(2)_$(3).passed: $(call alone_dir,$(1))/$(1)_$(2)_$(3).sdc scripts/handoff_sdc_check.tcl
+	@rm -f $$@
+	@$(call alone_env,$(1),$(2),$(3)) SDC_CHECK=$$< SDC_REFERENCE=$$<.sourced SDC_TOLERANCE=$(SDC_TOLERANCE) \
+	  $$(PNR) -log $$(basename $$@)_check.log scripts/handoff_sdc_check.tcl > /dev/null \
+	  || { grep -h '^handoff_sdc_check' $$(basename $$@)_check.log; exit 1; }
+	@grep -q '^handoff_sdc_check $(1) $(2) $(3) PASS' $$(basename $$@)_check.log \
+	  || { echo "handoff_sdc_check $(1) $(2) $(3): no verdict in $$(basename $$@)_check.log"; exit 1; }
+	@grep -h '^handoff_sdc_check .* compared' $$(basename $$@)_check.log
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call alone_rule,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff-sdc $(addprefix handoff-sdc-,$(LEVELS)) handoff-sdc-bad
+handoff-sdc: $(addprefix handoff-sdc-,$(LEVELS))
+$(addprefix handoff-sdc-,$(LEVELS)): handoff-sdc-%: $$(call alone_marks,$$*)
+
+# The check on damaged copies of the rebuild's functional SDC at SS: the good one passes, every bad one fails.
+handoff-sdc-bad: $(call alone_dir,kdt_rebuild)/kdt_rebuild_func_SS.sdc
+	@$(call alone_env,kdt_rebuild,func,SS) SDC_TOLERANCE=$(SDC_TOLERANCE) \
+	  python3 tests/handoff_sdc_bad.py --sdc $< --reference $<.sourced \
+	  --out $(call alone_dir,kdt_rebuild)/bad --run "$(PNR)"
+
 # Hand-off views of each level, with a manifest and a note of the runs that made them
 HANDOFF_OUT := $(BUILD)/handoff
 view_lef  = $(BUILD)/$(1)/abstract/$(1).lef
@@ -80,7 +125,7 @@ handoff_row = printf '   * - %s\n     - %s\n     - %s of %s, log %s\n' '$(1)' '$
 
 define handoff_rule
 $(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) \
-  $(call view_libs,$(1)) $(call spef_files,$(1)) $(call sdc_of,$(1))
+  $(call view_libs,$(1)) $(call spef_files,$(1)) $(call alone_marks,$(1))
 	@echo "handoff $(1)"
 	@rm -rf $$(dir $$@)
 	@mkdir -p $$(dir $$@)
@@ -89,7 +134,7 @@ $(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) 
 	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/abstract/$(1)_$(corner).lib $$(dir $$@)$(1)_$(corner).lib;)
 	@cp $(BUILD)/$(1)/final.v $$(dir $$@)$(1).v
 	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/final_$(corner).spef $$(dir $$@)$(1)_$(corner).spef;)
-	@cp $(call sdc_of,$(1)) $$(dir $$@)$(1).sdc
+	@cp $(call alone_sdcs,$(1)) $$(dir $$@)
 	@{ \
 	  echo "$(1) hand-off views"; \
 	  echo "$(1) hand-off views" | tr '[:print:]' '='; \
@@ -108,12 +153,18 @@ $(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) 
 	  $(foreach corner,$(CORNERS),$(call handoff_row,$(1)_$(corner).lib,Timing view at $(corner) from the extracted layout and an SDC without driving cells,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib,$(BUILD)/$(1)/abstract/$(1)_$(corner).log);) \
 	  $(call handoff_row,$(1).v,Netlist of the final layout$(comma) fill and tap cells included,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/final.log); \
 	  $(foreach corner,$(CORNERS),$(call handoff_row,$(1)_$(corner).spef,Parasitics of the final layout$(comma) extracted in the $(corner) session,$(BUILD)/$(1)/final_$(corner).spef,$(BUILD)/$(1)/final_$(corner)_spef.log);) \
-	  printf '   * - %s\n     - %s\n     - %s\n' $(1).sdc 'Constraints by mode, chosen by TIMING_MODE (func or shift)' \
-	    '$(call sdc_of,$(1)) of the repository'; \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call handoff_row,$(1)_$(mode)_$(corner).sdc,Stand-alone constraints of the $(mode) mode at $(corner) from $(call sdc_of,$(1)),$(call alone_dir,$(1))/$(1)_$(mode)_$(corner).sdc,$(call alone_dir,$(1))/$(1)_$(mode)_$(corner)_check.log);)) \
 	  echo; \
 	  echo "The extraction has one rule set for every corner$(comma) so the three SPEF files hold the same wires."; \
-	  echo "The SDC sources the sign-off clock procedures for its port budgets$(comma) which count from the mean clock"; \
-	  echo "arrival at the level's own registers."; \
+	  echo; \
+	  echo "Each SDC stands alone$(comma) in ps and fF. The project's constraints count every port budget from the"; \
+	  echo "mean clock arrival at the level's own registers$(comma) which differs by corner$(comma) so there is one file for"; \
+	  echo "each mode and corner. Port delays hold that arrival as a number$(comma) and each output delay also holds"; \
+	  echo "the credit for the clock path that the worst path to its port shares with the reference register."; \
+	  echo "Read alone with the netlist and the SPEF of its corner$(comma) each file gives the worst setup and hold"; \
+	  echo "slack of the level and of every port within $(SDC_TOLERANCE) ps of the project's constraints$(comma) as its check"; \
+	  echo "log shows. The files leave out the comments that give each exception's reason$(comma) list the ports"; \
+	  echo "that the project's constraints named by pattern$(comma) and carry no mode switch."; \
 	} > $$(dir $$@)README.rst
 	@cd $$(dir $$@) && for file in $$$$(ls | grep -v '^manifest'); do \
 	  printf '%-24s %12s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d ' ' -f 1); \
