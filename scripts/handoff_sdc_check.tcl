@@ -1,5 +1,4 @@
-# A stand-alone SDC read alone into a fresh timer, against the slack of the
-# project's constraints on the same layout and corner
+# A stand-alone SDC alone in a fresh timer, against the project's SDC on the same layout and corner
 
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)

@@ -1,7 +1,4 @@
-# Worst setup and hold slack of a timed level, in ps: over every path, over
-# the paths from the inputs and to the outputs, and at each port. Constants
-# at the inputs are listed too, since a case analysis on a scan control
-# changes no slack where the scan flops' arcs carry no conditions.
+# Worst setup and hold slack of a timed level and of each port, in ps
 
 proc worst_slack {side args} {
   set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
@@ -20,6 +17,8 @@ proc slack_figures {} {
     dict set figures input_$name [worst_slack $side -from $inputs]
     dict set figures output_$name [worst_slack $side -to $outputs]
   }
+  # A case analysis on a scan control changes no slack, since the scan
+  # flops' arcs carry no conditions, so the constants are compared too.
   foreach port [all_inputs -no_clocks] {
     dict set figures "constant [get_full_name $port]" [sta::pin_case_logic_value [sta::get_port_pin $port]]
     foreach side {max min} name {setup hold} {
