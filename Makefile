@@ -269,7 +269,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 -include flow/ci.mk
 -include tools/reset_x.mk
 include flow/signoff.mk
-include flow/pictures.mk
+include flow/records.mk
 
 # scan flush and floorplan targets of the final layouts
 include flow/checks.mk
