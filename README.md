@@ -9,9 +9,12 @@ SRAM macros.
 
 ![Routed top level](runs/layout.png)
 
-The picture shows the routed top level of commit `07190eb`, drawn by the flow's picture
-stage and scaled down: the four tiles across the north, the rebuild partition at the west end
-of the band, every pin on the south edge, and the M8 and M9 supply mesh over all of it.
+The picture shows the routed top level of commit `07190eb` with each partition's routed layout
+placed inside it, as `make pictures` draws it: the four tiles across the north and the rebuild
+partition at the west end of the band below them, the SRAMs and the register file in orange, the
+standard cells in grey-blue and every pin of the top on the south edge in red. Wires and the
+supply mesh are left out. `runs/layout_tile.png` and `runs/layout_rebuild.png` show the
+partitions alone.
 
 ## Status
 
@@ -80,8 +83,6 @@ Open, each listed with its figure in `signoff/pending`:
 
 Also open, not in `signoff/pending` because no check of the sign-off command covers them:
 
-- The hand-off SDC sources the sign-off command's SDC procedures for its port budgets; a
-  stand-alone SDC with the budgets written out is not produced yet.
 - Flat timing runs in the functional mode only, and the scan flush tests shifting, not
   capture.
 - The box-delete revision is not started.
@@ -101,21 +102,24 @@ top), runs the own checks (`scan-flush`, `targets`, `bump-sources-check`, `reset
 `flat-timing`), runs the sign-off command whole on `kdt_tile`, `kdt_rebuild` and `kdt_top` in
 that order (`SIGNOFF_LEVELS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`),
 and collects the hand-off views with `make handoff`: GDS, LEF, Liberty per corner, netlist,
-SPEF per corner and SDC of each level, with a manifest, in `build/handoff/`. It fails if any
-step fails. A whole run of all three levels takes about two hours on 8 cores.
+SPEF per corner and a stand-alone SDC for each mode and corner of each level, with a manifest,
+in `build/handoff/`. It fails if any step fails. A whole run of all three levels takes about
+two hours on 8 cores.
 
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
 `-place_global`, `-place`, `-clock_tree`, `-clock_repair`, `-global_route`, `-detail_route`,
 `-fill`, `-final`, `-gds`, and `abstracts`, `spef`, `check-floorplan`, `checks-bad` (the own
-checks on damaged copies of the layouts), `reset-x` (on the RTL), with `THREADS=N`. Stages
-rerun when the content of their inputs changes. Results go to `build/`, which should be a link
-to a scratch folder.
+checks on damaged copies of the layouts), `handoff-sdc` and `handoff-sdc-bad` (the stand-alone
+SDCs and their check on damaged copies), `pictures`, `paths` (the worst setup path of each
+level), `reset-x` (on the RTL), with `THREADS=N`. Stages rerun when the content of their inputs
+changes. Results go to `build/`, which should be a link to a scratch folder.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, which is the
 project's sign-off. The constraints source the sign-off command's SDC procedures for port
-budgets that follow the clock tree. The tools behind synthesis, layout, simulation and
-equivalence, with their versions, are listed in `tools/README.rst`.
+budgets that follow the clock tree, and the hand-off writes those budgets out as numbers. The
+tools behind synthesis, layout, simulation and equivalence, with their versions, are listed in
+`tools/README.rst`.
 
 ## Documents
 
