@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
-placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst.
+placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst. The handoff rows are the
+stand-alone SDCs of both modes at every corner, read alone against the project's SDC; their
+figures are the functional mode's, setup at SS and hold at FF.
 
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 record      commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
@@ -29,6 +31,12 @@ closure     07190eb  all levels   flat timing           +24.6     0    +10.3    
 signoff     38f124b  kdt_tile     whole sign-off, PASS  +36.9     0    +12.7     0         0    39,048 cells, 50.2%
 signoff     38f124b  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
 signoff     07190eb  kdt_top      whole sign-off, OPEN  +73.8     0    +12.5     0         0    29,943 cells, IR 1.44%
+paths       07190eb  kdt_tile     worst setup path, SS  +24.6     0    -         -         -    30-cell adder chain
+paths       07190eb  kdt_rebuild  worst setup path, SS  +94.6     0    -         -         -    rst_core_n to clock gate
+paths       07190eb  kdt_top      worst setup path, SS  +70.1     0    -         -         -    25-cell adder chain
+handoff     07190eb  kdt_tile     stand-alone SDC       +24.6     0    +13.0     -         -    6 files, gap 0.001 ps at most
+handoff     07190eb  kdt_rebuild  stand-alone SDC       +94.6     0    +10.3     -         -    6 files, gap 0.001 ps at most
+handoff     07190eb  kdt_top      stand-alone SDC       +70.1     0    +12.6     -         -    6 files, gap 0.001 ps at most
 ==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
