@@ -53,3 +53,19 @@ bump-sources: $(BUILD)/kdt_top/2_floorplan.def
 
 bump-sources-check: $(BUILD)/kdt_top/2_floorplan.def
 	@python3 scripts/bump_sources.py --def $< --config signoff/kdt_top.toml --check
+
+# Timing exceptions of every level in each mode of its sign-off configuration, with the endpoints
+# each covers. EXCEPTIONS_SDC=LEVEL=FILE times one level with another SDC, for the bad-input runs.
+EXCEPTIONS_DIR    ?= $(BUILD)/exceptions
+EXCEPTIONS_RECORD ?= runs/exceptions.rst
+EXCEPTIONS_SDC    ?=
+LAYOUT_COMMIT     ?= $(shell git log -1 --format=%h -- rtl constraints flow tools Makefile \
+  ':!flow/checks.mk' ':!flow/signoff.mk' ':!flow/ci.mk')
+exception_libs = $(call cell_libs,SS) $(MACRO_LIBS) $(call abstract_libs,$(1),SS)
+
+.PHONY: exceptions
+exceptions:
+	@python3 scripts/exceptions.py --out $(EXCEPTIONS_DIR) --run "$(PNR)" --layouts $(LAYOUT_COMMIT) \
+	  $(if $(EXCEPTIONS_RECORD),--record $(EXCEPTIONS_RECORD)) $(addprefix --sdc ,$(EXCEPTIONS_SDC)) \
+	  $(foreach level,$(LEVELS),--level $(level) --netlist $(BUILD)/$(level)/final.v \
+	    --libs "$(call exception_libs,$(level))")
