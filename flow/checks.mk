@@ -69,3 +69,43 @@ exceptions:
 	  $(if $(EXCEPTIONS_RECORD),--record $(EXCEPTIONS_RECORD)) $(addprefix --sdc ,$(EXCEPTIONS_SDC)) \
 	  $(foreach level,$(LEVELS),--level $(level) --netlist $(BUILD)/$(level)/final.v \
 	    --libs "$(call exception_libs,$(level))")
+
+# Flat timing: every level's routed netlist and parasitics under the top's constraints, in each
+# mode at each corner, and each partition alone under its own, to compare. The partitions' SDCs
+# are not read flat, since their ports are inner nets there.
+FLAT_OUT   := $(BUILD)/flat
+FLAT_MODES := func shift
+flat_tag    = $(if $(5),flat $(1) $(2),alone $(4) $(1) $(2))
+
+# FLAT_SDC_<level> times a level with another SDC for the bad-input runs. SDC_<level> must not
+# be used for that, since the layout stages follow it and would run again.
+flat_sdc    = $(or $(FLAT_SDC_$(1)),$(call sdc_of,$(1)))
+
+# Mode, corner, run name, top level and partitions. The report of a failed run stays, so the
+# target is a mark of its own.
+define flat_rule
+$(FLAT_OUT)/$(3)/$(1)/$(2)/passed: scripts/flat_timing.tcl $(call flat_sdc,$(4)) \
+  $(foreach level,$(4) $(5),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_$(2).spef)
+	@echo "flat timing $(3) $(1) $(2)"
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@ $$(dir $$@)timing.rpt
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BUILD=$(BUILD) FLAT_OUT=$$(dir $$@) PLATFORM=$(PLATFORM) \
+	FLAT_TOP=$(4) FLAT_PARTITIONS="$(5)" FLAT_SDC=$(call flat_sdc,$(4)) \
+	FLAT_LIBS="$$(call cell_libs,$(2)) $$(MACRO_LIBS)" \
+	  $$(PNR) -log $$(dir $$@)timing.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -h '^$(call flat_tag,$(1),$(2),$(3),$(4),$(5)) .*\(FAIL\|WNS\)' $$(dir $$@)timing.log; exit 1; }
+	@grep -q '^$(call flat_tag,$(1),$(2),$(3),$(4),$(5)) PASS' $$(dir $$@)timing.rpt \
+	  || { echo "flat timing $(3) $(1) $(2): no verdict in $$(dir $$@)timing.rpt"; exit 1; }
+	@grep -h '^$(call flat_tag,$(1),$(2),$(3),$(4),$(5)) all' $$(dir $$@)timing.rpt
+	@touch $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call flat_rule,$(mode),$(corner),engine,kdt_top,$(PARTITIONS)))\
+  $(foreach part,$(PARTITIONS),$(eval $(call flat_rule,$(mode),$(corner),$(part),$(part),)))))
+
+flat_marks = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),\
+  $(foreach run,engine $(PARTITIONS),$(FLAT_OUT)/$(run)/$(mode)/$(corner)/passed)))
+
+.PHONY: flat-timing
+flat-timing: $(flat_marks)
+	@FLAT_COMPARE="$(foreach mark,$(flat_marks),$(dir $(mark))timing.rpt)" tclsh scripts/flat_timing.tcl

@@ -1,4 +1,4 @@
-# Parasitics, flat timing across the levels and the hand-off views
+# Parasitics and the hand-off views
 
 # parasitics of each routed level, one corner a session
 spef_files = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
@@ -21,33 +21,6 @@ $(foreach corner,$(CORNERS),$(eval $(call spef_rule,$(corner))))
 .PHONY: spef $(addprefix spef-,$(LEVELS))
 spef: $(addprefix spef-,$(LEVELS))
 $(addprefix spef-,$(LEVELS)): spef-%: $$(call spef_files,$$*)
-
-# Flat timing: every level's netlist and parasitics under the top's functional constraints, one
-# corner a session. The partitions' SDCs are not read, since their ports are inner nets here.
-FLAT_OUT := $(BUILD)/flat
-flat_inputs = constraints/kdt_top.sdc scripts/flat_timing.tcl \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_$(1).spef)
-
-# The report of a failed corner stays, so the target is a mark of its own.
-define flat_rule
-$(FLAT_OUT)/$(1)/passed: $(call flat_inputs,$(1))
-	@echo "flat timing $(1)"
-	@mkdir -p $$(dir $$@)
-	@rm -f $$@ $$(dir $$@)flat_timing.rpt
-	@TIMING_MODE=func FLAT_CORNER=$(1) FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT_OUT)/$(1) PLATFORM=$(PLATFORM) \
-	FLAT_TOP=kdt_top FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=constraints/kdt_top.sdc \
-	FLAT_LIBS="$$(call cell_libs,$(1)) $$(MACRO_LIBS)" \
-	  $$(PNR) -log $(FLAT_OUT)/$(1)/flat_timing.log scripts/flat_timing.tcl > /dev/null \
-	  || { grep -h '^flat .*\(FAIL\|WNS\)' $(FLAT_OUT)/$(1)/flat_timing.log; exit 1; }
-	@grep -q '^flat $(1) PASS' $$(dir $$@)flat_timing.rpt \
-	  || { echo "flat timing $(1): no verdict in $$(dir $$@)flat_timing.rpt"; exit 1; }
-	@grep -h '^flat $(1) \(clk_\|all\|boundary\)' $$(dir $$@)flat_timing.rpt
-	@touch $$@
-endef
-$(foreach corner,$(CORNERS),$(eval $(call flat_rule,$(corner))))
-
-.PHONY: flat-timing
-flat-timing: $(foreach corner,$(CORNERS),$(FLAT_OUT)/$(corner)/passed)
 
 # The top's own views, written as the partitions' are, with its partitions' views at the same corner
 define top_abstract_rule

@@ -1,14 +1,80 @@
-# Flat timing of the whole engine at one corner, from every level's routed netlist and parasitics
+# Flat timing of the whole engine in one mode at one corner, from every level's routed netlist and
+# parasitics, or of one partition alone when no partitions are given
 
+# Partitions alone against flat, from the runs' reports
+if {[info exists ::env(FLAT_COMPARE)]} {
+  set alone {}
+  set flat {}
+  foreach report $::env(FLAT_COMPARE) {
+    if {![file isfile $report]} {
+      puts "flat compare FAIL missing $report"
+      exit 1
+    }
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^alone \S+ (\S+) (\S+) (inside|crossing) (\S+) \S+ setup (\S+) ps .*, hold (\S+) ps} $line \
+        -> mode corner kind level setup hold]} {
+        dict set alone [list $mode $corner $level $kind] [list $setup $hold]
+      } elseif {[regexp {^flat (\S+) (\S+) (inside|crossing) (\S+) (\S+) setup (\S+) ps .*, hold (\S+) ps} $line \
+        -> mode corner kind level copy setup hold]} {
+        set key [list $mode $corner $level $kind]
+        if {[dict exists $flat $key]} {
+          lassign [dict get $flat $key] worst_setup setup_copy worst_hold hold_copy
+          if {$setup < $worst_setup} {
+            set worst_setup $setup
+            set setup_copy $copy
+          }
+          if {$hold < $worst_hold} {
+            set worst_hold $hold
+            set hold_copy $copy
+          }
+          dict set flat $key [list $worst_setup $setup_copy $worst_hold $hold_copy]
+        } else {
+          dict set flat $key [list $setup $copy $hold $copy]
+        }
+      }
+    }
+    close $stream
+  }
+  if {[dict size $alone] == 0} {
+    puts "flat compare FAIL no partition's own figures in the reports"
+    exit 1
+  }
+  set missing 0
+  foreach key [lsort [dict keys $alone]] {
+    lassign $key mode corner level kind
+    if {![dict exists $flat $key]} {
+      puts "flat compare FAIL no flat figure for $kind paths of $level in $mode at $corner"
+      incr missing
+      continue
+    }
+    lassign [dict get $alone $key] setup hold
+    lassign [dict get $flat $key] flat_setup setup_copy flat_hold hold_copy
+    puts [format "flat compare %s %s %s %s: setup %s alone, %s flat (%+.2f, %s), hold %s alone, %s flat (%+.2f, %s) ps" \
+      $mode $corner $level $kind $setup $flat_setup [expr {$flat_setup - $setup}] $setup_copy \
+      $hold $flat_hold [expr {$flat_hold - $hold}] $hold_copy]
+  }
+  exit [expr {$missing > 0}]
+}
+
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set build $::env(FLAT_BUILD)
 set top $::env(FLAT_TOP)
 set partitions $::env(FLAT_PARTITIONS)
 set out $::env(FLAT_OUT)
 file mkdir $out
+if {[llength $partitions] > 0} {
+  set tag "flat $mode $corner"
+} else {
+  set tag "alone $top $mode $corner"
+}
 
 # inputs
 set failures {}
+if {$mode ni {func shift}} {
+  lappend failures "mode $mode is not one of func and shift"
+}
 if {$corner ni {SS TT FF}} {
   lappend failures "corner $corner is not one of SS, TT and FF"
 }
@@ -27,7 +93,7 @@ foreach file $inputs {
 }
 if {[llength $failures] > 0} {
   foreach failure $failures {
-    puts "flat $corner FAIL $failure"
+    puts "$tag FAIL $failure"
   }
   exit 1
 }
@@ -47,7 +113,7 @@ set copies {}
 foreach level $partitions {
   set cells [get_cells -quiet -filter "ref_name == $level" *]
   if {[llength $cells] == 0} {
-    puts "flat $corner FAIL no copy of $level in $top"
+    puts "$tag FAIL no copy of $level in $top"
     exit 1
   }
   foreach cell $cells {
@@ -112,6 +178,7 @@ proc own_registers_only {command code result operation} {
   }
 }
 set ::clock_tree_built 1
+set ::env(TIMING_MODE) $mode
 trace add execution source leave own_registers_only
 read_sdc $::env(FLAT_SDC)
 trace remove execution source leave own_registers_only
@@ -131,10 +198,10 @@ foreach clock [all_clocks] {
   lappend references [format "%s at %s (%.1f ps)" [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
-set summary [open $out/flat_timing.rpt w]
+set summary [open $out/timing.rpt w]
 proc note {line} {
-  puts $::summary "flat $::corner $line"
-  puts "flat $::corner $line"
+  puts $::summary "$::tag $line"
+  puts "$::tag $line"
 }
 note "netlists [join [lmap level [concat [list $top] $partitions] {file normalize $build/$level/final.v}] {, }]"
 note "copies [join [lmap {copy level} $copies {string cat $copy " " $level}] {, }]"
@@ -197,30 +264,68 @@ dict for {group pins} $endpoints {
   note [format "endpoints %s: setup %s ps at %s, hold %s ps at %s" $group {*}$figures]
 }
 
-# paths across each partition's boundary
-close [open $out/flat_paths.rpt w]
-dict for {copy level} $copies {
-  set boundary [get_pins $copy/*]
-  set figures {}
-  foreach side {max min} {
-    set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 \
-      -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      lappend failures "no $side path crosses $copy"
-      lappend figures none - -
-      continue
+# Paths inside each partition and across its edge. Alone, the edge is the partition's ports with
+# their budgets. Flat, it is the copy's pins in the top.
+proc worst {side filters} {
+  set found {}
+  foreach filter $filters {
+    foreach end [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack] {
+      set slack [get_property $end slack]
+      if {$found eq "" || $slack < [lindex $found 0]} {
+        set found [list $slack [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]] $filter]
+      }
     }
-    set end [lindex $ends 0]
-    lappend figures [format %.1f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]]
-    report_checks -path_delay $side -through $boundary -group_path_count 3 -endpoint_path_count 1 \
-      -fields {slew cap fanout} -digits 1 >> $out/flat_paths.rpt
   }
-  note [format "boundary %s setup %s ps from %s to %s, hold %s ps from %s to %s" $copy {*}$figures]
+  return $found
+}
+
+if {[dict size $copies] > 0} {
+  set parts $copies
+} else {
+  set parts [dict create $top $top]
+}
+set registers {}
+foreach cell [all_registers -cells] {
+  set part [lindex [split [get_full_name $cell] /] 0]
+  if {[dict size $copies] == 0} {
+    set part $top
+  }
+  dict lappend registers $part $cell
+}
+close [open $out/paths.rpt w]
+dict for {part level} $parts {
+  if {![dict exists $registers $part]} {
+    lappend failures "no register in $part"
+    continue
+  }
+  set cells [dict get $registers $part]
+  set kinds [dict create inside [list [list -from $cells -to $cells]]]
+  if {[dict size $copies] > 0} {
+    dict set kinds crossing [list [list -through [get_pins $part/*]]]
+  } else {
+    dict set kinds crossing [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+  }
+  dict for {kind filters} $kinds {
+    set figures {}
+    foreach side {max min} {
+      set found [worst $side $filters]
+      if {$found eq ""} {
+        lappend failures "no $side path $kind $part"
+        lappend figures none - -
+        continue
+      }
+      lappend figures [format %.2f [lindex $found 0]] [lindex $found 1] [lindex $found 2]
+      report_checks -path_delay $side {*}[lindex $found 3] -group_path_count 1 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 >> $out/paths.rpt
+    }
+    note [format "%s %s %s setup %s ps from %s to %s, hold %s ps from %s to %s" $kind $level $part {*}$figures]
+  }
 }
 
 # clock latency by level
-set clocks_report $out/flat_clocks.rpt
+set clocks_report $out/clocks.rpt
 report_clock_latency -digits 1 > $clocks_report
 report_clock_skew -digits 1 >> $clocks_report
 report_clock_skew -hold -digits 1 >> $clocks_report
