@@ -5,31 +5,33 @@ One row per run that decided something. Slack is at SS with 5% derates; hold bef
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst.
 
-==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
-record      commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
-==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
-slots       23ef36f  kdt_tile     synthesis, 4/5/6      met       0    -         -         -    27,297 / 27,041 / 31,415 cells
-placement   27696d8  kdt_tile     detailed placement    +46.2     0    -11.7     -         -    26,410 cells, 50.5%
-placement   27696d8  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
-placement   27696d8  kdt_top      global placement      -         -    -         -         -    stopped: 7,587 unconstrained
-throughput  9b9862c  kdt_tile     detailed placement    +26.9     0    -         -         -    32,135 cells
-throughput  9b9862c  kdt_top      detailed placement    +48.8     0    -         -         -    28,269 cells
-placement   f530cb5  kdt_tile     detailed placement    +61.2     0    -11.8     -         -    32,086 cells, 50.0%
-placement   f530cb5  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
-placement   f530cb5  kdt_top      detailed placement    +56.8     0    +25.0     -         -    27,298 cells, 9.4%
-routed      b9254e2  kdt_tile     GDS, sign-off         +35.6     0    +12.9     0         8    38,851 cells, 51.6%
-routed      b9254e2  kdt_rebuild  GDS, sign-off         +68.8     0    +15.0     0         0    12,874 cells, 54.8%
-routed      b9254e2  kdt_top      GDS, flow timer       +12.7     0    +12.7     0         0    34,617 cells
-closure     d271e37  kdt_tile     GDS, sign-off groups  +49.4     0    +9.9      0         0    38,188 cells, 51.4%
-closure     d271e37  kdt_rebuild  GDS, sign-off groups  +71.3     0    +10.3     0         0    12,364 cells, 54.5%
-closure     38f124b  kdt_tile     GDS, flow timer       +24.6     0    +13.0     0         0    39,048 cells, 50.2%
-closure     38f124b  kdt_rebuild  GDS, flow timer       +93.5     0    +10.3     0         0    12,138 cells, 52.8%
-closure     07190eb  kdt_top      GDS, flow timer       +70.1     0    +12.6     0         0    29,943 cells
-closure     07190eb  all levels   flat timing           +24.6     0    +10.3     -         -    every level flat
-signoff     38f124b  kdt_tile     whole sign-off, PASS  +36.9     0    +12.7     0         0    39,048 cells, 50.2%
-signoff     38f124b  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
-signoff     07190eb  kdt_top      whole sign-off, OPEN  +73.8     0    +12.5     0         0    29,943 cells, IR 1.44%
-==========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+record       commit   level        stage reached         WNS (ps)  TNS  hold(ps)  overflow  DRC  area
+===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
+slots        23ef36f  kdt_tile     synthesis, 4/5/6      met       0    -         -         -    27,297 / 27,041 / 31,415 cells
+placement    27696d8  kdt_tile     detailed placement    +46.2     0    -11.7     -         -    26,410 cells, 50.5%
+placement    27696d8  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
+placement    27696d8  kdt_top      global placement      -         -    -         -         -    stopped: 7,587 unconstrained
+throughput   9b9862c  kdt_tile     detailed placement    +26.9     0    -         -         -    32,135 cells
+throughput   9b9862c  kdt_top      detailed placement    +48.8     0    -         -         -    28,269 cells
+placement    f530cb5  kdt_tile     detailed placement    +61.2     0    -11.8     -         -    32,086 cells, 50.0%
+placement    f530cb5  kdt_rebuild  detailed placement    +100.8    0    +14.3     -         -    11,589 cells, 54.0%
+placement    f530cb5  kdt_top      detailed placement    +56.8     0    +25.0     -         -    27,298 cells, 9.4%
+routed       b9254e2  kdt_tile     GDS, sign-off         +35.6     0    +12.9     0         8    38,851 cells, 51.6%
+routed       b9254e2  kdt_rebuild  GDS, sign-off         +68.8     0    +15.0     0         0    12,874 cells, 54.8%
+routed       b9254e2  kdt_top      GDS, flow timer       +12.7     0    +12.7     0         0    34,617 cells
+closure      d271e37  kdt_tile     GDS, sign-off groups  +49.4     0    +9.9      0         0    38,188 cells, 51.4%
+closure      d271e37  kdt_rebuild  GDS, sign-off groups  +71.3     0    +10.3     0         0    12,364 cells, 54.5%
+closure      38f124b  kdt_tile     GDS, flow timer       +24.6     0    +13.0     0         0    39,048 cells, 50.2%
+closure      38f124b  kdt_rebuild  GDS, flow timer       +93.5     0    +10.3     0         0    12,138 cells, 52.8%
+closure      07190eb  kdt_top      GDS, flow timer       +70.1     0    +12.6     0         0    29,943 cells
+closure      07190eb  all levels   flat timing           +24.6     0    +10.3     -         -    every level flat
+signoff      38f124b  kdt_tile     whole sign-off, PASS  +36.9     0    +12.7     0         0    39,048 cells, 50.2%
+signoff      38f124b  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
+signoff      07190eb  kdt_top      whole sign-off, OPEN  +73.8     0    +12.5     0         0    29,943 cells, IR 1.44%
+exceptions   07190eb  all levels   exceptions by mode    -         -    -         -         -    1,677 endpoints at the top
+flat_timing  07190eb  all levels   flat, func and shift  +24.6     0    +10.3     -         -    partitions alone and flat
+===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
 3,049 at ``9b9862c`` (runs/throughput.rst) and 3,023 at ``cf0b722`` and later, with the top's
