@@ -96,7 +96,7 @@ proc census {} {
   return $timed
 }
 
-# The path filter of an exception, its side and its value
+# The path filter of an exception and the side that it cuts
 proc exc::filter {arguments} {
   set filter {}
   set side min_max
@@ -329,7 +329,7 @@ foreach call $exc::calls {
   }
 }
 
-# Loops that the timer cut on its own are exceptions that nobody wrote.
+# Loops that the timer cut on its own are exceptions that no SDC names.
 with_output_to_variable disabled {report_disabled_edges}
 foreach line [split $disabled "\n"] {
   if {[string match -nocase *loop* $line]} {
