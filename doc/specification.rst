@@ -195,9 +195,12 @@ A delete also makes two walks. The first looks for a live point equal to the pay
 insert path. If there is none, the delete is a miss and nothing is written. Otherwise what the
 second walk does depends on the found node.
 
-- A found node with at most one child is spliced out. Its parent's link to it (or the root
-  register) is set to its only child, or to no child, and the size of every node above it
-  drops by one. The node goes onto the retired list (see Free nodes and capacity).
+- A found node with at most one child is spliced out, together with every ancestor just above
+  it that is a flagged router whose other child is empty. The link above the highest of them
+  (or the root register) is set to the found node's only child, or to no child. For k nodes
+  spliced, the size of every node above drops by k and its deleted count by k - 1, since the
+  found node was live. The spliced nodes go onto the retired list (see Free nodes and
+  capacity), and the kept path of the delete ends above them.
 - A found node with two children keeps its place as a router. The second walk increments the
   deleted count of every node on the path down to it, tests the thresholds, and sets its
   point-deleted flag.
@@ -242,20 +245,24 @@ none is reused while a search can still read it.
 Flagged routers are removed only by a job, which copies the live points of a subtree and
 frees the old copy. Besides the balance and deleted-share requests (next section), a tile
 makes a reclaim request when an insert finds fewer than ``RECLAIM_NODES`` (64) free nodes
-while the tree holds flagged routers. The insert then waits in the tile until that job has
-ended. A reclaim job takes the subtree found by walking down from the root towards the child
-that holds more flagged routers, until it reaches a node whose live points fit the free nodes
-and whose subtree holds a flagged router. If the walk finds none, the job is dropped, and the
-tile makes no further reclaim request until a delete flags a router or nodes are freed. An
-insert is then refused for want of a node only when no node is free and no retired node is
-waiting. An insert that finds no free node while retired nodes wait is held until their
-release.
+while the tree holds flagged routers. The insert then stays pending in the tile until that job
+has ended, while the update context serves, in turn, a release of retired nodes that is ready,
+a granted job, and then the pending update. A reclaim job walks the tree depth-first from the
+root, skips every subtree whose deleted count is zero, and takes the first node whose subtree
+holds a flagged router and whose live points fit the free nodes and ``JOB_LIMIT``. It then walks
+from the root along the insert path of that node's point to record the path for the swap, since
+by the total order the node lies on that path. If the walk finds no such node, the job is
+dropped and the insert goes on.
+
+The tree never holds all 1,024 nodes, since a 10-bit size could not count them. An insert never
+takes the last free node. With one free node left, no retired node waiting and the reclaim
+tried, it is refused with ``refused_full``.
 
 With splicing at delete, a flagged router always has two children. A tile of 1,024 nodes and
-at most 18 levels holds at most 18 x 1,024 / s nodes whose subtrees hold s nodes or more, so
-with more than 256 flagged routers at least one of them heads a subtree of at most 72 nodes.
-The reclaim walk follows the flagged routers downward and normally finds such a subtree
-while 64 or fewer free nodes remain, although its greedy choice does not guarantee it.
+at most 18 levels holds at most 18 x 1,024 / s nodes whose subtrees hold s nodes or more. With
+fewer than 64 free nodes below 768 live points, more than 192 nodes are flagged or retired, and
+the depth-first walk then finds a subtree with a flagged router whose live points fit, so an
+insert is not refused below 768 live points.
 
 Rebuild requests
 ~~~~~~~~~~~~~~~~
@@ -270,19 +277,24 @@ it, or for a reclaim request no path. The subtree is chosen when the job is gran
 it is asked for. For a balance or deleted-share request, the tile walks the kept path again
 and takes the highest node that is unbalanced or deleted-heavy and whose live points (size
 less deleted count) number at most ``JOB_LIMIT`` (512, the rebuild's slots) and at most the
-free nodes at that moment. A reclaim request takes the subtree of the reclaim walk above. If no
-node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits the
+free nodes at that moment. A reclaim request takes the subtree of the reclaim walk above.
+An insert whose new leaf lands at level ``DEEP_LEVEL`` (15) or deeper raises a request even when
+no node on its path qualifies, and a job from such a path takes the highest node of the path
+whose live points fit, whether it qualifies or not, unless a qualifying node that fits lies
+higher. If no node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits the
 free nodes and the rebuild's slots, and a stale or nested request can never rebuild a subtree
-that is gone. A splice that unlinks a node of the kept path marks the request stale, and a
-stale request is dropped when it is granted.
+that is gone. A splice that unlinks a node of the kept path makes the path invalid at once, and a job
+that starts with no valid path and no reclaim request is dropped. Staleness is judged when the
+job starts, after any update that was running at the grant.
 
 The tile starts a granted job only between updates, or while an insert waits for its reclaim
 job. From the grant until the job's release the update context belongs to the job, and an
 update sent to the tile meanwhile waits in the tile until the release. The top sends the tile nothing more until that update's ``upd_done``.
 
-Imbalance in a subtree of more than ``JOB_LIMIT`` live points stays. With at most 768 live
-points in a tile, that is only the root and the nodes just below it, and as a window moves on,
-their trailing sides empty and they are spliced out (see Rebuild job, swap).
+Imbalance in a subtree whose live points exceed ``JOB_LIMIT`` or the free nodes stays. A map
+that moves on keeps the trailing sides of such nodes emptying, and they are spliced out. The
+deep-insert rule keeps the insert path at about ``DEEP_LEVEL`` levels where a node too large to
+rebuild leans.
 
 Rebuild job
 -----------
@@ -311,11 +323,11 @@ link's beats are defined in Shortwing-KDT interface, Partition ports. A job runs
 4. Swap. One write of the parent's child link (or of the root register) makes the new copy
    visible. The same walk up the kept path subtracts the number of deleted nodes that the job
    removed from the size and the deleted count of every ancestor, so the counts above the new
-   copy are exact. A job over a subtree with no live point leaves an empty link. If the parent
-   is then a flagged router with one child, the swap splices the parent out as well: the
-   grandparent's link (or the root register) takes the parent's other child, the counts above
-   drop by one more, and the parent goes onto the retired list. This is how a window that
-   moves on empties the nodes above its trailing side.
+   copy are exact. A job over a subtree with no live point leaves an empty link. Going up the
+   kept path, the swap then splices out each flagged router whose other child is empty, and
+   the first node above them takes the link to what remains. Sizes and deleted counts above
+   drop by the job's removed nodes and the spliced routers, and the routers go onto the retired
+   list. This is how a window that moves on empties the nodes above its trailing side.
 5. Release. The tile marks the search contexts that are running at the swap, waits until each
    of them has finished, then walks the old subtree in its update context and returns its
    nodes to the free list. Only then does it raise ``rb_done``. The tile's updates resume, and
@@ -666,11 +678,9 @@ point reach the limit. Subtrees of more than ``JOB_LIMIT`` live points are not r
 tile holds at most 768 live points, so the imbalance that stays is at most a few levels near
 the root.
 
-The reclaim walk is greedy. A tile whose flagged routers all head subtrees larger than its free
-nodes, while the walk's path misses the smaller ones, can refuse an insert below 768 live
-points. Splicing at delete keeps flagged routers to nodes with two children, and the
-counting bound under Free nodes and capacity says that a small enough subtree with a flagged
-router exists whenever they hold more than 256 nodes.
+An insert is refused below 768 live points only if the reclaim walk finds no subtree that fits,
+which the counting bound under Free nodes and capacity rules out for a tree of at most 18
+levels.
 
 Floorplan
 ---------
