@@ -235,8 +235,9 @@ live points.
 A spliced node, and a router that a job's swap unlinks (see Rebuild job), may still be read by
 a search that was already running, so it is not freed at once. It goes onto the collecting
 list, threaded through its size field, which no search reads. When no list is waiting, the
-tile moves the collecting list to the waiting list and records which search contexts are
-running at that moment, at least one cycle after the last write that unlinked those nodes.
+tile moves the collecting list to the waiting list and records which search contexts (every
+slot and the follow-up context) are running at that moment, one cycle after the last write
+that unlinked those nodes has been stored in its bank.
 Each context clears its mark when its search finishes. When no mark is left and the update
 context is idle, the tile walks the waiting list and puts its nodes onto the free list, one
 read and one write each. A search that started after the unlink cannot reach those nodes, so
@@ -453,12 +454,14 @@ Clear map and cell size
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Both packets change what every search depends on, so neither acts while a search is in a tile.
-When the decoder reaches one, the top stops dispatch and rebuild grants and holds ``q_ready``
-low, waits until every dispatched query has left through the result port, any running
+When the decoder reaches one, the top stops dispatch and holds ``q_ready`` low, stops rebuild
+grants once every tile has finished its updates (an insert may be waiting in its tile for a
+reclaim job), waits until every dispatched query has left through the result port, any running
 rebuild job has been released and every tile has finished its updates, and then acts. Without
 this, a clear during a search could return points of the old map twice or overrun a stack
 through half-freed nodes, and a cell-size change could send a follow-up to the wrong tile. A
-clear goes to all four tiles, and each drops its rebuild request. A cell-size packet that
+clear goes to all four tiles, and each drops its rebuild request and empties its free list, its
+retired lists and their marks. A cell-size packet that
 arrives while the map is not empty is counted as ignored at once and holds nothing
 (Shortwing-KDT interface, Updates).
 
