@@ -109,9 +109,10 @@ status in this revision.
        though the tile has room.
      - High
      - Splice out a deleted node with an empty child by linking its parent to the other child,
-       and release it after the searches busy at that moment have finished.
-     - Open
-     - none yet
+       and release it after the searches busy at that moment have finished. Jobs take up to 512
+       live points (see the node management review below).
+     - Fixed in the RTL of the capacity change
+     - ``drift`` (five turnovers of a moving window)
    * - 12
      - In the box-delete revision an insert below a subtree-deleted node is hidden by the
        flag and lost.
@@ -136,8 +137,8 @@ status in this revision.
      - Refuse only at ``LIVE_LIMIT`` live points or with no free node, and cap each job at the
        free nodes. Deleted nodes that no job reaches still hold nodes, so with more than 256 of
        them an insert can still be refused below the live limit.
-     - Partly fixed, still open
-     - ``capacity``
+     - Fixed in the RTL of the capacity change: reclaim jobs before an insert is refused
+     - ``capacity`` (deleted inner nodes at every depth, then 768 live points per tile)
    * - 15
      - Ancestor sizes and deleted counts stayed wrong after a rebuild removed deleted nodes,
        and after a refused insert had already counted its point.
@@ -146,6 +147,95 @@ status in this revision.
        an insert finds its place in a first walk that writes nothing.
      - Fixed
      - ``rebuild``, ``capacity`` (counts are not visible at the ports)
+
+The tile's node management was changed for capacity (splices, retired lists, jobs of up to 512
+live points, reclaim jobs) and reviewed again against the requirements and the changed
+specification alone, by working concrete cases through it, some on a small behavioral model of
+the tree rules. The specification carries each fix. Cases that held include concurrent searches
+on a spliced node with the marks taken after the store, counts after a delete splice and after a
+job, dropped jobs, a tile with about 295 flagged routers filled to 768 live points, and square
+and corridor windows at 600 live points over five turnovers.
+
+.. list-table:: Findings of the node management review
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A delete splice leaves a flagged router with one child or none, and nothing removes it once
+       it heads more live points than a job can take. In a narrow window moving one way at 600 live
+       points per tile, levels 1 to 3 became such routers and inserts were refused by depth from
+       the tile's insert 2,040 on.
+     - High
+     - A splice takes with it every flagged router just above whose other child is empty, and the
+       swap's splice after an empty job result cascades up the same way.
+     - ``drift``
+   * - N2
+     - An insert waiting for its reclaim job meets a clear map: the top stops grants and waits for
+       every tile's updates, so the reclaim is never granted and the engine stops.
+     - High
+     - Grants stop only once every tile has finished its updates; the clear still waits for the
+       running job's release.
+     - ``config``, ``capacity``
+   * - N3
+     - Staleness tested at the grant misses a splice by the update that is running at the grant;
+       the job then reads a retired node's size field as a count and may link the new copy under an
+       unlinked node.
+     - High
+     - A splice of a kept-path node invalidates the path at once, and staleness is judged when the
+       job starts.
+     - ``capacity``, ``drift``
+   * - N4
+     - An insert held for a retired node's release occupies the update context that the release
+       needs, so the tile hangs.
+     - Medium
+     - A waiting insert stays pending; the idle update context serves a ready release, then a
+       granted job, then the pending update.
+     - ``capacity``
+   * - N5
+     - The marks of running searches taken at the swap can come before the unlinking write is
+       stored, while that write waits behind reads of its bank; a search that starts in between
+       walks freed nodes.
+     - Medium
+     - Marks are taken one cycle after the write is stored in its bank, for every slot and the
+       follow-up context.
+     - ``stress``, ``rebuild``
+   * - N6
+     - A clear map while a node is retired lets the later release free a node that the high-water
+       mark hands out again, so two tree positions share it.
+     - Medium
+     - A clear empties both retired lists and their marks with the free list.
+     - ``config``
+   * - N7
+     - The greedy reclaim walk can miss every subtree that fits (661 live points, 300 flagged
+       routers, 63 free nodes); then all 1,024 nodes fill and the root's 10-bit size reads 0.
+     - Medium
+     - The reclaim walk is depth-first and takes the first subtree with a flagged router that fits;
+       the tree never takes the last free node.
+     - ``capacity``
+   * - N8
+     - With splices alone, a window at 700 live points still reaches depth 17 to 18, since
+       unbalanced nodes larger than the free nodes stay.
+     - Medium
+     - An insert that lands at level 15 or deeper raises a request, and its job takes the highest
+       node of the path that fits.
+     - ``drift``
+   * - N9
+     - The kept path of a splicing delete includes the spliced node, so every request it raises is
+       stale.
+     - Low
+     - The kept path ends above the spliced nodes.
+     - ``drift``
+   * - N10
+     - The swap splice did not say that deleted counts drop too, so live counts above would read
+       low.
+     - Low
+     - Sizes and deleted counts above drop by the removed nodes and the spliced routers.
+     - ``rebuild``
 
 Two changes to the tile's design came after the review. Neither changes a port, word or
 outcome of the top. The tile's offer and accept fields now name buffer entries (Shortwing-KDT
