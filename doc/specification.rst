@@ -784,6 +784,35 @@ still in reset. What each reset alone does is given in Shortwing-KDT interface, 
 Sizes and margins
 -----------------
 
+Planned and present sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements planned about 22,000 cells per tile, 18,000 for the rebuild and 10,000 of the
+top's own, about 116,000 as placed. The present netlists differ from that, for reasons that
+follow from the function. The figures below are those of the tables under Cells per unit, from
+the netlists of the frozen RTL.
+
+- Tile: 32,077 cells after synthesis and 39,048 as placed. Most of the excess is registers in the
+  search unit. The six barrel contexts carry the query, the five kept neighbors and the top stack
+  entry, 640 bits each, 3,837 flops in all, and the finished-search buffer adds 1,956 flops and
+  the request fields and inbox about 980. Every flop is a cell.
+- Rebuild: 10,720 cells after synthesis, 40% under the plan, since the points live in the eight
+  SRAMs and the sort moves one element per cycle through one compare.
+- Top: 18,642 cells of its own after synthesis and 29,943 as placed. The four offer routers take
+  5,661 cells, the link registers 4,738 (two stages for tiles 0 and 1), the result port's two
+  assembly buffers 2,764, and the switch's beat multiplexers 2,747.
+- As placed, the engine holds 198,273 cells with signals (four tiles of 39,048, the rebuild's
+  12,138 and the top's own 29,943), the count of sign-off's placement figures, and 63 macros.
+  That is 71% over 116,000, and 157,670 after synthesis, 36% over. Hold buffers are 32,558 of
+  the placed cells, and 21,602 of them lie on scan shift paths from one flop to the next scan
+  input. Ordering the chains so that neighbors share a clock branch could remove many of them;
+  that has not been tried.
+
+The limits' ceilings (44,000 per tile, 36,000 for the rebuild, 20,000 of the top's own) hold all
+three levels.
+
+.. include:: unit_sizes.rst
+
 Outline per level
 ~~~~~~~~~~~~~~~~~
 
