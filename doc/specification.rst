@@ -1048,13 +1048,13 @@ domain           flops                             chains  flops a chain
 tile             about 9,500, about 10,200 with    18      at most 570
                  the box-delete growth
 rebuild          about 2,350                       6       about 390
-top, clk_core    about 7,400                       16      about 460
+top, clk_core    about 5,230                       16      134 to 328
 top, clk_fe      about 160                         1       about 160
 ===============  ================================  ======  =============
 
 The tile's 10,200 flops would fill 17 chains to the limit, so 18 chains leave each about 5%
-below it. The top's core logic needs at least 13 chains, and 16 leave room for it to grow, as
-it has grown since the plan. The rebuild's six chains were sized for the plan and still hold
+below it. The top's core logic needs at least 9 chains, and its 16 were sized when it held about 7,400
+flops, before the register sharing of the frozen RTL. The rebuild's six chains were sized for the plan and still hold
 well under the limit. The top therefore has 4 x 18 + 6 + 16 + 1 = 95 chains, ``TOP_CHAINS``
 scan inputs and outputs.
 
