@@ -67,10 +67,14 @@ them is in reset. A port on ``clk_fe`` gets the front end's clock at the block b
 query and result ports get ``clk_core`` there.
 
 The block's constraints count each port budget from the mean arrival of the clock at the
-registers, so the budgets follow the clock tree at every corner. They get that reference by
-sourcing the sign-off command's SDC procedures (``at_mean_arrival``), and so does the delivered
-SDC view. A team without that command needs the budgets written out as input and output delays
-referred to the clock at the port registers.
+registers, so the budgets follow the clock tree at every corner. The project's constraints get
+that reference from the sign-off command's SDC procedures. The delivered SDC views stand alone:
+one file per level, mode and corner (``LEVEL_MODE_CORNER.sdc``), written from the routed layout
+with the clock arrivals and port budgets as numbers in ps, and nothing sourced. Each was read
+alone with the routed netlist and parasitics and gave the same worst setup and hold slack, and
+the same slack at every port, as the project's constraints, within 0.1 ps. The files carry no
+comments, so the reason of each exception is in the project's constraints and in the
+exceptions record of runs/.
 
 Clocks
 ------
@@ -184,7 +188,8 @@ netlist     Verilog of the routed design, partitions as         every level
             instances
 SPEF        extracted parasitics of the routed design, one a    every level
             corner
-SDC         constraints of the ``func`` and ``shift`` modes     every level
+SDC         stand-alone constraints of the ``func`` and         every level
+            ``shift`` modes, one file a corner
 ==========  ==================================================  =========================
 
 The sign-off results of every level go with the views. Where a level is not signed off, the
