@@ -237,6 +237,56 @@ and corridor windows at 600 live points over five turnovers.
      - Sizes and deleted counts above drop by the removed nodes and the spliced routers.
      - ``rebuild``
 
+The box-delete revision was reviewed in the same way, against the requirements and the
+revision's specification alone, before its RTL. Its walk, flags under concurrent searches and
+jobs, counts, thresholds, capacity and boxes across tiles, cells and exact edges held in every
+case worked. The findings are below, with their status in this revision.
+
+.. list-table:: Findings of the box-delete review
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - B1
+     - The tile's outline is frozen for the revision. The 52% target on the 29,934 um2 core leaves
+       6,778 um2 for cells and taps against the base tile's 6,227, room for 8.8% more. If the
+       requirements' 8% more logic means 8% of the whole engine landing mostly in the tiles, each
+       tile grows 9 to 10% and reads 52.05 to 52.3%.
+     - Medium
+     - Synthesize the box logic in the tile before the ECO and book the measured growth. Recovery
+       if needed: order the scan chains by clock branch to remove hold buffers on shift paths.
+     - Open: measured when the revision's RTL is synthesized
+   * - B2
+     - A long box walk in one tile holds a rebuild grant that it raised partway through, and
+       another tile's insert waiting for a reclaim job then waits for the rest of the walk and the
+       job.
+     - Low
+     - Raise the request only when the walk ends, keeping the kept path meanwhile.
+     - Open: rule for the revision's RTL
+   * - B3
+     - The walk time at six slots is wrong: the update context then gets one round in 18 cycles,
+       not 6 to 12, and the tree holds at most 1,023 nodes.
+     - Low
+     - Give the round period and walk bound for each slot count.
+     - Open: text
+   * - B4
+     - After a flag push-down a small subtree is not deleted-heavy (a flagged leaf with one new
+       point reads 16 x 1 > 8 x 2, false), though the text says it is.
+     - Low
+     - Correct the text; results are unaffected and the dead nodes go at the next reclaim job.
+     - Open: text
+   * - B5
+     - The interface's node-store row for bit 19 says it is set only by box delete, while an
+       insert's push-down sets it on children, and deleted counts are not exact below the flag.
+     - Low
+     - Align the node-store rows with the specification's counts under the flag, and add the
+       exception for reinserted points to the meeting row.
+     - Open: text
+
 Two changes to the tile's design came after the review. Neither changes a port, word or
 outcome of the top. The tile's offer and accept fields now name buffer entries (Shortwing-KDT
 interface, Partition ports).
