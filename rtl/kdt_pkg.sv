@@ -22,7 +22,9 @@ package kdt_pkg;
   localparam int BANKS = 4;
   localparam int BANK_ADDR_W = 8;
   localparam int LIVE_LIMIT = 768;
-  localparam int JOB_LIMIT = 256;
+  localparam int JOB_LIMIT = 512;
+  localparam int RECLAIM_NODES = 64;
+  localparam int DEEP_LEVEL = 15;
 
   // top ports
   localparam int Q_W = 64;
