@@ -88,6 +88,7 @@ module kdt_top
   logic                          update_pop;
   logic [3:0]                    cell_size;
   logic                          hold;
+  logic                          grant_hold;
   logic                          queries_idle;
   logic                          job_active;
   logic                          job_swapped;
@@ -179,6 +180,7 @@ module kdt_top
     .job_active   (job_active),
     .job_swapped  (job_swapped),
     .hold         (hold),
+    .grant_hold   (grant_hold),
     .cell_size    (cell_size),
     .status_ready (status_ready),
     .status_room  (buffer_free[0]),
@@ -271,7 +273,7 @@ module kdt_top
   kdt_top_rebuild_arbiter u_rebuild_arbiter (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .hold             (hold),
+    .hold             (grant_hold),
     .rb_req           (rb_req),
     .rb_grant         (rb_grant),
     .rb_done          (rb_done),

@@ -24,6 +24,7 @@ module kdt_top_decoder
   input  logic                        job_active,
   input  logic                        job_swapped,
   output logic                        hold,
+  output logic                        grant_hold,
   output logic [3:0]                  cell_size,
 
   output logic                        status_ready,
@@ -132,6 +133,11 @@ module kdt_top_decoder
   // and stay stopped until every tile has answered the clear.
   assign hold = (clear_pending != '0) ||
                 (in_valid && (opcode == OP_CLEAR || (opcode == OP_CELL_SIZE && !map_filled)));
+
+  // Grants go on until every tile has finished its updates, because an insert can wait in
+  // its tile for a reclaim job.
+  assign grant_hold = (clear_pending != '0) ||
+                      (in_valid && (opcode == OP_CLEAR || (opcode == OP_CELL_SIZE && !map_filled)) && tiles_idle);
 
   // update bus
   always_comb begin
