@@ -1,8 +1,9 @@
 // Update context of one tile, for inserts, deletes and the walks of a rebuild job. It reads
 // nodes in the last phase's rounds that it wins and writes them through a one-node buffer into
 // banks that no search reads in that cycle. Inserts and deletes walk twice, so that a refused
-// insert or a missed delete writes nothing, and a job frees the old copy of its subtree only
-// after every search that was running at the swap has finished.
+// insert or a missed delete writes nothing. Nodes that a delete or a swap unlinks, and the old
+// copy of a job's subtree, are freed only after every search that was running at the unlink
+// has finished. An insert that finds the free list short waits here for a reclaim job.
 module kdt_tile_update
   import kdt_pkg::*;
 (
@@ -54,7 +55,7 @@ module kdt_tile_update
   input  logic                 write_grant
 );
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     S_IDLE,
     S_READ,
     S_FINISH,
@@ -68,6 +69,9 @@ module kdt_tile_update
     S_DEL_WALK1,
     S_DEL_WALK2,
     S_JOB_WALK,
+    S_RECLAIM_NODE,
+    S_RECLAIM_POP,
+    S_RECLAIM_PATH,
     S_JOB_DROP,
     S_FLAT_NODE,
     S_FLAT_POP,
@@ -84,7 +88,9 @@ module kdt_tile_update
     S_RELEASE_WAIT,
     S_REL_NODE,
     S_REL_POP,
-    S_JOB_END
+    S_JOB_END,
+    S_RETIRE_NODE,
+    S_RETIRE_END
   } step_t;
 
   typedef struct packed {
@@ -178,6 +184,7 @@ module kdt_tile_update
   logic [IDX_W:0]        high_water;
   logic [IDX_W:0]        free_nodes;
   logic [IDX_W-1:0]      live;
+  logic [IDX_W-1:0]      flagged;
   logic [3:0]            alpha_bal;
   logic [3:0]            alpha_del;
 
@@ -193,17 +200,31 @@ module kdt_tile_update
   logic [IDX_W-1:0]      current;
   logic [4:0]            depth;
   logic [4:0]            found_depth;
+  logic [4:0]            splice_depth;
+  logic [4:0]            splice_count;
+  logic                  found_splice;
+  logic                  run_valid;
+  logic [4:0]            run_start;
+  logic                  pivot_valid;
+  logic [4:0]            pivot_top;
+  logic [IDX_W:0]        pivot_other;
+  logic [IDX_W:0]        replacement;
   logic [3*64-1:0]       node_word;
   logic [IDX_W-1:0]      popped;
   logic                  previous_valid;
   logic [IDX_W-1:0]      previous_size;
   logic [IDX_W-1:0]      previous_deleted;
   logic                  previous_heavy;
+  logic                  previous_fits;
   logic                  qualified;
+  logic                  deep;
   logic [IDX_W-1:0]      new_index;
 
-  // kept path
+  // kept path, or a reclaim request without one
   logic                  path_valid;
+  logic                  path_deep;
+  logic                  reclaim;
+  logic                  reclaim_tried;
   logic [4:0]            path_length;
   logic [IDX_W-1:0]      path [MAX_DEPTH];
   logic [IDX_W-1:0]      next_on_path;
@@ -216,10 +237,18 @@ module kdt_tile_update
   logic [IDX_W-1:0]      previous_index;
   logic [IDX_W-1:0]      job_root;
   logic [IDX_W-1:0]      job_deleted;
+  logic                  swap_linking;
   logic [IDX_W:0]        job_new;
   logic [4:0]            stack_depth;
   logic [IDX_W-1:0]      flat_count;
   logic [7:0]            busy;
+
+  // retired lists, threaded through the size field
+  logic                  collect_valid;
+  logic [IDX_W-1:0]      collect_head;
+  logic                  wait_valid;
+  logic [IDX_W-1:0]      wait_head;
+  logic [7:0]            retire_busy;
 
   // rebuilt node beats
   logic [POINT_W-1:0]    rebuilt_point;
@@ -250,7 +279,7 @@ module kdt_tile_update
   logic                  active;
 
   assign active = step != S_IDLE || command_pending || grant_pending || write_pending
-                || upd_valid || rb_grant || rt_valid || !rst_n;
+                || collect_valid || wait_valid || upd_valid || rb_grant || rt_valid || !rst_n;
 
   kdt_clock_gate u_gate (
     .clk       (clk),
@@ -282,16 +311,34 @@ module kdt_tile_update
   logic             previous_qualifies;
   logic [IDX_W-1:0] size_plus;
   logic [IDX_W-1:0] deleted_plus;
+  logic [IDX_W-1:0] size_spliced;
+  logic [IDX_W-1:0] deleted_spliced;
+  logic [IDX_W-1:0] live_points;
+  logic             fits;
+  logic [4:0]       path_look;
+  logic [POINT_W-1:0] order_point;
+  logic             retire_ready;
+  logic             reclaim_wanted;
+  logic             request_pending;
+  logic             other_empty;
+  logic [IDX_W:0]   other_child;
 
   assign n = unpack_node(node_word);
 
-  // The path entry below the current depth is looked up a cycle ahead, while the read waits.
+  // A job walk looks up the path entry below the current depth, a splicing delete the entry at
+  // the depth of the topmost node it removes. Both are read a cycle ahead, while the read waits.
+  assign path_look = (after == S_DEL_WALK2) ? splice_depth - 5'd1 : depth + 5'd1;
+
   always_ff @(posedge gated_clk) begin
-    next_on_path <= (depth < 5'(MAX_DEPTH - 1)) ? path[depth+5'd1] : '0;
+    next_on_path <= (path_look < 5'(MAX_DEPTH)) ? path[path_look] : '0;
   end
 
+  // The path walk of a reclaim job follows the found node's point, which waits in the
+  // write-back's point register, so the held insert keeps its own.
+  assign order_point = (step == S_RECLAIM_PATH) ? rebuilt_point : point;
+
   kdt_tile_order u_order (
-    .point      (point),
+    .point      (order_point),
     .node_point (n.point),
     .axis       (n.axis),
     .goes_right (goes_right),
@@ -302,10 +349,24 @@ module kdt_tile_update
   assign job_limit = (free_nodes < (IDX_W+1)'(JOB_LIMIT)) ? free_nodes : (IDX_W+1)'(JOB_LIMIT);
   assign size_plus = n.size + IDX_W'(1);
   assign deleted_plus = n.deleted + IDX_W'(1);
+  assign size_spliced = n.size - IDX_W'(splice_count);
+  assign deleted_spliced = n.deleted - IDX_W'(splice_count) + IDX_W'(1);
+  assign live_points = n.size - n.deleted;
+  assign fits = (IDX_W+1)'(live_points) <= job_limit;
+  assign other_child = goes_right ? n.left : n.right;
+  assign other_empty = !other_child[IDX_W];
+  assign retire_ready = wait_valid && (retire_busy & running) == '0;
+  assign request_pending = rb_req || grant_pending;
+  assign reclaim_wanted = free_nodes < (IDX_W+1)'(RECLAIM_NODES) && flagged != '0 && !reclaim_tried;
 
   always_comb begin
     logic [IDX_W-1:0] path_child_size;
-    path_child_size = (step == S_INS_WALK2) ? size_plus : n.size;
+    path_child_size = n.size;
+    if (step == S_INS_WALK2) begin
+      path_child_size = size_plus;
+    end else if (step == S_DEL_WALK2 && found_splice) begin
+      path_child_size = size_spliced;
+    end
     previous_qualifies = previous_valid
                        && (previous_heavy || unbalanced(previous_size, path_child_size, alpha_bal));
   end
@@ -384,12 +445,16 @@ module kdt_tile_update
       high_water <= '0;
       free_nodes <= (IDX_W+1)'(NODES);
       live <= '0;
+      flagged <= '0;
       alpha_bal <= ALPHA_BAL_DEFAULT;
       alpha_del <= ALPHA_DEL_DEFAULT;
       command_pending <= 1'b0;
       grant_pending <= 1'b0;
       rb_req <= 1'b0;
       path_valid <= 1'b0;
+      reclaim <= 1'b0;
+      collect_valid <= 1'b0;
+      wait_valid <= 1'b0;
       request_armed <= 1'b0;
       request_served <= 1'b0;
       write_pending <= 1'b0;
@@ -400,6 +465,7 @@ module kdt_tile_update
         command_pending <= 1'b1;
         opcode <= upd_opcode;
         point <= upd_point;
+        reclaim_tried <= 1'b0;
       end
       if (rb_grant) begin
         grant_pending <= 1'b1;
@@ -410,17 +476,39 @@ module kdt_tile_update
         write_pending <= 1'b0;
       end
 
+      retire_busy <= retire_busy & running;
+
       case (step)
         S_IDLE: begin
-          if (grant_pending) begin
+          // The unlinking writes of the collecting list are all stored by now.
+          if (collect_valid && !wait_valid && !write_pending) begin
+            collect_valid <= 1'b0;
+            wait_valid <= 1'b1;
+            wait_head <= collect_head;
+            retire_busy <= running;
+          end
+
+          if (retire_ready) begin
+            issue_read(wait_head, S_RETIRE_NODE);
+          end else if (grant_pending) begin
             grant_pending <= 1'b0;
             previous_valid <= 1'b0;
             current_right <= 1'b0;
             depth <= '0;
-            if (path_valid && path_length != '0) begin
+            stack_depth <= '0;
+            if (reclaim && root_valid) begin
+              issue_read(root_index, S_RECLAIM_NODE);
+            end else if (path_valid && !reclaim && path_length != '0) begin
               issue_read(path[0], S_JOB_WALK);
             end else begin
               step <= S_JOB_DROP;
+            end
+          end else if (command_pending && opcode == OP_INSERT && live < IDX_W'(LIVE_LIMIT)
+                       && (reclaim_wanted || (free_nodes <= (IDX_W+1)'(1) && (collect_valid || wait_valid)))) begin
+            // The insert waits for a job of this tile or for retired nodes.
+            if (reclaim_wanted && !request_pending) begin
+              reclaim <= 1'b1;
+              rb_req <= 1'b1;
             end
           end else if (command_pending) begin
             command_pending <= 1'b0;
@@ -428,7 +516,8 @@ module kdt_tile_update
             step <= S_FINISH;
             case (opcode)
               OP_INSERT: begin
-                if (live >= IDX_W'(LIVE_LIMIT) || free_nodes == '0) begin
+                // The last free node stays free, so that no size reaches 1,024.
+                if (live >= IDX_W'(LIVE_LIMIT) || free_nodes <= (IDX_W+1)'(1)) begin
                   status <= UPD_REFUSED_FULL;
                 end else if (!root_valid) begin
                   depth <= '0;
@@ -443,6 +532,8 @@ module kdt_tile_update
                   status <= UPD_DELETE_MISS;
                 end else begin
                   depth <= 5'd1;
+                  run_valid <= 1'b0;
+                  pivot_valid <= 1'b0;
                   issue_read(root_index, S_DEL_WALK1);
                 end
               end
@@ -456,8 +547,12 @@ module kdt_tile_update
                 high_water <= '0;
                 free_nodes <= (IDX_W+1)'(NODES);
                 live <= '0;
+                flagged <= '0;
                 rb_req <= 1'b0;
                 path_valid <= 1'b0;
+                reclaim <= 1'b0;
+                collect_valid <= 1'b0;
+                wait_valid <= 1'b0;
               end
               default: begin
               end
@@ -551,6 +646,7 @@ module kdt_tile_update
               path[depth] <= new_index;
               path_length <= depth + 5'd1;
             end
+            deep <= depth + 5'd1 >= 5'(DEEP_LEVEL);
             post_write(new_index, 3'b111, pack_node(leaf));
             step <= S_INS_LINK;
           end
@@ -567,8 +663,9 @@ module kdt_tile_update
             end
             post_write(current, 3'b111, pack_node(linked));
             live <= live + 1'b1;
-            if (!path_valid && qualified) begin
+            if (!path_valid && (qualified || deep)) begin
               path_valid <= 1'b1;
+              path_deep <= deep;
               rb_req <= 1'b1;
             end
             step <= S_FINISH;
@@ -584,15 +681,43 @@ module kdt_tile_update
           end
         end
 
-        // first delete walk: find a live equal point on the insert path
+        // First delete walk: find a live equal point on the insert path. A found node with at
+        // most one child is spliced, with the flagged routers above it that would be left
+        // with one child. Going down we keep the run of flagged routers whose other child is
+        // empty and the lowest flagged router with both, whose other child replaces the chain
+        // when the found node is a leaf.
         S_DEL_WALK1: begin
           if (same_point && !n.point_deleted && !n.subtree_deleted) begin
+            logic [4:0] top;
             found_depth <= depth;
+            found_splice <= !(n.left[IDX_W] && n.right[IDX_W]);
+            top = run_valid ? run_start : depth;
+            replacement <= n.left[IDX_W] ? n.left : n.right;
+            if (!n.left[IDX_W] && !n.right[IDX_W] && pivot_valid) begin
+              top = pivot_top;
+              replacement <= pivot_other;
+            end
+            splice_depth <= top;
+            splice_count <= depth - top + 5'd1;
             depth <= 5'd1;
             previous_valid <= 1'b0;
             qualified <= 1'b0;
             issue_read(root_index, S_DEL_WALK2);
           end else if (child[IDX_W]) begin
+            if (n.point_deleted && other_empty) begin
+              run_valid <= 1'b1;
+              if (!run_valid) begin
+                run_start <= depth;
+              end
+            end else if (n.point_deleted) begin
+              pivot_valid <= 1'b1;
+              pivot_top <= run_valid ? run_start : depth;
+              pivot_other <= other_child;
+              run_valid <= 1'b0;
+            end else begin
+              run_valid <= 1'b0;
+              pivot_valid <= 1'b0;
+            end
             depth <= depth + 5'd1;
             issue_read(child[IDX_W-1:0], S_DEL_WALK1);
           end else begin
@@ -601,47 +726,95 @@ module kdt_tile_update
           end
         end
 
-        // second delete walk: count down the same path and flag the point
+        // second delete walk: count down the same path, then flag or splice
         S_DEL_WALK2: begin
           node_t counted;
+          node_t retired;
           counted = n;
           counted.deleted = deleted_plus;
+          if (found_splice) begin
+            counted.size = size_spliced;
+            counted.deleted = deleted_spliced;
+          end
+          retired = n;
+          retired.point_deleted = 1'b1;
+          retired.size = collect_valid ? collect_head : current;
           if (!path_valid) begin
             path[depth-5'd1] <= current;
           end
-          if (depth == found_depth) begin
+          if (found_splice && depth >= splice_depth) begin
+            post_write(current, 3'b100, pack_node(retired));
+            collect_valid <= 1'b1;
+            collect_head <= current;
+            if (depth == splice_depth) begin
+              if (depth == 5'd1) begin
+                root_valid <= replacement[IDX_W];
+                root_index <= replacement[IDX_W-1:0];
+              end
+              // A kept path through a spliced node is dropped, and its request with it.
+              if (path_valid && splice_depth <= path_length && next_on_path == current) begin
+                path_valid <= 1'b0;
+              end
+              if (!path_valid) begin
+                path_length <= depth - 5'd1;
+                if ((qualified || previous_qualifies) && depth != 5'd1) begin
+                  path_valid <= 1'b1;
+                  path_deep <= 1'b0;
+                  rb_req <= 1'b1;
+                end
+              end
+            end
+            if (depth == found_depth) begin
+              live <= live - 1'b1;
+              flagged <= flagged - IDX_W'(splice_count) + IDX_W'(1);
+              step <= S_FINISH;
+            end else begin
+              depth <= depth + 5'd1;
+              issue_read(child[IDX_W-1:0], S_DEL_WALK2);
+            end
+          end else if (depth == found_depth) begin
             counted.point_deleted = 1'b1;
             post_write(current, 3'b100, pack_node(counted));
             live <= live - 1'b1;
+            flagged <= flagged + 1'b1;
             if (!path_valid) begin
               path_length <= depth;
               if (qualified || previous_qualifies || heavy(deleted_plus, n.size, alpha_del)) begin
                 path_valid <= 1'b1;
+                path_deep <= 1'b0;
                 rb_req <= 1'b1;
               end
             end
             step <= S_FINISH;
           end else begin
+            if (found_splice && depth + 5'd1 == splice_depth) begin
+              if (goes_right) begin
+                counted.right = replacement;
+              end else begin
+                counted.left = replacement;
+              end
+            end
             post_write(current, 3'b100, pack_node(counted));
             previous_valid <= 1'b1;
-            previous_size <= n.size;
-            previous_heavy <= heavy(deleted_plus, n.size, alpha_del);
+            previous_size <= counted.size;
+            previous_heavy <= heavy(counted.deleted, counted.size, alpha_del);
             qualified <= qualified | previous_qualifies;
             depth <= depth + 5'd1;
             issue_read(child[IDX_W-1:0], S_DEL_WALK2);
           end
         end
 
-        // job: the highest node of the kept path that qualifies and fits
+        // Job: the highest node of the kept path that qualifies and whose live points fit. A
+        // deep insert's path takes its highest node that fits.
         S_JOB_WALK: begin
-          if (previous_qualifies && (IDX_W+1)'(previous_size) <= job_limit) begin
+          if ((previous_qualifies || (path_deep && previous_valid)) && previous_fits) begin
             job_level <= depth - 5'd1;
             job_root <= previous_index;
             job_right <= previous_right;
             job_deleted <= previous_deleted;
             start_flatten(previous_index);
           end else if (depth + 5'd1 == path_length) begin
-            if (heavy(n.deleted, n.size, alpha_del) && (IDX_W+1)'(n.size) <= job_limit) begin
+            if ((heavy(n.deleted, n.size, alpha_del) || path_deep) && fits) begin
               job_level <= depth;
               job_root <= current;
               job_right <= current_right;
@@ -655,6 +828,7 @@ module kdt_tile_update
             previous_size <= n.size;
             previous_deleted <= n.deleted;
             previous_heavy <= heavy(n.deleted, n.size, alpha_del);
+            previous_fits <= fits;
             previous_index <= current;
             previous_right <= current_right;
             current_right <= n.right[IDX_W] && n.right[IDX_W-1:0] == next_on_path;
@@ -663,8 +837,47 @@ module kdt_tile_update
           end
         end
 
+        // Reclaim job: depth-first over the subtrees that hold flagged routers, to the first
+        // node whose live points fit.
+        S_RECLAIM_NODE: begin
+          if (n.deleted != '0 && fits) begin
+            job_root <= current;
+            job_deleted <= n.deleted;
+            rebuilt_point <= n.point;
+            depth <= '0;
+            current_right <= 1'b0;
+            issue_read(root_index, S_RECLAIM_PATH);
+          end else begin
+            walk_children(n.deleted != '0, S_RECLAIM_NODE, S_RECLAIM_POP, S_JOB_DROP);
+          end
+        end
+
+        S_RECLAIM_POP: begin
+          issue_read(popped, S_RECLAIM_NODE);
+        end
+
+        // the found node's path for the swap, down its point's insert path
+        S_RECLAIM_PATH: begin
+          path[depth] <= current;
+          if (current == job_root) begin
+            job_level <= depth;
+            job_right <= current_right;
+            start_flatten(current);
+          end else if (!child[IDX_W] || depth == 5'(MAX_DEPTH - 1)) begin
+            step <= S_JOB_DROP;
+          end else begin
+            current_right <= goes_right;
+            depth <= depth + 5'd1;
+            issue_read(child[IDX_W-1:0], S_RECLAIM_PATH);
+          end
+        end
+
         S_JOB_DROP: begin
           path_valid <= 1'b0;
+          reclaim <= 1'b0;
+          if (reclaim) begin
+            reclaim_tried <= 1'b1;
+          end
           step <= S_IDLE;
         end
 
@@ -744,6 +957,9 @@ module kdt_tile_update
 
         // swap, then take the old deleted count off every ancestor
         S_SWAP_START: begin
+          swap_linking <= 1'b1;
+          replacement <= job_new;
+          flagged <= flagged - job_deleted;
           if (job_level == '0) begin
             root_valid <= job_new[IDX_W];
             root_index <= job_new[IDX_W-1:0];
@@ -754,24 +970,52 @@ module kdt_tile_update
           end
         end
 
+        // A flagged router that the new copy leaves with one child or none is spliced too,
+        // and the walk goes on up until a node takes the link.
         S_SWAP_NODE: begin
           node_t reduced;
+          node_t retired;
+          logic on_right;
+          logic [IDX_W:0] off_path;
+          on_right = (depth + 5'd1 == job_level) ? job_right
+                   : n.right[IDX_W] && n.right[IDX_W-1:0] == next_on_path;
+          off_path = on_right ? n.left : n.right;
           reduced = n;
           reduced.size = n.size - job_deleted;
           reduced.deleted = n.deleted - job_deleted;
-          if (depth + 5'd1 == job_level) begin
-            if (job_right) begin
-              reduced.right = job_new;
+          retired = n;
+          retired.size = collect_valid ? collect_head : current;
+          if (swap_linking && n.point_deleted && (!replacement[IDX_W] || !off_path[IDX_W])) begin
+            post_write(current, 3'b100, pack_node(retired));
+            collect_valid <= 1'b1;
+            collect_head <= current;
+            replacement <= replacement[IDX_W] ? replacement : off_path;
+            job_deleted <= job_deleted + 1'b1;
+            flagged <= flagged - 1'b1;
+            if (depth == '0) begin
+              root_valid <= replacement[IDX_W] ? replacement[IDX_W] : off_path[IDX_W];
+              root_index <= replacement[IDX_W] ? replacement[IDX_W-1:0] : off_path[IDX_W-1:0];
+              step <= S_SWAP_DRAIN;
             end else begin
-              reduced.left = job_new;
+              depth <= depth - 5'd1;
+              issue_read(path[depth-5'd1], S_SWAP_NODE);
             end
-          end
-          post_write(current, 3'b100, pack_node(reduced));
-          if (depth == '0 || job_deleted == '0) begin
-            step <= S_SWAP_DRAIN;
           end else begin
-            depth <= depth - 5'd1;
-            issue_read(path[depth-5'd1], S_SWAP_NODE);
+            if (swap_linking) begin
+              if (on_right) begin
+                reduced.right = replacement;
+              end else begin
+                reduced.left = replacement;
+              end
+            end
+            swap_linking <= 1'b0;
+            post_write(current, 3'b100, pack_node(reduced));
+            if (depth == '0 || job_deleted == '0) begin
+              step <= S_SWAP_DRAIN;
+            end else begin
+              depth <= depth - 5'd1;
+              issue_read(path[depth-5'd1], S_SWAP_NODE);
+            end
           end
         end
 
@@ -814,6 +1058,30 @@ module kdt_tile_update
         S_JOB_END: begin
           if (!write_pending) begin
             path_valid <= 1'b0;
+            reclaim <= 1'b0;
+            step <= S_IDLE;
+          end
+        end
+
+        // release of the waiting list, whose last node links to itself
+        S_RETIRE_NODE: begin
+          node_t link;
+          link = '0;
+          link.left = {head_valid, head};
+          post_write(current, 3'b100, pack_node(link));
+          head <= current;
+          head_valid <= 1'b1;
+          free_nodes <= free_nodes + 1'b1;
+          if (n.size == current) begin
+            wait_valid <= 1'b0;
+            step <= S_RETIRE_END;
+          end else begin
+            issue_read(n.size, S_RETIRE_NODE);
+          end
+        end
+
+        S_RETIRE_END: begin
+          if (!write_pending) begin
             step <= S_IDLE;
           end
         end
