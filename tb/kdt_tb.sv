@@ -1195,12 +1195,13 @@ module kdt_tb;
         wait_queries();
       end
       begin
-        // With alpha_del at 0 one deleted point makes the root deleted-heavy, so each round
-        // rebuilds the whole tile.
+        // With alpha_bal at 0 every node of an update's path is unbalanced, so the delete of
+        // any point asks for the whole tile. A deleted leaf is spliced out and flags nothing, so
+        // alpha_del could not do it.
         for (int round = 0; round < rounds; round++) begin
           point_t p;
           jobs = counter_of(word, 6);
-          set_thresholds(11, 0);
+          set_thresholds(0, 8);
           if (pick_live(p)) delete_point(p);
           set_thresholds(11, 8);
           wait_jobs(jobs, 100, 100, word);
@@ -1796,9 +1797,9 @@ module kdt_tb;
     wait_jobs_idle(2000, earlier);
     jobs = counter_of(earlier, 6);
 
-    // With alpha_del at 0 one delete makes each root deleted-heavy, so each job takes the
-    // whole tile.
-    set_thresholds(11, 0);
+    // With alpha_bal at 0 every node of the delete's path is unbalanced, so each job takes the
+    // whole tile. The spare is a leaf, which the delete splices out without a flag.
+    set_thresholds(0, 8);
     for (int t = 0; t < 3; t++) delete_point(spare[t]);
     wait_jobs(jobs + 2, 200, 400, earlier);
     if (counter_of(earlier, 6) != jobs + 3) fail($sformatf("%0d jobs where 3 whole-tile jobs were due", counter_of(earlier, 6) - jobs));
@@ -1923,15 +1924,16 @@ module kdt_tb;
     end
     wait_jobs_idle(1000, word);
 
-    // With alpha_del at 0 a deleted leaf makes its whole path deleted-heavy, and the highest
-    // node there with at most 256 nodes is a child of the root, about 150 nodes.
+    // With alpha_bal at 0 every node of the delete's path is unbalanced, and the highest node
+    // there that fits is the root, about 300 live points. A deleted leaf is spliced out and
+    // flags nothing, so alpha_del could not ask for the job.
     for (int round = 0; round < 6; round++) begin
       jobs = counter_of(word, 6);
-      set_thresholds(15, 0);
+      set_thresholds(0, 15);
       delete_point(order[order.size() - 1 - round]);
       set_thresholds(15, 15);
       wait_jobs(jobs, 200, 200, word);
-      if (counter_of(word, 6) <= jobs) fail($sformatf("round %0d: no job after a delete with alpha_del at 0", round));
+      if (counter_of(word, 6) <= jobs) fail($sformatf("round %0d: no job after a delete with alpha_bal at 0", round));
     end
     for (int i = 0; i < 40; i++) insert(random_point_in_tile(2, -2048, 2047, -2048, 2047, -300, 300));
     sync(word);
