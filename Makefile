@@ -282,6 +282,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # CI and the reset check, where present
 -include flow/ci.mk
 -include tools/reset_x.mk
+-include tools/bench_sim.mk
 include flow/signoff.mk
 include flow/records.mk
 

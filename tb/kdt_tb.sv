@@ -80,6 +80,7 @@ module kdt_tb;
   bit checks_on = 1'b0;
 
   longint total_cycles = 0;
+  longint watchdog_cycles = 600000;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -203,6 +204,9 @@ module kdt_tb;
   logic [31:0] last_counter[12];
 
   bit strict_refusals = 1'b0;
+  longint result_shown = -1;
+  int latency_of[int];
+  longint accepted_of[int];
   int results_checked = 0;
   int statuses_checked = 0;
   int probes_resolved = 0;
@@ -231,6 +235,9 @@ module kdt_tb;
     if (q_valid && q_ready) begin
       q_transfers++;
       tag = int'(q_data[63:48]);
+      // The result watchdog counts from the last result or, after a time with no query in
+      // the engine, from this one.
+      if (outstanding.size() == 0) last_result_cycle = core_cycle;
       outstanding[tag] = '{point: q_data[47:0], window_low: confirmed, accepted_cycle: core_cycle};
       void'(q_fifo.pop_front());
       q_hold = 1'b0;
@@ -281,9 +288,11 @@ module kdt_tb;
 
   // result port: ready pattern and monitor
   always @(posedge clk_core) begin
+    if (r_valid === 1'b1 && result_shown < 0) result_shown = core_cycle;
     if (r_valid && r_ready && rst_core_n && checks_on) begin
       take_result(r_data);
     end
+    if (r_valid && r_ready) result_shown = -1;
     if (r_valid && !r_ready) r_held++;
     case (r_ready_mode)
       0: r_ready <= 1'b1;
@@ -414,6 +423,14 @@ module kdt_tb;
   int expect_low[6];
   int expect_high[6];
 
+  // refusals as the status words report them, and where the first one fell
+  int inserts_confirmed = 0;
+  int refused_total[2] = '{0, 0};
+  int first_refusal_from = -1;
+  int first_refusal_to = -1;
+  int first_refusal_live_low[TILES];
+  int first_refusal_live_high[TILES];
+
   function automatic void confirm_through(int index, logic [R_W-1:0] word);
     int tentative[$];
     logic [31:0] counter[12];
@@ -421,6 +438,8 @@ module kdt_tb;
     bit cell_size_changed = 1'b0;
     bit inserted_at_start = inserted_min;
     int refused;
+    int inserts_before = inserts_confirmed;
+    int live_before[TILES] = tile_min;
     foreach (expect_low[k]) begin
       expect_low[k] = 0;
       expect_high[k] = 0;
@@ -435,6 +454,7 @@ module kdt_tb;
         OP_INSERT: begin
           int t = tile_of(p);
           ever_inserted[p] = 1'b1;
+          inserts_confirmed++;
           if (tile_min[t] >= LIVE_LIMIT) begin
             expect_low[0] += sure;
             expect_high[0]++;
@@ -498,6 +518,14 @@ module kdt_tb;
       delta[k] = counter[k] - last_counter[k];
     end
     refused = int'(delta[0]) + int'(delta[1]);
+    refused_total[0] += int'(delta[0]);
+    refused_total[1] += int'(delta[1]);
+    if (refused > 0 && first_refusal_from < 0) begin
+      first_refusal_from = inserts_before;
+      first_refusal_to = inserts_confirmed;
+      first_refusal_live_low = live_before;
+      first_refusal_live_high = tile_max;
+    end
     if (int'(delta[0]) < expect_low[0]) begin
       fail($sformatf("status %0d: refused_full rose by %0d, expected at least %0d", index, delta[0], expect_low[0]));
     end
@@ -721,6 +749,10 @@ module kdt_tb;
     end else if (status_index.exists(tag)) begin
       take_status(tag, word);
     end else if (outstanding.exists(tag)) begin
+      if (want_result.exists(tag)) begin
+        latency_of[tag] = int'(result_shown - outstanding[tag].accepted_cycle);
+        accepted_of[tag] = outstanding[tag].accepted_cycle;
+      end
       check_result(tag, word);
       if (want_result.exists(tag)) finished[tag] = word;
     end else begin
@@ -756,6 +788,21 @@ module kdt_tb;
     word = finished[tag];
     finished.delete(tag);
     want_result.delete(tag);
+  endtask
+
+  // A lone query and its latency, from the cycle of its transfer at q_* to the first cycle
+  // in which r_valid shows its result, and the index of its transfer edge since the reset.
+  task automatic query_timed(point_t p, output logic [R_W-1:0] word, output int latency, output int edge_index);
+    int tag = query(p);
+    want_result[tag] = 1'b1;
+    while (!finished.exists(tag)) @(posedge clk_core);
+    word = finished[tag];
+    latency = latency_of[tag];
+    edge_index = int'(accepted_of[tag]);
+    finished.delete(tag);
+    want_result.delete(tag);
+    latency_of.delete(tag);
+    accepted_of.delete(tag);
   endtask
 
   function automatic void send_update(logic [3:0] opcode, logic [95:0] payload, int used_bits);
@@ -914,6 +961,8 @@ module kdt_tb;
     // Queued updates are dropped, but one that already left the queue is applied.
     for (int i = confirmed; i < update_log.size(); i++) update_log[i].maybe_dropped = 1'b1;
   endfunction
+
+  localparam longint RESET_MIN_PS = 16000;
 
   // A reset time that lies on no clock edge, so that no race decides the outcome.
   function automatic longint off_grid(longint t_ps);
@@ -1173,6 +1222,53 @@ module kdt_tb;
     end
     traffic_on = 1'b0;
     swap_under_searches(5);
+    large_job();
+  endtask
+
+  // A job over more than 384 live points, so that records land in all four SRAMs of both
+  // rebuild buffers (points in records 0 to 511, node slots from 512). Tile 1 gets 450
+  // points in balanced order with no job, then with alpha_bal at 0 the delete of one leaf makes
+  // its whole path unbalanced, and the job takes the highest node there that fits the
+  // job limit: the root, where jobs may hold 512 points. Every point is then searched for.
+  localparam int LARGE_JOB_POINTS = 450;
+
+  task automatic large_job();
+    logic [R_W-1:0] word;
+    point_t points[$];
+    point_t order[$];
+    bit used[point_t];
+    int jobs;
+    wait_queries();
+    clear_map();
+    set_thresholds(15, 15);
+    while (points.size() < LARGE_JOB_POINTS) begin
+      point_t p = random_point_in_tile(1, -4096, 4095, -4096, 4095, -300, 300);
+      if (used.exists(p)) continue;
+      used[p] = 1'b1;
+      points.push_back(p);
+    end
+    balanced_order(points, order);
+    foreach (order[i]) begin
+      insert(order[i]);
+      throttle(32);
+    end
+    wait_jobs_idle(1000, word);
+    jobs = counter_of(word, 6);
+
+    set_thresholds(0, 15);
+    delete_point(order[order.size() - 1]);
+    set_thresholds(15, 15);
+    wait_jobs(jobs, 200, 400, word);
+    if (counter_of(word, 6) <= jobs) fail("no job after a delete with alpha_bal at 0 in a tile of 450 points");
+    wait_jobs_idle(1000, word);
+    note($sformatf("large job: %0d jobs in tile 1", counter_of(word, 6) - jobs));
+    for (int i = 0; i + 1 < order.size(); i++) begin
+      void'(query(order[i]));
+      if (i % 32 == 31) wait_queries();
+    end
+    repeat (60) void'(query(random_point(-4096, 4095, -4096, 4095, -300, 300)));
+    wait_queries();
+    set_thresholds(11, 8);
   endtask
 
   // Jobs over a whole tile while searches run there in pairs: a short one in the first slot
@@ -1297,6 +1393,189 @@ module kdt_tb;
     note($sformatf("tile 1 holds %0d points after %0d jobs", tile_min[1], counter_of(word, 6) - jobs));
     strict_refusals = 1'b0;
     traffic_on = 1'b0;
+    deleted_inner_nodes();
+  endtask
+
+  // Shape of the tree that inserts in balanced_order build from count points: each node's
+  // parent, children, depth and subtree size, indexed by insert order.
+  function automatic void balanced_shape(int count, output int parent[$], output int left[$], output int right[$],
+                                         output int depth[$], output int size[$]);
+    int segment_count[$];
+    int segment_parent[$];
+    bit segment_right[$];
+    parent.delete();
+    left.delete();
+    right.delete();
+    depth.delete();
+    size.delete();
+    segment_count.push_back(count);
+    segment_parent.push_back(-1);
+    segment_right.push_back(1'b0);
+    while (segment_count.size() > 0) begin
+      int n = segment_count.pop_front();
+      int up = segment_parent.pop_front();
+      bit is_right = segment_right.pop_front();
+      int node = parent.size();
+      if (n == 0) continue;
+      parent.push_back(up);
+      left.push_back(-1);
+      right.push_back(-1);
+      depth.push_back(up < 0 ? 0 : depth[up] + 1);
+      size.push_back(n);
+      if (up >= 0 && is_right) right[up] = node;
+      else if (up >= 0) left[up] = node;
+      segment_count.push_back(n / 2);
+      segment_parent.push_back(node);
+      segment_right.push_back(1'b0);
+      segment_count.push_back(n - n / 2 - 1);
+      segment_parent.push_back(node);
+      segment_right.push_back(1'b1);
+    end
+  endfunction
+
+  // Deleted nodes for the capacity test: each has a child that stays live, and no subtree
+  // ends up with more than half of its nodes deleted, so no node becomes deleted-heavy at the
+  // default alpha_del of 8. The first pass takes one node at every depth that has inner nodes,
+  // the second fills up from the deepest nodes.
+  function automatic int choose_deleted(int count, int wanted, output bit deleted[$]);
+    int parent[$];
+    int left[$];
+    int right[$];
+    int depth[$];
+    int size[$];
+    int deleted_below[$];
+    bit pinned[$];
+    int total = 0;
+    int deepest = 0;
+    balanced_shape(count, parent, left, right, depth, size);
+    deleted.delete();
+    foreach (size[i]) begin
+      deleted.push_back(1'b0);
+      deleted_below.push_back(0);
+      pinned.push_back(1'b0);
+      if (depth[i] > deepest) deepest = depth[i];
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int d = (pass == 0) ? 0 : deepest; (pass == 0) ? d <= deepest : d >= 0; d += (pass == 0) ? 1 : -1) begin
+        foreach (size[i]) begin
+          int keep;
+          bit fits = 1'b1;
+          if (total >= wanted) break;
+          if (depth[i] != d || deleted[i] || pinned[i]) continue;
+          keep = (left[i] >= 0 && !deleted[left[i]]) ? left[i] : (right[i] >= 0 && !deleted[right[i]]) ? right[i] : -1;
+          if (keep < 0) continue;
+          for (int a = i; a >= 0; a = parent[a]) begin
+            if (2 * (deleted_below[a] + 1) > size[a]) fits = 1'b0;
+          end
+          if (!fits) continue;
+          deleted[i] = 1'b1;
+          pinned[keep] = 1'b1;
+          for (int a = i; a >= 0; a = parent[a]) deleted_below[a]++;
+          total++;
+          if (pass == 0) break;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Every tile gets a balanced tree of 767 points, then deletes of 300 inner nodes that leave
+  // each subtree at most half deleted, so no job may take them. The tile now holds 467 live
+  // points in 767 nodes, and the 301 inserts that bring it to 768 live points need 1,068
+  // nodes: it can reach 768 only by taking deleted nodes out of the tree. Each of those
+  // inserts must be accepted, and one more must be refused as full.
+  //
+  // alpha_bal stays at 15 throughout, so that no imbalance job removes deleted nodes by chance.
+  localparam int INNER_BUILT = 767;
+  localparam int INNER_DELETED = 300;
+
+  task automatic deleted_inner_nodes();
+    logic [R_W-1:0] word;
+    point_t order[TILES][$];
+    bit deleted[$];
+    bit used[point_t];
+    int chosen;
+    int jobs;
+    int refused_before[2];
+    int inserts_before;
+    covers("14 (more than 256 deleted nodes a tile below the deleted-share threshold, then inserts up to 768 live points)");
+    wait_queries();
+    clear_map();
+    set_thresholds(15, 8);
+    chosen = choose_deleted(INNER_BUILT, INNER_DELETED, deleted);
+    if (chosen != INNER_DELETED) fail($sformatf("only %0d nodes can be deleted under the threshold", chosen));
+
+    // balanced trees, the four tiles in turn
+    for (int t = 0; t < TILES; t++) begin
+      point_t points[$];
+      while (points.size() < INNER_BUILT) begin
+        point_t p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
+        if (used.exists(p)) continue;
+        used[p] = 1'b1;
+        points.push_back(p);
+      end
+      balanced_order(points, order[t]);
+    end
+    for (int i = 0; i < INNER_BUILT; i++) begin
+      for (int t = 0; t < TILES; t++) insert(order[t][i]);
+      if (i % 16 == 15) void'(send_status());
+      throttle(32);
+    end
+    sync(word);
+    jobs = counter_of(word, 6);
+
+    // inner nodes deleted at every depth
+    foreach (deleted[i]) begin
+      if (!deleted[i]) continue;
+      for (int t = 0; t < TILES; t++) delete_point(order[t][i]);
+      throttle(32);
+    end
+    sync(word);
+    if (counter_of(word, 6) != jobs) fail($sformatf("%0d jobs ran while the deleted nodes were set up", counter_of(word, 6) - jobs));
+    if (counter_of(word, 5) != last_counter[5]) fail("a delete of the set-up missed");
+    note($sformatf("tiles hold %0d %0d %0d %0d live points in %0d nodes each", tile_min[0], tile_min[1], tile_min[2],
+                   tile_min[3], INNER_BUILT));
+
+    // inserts up to 768 live points in every tile
+    refused_before[0] = refused_total[0];
+    refused_before[1] = refused_total[1];
+    inserts_before = inserts_confirmed;
+    first_refusal_from = -1;
+    for (int i = 0; i < LIVE_LIMIT - (INNER_BUILT - INNER_DELETED); i++) begin
+      for (int t = 0; t < TILES; t++) begin
+        point_t p;
+        do p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
+        while (used.exists(p));
+        used[p] = 1'b1;
+        insert(p);
+      end
+      if (i % 16 == 15) void'(send_status());
+      throttle(32);
+    end
+    sync(word);
+    $display("deleted inner nodes: %0d inserts refused as full and %0d by depth below %0d live points", refused_total[0] -
+             refused_before[0], refused_total[1] - refused_before[1], LIVE_LIMIT);
+    if (first_refusal_from >= 0) begin
+      fail($sformatf("first refusal among inserts %0d to %0d of the fill, with %0d to %0d live points (tiles %0d-%0d, %0d-%0d, %0d-%0d, %0d-%0d)",
+                     first_refusal_from - inserts_before + 1, first_refusal_to - inserts_before,
+                     first_refusal_live_low.sum(), first_refusal_live_high.sum(),
+                     first_refusal_live_low[0], first_refusal_live_high[0], first_refusal_live_low[1], first_refusal_live_high[1],
+                     first_refusal_live_low[2], first_refusal_live_high[2], first_refusal_live_low[3], first_refusal_live_high[3]));
+    end
+
+    // one more in each tile, refused as full
+    foreach (tile_min[t]) begin
+      if (tile_min[t] != LIVE_LIMIT) fail($sformatf("tile %0d holds %0d live points, expected %0d", t, tile_min[t], LIVE_LIMIT));
+    end
+    for (int t = 0; t < TILES; t++) insert(random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300));
+    sync(word);
+    if (refused_total[0] - refused_before[0] != TILES || refused_total[1] != refused_before[1]) begin
+      fail($sformatf("inserts past %0d live points: %0d refused as full and %0d by depth, expected %0d and 0", LIVE_LIMIT,
+                     refused_total[0] - refused_before[0], refused_total[1] - refused_before[1], TILES));
+    end
+    repeat (40) void'(query(random_point(-2048, 2047, -2048, 2047, -300, 300)));
+    wait_queries();
+    set_thresholds(11, 8);
   endtask
 
   // back-pressure on every port with searches that cross cell corners
@@ -1324,47 +1603,64 @@ module kdt_tb;
     r_ready_mode = 0;
   endtask
 
-  // a window that drifts with the vehicle
+  // A window that drifts with the vehicle. It sweeps +x across the whole coordinate range,
+  // about six turnovers of the map at 600 live points a tile, and takes new points in its two
+  // leading cells. Each tile drops its oldest point for each one it takes, so the deletes
+  // follow the trailing edge. The updates go to the four tiles in turn, so that the decoder
+  // keeps all of them busy, and a query into the window goes with each round of them.
+  //
+  // Once a status word has shown a refusal the run is failed, so it stops 64 rounds later to
+  // save time. A whole sweep takes over a minute.
+  localparam int DRIFT_LIVE = 600;
+  localparam int DRIFT_INSERTS = 15200;
+
   task automatic test_drift();
     logic [R_W-1:0] word;
-    point_t p;
+    point_t held[TILES][$];
+    int step_x = 4;
+    int front = -29000;
+    int y_low = 6000;
     int total;
-    covers("5 (a drifting window spreads over all tiles and no insert is refused below capacity)");
-    strict_refusals = 1'b1;
-    // The window starts far from the origin, so that a fixed split of the plane would put
-    // all of it into one tile and refuse inserts past 768.
-    region_x = 6000;
-    region_y = 6000;
-    region_half = 1600;
-    traffic_depth = 24;
-    fill(800, 1600, 300);
-    traffic_on = 1'b1;
-    for (int step = 0; step < 3; step++) begin
-      region_x += 300;
-      region_y += 200;
-      foreach (live_list[i]) begin
-        p = live_list[i];
-        if (($signed(p[15:0]) < region_x - region_half || $signed(p[31:16]) < region_y - region_half)
-            && min_of(p) - (pending_delete.exists(p) ? pending_delete[p] : 0) >= 1) begin
-          delete_point(p);
-          throttle(32);
-        end
+    int after_refusal = 0;
+    covers("5 (a drifting window spreads over all tiles), 11 (a window drifting in +x over six turnovers, every refusal an error)");
+    watchdog_cycles = 12000000;
+    region_y = y_low + 2048;
+    region_half = 2048;
+    sync(word);
+
+    for (int step = 0; step < DRIFT_INSERTS / TILES && after_refusal < 64; step++) begin
+      front += TILES * step_x;
+      region_x = front - DRIFT_LIVE * step_x / 2;
+      for (int t = 0; t < TILES; t++) begin
+        point_t p = random_point_in_tile(t, front - 2048, front - 1, y_low, y_low + 4095, -300, 300);
+        insert(p);
+        held[t].push_back(p);
       end
-      repeat (80) begin
-        insert(random_point(region_x + region_half - 400, region_x + region_half - 1, region_y - region_half,
-                            region_y + region_half - 1, -300, 300));
-        throttle(32);
+      for (int t = 0; t < TILES; t++) begin
+        if (held[t].size() > DRIFT_LIVE) delete_point(held[t].pop_front());
       end
-      void'(send_status());
+      if (outstanding.size() + q_fifo.size() < 2) void'(query(traffic_point()));
+      if (step % 16 == 15) void'(send_status());
+      if (first_refusal_from >= 0) after_refusal++;
+      throttle(32);
     end
     sync(word);
+    wait_queries();
+
     total = tile_min[0] + tile_min[1] + tile_min[2] + tile_min[3];
-    note($sformatf("tiles hold %0d %0d %0d %0d points", tile_min[0], tile_min[1], tile_min[2], tile_min[3]));
+    note($sformatf("%0d inserts, tiles hold %0d %0d %0d %0d points, %0d jobs", inserts_confirmed, tile_min[0], tile_min[1],
+                   tile_min[2], tile_min[3], counter_of(word, 6)));
     foreach (tile_min[t]) begin
       if (tile_min[t] * 8 < total) fail($sformatf("tile %0d holds %0d of %0d points", t, tile_min[t], total));
     end
-    traffic_on = 1'b0;
-    strict_refusals = 1'b0;
+    $display("drift: %0d inserts refused as full and %0d by depth", refused_total[0], refused_total[1]);
+    if (first_refusal_from >= 0) begin
+      fail($sformatf("first refusal among inserts %0d to %0d, with %0d to %0d live points (tiles %0d-%0d, %0d-%0d, %0d-%0d, %0d-%0d)",
+                     first_refusal_from + 1, first_refusal_to,
+                     first_refusal_live_low.sum(), first_refusal_live_high.sum(),
+                     first_refusal_live_low[0], first_refusal_live_high[0], first_refusal_live_low[1], first_refusal_live_high[1],
+                     first_refusal_live_low[2], first_refusal_live_high[2], first_refusal_live_low[3], first_refusal_live_high[3]));
+    end
   endtask
 
   // Queries in runs for one home tile at a time, longer than one ring.
@@ -1416,6 +1712,11 @@ module kdt_tb;
                        counter_of(word, k) - counter_of(status_word, k)));
       end
     end
+
+    empty_tiles();
+    lone_latency();
+    clear_map();
+    sync_quiet();
 
     // empty map, then fewer than five
     query_wait(make_point(10, 20, 30), word);
@@ -1942,6 +2243,157 @@ module kdt_tb;
     set_thresholds(11, 8);
   endtask
 
+  // Queries into every tile and across cell corners, so that searches start in and go on to
+  // the empty tiles as well as the others.
+  function automatic void spread_queries(int count);
+    for (int i = 0; i < count; i++) begin
+      int corner_x = random_range(-3, 3) << cell_size;
+      int corner_y = random_range(-3, 3) << cell_size;
+      case (i % 3)
+        0: void'(query(random_point_in_tile(i % TILES, -3072, 3071, -3072, 3071, -300, 300)));
+        1: void'(query(random_point(corner_x - 64, corner_x + 64, corner_y - 64, corner_y + 64, -300, 300)));
+        default: void'(query(random_point(-3072, 3071, -3072, 3071, -300, 300)));
+      endcase
+    end
+  endfunction
+
+  // Searches while tiles hold no point: tile 3 never written since reset, tile 1 after all of
+  // its points were deleted, and every tile after a clear. Each result is checked against the
+  // scoreboard, and a tile that holds no node must retire no visit.
+  task automatic empty_tiles();
+    logic [R_W-1:0] earlier;
+    logic [R_W-1:0] later;
+    logic [R_W-1:0] word;
+    point_t tile1[$];
+    sync(earlier);
+    for (int i = 0; i < 120; i++) begin
+      point_t p = random_point_in_tile(i % 3, -3072, 3071, -3072, 3071, -300, 300);
+      insert(p);
+      if (i % 3 == 1) tile1.push_back(p);
+    end
+    sync_quiet();
+    spread_queries(60);
+    wait_queries();
+    sync(later);
+    if (counter_of(later, 11) != counter_of(earlier, 11)) begin
+      fail($sformatf("tile 3 holds no node but retired %0d visits", counter_of(later, 11) - counter_of(earlier, 11)));
+    end
+
+    // tile 1 emptied, with searches running while its deletes and any job go on
+    foreach (tile1[i]) delete_point(tile1[i]);
+    spread_queries(30);
+    wait_queries();
+    wait_jobs_idle(1000, word);
+    spread_queries(60);
+    wait_queries();
+
+    // a cleared map, then each tile on its own
+    clear_map();
+    sync_quiet();
+    spread_queries(30);
+    wait_queries();
+    for (int t = 0; t < TILES; t++) begin
+      clear_map();
+      repeat (7) insert(random_point_in_tile(t, -3072, 3071, -3072, 3071, -300, 300));
+      sync_quiet();
+      spread_queries(24);
+      wait_queries();
+    end
+    clear_map();
+    sync_quiet();
+    query_wait(make_point(-5, 7, 0), word);
+    check_all_missing(word, 0, "after a clear");
+  endtask
+
+  // Latency of lone searches on an idle engine (Shortwing-KDT interface, Latency). Each map
+  // holds five points near the query in home tile 0 and one point in every other tile, so
+  // the home search makes five visits and each follow-up one. The query is taken in each of
+  // the six cycles of the barrel's turn, counted from the first clk_core edge after the
+  // core reset, and the latency must be the table's figure plus (2 - n) mod 6 at edge n.
+  localparam int LATENCY_LONE[4] = '{65, 96, 123, 147};
+
+  // Two home-only searches in tiles 0 and 1, taken at edges n and n + 1, by n mod 6. Both
+  // show their results after the same latency, the first query's first.
+  localparam int LATENCY_PAIR[PHASES] = '{67, 71, 71, 70, 69, 68};
+
+  task automatic lone_latency();
+    logic [R_W-1:0] earlier;
+    logic [R_W-1:0] later;
+    logic [R_W-1:0] word;
+    for (int follow = 0; follow < 4; follow++) begin
+      // fifth distance 14^2; 32^2 with tile 1 at 24^2 and tile 2 far; 32^2 with tiles 1 and
+      // 2 at 24^2 and tile 3 at 2 x 24^2; 40^2 for all three
+      point_t q = (follow == 1) ? make_point(1000, 500, 0) : make_point(1000, 1000, 0);
+      int radius = (follow == 0) ? 10 : (follow == 3) ? 36 : 28;
+      int low = 1 << 30;
+      int high = 0;
+      clear_map();
+      for (int i = 0; i < NEIGHBORS; i++) insert(make_point($signed(q[15:0]) + ((i % 2) ? 1 : -1) * (i / 2), $signed(q[31:16]), radius + i));
+      insert(make_point(1500, 300, 500));
+      insert(make_point(300, 1500, 500));
+      insert(make_point(1500, 1500, 500));
+      sync_quiet();
+      for (int phase = 0; phase < PHASES; phase++) begin
+        int latency;
+        int edge_index;
+        int due;
+        sync(earlier);
+        wait_core(20);
+        do @(negedge clk_core); while (core_cycle % PHASES != phase);
+        query_timed(q, word, latency, edge_index);
+        sync(later);
+        for (int t = 0; t < TILES; t++) begin
+          int seen = counter_of(later, 8 + t) - counter_of(earlier, 8 + t);
+          int visits = (t == 0) ? NEIGHBORS : (t <= follow) ? 1 : 0;
+          if (seen != visits) fail($sformatf("latency, %0d follow-ups: tile %0d retired %0d visits, expected %0d", follow, t, seen, visits));
+        end
+        due = LATENCY_LONE[follow] + (2 - edge_index % PHASES + PHASES) % PHASES;
+        if (latency != due) begin
+          fail($sformatf("lone search with %0d follow-ups taken at edge %0d: latency %0d cycles, expected %0d", follow,
+                         edge_index, latency, due));
+        end
+        if (latency < low) low = latency;
+        if (latency > high) high = latency;
+      end
+      $display("latency of a lone search with %0d follow-ups: %0d to %0d cycles", follow, low, high);
+    end
+
+    // two home-only searches at once
+    begin
+      point_t q[2];
+      q[0] = make_point(1000, 1000, 0);
+      q[1] = make_point(1048, 1000, 0);
+      clear_map();
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < NEIGHBORS; i++) insert(make_point($signed(q[k][15:0]) + ((i % 2) ? 1 : -1) * (i / 2), $signed(q[k][31:16]), 10 + i));
+      end
+      sync_quiet();
+      for (int phase = 0; phase < PHASES; phase++) begin
+        int tag[2];
+        int due;
+        do @(negedge clk_core); while (core_cycle % PHASES != phase);
+        foreach (tag[k]) begin
+          tag[k] = query(q[k]);
+          want_result[tag[k]] = 1'b1;
+        end
+        foreach (tag[k]) while (!finished.exists(tag[k])) @(posedge clk_core);
+        due = LATENCY_PAIR[accepted_of[tag[0]] % PHASES];
+        if (accepted_of[tag[1]] != accepted_of[tag[0]] + 1 || latency_of[tag[0]] != due || latency_of[tag[1]] != due) begin
+          fail($sformatf("two searches taken at edges %0d and %0d: latencies %0d and %0d cycles, expected %0d each",
+                         accepted_of[tag[0]], accepted_of[tag[1]], latency_of[tag[0]], latency_of[tag[1]], due));
+        end
+        foreach (tag[k]) begin
+          finished.delete(tag[k]);
+          want_result.delete(tag[k]);
+          latency_of.delete(tag[k]);
+          accepted_of.delete(tag[k]);
+        end
+        sync_quiet();
+        wait_core(20);
+      end
+    end
+  endtask
+
   // configuration packets
   task automatic test_config();
     logic [R_W-1:0] word;
@@ -2014,7 +2466,6 @@ module kdt_tb;
   endtask
 
   // resets alone and together, in mid-traffic and at their minimum length
-  localparam longint RESET_MIN_PS = 16000;
 
   task automatic test_reset();
     logic [R_W-1:0] word;
@@ -2218,7 +2669,6 @@ module kdt_tb;
   endtask
 
   // watchdog
-  longint watchdog_cycles = 600000;
 
   initial begin
     forever begin
@@ -2249,10 +2699,18 @@ module kdt_tb;
     end
 
     // Both resets fall after time 0, so that an asynchronous reset sees its edge whatever
-    // state the simulator started the design in.
+    // state the simulator started the design in. The reset run powers up with each reset
+    // alone and then both, each at the minimum length, so that a start from random state
+    // must be cleared by exactly what the interface promises.
     #(300ps);
     checks_on = 1'b1;
-    pulse_reset(1'b1, 1'b1, 40000);
+    if (test_name == "reset") begin
+      pulse_reset(1'b1, 1'b0, RESET_MIN_PS);
+      pulse_reset(1'b0, 1'b1, RESET_MIN_PS);
+      pulse_reset(1'b1, 1'b1, RESET_MIN_PS);
+    end else begin
+      pulse_reset(1'b1, 1'b1, 40000);
+    end
     $display("run %s seed %0d, core period %0d ps", test_name, seed, 2 * core_half_ps);
     run_test();
     traffic_on = 1'b0;
