@@ -235,6 +235,28 @@ At the tile ports the box is one word on ``upd_data``, with the corners in [95:0
 four tiles in the same cycle. Each tile answers ``upd_done`` with done. An empty box is not sent
 to the tiles.
 
+Latency
+-------
+
+On an idle engine, with no other query, update or job in it, a lone query takes a fixed number
+of ``clk_core`` cycles from the cycle of its transfer at ``q_*`` to the first cycle in which
+``r_valid`` shows its result. The figure depends on the node visits of its searches and on the
+phase of the tiles' six-cycle barrel at the transfer. For a home search of five visits and
+follow-ups of one visit each, a query taken at clock edge n, counted from the first
+``clk_core`` edge after the core reset, takes the figure below plus (2 - n) mod 6 cycles.
+
+==========================  =======
+searches                    cycles
+==========================  =======
+home tile only              65
+one follow-up               96
+two follow-ups              123
+three follow-ups            147
+==========================  =======
+
+Two home-only queries for tiles 0 and 1, taken at edges n and n + 1, both show their results
+after 67, 71, 71, 70, 69 and 68 cycles for n mod 6 from 0 to 5, the first query's first.
+
 Reset
 -----
 
