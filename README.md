@@ -18,18 +18,30 @@ partitions alone.
 
 ## Status
 
-The base revision has been taken through its first full pass: every level has a GDS and a
-whole sign-off run in both modes, and the project's own checks run in `make signoff`.
+The RTL has changed since the freeze at commit `cf0b722`, for map capacity: the two capacity
+weaknesses of the design review's second set (cases 1 and 4) failed their new bench runs on the
+frozen RTL (`runs/capacity_tests.rst`), and the tile now splices out deleted nodes, frees them
+after the searches running at that moment, takes jobs of up to 512 live points and reclaims
+deleted nodes before it would refuse an insert. That node management was reviewed before its
+RTL (Shortwing-KDT design review). The deleted-node run passes on it; the drift run does not
+finish within the bench's watchdog and is a listed miss.
 
-| level | die (um) | whole sign-off run | layout of commit |
+The whole sign-off runs below are of the frozen RTL's layouts. The layouts of the capacity
+change (tile and top rebuilt, the rebuild's netlist unchanged) have reached GDS with the flow's
+own timing only: tile +44.8 ps setup at SS and +12.5 ps hold at FF, 41,306 cells, 50.9%
+utilization; top +118.9 ps and +12.7 ps, 28,758 cells; no router marker on either. No whole
+sign-off run and no end-to-end `make signoff` has been made on them yet, so no level is signed
+off at the present commit.
+
+| level | die (um) | last whole sign-off run | layout of commit |
 |---|---|---|---|
-| `kdt_tile` | 134.46 x 228.42 | SIGNOFF PASS, 28 checks passed | `38f124b` |
-| `kdt_rebuild` | 200.448 x 73.44 | SIGNOFF PASS, 28 checks passed | `38f124b` |
-| `kdt_top` | 577.908 x 360.99 | SIGNOFF OPEN, 28 checks passed, mutants open | `07190eb` |
+| `kdt_tile` | 134.46 x 228.42 | SIGNOFF PASS, 28 checks passed | `38f124b` (frozen RTL) |
+| `kdt_rebuild` | 200.448 x 73.44 | SIGNOFF PASS, 28 checks passed | `38f124b` (frozen RTL) |
+| `kdt_top` | 577.908 x 360.99 | SIGNOFF OPEN, 28 checks passed, mutants open | `07190eb` (frozen RTL) |
 
-RTL freeze is declared at commit `cf0b722`. Later RTL changes need a reason from a report, a
-review or a failing test. The box-delete revision will be an ECO on the floorplan, pins, pin
-order, macro positions and power grid of these layouts.
+The outlines are fixed from here on and the box-delete revision keeps them. The revision's
+specification, interface and reference model are written and reviewed; its RTL patch and ECO
+stages are not.
 
 ## Targets and results
 
@@ -44,11 +56,11 @@ which the flow of `07190eb` rebuilds to the same final DEF, the top on its layou
 | core clock at SS, 5% OCV | 1.25 ns | sign-off setup slack +36.9 ps tile, +93.6 ps rebuild, +73.8 ps top; flat timing of all levels +24.6 ps | whole runs; flat timing `07190eb` |
 | hold at SS, TT and FF | 0 ps | sign-off +12.7 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | whole runs; flat timing `07190eb` |
 | front-end clock | 2.0 ns | flat +277.0 ps setup at SS, +15.5 ps hold at FF | flat timing `07190eb` |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,023 (90.7%) | bench in every whole run, RTL `cf0b722` |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 39,048 routed | tile whole run |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,023 (90.7%) on the frozen RTL, 3,022 with the capacity change | bench in every whole run, RTL `cf0b722`; bench run of the capacity change |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 39,048 routed (frozen RTL); 33,165 and 41,306 with the capacity change | tile whole run; flow of the capacity change |
 | cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | rebuild whole run |
 | cells, top's own | about 10,000 planned, 20,000 ceiling | 18,650 synthesized, 29,943 routed with taps and tree | synthesis `cf0b722`, routed `07190eb` |
-| utilization, tile with box-delete growth | 52% | 50.2% now, 51.8% with 8% more cells (estimate) | targets check, layouts `38f124b` |
+| utilization, tile with box-delete growth | 52% | 50.9% with the capacity change, 52.6% with 8% more cells (estimate, miss) | targets check, layouts of the capacity change |
 | utilization, rebuild | 54% | 52.8% | targets check, layouts `38f124b` |
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | targets check, `07190eb` |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check, `07190eb` |
@@ -63,29 +75,31 @@ which the flow of `07190eb` rebuilds to the same final DEF, the top on its layou
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the RTL of all three levels (frozen), the
-self-checking testbench (twelve runs), the reference model, constraints for the functional
-and shift modes, the flow from synthesis through scan, clock trees, routing and GDS on every
-level with the partitions' views at every corner, the top's grid fed at its bumps, and the own
-checks: scan flush through every chain, four-state reset on the final netlists, flat timing
-across the hierarchy, the plan's targets and the bump table.
+Closed: the specification and interface, the RTL of all three levels with the capacity change,
+the self-checking testbench (twelve runs), the reference model with the box-delete command, the
+constraints for the functional and shift modes, the flow from synthesis through scan, clock
+trees, routing and GDS on every level with the partitions' views at every corner, the top's grid
+fed at its bumps, stand-alone hand-off SDCs per level, mode and corner, and the own checks: scan
+flush through every chain, four-state reset on the final netlists, the reset run from six random
+starts, the rebuild bank cover, flat timing across the hierarchy in both modes, the exceptions
+record, the plan's targets and the bump table.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's mutant draw catches 24 of 30 against 26. The six survivors change nothing at the
-  ports or only the result port's timing, which the interface does not bound. By the
-  reasoning in `signoff/pending` no port-level test can catch them; the draw is not changed.
-- A map drifting in one direction can still reach the depth limit, and deleted nodes below
-  the deleted-share threshold can still fill a tile (design review, second set, cases 1 and 4).
-  Neither has a directed test yet.
-- The locked `cells` figures allow three times the requirements' estimates; the project holds
-  itself to the stated ceilings (pending row `locked_cells_figures`).
+- The drift run does not finish on the capacity change's RTL (12,000,000 cycles, 25,723 of
+  25,904 updates confirmed, no refusal); coverage, gate simulation and mutants are judged only
+  when every run passes, so they are open with it. The top's mutant draw last caught 24 of 30
+  against 26, on the frozen RTL.
+- No whole sign-off run and no end-to-end `make signoff` on the layouts of this commit.
+- The tile reads 50.9% with the capacity change and an estimated 52.6% with the box-delete
+  revision's 8% more cell area, against 52%, in its frozen outline.
 
-Also open, not in `signoff/pending` because no check of the sign-off command covers them:
+Also open, not in `signoff/pending`:
 
-- Flat timing runs in the functional mode only, and the scan flush tests shifting, not
-  capture.
-- The box-delete revision is not started.
+- The box-delete revision: specification, interface, reference model and design review are
+  done (its review's five findings are open for its RTL); its RTL patch in eco/, bench runs, ECO
+  layout stages, sign-off configurations with a frozen table, and release 1.0 are not started.
+- The scan flush tests shifting, not capture.
 
 ## Building and testing
 
