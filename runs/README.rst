@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
-flat_timing.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
+flat_timing.rst, capacity_tests.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
 
@@ -40,6 +40,10 @@ paths        07190eb  kdt_top      worst setup path, SS  +70.1     0    -       
 handoff      07190eb  kdt_tile     stand-alone SDC       +24.6     0    +13.0     -         -    6 files, gap 0.001 ps at most
 handoff      07190eb  kdt_rebuild  stand-alone SDC       +94.6     0    +10.3     -         -    6 files, gap 0.001 ps at most
 handoff      07190eb  kdt_top      stand-alone SDC       +70.1     0    +12.6     -         -    6 files, gap 0.001 ps at most
+capacity     cf0b722  all levels   bench, capacity runs  -         -    -         -         -    drift and capacity runs fail
+capacity     1e2d92c  kdt_tile     GDS, flow timer       +44.8     0    +12.5     0         0    41,306 cells, 50.9%
+capacity     1e2d92c  kdt_top      GDS, flow timer       +118.9    0    +12.7     0         0    28,758 cells
+capacity     05b40e7  all levels   bench, capacity runs  -         -    -         -         -    capacity passes, drift open
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
