@@ -111,8 +111,8 @@ status in this revision.
      - Splice out a deleted node with an empty child by linking its parent to the other child,
        and release it after the searches busy at that moment have finished. Jobs take up to 512
        live points (see the node management review below).
-     - Fixed in the RTL of the capacity change
-     - ``drift`` (five turnovers of a moving window)
+     - Changed in the RTL of the capacity change; not shown yet, since its run does not finish
+     - ``drift`` (five turnovers of a moving window), a listed miss
    * - 12
      - In the box-delete revision an insert below a subtree-deleted node is hidden by the
        flag and lost.
@@ -173,14 +173,14 @@ and corridor windows at 600 live points over five turnovers.
      - High
      - A splice takes with it every flagged router just above whose other child is empty, and the
        swap's splice after an empty job result cascades up the same way.
-     - ``drift``
+     - ``drift`` (does not finish yet; listed miss)
    * - N2
      - An insert waiting for its reclaim job meets a clear map: the top stops grants and waits for
        every tile's updates, so the reclaim is never granted and the engine stops.
      - High
      - Grants stop only once every tile has finished its updates; the clear still waits for the
        running job's release.
-     - ``config``, ``capacity``
+     - no directed run yet
    * - N3
      - Staleness tested at the grant misses a splice by the update that is running at the grant;
        the job then reads a retired node's size field as a count and may link the new copy under an
@@ -188,7 +188,7 @@ and corridor windows at 600 live points over five turnovers.
      - High
      - A splice of a kept-path node invalidates the path at once, and staleness is judged when the
        job starts.
-     - ``capacity``, ``drift``
+     - ``capacity``; ``drift`` does not finish yet
    * - N4
      - An insert held for a retired node's release occupies the update context that the release
        needs, so the tile hangs.
@@ -203,13 +203,13 @@ and corridor windows at 600 live points over five turnovers.
      - Medium
      - Marks are taken one cycle after the write is stored in its bank, for every slot and the
        follow-up context.
-     - ``stress``, ``rebuild``
+     - ``rebuild`` (whole-tile jobs under searches); no directed run of the six cycles
    * - N6
      - A clear map while a node is retired lets the later release free a node that the high-water
        mark hands out again, so two tree positions share it.
      - Medium
      - A clear empties both retired lists and their marks with the free list.
-     - ``config``
+     - no directed run yet
    * - N7
      - The greedy reclaim walk can miss every subtree that fits (661 live points, 300 flagged
        routers, 63 free nodes); then all 1,024 nodes fill and the root's 10-bit size reads 0.
@@ -223,13 +223,13 @@ and corridor windows at 600 live points over five turnovers.
      - Medium
      - An insert that lands at level 15 or deeper raises a request, and its job takes the highest
        node of the path that fits.
-     - ``drift``
+     - ``drift`` (does not finish yet; listed miss)
    * - N9
      - The kept path of a splicing delete includes the spliced node, so every request it raises is
        stale.
      - Low
      - The kept path ends above the spliced nodes.
-     - ``drift``
+     - ``drift`` (does not finish yet; listed miss)
    * - N10
      - The swap splice did not say that deleted counts drop too, so live counts above would read
        low.
