@@ -33,9 +33,13 @@ deep-insert jobs (Shortwing-KDT specification, Free nodes and capacity, Rebuild 
   25,723 of 25,904 updates confirmed, 36 queued and no refusal of any kind. A probe of the
   ports, in a debug copy of the bench, showed every accepted query answered. A first try had
   failed on the bench's result watchdog, which counted from the last result and so fired at
-  the first query after 42,000 cycles without one; it now counts from that query. Whether the
-  tiles' updates slow past the watchdog behind jobs of up to 512 points, or an update stops, is
-  not known yet. The run stays in as a listed miss.
+  the first query after 42,000 cycles without one; it now counts from that query. A second
+  probe, sampling every tile's update context every 50,000 cycles from 11.35 to 12.0 million
+  cycles, showed no stall: live points held at 600 a tile and updates were still applied, but
+  a rebuild job was running in nearly every sample. The tiles' updates wait behind jobs of up to
+  512 points, one at a time in the engine, so the run is too slow for the watchdog. The run
+  stays in as a listed miss; the next step is to measure the job rate and shorten jobs or
+  raise the deep-insert level.
 - The rebuild run's job of 450 points reaches every SRAM of both rebuild buffers; the own check
   ``make rebuild-banks`` reports each bank's writes and reads (bank 3 of buffer B: 275 writes
   and 487 reads).
