@@ -196,7 +196,8 @@ insert path. If there is none, the delete is a miss and nothing is written. Othe
 second walk does depends on the found node.
 
 - A found node with at most one child is spliced out, together with every ancestor just above
-  it that is a flagged router whose other child is empty. The link above the highest of them
+  it that is a flagged router left with at most one child by the splice below it (its other
+  child empty, or the node coming up to it empty), each replaced by whichever is present. The link above the highest of them
   (or the root register) is set to the found node's only child, or to no child. For k nodes
   spliced, the size of every node above drops by k and its deleted count by k - 1, since the
   found node was live. The spliced nodes go onto the retired list (see Free nodes and

@@ -44,6 +44,7 @@ capacity     cf0b722  all levels   bench, capacity runs  -         -    -       
 capacity     1e2d92c  kdt_tile     GDS, flow timer       +44.8     0    +12.5     0         0    41,306 cells, 50.9%
 capacity     1e2d92c  kdt_top      GDS, flow timer       +118.9    0    +12.7     0         0    28,758 cells
 capacity     05b40e7  all levels   bench, capacity runs  -         -    -         -         -    capacity passes, drift open
+signoff      b11d6d2  kdt_rebuild  whole sign-off, OPEN  +93.6     0    +9.8      0         0    12,138 cells, 52.8%, IR 0.32%
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -29,9 +29,12 @@ finish within the bench's watchdog and is a listed miss.
 The whole sign-off runs below are of the frozen RTL's layouts. The layouts of the capacity
 change (tile and top rebuilt, the rebuild's netlist unchanged) have reached GDS with the flow's
 own timing only: tile +44.8 ps setup at SS and +12.5 ps hold at FF, 41,306 cells, 50.9%
-utilization; top +118.9 ps and +12.7 ps, 28,758 cells; no router marker on either. No whole
-sign-off run and no end-to-end `make signoff` has been made on them yet, so no level is signed
-off at the present commit.
+utilization; top +118.9 ps and +12.7 ps, 28,758 cells; no router marker on either. A whole
+sign-off run of `kdt_rebuild` on the present RTL (its layout unchanged) gave SIGNOFF OPEN, 25
+checks passed, open only bench, coverage, mutants and gate simulation, all behind the drift run:
+setup +93.6 ps at SS, hold +9.8 ps at FF, IR 0.32%, 38.6 mW. The tile's whole run on its new
+layout has not finished, and no end-to-end `make signoff` has been made, so no level
+is signed off at the present commit.
 
 | level | die (um) | last whole sign-off run | layout of commit |
 |---|---|---|---|
@@ -90,7 +93,8 @@ Open, each listed with its figure in `signoff/pending`:
   25,904 updates confirmed, no refusal); coverage, gate simulation and mutants are judged only
   when every run passes, so they are open with it. The top's mutant draw last caught 24 of 30
   against 26, on the frozen RTL.
-- No whole sign-off run and no end-to-end `make signoff` on the layouts of this commit.
+- No whole sign-off run of the tile and the top and no end-to-end `make signoff` on the layouts
+  of this commit; the rebuild's whole run is OPEN behind the drift run alone.
 - The tile reads 50.9% with the capacity change and an estimated 52.6% with the box-delete
   revision's 8% more cell area, against 52%, in its frozen outline.
 
