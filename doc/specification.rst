@@ -790,8 +790,10 @@ Planned and present sizes
 
 The requirements planned about 22,000 cells per tile, 18,000 for the rebuild and 10,000 of the
 top's own, about 116,000 as placed. The present netlists differ from that, for reasons that
-follow from the function. The figures below are those of the tables under Cells per unit, from
-the netlists of the frozen RTL.
+follow from the function. The figures in the list below are those of the netlists of the frozen RTL.
+The tables under Cells per unit are written again by ``make unit-sizes``, and their first line
+names the commit of their netlists; with the capacity change the tile reads 33,165 cells after
+synthesis and 41,306 as placed.
 
 - Tile: 32,077 cells after synthesis and 39,048 as placed. Most of the excess is registers in the
   search unit. The six barrel contexts carry the query, the five kept neighbors and the top stack
