@@ -1080,7 +1080,8 @@ Verification
 The reference model keeps the live point multiset and answers each query by brute force, so it
 shares nothing with the tree. The top-level testbench is written from Shortwing-KDT interface
 and checks every result and status word against a scoreboard of its own, accepting any order
-among equal distances. It has twelve runs (``+test=NAME``), and all pass on the RTL of this
-revision. Its sustained workload keeps every tile's slots full while a rebuild writes back and
+among equal distances. It has twelve runs (``+test=NAME``). On the RTL of the capacity change
+eleven pass, and the five-turnover ``drift`` run does not finish within the bench's watchdog
+(runs/capacity_tests.rst). Its sustained workload keeps every tile's slots full while a rebuild writes back and
 prints the visit figure above. The runs that cover the plan review are listed in Shortwing-KDT
 design review.
