@@ -27,7 +27,7 @@ RTL (Shortwing-KDT design review). The deleted-node run passes on it; the drift 
 finish within the bench's watchdog and is a listed miss.
 
 The whole sign-off runs below are of the frozen RTL's layouts. The layouts of the capacity
-change (tile and top rebuilt, the rebuild's netlist unchanged) have reached GDS with the flow's
+change, RTL of commit `1e2d92c` (tile and top rebuilt, the rebuild's netlist unchanged), have reached GDS with the flow's
 own timing only: tile +44.8 ps setup at SS and +12.5 ps hold at FF, 41,306 cells, 50.9%
 utilization; top +118.9 ps and +12.7 ps, 28,758 cells; no router marker on either. A whole
 sign-off run of `kdt_rebuild` on the present RTL (its layout unchanged) gave SIGNOFF OPEN, 25
@@ -59,11 +59,11 @@ which the flow of `07190eb` rebuilds to the same final DEF, the top on its layou
 | core clock at SS, 5% OCV | 1.25 ns | sign-off setup slack +36.9 ps tile, +93.6 ps rebuild, +73.8 ps top; flat timing of all levels +24.6 ps | whole runs; flat timing `07190eb` |
 | hold at SS, TT and FF | 0 ps | sign-off +12.7 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | whole runs; flat timing `07190eb` |
 | front-end clock | 2.0 ns | flat +277.0 ps setup at SS, +15.5 ps hold at FF | flat timing `07190eb` |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,023 (90.7%) on the frozen RTL, 3,022 with the capacity change | bench in every whole run, RTL `cf0b722`; bench run of the capacity change |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 39,048 routed (frozen RTL); 33,165 and 41,306 with the capacity change | tile whole run; flow of the capacity change |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,023 (90.7%) on the frozen RTL, 3,022 with the capacity change | bench in every whole run, RTL `cf0b722`; bench run at `05b40e7` |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 32,077 synthesized, 39,048 routed (frozen RTL); 33,165 and 41,306 with the capacity change | tile whole run; flow at `1e2d92c` |
 | cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | rebuild whole run |
 | cells, top's own | about 10,000 planned, 20,000 ceiling | 18,650 synthesized, 29,943 routed with taps and tree | synthesis `cf0b722`, routed `07190eb` |
-| utilization, tile with box-delete growth | 52% | 50.9% with the capacity change, 52.6% with 8% more cells (estimate, miss) | targets check, layouts of the capacity change |
+| utilization, tile with box-delete growth | 52% | 50.9% with the capacity change, 52.6% with 8% more cells (estimate, miss) | targets check, layouts of `1e2d92c` |
 | utilization, rebuild | 54% | 52.8% | targets check, layouts `38f124b` |
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | targets check, `07190eb` |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check, `07190eb` |
