@@ -243,7 +243,8 @@ ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
-OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks
+OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks \
+                drift-long
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

@@ -111,8 +111,9 @@ status in this revision.
      - Splice out a deleted node with an empty child by linking its parent to the other child,
        and release it after the searches busy at that moment have finished. Jobs take up to 512
        live points (see the node management review below).
-     - Changed in the RTL of the capacity change; not shown yet, since its run does not finish
-     - ``drift`` (five turnovers of a moving window), a listed miss
+     - Changed in the RTL of the capacity change; shown by the drift run at full length
+     - ``make drift-long`` (five turnovers at 600 live points a tile); the sign-off ``drift``
+       run holds 150 live points a tile over three turnovers
    * - 12
      - In the box-delete revision an insert below a subtree-deleted node is hidden by the
        flag and lost.

@@ -35,6 +35,7 @@ ci:
 	$(call ci_step,signoff-kdt_top,$(call ci_signoff,kdt_top,signoff) --only $(CI_TOP_CHECKS))
 
 	$(call ci_step,pytest,python3 -m pytest -q tests)
+	$(call ci_step,drift-long,$(MAKE) drift-long)
 
 	$(call ci_step,place-kdt_tile,$(MAKE) ci-place)
 	$(call ci_step,equiv-kdt_tile,$(MAKE) ci-equiv)

@@ -1603,41 +1603,48 @@ module kdt_tb;
     r_ready_mode = 0;
   endtask
 
-  // A window that drifts with the vehicle. It sweeps +x across the whole coordinate range,
-  // about six turnovers of the map at 600 live points a tile, and takes new points in its two
+  // A window that drifts with the vehicle. It sweeps +x and takes new points in its two
   // leading cells. Each tile drops its oldest point for each one it takes, so the deletes
   // follow the trailing edge. The updates go to the four tiles in turn, so that the decoder
   // keeps all of them busy, and a query into the window goes with each round of them.
   //
+  // The sign-off run holds 150 live points a tile over three turnovers of the map (2,400
+  // inserts). +drift_live=600 +drift_inserts=15200 gives the long run: about 600 live points a
+  // tile over five turnovers after the fill, which takes about 12 million core cycles behind
+  // the rebuild jobs and runs as a bench run of its own.
+  //
   // Once a status word has shown a refusal the run is failed, so it stops 64 rounds later to
-  // save time. A whole sweep takes over a minute.
-  localparam int DRIFT_LIVE = 600;
-  localparam int DRIFT_INSERTS = 15200;
-
+  // save time.
   task automatic test_drift();
     logic [R_W-1:0] word;
     point_t held[TILES][$];
+    int drift_live = 150;
+    int drift_inserts = 2400;
     int step_x = 4;
     int front = -29000;
     int y_low = 6000;
     int total;
     int after_refusal = 0;
-    covers("5 (a drifting window spreads over all tiles), 11 (a window drifting in +x over six turnovers, every refusal an error)");
-    watchdog_cycles = 12000000;
+    void'($value$plusargs("drift_live=%d", drift_live));
+    void'($value$plusargs("drift_inserts=%d", drift_inserts));
+    covers("5 (a drifting window spreads over all tiles), 11 (a window drifting in +x over three or more turnovers, every refusal an error)");
+    note($sformatf("%0d live points a tile, %0d inserts", drift_live, drift_inserts));
+    // about 1,000 core cycles an insert at 600 live points a tile, with room to spare
+    watchdog_cycles = longint'(drift_inserts) * 1500 + 600000;
     region_y = y_low + 2048;
     region_half = 2048;
     sync(word);
 
-    for (int step = 0; step < DRIFT_INSERTS / TILES && after_refusal < 64; step++) begin
+    for (int step = 0; step < drift_inserts / TILES && after_refusal < 64; step++) begin
       front += TILES * step_x;
-      region_x = front - DRIFT_LIVE * step_x / 2;
+      region_x = front - drift_live * step_x / 2;
       for (int t = 0; t < TILES; t++) begin
         point_t p = random_point_in_tile(t, front - 2048, front - 1, y_low, y_low + 4095, -300, 300);
         insert(p);
         held[t].push_back(p);
       end
       for (int t = 0; t < TILES; t++) begin
-        if (held[t].size() > DRIFT_LIVE) delete_point(held[t].pop_front());
+        if (held[t].size() > drift_live) delete_point(held[t].pop_front());
       end
       if (outstanding.size() + q_fifo.size() < 2) void'(query(traffic_point()));
       if (step % 16 == 15) void'(send_status());
