@@ -1,5 +1,6 @@
 # Bench runs in poppy that the sign-off command does not make: the reset run from random
-# starts of kdt_top, and the rebuild run with cover points on every rebuild buffer SRAM
+# starts of kdt_top, the rebuild run with cover points on every rebuild buffer SRAM, and the
+# drift run at full length (600 live points a tile, five turnovers), too long for the sign-off bench
 
 BUILD              ?= build
 RTL_DIR            ?= rtl
@@ -8,12 +9,23 @@ BENCH_SIM_THREADS  ?= 4
 RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6
 BENCH_SIM = SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) SIM_DIR=$(BENCH_SIM_DIR) THREADS=$(BENCH_SIM_THREADS) tools/bench_sim.sh
 
-.PHONY: reset-random rebuild-banks reset-random-bad
+.PHONY: reset-random rebuild-banks reset-random-bad drift-long drift-long-bad
 reset-random:
 	@$(BENCH_SIM) reset-random $(RESET_RANDOM_SEEDS)
 
 rebuild-banks:
 	@$(BENCH_SIM) rebuild-banks
+
+drift-long:
+	@$(BENCH_SIM) drift-long
+
+# The drift run with 800 live points a tile, over the 768 that a tile may hold, so inserts are
+# refused as full, and the check must fail.
+drift-long-bad:
+	@status=0; DRIFT_RUN="+test=drift +seed=6 +drift_live=800 +drift_inserts=4000" SIM_DIR=$(BENCH_SIM_DIR)/bad \
+	  SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) THREADS=$(BENCH_SIM_THREADS) tools/bench_sim.sh drift-long || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "drift-long-bad: the run over the tile's limit failed, as it must"; \
+	else echo "drift-long-bad: exit status $$status, where only a failed run (1) is right"; exit 1; fi
 
 # A damaged copy of the RTL in which the update decoder's clear_pending has lost its reset. It
 # passes from a start of zeros, where the flops already hold their reset value, so only the

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks
+# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks | drift-long
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -16,10 +16,12 @@ THREADS=${THREADS:-4}
 TIME_LIMIT=${TIME_LIMIT:-600}
 RESET_RUN=${RESET_RUN:-+test=reset +seed=10}
 BANKS_RUN=${BANKS_RUN:-+test=rebuild +seed=2}
+DRIFT_RUN=${DRIFT_RUN:-+test=drift +seed=6 +drift_live=600 +drift_inserts=15200}
 BENCH=tb/kdt_tb.sv
 COVER=tests/rebuild_bank_cover.sv
+PROBE=tests/job_probe.sv
 
-[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks"
+[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks | drift-long"
 mode=$1
 shift
 command -v "$SIM_TOOL" > /dev/null || stop "$SIM_TOOL not found"
@@ -35,6 +37,10 @@ case "$mode" in
   rebuild-banks)
     [ -f "$COVER" ] || stop "$COVER missing"
     RUN_DIR=$SIM_DIR/rebuild_banks
+    ;;
+  drift-long)
+    [ -f "$PROBE" ] || stop "$PROBE missing"
+    RUN_DIR=$SIM_DIR/drift_long
     ;;
   *)
     stop "unknown mode $mode"
@@ -53,6 +59,7 @@ FILE_LIST=$RUN_DIR/files.f
   ls tb/models/*.sv
   echo "$BENCH"
   [ "$mode" = rebuild-banks ] && echo "$COVER"
+  [ "$mode" = drift-long ] && echo "$PROBE"
 } > "$FILE_LIST"
 
 base=("$SIM_TOOL" sim -f "$FILE_LIST" --top kdt_tb --threads "$THREADS" --build-threads "$THREADS"
@@ -104,6 +111,24 @@ case "$mode" in
     fi
     grep -m 3 'BENCH FAIL' "$log"
     echo "bench_sim: FAIL, $covered of 8 SRAMs written and read, exit status $status (log $log)"
+    exit 1
+    ;;
+  drift-long)
+    # The drift run at full length: about 600 live points a tile over five turnovers.
+    log=$RUN_DIR/sim.log
+    command=("${base[@]}" --seed 1 $DRIFT_RUN +period_ns=1.25)
+    echo "bench_sim: running: ${command[*]}"
+    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
+    status=$?
+    grep -E '^note drift|^drift:' "$log"
+    # the job probe's lines, summed; a log without them fails the check
+    python3 scripts/job_profile.py "$log" || status=1
+    if bench_passed "$status" "$log"; then
+      echo "bench_sim: PASS, drift run at full length (log $log)"
+      exit 0
+    fi
+    grep -m 3 'BENCH FAIL' "$log"
+    echo "bench_sim: FAIL, drift run at full length, exit status $status (log $log)"
     exit 1
     ;;
 esac
