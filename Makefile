@@ -237,6 +237,21 @@ ci-equiv: $(BUILD)/kdt_tile/3_place_global.odb
 	@THREADS=$(THREADS) $(EQUIV) kdt_tile $(BUILD)/kdt_tile/3_place_global.v $(BUILD)/kdt_tile/synth/stages \
 	  $(BUILD)/kdt_tile/equiv clk_core rst_core_n=0 -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES)
 
+# Box-delete revision: the base RTL and bench, copied and patched by every patch in eco/ in
+# name order. The revision's designs and sign-off configurations read this copy.
+BOX_SRC := $(BUILD)/box/src
+
+.PHONY: box-sources
+box-sources:
+	@patches=$$(ls eco/*.patch 2>/dev/null || true); \
+	if [ -z "$$patches" ]; then echo "box-sources: no patch in eco/"; exit 1; fi; \
+	rm -rf $(BOX_SRC); mkdir -p $(BOX_SRC); cp -r rtl tb $(BOX_SRC)/; \
+	for patch in $$patches; do \
+	  patch -d $(BOX_SRC) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -s < $$patch \
+	    || { echo "box-sources: $$patch does not apply"; exit 1; }; \
+	  echo "box-sources: applied $$patch"; \
+	done
+
 # Sign-off of every level: the layouts to GDS, the project's own checks,
 # the sign-off command on the partitions (side by side) before the top, and the hand-off
 # views. Every step runs, and the target fails if any of them failed.

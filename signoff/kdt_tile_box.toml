@@ -1,0 +1,93 @@
+include = "signoff/kdt_tile.limits.toml"
+design = "designs/kdt_tile_box.json"
+
+[files]
+synth = "build/box/kdt_tile/synth.v"
+def = "build/box/kdt_tile/final.def"
+gds = "build/box/kdt_tile/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kdt_tile.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kdt_tile.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# Port budgets, 0.75 ns of the period on each side of a link
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# Unused inputs
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no reset synchronizer for scan_mode to bypass, and keeps the port so that every level has the same scan interface"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "upd_data[48]", "upd_data[49]", "upd_data[50]", "upd_data[51]", "upd_data[52]", "upd_data[53]", "upd_data[54]", "upd_data[55]",
+  "upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]",
+  "upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]",
+  "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]",
+  "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]", "upd_data[85]", "upd_data[86]", "upd_data[87]",
+  "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]",
+  "upd_data[100]", "upd_data[101]", "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]", "upd_data[107]",
+  "upd_data[108]", "upd_data[109]", "upd_data[110]", "upd_data[111]",
+]
+reason = "the box-delete high corner and the zero pad of update words are read only by the box-delete revision"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]",
+  "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]",
+]
+reason = "the tile takes only tag and point from a header and finds the fifth distance again from the neighbor beats, which end at bit 84"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "rt_data[60]", "rt_data[61]", "rt_data[62]", "rt_data[63]", "rt_data[64]", "rt_data[65]", "rt_data[66]", "rt_data[67]",
+]
+reason = "no beat from the rebuild carries payload above bit 59"
+
+[[allow]]
+what = "unread_input"
+names = ["accept_slot[2]"]
+reason = "the buffer entries 0 to 2 and SLOT_FOLLOW (7) differ in bits 1 and 0 alone, so the tile needs no bit 2 to tell them apart"
