@@ -273,20 +273,20 @@ case worked. The findings are below, with their status in this revision.
        not 6 to 12, and the tree holds at most 1,023 nodes.
      - Low
      - Give the round period and walk bound for each slot count.
-     - Open: text
+     - Fixed in the specification (Cost of a walk)
    * - B4
      - After a flag push-down a small subtree is not deleted-heavy (a flagged leaf with one new
        point reads 16 x 1 > 8 x 2, false), though the text says it is.
      - Low
      - Correct the text; results are unaffected and the dead nodes go at the next reclaim job.
-     - Open: text
+     - Fixed in the specification (Inserts and deletes through a subtree-deleted node)
    * - B5
      - The interface's node-store row for bit 19 says it is set only by box delete, while an
        insert's push-down sets it on children, and deleted counts are not exact below the flag.
      - Low
      - Align the node-store rows with the specification's counts under the flag, and add the
        exception for reinserted points to the meeting row.
-     - Open: text
+     - Fixed in the interface (Node store, Meeting requests)
 
 Two changes to the tile's design came after the review. Neither changes a port, word or
 outcome of the top. The tile's offer and accept fields now name buffer entries (Shortwing-KDT

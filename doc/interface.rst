@@ -323,7 +323,8 @@ box delete and the updates ahead of it          applied after them, so an insert
 (box-delete revision)                           box is removed
 box delete and the updates behind it            applied before them, so an insert inside the
 (box-delete revision)                           box stays and a delete of a removed point is
-                                                a ``delete_miss``
+                                                a ``delete_miss``, unless an equal point was
+                                                inserted behind the box
 box delete and a search in flight (box-delete   the search may return points inside the box
 revision)                                       if its query was accepted before the box's
                                                 completion, and none if after (Box delete)
@@ -446,12 +447,18 @@ word   bits     field
 2      [15:0]   box high z
 2      [17:16]  split axis (0 x, 1 y, 2 z)
 2      [18]     point deleted
-2      [19]     subtree deleted (set only by box delete)
+2      [19]     subtree deleted (box-delete revision; see below)
 2      [29:20]  left child, [30] present
 2      [40:31]  right child, [41] present
 2      [51:42]  subtree size, nodes of every state
 2      [61:52]  deleted count in the subtree
 =====  =======  =========================================================
+
+Bit 19 is zero in the base revision. In the box-delete revision a box delete sets it where a
+subtree's bounds lie wholly inside the box, and an insert whose path passes such a node sets it
+on both children before it clears it on the node. Below a node with bit 19 set, bit 18 and the
+deleted counts are not kept up to date, and nothing reads them there (Shortwing-KDT
+specification, Counts under the flag).
 
 Order. Points are compared on the split axis first, then on the other two axes in the
 rotation x, y, z, x (from y: z then x). A point that is equal or greater goes right. A

@@ -573,10 +573,12 @@ the stack read. The figures below count node reads for a tile whose tree is bala
    cuts through part of the tree          at most 2 per linked node        at most 1 per node
    =====================================  ===============================  ==================
 
-The worst case, a tile of 1,024 linked nodes that the box cuts everywhere, takes at most
-2,048 reads and 1,023 stack reads, 3,071 rounds or 18,400 to 36,900 cycles at one round every
-6 to 12 cycles. The tile takes no other update during the walk, and the search slots keep
-their rate.
+The worst case, a tile of 1,023 linked nodes (an insert never takes the last free node) that
+the box cuts everywhere, takes at most 2,046 reads and 1,022 stack reads, 3,068 rounds. At five
+slots, as built, the update context gets one round every 6 to 12 cycles, so the walk takes
+18,400 to 36,800 cycles. At six slots it would share the last phase with two other contexts
+and get one round in 18 cycles, about 55,200 cycles. The tile takes no other update during the
+walk, and the search slots keep their rate.
 
 Inserts and deletes through a subtree-deleted node
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,8 +598,12 @@ The child on the path is then itself subtree-deleted and is treated the same way
 new leaf's parent, which is linked to the leaf last as in any insert. Each such level costs two
 reads and two writes more. A search that reads the node before step 2 prunes it whole, and one
 that reads it after prunes both children, so no deleted point ever becomes visible, and the new
-point appears with its link. The node is now deleted-heavy, so unless the tile already holds
-a request, the insert raises one that can take the old points out.
+point appears with its link. The node's deleted count, its old size s, is then more than half
+of its new size s + 1 whenever s is 2 or more, so at the default ``alpha_del`` it is
+deleted-heavy, and unless the tile already holds a request, the insert raises one that can
+take the old points out. A flagged leaf with one new point below it (1 of 2 deleted)
+is not deleted-heavy at the default threshold, and it goes at the next job or reclaim job over
+that part of the tree.
 
 A delete's first walk stops at a subtree-deleted node, since neither the node nor anything
 below it is live. If the walk found no live equal point above it, the delete is a miss and is
