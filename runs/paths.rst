@@ -11,9 +11,9 @@ differs by some ps (see the whole sign-off runs record). Each excerpt shows the 
 ===============  ==========================  =================  ===========
 level            script                      layouts of commit  slack (ps)
 ===============  ==========================  =================  ===========
-``kdt_tile``     ``scripts/worst_path.tcl``  ``07190eb``        +24.6
-``kdt_rebuild``  ``scripts/worst_path.tcl``  ``07190eb``        +94.6
-``kdt_top``      ``scripts/worst_path.tcl``  ``07190eb``        +70.1
+``kdt_tile``     ``scripts/worst_path.tcl``  ``482af29``        +44.4
+``kdt_rebuild``  ``scripts/worst_path.tcl``  ``482af29``        +94.6
+``kdt_top``      ``scripts/worst_path.tcl``  ``482af29``        +118.9
 ===============  ==========================  =================  ===========
 
 kdt_tile
@@ -23,47 +23,47 @@ kdt_tile
    :widths: 1 3
 
    * - start point
-     - ``u_search.ring[2][604]$_DFFE_PP_/QN`` (SDFHx2_ASAP7_75t_SL)
+     - ``u_search.u_distance.low_low_q[33]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_SL)
    * - end point
-     - ``u_search.u_distance.high_low_q[47]$_DFF_P_/D``
+     - ``u_search.u_distance.point_distance[31]$_DFF_P_/D``
    * - path group
      - clk_core
    * - stages
-     - 30 cells after the start point: 9 MAJx2, 5 FAx1, 2 NAND2xp5, 2 OR2x2, 12 others
+     - 35 cells after the start point: 22 FAx1, 3 MAJx2, 3 INVx1, 1 NOR2xp33, 6 others
    * - data arrival
-     - 1490.5 ps
+     - 1464.3 ps
    * - required time
-     - 1515.1 ps
+     - 1508.6 ps
    * - slack
-     - +24.6 ps
+     - +44.4 ps
    * - clock arrival
-     - 367.2 ps at the start point, 321.2 ps at the end point, common path credit 16.1 ps
+     - 342.9 ps at the start point, 294.4 ps at the end point, common path credit 37.7 ps
    * - data path
-     - 1123.3 ps: 69.3 ps at the start point, 1048.5 ps in cells, 5.6 ps in wires
+     - 1121.4 ps: 63.0 ps at the start point, 1054.7 ps in cells, 3.1 ps in wires
    * - limited by
-     - a chain of 30 logic levels, 1048.5 ps of cell delay in the 1123.3 ps data path, with the end point's clock 46.0 ps ahead of the start point's (16.1 ps of it given back as common path credit)
+     - a chain of 35 logic levels, 1054.7 ps of cell delay in the 1121.4 ps data path, with the end point's clock 48.5 ps ahead of the start point's (37.7 ps of it given back as common path credit)
    * - other groups
      - none
 
 ::
 
-        6   69.3  436.5 v u_search.ring[2][604]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_SL)
-             0.2  436.7 v _38301_/A (INVx2_ASAP7_75t_SL)
-        8   28.0  464.6 ^ _38301_/Y (INVx2_ASAP7_75t_SL)
-             0.4  465.1 ^ _38733_/C (MAJx2_ASAP7_75t_SL)
-        2   29.9  495.0 ^ _38733_/Y (MAJx2_ASAP7_75t_SL)
-             0.5  495.4 ^ _38736_/C (MAJx2_ASAP7_75t_SL)
-        1   22.5  518.0 ^ _38736_/Y (MAJx2_ASAP7_75t_SL)
-             0.1  518.1 ^ _38737_/A (MAJx2_ASAP7_75t_SL)
-      ... 48 lines left out ...
-             0.2 1401.5 v _40205_/A (MAJx2_ASAP7_75t_L)
-        2   36.6 1438.2 v _40205_/Y (MAJx2_ASAP7_75t_L)
-             0.2 1438.3 v remap7622/A (MAJIxp5_ASAP7_75t_L)
-        1   26.0 1464.3 ^ remap7622/Y (MAJIxp5_ASAP7_75t_L)
-             0.1 1464.4 ^ remap7623/B (XOR2xp5_ASAP7_75t_SL)
-        1   26.0 1490.5 ^ remap7623/Y (XOR2xp5_ASAP7_75t_SL)
-             0.1 1490.5 ^ u_search.u_distance.high_low_q[47]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                 1490.5   data arrival time
+        5   63.0  406.0 ^ u_search.u_distance.low_low_q[33]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+             0.2  406.2 ^ _38263_/A (NOR2xp33_ASAP7_75t_SL)
+        2   44.3  450.5 v _38263_/Y (NOR2xp33_ASAP7_75t_SL)
+             0.1  450.6 v _38264_/B (AO21x1_ASAP7_75t_SL)
+        1   36.0  486.5 v _38264_/Y (AO21x1_ASAP7_75t_SL)
+             0.0  486.6 v _38265_/A (FAx1_ASAP7_75t_SL)
+        1   32.7  519.2 ^ _38265_/CON (FAx1_ASAP7_75t_SL)
+             0.1  519.4 ^ _38267_/A (FAx1_ASAP7_75t_SL)
+      ... 57 lines left out ...
+             0.0 1378.1 ^ _38528_/A (MAJx2_ASAP7_75t_SL)
+        2   30.4 1408.5 ^ _38528_/Y (MAJx2_ASAP7_75t_SL)
+             0.1 1408.6 ^ _38536_/A (MAJx2_ASAP7_75t_SL)
+        3   26.2 1434.8 ^ _38536_/Y (MAJx2_ASAP7_75t_SL)
+             0.1 1435.0 ^ remap6833/B (XNOR2xp5_ASAP7_75t_R)
+        1   29.3 1464.2 ^ remap6833/Y (XNOR2xp5_ASAP7_75t_R)
+             0.0 1464.3 ^ u_search.u_distance.point_distance[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 1464.3   data arrival time
 
 kdt_rebuild
 -----------
@@ -118,45 +118,45 @@ kdt_top
    :widths: 1 3
 
    * - start point
-     - ``g_route[3].u_route.offset_y1[6]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_R)
+     - ``g_route[2].u_route.fifth_low2[14]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_R)
    * - end point
-     - ``g_route[3].u_route.high_y2[28]$_DFF_P_/D``
+     - ``g_route[2].u_route.near_xy3$_DFF_P_/D``
    * - path group
      - clk_core
    * - stages
-     - 25 cells after the start point: 14 FAx1, 5 INVx1, 2 INVxp67, 2 OR2x2, 2 others
+     - 14 cells after the start point: 3 INVxp33, 3 FAx1, 2 AND4x1, 1 NOR2xp33, 5 others
    * - data arrival
-     - 1777.2 ps
+     - 1708.2 ps
    * - required time
-     - 1847.3 ps
+     - 1827.1 ps
    * - slack
-     - +70.1 ps
+     - +118.9 ps
    * - clock arrival
-     - 686.6 ps at the start point, 599.1 ps at the end point, common path credit 56.5 ps
+     - 674.3 ps at the start point, 588.2 ps at the end point, common path credit 60.1 ps
    * - data path
-     - 1090.6 ps: 146.3 ps at the start point, 941.4 ps in cells, 2.4 ps in wires
+     - 1033.9 ps: 92.9 ps at the start point, 939.6 ps in cells, 1.5 ps in wires
    * - limited by
-     - a chain of 25 logic levels, 941.4 ps of cell delay in the 1090.6 ps data path, with the end point's clock 87.5 ps ahead of the start point's (56.5 ps of it given back as common path credit)
+     - a chain of 14 logic levels, 939.6 ps of cell delay in the 1033.9 ps data path, with the end point's clock 86.1 ps ahead of the start point's (60.1 ps of it given back as common path credit)
    * - other groups
-     - asynchronous +1137.7 ps, path delay +1039.2 ps, clk_fe +277.0 ps
+     - asynchronous +1148.4 ps, path delay +1075.7 ps, clk_fe +355.5 ps
 
 ::
 
-       12  146.3  832.9 ^ g_route[3].u_route.offset_y1[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-             1.0  833.9 ^ _30211_/A (FAx1_ASAP7_75t_R)
-        1  116.8  950.8 v _30211_/SN (FAx1_ASAP7_75t_R)
-             0.1  950.8 v _30212_/CI (FAx1_ASAP7_75t_R)
-        1   62.1 1013.0 ^ _30212_/CON (FAx1_ASAP7_75t_R)
-             0.0 1013.0 ^ _30220_/CI (FAx1_ASAP7_75t_R)
-        1   53.2 1066.2 v _30220_/CON (FAx1_ASAP7_75t_R)
-             0.1 1066.3 v _30229_/CI (FAx1_ASAP7_75t_R)
-      ... 38 lines left out ...
-             0.1 1700.4 v _30349_/CI (FAx1_ASAP7_75t_L)
-        2   38.6 1739.1 ^ _30349_/CON (FAx1_ASAP7_75t_L)
-             0.0 1739.1 ^ _30350_/A (INVxp67_ASAP7_75t_SL)
-        1   10.9 1750.0 v _30350_/Y (INVxp67_ASAP7_75t_SL)
-             0.0 1750.1 v _30351_/A1 (AO32x1_ASAP7_75t_SL)
-        1   27.1 1777.2 v _30351_/Y (AO32x1_ASAP7_75t_SL)
-             0.0 1777.2 v g_route[3].u_route.high_y2[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                 1777.2   data arrival time
+        2   92.9  767.3 v g_route[2].u_route.fifth_low2[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+             0.0  767.3 v _33605_/A (INVxp33_ASAP7_75t_R)
+        2   77.9  845.2 ^ _33605_/Y (INVxp33_ASAP7_75t_R)
+             0.2  845.4 ^ _33606_/CI (FAx1_ASAP7_75t_R)
+        3  168.7 1014.1 v _33606_/SN (FAx1_ASAP7_75t_R)
+             0.2 1014.2 v _33607_/CI (FAx1_ASAP7_75t_R)
+        1  130.3 1144.5 v _33607_/SN (FAx1_ASAP7_75t_R)
+             0.1 1144.6 v _33608_/A (FAx1_ASAP7_75t_R)
+      ... 15 lines left out ...
+             0.3 1610.2 v _33690_/A (INVxp33_ASAP7_75t_L)
+        1   24.0 1634.2 ^ _33690_/Y (INVxp33_ASAP7_75t_L)
+             0.0 1634.2 ^ _33787_/A2 (OA21x2_ASAP7_75t_R)
+        1   36.7 1670.9 ^ _33787_/Y (OA21x2_ASAP7_75t_R)
+             0.1 1671.0 ^ _33803_/B2 (OA33x2_ASAP7_75t_R)
+        1   37.1 1708.1 ^ _33803_/Y (OA33x2_ASAP7_75t_R)
+             0.1 1708.2 ^ g_route[2].u_route.near_xy3$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+                 1708.2   data arrival time
 
