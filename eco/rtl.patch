@@ -91,7 +91,7 @@ index 759fbc4..a2514b9 100644
    // V1: bank data and stack refill
    context_t v1;
 diff --git a/rtl/kdt_tile_update.sv b/rtl/kdt_tile_update.sv
-index e9f3dd2..7091159 100644
+index e9f3dd2..e229386 100644
 --- a/rtl/kdt_tile_update.sv
 +++ b/rtl/kdt_tile_update.sv
 @@ -1,9 +1,10 @@
@@ -158,7 +158,7 @@ index e9f3dd2..7091159 100644
      logic [IDX_W-1:0]   deleted;
    } node_t;
  
-+  // Walks other than the box's keep only the index in their stack entries.
++  // stack entry of the box walk, of which the other walks use the index alone
 +  typedef struct packed {
 +    logic [IDX_W-1:0] tally;
 +    logic [IDX_W:0]   child;
@@ -172,7 +172,7 @@ index e9f3dd2..7091159 100644
      return w;
    endfunction
  
-+  // A child that an insert's push-down flags: word 2 alone is written.
++  // word 2 of a child that an insert's push-down flags
 +  function automatic logic [3*64-1:0] flag_subtree(logic [3*64-1:0] w);
 +    node_t f;
 +    f = unpack_node(w);
@@ -275,7 +275,7 @@ index e9f3dd2..7091159 100644
 +    end
 +  end
 +
-+  // node written by the box walk: a covered subtree, or a finished node with its tally
++  // node that the box walk writes, covered or finished with its tally
 +  node_t            boxed;
 +  logic [IDX_W-1:0] box_added;
 +  logic             boxed_heavy;
