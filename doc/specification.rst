@@ -538,13 +538,16 @@ search therefore sees each node before or after the box, never a mix, as for a d
 the walk ends, the tile's live count drops by the root's tally and the tile answers
 ``upd_done`` with done.
 
-Every node that the walk writes is tested for the deleted share, and the walk keeps its
-current path in the kept-path registers while the tile holds no request. The first node that
-it finds deleted-heavy raises the request with the path down to that node. Its ancestors are
-still on the walk's stack and are tested later as they are finished, and the job takes the
-highest node of the kept path that qualifies and fits, as for any request. The balance test is
-left out because a box changes no size. A box that deletes at least one point allows a new
-reclaim request, as a delete that flags a router does.
+Every node that the walk writes is tested for the deleted share, and the walk keeps its current
+path in the kept-path registers while the tile holds no request. The first node that it finds
+deleted-heavy keeps the path down to that node, and the walk raises the request only when it
+ends. A request raised partway through would be granted at once and then hold the rebuild until
+the rest of the walk and the job were done, while another tile's insert might be waiting for a
+reclaim job (Shortwing-KDT design review, Findings of the box-delete review, B2). The ancestors
+of the kept node are still on the walk's stack and are tested later as they are finished, and
+the job takes the highest node of the kept path that qualifies and fits, as for any request.
+The balance test is left out because a box changes no size. A box that deletes at least one
+point allows a new reclaim request, as a delete that flags a router does.
 
 The walk never splices. A splice rewrites the parent's link and the sizes above, and takes its
 node through the retired lists, so doing that for every leaf in a large box would cost several
