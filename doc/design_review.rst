@@ -260,14 +260,15 @@ case worked. The findings are below, with their status in this revision.
      - Medium
      - Synthesize the box logic in the tile before the ECO and book the measured growth. Recovery
        if needed: order the scan chains by clock branch to remove hold buffers on shift paths.
-     - Open: measured when the revision's RTL is synthesized
+     - Measured: the revision's tile synthesizes to 5,249.0 um2 of cells against the base's
+       5,094.9 (3.0% more, 34,322 cells against 33,165), inside the 8.8% of room
    * - B2
      - A long box walk in one tile holds a rebuild grant that it raised partway through, and
        another tile's insert waiting for a reclaim job then waits for the rest of the walk and the
        job.
      - Low
      - Raise the request only when the walk ends, keeping the kept path meanwhile.
-     - Open: rule for the revision's RTL
+     - Fixed in the specification (Box walk) and the revision's RTL
    * - B3
      - The walk time at six slots is wrong: the update context then gets one round in 18 cycles,
        not 6 to 12, and the tree holds at most 1,023 nodes.

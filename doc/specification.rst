@@ -638,8 +638,9 @@ tallies, and a flagged node's own count equals its size.
 
 The readers never need a count below the flag for these reasons.
 
-- The thresholds are tested only on nodes that an update writes, and the box walk, deletes and
-  inserts write no node below a subtree-deleted node.
+- The thresholds are tested only on nodes that an update writes, and the box walk and deletes
+  write no node below a subtree-deleted node. An insert's push-down writes the two children of
+  a flagged node, but it sets their counts exact as it flags them.
 - A subtree-deleted node is deleted-heavy for every value of ``alpha_del``, since its whole
   size is deleted, and its live points (size less deleted count) are zero, so it fits any job.
   The job walk along the kept path therefore takes it, or a node above it, and never goes
