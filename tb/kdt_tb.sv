@@ -1356,6 +1356,7 @@ module kdt_tb;
     int jobs;
     int refused_before;
     covers("2 (one tile filled to 768 by skewed inserts), 8 (inserts queued during a rebuild above 518 nodes)");
+    watchdog_cycles = 1600000;
     // Tile 0 takes 800 skewed inserts and tile 1 takes 600 in between, both by the 64-unit
     // cells of c = 6, so that a design that ignored the cell size would spread them.
     set_cell_size(6);
@@ -1393,7 +1394,8 @@ module kdt_tb;
     note($sformatf("tile 1 holds %0d points after %0d jobs", tile_min[1], counter_of(word, 6) - jobs));
     strict_refusals = 1'b0;
     traffic_on = 1'b0;
-    deleted_inner_nodes();
+    deleted_inner_nodes(1'b0);
+    deleted_inner_nodes(1'b1);
   endtask
 
   // Shape of the tree that inserts in balanced_order build from count points: each node's
@@ -1479,6 +1481,29 @@ module kdt_tb;
     return total;
   endfunction
 
+  // Nodes with both children, drawn at random, for the reclaim phase. Each stays in the tree
+  // as a flagged router, since a delete splices only a node with fewer children.
+  function automatic int choose_routers(int count, int wanted, output bit deleted[$]);
+    int parent[$];
+    int left[$];
+    int right[$];
+    int depth[$];
+    int size[$];
+    int routers[$];
+    balanced_shape(count, parent, left, right, depth, size);
+    deleted.delete();
+    foreach (size[i]) begin
+      deleted.push_back(1'b0);
+      if (left[i] >= 0 && right[i] >= 0) routers.push_back(i);
+    end
+    routers.shuffle();
+    foreach (routers[k]) begin
+      if (k >= wanted) break;
+      deleted[routers[k]] = 1'b1;
+    end
+    return routers.size() < wanted ? routers.size() : wanted;
+  endfunction
+
   // Every tile gets a balanced tree of 767 points, then deletes of 300 inner nodes that leave
   // each subtree at most half deleted, so no job may take them. The tile now holds 467 live
   // points in 767 nodes, and the 301 inserts that bring it to 768 live points need 1,068
@@ -1486,10 +1511,18 @@ module kdt_tb;
   // inserts must be accepted, and one more must be refused as full.
   //
   // alpha_bal stays at 15 throughout, so that no imbalance job removes deleted nodes by chance.
+  // Some of the deleted nodes have one child and are spliced out, which frees room without a
+  // job. The reclaim phase therefore builds 768 points, whose tree has 256 nodes with two
+  // children, and deletes all 256 with alpha_del at 15 as well. They stay as flagged routers,
+  // 255 nodes can be taken, and the 256 inserts back to 768 live points can only be placed
+  // through reclaim jobs, which start once fewer than 64 nodes are free. Churn at the limit
+  // follows, so that the counts that those jobs left are used again.
   localparam int INNER_BUILT = 767;
   localparam int INNER_DELETED = 300;
+  localparam int RECLAIM_BUILT = 768;
+  localparam int RECLAIM_DELETED = 256;
 
-  task automatic deleted_inner_nodes();
+  task automatic deleted_inner_nodes(bit reclaim);
     logic [R_W-1:0] word;
     point_t order[TILES][$];
     bit deleted[$];
@@ -1498,17 +1531,22 @@ module kdt_tb;
     int jobs;
     int refused_before[2];
     int inserts_before;
-    covers("14 (more than 256 deleted nodes a tile below the deleted-share threshold, then inserts up to 768 live points)");
+    int built = reclaim ? RECLAIM_BUILT : INNER_BUILT;
+    int wanted = reclaim ? RECLAIM_DELETED : INNER_DELETED;
+    point_t held[TILES][$];
+    if (reclaim) covers("14 (300 flagged routers a tile and 256 free nodes, filled to 768 live points by reclaim jobs)");
+    else covers("14 (more than 256 deleted nodes a tile below the deleted-share threshold, then inserts up to 768 live points)");
     wait_queries();
     clear_map();
-    set_thresholds(15, 8);
-    chosen = choose_deleted(INNER_BUILT, INNER_DELETED, deleted);
-    if (chosen != INNER_DELETED) fail($sformatf("only %0d nodes can be deleted under the threshold", chosen));
+    set_thresholds(15, reclaim ? 15 : 8);
+    if (reclaim) chosen = choose_routers(built, wanted, deleted);
+    else chosen = choose_deleted(built, wanted, deleted);
+    if (chosen != wanted) fail($sformatf("only %0d nodes can be deleted under the threshold", chosen));
 
     // balanced trees, the four tiles in turn
     for (int t = 0; t < TILES; t++) begin
       point_t points[$];
-      while (points.size() < INNER_BUILT) begin
+      while (points.size() < built) begin
         point_t p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
         if (used.exists(p)) continue;
         used[p] = 1'b1;
@@ -1516,7 +1554,7 @@ module kdt_tb;
       end
       balanced_order(points, order[t]);
     end
-    for (int i = 0; i < INNER_BUILT; i++) begin
+    for (int i = 0; i < built; i++) begin
       for (int t = 0; t < TILES; t++) insert(order[t][i]);
       if (i % 16 == 15) void'(send_status());
       throttle(32);
@@ -1534,27 +1572,31 @@ module kdt_tb;
     if (counter_of(word, 6) != jobs) fail($sformatf("%0d jobs ran while the deleted nodes were set up", counter_of(word, 6) - jobs));
     if (counter_of(word, 5) != last_counter[5]) fail("a delete of the set-up missed");
     note($sformatf("tiles hold %0d %0d %0d %0d live points in %0d nodes each", tile_min[0], tile_min[1], tile_min[2],
-                   tile_min[3], INNER_BUILT));
+                   tile_min[3], built));
 
     // inserts up to 768 live points in every tile
     refused_before[0] = refused_total[0];
     refused_before[1] = refused_total[1];
     inserts_before = inserts_confirmed;
     first_refusal_from = -1;
-    for (int i = 0; i < LIVE_LIMIT - (INNER_BUILT - INNER_DELETED); i++) begin
+    for (int i = 0; i < LIVE_LIMIT - (built - wanted); i++) begin
       for (int t = 0; t < TILES; t++) begin
         point_t p;
         do p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
         while (used.exists(p));
         used[p] = 1'b1;
         insert(p);
+        held[t].push_back(p);
       end
       if (i % 16 == 15) void'(send_status());
       throttle(32);
     end
     sync(word);
-    $display("deleted inner nodes: %0d inserts refused as full and %0d by depth below %0d live points", refused_total[0] -
-             refused_before[0], refused_total[1] - refused_before[1], LIVE_LIMIT);
+    $display("deleted inner nodes%s: %0d inserts refused as full and %0d by depth below %0d live points, %0d jobs",
+             reclaim ? " (reclaim)" : "", refused_total[0] - refused_before[0], refused_total[1] - refused_before[1],
+             LIVE_LIMIT, counter_of(word, 6) - jobs);
+    if (reclaim && counter_of(word, 6) - jobs < TILES) fail($sformatf("%0d jobs swapped in during the fill, fewer than one a tile",
+                                                                        counter_of(word, 6) - jobs));
     if (first_refusal_from >= 0) begin
       fail($sformatf("first refusal among inserts %0d to %0d of the fill, with %0d to %0d live points (tiles %0d-%0d, %0d-%0d, %0d-%0d, %0d-%0d)",
                      first_refusal_from - inserts_before + 1, first_refusal_to - inserts_before,
@@ -1575,6 +1617,46 @@ module kdt_tb;
     end
     repeat (40) void'(query(random_point(-2048, 2047, -2048, 2047, -300, 300)));
     wait_queries();
+
+    // Churn at the limit: each tile drops 96 points and takes 96 new ones, three times, with
+    // reclaim jobs making room again, and no insert may be refused.
+    if (reclaim) begin
+      foreach (deleted[i]) begin
+        if (deleted[i]) continue;
+        for (int t = 0; t < TILES; t++) held[t].push_back(order[t][i]);
+      end
+      refused_before[0] = refused_total[0];
+      refused_before[1] = refused_total[1];
+      for (int round = 0; round < 3; round++) begin
+        for (int t = 0; t < TILES; t++) begin
+          held[t].shuffle();
+          repeat (96) delete_point(held[t].pop_front());
+        end
+        for (int i = 0; i < 96; i++) begin
+          for (int t = 0; t < TILES; t++) begin
+            point_t p;
+            do p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
+            while (used.exists(p));
+            used[p] = 1'b1;
+            insert(p);
+            held[t].push_back(p);
+          end
+          if (i % 16 == 15) void'(send_status());
+          throttle(32);
+        end
+        repeat (16) void'(query(random_point(-2048, 2047, -2048, 2047, -300, 300)));
+      end
+      sync(word);
+      wait_queries();
+      if (refused_total[0] != refused_before[0] || refused_total[1] != refused_before[1]) begin
+        fail($sformatf("churn at 768 live points: %0d inserts refused as full and %0d by depth",
+                       refused_total[0] - refused_before[0], refused_total[1] - refused_before[1]));
+      end
+      foreach (tile_min[t]) begin
+        if (tile_min[t] != LIVE_LIMIT) fail($sformatf("tile %0d holds %0d live points after the churn", t, tile_min[t]));
+      end
+      note($sformatf("churn: %0d jobs in all since the set-up", counter_of(word, 6) - jobs));
+    end
     set_thresholds(11, 8);
   endtask
 
@@ -2648,6 +2730,7 @@ module kdt_tb;
     $display("window: %0d visits in %0d cycles, target %0d per 1000 cycles", visits, cycles,
              8 * TILES * SEARCH_SLOTS * 1000 / (10 * PHASES));
     $display("FIGURE visits_per_kcycle %0d", rate);
+    if (rate * 10 * PHASES < 8 * TILES * SEARCH_SLOTS * 1000) fail($sformatf("%0d visits per 1000 cycles, below 80%% of the ideal", rate));
     $display("FIGURE searches_per_tile %0d", SEARCH_SLOTS);
     traffic_on = 1'b0;
     wait_queries();
