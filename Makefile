@@ -67,8 +67,11 @@ $(addsuffix -synth,$(LEVELS)): %-synth: $(BUILD)/%/synth/netlist.v
 # layout inputs
 CELL_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-abstract_lefs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
-abstract_libs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_$(2).lib))
+# A partition's views come from $(BUILD)/PARTITION unless PARTITION_DIR_<partition> names
+# another build, as for a revision that reuses a partition's base layout.
+partition_dir = $(or $(PARTITION_DIR_$(1)),$(BUILD)/$(1))
+abstract_lefs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(call partition_dir,$(p))/abstract/$(p).lef))
+abstract_libs = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(call partition_dir,$(p))/abstract/$(p)_$(2).lib))
 layout_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) PLATFORM=$(PLATFORM) \
   FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$(1))" \
   FLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(call abstract_libs,$(1),SS)" \
@@ -158,7 +161,7 @@ $(eval $(call layout_stage,final,final,9_fill,final,final))
 # GDS: the final DEF with the cells' layouts, the partitions' at the top
 GDS_TECH  := $(PLATFORM)/KLayout/asap7.lyt
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-block_gds  = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
+block_gds  = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(call partition_dir,$(p))/final.gds))
 
 $(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb $$(call block_gds,$$*) FORCE
 	$(call stamp,$@,$(BUILD)/$*/final.def flow/common/gds_merge.py $(call block_gds,$*),$(CELL_GDS))
@@ -304,6 +307,9 @@ include flow/records.mk
 
 # scan flush and floorplan targets of the final layouts
 include flow/checks.mk
+
+# box-delete revision's layouts
+include flow/box.mk
 
 # cells and flops per unit
 include flow/unit_sizes.mk

@@ -1,0 +1,47 @@
+# Box-delete revision: its tile and top in $(BUILD)/box/LEVEL from the patched RTL copy.
+# Every stage is the base's, run by a make of its own on that folder, except the floorplan:
+# an ECO on the base's routed layout that keeps its outline, rows, tracks, pins, macros, taps
+# and grid. The top reads the revision's tile views and the base rebuild's.
+
+BOX_LEVELS  := kdt_tile kdt_top
+BOX_BUILD    = $(BUILD)/box
+BOX_RTL_DIR ?= $(BOX_SRC)/rtl
+
+# base layouts that a revision level starts from or reads
+box_level = $(firstword $(subst -, ,$(1)))
+box_base  = $(BUILD)/kdt_tile/final.odb \
+  $(if $(filter kdt_top,$(1)),$(BUILD)/kdt_top/final.odb kdt_rebuild-abstract $(BUILD)/kdt_rebuild/final.gds)
+
+# make box-LEVEL or box-LEVEL-STAGE, as for the base; BOX_RTL_DIR=DIR takes other RTL
+box-%: $$(call box_base,$$(call box_level,$$*)) $$(if $$(filter $$(BOX_SRC)/rtl,$$(BOX_RTL_DIR)),box-sources)
+	@$(MAKE) --no-print-directory BUILD=$(BOX_BUILD) RTL_DIR=$(BOX_RTL_DIR) ECO_BASE=$(BUILD) \
+	  PARTITION_DIR_kdt_rebuild=$(BUILD)/kdt_rebuild $*
+
+# ECO floorplan, in the revision's make only
+ifdef ECO_BASE
+ECO_FLOORPLAN_TCL := flow/common/eco_floorplan.tcl flow/common/scan_swap.tcl
+
+define eco_floorplan
+$(BUILD)/$(1)/base_floorplan.stamp: FORCE
+	$$(call stamp,$$@,$(ECO_BASE)/$(1)/final.odb $(COMMON_TCL) flow/common/eco_base.tcl)
+
+$(BUILD)/$(1)/base_floorplan.def: $(BUILD)/$(1)/base_floorplan.stamp
+	@echo "base floorplan $(1)"
+	@$$(call layout_env,$(1)) ECO_BASE_DB=$(ECO_BASE)/$(1)/final.odb \
+	  $$(PNR) -log $(BUILD)/$(1)/base_floorplan.log flow/common/eco_base.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/base_floorplan.log; exit 1; }
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def \
+  $(call abstract_lefs,$(1)) $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def $(call sdc_of,$(1)) \
+	  $(COMMON_TCL) $(ECO_FLOORPLAN_TCL) flow/$(1)/settings.tcl $(call abstract_lefs,$(1)) \
+	  $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))),$(MACRO_LEFS))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	@echo "ECO floorplan $(1)"
+	@$$(call layout_env,$(1)) ECO_BASE_DEF=$(BUILD)/$(1)/base_floorplan.def \
+	  $$(PNR) -log $(BUILD)/$(1)/2_floorplan.log flow/common/eco_floorplan.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/2_floorplan.log; exit 1; }
+endef
+$(foreach level,$(BOX_LEVELS),$(eval $(call eco_floorplan,$(level))))
+endif
