@@ -45,3 +45,15 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 endef
 $(foreach level,$(BOX_LEVELS),$(eval $(call eco_floorplan,$(level))))
 endif
+
+# Fixed cells (macros and taps) and supply wiring of the revision's final layouts against the
+# base's, which sign-off's frozen check can't compare on a re-placed netlist; box-frozen-bad
+# runs it on damaged copies of the tile's.
+.PHONY: box-frozen $(addprefix box-frozen-,$(BOX_LEVELS)) box-frozen-bad
+box-frozen: $(addprefix box-frozen-,$(BOX_LEVELS))
+$(addprefix box-frozen-,$(BOX_LEVELS)): box-frozen-%:
+	@python3 scripts/frozen_layout.py --level $* --base $(BUILD)/$*/final.def --revision $(BOX_BUILD)/$*/final.def
+
+box-frozen-bad:
+	@python3 tests/frozen_layout_bad.py --level kdt_tile --base $(BUILD)/kdt_tile/final.def \
+	  --revision $(BOX_BUILD)/kdt_tile/final.def --out $(BOX_BUILD)/frozen_bad
