@@ -6,6 +6,14 @@ synth = "build/box/kdt_tile/synth.v"
 def = "build/box/kdt_tile/final.def"
 gds = "build/box/kdt_tile/final.gds"
 
+# ECO on the base revision's layout
+# Its cells are placed anew, so placement, which counts every start cell,
+# does not apply. Macro places, taps and the grid are compared by make
+# box-frozen.
+[frozen]
+start = "build/kdt_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
