@@ -35,6 +35,12 @@ foreach supply {VDD VSS} {
 }
 
 read_def -floorplan_initialize $base_def
+
+# The DEF holds no core area, and the rows' extent falls short of the core
+# where rows were taken out (above the top's band), so the core comes from
+# the level's settings, as for the base floorplan.
+set core [lmap value $core_area {ord::microns_to_dbu $value}]
+$block setCoreArea [odb::new_Rect {*}$core]
 read_constraints
 
 # what the base left unplaced here
