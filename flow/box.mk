@@ -10,7 +10,7 @@ BOX_RTL_DIR ?= $(BOX_SRC)/rtl
 # base layouts that a revision level starts from or reads
 box_level = $(firstword $(subst -, ,$(1)))
 box_base  = $(BUILD)/kdt_tile/final.odb \
-  $(if $(filter kdt_top,$(1)),$(BUILD)/kdt_top/final.odb kdt_rebuild-abstract $(BUILD)/kdt_rebuild/final.gds)
+  $(if $(filter kdt_top,$(1)),$(BUILD)/kdt_top/final.odb abstracts $(BUILD)/kdt_rebuild/final.gds)
 
 # make box-LEVEL or box-LEVEL-STAGE, as for the base; BOX_RTL_DIR=DIR takes other RTL
 box-%: $$(call box_base,$$(call box_level,$$*)) $$(if $$(filter $$(BOX_SRC)/rtl,$$(BOX_RTL_DIR)),box-sources)
@@ -21,14 +21,18 @@ box-%: $$(call box_base,$$(call box_level,$$*)) $$(if $$(filter $$(BOX_SRC)/rtl,
 ifdef ECO_BASE
 ECO_FLOORPLAN_TCL := flow/common/eco_floorplan.tcl flow/common/scan_swap.tcl
 
+# The base's layout is read with the base's partition views.
+eco_base_views = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/abstract/$(p).lef))
+
 define eco_floorplan
 $(BUILD)/$(1)/base_floorplan.stamp: FORCE
-	$$(call stamp,$$@,$(ECO_BASE)/$(1)/final.odb $(COMMON_TCL) flow/common/eco_base.tcl)
+	$$(call stamp,$$@,$(ECO_BASE)/$(1)/final.odb $(call eco_base_views,$(1)) $(COMMON_TCL) flow/common/eco_base.tcl,\
+	  $(CELL_LEFS) $(MACRO_LEFS))
 
 $(BUILD)/$(1)/base_floorplan.def: $(BUILD)/$(1)/base_floorplan.stamp
 	@echo "base floorplan $(1)"
-	@$$(call layout_env,$(1)) ECO_BASE_DB=$(ECO_BASE)/$(1)/final.odb \
-	  $$(PNR) -log $(BUILD)/$(1)/base_floorplan.log flow/common/eco_base.tcl > /dev/null \
+	@$$(call layout_env,$(1)) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(call eco_base_views,$(1))" FLOW_LIBS="" \
+	  ECO_BASE_DB=$(ECO_BASE)/$(1)/final.odb $$(PNR) -log $(BUILD)/$(1)/base_floorplan.log flow/common/eco_base.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/base_floorplan.log; exit 1; }
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def \
