@@ -134,6 +134,14 @@ level), `reset-x` (on the RTL), `unit-sizes` (cells and flops per unit into
 and sign-off's placement figures), with `THREADS=N`. Stages rerun when the content of their
 inputs changes. Results go to `build/`, which should be a link to a scratch folder.
 
+The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
+`make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
+box-sources` patches (`BOX_RTL_DIR=DIR` takes other RTL). The floorplan is an ECO on the base's
+final layout and every later stage is the base's (`runs/box_eco.rst`). The top reads the
+revision's tile views and the base rebuild's. `make box-frozen` compares the fixed cells and the
+supply wiring of the revision's final layouts with the base's, and `box-frozen-bad` shows that
+check failing on damaged copies.
+
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, which is the
 project's sign-off. The constraints source the sign-off command's SDC procedures for port
