@@ -21,7 +21,8 @@ that DEF with ``read_def -floorplan_initialize``. The reader places only what th
 so the taps, the supply nets and the supply pins are made first under the base's names. The DEF
 carries no core area, and the top's rows stop below the tiles, so the core comes from the
 level's settings as in the base floorplan. The scan flops are then swapped as in the base
-floorplan. A missing macro place, pin or grid stops the stage.
+floorplan. A missing macro place, tap place, pin or grid stops the stage, as it did on a base
+DEF without the stack SRAM and the grid (three faults).
 
 With the base RTL in place of the revision's, both ECO floorplans equal the base floorplans'
 DEFs byte for byte, and the stages after them repeat the base layouts exactly: the final DEF of
@@ -59,7 +60,11 @@ The revision's top, 19,129 cells synthesized against the base's 18,666, stops in
 with one overflowing gcell on M7 (vertical, capacity 3, usage 4) at (90.06, 44.46) um, just
 below the rebuild partition's south edge, on four flop-input nets. It had reached +26.3 ps
 setup and +9.9 ps hold after the tree's repair. With the base RTL the same stages route the top
-cleanly, so the overflow comes from the revision's netlist, not from the ECO floorplan.
+cleanly, so the overflow comes from the revision's netlist, not from the ECO floorplan. In a
+scratch run that skipped only the overflow stop, the detailed router left no violation, and the
+final stage read +22.2 ps setup and +12.4 ps hold with 30,606 cells, its fixed cells and grid as
+in the base. Whether the revision's top may pass global route with that one gcell, or needs a
+setting of its own, is open.
 
 Frozen checks
 -------------
