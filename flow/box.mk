@@ -1,7 +1,4 @@
-# Box-delete revision: its tile and top in $(BUILD)/box/LEVEL from the patched RTL copy.
-# Every stage is the base's, run by a make of its own on that folder, except the floorplan:
-# an ECO on the base's routed layout that keeps its outline, rows, tracks, pins, macros, taps
-# and grid. The top reads the revision's tile views and the base rebuild's.
+# Box-delete revision's tile and top, built in $(BUILD)/box by the base's stages
 
 BOX_LEVELS  := kdt_tile kdt_top
 BOX_BUILD    = $(BUILD)/box
@@ -12,7 +9,8 @@ box_level = $(firstword $(subst -, ,$(1)))
 box_base  = $(BUILD)/kdt_tile/final.odb \
   $(if $(filter kdt_top,$(1)),$(BUILD)/kdt_top/final.odb abstracts $(BUILD)/kdt_rebuild/final.gds)
 
-# make box-LEVEL or box-LEVEL-STAGE, as for the base; BOX_RTL_DIR=DIR takes other RTL
+# make box-LEVEL or box-LEVEL-STAGE, as for the base. The revision's make sees its own folder
+# as BUILD, and only its floorplan stage differs from the base's.
 box-%: $$(call box_base,$$(call box_level,$$*)) $$(if $$(filter $$(BOX_SRC)/rtl,$$(BOX_RTL_DIR)),box-sources)
 	@$(MAKE) --no-print-directory BUILD=$(BOX_BUILD) RTL_DIR=$(BOX_RTL_DIR) ECO_BASE=$(BUILD) \
 	  PARTITION_DIR_kdt_rebuild=$(BUILD)/kdt_rebuild $*
@@ -50,9 +48,8 @@ endef
 $(foreach level,$(BOX_LEVELS),$(eval $(call eco_floorplan,$(level))))
 endif
 
-# Fixed cells (macros and taps) and supply wiring of the revision's final layouts against the
-# base's, which sign-off's frozen check can't compare on a re-placed netlist; box-frozen-bad
-# runs it on damaged copies of the tile's.
+# Fixed cells and supply wiring against the base's, which sign-off's frozen check can't
+# compare on a re-placed netlist
 .PHONY: box-frozen $(addprefix box-frozen-,$(BOX_LEVELS)) box-frozen-bad
 box-frozen: $(addprefix box-frozen-,$(BOX_LEVELS))
 $(addprefix box-frozen-,$(BOX_LEVELS)): box-frozen-%:
