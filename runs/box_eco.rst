@@ -51,6 +51,9 @@ commit ``75a4366``.
    scan chains (flops)         531 to 532       531 to 532       540 to 541
    ==========================  ===============  ===============  ===============
 
+Sign-off's slack check alone, on the revision's tile, passes all 36 items with +52.7 ps setup
+and +11.5 ps hold (4 min 49 s).
+
 The revision's logic adds 2.0% to the tile's cell and tap area, well inside the 8% that the
 outline books, and the tile reads 51.4% against its 52% target. The targets check's second
 utilization row still adds the booked 8% to whatever it measures, so on this layout it reads
