@@ -39,18 +39,18 @@
     "seconds": 8,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=random +seed=1",
+      "+test=random,box_shapes +seed=1",
       "+test=rebuild +seed=2",
-      "+test=grid +seed=3",
+      "+test=grid,box_edges +seed=3",
       "+test=capacity +seed=4",
-      "+test=stress +seed=5",
+      "+test=stress,box_search +seed=5",
       "+test=drift +seed=6",
-      "+test=azimuth +seed=7",
-      "+test=limits +seed=8",
-      "+test=config +seed=9",
+      "+test=azimuth,box_drift +seed=7",
+      "+test=limits,box_inserts +seed=8",
+      "+test=config,box_clear,box_rebuild +seed=9",
       "+test=reset +seed=10",
-      "+test=reset_sweep +seed=11",
-      "+test=workload +seed=12"
+      "+test=reset_sweep,box_capacity +seed=11",
+      "+test=workload,box_workload +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
