@@ -1,5 +1,5 @@
 diff --git a/tb/kdt_tb.sv b/tb/kdt_tb.sv
-index 3a04ed2..5a2aa18 100644
+index 3a04ed2..ba466c1 100644
 --- a/tb/kdt_tb.sv
 +++ b/tb/kdt_tb.sv
 @@ -389,6 +389,47 @@ module kdt_tb;
@@ -114,7 +114,21 @@ index 3a04ed2..5a2aa18 100644
            if (got < must) begin
              fail($sformatf("%s: missed %s at %0d (fifth %0d, %0d present)", where, point_text(p),
                             squared_distance(p, q.point), fifth, present));
-@@ -938,6 +1002,7 @@ module kdt_tb;
+@@ -807,9 +871,10 @@ module kdt_tb;
+ 
+   function automatic void send_update(logic [3:0] opcode, logic [95:0] payload, int used_bits);
+     logic [123:0] filler = {next_random(), next_random(), next_random(), next_random()};
+-    logic [123:0] word = filler;
+-    for (int b = 0; b < used_bits; b++) word[b] = payload[b];
+-    u_fifo.push_back({opcode, word});
++    logic [123:0] mask = (124'(1) << used_bits) - 124'(1);
++    // A mask rather than a loop over the bits, since the simulator unrolls the loop at every
++    // call and the bench would take far longer to compile.
++    u_fifo.push_back({opcode, (filler & ~mask) | (124'(payload) & mask)});
+   endfunction
+ 
+   function automatic void insert(point_t p);
+@@ -938,6 +1003,7 @@ module kdt_tb;
      status_index.delete();
      finished.delete();
      update_log.delete();
@@ -122,7 +136,7 @@ index 3a04ed2..5a2aa18 100644
      before_clear.delete();
      before_clear_end = -1;
      confirmed = 0;
-@@ -2434,8 +2499,27 @@ module kdt_tb;
+@@ -2434,8 +2500,27 @@ module kdt_tb;
      fill(200, 8192, 300);
      sync(word);
  
@@ -151,7 +165,7 @@ index 3a04ed2..5a2aa18 100644
      for (int op = 8; op < 16; op++) send_update(4'(op), {next_random(), next_random(), next_random()}, 96);
      repeat (2) send_update(OP_NOP, {next_random(), next_random(), next_random()}, 96);
      repeat (5) delete_point(absent_point());
-@@ -2657,8 +2741,739 @@ module kdt_tb;
+@@ -2657,8 +2742,739 @@ module kdt_tb;
               cycles > 0 ? 1000 * visits / cycles : 0);
    endtask
  
@@ -892,7 +906,7 @@ index 3a04ed2..5a2aa18 100644
        "random": test_random();
        "rebuild": test_rebuild();
        "grid": test_grid();
-@@ -2671,7 +3486,16 @@ module kdt_tb;
+@@ -2671,7 +3487,16 @@ module kdt_tb;
        "reset": test_reset();
        "reset_sweep": test_reset_sweep();
        "workload": test_workload();
@@ -910,7 +924,7 @@ index 3a04ed2..5a2aa18 100644
      endcase
    endtask
  
-@@ -2737,6 +3561,8 @@ module kdt_tb;
+@@ -2737,6 +3562,8 @@ module kdt_tb;
               results_checked, results_across_clear, statuses_checked, probes_resolved);
      $display("ports: %0d queries taken, q_ready low for %0d offered cycles, u_ready low for %0d, r_valid held for %0d",
               q_transfers, q_stalls, u_stalls, r_held);
