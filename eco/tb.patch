@@ -1,5 +1,5 @@
 diff --git a/tb/kdt_tb.sv b/tb/kdt_tb.sv
-index 3a04ed2..ba466c1 100644
+index 3a04ed2..a0b33ab 100644
 --- a/tb/kdt_tb.sv
 +++ b/tb/kdt_tb.sv
 @@ -389,6 +389,47 @@ module kdt_tb;
@@ -165,7 +165,7 @@ index 3a04ed2..ba466c1 100644
      for (int op = 8; op < 16; op++) send_update(4'(op), {next_random(), next_random(), next_random()}, 96);
      repeat (2) send_update(OP_NOP, {next_random(), next_random(), next_random()}, 96);
      repeat (5) delete_point(absent_point());
-@@ -2657,8 +2742,739 @@ module kdt_tb;
+@@ -2657,8 +2742,740 @@ module kdt_tb;
               cycles > 0 ? 1000 * visits / cycles : 0);
    endtask
  
@@ -612,8 +612,9 @@ index 3a04ed2..ba466c1 100644
 +      sync(word);
 +      note($sformatf("box %0d cycles after a job was asked for in tile %0d: jobs_done %0d to %0d", delays[trial], t, jobs,
 +                     counter_of(word, 6)));
++      // Searches keep running, so the probes are queued behind them and not waited for.
 +      live_inside(low, high, held);
-+      probe(held, 8);
++      for (int i = 0; i < held.size() && i < 8; i++) void'(query(held[i]));
 +      repeat (12) void'(query(random_point_in_box(low, high)));
 +      fill(20, 4096, 300);
 +    end
@@ -829,8 +830,8 @@ index 3a04ed2..ba466c1 100644
 +
 +  // The workload with boxes in its mix, on the map that the workload run left. A job is
 +  // asked for before the window opens, and small boxes with inserts behind them go in while
-+  // it runs. The first box waits in the job's tile until the release and holds the later
-+  // words, so the window ends with the job's swap and every tile's walk inside it.
++  // searches run. The boxes raise deleted-share jobs of their own, and a box waits in a tile
++  // with a job until its release, so the window must hold at least one swap.
 +  task automatic test_box_workload();
 +    logic [R_W-1:0] idle_word;
 +    logic [R_W-1:0] start;
@@ -866,7 +867,7 @@ index 3a04ed2..ba466c1 100644
 +        repeat (4) insert(random_point_in_box(low, make_point(x + 200, y + 200, 300)));
 +      end
 +      sync(stop);
-+      within_job = counter_of(start, 6) == counter_of(idle_word, 6) && counter_of(stop, 6) != counter_of(start, 6);
++      within_job = counter_of(stop, 6) != counter_of(start, 6);
 +      $display("box workload window %0d: jobs_done %0d before, %0d at its start, %0d at its end", attempt,
 +               counter_of(idle_word, 6), counter_of(start, 6), counter_of(stop, 6));
 +    end
@@ -906,7 +907,7 @@ index 3a04ed2..ba466c1 100644
        "random": test_random();
        "rebuild": test_rebuild();
        "grid": test_grid();
-@@ -2671,7 +3487,16 @@ module kdt_tb;
+@@ -2671,7 +3488,16 @@ module kdt_tb;
        "reset": test_reset();
        "reset_sweep": test_reset_sweep();
        "workload": test_workload();
@@ -924,7 +925,7 @@ index 3a04ed2..ba466c1 100644
      endcase
    endtask
  
-@@ -2737,6 +3562,8 @@ module kdt_tb;
+@@ -2737,6 +3563,8 @@ module kdt_tb;
               results_checked, results_across_clear, statuses_checked, probes_resolved);
      $display("ports: %0d queries taken, q_ready low for %0d offered cycles, u_ready low for %0d, r_valid held for %0d",
               q_transfers, q_stalls, u_stalls, r_held);
