@@ -59,24 +59,44 @@ file delete $written
 
 # Every -reference_pin becomes a number: the register's clock arrival at this
 # corner, late for input -max and output -min, early for the other two, as
-# the timer takes it. An output path also gets credit for the clock path
-# that its register shares with the reference register, so each output
-# delay takes the credit of the worst path to its port. Input paths get no
-# such credit from the timer.
+# the timer takes it. Input paths get no common path credit from the timer.
+#
+# Output paths do, for the clock path that their start point shares with the
+# reference register, and that credit differs by start point. A register on
+# the reference register's own branch gets the most, so the worst path to a
+# port with the credit need not be its worst path without it. Each output
+# delay therefore takes as credit its port's worst slack with the credit
+# less its worst slack without it.
+proc output_slacks {} {
+  set slacks {}
+  foreach port [all_outputs] {
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -to $port -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] > 0} {
+        dict set slacks [get_full_name $port] $side [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+      }
+    }
+  }
+  return $slacks
+}
+
+set with_credit [output_slacks]
+set ::sta_crpr_enabled 0
+set without_credit [output_slacks]
+set ::sta_crpr_enabled 1
+
 proc common_path_credit {port side} {
-  with_output_to_variable text {
-    report_checks -path_delay $side -to [get_ports $port] -format full_clock_expanded -digits 4
+  if {![dict exists $::with_credit $port $side] || ![dict exists $::without_credit $port $side]} {
+    return 0.0
   }
-  if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
-    return $credit
-  }
-  return 0.0
+  return [expr {[dict get $::with_credit $port $side] - [dict get $::without_credit $port $side]}]
 }
 
 set arrivals {}
 set converted {}
 set delays 0
 set credited 0
+set output_clocks {}
 foreach line $lines {
   if {[regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (\[get_ports \{([^\}]*)\}\])$} \
       $line -> command value middle name ports port]} {
@@ -90,10 +110,15 @@ foreach line $lines {
       set value [expr {$value + ($side eq "max" ? $late : $early)}]
     } else {
       set credit [common_path_credit $port $side]
-      if {$credit != 0.0} {
+      if {abs($credit) > 1e-6} {
         incr credited
       }
-      set value [expr {$value - ($side eq "max" ? $early : $late) - $credit}]
+      if {[regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $middle -> clock]} {
+        dict lappend output_clocks $port $clock
+      } else {
+        lappend failures "no clock in: $line"
+      }
+      set value [expr {$side eq "max" ? $value - $early - $credit : $value - $late + $credit}]
     }
     lappend converted [format "%s %.4f %s %s" $command $value $middle $ports]
     incr delays
@@ -107,6 +132,11 @@ foreach line $lines {
   }
   lappend converted $line
 }
+dict for {port clocks} $output_clocks {
+  if {[llength [lsort -unique $clocks]] > 1} {
+    lappend failures "$port has output delays for more than one clock, and its one credit can't serve both"
+  }
+}
 if {$delays == 0} {
   lappend failures "no port delay with a reference register in the written constraints"
 }
@@ -116,7 +146,7 @@ set header [list \
   "# $level, mode $mode, corner $corner, in ps and fF" \
   "# Written by scripts/handoff_sdc.tcl from $source_sdc on the routed netlist and its $corner parasitics." \
   "# Port delays count from the clock edge. They hold the clock's arrival at the reference register below," \
-  "# and each output delay the common clock path credit of the worst path to its port."]
+  "# and each output delay the common clock path credit that gives its port the worst slack of the source."]
 dict for {name times} $arrivals {
   lappend header [format "#   %s early %.2f ps, late %.2f ps" $name {*}$times]
 }
