@@ -134,7 +134,7 @@ $(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) 
 	  echo "mean clock arrival at the level's own registers$(comma) which differs by corner$(comma) so there is one file for"; \
 	  echo "each mode and corner. Port delays hold that arrival as a number$(comma) and each output delay also holds"; \
 	  echo "a credit for the clock path that its paths share with the reference register. That credit differs by"; \
-	  echo "start point$(comma) so each port gets the one that gives it the worst slack of the project's constraints."; \
+	  echo "start point$(comma) so each port takes the one that keeps its worst slack under the project's constraints."; \
 	  echo "Read alone with the netlist and the SPEF of its corner$(comma) each file gives the worst setup and hold"; \
 	  echo "slack of the level and of every port within $(SDC_TOLERANCE) ps of the project's constraints$(comma) as its check"; \
 	  echo "log shows. The files leave out the comments that give each exception's reason$(comma) list the ports"; \

@@ -146,7 +146,7 @@ set header [list \
   "# $level, mode $mode, corner $corner, in ps and fF" \
   "# Written by scripts/handoff_sdc.tcl from $source_sdc on the routed netlist and its $corner parasitics." \
   "# Port delays count from the clock edge. They hold the clock's arrival at the reference register below," \
-  "# and each output delay the common clock path credit that gives its port the worst slack of the source."]
+  "# and each output delay the common clock path credit that keeps its port's worst slack."]
 dict for {name times} $arrivals {
   lappend header [format "#   %s early %.2f ps, late %.2f ps" $name {*}$times]
 }
