@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
-flat_timing.rst, capacity_tests.rst, box_eco.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
+flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
 
@@ -47,6 +47,9 @@ capacity     05b40e7  all levels   bench, capacity runs  -         -    -       
 signoff      b11d6d2  kdt_rebuild  whole sign-off, OPEN  +93.6     0    +9.8      0         0    12,138 cells, 52.8%, IR 0.32%
 box_eco      8c1cbbc  kdt_tile     GDS, flow timer       +40.4     0    +12.0     0         0    42,148 cells, 51.4%
 box_eco      8c1cbbc  kdt_top      global route, stops   +26.3     0    +10.4     1         -    29,044 cells
+handoff      12011cf  kdt_tile     stand-alone SDC       +44.4     0    +12.5     -         -    6 files, gap 0.001 ps at most
+handoff      12011cf  kdt_rebuild  stand-alone SDC       +94.6     0    +10.3     -         -    6 files, gap 0.001 ps at most
+handoff      12011cf  kdt_top      stand-alone SDC       +118.9    0    +12.7     -         -    6 files, gap 0.001 ps at most
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
