@@ -69,6 +69,11 @@ if {[llength $faults] > 0} {
   error "ECO floorplan: [llength $faults] faults, first: [lindex $faults 0]"
 }
 
+# the revision level's own settings
+if {[file exists eco/$level.tcl]} {
+  source eco/$level.tcl
+}
+
 source flow/common/scan_swap.tcl
 
 puts "ECO floorplan: [llength $made] floorplan cells from the base, [llength [$block getRows]] rows"
