@@ -27,6 +27,9 @@ DEF without the stack SRAM and the grid (three faults).
 With the base RTL in place of the revision's, both ECO floorplans equal the base floorplans'
 DEFs byte for byte, and the stages after them repeat the base layouts exactly: the final DEF of
 the tile and of the top is the base's, with the same 41,306 and 28,758 cells and the same slack.
+That was shown before the top got its own M7 blockages (see below). Its ECO floorplan now
+holds ten blockages that the base's does not, and the run with the base RTL has not been
+repeated on it.
 
 Results
 -------
@@ -59,15 +62,110 @@ outline books, and the tile reads 51.4% against its 52% target. The targets chec
 utilization row still adds the booked 8% to whatever it measures, so on this layout it reads
 53.1% and no longer applies.
 
-The revision's top, 19,129 cells synthesized against the base's 18,666, stops in global route
-with one overflowing gcell on M7 (vertical, capacity 3, usage 4) at (90.06, 44.46) um, just
-below the rebuild partition's south edge, on four flop-input nets. It had reached +26.3 ps
-setup and +9.9 ps hold after the tree's repair. With the base RTL the same stages route the top
-cleanly, so the overflow comes from the revision's netlist, not from the ECO floorplan. In a
-scratch run that skipped only the overflow stop, the detailed router left no violation, and the
-final stage read +22.2 ps setup and +12.4 ps hold with 30,606 cells, its fixed cells and grid as
-in the base. Whether the revision's top may pass global route with that one gcell, or needs a
-setting of its own, is open.
+The revision's top
+------------------
+
+The revision's top, 19,129 cells synthesized against the base's 18,666 with the same 5,391
+registers, first stopped in global route with one overflowing gcell on M7 (vertical, capacity
+3, usage 4) at (90.06, 44.46) um, just below the rebuild partition's south edge. It now routes
+clean with a setting of its own ECO floorplan, ``eco/kdt_top.tcl``, which blocks M7 over the
+rebuild partition above the band's strap ends.
+
+Cause
+~~~~~
+
+The four nets in that gcell carry tile 0's ``offer_data`` bits 33, 36, 77 and 82. They leave
+the tile's south edge at x = 82.7 to 87.4 um, pass repair buffers in the channel, cross the
+rebuild partition on M7 for 75 um and end at hold buffers in front of the first link stage's
+registers (``g_tile[0].u_search_up.data_stage[0]``, bits 133 to 177) at x = 97 to 104 um, y =
+37 to 40 um, below the partition. The partition's abstract blocks M1 to M6, so M7 is the only
+layer over it and a net can't move sideways until it has left the partition.
+
+The gcell holds nine M7 tracks. The band's VSS strap at x = 90.29 to 90.83 um ends at y =
+44.952 um, 72 nm under the partition's edge at 45.024 um, and takes six of them. A net that
+comes down one of those six tracks has nowhere to go, so the column's real capacity over the
+whole partition is three. Global routing only counts the shortage in the last gcell, and from
+its sixth round to its 31st it kept that one overflow:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	srcs: net:net1179 net:net1184 net:net4250 net:net4253
+   	comment: capacity:3 usage:4 congestion:1
+   	bbox = (90.0600, 44.4600) - (90.6300, 45.0300) on Layer -
+
+The base has the same weak spot. In both layouts, 136 of that stage's 344 registers lie below
+the partition and 68 of tile 0's offer bits cross it, and in the base the column above this
+strap end carried three nets, exactly its capacity. The decoder's change itself lies far from
+there (its cells sit around x = 366 um), but its comparators and the revision tile's views
+give placement and repair a different start. In the revision one more offer net took that
+column, which was enough to overflow it.
+
+Fix
+~~~
+
+We judged each idea at global route, from the stopped run's clock-tree repair. Global routing
+without timing weights ended with two overflowing edges, and it cost setup, so it was dropped.
+A capacity cut over the one column, made in a scratch copy of the global-route script, cleared
+the overflow. A setting of the revision alone can't go into that shared script, though,
+because the base's stamps read it. A blockage made in the ECO floorplan is kept in the
+database and read by every later stage, and the base never runs that floorplan.
+
+.. table:: Trials at global route, from the stopped run's clock-tree repair
+
+   ==============================================  ==========  ==============  ============
+   trial                                           overflow    setup SS (ps)   hold FF (ps)
+   ==============================================  ==========  ==============  ============
+   as run                                          1           +26.3           +10.4
+   no timing weights                               2           +7.2            +10.7
+   capacity of the one column cut to 3 tracks      0           +24.8           +9.6
+   M7 blocked above strap ends, every partition    0           +21.2           +9.9
+   M7 blocked above strap ends, rebuild only       0           +21.2           +9.9
+   ==============================================  ==========  ==============  ============
+
+``eco/kdt_top.tcl`` therefore finds every M7 strap of the grid that ends within 0.2 um under
+the rebuild partition and blocks its width over the partition, ten blockages 73.4 um long.
+Only the rebuild partition gets them, since no top-level net crosses a tile. The blockage
+stops at the wide-metal spacing (72 nm) from the partition's own straps. The first full run
+let it overlap them and the final check counted ten shorts, and a second run at the plain
+32 nm spacing counted ten spacing faults. If no strap end is found, the ECO floorplan stops,
+as it did on a copy of the floorplan with the grid removed.
+
+The ECO floorplan reads a file in ``eco/`` named after the level, and its stamp includes that
+file. ``make kdt_top`` still rebuilds nothing.
+
+Figures
+~~~~~~~
+
+.. table:: Top layouts
+
+   ==========================  ===============  ===============  ===============
+   figure                      base             revision,        revision,
+                                                stopped          M7 blocked
+   ==========================  ===============  ===============  ===============
+   cells, synthesized          18,666           19,129           19,129
+   overflow at global route    0                1                0
+   setup at global route (ps)                   +26.3            +65.3
+   cells, routed               28,758                            31,715
+   setup at SS (ps)            +118.9                            +74.6
+   hold at FF (ps)             +12.7                             +12.7
+   router violations           0                                 0
+   scan chains (flops)         134 to 328       134 to 328       134 to 328
+   ==========================  ===============  ===============  ===============
+
+A new floorplan means a new placement, so the routed layout has little in common with the
+stopped one. In this one 175 nets cross the rebuild partition on M7, against 78 in the stopped
+run, since tile 0's ``tr_data`` and ``res_data`` now also reach registers below it. No column
+over the partition carries more than four of them. The earlier scratch run that skipped the
+overflow stop read +22.2 ps setup and +12.4 ps hold with 30,606 cells.
+
+Sign-off, run with ``--only frozen,placement,macros,grid,slack,drc`` on this layout, passes all
+six checks (4, 4, 19, 7, 42 and 3 items). Its setup slack is +68.2 ps at SS, on the port path
+from ``scan_in[0]`` into tile 0 in the functional mode, and its hold slack +12.6 ps at FF. The
+deck found no violation in the 430 of the die's 2,146 windows that it drew, and set aside
+317,208 markers in 17 rules that stock blocks break too. The frozen check keeps ports, pins, pin
+order and outline with no change, against 6,999 cells added, 4,042 removed, 16,142 resized and
+24,715 moved of the base's start cells, and 37,013 nets rerouted.
 
 Frozen checks
 -------------
@@ -87,15 +185,27 @@ turned, a tap removed, an M5 strap removed, an M6 strap moved, a via definition 
 grid removed. On the top from the base RTL the check passes 5,381 fixed cells and 191,924
 segments.
 
+``make box-frozen-kdt_top`` passes on the revision's top too: its 5,381 fixed cells (5,373
+taps, the four tiles, the rebuild partition, one 128 by 64 SRAM and two register files) and the
+191,924 segments of its supply wiring with their 21 vias are the base's. The M7 blockages are
+not supply wiring and are not compared.
+
 Run times
 ---------
 
 On 4 threads, the revision's tile took 2 min 11 s from the RTL copy to its three abstracts,
-synthesis included. The partial sign-off run took 2 min, the own check 6 s and its bad-input
-run 59 s.
+synthesis included. Its partial sign-off run took 2 min, the own check 6 s and its bad-input
+run 59 s. From the ECO floorplan to the GDS the revision's top took about 3 min (2 min 47 s
+and 3 min 3 s in the last two runs), the own check 30 s and the partial sign-off run 38 min 22
+s on a machine shared with other sign-off runs, with the thread counts that sign-off sets
+for its own tools. Its grid, placement and slack checks took most
+of that. The deck took about 3.5 min.
 
 Not checked
 -----------
 
-No whole sign-off run has been made of either revision level, and the top has no final layout,
-so its frozen checks are not run on the revision.
+No whole sign-off run has been made of either revision level. On the revision's top, sign-off's
+routing and antenna checks were not run, so the blockages are judged only by the final stage's
+own check (no violation) and the deck's sample of windows, which need not hold them. The ECO
+floorplans with the base RTL have not been compared with the base since the top's blockages
+were added. The top's layout is one draw of placement, and other draws were not tried.

@@ -137,7 +137,9 @@ inputs changes. Results go to `build/`, which should be a link to a scratch fold
 The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
 `make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
 box-sources` patches (`BOX_RTL_DIR=DIR` takes other RTL). The floorplan is an ECO on the base's
-final layout and every later stage is the base's (`runs/box_eco.rst`). The top reads the
+final layout and every later stage is the base's (`runs/box_eco.rst`). A level's own ECO
+floorplan settings go in `eco/<level>.tcl`, which holds the top's M7 blockages over the rebuild
+partition. The top reads the
 revision's tile views and the base rebuild's. `make box-frozen` compares the fixed cells and the
 supply wiring of the revision's final layouts with the base's, and `box-frozen-bad` shows that
 check failing on damaged copies.
