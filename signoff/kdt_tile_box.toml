@@ -69,16 +69,10 @@ reason = "the tile has no reset synchronizer for scan_mode to bypass, and keeps 
 [[allow]]
 what = "unread_input"
 names = [
-  "upd_data[48]", "upd_data[49]", "upd_data[50]", "upd_data[51]", "upd_data[52]", "upd_data[53]", "upd_data[54]", "upd_data[55]",
-  "upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]",
-  "upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]",
-  "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]",
-  "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]", "upd_data[85]", "upd_data[86]", "upd_data[87]",
-  "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]",
   "upd_data[100]", "upd_data[101]", "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]", "upd_data[107]",
   "upd_data[108]", "upd_data[109]", "upd_data[110]", "upd_data[111]",
 ]
-reason = "the box-delete high corner and the zero pad of update words are read only by the box-delete revision"
+reason = "bits 111 to 100 of an update word are zero pad, which no revision reads"
 
 [[allow]]
 what = "unread_input"
