@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
-flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
+flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
 
@@ -50,6 +50,13 @@ box_eco      8c1cbbc  kdt_top      global route, stops   +26.3     0    +10.4   
 handoff      12011cf  kdt_tile     stand-alone SDC       +44.4     0    +12.5     -         -    6 files, gap 0.001 ps at most
 handoff      12011cf  kdt_rebuild  stand-alone SDC       +94.6     0    +10.3     -         -    6 files, gap 0.001 ps at most
 handoff      12011cf  kdt_top      stand-alone SDC       +118.9    0    +12.7     -         -    6 files, gap 0.001 ps at most
+signoff      0753dab  kdt_tile     whole sign-off, OPEN  +51.7     0    +12.2     0         0    41,306 cells, 50.9%, mutants
+signoff      0753dab  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
+signoff      0753dab  kdt_top      whole sign-off, OPEN  +125.3    0    +12.4     0         0    28,758 cells, IR 1.45%, mutants
+signoff      0753dab  all levels   flat timing           +44.4     0    +10.3     -         -    every level flat
+drift_long   c7b25e7  all levels   drift at full length  -         -    -         -         -    15,200 inserts, no refusal
+mutants      79dcfef  kdt_tile     mutants, new tests    -         -    -         -         -    24 of 30 (was 22)
+box_eco      c2c36d1  kdt_top      GDS, sign-off groups  +68.2     0    +12.6     0         0    31,715 cells, M7 blockages
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -1,6 +1,6 @@
 name,figure,value
 kdt_rebuild,bench_searches_per_tile,5
-kdt_rebuild,bench_visits_per_kcycle,3023
+kdt_rebuild,bench_visits_per_kcycle,3022
 kdt_rebuild,cell_area_um2,1784.49
 kdt_rebuild,core_area_um2,14134
 kdt_rebuild,die_area_um2,14720.9
@@ -8,39 +8,39 @@ kdt_rebuild,excepted_endpoints,0
 kdt_rebuild,exceptions,4
 kdt_rebuild,hold_slack_ns,0.009838
 kdt_rebuild,period_ns,1.25
-kdt_rebuild,power_mw,38.1715
+kdt_rebuild,power_mw,38.5703
 kdt_rebuild,setup_slack_ns,0.093593
 kdt_rebuild,synth_cells,10720
 kdt_rebuild,timed_endpoints,10756
 kdt_rebuild,wire_length_um,108497
 kdt_tile,bench_searches_per_tile,5
-kdt_tile,bench_visits_per_kcycle,3023
-kdt_tile,cell_area_um2,6131.6
+kdt_tile,bench_visits_per_kcycle,3022
+kdt_tile,cell_area_um2,6362.9
 kdt_tile,core_area_um2,29934.2
 kdt_tile,die_area_um2,30713.4
 kdt_tile,excepted_endpoints,0
 kdt_tile,exceptions,4
-kdt_tile,hold_slack_ns,0.012718
+kdt_tile,hold_slack_ns,0.01223
 kdt_tile,period_ns,1.25
-kdt_tile,power_mw,75.8531
-kdt_tile,setup_slack_ns,0.036938
-kdt_tile,synth_cells,32077
-kdt_tile,timed_endpoints,40364
-kdt_tile,wire_length_um,360202
+kdt_tile,power_mw,76.4419
+kdt_tile,setup_slack_ns,0.051661
+kdt_tile,synth_cells,33152
+kdt_tile,timed_endpoints,40736
+kdt_tile,wire_length_um,368146
 kdt_top,bench_searches_per_tile,5
-kdt_top,bench_visits_per_kcycle,3023
-kdt_top,cell_area_um2,3985.06
+kdt_top,bench_visits_per_kcycle,3022
+kdt_top,cell_area_um2,3961.33
 kdt_top,core_area_um2,73407.8
 kdt_top,die_area_um2,208619
 kdt_top,die_aspect,1.6009
 kdt_top,excepted_endpoints,1677
 kdt_top,exceptions,11
-kdt_top,hold_slack_ns,0.012502
+kdt_top,hold_slack_ns,0.012439
 kdt_top,max_delays_ns,1.25
 kdt_top,period_ns,1.25
-kdt_top,power_mw,361.385
-kdt_top,setup_slack_ns,0.073808
-kdt_top,synth_cells,18642
+kdt_top,power_mw,364.298
+kdt_top,setup_slack_ns,0.125305
+kdt_top,synth_cells,18658
 kdt_top,timed_endpoints,24820
-kdt_top,visit_efficiency_pct,90.69
-kdt_top,wire_length_um,515642
+kdt_top,visit_efficiency_pct,90.66
+kdt_top,wire_length_um,520406

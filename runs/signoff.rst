@@ -1,3 +1,142 @@
+Whole sign-off runs of the capacity change
+==========================================
+
+One ``make signoff SIGNOFF_JOBS=6 THREADS=6 SIGNOFF_ARGS=--record``, started at commit
+``0753dab``, on the layouts of the capacity change (RTL of commit ``1e2d92c``). Every stage was
+up to date, so it ran the own checks, the partitions' sign-off side by side, the top's, and the
+hand-off views, and ended with ``make signoff: every step passed``. The figures went into
+``signoff.csv``. The excerpts below are the runs' summary lines, with the notes left out but
+for the mutant survivors, which ``mutants.rst`` explains.
+
+kdt_tile
+--------
+
+::
+
+   signoff 1.6d: kdt_tile (block, asap7); logs in build/signoff/kdt_tile
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 33 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  crossings    2 of 2 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  lvs          7 of 7 items passed, 200 s
+   PASS  grid         7 of 7 items passed, 205 s
+   PASS  placement    4 of 4 items passed, 354 s
+   PASS  electrical   13 of 13 items passed, 481 s
+   PASS  parasitics   3 of 3 items passed, 483 s
+   PASS  slack        36 of 36 items passed, 485 s
+   PASS  corners      11 of 11 items passed, 485 s
+   PASS  exceptions   3 of 3 items passed, 882 s
+   PASS  constrained  19 of 19 items passed, 883 s
+   PASS  clocks       10 of 10 items passed, 883 s
+   PASS  sdc          20 of 20 items passed, 884 s
+   PASS  macros       11 of 11 items passed, 904 s
+   PASS  bench        15 of 15 items passed, 964 s
+   PASS  routing      6 of 6 items passed, 1207 s
+   PASS  coverage     3 of 3 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 2142 s
+   PASS  gatesim      24 of 24 items passed, 2263 s
+   PASS  power        3 of 3 items passed, 2277 s
+   PASS  ir           2 of 2 items passed, 2452 s
+   PASS  rtl          7 of 7 items passed, 2548 s
+   OPEN  mutants      1 of 2 items passed, 2751 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see build/signoff/kdt_tile/mutants/mutants.csv [open: 24 of 30 caught against 26; the six survivors change no result
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kdt_tile (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+kdt_rebuild
+-----------
+
+::
+
+   signoff 1.6d: kdt_rebuild (block, asap7); logs in build/signoff/kdt_rebuild
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 76 s
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  parasitics   3 of 3 items passed, 125 s
+   PASS  corners      11 of 11 items passed, 125 s
+   PASS  slack        36 of 36 items passed, 125 s
+   PASS  routing      6 of 6 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  macros       7 of 7 items passed, 258 s
+   PASS  placement    4 of 4 items passed, 305 s
+   PASS  clocks       10 of 10 items passed, 310 s
+   PASS  constrained  19 of 19 items passed, 310 s
+   PASS  exceptions   3 of 3 items passed, 310 s
+   PASS  sdc          20 of 20 items passed, 310 s
+   PASS  crossings    2 of 2 items passed, 329 s
+   PASS  rtl          6 of 6 items passed, 376 s
+   PASS  coverage     3 of 3 items passed, 427 s
+   PASS  power        3 of 3 items passed, 462 s
+   PASS  bench        15 of 15 items passed, 464 s
+   PASS  ir           2 of 2 items passed, 748 s
+   PASS  drc          3 of 3 items passed, 783 s
+   PASS  gatesim      24 of 24 items passed, 795 s
+   PASS  mutants      2 of 2 items passed, 1159 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+kdt_top
+-------
+
+::
+
+   signoff 1.6d: kdt_top (block, asap7); logs in build/signoff/kdt_top
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 81 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 337 s
+   PASS  rtl          7 of 7 items passed, 434 s
+   PASS  bench        16 of 16 items passed, 472 s
+   PASS  gatesim      24 of 24 items passed, 769 s
+   PASS  grid         7 of 7 items passed, 861 s
+   PASS  placement    4 of 4 items passed, 1012 s
+   OPEN  mutants      1 of 2 items passed, 1837 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/kdt_top/mutants/mutants.csv [open: 25 of 30 caught against 26; of the five surviv
+   PASS  lvs          7 of 7 items passed, 2086 s
+   PASS  parasitics   3 of 3 items passed, 2426 s
+   PASS  electrical   13 of 13 items passed, 2426 s
+   PASS  slack        42 of 42 items passed, 2427 s
+   PASS  corners      11 of 11 items passed, 2427 s
+   PASS  clocks       16 of 16 items passed, 2952 s
+   PASS  constrained  19 of 19 items passed, 2952 s
+   PASS  exceptions   3 of 3 items passed, 2952 s
+   PASS  sdc          23 of 23 items passed, 2953 s
+   PASS  power        4 of 4 items passed, 3078 s
+   PASS  crossings    5 of 5 items passed, 3111 s
+   PASS  macros       19 of 19 items passed, 3465 s
+   PASS  ir           2 of 2 items passed, 3789 s
+   PASS  routing      6 of 6 items passed, 4166 s
+   PASS  drc          3 of 3 items passed, 4500 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kdt_top (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+
 Whole sign-off runs of the first full pass
 ==========================================
 
