@@ -204,7 +204,37 @@ of that. The deck took about 3.5 min.
 Not checked
 -----------
 
-No whole sign-off run has been made of either revision level. On the revision's top, sign-off's
+Whole sign-off run of the revision's tile
+------------------------------------------
+
+``signoff run signoff/kdt_tile_box.toml -j 4`` at commit ``17d35f0``, on the layout above with
+the RTL and bench patches of that commit: SIGNOFF FAIL, 26 checks passed, failed structure,
+record and mutants. Frozen (ports, pins, pin order, outline), placement, macros, grid, slack
+(+52.7 ps setup at SS, +11.5 ps hold at FF), IR drop, DRC, LVS, equivalence, bench (15 of 15),
+coverage and gate simulation (24 of 24) passed.
+
+- Structure failed on 48 unread-input names (the box's high corner, ``upd_data`` 48 to 95)
+  that the revision reads. They were taken out of the configuration's list in commit
+  ``cf83086``, and ``--only structure`` then passed 7 of 7.
+- Record failed since ``signoff.csv`` holds no figures of the revision yet; a run with
+  ``--record`` writes them.
+- Mutants: 25 of 30 against 26 (control draw passes). The five survivors are the base tile's
+  kinds (runs/mutants.rst): the delete's ``run_valid`` clear, the reclaim flag after a job, the
+  delete's ``qualified`` reset, the reclaim path's start level and ``rb_req`` after a grant in an
+  insert's link cycle. They change only which rebuild jobs run, or nothing.
+
+::
+
+   FAIL  structure    6 of 7 items passed, 47 s
+   PASS  frozen       4 of 4 items passed, 261 s
+   PASS  bench        15 of 15 items passed, 2402 s
+   PASS  gatesim      24 of 24 items passed, 3696 s
+   PASS  drc          3 of 3 items passed, 3770 s
+   FAIL  mutants      1 of 2 items passed, 4372 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL kdt_tile_box (not signed off): 26 passed; failed: mutants, structure, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+A whole run of the revision's top was started after it and is not recorded here. On the revision's top, sign-off's
 routing and antenna checks were not run, so the blockages are judged only by the final stage's
 own check (no violation) and the deck's sample of windows, which need not hold them. The ECO
 floorplans with the base RTL have not been compared with the base since the top's blockages

@@ -50,7 +50,10 @@ The box-delete revision (an ECO on the frozen floorplan) has its RTL patch and b
 pins, outline, macros and grid as in the base (`runs/box_eco.rst`). Its top routes clean with ten M7 blockages over the rebuild partition's
 strap ends, a setting of the revision alone, at +74.6 ps setup and +12.7 ps hold in the flow's
 timer, 31,715 cells, and sign-off's frozen, placement, macros, grid, slack and DRC checks pass
-on it. The rebuild partition ships the base layout. No whole
+on it. The rebuild partition ships the base layout. A whole sign-off run of the revision's tile
+(commit `17d35f0`) passed 26 checks, frozen, DRC and gate simulation among them, and failed
+mutants (25 of 30), record (no figures recorded yet) and structure (a stale unread-input list,
+mended in `cf83086` and passing alone). No whole
 sign-off run of the revision has been made, and release 1.0 is not declared.
 
 ## Targets and results
@@ -97,8 +100,9 @@ Open, each listed with its figure in `signoff/pending`:
 
 Also open, not in `signoff/pending`:
 
-- The box-delete revision: no whole sign-off run of its tile or top, no coverage, mutant or
-  gate-level run of its bench, no hand-off views, and release 1.0 is not declared. The bench
+- The box-delete revision: its tile's whole run fails mutants (25 of 30) and has no recorded
+  figures; no whole run of its top is recorded; make signoff does not run the revision's
+  configurations yet; no hand-off views of the revision; release 1.0 is not declared. The bench
   cannot show at the ports that a box landed between a job's swap and its release.
 - The design keeps up with about a million inserts a second when a window drifts steadily,
   since one rebuild job runs at a time and balance jobs cost about 9 rebuilt points an insert
