@@ -45,9 +45,11 @@ unreachable there (`runs/mutants.rst`). Of the three levels only `kdt_rebuild` i
 CI on a clean clone of commit `297b9c2` passed all 13 steps in 20 minutes.
 
 The box-delete revision (an ECO on the frozen floorplan) has its RTL patch and bench patch in
-`eco/`, with all twelve bench runs passing on it (nine box phases). Its tile is laid out at
+`eco/`, with all twelve bench runs passing on it (nine box phases; bench run at commit
+`297b9c2`). Its tile is laid out at
 51.4% utilization against 52%, +40.4 ps setup and +12.0 ps hold in the flow's timer, with
-pins, outline, macros and grid as in the base (`runs/box_eco.rst`). Its top routes clean with
+pins, outline, macros and grid as in the base (`runs/box_eco.rst`, layout at commit `8c1cbbc`).
+Its top (layout at commit `c2c36d1`) routes clean with
 ten M7 blockages over the rebuild partition's strap ends, a setting of the revision alone, at +74.6 ps setup and +12.7 ps hold in the flow's
 timer, 31,715 cells, and sign-off's frozen, placement, macros, grid, slack and DRC checks pass
 on it. The rebuild partition ships the base layout. A whole sign-off run of the revision's tile
