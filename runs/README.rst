@@ -58,6 +58,7 @@ drift_long   c7b25e7  all levels   drift at full length  -         -    -       
 mutants      79dcfef  kdt_tile     mutants, new tests    -         -    -         -         -    24 of 30 (was 22)
 box_eco      c2c36d1  kdt_top      GDS, sign-off groups  +68.2     0    +12.6     0         0    31,715 cells, M7 blockages
 box_eco      17d35f0  kdt_tile     whole sign-off, FAIL  +52.7     0    +11.5     0         0    mutants 25/30, stale allow list
+box_bench    297b9c2  kdt_top      bench, revision RTL   -         -    -         -         -    12 runs pass, 47 s, 9 box phases
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,
