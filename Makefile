@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 LEVELS     := kdt_tile kdt_rebuild kdt_top
 PARTITIONS := kdt_tile kdt_rebuild
+BOX_LEVELS := kdt_tile kdt_top
 THREADS    ?= 8
 BUILD      ?= build
 
@@ -255,14 +256,16 @@ box-sources:
 	  echo "box-sources: applied $$patch"; \
 	done
 
-# Sign-off of every level: the layouts to GDS, the project's own checks,
-# the sign-off command on the partitions (side by side) before the top, and the hand-off
-# views. Every step runs, and the target fails if any of them failed.
+# Sign-off of both revisions: the layouts to GDS, the project's own checks, the sign-off
+# command on the partitions (side by side) before the tops, and the hand-off views. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS ?= $(LEVELS)
+SIGNOFF_CONFIGS ?= kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box
 OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks \
-                drift-long
+                drift-long box-frozen
+signoff_tops  = $(filter kdt_top%,$(SIGNOFF_CONFIGS))
+signoff_parts = $(filter-out $(signoff_tops),$(SIGNOFF_CONFIGS))
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
@@ -271,25 +274,32 @@ signoff:
 	@$(MAKE) --no-print-directory $(PARTITIONS)
 	@$(MAKE) --no-print-directory abstracts
 	@$(MAKE) --no-print-directory kdt_top
+	@$(MAKE) --no-print-directory $(addprefix box-,$(BOX_LEVELS))
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed+=" $$check"; \
 	done; \
 	mkdir -p $(BUILD)/signoff-logs; \
-	for level in $(filter $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$level.log 2>&1 & \
-	  eval "pid_$$level=$$!"; \
+	for config in $(signoff_parts); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
+	  eval "pid_$$config=$$!"; \
 	done; \
-	for level in $(filter $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
-	  eval "pid=\$$pid_$$level"; \
-	  wait $$pid || failed+=" signoff-$$level"; \
-	  tail -n 3 $(BUILD)/signoff-logs/$$level.log; \
+	for config in $(signoff_parts); do \
+	  eval "pid=\$$pid_$$config"; \
+	  wait $$pid || failed+=" signoff-$$config"; \
+	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
-	for level in $(filter-out $(PARTITIONS),$(SIGNOFF_LEVELS)); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-logs/$$level.log \
-	    || failed+=" signoff-$$level"; \
+	for config in $(signoff_tops); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
+	  eval "pid_$$config=$$!"; \
+	done; \
+	for config in $(signoff_tops); do \
+	  eval "pid=\$$pid_$$config"; \
+	  wait $$pid || failed+=" signoff-$$config"; \
+	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
+	$(MAKE) --no-print-directory box-handoff || failed+=" box-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -1,13 +1,12 @@
 # Box-delete revision's tile and top, built in $(BUILD)/box by the base's stages
 
-BOX_LEVELS  := kdt_tile kdt_top
 BOX_BUILD    = $(BUILD)/box
 BOX_RTL_DIR ?= $(BOX_SRC)/rtl
 
 # base layouts that a revision level starts from or reads
 box_level = $(firstword $(subst -, ,$(1)))
 box_base  = $(BUILD)/kdt_tile/final.odb \
-  $(if $(filter kdt_top,$(1)),$(BUILD)/kdt_top/final.odb abstracts $(BUILD)/kdt_rebuild/final.gds)
+  $(if $(filter kdt_top handoff,$(1)),$(BUILD)/kdt_top/final.odb abstracts $(BUILD)/kdt_rebuild/final.gds)
 
 # make box-LEVEL or box-LEVEL-STAGE, as for the base. The revision's make sees its own folder
 # as BUILD, and only its floorplan stage differs from the base's.
@@ -20,7 +19,7 @@ ifdef ECO_BASE
 ECO_FLOORPLAN_TCL := flow/common/eco_floorplan.tcl flow/common/scan_swap.tcl
 
 # The base's layout is read with the base's partition views.
-eco_base_views = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/abstract/$(p).lef))
+eco_base_views = $(if $(filter kdt_top handoff,$(1)),$(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/abstract/$(p).lef))
 
 define eco_floorplan
 $(BUILD)/$(1)/base_floorplan.stamp: FORCE

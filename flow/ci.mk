@@ -34,6 +34,9 @@ ci:
 	$(call ci_step,signoff-kdt_rebuild,$(call ci_signoff,kdt_rebuild,signoff) --only $(CI_CHECKS))
 	$(call ci_step,signoff-kdt_top,$(call ci_signoff,kdt_top,signoff) --only $(CI_TOP_CHECKS))
 
+	$(call ci_step,box-sources,$(MAKE) box-sources)
+	$(call ci_step,signoff-kdt_tile_box,$(call ci_signoff,kdt_tile_box,signoff) --only $(CI_CHECKS))
+
 	$(call ci_step,pytest,python3 -m pytest -q tests)
 	$(call ci_step,drift-long,$(MAKE) drift-long)
 

@@ -78,7 +78,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COR
   $(eval $(call alone_rule,$(level),$(mode),$(corner))))))
 
 .PHONY: handoff-sdc $(addprefix handoff-sdc-,$(LEVELS)) handoff-sdc-bad
-handoff-sdc: $(addprefix handoff-sdc-,$(LEVELS))
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_LEVELS))
 $(addprefix handoff-sdc-,$(LEVELS)): handoff-sdc-%: $$(call alone_marks,$$*)
 
 # The check on damaged copies of the rebuild's functional SDC at SS: the good one passes, every bad one fails.
@@ -87,8 +87,12 @@ handoff-sdc-bad: $(call alone_dir,kdt_rebuild)/kdt_rebuild_func_SS.sdc
 	  python3 tests/handoff_sdc_bad.py --sdc $< --reference $<.sourced \
 	  --out $(call alone_dir,kdt_rebuild)/bad --run "$(PNR)"
 
-# Hand-off views of each level, with a manifest and a note of the runs that made them
+# Hand-off views of each level, with a manifest and a note of the runs that made them. The
+# revision's make hands off only the levels that the revision changes.
 HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_LEVELS ?= $(if $(ECO_BASE),$(BOX_LEVELS),$(LEVELS))
+HANDOFF_REVISION = $(if $(ECO_BASE),box-delete revision,base revision)
+HANDOFF_SHARED   = $(if $(ECO_BASE),$(if $(filter kdt_top,$(1)), The revision's top holds the revision's tiles and the base revision's kdt_rebuild$(comma) whose views are those of the base revision's hand-off.))
 view_lef  = $(BUILD)/$(1)/abstract/$(1).lef
 view_libs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
@@ -109,13 +113,13 @@ $(HANDOFF_OUT)/$(1)/manifest.txt: $(BUILD)/$(1)/final.gds $(call view_lef,$(1)) 
 	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/final_$(corner).spef $$(dir $$@)$(1)_$(corner).spef;)
 	@cp $(call alone_sdcs,$(1)) $$(dir $$@)
 	@{ \
-	  echo "$(1) hand-off views"; \
-	  echo "$(1) hand-off views" | tr '[:print:]' '='; \
+	  echo "$(1) hand-off views, $(HANDOFF_REVISION)"; \
+	  echo "$(1) hand-off views, $(HANDOFF_REVISION)" | tr '[:print:]' '='; \
 	  echo; \
 	  echo "These files were collected by \`\`make handoff\`\` from the routed layout of $(1), at commit"; \
 	  echo "$$$$(git describe --always --dirty) on $$$$(date -u '+%Y-%m-%d %H:%M UTC'). Each row names the file that was"; \
 	  echo "copied, its date and the log of the run that wrote it. \`\`manifest.txt\`\` gives each file's size"; \
-	  echo "in bytes and its SHA-256."; \
+	  echo "in bytes and its SHA-256.$(call HANDOFF_SHARED,$(1))"; \
 	  echo; \
 	  echo ".. list-table::"; \
 	  echo "   :header-rows: 1"; \
@@ -148,4 +152,4 @@ comma := ,
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_OUT)/$(level)/manifest.txt)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/manifest.txt)
