@@ -805,11 +805,16 @@ module kdt_tb;
     accepted_of.delete(tag);
   endtask
 
+  // updates for the tree model, taken in order by its own process
+  logic [POINT_W+3:0] model_queue[$];
+  bit model_on = 1'b0;
+
   function automatic void send_update(logic [3:0] opcode, logic [95:0] payload, int used_bits);
     logic [123:0] filler = {next_random(), next_random(), next_random(), next_random()};
     logic [123:0] word = filler;
     for (int b = 0; b < used_bits; b++) word[b] = payload[b];
     u_fifo.push_back({opcode, word});
+    if (model_on) model_queue.push_back({opcode, payload[47:0]});
   endfunction
 
   function automatic void insert(point_t p);
@@ -1532,11 +1537,14 @@ module kdt_tb;
     int refused_before[2];
     int inserts_before;
     int built = reclaim ? RECLAIM_BUILT : INNER_BUILT;
+    int model_jobs_before;
     int wanted = reclaim ? RECLAIM_DELETED : INNER_DELETED;
     point_t held[TILES][$];
     if (reclaim) covers("14 (300 flagged routers a tile and 256 free nodes, filled to 768 live points by reclaim jobs)");
     else covers("14 (more than 256 deleted nodes a tile below the deleted-share threshold, then inserts up to 768 live points)");
     wait_queries();
+    model_on = reclaim;
+    model_stepped = 1'b0;
     clear_map();
     set_thresholds(15, reclaim ? 15 : 8);
     if (reclaim) chosen = choose_routers(built, wanted, deleted);
@@ -1561,6 +1569,7 @@ module kdt_tb;
     end
     sync(word);
     jobs = counter_of(word, 6);
+    model_jobs_before = model_jobs;
 
     // inner nodes deleted at every depth
     foreach (deleted[i]) begin
@@ -1595,6 +1604,14 @@ module kdt_tb;
     $display("deleted inner nodes%s: %0d inserts refused as full and %0d by depth below %0d live points, %0d jobs",
              reclaim ? " (reclaim)" : "", refused_total[0] - refused_before[0], refused_total[1] - refused_before[1],
              LIVE_LIMIT, counter_of(word, 6) - jobs);
+    if (reclaim) begin
+      note($sformatf("tree model: %0d jobs, %0d of them reclaim jobs, %0d dropped; tile 0 holds %0d live points in %0d nodes, %0d flagged",
+                     model_jobs - model_jobs_before, model_reclaim_jobs, model_dropped, tile_live[0], tile_linked[0], tile_flagged[0]));
+      if (counter_of(word, 6) - jobs != model_jobs - model_jobs_before) begin
+        fail($sformatf("%0d jobs swapped in during the fill, the tree model has %0d", counter_of(word, 6) - jobs,
+                       model_jobs - model_jobs_before));
+      end
+    end
     if (reclaim && counter_of(word, 6) - jobs < TILES) fail($sformatf("%0d jobs swapped in during the fill, fewer than one a tile",
                                                                         counter_of(word, 6) - jobs));
     if (first_refusal_from >= 0) begin
@@ -1617,6 +1634,8 @@ module kdt_tb;
     end
     repeat (40) void'(query(random_point(-2048, 2047, -2048, 2047, -300, 300)));
     wait_queries();
+
+    model_on = 1'b0;
 
     // Churn at the limit: each tile drops 96 points and takes 96 new ones, three times, with
     // reclaim jobs making room again, and no insert may be refused.
@@ -2142,6 +2161,336 @@ module kdt_tb;
     end
     return visits;
   endfunction
+
+  // Tree model of every tile, for the job sequence. It follows the update walks, requests and
+  // jobs of the specification and counts the jobs that swap. A job is taken at once after the
+  // update that asked for it, so the runs that use it wait for each job before the next update
+  // to that tile, unless the thresholds keep every request but the reclaim away. Retired nodes
+  // count as free again at the next update, since no search runs while the model is on.
+  localparam int STATUS_DONE = 0;
+  localparam int STATUS_FULL = 1;
+  localparam int STATUS_DEPTH = 2;
+  localparam int STATUS_MISS = 3;
+
+  point_t node_point[$];
+  int node_axis[$];
+  int node_left[$];
+  int node_right[$];
+  int node_size[$];
+  int node_deleted[$];
+  bit node_flagged[$];
+
+  int tile_root[TILES];
+  int tile_linked[TILES];
+  int tile_live[TILES];
+  int tile_flagged[TILES];
+  bit tile_request[TILES];
+  bit tile_deep[TILES];
+  int tile_path[TILES][$];
+  int model_alpha_bal = ALPHA_BAL_DEFAULT;
+  int model_alpha_del = ALPHA_DEL_DEFAULT;
+  int model_jobs = 0;
+  int model_reclaim_jobs = 0;
+  int model_dropped = 0;
+  int model_job_level = 0;
+  bit model_stepped = 1'b0;
+
+  function automatic void model_clear();
+    node_point.delete();
+    node_axis.delete();
+    node_left.delete();
+    node_right.delete();
+    node_size.delete();
+    node_deleted.delete();
+    node_flagged.delete();
+    for (int t = 0; t < TILES; t++) begin
+      tile_root[t] = -1;
+      tile_linked[t] = 0;
+      tile_live[t] = 0;
+      tile_flagged[t] = 0;
+      tile_request[t] = 1'b0;
+      tile_path[t].delete();
+    end
+  endfunction
+
+  function automatic int model_node(point_t p, int axis);
+    node_point.push_back(p);
+    node_axis.push_back(axis);
+    node_left.push_back(-1);
+    node_right.push_back(-1);
+    node_size.push_back(1);
+    node_deleted.push_back(0);
+    node_flagged.push_back(1'b0);
+    return node_point.size() - 1;
+  endfunction
+
+  function automatic int child_size(int node);
+    return node < 0 ? 0 : node_size[node];
+  endfunction
+
+  function automatic bit unbalanced_node(int node);
+    int larger = child_size(node_left[node]) > child_size(node_right[node]) ? child_size(node_left[node])
+                                                                             : child_size(node_right[node]);
+    return 16 * larger > model_alpha_bal * node_size[node];
+  endfunction
+
+  function automatic bit heavy_node(int node);
+    return 16 * node_deleted[node] > model_alpha_del * node_size[node];
+  endfunction
+
+  function automatic bit qualifies(int node);
+    return unbalanced_node(node) || heavy_node(node);
+  endfunction
+
+  function automatic int job_room(int tile);
+    int free_nodes = NODES - tile_linked[tile];
+    return free_nodes < JOB_LIMIT ? free_nodes : JOB_LIMIT;
+  endfunction
+
+  function automatic bit fits(int tile, int node);
+    return node_size[node] - node_deleted[node] <= job_room(tile);
+  endfunction
+
+  // Replace the link to old_child in parent, or the root register when parent is -1.
+  function automatic void relink(int tile, int parent, int old_child, int new_child);
+    if (parent < 0) tile_root[tile] = new_child;
+    else if (node_left[parent] == old_child) node_left[parent] = new_child;
+    else node_right[parent] = new_child;
+  endfunction
+
+  // Nodes of p's insert path, from the root down.
+  function automatic void insert_path(int tile, point_t p, output int path[$]);
+    int node = tile_root[tile];
+    path.delete();
+    while (node >= 0) begin
+      path.push_back(node);
+      node = order_before(p, node_point[node], node_axis[node]) ? node_left[node] : node_right[node];
+    end
+  endfunction
+
+  function automatic void live_points_below(int node, output point_t points[$]);
+    int stack[$];
+    points.delete();
+    stack.push_back(node);
+    while (stack.size() > 0) begin
+      int n = stack.pop_back();
+      if (!node_flagged[n]) points.push_back(node_point[n]);
+      if (node_right[n] >= 0) stack.push_back(node_right[n]);
+      if (node_left[n] >= 0) stack.push_back(node_left[n]);
+    end
+  endfunction
+
+  // Flatten, build, swap: the subtree at node becomes the rebuilt copy of its live points.
+  // above holds the kept path down to node's parent.
+  function automatic void model_rebuild(int tile, int node, int above[$]);
+    point_t points[$];
+    int built;
+    int first;
+    int removed = node_deleted[node];
+    int child;
+    live_points_below(node, points);
+    model_job_level = above.size() + 1;
+    built = -1;
+    if (points.size() > 0) begin
+      int root = build_tree(points);
+      first = node_point.size();
+      foreach (tree_point[i]) void'(model_node(tree_point[i], tree_axis[i]));
+      for (int i = tree_point.size() - 1; i >= 0; i--) begin
+        node_left[first + i] = tree_left[i] < 0 ? -1 : first + tree_left[i];
+        node_right[first + i] = tree_right[i] < 0 ? -1 : first + tree_right[i];
+        node_size[first + i] = 1 + child_size(node_left[first + i]) + child_size(node_right[first + i]);
+      end
+      built = first + root;
+    end
+    tile_linked[tile] += points.size() - node_size[node];
+    tile_flagged[tile] -= removed;
+    relink(tile, above.size() > 0 ? above[above.size() - 1] : -1, node, built);
+    foreach (above[i]) begin
+      node_size[above[i]] -= removed;
+      node_deleted[above[i]] -= removed;
+    end
+
+    // An empty copy lets each flagged router above it go, up to the first node that keeps two
+    // children or is live.
+    child = built;
+    for (int i = above.size() - 1; i >= 0 && child < 0; i--) begin
+      int router = above[i];
+      if (!node_flagged[router]) break;
+      child = node_left[router] >= 0 ? node_left[router] : node_right[router];
+      relink(tile, i > 0 ? above[i - 1] : -1, router, child);
+      for (int j = 0; j < i; j++) begin
+        node_size[above[j]]--;
+        node_deleted[above[j]]--;
+      end
+      tile_linked[tile]--;
+      tile_flagged[tile]--;
+    end
+    model_jobs++;
+  endfunction
+
+  // Reclaim walk: depth-first, left child first, through subtrees with a deleted count, to
+  // the first node whose live points fit. Returns 0 when the job is dropped.
+  function automatic bit model_reclaim(int tile);
+    int stack[$];
+    int found = -1;
+    int path[$];
+    if (tile_root[tile] >= 0) stack.push_back(tile_root[tile]);
+    while (stack.size() > 0 && found < 0) begin
+      int node = stack.pop_back();
+      if (node_deleted[node] == 0) continue;
+      if (fits(tile, node)) found = node;
+      else begin
+        if (node_right[node] >= 0) stack.push_back(node_right[node]);
+        if (node_left[node] >= 0) stack.push_back(node_left[node]);
+      end
+    end
+    if (found < 0) begin
+      model_dropped++;
+      return 1'b0;
+    end
+    insert_path(tile, node_point[found], path);
+    while (path[path.size() - 1] != found) void'(path.pop_back());
+    void'(path.pop_back());
+    model_rebuild(tile, found, path);
+    model_reclaim_jobs++;
+    return 1'b1;
+  endfunction
+
+  // A granted balance or deleted-share request: the highest node of the kept path that
+  // qualifies and fits, or for a deep insert the highest that fits.
+  function automatic void model_grant(int tile);
+    int above[$];
+    tile_request[tile] = 1'b0;
+    foreach (tile_path[tile][i]) begin
+      int node = tile_path[tile][i];
+      if ((tile_deep[tile] || qualifies(node)) && fits(tile, node)) begin
+        model_rebuild(tile, node, above);
+        return;
+      end
+      above.push_back(node);
+    end
+    model_dropped++;
+  endfunction
+
+  function automatic void keep_request(int tile, int path[$], bit qualified, bit deep);
+    if (tile_request[tile] || !(qualified || deep) || path.size() == 0) return;
+    tile_request[tile] = 1'b1;
+    tile_deep[tile] = deep;
+    tile_path[tile] = path;
+  endfunction
+
+  function automatic int model_insert(int tile, point_t p);
+    int path[$];
+    int leaf;
+    bit qualified = 1'b0;
+    if (tile_live[tile] >= LIVE_LIMIT) return STATUS_FULL;
+
+    // reclaim jobs while free nodes are short, until one is dropped
+    while (NODES - tile_linked[tile] < RECLAIM_NODES && tile_flagged[tile] > 0) begin
+      if (!model_reclaim(tile)) break;
+    end
+    if (NODES - tile_linked[tile] <= 1) return STATUS_FULL;
+    insert_path(tile, p, path);
+    if (path.size() + 1 > MAX_DEPTH) return STATUS_DEPTH;
+
+    // second walk
+    leaf = model_node(p, path.size() == 0 ? 0 : (node_axis[path[path.size() - 1]] + 1) % 3);
+    foreach (path[i]) node_size[path[i]]++;
+    if (path.size() == 0) tile_root[tile] = leaf;
+    else if (order_before(p, node_point[path[path.size() - 1]], node_axis[path[path.size() - 1]])) node_left[path[path.size() - 1]] = leaf;
+    else node_right[path[path.size() - 1]] = leaf;
+    tile_linked[tile]++;
+    tile_live[tile]++;
+    foreach (path[i]) qualified |= qualifies(path[i]);
+    path.push_back(leaf);
+    keep_request(tile, path, qualified, path.size() >= DEEP_LEVEL);
+    return STATUS_DONE;
+  endfunction
+
+  function automatic int model_delete(int tile, point_t p);
+    int path[$];
+    int found = -1;
+    int kept[$];
+    bit qualified = 1'b0;
+    insert_path(tile, p, path);
+    foreach (path[i]) begin
+      if (found < 0 && node_point[path[i]] == p && !node_flagged[path[i]]) found = i;
+    end
+    if (found < 0) return STATUS_MISS;
+    tile_live[tile]--;
+    if (node_left[path[found]] >= 0 && node_right[path[found]] >= 0) begin
+      // a router stays, flagged
+      node_flagged[path[found]] = 1'b1;
+      tile_flagged[tile]++;
+      for (int i = 0; i <= found; i++) begin
+        node_deleted[path[i]]++;
+        kept.push_back(path[i]);
+      end
+    end else begin
+      // splice the node and the flagged routers above it that it leaves with one child
+      int top = found;
+      int rest = node_left[path[found]] >= 0 ? node_left[path[found]] : node_right[path[found]];
+      int spliced;
+      while (top > 0 && node_flagged[path[top - 1]]) begin
+        int router = path[top - 1];
+        int other = node_left[router] == path[top] ? node_right[router] : node_left[router];
+        if (other >= 0 && rest >= 0) break;
+        rest = rest >= 0 ? rest : other;
+        top--;
+      end
+      spliced = found - top + 1;
+      relink(tile, top > 0 ? path[top - 1] : -1, path[top], rest);
+      for (int i = 0; i < top; i++) begin
+        node_size[path[i]] -= spliced;
+        node_deleted[path[i]] -= spliced - 1;
+        kept.push_back(path[i]);
+      end
+      tile_linked[tile] -= spliced;
+      tile_flagged[tile] -= spliced - 1;
+    end
+    foreach (kept[i]) qualified |= qualifies(kept[i]);
+    keep_request(tile, kept, qualified, 1'b0);
+    return STATUS_DONE;
+  endfunction
+
+  // One update for the model, with the job that it asks for when the run waits for jobs.
+  int model_refused[2] = '{0, 0};
+  int model_misses = 0;
+
+  function automatic int model_update(logic [3:0] opcode, point_t p);
+    int tile = tile_of(p);
+    int status = STATUS_DONE;
+    case (opcode)
+      OP_INSERT: status = model_insert(tile, p);
+      OP_DELETE: status = model_delete(tile, p);
+      OP_THRESHOLDS: begin
+        model_alpha_bal = p[3:0];
+        model_alpha_del = p[7:4];
+      end
+      OP_CLEAR: model_clear();
+      default: begin
+      end
+    endcase
+    if (opcode == OP_INSERT || opcode == OP_DELETE) begin
+      if (model_stepped && tile_request[tile]) model_grant(tile);
+      else if (tile_request[tile]) fail($sformatf("the tree model holds a request of tile %0d outside a stepped phase", tile));
+    end
+    if (status == STATUS_FULL) model_refused[0]++;
+    if (status == STATUS_DEPTH) model_refused[1]++;
+    if (status == STATUS_MISS) model_misses++;
+    return status;
+  endfunction
+
+  initial begin
+    logic [POINT_W+3:0] entry;
+    forever begin
+      @(posedge clk_core);
+      while (model_queue.size() > 0) begin
+        entry = model_queue.pop_front();
+        void'(model_update(entry[POINT_W+3:POINT_W], entry[POINT_W-1:0]));
+      end
+    end
+  end
 
   // Tiles 0 to 2 each get a map of 63 points whose rebuild meets an edge of the split-axis
   // choice, then single searches whose visits must stay within those of the rebuilt tree. A
