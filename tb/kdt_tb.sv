@@ -1522,6 +1522,87 @@ module kdt_tb;
   // 255 nodes can be taken, and the 256 inserts back to 768 live points can only be placed
   // through reclaim jobs, which start once fewer than 64 nodes are free. Churn at the limit
   // follows, so that the counts that those jobs left are used again.
+  // jobs_done and the refusal counters against the tree model, once the jobs that it expects
+  // have swapped; settle gives a job that the model drops the time to show up.
+  int model_job_offset = 0;
+
+  task automatic model_check(string what, int settle);
+    logic [R_W-1:0] word;
+    sync(word);
+    if (counter_of(word, 6) - model_job_offset < model_jobs) begin
+      wait_jobs(model_job_offset + model_jobs - 1, 100, 400, word);
+    end else if (settle > 0) begin
+      wait_core(settle);
+      sync(word);
+    end
+    if (counter_of(word, 6) - model_job_offset != model_jobs) begin
+      fail($sformatf("job sequence, %s: jobs_done %0d, the tree model has %0d", what, counter_of(word, 6) - model_job_offset,
+                     model_jobs));
+      model_job_offset = counter_of(word, 6) - model_jobs;
+    end
+  endtask
+
+  // Tile 0 at 768 live points with flagged routers left from the reclaim fill. Deletes of
+  // routers and refills make reclaim jobs, a deleted-share request over a router too large
+  // for the free nodes must be dropped, and leaf deletes, each spliced out, are tested with
+  // the sizes after the splice. Other tiles take no update, so jobs_done counts tile 0 alone.
+  task automatic job_sequence(output point_t removed[$], output point_t added[$]);
+    point_t picks[$];
+    int need;
+    removed.delete();
+    added.delete();
+    model_stepped = 1'b1;
+
+    // routers flagged, then refilled through reclaim jobs
+    model_pick(0, 1'b1, 4, 10, 3, 48, picks);
+    foreach (picks[i]) begin
+      delete_point(picks[i]);
+      removed.push_back(picks[i]);
+    end
+    sync_quiet();
+    need = LIVE_LIMIT - tile_live[0];
+    for (int i = 0; i < need; i++) begin
+      point_t p = random_point_in_tile(0, -2048, 2047, -2048, 2047, -300, 300);
+      insert(p);
+      added.push_back(p);
+      throttle(32);
+    end
+    model_check("router deletes and refill", 0);
+    note($sformatf("job sequence: %0d jobs, %0d of them reclaim jobs, tile 0 holds %0d free nodes and %0d flagged", model_jobs,
+                   model_reclaim_jobs, NODES - tile_linked[0], tile_flagged[0]));
+
+    // a request with no node that fits
+    set_thresholds(15, 0);
+    model_pick(0, 1'b1, 2, 5, 1, 2, picks);
+    if (picks.size() < 2) fail($sformatf("job sequence: %0d live routers at levels 2 to 5 of tile 0", picks.size()));
+    foreach (picks[i]) begin
+      delete_point(picks[i]);
+      removed.push_back(picks[i]);
+      model_check($sformatf("router delete %0d with alpha_del at 0", i), 6000);
+    end
+
+    // leaf deletes, one at a time
+    set_thresholds(13, 5);
+    model_pick(0, 1'b0, 6, 12, 5, 16, picks);
+    foreach (picks[i]) begin
+      delete_point(picks[i]);
+      removed.push_back(picks[i]);
+      model_check($sformatf("leaf delete %0d", i), 0);
+    end
+    set_thresholds(15, 15);
+    sync_quiet();
+    need = LIVE_LIMIT - tile_live[0];
+    for (int i = 0; i < need; i++) begin
+      point_t p = random_point_in_tile(0, -2048, 2047, -2048, 2047, -300, 300);
+      insert(p);
+      added.push_back(p);
+      throttle(32);
+    end
+    model_check("refill", 0);
+    note($sformatf("job sequence: %0d jobs, %0d of them reclaim jobs, %0d dropped", model_jobs, model_reclaim_jobs, model_dropped));
+    model_stepped = 1'b0;
+  endtask
+
   localparam int INNER_BUILT = 767;
   localparam int INNER_DELETED = 300;
   localparam int RECLAIM_BUILT = 768;
@@ -1538,6 +1619,10 @@ module kdt_tb;
     int inserts_before;
     int built = reclaim ? RECLAIM_BUILT : INNER_BUILT;
     int model_jobs_before;
+    point_t removed[$];
+    point_t added[$];
+    point_t kept[$];
+    bit gone[point_t];
     int wanted = reclaim ? RECLAIM_DELETED : INNER_DELETED;
     point_t held[TILES][$];
     if (reclaim) covers("14 (300 flagged routers a tile and 256 free nodes, filled to 768 live points by reclaim jobs)");
@@ -1611,6 +1696,7 @@ module kdt_tb;
         fail($sformatf("%0d jobs swapped in during the fill, the tree model has %0d", counter_of(word, 6) - jobs,
                        model_jobs - model_jobs_before));
       end
+      model_job_offset = counter_of(word, 6) - model_jobs;
     end
     if (reclaim && counter_of(word, 6) - jobs < TILES) fail($sformatf("%0d jobs swapped in during the fill, fewer than one a tile",
                                                                         counter_of(word, 6) - jobs));
@@ -1635,6 +1721,7 @@ module kdt_tb;
     repeat (40) void'(query(random_point(-2048, 2047, -2048, 2047, -300, 300)));
     wait_queries();
 
+    if (reclaim) job_sequence(removed, added);
     model_on = 1'b0;
 
     // Churn at the limit: each tile drops 96 points and takes 96 new ones, three times, with
@@ -1643,6 +1730,16 @@ module kdt_tb;
       foreach (deleted[i]) begin
         if (deleted[i]) continue;
         for (int t = 0; t < TILES; t++) held[t].push_back(order[t][i]);
+      end
+      foreach (removed[i]) gone[removed[i]] = 1'b1;
+      while (held[0].size() > 0) begin
+        point_t p = held[0].pop_front();
+        if (!gone.exists(p)) kept.push_back(p);
+      end
+      held[0] = kept;
+      foreach (added[i]) begin
+        used[added[i]] = 1'b1;
+        held[0].push_back(added[i]);
       end
       refused_before[0] = refused_total[0];
       refused_before[1] = refused_total[1];
@@ -2451,6 +2548,36 @@ module kdt_tb;
     foreach (kept[i]) qualified |= qualifies(kept[i]);
     keep_request(tile, kept, qualified, 1'b0);
     return STATUS_DONE;
+  endfunction
+
+  // Live points of a tile's tree at depths low to high (root 1), with two children or none,
+  // every stride-th in breadth-first order.
+  function automatic void model_pick(int tile, bit router, int low, int high, int stride, int count, output point_t picks[$]);
+    int level[$];
+    int nodes[$];
+    int seen = 0;
+    picks.delete();
+    if (tile_root[tile] < 0) return;
+    nodes.push_back(tile_root[tile]);
+    level.push_back(1);
+    while (nodes.size() > 0 && picks.size() < count) begin
+      int node = nodes.pop_front();
+      int depth = level.pop_front();
+      bit both = node_left[node] >= 0 && node_right[node] >= 0;
+      bit none = node_left[node] < 0 && node_right[node] < 0;
+      if (!node_flagged[node] && depth >= low && depth <= high && (router ? both : none)) begin
+        if (seen % stride == 0) picks.push_back(node_point[node]);
+        seen++;
+      end
+      if (node_left[node] >= 0) begin
+        nodes.push_back(node_left[node]);
+        level.push_back(depth + 1);
+      end
+      if (node_right[node] >= 0) begin
+        nodes.push_back(node_right[node]);
+        level.push_back(depth + 1);
+      end
+    end
   endfunction
 
   // One update for the model, with the job that it asks for when the run waits for jobs.
