@@ -1548,6 +1548,7 @@ module kdt_tb;
   // the sizes after the splice. Other tiles take no update, so jobs_done counts tile 0 alone.
   task automatic job_sequence(output point_t removed[$], output point_t added[$]);
     point_t picks[$];
+    point_t leaf;
     int need;
     removed.delete();
     added.delete();
@@ -1571,14 +1572,25 @@ module kdt_tb;
     note($sformatf("job sequence: %0d jobs, %0d of them reclaim jobs, tile 0 holds %0d free nodes and %0d flagged", model_jobs,
                    model_reclaim_jobs, NODES - tile_linked[0], tile_flagged[0]));
 
-    // a request with no node that fits
+    // a request with no node that fits, right after the reclaim jobs
+    model_alpha_del = 3;
+    if (model_dropped_leaf(0, leaf)) begin
+      int dropped = model_dropped;
+      set_thresholds(15, 3);
+      delete_point(leaf);
+      removed.push_back(leaf);
+      model_check("leaf delete with a request that no node can take", 6000);
+      if (model_dropped == dropped) fail("job sequence: the leaf delete made no request that the model drops");
+    end else begin
+      fail("job sequence: no leaf of tile 0 gives a request that no node can take");
+    end
     set_thresholds(15, 0);
     model_pick(0, 1'b1, 2, 5, 1, 2, picks);
     if (picks.size() < 2) fail($sformatf("job sequence: %0d live routers at levels 2 to 5 of tile 0", picks.size()));
     foreach (picks[i]) begin
       delete_point(picks[i]);
       removed.push_back(picks[i]);
-      model_check($sformatf("router delete %0d with alpha_del at 0", i), 6000);
+      model_check($sformatf("router delete %0d with alpha_del at 0", i), 0);
     end
 
     // leaf deletes, one at a time
@@ -2578,6 +2590,45 @@ module kdt_tb;
         level.push_back(depth + 1);
       end
     end
+  endfunction
+
+  // A live leaf below a live parent whose delete, with the thresholds in force, makes some node
+  // above it qualify and none of those fit: its request must be dropped.
+  function automatic bit model_dropped_leaf(int tile, output point_t p);
+    int nodes[$];
+    if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
+    while (nodes.size() > 0) begin
+      int node = nodes.pop_front();
+      if (node_left[node] >= 0) nodes.push_back(node_left[node]);
+      if (node_right[node] >= 0) nodes.push_back(node_right[node]);
+      if (!node_flagged[node] && node_left[node] < 0 && node_right[node] < 0 && node != tile_root[tile]) begin
+        int path[$];
+        bit any = 1'b0;
+        bit taken = 1'b0;
+        insert_path(tile, node_point[node], path);
+        if (path[path.size() - 1] != node || node_flagged[path[path.size() - 2]]) continue;
+        void'(path.pop_back());
+
+        // sizes after the splice of the leaf
+        foreach (path[i]) node_size[path[i]]--;
+        if (node_left[path[path.size() - 1]] == node) node_left[path[path.size() - 1]] = -1;
+        else node_right[path[path.size() - 1]] = -1;
+        foreach (path[i]) begin
+          if (qualifies(path[i])) begin
+            any = 1'b1;
+            if (node_size[path[i]] - node_deleted[path[i]] <= job_room(tile) - 1) taken = 1'b1;
+          end
+        end
+        foreach (path[i]) node_size[path[i]]++;
+        if (order_before(node_point[node], node_point[path[path.size() - 1]], node_axis[path[path.size() - 1]])) node_left[path[path.size() - 1]] = node;
+        else node_right[path[path.size() - 1]] = node;
+        if (any && !taken) begin
+          p = node_point[node];
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   // One update for the model, with the job that it asks for when the run waits for jobs.
