@@ -1104,3 +1104,9 @@ about 11.9 million core cycles behind the rebuild jobs, too long for the sign-of
 runs as a bench run of its own, the own check ``make drift-long`` (Map capacity runs in runs/). Its sustained workload keeps every tile's slots full while a rebuild writes back and
 prints the visit figure above. The runs that cover the plan review are listed in Shortwing-KDT
 design review.
+
+The capacity run also keeps a tree model of every tile, built from the update walks, requests
+and jobs of this page, and checks ``jobs_done`` against it. It checks once after the reclaim
+fill, and after every update of a sequence in tile 0 that takes it through router deletes,
+refills by reclaim jobs, deleted-share requests that no node can take, and spliced leaf
+deletes. No search runs meanwhile, so retired nodes are free again before the next update.

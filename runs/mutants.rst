@@ -4,8 +4,9 @@ Mutant draws on the capacity change
 Sign-off draws 30 mutants over all modules of a level and 20 more in control logic, and the
 bench must catch 26 and 14 of them. The capacity change (RTL of commit 1e2d92c) moved the
 draws into the tile's new update walks. The rebuild's draw passes (in its whole run of
-make signoff at commit c7b25e7). The tile's and the top's draws of all modules stay below the bar after
-three rounds of better tests, and are listed in signoff/pending. Both control draws pass.
+make signoff at commit c7b25e7). After round 4, the tree model's job sequence, the tile's draw
+of all modules meets the bar (26 of 30, control 19 of 20). The top's draw stays below it and
+is listed in signoff/pending. Both control draws pass.
 
 Rounds of tests
 ---------------
@@ -19,6 +20,9 @@ round   change to the bench                                  tile, all       top
         workload's 80% visit rate as a failure
 3       churn at 768 live points after the reclaim phase     24 of 30        -
         (by hand on the survivor it aimed at)
+4       tree model in the capacity run: jobs_done after      26 of 30        25 of 30
+        the reclaim fill and after each step of a
+        sequence in tile 0
 ======  ===================================================  ==============  ==============
 
 The capacity run's deleted-node phase made no reclaim job, since its deletes of nodes with one
@@ -31,11 +35,35 @@ mutant 28 (dead stack entries kept: 2,637 visits per 1,000 cycles). Round 3 put 
 reclaim survivor 18 by hand into a copy of the RTL: the run passed with the same results and
 refusals, and 33 jobs instead of 42.
 
+Round 4 adds a tree model of every tile to the bench, written from the specification's update
+walks, requests and jobs. It follows the capacity run's reclaim phase, where each tile's jobs
+are reclaim jobs that the waiting insert starts, so their number does not depend on timing, and
+checks ``jobs_done`` once the fill is done (20 jobs on the design). Tile 0 then takes a sequence
+of its own, one update at a time with the jobs it asks for finished before the next. Routers
+between levels 4 and 10 are deleted and refilled through reclaim jobs, a leaf is deleted whose
+request no node can take (alpha_del at 3, every qualifying node larger than the free nodes), two
+routers are deleted with alpha_del at 0, and sixteen leaves are deleted at thresholds 13 and 5,
+each spliced out. The design swaps seven jobs there, four of them reclaim jobs, and drops one
+request, as the model does.
+
+The check fails on tile mutant 18: after its reclaim jobs the counts at the top of the tree are
+wrong, and at the seventh leaf delete the tile swaps a job that the model does not have
+(``job sequence, leaf delete 6: jobs_done 29, the tree model has 28``). Tile mutant 25 now fails
+in the churn that follows, which refuses an insert at 768 live points.
+
+The revision's tile runs the same sequence. Its bench (eco/tb.patch, regenerated) passes all
+twelve runs. Its draw on this bench was not finished when this record was written, so the
+revision's figure stays the 25 of 30 of its whole run (runs/box_eco.rst).
+
+The capacity run takes about 1 s longer for the model's steps (8.9 s against 8.0 s, both
+binaries side by side on one machine), which puts the twelve runs about 1 s above their time
+before this round.
+
 Tile survivors
 --------------
 
 The tile's draw, from ``signoff run signoff/kdt_tile.toml --only mutants`` on the bench of
-round 2. Numbers are the draw's.
+round 4. Numbers are the draw's. Mutants 18 and 25 of the earlier list are caught.
 
 =====  ==========================================================  ==================================
 No.    change                                                      why no run fails
@@ -44,29 +72,26 @@ No.    change                                                      why no run fa
                                                                    is read by every delete walk, so
                                                                    the change is equivalent; the proof
                                                                    did not finish on the level
-12     the reclaim flag is kept after a job's end                  the next granted job walks for
-                                                                   flagged routers instead of its kept
-                                                                   path, or is dropped and clears the
-                                                                   flag: other jobs, same results
-18     the reclaim job's path walk starts at level 4               the swap walks four stale path
-                                                                   entries more and subtracts counts
-                                                                   there: other jobs (33 instead of
-                                                                   42), same results and refusals
+12     the reclaim flag is kept after a job's end                  by reading, the flag is still
+                                                                   cleared in a cycle where the job's
+                                                                   last release write waits, which is
+                                                                   likely at the end of every job, so
+                                                                   the dropped request of the job
+                                                                   sequence stays dropped
 19     a delete's second walk keeps the last update's              a spurious request, which its job
        ``qualified``                                               walk drops: no swap, no counter
 21     the swap's splice walk reads a wrong parent (bit 9)         the walk splices upwards only after a
                                                                    job over a subtree with no live
                                                                    point, which the base revision never
                                                                    has, since every leaf is live
-25     a grant in an insert's link cycle leaves ``rb_req`` up      a second grant, whose job is dropped
-                                                                   since the path is used
 =====  ==========================================================  ==================================
 
 Top survivors
 -------------
 
 The top's draw, from ``signoff run signoff/kdt_top.toml --only mutants`` on the bench of
-round 2, the same five as on the earlier bench.
+round 4 (commit 2cf5dd1, before the dropped-request step), the same five as on the earlier
+benches. Mutant 8 sits in tile 1's update walk, so the job sequence in tile 0 cannot reach it.
 
 =====  ==========================================================  ==================================
 No.    change                                                      why no run fails
@@ -89,7 +114,18 @@ No.    change                                                      why no run fa
                                                                    above its high corner
 =====  ==========================================================  ==================================
 
-What is left: survivors 12, 18, 19, 25 and top 8 change only which rebuild jobs run and when.
-They would be caught by a check of the job sequence against the specification's request rules,
-which needs a tree model in the bench; the bench's model keeps no tree. Not tried: exact job
-counts from such a model.
+What is left: tile survivors 12 and 19 and top survivor 8 change only which rebuild jobs run
+and when, and the job sequence does not reach them. Survivor 19's spurious request is always
+dropped. Top survivor 8 is the splicing delete's test with the size before the splice, in tile 1. It
+can change only whether such a delete raises a request, since the job's walk reads the counts
+after the splice, so it shows only where no other node of the path qualifies. A step in tile 1,
+with a leaf that the model chooses for that case as the dropped-request step chooses its leaf,
+is the next test to try.
+
+Where the specification is silent the model takes the design's reading, and these cases are
+open questions for the specification: the order of the reclaim walk (left child first), reclaim
+jobs repeated for one insert until 64 nodes are free or one is dropped, and which copy of an
+identical point a delete finds (the highest). One disagreement was found by reading and is not
+reached by the runs: the specification tests both thresholds on every node of an update path,
+while the design tests the found router of a flagging delete, the last node of its kept path,
+for the deleted share alone, at the delete and again at the job's walk.
