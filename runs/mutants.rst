@@ -5,8 +5,8 @@ Sign-off draws 30 mutants over all modules of a level and 20 more in control log
 bench must catch 26 and 14 of them. The capacity change (RTL of commit 1e2d92c) moved the
 draws into the tile's new update walks. The rebuild's draw passes (in its whole run of
 make signoff at commit c7b25e7). After round 4, the tree model's job sequence, the tile's draw
-of all modules meets the bar (26 of 30, control 19 of 20). The top's draw stays below it and
-is listed in signoff/pending. Both control draws pass.
+of all modules meets the bar (26 of 30, control 19 of 20), and so does the revision tile's
+(27 of 30). The top's draw stays below it and is listed in signoff/pending. Both control draws pass.
 
 Rounds of tests
 ---------------
@@ -52,8 +52,10 @@ wrong, and at the seventh leaf delete the tile swaps a job that the model does n
 in the churn that follows, which refuses an insert at 768 live points.
 
 The revision's tile runs the same sequence. Its bench (eco/tb.patch, regenerated) passes all
-twelve runs. Its draw on this bench was not finished when this record was written, so the
-revision's figure stays the 25 of 30 of its whole run (runs/box_eco.rst).
+twelve runs, and its draw on this bench (``signoff run signoff/kdt_tile_box.toml --only
+mutants``) catches 27 of 30, against 25 of 30 in its whole run (runs/box_eco.rst), and 19 of
+20 in control logic. Its survivors are the base tile's 9, 12 and 19 in the revision's numbering
+(10, 12 and 17).
 
 The capacity run takes about 1 s longer for the model's steps (8.9 s against 8.0 s, both
 binaries side by side on one machine), which puts the twelve runs about 1 s above their time
