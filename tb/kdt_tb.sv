@@ -1545,11 +1545,14 @@ module kdt_tb;
   // Tile 0 at 768 live points with flagged routers left from the reclaim fill. Deletes of
   // routers and refills make reclaim jobs, a deleted-share request over a router too large
   // for the free nodes must be dropped, and leaf deletes, each spliced out, are tested with
-  // the sizes after the splice. Other tiles take no update, so jobs_done counts tile 0 alone.
+  // the sizes after the splice. Other tiles take no update until a last leaf delete in tile 1,
+  // whose request comes from the sizes after the splice alone, so jobs_done counts one tile at a
+  // time.
   task automatic job_sequence(output point_t removed[$], output point_t added[$]);
     point_t picks[$];
     point_t leaf;
     int need;
+    int balance;
     removed.delete();
     added.delete();
     model_stepped = 1'b1;
@@ -1611,6 +1614,18 @@ module kdt_tb;
       throttle(32);
     end
     model_check("refill", 0);
+
+    // tile 1: a leaf delete that one node above the parent answers only with the sizes after the splice
+    if (model_balance_leaf(1, balance, leaf)) begin
+      set_thresholds(balance, 15);
+      delete_point(leaf);
+      model_check($sformatf("tile 1 leaf delete at alpha_bal %0d", balance), 0);
+      set_thresholds(15, 15);
+      insert(leaf);
+      model_check("tile 1 leaf inserted again", 0);
+    end else begin
+      fail("job sequence: no leaf of tile 1 whose delete unbalances a node with the sizes after the splice alone");
+    end
     note($sformatf("job sequence: %0d jobs, %0d of them reclaim jobs, %0d dropped", model_jobs, model_reclaim_jobs, model_dropped));
     model_stepped = 1'b0;
   endtask
@@ -2623,6 +2638,51 @@ module kdt_tb;
         if (order_before(node_point[node], node_point[path[path.size() - 1]], node_axis[path[path.size() - 1]])) node_left[path[path.size() - 1]] = node;
         else node_right[path[path.size() - 1]] = node;
         if (any && !taken) begin
+          p = node_point[node];
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A live leaf below a live parent whose delete leaves one node above the parent unbalanced at
+  // alpha_bal balance with the sizes after the splice, and not with those before it, nor with
+  // the node's size after the splice against its path child's size before. That node must fit
+  // a job, and every other node of the path, the parent too, must stay clear of the thresholds
+  // by one node, so only the sizes after the splice make the request and its job. The parent is
+  // left out, since the design's job walk tests the last node of a kept path for the deleted
+  // share alone.
+  function automatic bit model_balance_leaf(int tile, output int balance, output point_t p);
+    for (int alpha = 15; alpha >= 8; alpha--) begin
+      int nodes[$];
+      if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
+      while (nodes.size() > 0) begin
+        int node = nodes.pop_front();
+        int path[$];
+        int found = 0;
+        bit clear = 1'b1;
+        if (node_left[node] >= 0) nodes.push_back(node_left[node]);
+        if (node_right[node] >= 0) nodes.push_back(node_right[node]);
+        if (node_flagged[node] || node_left[node] >= 0 || node_right[node] >= 0 || node == tile_root[tile]) continue;
+        insert_path(tile, node_point[node], path);
+        if (path[path.size() - 1] != node || path.size() < 3 || node_flagged[path[path.size() - 2]]) continue;
+        for (int i = 0; i < path.size() - 1; i++) begin
+          int above = path[i];
+          int size = node_size[above];
+          int on_path = child_size(path[i + 1]);
+          int off_path = size - 1 - on_path;
+          int spliced = on_path - 1 > off_path ? on_path - 1 : off_path;
+          int whole = on_path > off_path ? on_path : off_path;
+          int mixed = on_path > off_path - 1 ? on_path : off_path - 1;
+          if (node_point[above] == node_point[node] || 16 * node_deleted[above] > 15 * (size - 1)) clear = 1'b0;
+          else if (16 * whole <= alpha * (size - 1)) continue;
+          else if (i < path.size() - 2 && 16 * spliced > alpha * (size - 1) && 16 * whole <= alpha * size
+                   && 16 * mixed <= alpha * (size - 1) && size - 1 - node_deleted[above] <= job_room(tile) - 1) found++;
+          else clear = 1'b0;
+        end
+        if (clear && found == 1) begin
+          balance = alpha;
           p = node_point[node];
           return 1'b1;
         end
