@@ -1,5 +1,5 @@
 diff --git a/tb/kdt_tb.sv b/tb/kdt_tb.sv
-index 4acc4a6..5a246c3 100644
+index eee1f17..0b76aab 100644
 --- a/tb/kdt_tb.sv
 +++ b/tb/kdt_tb.sv
 @@ -389,6 +389,47 @@
@@ -136,7 +136,7 @@ index 4acc4a6..5a246c3 100644
      before_clear.delete();
      before_clear_end = -1;
      confirmed = 0;
-@@ -3043,8 +3109,27 @@
+@@ -3103,8 +3169,27 @@
      fill(200, 8192, 300);
      sync(word);
  
@@ -165,7 +165,7 @@ index 4acc4a6..5a246c3 100644
      for (int op = 8; op < 16; op++) send_update(4'(op), {next_random(), next_random(), next_random()}, 96);
      repeat (2) send_update(OP_NOP, {next_random(), next_random(), next_random()}, 96);
      repeat (5) delete_point(absent_point());
-@@ -3267,8 +3352,740 @@
+@@ -3327,8 +3412,740 @@
               cycles > 0 ? 1000 * visits / cycles : 0);
    endtask
  
@@ -907,7 +907,7 @@ index 4acc4a6..5a246c3 100644
        "random": test_random();
        "rebuild": test_rebuild();
        "grid": test_grid();
-@@ -3281,7 +4098,16 @@
+@@ -3341,7 +4158,16 @@
        "reset": test_reset();
        "reset_sweep": test_reset_sweep();
        "workload": test_workload();
@@ -925,7 +925,7 @@ index 4acc4a6..5a246c3 100644
      endcase
    endtask
  
-@@ -3347,6 +4173,8 @@
+@@ -3407,6 +4233,8 @@
               results_checked, results_across_clear, statuses_checked, probes_resolved);
      $display("ports: %0d queries taken, q_ready low for %0d offered cycles, u_ready low for %0d, r_valid held for %0d",
               q_transfers, q_stalls, u_stalls, r_held);
