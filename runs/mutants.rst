@@ -7,6 +7,8 @@ draws into the tile's new update walks. The rebuild's draw passes (in its whole 
 make signoff at commit c7b25e7). After round 4, the tree model's job sequence, the tile's draw
 of all modules meets the bar (26 of 30, control 19 of 20), and so does the revision tile's
 (27 of 30). The top's draw stays below it and is listed in signoff/pending. Both control draws pass.
+Round 5 catches the top's survivor 8 with a leaf delete in tile 1, but the top's whole draw on
+that bench has not been run to its end.
 
 Rounds of tests
 ---------------
@@ -23,6 +25,9 @@ round   change to the bench                                  tile, all       top
 4       tree model in the capacity run: jobs_done after      26 of 30        25 of 30
         the reclaim fill and after each step of a
         sequence in tile 0
+5       a leaf delete in tile 1 at the end of the job        -               8 caught, the
+        sequence, which only the sizes after the splice                      whole draw not
+        answer with a job                                                    finished
 ======  ===================================================  ==============  ==============
 
 The capacity run's deleted-node phase made no reclaim job, since its deletes of nodes with one
@@ -56,6 +61,33 @@ twelve runs, and its draw on this bench (``signoff run signoff/kdt_tile_box.toml
 mutants``) catches 27 of 30, against 25 of 30 in its whole run (runs/box_eco.rst), and 19 of
 20 in control logic. Its survivors are the base tile's 9, 12 and 19 in the revision's numbering
 (10, 12 and 17).
+
+Round 5 aims at the top's survivor 8, the splicing delete's balance test with the size of the
+path child before the splice (``step == S_DEL_WALK2`` stuck at 0 in ``path_child_size``). The
+mutant compares the parent's size after the splice with the child's size before it, so a node
+whose larger child lies off the delete's path looks one node less unbalanced than it is. After
+the job sequence in tile 0, the model picks a live leaf of tile 1 below a live parent and an
+``alpha_bal`` (from 15 down) at which exactly one node above the parent is unbalanced with the
+sizes after the splice, and neither with those before it nor with the mutant's mix. Every other
+node of the path stays clear of both thresholds by one node, and that node fits a job. The leaf
+is deleted, ``jobs_done`` is checked against the model, and the leaf goes back in at thresholds
+15 and 15 so that the churn still finds 768 live points in tile 1.
+
+On the design the model chooses a leaf at ``alpha_bal`` 9, and the capacity run passes with 28
+jobs in the sequence, 24 of them reclaim jobs, and one dropped. The top's draw was started on
+this bench (commit 7b94d5a). Its run of mutant 8 fails at the new step::
+
+    BENCH FAIL capacity: job sequence, tile 1 leaf delete at alpha_bal 9: jobs_done 27, the tree model has 28
+
+The draw was stopped before its end, so the top's count for round 5 and the control draw are
+not recorded yet. The other four survivors of round 4 are argued unreachable and are not
+touched by this step. The tile's draw (tile 0 alone) was not run again, and neither was the
+revision's bench on the regenerated eco/tb.patch.
+
+The capacity run took 14.4 s and 15.0 s in that draw's bench runs, on a machine loaded by
+other sign-off runs. The same run took 19.8 s under mutant 8 in the round 4 draw, also loaded,
+so no side-by-side figure for the new step exists yet. It adds two updates, two status polls
+and one job.
 
 The capacity run takes about 1 s longer for the model's steps (8.9 s against 8.0 s, both
 binaries side by side on one machine), which puts the twelve runs about 1 s above their time
@@ -94,6 +126,7 @@ Top survivors
 The top's draw, from ``signoff run signoff/kdt_top.toml --only mutants`` on the bench of
 round 4 (commit 2cf5dd1, before the dropped-request step), the same five as on the earlier
 benches. Mutant 8 sits in tile 1's update walk, so the job sequence in tile 0 cannot reach it.
+The tile 1 step of round 5 catches it.
 
 =====  ==========================================================  ==================================
 No.    change                                                      why no run fails
@@ -101,8 +134,9 @@ No.    change                                                      why no run fa
 4      the search switch's request valid ignores the home          argued unreachable: the switch only
        beats' count                                                sends home beats while that count
                                                                    is non-zero
-8      a splicing delete tests the thresholds with the sizes       other requests, same results
-       before the splice
+8      a splicing delete tests the thresholds with the sizes       round 4: other requests, same
+       before the splice                                           results. Caught in round 5
+                                                                   (tile 1 leaf delete)
 21     a link stage's control flops lose their reset value         argued unreachable: every valid bit
                                                                    behind them is reset in its own
                                                                    stage, and the control word is only
@@ -116,18 +150,27 @@ No.    change                                                      why no run fa
                                                                    above its high corner
 =====  ==========================================================  ==================================
 
-What is left: tile survivors 12 and 19 and top survivor 8 change only which rebuild jobs run
-and when, and the job sequence does not reach them. Survivor 19's spurious request is always
-dropped. Top survivor 8 is the splicing delete's test with the size before the splice, in tile 1. It
-can change only whether such a delete raises a request, since the job's walk reads the counts
-after the splice, so it shows only where no other node of the path qualifies. A step in tile 1,
-with a leaf that the model chooses for that case as the dropped-request step chooses its leaf,
-is the next test to try.
+What is left: tile survivors 12 and 19 change only which rebuild jobs run and when, and the
+job sequence does not reach them. Survivor 19's spurious request is always dropped.
+Top survivor 8 is caught by the round 5 step, once the top's draw is run to its end.
 
 Where the specification is silent the model takes the design's reading, and these cases are
 open questions for the specification: the order of the reclaim walk (left child first), reclaim
 jobs repeated for one insert until 64 nodes are free or one is dropped, and which copy of an
-identical point a delete finds (the highest). One disagreement was found by reading and is not
-reached by the runs: the specification tests both thresholds on every node of an update path,
-while the design tests the found router of a flagging delete, the last node of its kept path,
-for the deleted share alone, at the delete and again at the job's walk.
+identical point a delete finds (the highest).
+
+One disagreement with the specification stands. The specification tests both thresholds on
+every node of an update path, and a job takes the highest node of the kept path that qualifies
+and fits. The design tests the last node of a kept path for the deleted share alone in the
+job's walk, and so does a flagging delete for its found router. A probe of round 5 reached it
+with a splicing delete. Its first choice of leaf in tile 1 left the leaf's parent unbalanced at
+``alpha_bal`` 13 with the sizes after the splice, and no other node qualified. The delete walk
+raised the request from the parent's balance, but the parent is the last node of the kept path,
+so the job's walk dropped it, while the model rebuilds the parent::
+
+    BENCH FAIL capacity: job sequence, tile 1 leaf delete at alpha_bal 13: jobs_done 27, the tree model has 28
+
+The cause was found by reading the job's walk. The RTL is unchanged, and the bench's step now
+leaves the parent out and takes its request from a node higher on the path. A map in which a
+delete leaves only its parent unbalanced therefore keeps that imbalance until a later update
+through the parent, which the specification does not allow for.
