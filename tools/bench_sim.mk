@@ -9,7 +9,7 @@ BENCH_SIM_THREADS  ?= 4
 RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6
 BENCH_SIM = SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) SIM_DIR=$(BENCH_SIM_DIR) THREADS=$(BENCH_SIM_THREADS) tools/bench_sim.sh
 
-.PHONY: reset-random rebuild-banks reset-random-bad drift-long drift-long-bad
+.PHONY: reset-random rebuild-banks reset-random-bad drift-long drift-long-bad job-walk-parent
 reset-random:
 	@$(BENCH_SIM) reset-random $(RESET_RANDOM_SEEDS)
 
@@ -18,6 +18,13 @@ rebuild-banks:
 
 drift-long:
 	@$(BENCH_SIM) drift-long
+
+# The capacity run with its tile 1 step on a leaf whose own parent is the one node that the
+# sizes after the splice unbalance. The specification's job walk takes that parent; the design's
+# tests the last node of a kept path for the deleted share alone and drops the job, so this run
+# fails on the design and stands in signoff/pending.
+job-walk-parent:
+	@BENCH_RUN="+test=capacity +seed=4 +job_probe=parent" BENCH_RUN_NAME=job_walk_parent $(BENCH_SIM) bench-run
 
 # The drift run with 800 live points a tile, over the 768 that a tile may hold, so inserts are
 # refused as full, and the check must fail.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks | drift-long
+# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -21,7 +21,7 @@ BENCH=tb/kdt_tb.sv
 COVER=tests/rebuild_bank_cover.sv
 PROBE=tests/job_probe.sv
 
-[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks | drift-long"
+[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run"
 mode=$1
 shift
 command -v "$SIM_TOOL" > /dev/null || stop "$SIM_TOOL not found"
@@ -41,6 +41,10 @@ case "$mode" in
   drift-long)
     [ -f "$PROBE" ] || stop "$PROBE missing"
     RUN_DIR=$SIM_DIR/drift_long
+    ;;
+  bench-run)
+    [ -n "${BENCH_RUN:-}" ] || stop "bench-run needs BENCH_RUN, the run's plusargs"
+    RUN_DIR=$SIM_DIR/${BENCH_RUN_NAME:-bench_run}
     ;;
   *)
     stop "unknown mode $mode"
@@ -129,6 +133,22 @@ case "$mode" in
     fi
     grep -m 3 'BENCH FAIL' "$log"
     echo "bench_sim: FAIL, drift run at full length, exit status $status (log $log)"
+    exit 1
+    ;;
+  bench-run)
+    # one run of the bench with the plusargs of BENCH_RUN
+    log=$RUN_DIR/sim.log
+    command=("${base[@]}" --seed 1 $BENCH_RUN +period_ns=1.25)
+    echo "bench_sim: running: ${command[*]}"
+    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
+    status=$?
+    grep -E '^note (job sequence|tree model)' "$log"
+    if bench_passed "$status" "$log"; then
+      echo "bench_sim: PASS, $BENCH_RUN (log $log)"
+      exit 0
+    fi
+    grep -m 3 'BENCH FAIL' "$log"
+    echo "bench_sim: FAIL, $BENCH_RUN, exit status $status (log $log)"
     exit 1
     ;;
 esac
