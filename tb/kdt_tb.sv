@@ -2652,8 +2652,13 @@ module kdt_tb;
   // a job, and every other node of the path, the parent too, must stay clear of the thresholds
   // by one node, so only the sizes after the splice make the request and its job. The parent is
   // left out, since the design's job walk tests the last node of a kept path for the deleted
-  // share alone.
+  // share alone. With +job_probe=parent the parent is the one node that must qualify, which the
+  // specification asks for and the design does not do (a listed miss, make job-walk-parent).
   function automatic bit model_balance_leaf(int tile, output int balance, output point_t p);
+    string probe = "";
+    bit parent_only;
+    void'($value$plusargs("job_probe=%s", probe));
+    parent_only = probe == "parent";
     for (int alpha = 15; alpha >= 8; alpha--) begin
       int nodes[$];
       if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
@@ -2677,7 +2682,8 @@ module kdt_tb;
           int mixed = on_path > off_path - 1 ? on_path : off_path - 1;
           if (node_point[above] == node_point[node] || 16 * node_deleted[above] > 15 * (size - 1)) clear = 1'b0;
           else if (16 * whole <= alpha * (size - 1)) continue;
-          else if (i < path.size() - 2 && 16 * spliced > alpha * (size - 1) && 16 * whole <= alpha * size
+          else if ((parent_only ? i == path.size() - 2 : i < path.size() - 2)
+                   && 16 * spliced > alpha * (size - 1) && 16 * whole <= alpha * size
                    && 16 * mixed <= alpha * (size - 1) && size - 1 - node_deleted[above] <= job_room(tile) - 1) found++;
           else clear = 1'b0;
         end
