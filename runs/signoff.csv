@@ -27,6 +27,21 @@ kdt_tile,setup_slack_ns,0.051661
 kdt_tile,synth_cells,33152
 kdt_tile,timed_endpoints,40736
 kdt_tile,wire_length_um,368146
+kdt_tile_box,bench_box_visits_per_kcycle,2906
+kdt_tile_box,bench_searches_per_tile,5
+kdt_tile_box,bench_visits_per_kcycle,3022
+kdt_tile_box,cell_area_um2,6494.63
+kdt_tile_box,core_area_um2,29934.2
+kdt_tile_box,die_area_um2,30713.4
+kdt_tile_box,excepted_endpoints,0
+kdt_tile_box,exceptions,4
+kdt_tile_box,hold_slack_ns,0.011502
+kdt_tile_box,period_ns,1.25
+kdt_tile_box,power_mw,76.7499
+kdt_tile_box,setup_slack_ns,0.052669
+kdt_tile_box,synth_cells,34309
+kdt_tile_box,timed_endpoints,41380
+kdt_tile_box,wire_length_um,386971
 kdt_top,bench_searches_per_tile,5
 kdt_top,bench_visits_per_kcycle,3022
 kdt_top,cell_area_um2,3961.33

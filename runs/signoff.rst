@@ -1,203 +1,252 @@
-Whole sign-off runs of the capacity change
-==========================================
+Sign-off runs of release 1.0
+============================
 
-One ``make signoff SIGNOFF_JOBS=6 THREADS=6 SIGNOFF_ARGS=--record``, started at commit
-``0753dab``, on the layouts of the capacity change (RTL of commit ``1e2d92c``). Every stage was
-up to date, so it ran the own checks, the partitions' sign-off side by side, the top's, and the
-hand-off views, and ended with ``make signoff: every step passed``. The figures went into
-``signoff.csv``. The excerpts below are the runs' summary lines, with the notes left out but
-for the mutant survivors, which ``mutants.rst`` explains.
+The layouts of release 1.0 were built by one ``make signoff SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_JOBS=4``, run as one command from a clean checkout of commit ``1a12ffe`` with an empty
+build folder. It built every level of both revisions to GDS, passed every own check, ran the
+sign-off command whole on all five configurations and collected both revisions' hand-off views,
+in 2 hours 50 minutes on 15 cores. It ended with ``make signoff: failed: signoff-kdt_top_box``:
+the revision's top run was stopped by the kernel's out-of-memory killer after 10 minutes, while
+four other sign-off runs and a bench job shared the machine's 47 GB. Its other four runs are below.
+
+The testbench then gained a tree model that checks the rebuild job sequence (runs/mutants.rst,
+rounds 4 and 5). The same layouts were judged again on the later benches, each in a clean checkout
+of its commit whose build folder held the make signoff's built files, with no stage out of date:
+the tiles of both revisions at commit ``f22cd4f`` (round 4), and the revision's top and the
+base top's release run at commit ``86577e5`` (round 5). The release runs apply the release bars,
+under which an open item fails. The excerpts are the runs' summary lines, with the notes left out
+but for the mutant survivors, which runs/mutants.rst explains.
+
+Whole runs of make signoff at 1a12ffe
+-------------------------------------
 
 kdt_tile
---------
+~~~~~~~~
 
 ::
 
    signoff 1.6d: kdt_tile (block, asap7); logs in build/signoff/kdt_tile
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 29 s
-   PASS  structure    7 of 7 items passed, 33 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 51 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 54 s
-   PASS  crossings    2 of 2 items passed, 95 s
-   PASS  equiv        6 of 6 items passed, 162 s
-   PASS  lvs          7 of 7 items passed, 200 s
-   PASS  grid         7 of 7 items passed, 205 s
-   PASS  placement    4 of 4 items passed, 354 s
-   PASS  electrical   13 of 13 items passed, 481 s
-   PASS  parasitics   3 of 3 items passed, 483 s
-   PASS  slack        36 of 36 items passed, 485 s
-   PASS  corners      11 of 11 items passed, 485 s
-   PASS  exceptions   3 of 3 items passed, 882 s
-   PASS  constrained  19 of 19 items passed, 883 s
-   PASS  clocks       10 of 10 items passed, 883 s
-   PASS  sdc          20 of 20 items passed, 884 s
-   PASS  macros       11 of 11 items passed, 904 s
-   PASS  bench        15 of 15 items passed, 964 s
-   PASS  routing      6 of 6 items passed, 1207 s
-   PASS  coverage     3 of 3 items passed, 1208 s
-   PASS  drc          3 of 3 items passed, 2142 s
-   PASS  gatesim      24 of 24 items passed, 2263 s
-   PASS  power        3 of 3 items passed, 2277 s
-   PASS  ir           2 of 2 items passed, 2452 s
-   PASS  rtl          7 of 7 items passed, 2548 s
-   OPEN  mutants      1 of 2 items passed, 2751 s
-           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see build/signoff/kdt_tile/mutants/mutants.csv [open: 24 of 30 caught against 26; the six survivors change no result
+   PASS  equiv        6 of 6 items passed, 184 s
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 406 s
+   PASS  coverage     3 of 3 items passed, 803 s
+   PASS  power        3 of 3 items passed, 868 s
+   PASS  bench        15 of 15 items passed, 896 s
+   PASS  grid         7 of 7 items passed, 978 s
+   PASS  electrical   13 of 13 items passed, 1003 s
+   PASS  parasitics   3 of 3 items passed, 1004 s
+   PASS  corners      11 of 11 items passed, 1005 s
+   PASS  slack        36 of 36 items passed, 1005 s
+   PASS  routing      6 of 6 items passed, 1241 s
+   PASS  crossings    2 of 2 items passed, 1299 s
+   PASS  exceptions   3 of 3 items passed, 1336 s
+   PASS  clocks       10 of 10 items passed, 1337 s
+   PASS  constrained  19 of 19 items passed, 1337 s
+   PASS  sdc          20 of 20 items passed, 1337 s
+   PASS  macros       11 of 11 items passed, 1546 s
+   PASS  ir           2 of 2 items passed, 1588 s
+   PASS  rtl          7 of 7 items passed, 1688 s
+   PASS  gatesim      24 of 24 items passed, 2634 s
+   PASS  drc          3 of 3 items passed, 2651 s
+   OPEN  mutants      1 of 2 items passed, 3221 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see build/signoff/kdt_tile/mutants/mutants.csv [open: 24 of 30 caught against 26; the six survivors change no res
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN kdt_tile (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+           note: survivor 9 (all): rtl/kdt_tile_update.sv:531: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): rtl/kdt_tile_update.sv:1059: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.reclaim
+           note: survivor 18 (all): rtl/kdt_tile_update.sv:843: bit 2 of a constant inverted in 'if (n.deleted != '0 && fits) begin', in the logic of u_update.depth (Yosys's $mux, pin B, bit 2 of 5)
+           note: survivor 19 (all): rtl/kdt_tile_update.sv:690: the arm 'if (same_point && !n.point_deleted && !n.subtree_deleted) begin' is never taken, in the logic of u_update.qualified (Yosys's $p
+           note: survivor 21 (all): rtl/kdt_tile_update.sv:995: bit 9 of 'path[depth-5'd1]' stuck at 1 in 'if (depth == '0) begin', in the logic of u_update.request_index (Yosys's $mux, pin A, bit 9 o
+           note: survivor 25 (all): rtl/kdt_tile_update.sv:656: the value after 'if (rb_grant) begin' stuck at 1 in 'if (!write_pending) begin', in the logic of u_update.rb_req
+           note: survivor 92 (control): rtl/kdt_tile_update.sv:706: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in the logic of u_update.pivot_top
+           note: survivor 96 (control): rtl/kdt_tile_update.sv:817: 'heavy(n.deleted, n.size, alpha_del) || path_deep' stuck at 1, in the logic of u_update.after
 
 kdt_rebuild
------------
+~~~~~~~~~~~
 
 ::
 
    signoff 1.6d: kdt_rebuild (block, asap7); logs in build/signoff/kdt_rebuild
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 31 s
-   PASS  structure    7 of 7 items passed, 32 s
-   PASS  design       14 of 14 items passed, 47 s
-   PASS  grid         7 of 7 items passed, 63 s
-   PASS  lvs          7 of 7 items passed, 76 s
-   PASS  electrical   13 of 13 items passed, 124 s
-   PASS  parasitics   3 of 3 items passed, 125 s
-   PASS  corners      11 of 11 items passed, 125 s
-   PASS  slack        36 of 36 items passed, 125 s
-   PASS  routing      6 of 6 items passed, 138 s
-   PASS  equiv        6 of 6 items passed, 139 s
-   PASS  macros       7 of 7 items passed, 258 s
-   PASS  placement    4 of 4 items passed, 305 s
-   PASS  clocks       10 of 10 items passed, 310 s
-   PASS  constrained  19 of 19 items passed, 310 s
-   PASS  exceptions   3 of 3 items passed, 310 s
-   PASS  sdc          20 of 20 items passed, 310 s
-   PASS  crossings    2 of 2 items passed, 329 s
-   PASS  rtl          6 of 6 items passed, 376 s
-   PASS  coverage     3 of 3 items passed, 427 s
-   PASS  power        3 of 3 items passed, 462 s
-   PASS  bench        15 of 15 items passed, 464 s
-   PASS  ir           2 of 2 items passed, 748 s
-   PASS  drc          3 of 3 items passed, 783 s
-   PASS  gatesim      24 of 24 items passed, 795 s
-   PASS  mutants      2 of 2 items passed, 1159 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  lvs          7 of 7 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  macros       7 of 7 items passed, 181 s
+   PASS  routing      6 of 6 items passed, 232 s
+   PASS  power        3 of 3 items passed, 248 s
+   PASS  crossings    2 of 2 items passed, 254 s
+   PASS  equiv        6 of 6 items passed, 290 s
+   PASS  parasitics   3 of 3 items passed, 329 s
+   PASS  electrical   13 of 13 items passed, 329 s
+   PASS  slack        36 of 36 items passed, 329 s
+   PASS  corners      11 of 11 items passed, 329 s
+   PASS  placement    4 of 4 items passed, 383 s
+   PASS  rtl          6 of 6 items passed, 445 s
+   PASS  ir           2 of 2 items passed, 515 s
+   PASS  clocks       10 of 10 items passed, 518 s
+   PASS  constrained  19 of 19 items passed, 518 s
+   PASS  exceptions   3 of 3 items passed, 518 s
+   PASS  sdc          20 of 20 items passed, 518 s
+   PASS  coverage     3 of 3 items passed, 582 s
+   PASS  bench        15 of 15 items passed, 611 s
+   PASS  drc          3 of 3 items passed, 853 s
+   PASS  gatesim      24 of 24 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 1209 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+           note: survivor 4 (all): rtl/kdt_rebuild.sv:106: u_control.busy stuck at 1 in 'busy || beat_valid', in the logic of linger
+           note: survivor 15 (all): rtl/kdt_rebuild_gather.sv:51: bit 7 of the value after 'if (first) begin' stuck at 0 in 'if (tap_valid) begin', in the logic of u_gather.first_run (Yosys's $mux, pi
+           note: survivor 26 (all): rtl/kdt_rebuild_merge.sv:206: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_merge.scan_pass
+           note: survivor 94 (control): rtl/kdt_rebuild_control.sv:491: the value after 'S_PUSH: begin' inverted, in the logic of u_control.stack_shift
+           note: survivor 105 (control): rtl/kdt_rebuild_control.sv:303: the arm 'if (count == '0 || count > 10'(BUILD_LIMIT)) begin' is never taken, in the logic of u_control.busy (Yosys's $pmux, pin
+           note: survivor 107 (control): rtl/kdt_rebuild_control.sv:491: the case match for 'S_PUSH: begin' stuck at 1, in the logic of u_control.stack_lo
+           note: survivor 113 (control): rtl/kdt_rebuild_control.sv:478: bit 6 of 'first_run - 10'd1' stuck at 0 in 'if (left_size == '0) begin', in the logic of u_control.seg_run (Yosys's $mux, pin B
+
+kdt_tile_box
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: kdt_tile_box (block, asap7); logs in build/signoff/kdt_tile_box
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  crossings    2 of 2 items passed, 146 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  lvs          7 of 7 items passed, 311 s
+   PASS  placement    4 of 4 items passed, 344 s
+   PASS  grid         7 of 7 items passed, 445 s
+   PASS  electrical   13 of 13 items passed, 553 s
+   PASS  parasitics   3 of 3 items passed, 555 s
+   PASS  slack        36 of 36 items passed, 557 s
+   PASS  corners      11 of 11 items passed, 557 s
+   PASS  frozen       4 of 4 items passed, 758 s
+   PASS  exceptions   3 of 3 items passed, 1030 s
+   PASS  constrained  19 of 19 items passed, 1030 s
+   PASS  clocks       10 of 10 items passed, 1030 s
+   PASS  sdc          20 of 20 items passed, 1030 s
+   PASS  routing      6 of 6 items passed, 1228 s
+   PASS  rtl          7 of 7 items passed, 1384 s
+   PASS  coverage     3 of 3 items passed, 1422 s
+   PASS  bench        15 of 15 items passed, 1455 s
+   PASS  macros       11 of 11 items passed, 1751 s
+   PASS  power        3 of 3 items passed, 2350 s
+   PASS  ir           2 of 2 items passed, 2762 s
+   PASS  gatesim      24 of 24 items passed, 3118 s
+   PASS  drc          3 of 3 items passed, 3154 s
+   OPEN  mutants      1 of 2 items passed, 3683 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see build/signoff/kdt_tile_box/mutants/mutants.csv [open: 25 of 30 caught against 26 in the revision tile's w
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kdt_tile_box (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+           note: survivor 10 (all): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:613: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:1175: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.r
+           note: survivor 17 (all): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:803: the arm 'if (same_point && !n.point_deleted && !n.subtree_deleted) begin' is never taken, i
+           note: survivor 24 (all): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:959: bit 2 of a constant inverted in 'if (n.deleted != '0 && fits) begin', in the logic of u_upd
+           note: survivor 25 (all): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:769: the value after 'if (rb_grant) begin' stuck at 1 in 'if (!write_pending) begin', in the log
+           note: survivor 93 (control): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:822: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in 
+           note: survivor 97 (control): ../../var/cache/shortwing-kdt/cleanA/box/src/rtl/kdt_tile_update.sv:933: 'heavy(n.deleted, n.size, alpha_del) || path_deep' stuck at 1, in the logic of u_update
 
 kdt_top
--------
+~~~~~~~
 
 ::
 
    signoff 1.6d: kdt_top (block, asap7); logs in build/signoff/kdt_top
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 56 s
-   PASS  structure    7 of 7 items passed, 58 s
-   PASS  design       14 of 14 items passed, 72 s
-   PASS  equiv        6 of 6 items passed, 81 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 66 s
    N/A   antenna      the kit has no antenna rules
-   PASS  coverage     3 of 3 items passed, 337 s
-   PASS  rtl          7 of 7 items passed, 434 s
-   PASS  bench        16 of 16 items passed, 472 s
-   PASS  gatesim      24 of 24 items passed, 769 s
-   PASS  grid         7 of 7 items passed, 861 s
-   PASS  placement    4 of 4 items passed, 1012 s
-   OPEN  mutants      1 of 2 items passed, 1837 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/kdt_top/mutants/mutants.csv [open: 25 of 30 caught against 26; of the five surviv
-   PASS  lvs          7 of 7 items passed, 2086 s
-   PASS  parasitics   3 of 3 items passed, 2426 s
-   PASS  electrical   13 of 13 items passed, 2426 s
-   PASS  slack        42 of 42 items passed, 2427 s
-   PASS  corners      11 of 11 items passed, 2427 s
-   PASS  clocks       16 of 16 items passed, 2952 s
-   PASS  constrained  19 of 19 items passed, 2952 s
-   PASS  exceptions   3 of 3 items passed, 2952 s
-   PASS  sdc          23 of 23 items passed, 2953 s
-   PASS  power        4 of 4 items passed, 3078 s
-   PASS  crossings    5 of 5 items passed, 3111 s
-   PASS  macros       19 of 19 items passed, 3465 s
-   PASS  ir           2 of 2 items passed, 3789 s
-   PASS  routing      6 of 6 items passed, 4166 s
-   PASS  drc          3 of 3 items passed, 4500 s
+   PASS  bench        16 of 16 items passed, 799 s
+   PASS  rtl          7 of 7 items passed, 862 s
+   PASS  coverage     3 of 3 items passed, 893 s
+   PASS  grid         7 of 7 items passed, 1023 s
+   PASS  gatesim      24 of 24 items passed, 1127 s
+   PASS  lvs          7 of 7 items passed, 1252 s
+   PASS  power        4 of 4 items passed, 1520 s
+   PASS  placement    4 of 4 items passed, 1564 s
+   PASS  crossings    5 of 5 items passed, 1876 s
+   PASS  ir           2 of 2 items passed, 2262 s
+   PASS  parasitics   3 of 3 items passed, 3044 s
+   PASS  electrical   13 of 13 items passed, 3044 s
+   PASS  slack        42 of 42 items passed, 3044 s
+   PASS  corners      11 of 11 items passed, 3044 s
+   PASS  clocks       16 of 16 items passed, 3621 s
+   PASS  exceptions   3 of 3 items passed, 3621 s
+   PASS  constrained  19 of 19 items passed, 3621 s
+   PASS  sdc          23 of 23 items passed, 3621 s
+   PASS  macros       19 of 19 items passed, 3967 s
+   PASS  routing      6 of 6 items passed, 4265 s
+   OPEN  mutants      1 of 2 items passed, 4864 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/kdt_top/mutants/mutants.csv [open: 25 of 30 caught against 26; of the five sur
+   PASS  drc          3 of 3 items passed, 5562 s
    OPEN  levels       1 of 2 items passed, 0 s
+           fail kdt_tile: build/signoff/kdt_tile/report.json says OPEN [open: listed at the block's level]
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN kdt_top (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+           note: survivor 4 (all): rtl/kdt_top_search_switch.sv:289: 'home_beats[d] != '0' stuck at 0 as the condition of 'req_valid[d] = 1'b1;', in the logic of g_tile[2].u_search_down.data_in
+           note: survivor 8 (all): rtl/kdt_tile_update.sv:367: 'step == S_DEL_WALK2' stuck at 0 in 'step == S_DEL_WALK2 && found_splice', in the logic of u_tile1.u_update.previous_qualifies
+           note: survivor 21 (all): rtl/kdt_top_link_stage.sv:22: 'control_stage[i] <= '0' stuck at 0, in the logic of g_tile[0].u_search_down.control_stage
+           note: survivor 22 (all): rtl/kdt_reset_sync.sv:14: u_fe_reset_core.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 3)
+           note: survivor 31 (all): rtl/kdt_tile_distance.sv:47: bit 1 of 'lo - q' stuck at 1 in 'lo_minus_q != '0', in the logic of u_tile0.u_search.u_distance.box_delta (Yosys's $reduce_bool, pin A,
+           note: survivor 100 (control): rtl/kdt_rebuild_merge.sv:219: u_rebuild.u_merge.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_rebuild.u_merge.lo
+           note: survivor 101 (control): rtl/kdt_tile_update.sv:843: the case match for 'if (n.deleted != '0 && fits) begin' stuck at 0, in the logic of u_tile3.u_update.depth
+           note: survivor 102 (control): rtl/kdt_tile_update.sv:1013: 'depth == '0' stuck at 1, in the logic of u_tile0.u_update.step
+           note: survivor 104 (control): rtl/kdt_tile_update.sv:567: 'request_served && request_read' stuck at 1 in 'request_served && request_read && v2', in the logic of u_tile2.u_update.node_word
+           note: survivor 105 (control): rtl/kdt_rebuild_control.sv:375: bit 0 of a constant inverted in 'delay == 2'd1', in the logic of u_rebuild.u_control.state
 
-
-Whole sign-off runs of the first full pass
-==========================================
-
-Each level ran whole with ``signoff run signoff/<level>.toml`` (the partitions with ``-j 4``
-and ``-j 6``, the top with ``-j 8``), partitions first, on the layouts recorded in
-``closure.rst``. The excerpts below are the runs' own summary lines, with the notes left out.
-The figures of each passing run are recorded in ``signoff.csv`` (``--record``).
-
-kdt_rebuild
------------
-
-Layout of commit ``38f124b`` (RTL of ``cf0b722``), sign-off at commit ``c4529a4`` with the
-bench of ``33e4982``. Earlier runs on the same layout ended FAIL only on pending rows that no
-longer failed (the mutants row and the record row), which were then removed.
+kdt_top_box
+~~~~~~~~~~~
 
 ::
 
-   signoff 1.6d: kdt_rebuild (block, asap7); logs in build/signoff/kdt_rebuild
+   signoff 1.6d: kdt_top_box (block, asap7); logs in build/signoff/kdt_top_box
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  rtl          7 of 7 items passed, 343 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  structure    7 of 7 items passed, 31 s
-   PASS  design       14 of 14 items passed, 40 s
-   PASS  lvs          7 of 7 items passed, 77 s
-   PASS  placement    4 of 4 items passed, 88 s
-   PASS  routing      6 of 6 items passed, 151 s
-   PASS  equiv        6 of 6 items passed, 191 s
-   PASS  grid         7 of 7 items passed, 247 s
-   PASS  rtl          6 of 6 items passed, 249 s
-   PASS  crossings    2 of 2 items passed, 308 s
-   PASS  macros       7 of 7 items passed, 394 s
-   PASS  bench        15 of 15 items passed, 529 s
-   PASS  electrical   13 of 13 items passed, 531 s
-   PASS  parasitics   3 of 3 items passed, 532 s
-   PASS  corners      11 of 11 items passed, 532 s
-   PASS  slack        36 of 36 items passed, 532 s
-   PASS  coverage     3 of 3 items passed, 671 s
-   PASS  power        3 of 3 items passed, 711 s
-   PASS  constrained  19 of 19 items passed, 797 s
-   PASS  clocks       10 of 10 items passed, 797 s
-   PASS  exceptions   3 of 3 items passed, 797 s
-   PASS  sdc          20 of 20 items passed, 797 s
-   PASS  ir           2 of 2 items passed, 890 s
-   PASS  drc          3 of 3 items passed, 1044 s
-   PASS  gatesim      24 of 24 items passed, 1052 s
-   PASS  mutants      2 of 2 items passed, 1424 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       16 of 16 items passed, 0 s
-   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=10720 die_area_um2=14721 core_area_um2=14134 cell_area_um2=1784.5 wire_length_um=1.085e+05 power_mw=38.172 period_ns=1.25 setup_slack_ns=0.093593 hold_slack_ns=0.009838 timed_endpoints=10756 exceptions=4 excepted_endpoints=0
-   SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  frozen       4 of 4 items passed, 448 s
+   PASS  coverage     3 of 3 items passed, 548 s
+   PASS  bench        16 of 16 items passed, 610 s
 
-kdt_tile
---------
+Runs on the later benches
+-------------------------
 
-Layout of commit ``38f124b`` (RTL of ``cf0b722``), sign-off at commit ``a0fb685`` with the
-bench of ``8242267``. The run before it, on the same layout, ended FAIL only on the record
-row, which no longer failed.
+kdt_tile, whole run at f22cd4f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -205,86 +254,135 @@ row, which no longer failed.
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 28 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 43 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 45 s
-   PASS  design       14 of 14 items passed, 68 s
-   PASS  lvs          7 of 7 items passed, 168 s
-   PASS  equiv        6 of 6 items passed, 170 s
-   PASS  placement    4 of 4 items passed, 322 s
-   PASS  grid         7 of 7 items passed, 336 s
-   PASS  parasitics   3 of 3 items passed, 337 s
-   PASS  electrical   13 of 13 items passed, 337 s
-   PASS  slack        36 of 36 items passed, 339 s
-   PASS  corners      11 of 11 items passed, 339 s
-   PASS  coverage     3 of 3 items passed, 384 s
-   PASS  crossings    2 of 2 items passed, 460 s
-   PASS  routing      6 of 6 items passed, 605 s
-   PASS  rtl          7 of 7 items passed, 716 s
-   PASS  exceptions   3 of 3 items passed, 827 s
-   PASS  constrained  19 of 19 items passed, 827 s
-   PASS  clocks       10 of 10 items passed, 827 s
-   PASS  sdc          20 of 20 items passed, 828 s
-   PASS  macros       11 of 11 items passed, 841 s
-   PASS  bench        15 of 15 items passed, 858 s
-   PASS  power        3 of 3 items passed, 896 s
-   PASS  ir           2 of 2 items passed, 1094 s
-   PASS  gatesim      24 of 24 items passed, 1571 s
-   PASS  drc          3 of 3 items passed, 1628 s
-   PASS  mutants      2 of 2 items passed, 1848 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  crossings    2 of 2 items passed, 191 s
+   PASS  placement    4 of 4 items passed, 193 s
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  grid         7 of 7 items passed, 352 s
+   PASS  power        3 of 3 items passed, 1255 s
+   PASS  rtl          7 of 7 items passed, 1822 s
+   PASS  routing      6 of 6 items passed, 1909 s
+   PASS  electrical   13 of 13 items passed, 2028 s
+   PASS  parasitics   3 of 3 items passed, 2029 s
+   PASS  slack        36 of 36 items passed, 2031 s
+   PASS  corners      11 of 11 items passed, 2031 s
+   PASS  coverage     3 of 3 items passed, 2077 s
+   PASS  bench        15 of 15 items passed, 2131 s
+   PASS  ir           2 of 2 items passed, 2252 s
+   PASS  macros       11 of 11 items passed, 2394 s
+   PASS  exceptions   3 of 3 items passed, 2627 s
+   PASS  clocks       10 of 10 items passed, 2627 s
+   PASS  constrained  19 of 19 items passed, 2627 s
+   PASS  sdc          20 of 20 items passed, 2628 s
+   PASS  gatesim      24 of 24 items passed, 4009 s
+   PASS  drc          3 of 3 items passed, 4136 s
+   PASS  mutants      2 of 2 items passed, 4696 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   PASS  record       16 of 16 items passed, 0 s
-   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=32077 die_area_um2=30713 core_area_um2=29934 cell_area_um2=6131.6 wire_length_um=3.602e+05 power_mw=75.853 period_ns=1.25 setup_slack_ns=0.036938 hold_slack_ns=0.012718 timed_endpoints=40364 exceptions=4 excepted_endpoints=0
-   SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+           note: survivor 9 (all): rtl/kdt_tile_update.sv:531: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): rtl/kdt_tile_update.sv:1059: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.reclaim
+           note: survivor 19 (all): rtl/kdt_tile_update.sv:690: the arm 'if (same_point && !n.point_deleted && !n.subtree_deleted) begin' is never taken, in the logic of u_update.qualified (Yosys's $p
+           note: survivor 21 (all): rtl/kdt_tile_update.sv:995: bit 9 of 'path[depth-5'd1]' stuck at 1 in 'if (depth == '0) begin', in the logic of u_update.request_index (Yosys's $mux, pin A, bit 9 o
+           note: survivor 92 (control): rtl/kdt_tile_update.sv:706: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in the logic of u_update.pivot_top
 
-kdt_top
--------
-
-Layout of commit ``07190eb`` (RTL of ``cf0b722``) with the partitions' views and GDS of
-``38f124b``, sign-off at commit ``07190eb`` with the bench of ``8242267``. The run before it, on
-the layout of ``b1420a9``, was stopped after its electrical group failed on ``rst_fe_n``
-(``closure.rst``, A port buffer put back), and one before that after its structure group named
-28 unread bits of ``u_data``, which were then listed under ``[[allow]]``.
+kdt_tile_box, whole run at f22cd4f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
-   signoff 1.6d: kdt_top (block, asap7); logs in build/signoff/kdt_top
+   signoff 1.6d: kdt_tile_box (block, asap7); logs in build/signoff/kdt_tile_box
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 43 s
-   PASS  equiv        6 of 6 items passed, 56 s
-   PASS  design       14 of 14 items passed, 66 s
-   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 414 s
+   PASS  crossings    2 of 2 items passed, 446 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    5 of 5 items passed, 148 s
-   PASS  bench        16 of 16 items passed, 170 s
-   PASS  rtl          7 of 7 items passed, 226 s
-   PASS  gatesim      24 of 24 items passed, 261 s
-   PASS  grid         7 of 7 items passed, 461 s
-   PASS  placement    4 of 4 items passed, 568 s
-   OPEN  mutants      1 of 2 items passed, 823 s
-           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/kdt_top/mutants/mutants.csv [open: 80%, with 24 of 30 caught against 26 needed, on the RTL of commit cf0b722; the six survivors change nothing at the ports (a switch data path that no accepted search reaches, a link stage's reset and a reset synchronizer's first stage that a reset of 
-   PASS  lvs          7 of 7 items passed, 875 s
-   PASS  parasitics   3 of 3 items passed, 1431 s
-   PASS  electrical   13 of 13 items passed, 1431 s
-   PASS  slack        42 of 42 items passed, 1431 s
-   PASS  corners      11 of 11 items passed, 1431 s
-   PASS  power        4 of 4 items passed, 1577 s
-   PASS  drc          3 of 3 items passed, 1748 s
-   PASS  exceptions   3 of 3 items passed, 1918 s
-   PASS  clocks       16 of 16 items passed, 1918 s
-   PASS  constrained  19 of 19 items passed, 1918 s
-   PASS  sdc          23 of 23 items passed, 1918 s
-   PASS  ir           2 of 2 items passed, 2396 s
-   PASS  macros       19 of 19 items passed, 2495 s
-   PASS  routing      6 of 6 items passed, 2660 s
-   PASS  levels       2 of 2 items passed, 0 s
-   PASS  goals        3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 502 s
+   PASS  grid         7 of 7 items passed, 613 s
+   PASS  lvs          7 of 7 items passed, 618 s
+   PASS  parasitics   3 of 3 items passed, 1205 s
+   PASS  electrical   13 of 13 items passed, 1205 s
+   PASS  slack        36 of 36 items passed, 1206 s
+   PASS  corners      11 of 11 items passed, 1206 s
+   PASS  macros       11 of 11 items passed, 1384 s
+   PASS  power        3 of 3 items passed, 1400 s
+   PASS  coverage     3 of 3 items passed, 1428 s
+   PASS  frozen       4 of 4 items passed, 1526 s
+   PASS  ir           2 of 2 items passed, 2045 s
+   PASS  exceptions   3 of 3 items passed, 2080 s
+   PASS  constrained  19 of 19 items passed, 2081 s
+   PASS  clocks       10 of 10 items passed, 2081 s
+   PASS  sdc          20 of 20 items passed, 2081 s
+   PASS  bench        15 of 15 items passed, 2180 s
+   PASS  routing      6 of 6 items passed, 2264 s
+   PASS  rtl          7 of 7 items passed, 2340 s
+   PASS  gatesim      24 of 24 items passed, 4513 s
+   PASS  drc          3 of 3 items passed, 4625 s
+   PASS  mutants      2 of 2 items passed, 5226 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   N/A   record       17 figures were written to runs/signoff.csv, not compared
-   figures: bench_visits_per_kcycle=3023 bench_searches_per_tile=5 synth_cells=18642 die_area_um2=2.0862e+05 core_area_um2=73408 cell_area_um2=3985.1 wire_length_um=5.1564e+05 power_mw=361.39 period_ns=1.25 setup_slack_ns=0.073808 hold_slack_ns=0.012502 timed_endpoints=24820 exceptions=11 excepted_endpoints=1677 max_delays_ns=1.25 die_aspect=1.6009 visit_efficiency_pct=90.69
-   SIGNOFF OPEN kdt_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kdt_tile_box: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+           note: survivor 10 (all): ../../var/cache/shortwing-kdt/cleanB/box/src/rtl/kdt_tile_update.sv:613: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): ../../var/cache/shortwing-kdt/cleanB/box/src/rtl/kdt_tile_update.sv:1175: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.r
+           note: survivor 17 (all): ../../var/cache/shortwing-kdt/cleanB/box/src/rtl/kdt_tile_update.sv:803: the arm 'if (same_point && !n.point_deleted && !n.subtree_deleted) begin' is never taken, i
+           note: survivor 93 (control): ../../var/cache/shortwing-kdt/cleanB/box/src/rtl/kdt_tile_update.sv:822: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in 
+
+kdt_rebuild, release run at 1a12ffe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: kdt_rebuild (block, asap7); logs in build/release/kdt_rebuild
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  lvs          7 of 7 items passed, 56 s
+   PASS  placement    4 of 4 items passed, 168 s
+   PASS  routing      6 of 6 items passed, 249 s
+   PASS  grid         7 of 7 items passed, 259 s
+   PASS  crossings    2 of 2 items passed, 368 s
+   PASS  electrical   13 of 13 items passed, 480 s
+   PASS  parasitics   3 of 3 items passed, 481 s
+   PASS  corners      11 of 11 items passed, 481 s
+   PASS  slack        36 of 36 items passed, 481 s
+   PASS  macros       7 of 7 items passed, 604 s
+   PASS  power        3 of 3 items passed, 604 s
+   PASS  rtl          6 of 6 items passed, 608 s
+   PASS  equiv        6 of 6 items passed, 660 s
+   PASS  constrained  19 of 19 items passed, 708 s
+   PASS  exceptions   3 of 3 items passed, 708 s
+   PASS  clocks       10 of 10 items passed, 708 s
+   PASS  sdc          20 of 20 items passed, 708 s
+   PASS  ir           2 of 2 items passed, 714 s
+   PASS  bench        15 of 15 items passed, 751 s
+   PASS  coverage     3 of 3 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 1192 s
+   PASS  gatesim      24 of 24 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1702 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kdt_rebuild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+           note: survivor 4 (all): rtl/kdt_rebuild.sv:106: u_control.busy stuck at 1 in 'busy || beat_valid', in the logic of linger
+           note: survivor 15 (all): rtl/kdt_rebuild_gather.sv:51: bit 7 of the value after 'if (first) begin' stuck at 0 in 'if (tap_valid) begin', in the logic of u_gather.first_run (Yosys's $mux, pi
+           note: survivor 26 (all): rtl/kdt_rebuild_merge.sv:206: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_merge.scan_pass
+           note: survivor 94 (control): rtl/kdt_rebuild_control.sv:491: the value after 'S_PUSH: begin' inverted, in the logic of u_control.stack_shift
+           note: survivor 105 (control): rtl/kdt_rebuild_control.sv:303: the arm 'if (count == '0 || count > 10'(BUILD_LIMIT)) begin' is never taken, in the logic of u_control.busy (Yosys's $pmux, pin
+           note: survivor 107 (control): rtl/kdt_rebuild_control.sv:491: the case match for 'S_PUSH: begin' stuck at 1, in the logic of u_control.stack_lo
+           note: survivor 113 (control): rtl/kdt_rebuild_control.sv:478: bit 6 of 'first_run - 10'd1' stuck at 0 in 'if (left_size == '0) begin', in the logic of u_control.seg_run (Yosys's $mux, pin B
