@@ -9,6 +9,13 @@ specification. The outline and pin positions below are those that the floorplan 
 as read from the routed top of commit ``b1420a9``. The LEF of the delivered revision is the
 reference for positions.
 
+Two revisions are delivered. The base revision deletes points one at a time and ignores the
+box-delete word. The box-delete revision removes every point inside a box (Shortwing-KDT
+interface, Box delete). It was laid out as an ECO on the base revision: its tiles and its top
+were placed and routed again inside the base's outline, pins, pin order, macro places and
+power grid, and its rebuild partition is the base revision's layout. Both revisions therefore
+drop into the same place on the chip, with the same pins, bumps and timing budgets.
+
 Outline and pins
 ----------------
 
@@ -97,10 +104,13 @@ Liberty view gives their insertion delay.
 Resets and sequencing
 ---------------------
 
-Both resets are asynchronous and active low and may be asserted in any order. What each reset
-alone does, and its minimum length with both clocks running, is given in Shortwing-KDT
-interface, Reset. The chip must keep both clocks running while a reset is low, or the
-synchronizers can't release. ``q_ready``, ``r_valid`` and ``u_ready`` drop as soon as a reset
+Both resets are asynchronous and active low and may be asserted in any order. Each must be held
+low for at least 16 ns with both clocks running (12.8 ``clk_core`` cycles and 8 ``clk_fe``
+cycles). What each reset alone does is given in Shortwing-KDT interface, Reset: ``rst_core_n``
+empties the map and drops queued queries and updates, and ``rst_fe_n`` alone drops only the
+queued updates. The chip must keep both clocks running while a reset is low, or the
+synchronizers can't release. Neither reset needs the other, and the block comes up from any
+power-up state once both have been applied. ``q_ready``, ``r_valid`` and ``u_ready`` drop as soon as a reset
 that concerns them asserts.
 
 After a reset is released, the block comes up in this order. Edges of ``clk_core`` are counted
@@ -122,8 +132,8 @@ or an update at any time and need only wait for the ready. A transfer may take p
 first cycle after its ready rises. A reset of ``clk_fe`` alone drops the queued updates but
 keeps the map, so the front end should resend the updates that it had not yet seen accepted.
 
-Scan
-----
+Scan and test modes
+-------------------
 
 The block is full scan with 95 chains, each of at most 600 flops and one clock domain.
 ``scan_in[k]`` and ``scan_out[k]`` belong to one chain each.
@@ -146,6 +156,12 @@ connects the reset pins straight to the synchronizer outputs, so the reset pins 
 reset of every flop during test. The reset synchronizers' own flops are not scanned. In
 functional operation both ``scan_en`` and ``scan_mode`` must be tied to 0.
 
+The block has two timing modes, functional and shift. Capture, with ``scan_en`` at 0 and
+``scan_mode`` at 1, was not timed as a mode of its own. Its paths are the functional ones, and
+only the reset bypass differs. The chains were flushed in simulation on every level's final netlist,
+which tests shifting only. No test patterns are delivered, and the chip's test tools must
+generate them from the netlists.
+
 Power
 -----
 
@@ -161,19 +177,60 @@ bumps should land on them.
 
 The block's IR-drop limit of 3% per rail is shared as 2% in the top's grid and 1% in each
 partition, counted from the bump sites. Any drop in the chip's supply network above the bumps
-comes on top of that. On a routed trial of the top at commit ``b1420a9`` the top's grid read
-1.15% on VDD and 1.46% on VSS, and the partitions' own grids read 0.60% (tile) and 0.32%
-(rebuild) in their first whole sign-off runs, at earlier outlines. At the slow corner the block
-draws about 350 mW, about 560 mA, from the partitions' last runs (75.9 mW a tile, 38.7 mW the
-rebuild) and an estimate of 8 mW for the top's own logic. The 63 SRAMs' stated power is 182 mW
-of that (Shortwing-KDT specification, Power and IR drop).
+comes on top of that. In the whole sign-off runs of release 1.0 (make signoff at commit
+``1a12ffe``) the top's grid read 1.14% on VDD and 1.45% on VSS, the tile's own grid 0.57% and the
+rebuild's 0.32%. The box-delete revision's tile reads 0.57% as well. At the slow corner on the
+testbench's workload the block draws 364 mW, about 580 mA: 76.4 mW a tile (76.7 mW in the
+box-delete revision), 38.6 mW the rebuild, and the rest in the top's own logic and memories. The
+63 SRAMs' stated power is 182 mW of that (Shortwing-KDT specification, Power and IR drop).
+
+What the block expects of its neighbors
+---------------------------------------
+
+- Both clocks run whenever either reset is low, and each reset is held for at least 16 ns.
+- ``scan_en`` and ``scan_mode`` are tied to 0 in functional operation.
+- ``r_ready`` rises eventually. Searches that are waiting for the result port hold their tiles'
+  resources, so a result port held off for long stalls every query behind it, though no data is
+  lost.
+- The front end resends any update that it had not seen accepted when ``rst_fe_n`` was applied,
+  since that reset drops the queued updates.
+- Inputs are driven from a register within the stated input delay, by a driver no weaker than
+  the kit's ``BUFx2``, and outputs see at most 5 fF beyond the pin, as the block's constraints
+  assume.
+- The chip's bumps land on the block's bump sites (Power), since the drop was analysed with
+  current entering there only.
+
+Known limits
+------------
+
+- A tile holds at most 768 live points, and an insert beyond that is refused and counted in
+  ``refused_full``. An insert whose leaf would lie deeper than ``MAX_DEPTH`` levels is refused
+  and counted in ``refused_depth`` (Shortwing-KDT interface, Updates).
+- One rebuild job runs at a time in the whole block. A map whose window drifts steadily keeps up
+  with about a million inserts a second, since balance jobs rebuild about nine points for each
+  insert (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
+- A clear-map or cell-size packet holds ``q_ready`` low until every query in flight has left and
+  any rebuild job has been released.
+- Distances leave the block saturated to 32 bits.
+- The SRAMs and the register file are the kit's placeholder macros, which are empty cells in the
+  GDS. The chip's memories must replace them with the same pins and footprint.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- Each stand-alone SDC gives one output delay per port, with the clock credit of the port's worst
+  path. Another path to the same port can read up to the difference in credit more optimistic,
+  since the check compared worst figures only.
 
 Hand-off views
 --------------
 
-The base revision and the box-delete revision each ship a full set of views, with a check that
-no pin or macro moved between them. ``make handoff`` collects every level's views from its
-routed layout, with a manifest of the files and a note of the runs that made them.
+The base revision and the box-delete revision each ship a full set of views. ``make handoff``
+collects every level's views of the base revision from its routed layout into
+``build/handoff/``, and ``make box-handoff`` those of the revision's tile and top into
+``build/box/handoff/``, each level with a manifest of the files and a note of the runs that made
+them. The revision's top holds the base revision's ``kdt_rebuild``, whose views are the base's.
+That no pin or macro moved between the revisions is shown by sign-off's frozen check on the
+revision's tile and top (ports, pins, pin order and outline against the base's routed layout)
+and by ``make box-frozen``, which compares every macro, tap cell and supply wire.
 
 ==========  ==================================================  =========================
 view        contents                                            levels
@@ -194,3 +251,18 @@ SDC         stand-alone constraints of the ``func`` and         every level
 
 The sign-off results of every level go with the views. Where a level is not signed off, the
 README says so and lists the open items.
+
+Open items
+----------
+
+The README lists what is signed off. At release 1.0 these items are open, with their figures.
+
+- The top's mutant draw caught 25 of 30 against 26 in the whole run of commit ``1a12ffe``. It
+  changes the testbench only, never the block.
+- In a case that the testbench reaches only with a probe (``make job-walk-parent``), the design
+  drops a rebuild job that Shortwing-KDT specification, Rebuild requests asks for, when a
+  delete leaves only the deleted leaf's parent unbalanced. Search results and refusals are not
+  affected, and a later update that passes through the parent can still ask for its job.
+- The box-delete revision was not timed flat across its hierarchy, and its scan chains were not
+  flushed in simulation. Sign-off's timing of each of its levels passed.
+
