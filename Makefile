@@ -258,7 +258,8 @@ box-sources:
 
 # Sign-off of both revisions: the layouts to GDS, the project's own checks, the sign-off
 # command on the partitions (side by side) before the tops, and the hand-off views. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. The tops run one at a time, since a top's
+# run takes up to 15 GB and two of them beside other work overran a 47 GB machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS ?= kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box
@@ -290,12 +291,8 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
 	for config in $(signoff_tops); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
-	  eval "pid_$$config=$$!"; \
-	done; \
-	for config in $(signoff_tops); do \
-	  eval "pid=\$$pid_$$config"; \
-	  wait $$pid || failed+=" signoff-$$config"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 \
+	    || failed+=" signoff-$$config"; \
 	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
