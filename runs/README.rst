@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
-flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst. The handoff rows are the stand-alone SDCs of both modes at every corner, read
+flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst. The release rows are
+the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
 
@@ -59,6 +60,16 @@ mutants      79dcfef  kdt_tile     mutants, new tests    -         -    -       
 box_eco      c2c36d1  kdt_top      GDS, sign-off groups  +68.2     0    +12.6     0         0    31,715 cells, M7 blockages
 box_eco      17d35f0  kdt_tile     whole sign-off, FAIL  +52.7     0    +11.5     0         0    mutants 25/30, stale allow list
 box_bench    297b9c2  kdt_top      bench, revision RTL   -         -    -         -         -    12 runs pass, 47 s, 9 box phases
+release      1a12ffe  kdt_tile     whole sign-off, OPEN  +51.7     0    +12.2     0         0    41,306 cells, mutants 24/30
+release      1a12ffe  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    12,138 cells, 52.8%
+release      1a12ffe  kdt_rebuild  release run, PASS     +93.6     0    +9.8      0         0    29 checks passed
+release      1a12ffe  kdt_top      whole sign-off, OPEN  +125.3    0    +12.4     0         0    28,758 cells, mutants 25/30
+release      1a12ffe  kdt_tile     revision whole, OPEN  +52.7     0    +11.5     0         0    42,148 cells, mutants 25/30
+release      1a12ffe  kdt_top      revision, stopped     -         -    -         -         -    out of memory after 10 min
+release      f22cd4f  kdt_tile     whole sign-off, PASS  +51.7     0    +12.2     0         0    mutants 26/30, round 4 bench
+release      f22cd4f  kdt_tile     revision whole, PASS  +52.7     0    +11.5     0         0    mutants 27/30, round 4 bench
+job_walk     1b7b8cc  kdt_tile     probe run, FAIL       -         -    -         -         -    jobs_done 28, model 29
+LATERROWS
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

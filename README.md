@@ -16,101 +16,112 @@ them, the SRAMs and the register file in orange, the standard cells in grey-blue
 of the top on the south edge in red. Wires and the supply mesh are left out.
 `runs/layout_tile.png` and `runs/layout_rebuild.png` show the partitions alone.
 
-## Status
+## Release 1.0
 
-Figures in this section come from one end-to-end `make signoff SIGNOFF_ARGS=--record`, started
-at commit `0753dab` on the layouts of the capacity change (RTL of commit `1e2d92c`), unless a
-row names another run. The commits merged while it ran touched only the box-delete revision's
-files and the hand-off SDC generator, which its last step used. Its log excerpts are in
-`runs/signoff.rst`.
+This commit declares release 1.0 of Shortwing-KDT. Its RTL, constraints and flow are those of
+commit `1a12ffe`, whose make signoff below built the released layouts. It holds two revisions of
+the block, the base revision and the box-delete revision, which was laid out as an ECO on the
+base's frozen floorplan. The release is not signed off at every level: the base top is open on
+its mutant draw (or signed off on the later bench, as the status table says), and the box-delete
+revision's top has no whole sign-off run with a verdict.
+Each has GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and a stand-alone SDC for
+each mode and corner at every level it changes (`make handoff` and `make box-handoff`). The
+box-delete revision's rebuild partition is the base's layout. Chip integration reads
+Shortwing-KDT integration notes.
 
-| level | die (um) | whole sign-off run | open items |
-|---|---|---|---|
-| `kdt_tile` | 134.46 x 228.42 | SIGNOFF OPEN, 27 checks passed | mutants 24 of 30 against 26 |
-| `kdt_rebuild` | 200.448 x 73.44 | SIGNOFF PASS, 28 checks passed | none |
-| `kdt_top` | 577.908 x 360.99 | SIGNOFF OPEN, 27 checks passed | mutants 25 of 30 against 26; levels, since the tile is OPEN |
+The layouts and most figures below come from one `make signoff SIGNOFF_ARGS=--record` run from
+a clean checkout of commit `1a12ffe`, as one command, end to end: every level of both revisions
+built to GDS from an empty build folder, the own checks, the sign-off command on all five
+configurations and both revisions' hand-off views. Every build step, own check and hand-off step
+passed. The own check `make job-walk-parent`, added after it, fails on the design as a listed miss. Later commits changed the testbench (a tree model that checks the rebuild job sequence),
+`signoff/pending` and documents only, so the same layouts were judged again on the later bench,
+where a row names that run.
 
-The RTL changed after the freeze at commit `cf0b722` for map capacity (the design review's
-second set, cases 1 and 4): the tile splices out deleted nodes, frees them after the searches
-running at that moment, takes jobs of up to 512 live points and reclaims flagged routers before
-it would refuse an insert. Both capacity runs fail on the frozen RTL and pass on this one
-(`runs/capacity_tests.rst`). The drift run at full length (600 live points a tile, 15,200
-inserts) passes in 11.9 million core cycles, behind 3,613 rebuild jobs. It is too long for the
-sign-off bench, so it runs as the own check `make drift-long`, and the sign-off bench's drift run
-holds 150 live points a tile over three turnovers.
+| level | revision | whole sign-off run | release run | open items |
+|---|---|---|---|---|
+| `kdt_tile` | base | SIGNOFF PASS, 28 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 24 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
+| `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
+| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | REL_TOP | TOP_OPEN |
+| `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
+| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); BOXTOP_RERUN | not run | a whole run to a verdict |
 
-The tile's and the top's mutant draws stay below the bar after three rounds of better tests.
-Every survivor changes no result, refusal or counter but jobs_done at the ports, or is argued
-unreachable there (`runs/mutants.rst`). Of the three levels only `kdt_rebuild` is signed off.
-CI on a clean clone of commit `297b9c2` passed all 13 steps in 20 minutes.
-
-The box-delete revision (an ECO on the frozen floorplan) has its RTL patch and bench patch in
-`eco/`, with all twelve bench runs passing on it (nine box phases; bench run at commit
-`297b9c2`). Its tile is laid out at
-51.4% utilization against 52%, +40.4 ps setup and +12.0 ps hold in the flow's timer, with
-pins, outline, macros and grid as in the base (`runs/box_eco.rst`, layout at commit `8c1cbbc`).
-Its top (layout at commit `c2c36d1`) routes clean with
-ten M7 blockages over the rebuild partition's strap ends, a setting of the revision alone, at +74.6 ps setup and +12.7 ps hold in the flow's
-timer, 31,715 cells, and sign-off's frozen, placement, macros, grid, slack and DRC checks pass
-on it. The rebuild partition ships the base layout. A whole sign-off run of the revision's tile
-(commit `17d35f0`) passed 26 checks, frozen, DRC and gate simulation among them, and failed
-mutants (25 of 30), record (no figures recorded yet) and structure (a stale unread-input list,
-mended in `cf83086` and passing alone). No whole run of the revision's top is recorded, and
-release 1.0 is not declared.
+Die sizes are the same in both revisions: tile 134.46 x 228.42 um, rebuild 200.448 x 73.44 um,
+top 577.908 x 360.99 um. The revision's tile and top keep the base's outline, pins, pin order,
+macro places and supply grid: sign-off's frozen check (ports, pins, pin order, outline) passed
+on both, and `make box-frozen` found every macro, tap cell and supply wire of the base in place.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| core clock at SS, 5% OCV | 1.25 ns | sign-off setup slack +51.7 ps tile, +93.6 ps rebuild, +125.3 ps top; flat timing of all levels +44.4 ps | whole runs; flat timing in the same make signoff |
-| hold at SS, TT and FF | 0 ps | sign-off +12.2 ps tile, +9.8 ps rebuild, +12.4 ps top; flat +10.3 ps at FF | whole runs; flat timing in the same make signoff |
-| front-end clock | 2.0 ns | flat +355.5 ps setup at SS, +14.8 ps hold at FF | flat timing in the same make signoff |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%), now also a bench failure below the bar | bench in every whole run |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 33,152 synthesized, 41,306 routed | tile whole run |
-| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | rebuild whole run |
-| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,658 synthesized, 28,758 routed with taps and tree | top whole run |
-| utilization, tile | 52% | 50.9% base, 51.4% box-delete revision | tile whole run; box ECO layout at `8c1cbbc` |
-| utilization, rebuild | 54% | 52.8% | rebuild whole run |
-| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | targets check |
-| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | targets check |
-| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | scan flush and targets checks |
-| SLVT share per level | 32% | 6.2% tile, 2.9% rebuild, 5.2% top | targets check |
-| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | whole runs |
-| clock slew at TT | 60 ps | 28.9 ps tile, 28.6 ps rebuild, 31.6 ps top | whole runs |
-| router and deck markers | 0 | 0 on every level | whole runs |
-| line and branch coverage | 90% | 96.9% and 93.9% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | whole runs |
-| mutants caught | 26 of 30, 14 of 20 | tile 24 (miss) and 18, rebuild 27 and 16, top 25 (miss) and 15 | whole runs |
-| power at SS on the workload | none | 76.4 mW tile, 38.6 mW rebuild, 364.3 mW whole block | whole runs |
+Each figure is from the whole sign-off run of its level in the make signoff at `1a12ffe`, unless
+the row names another run. The layouts are the same in every run. No whole run of the revision's
+top reached a verdict, so its figures are the flow's final report, or not judged.
+
+| target | limit | base revision | box-delete revision | run |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV | 1.25 ns | setup slack +51.7 ps tile, +93.6 ps rebuild, +125.3 ps top; flat across the hierarchy +44.4 ps | +52.7 ps tile, +74.6 ps (flow timer) top | whole runs; flat timing own check in the make signoff |
+| hold at SS, TT and FF | 0 ps | +12.2 ps tile, +9.8 ps rebuild, +12.4 ps top; flat +10.3 ps at FF | +11.5 ps tile, +12.7 ps (flow timer) top | whole runs; flat timing own check |
+| front-end clock | 2.0 ns | flat +355.5 ps setup at SS, +14.8 ps hold at FF | not timed flat | flat timing own check |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 3,022 on the base workload, 2,906 (87.2%) with box deletes in the mix | bench of every whole run |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 33,152 synthesized, 41,306 routed | 34,309 synthesized, 42,148 routed | tile whole runs |
+| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | the base's | rebuild whole run |
+| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,658 synthesized, 28,758 routed with taps and tree | 31,715 routed with taps and tree (flow report) | top whole runs |
+| utilization, tile | 52% | 50.9% | 51.4% | tile whole runs |
+| utilization, rebuild | 54% | 52.8% | the base's | rebuild whole run |
+| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
+| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
+| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | not flushed | scan flush and targets own checks |
+| SLVT share per level | 32% | 6.2% tile, 2.9% rebuild, 5.2% top | 4.5% tile, 4.7% top | targets own check; revision from the flow's final report |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, not judged top | whole runs |
+| clock slew at TT | 60 ps | 28.9 ps tile, 28.6 ps rebuild, 31.6 ps top | 28.6 ps tile, not judged top | whole runs |
+| router and deck markers | 0 | 0 on every level | 0 tile, 0 in the router, deck not judged top | whole runs |
+| line and branch coverage | 90% | 96.9% and 93.9% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 97.4% and 94.5% tile, passed at `86577e5` (not recorded) top | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; TOPMUT_REL | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
+| power at SS on the workload | none | 76.4 mW tile, 38.6 mW rebuild, 364.3 mW whole block | 76.7 mW tile, not judged whole block | whole runs |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the RTL of all three levels with the capacity change,
-the self-checking testbench (twelve runs), the reference model with the box-delete command, the
-constraints for the functional and shift modes, the flow from synthesis through scan, clock
-trees, routing and GDS on every level with the partitions' views at every corner, the top's grid
-fed at its bumps, stand-alone hand-off SDCs per level, mode and corner (exact per port after a
-fix to the clock-path credit, `runs/handoff_sdc.rst`), and the own checks: scan flush through
-every chain, four-state reset on the final netlists, the reset run from six random starts, the
-rebuild bank cover, the drift run at full length with its job profile, flat timing across the
-hierarchy in both modes, the exceptions record, the plan's targets and the bump table.
+the box-delete revision's RTL and bench as patches in `eco/`, the self-checking testbench (twelve
+runs, with a tree model that checks the rebuild job sequence), the reference model with the
+box-delete command, the constraints for the functional and shift modes, the flow from synthesis
+through scan, clock trees, routing and GDS on every level of both revisions with the partitions'
+views at every corner, the revision's layouts as an ECO inside the base's outline, pins, pin
+order, macros and grid (sign-off's frozen check and `make box-frozen`), the top's grid fed at
+its bumps, the hand-off views of both revisions with stand-alone SDCs per level, mode and corner,
+and the own checks: scan flush through every chain, four-state reset on the final netlists, the
+reset run from six random starts, the rebuild bank cover, the drift run at full length with its
+job profile, flat timing across the hierarchy in both modes, the exceptions record, the plan's
+targets, the bump table and the revision's frozen layout.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Mutants: tile 24 of 30 and top 25 of 30 against 26 (`runs/mutants.rst`). The survivors that
-  change only which rebuild jobs run would need a check of the job sequence against a tree
-  model, which the bench does not have.
+TOPMUTANTS
+- `job-walk-parent`: the design disagrees with Shortwing-KDT specification, Rebuild requests.
+  The job's walk tests the last node of the kept path for the deleted share alone, so a splicing
+  delete that leaves only the leaf's parent unbalanced gets its job dropped (`jobs_done` 28
+  against the tree model's 29 in `make job-walk-parent`). Results are not affected, since the
+  parent is found again by the next update through it, but the RTL is not fixed in this release.
 
 Also open, not in `signoff/pending`:
 
-- The box-delete revision: its tile's whole run fails mutants (25 of 30) and has no recorded
-  figures; no whole run of its top is recorded; make signoff does not run the revision's
-  configurations yet; no hand-off views of the revision; release 1.0 is not declared. The bench
-  cannot show at the ports that a box landed between a job's swap and its release.
+- Where the specification is silent, the bench's tree model follows the design: the reclaim
+  walk takes the left child first, one insert may start reclaim jobs until 64 nodes are free or
+  one is dropped, and a delete finds the highest copy of an identical point
+  (`runs/mutants.rst`). The specification should state them.
+- The bench cannot show at the ports that a box landed between a job's swap and its release.
 - The design keeps up with about a million inserts a second when a window drifts steadily,
   since one rebuild job runs at a time and balance jobs cost about 9 rebuilt points an insert
   (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
-- The sign-off bench takes 42 s against the 40 s guide (47 s with the box phases).
-- The scan flush tests shifting, not capture.
+- The sign-off bench takes about 44 s against the 40 s guide (about 49 s with the box phases).
+- The scan flush tests shifting, not capture, and no test patterns are delivered.
+- Flat timing across the hierarchy runs on the base revision only.
+- Release bars: `kdt_rebuild` passes them (29 checks, commit `1a12ffe`). The release runs of
+  both revisions' tiles at `f22cd4f` were stopped by the out-of-memory killer and not run again,
+  and the revision's top has none. TOPREL_GAP
+- The box-delete revision's top has no whole sign-off run with a verdict: two runs were stopped
+  by the out-of-memory killer (`runs/signoff.rst`). Its layout passed sign-off's frozen,
+  placement, macros, grid, slack and DRC checks in a partial run of an earlier commit
+  (`runs/box_eco.rst`), and frozen, bench, coverage and gate simulation in the stopped runs.
 
 ## Building and testing
 
@@ -122,14 +133,18 @@ It runs the sign-off command's lock, design, bench and coverage checks on every 
 mutants at the top, the reference model's tests, the tile's flow through global placement with
 its equivalence proof, the early constraint checks on every level, and the floorplan check.
 
-`make signoff` builds every level to GDS (partitions, their views at SS, TT and FF, then the
-top), runs the own checks (`scan-flush`, `targets`, `bump-sources-check`, `reset-x-final`,
-`flat-timing`, `exceptions`, `reset-random`, `rebuild-banks`, `drift-long`), runs the sign-off command whole on `kdt_tile`, `kdt_rebuild` and `kdt_top` in
-that order (`SIGNOFF_LEVELS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`),
-and collects the hand-off views with `make handoff`: GDS, LEF, Liberty per corner, netlist,
-SPEF per corner and a stand-alone SDC for each mode and corner of each level, with a manifest,
-in `build/handoff/`. It fails if any step fails. A whole run of all three levels takes about
-two hours on 8 cores.
+`make signoff` builds every level of both revisions to GDS (the partitions, their views at SS,
+TT and FF, the top, then the box-delete revision's tile and top), runs the own checks
+(`scan-flush`, `targets`, `bump-sources-check`, `reset-x-final`, `flat-timing`, `exceptions`,
+`reset-random`, `rebuild-banks`, `drift-long`, `box-frozen`), runs the sign-off command whole on
+`kdt_tile`, `kdt_rebuild` and `kdt_tile_box` side by side and then on `kdt_top` and `kdt_top_box` in turn
+(`SIGNOFF_CONFIGS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and collects
+the hand-off views with `make handoff` and `make box-handoff`: GDS, LEF, Liberty per corner,
+netlist, SPEF per corner and a stand-alone SDC for each mode and corner of each level, with a
+manifest, in `build/handoff/` and `build/box/handoff/`. It fails if any step fails. From an empty
+build folder it took 2 hours 50 minutes on 15 cores at `SIGNOFF_JOBS=4` (commit `1a12ffe`), with the
+five sign-off runs sharing 47 GB, which one of them overran (`runs/signoff.rst`). The release bars are a run of their
+own after the record, as `signoff run signoff/<config>.toml --release --out build/release/<config>`.
 
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
 `-place_global`, `-place`, `-clock_tree`, `-clock_repair`, `-global_route`, `-detail_route`,
