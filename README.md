@@ -41,9 +41,9 @@ where a row names that run.
 |---|---|---|---|---|
 | `kdt_tile` | base | SIGNOFF PASS, 28 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 24 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
 | `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
-| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | REL_TOP | TOP_OPEN |
+| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | started at `86577e5` on the round 5 bench, no verdict at this commit | mutants 25 of 30 in the make signoff's run (`signoff/pending`) |
 | `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
-| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); BOXTOP_RERUN | not run | a whole run to a verdict |
+| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run was started at `86577e5` | not run | a whole run to a verdict |
 
 Die sizes are the same in both revisions: tile 134.46 x 228.42 um, rebuild 200.448 x 73.44 um,
 top 577.908 x 360.99 um. The revision's tile and top keep the base's outline, pins, pin order,
@@ -75,7 +75,7 @@ top reached a verdict, so its figures are the flow's final report, or not judged
 | clock slew at TT | 60 ps | 28.9 ps tile, 28.6 ps rebuild, 31.6 ps top | 28.6 ps tile, not judged top | whole runs |
 | router and deck markers | 0 | 0 on every level | 0 tile, 0 in the router, deck not judged top | whole runs |
 | line and branch coverage | 90% | 96.9% and 93.9% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 97.4% and 94.5% tile, passed at `86577e5` (not recorded) top | whole runs |
-| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; TOPMUT_REL | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; the round 5 step catches top mutant 8 in its own run, whole draw on that bench not judged at this commit | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
 | power at SS on the workload | none | 76.4 mW tile, 38.6 mW rebuild, 364.3 mW whole block | 76.7 mW tile, not judged whole block | whole runs |
 
 ## What is closed and what is open
@@ -95,7 +95,10 @@ targets, the bump table and the revision's frozen layout.
 
 Open, each listed with its figure in `signoff/pending`:
 
-TOPMUTANTS
+- `kdt_top:mutants:all`: 25 of 30 against 26 in the make signoff's run at `1a12ffe`. Round 5 of the
+  bench (commit `7b94d5a`) adds a step in tile 1 that catches survivor 8 in its own run; the top's
+  whole draw on that bench was not judged at this commit. The other four survivors are argued
+  unreachable at the ports (`runs/mutants.rst`).
 - `job-walk-parent`: the design disagrees with Shortwing-KDT specification, Rebuild requests.
   The job's walk tests the last node of the kept path for the deleted share alone, so a splicing
   delete that leaves only the leaf's parent unbalanced gets its job dropped (`jobs_done` 28
@@ -117,7 +120,7 @@ Also open, not in `signoff/pending`:
 - Flat timing across the hierarchy runs on the base revision only.
 - Release bars: `kdt_rebuild` passes them (29 checks, commit `1a12ffe`). The release runs of
   both revisions' tiles at `f22cd4f` were stopped by the out-of-memory killer and not run again,
-  and the revision's top has none. TOPREL_GAP
+  and the revision's top has none.
 - The box-delete revision's top has no whole sign-off run with a verdict: two runs were stopped
   by the out-of-memory killer (`runs/signoff.rst`). Its layout passed sign-off's frozen,
   placement, macros, grid, slack and DRC checks in a partial run of an earlier commit
