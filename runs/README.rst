@@ -69,7 +69,9 @@ release      1a12ffe  kdt_top      revision, stopped     -         -    -       
 release      f22cd4f  kdt_tile     whole sign-off, PASS  +51.7     0    +12.2     0         0    mutants 26/30, round 4 bench
 release      f22cd4f  kdt_tile     revision whole, PASS  +52.7     0    +11.5     0         0    mutants 27/30, round 4 bench
 job_walk     1b7b8cc  kdt_tile     probe run, FAIL       -         -    -         -         -    jobs_done 28, model 29
-LATERROWS
+release      86577e5  kdt_top      revision, stopped     -         -    -         -         -    out of memory, then out of time
+release      f22cd4f  kdt_tile     release runs, stopped -         -    -         -         -    out of memory, both revisions
+TOPRELROW
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -215,7 +215,12 @@ passed, mutants 27 of 30: frozen, slack (+52.7 ps setup at SS, +11.5 ps hold at 
 signoff.csv. Excerpts are in signoff.rst.
 
 The top's run in that make signoff was stopped by the out-of-memory killer after about ten
-minutes, while four other sign-off runs shared the machine. BOXTOP_PARA
+minutes, while four other sign-off runs shared the machine. A second whole run, at commit
+``86577e5`` on the round 5 bench, passed lock, size, structure, design, equivalence, RTL,
+frozen, coverage, placement and gate simulation before the out-of-memory killer stopped it
+beside three other sign-off runs. A third was stopped after its bench check, since it could not
+end within the working session. So the revision's top has no whole run with a verdict, and its
+figures in the README are the flow's own.
 
 Not checked
 -----------

@@ -386,3 +386,21 @@ kdt_rebuild, release run at 1a12ffe
            note: survivor 105 (control): rtl/kdt_rebuild_control.sv:303: the arm 'if (count == '0 || count > 10'(BUILD_LIMIT)) begin' is never taken, in the logic of u_control.busy (Yosys's $pmux, pin
            note: survivor 107 (control): rtl/kdt_rebuild_control.sv:491: the case match for 'S_PUSH: begin' stuck at 1, in the logic of u_control.stack_lo
            note: survivor 113 (control): rtl/kdt_rebuild_control.sv:478: bit 6 of 'first_run - 10'd1' stuck at 0 in 'if (left_size == '0) begin', in the logic of u_control.seg_run (Yosys's $mux, pin B
+
+kdt_top_box, whole run at 86577e5, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third run of the revision's top, stopped by hand after its bench check since it could not
+end within the working session. The second run's log was overwritten by it.
+
+::
+
+   signoff 1.6d: kdt_top_box (block, asap7); logs in build/signoff/kdt_top_box
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 57 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 121 s
+   PASS  bench        16 of 16 items passed, 645 s

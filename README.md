@@ -43,7 +43,7 @@ where a row names that run.
 | `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
 | `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | started at `86577e5` on the round 5 bench, no verdict at this commit | mutants 25 of 30 in the make signoff's run (`signoff/pending`) |
 | `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
-| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run was started at `86577e5` | not run | a whole run to a verdict |
+| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run at `86577e5` was stopped, since it could not end within the working session | not run | a whole run to a verdict |
 
 Die sizes are the same in both revisions: tile 134.46 x 228.42 um, rebuild 200.448 x 73.44 um,
 top 577.908 x 360.99 um. The revision's tile and top keep the base's outline, pins, pin order,
@@ -122,7 +122,7 @@ Also open, not in `signoff/pending`:
   both revisions' tiles at `f22cd4f` were stopped by the out-of-memory killer and not run again,
   and the revision's top has none.
 - The box-delete revision's top has no whole sign-off run with a verdict: two runs were stopped
-  by the out-of-memory killer (`runs/signoff.rst`). Its layout passed sign-off's frozen,
+  by the out-of-memory killer and a third for lack of time (`runs/signoff.rst`). Its layout passed sign-off's frozen,
   placement, macros, grid, slack and DRC checks in a partial run of an earlier commit
   (`runs/box_eco.rst`), and frozen, bench, coverage and gate simulation in the stopped runs.
 
