@@ -257,8 +257,8 @@ Open items
 
 The README lists what is signed off. At release 1.0 these items are open, with their figures.
 
-- The top's mutant draw caught 25 of 30 against 26 in the whole run of commit ``1a12ffe``. It
-  changes the testbench only, never the block.
+- The top's whole sign-off run of commit ``1a12ffe`` caught 25 of its 30 mutants against 26. The
+  later testbench catches 26, which concerns verification only and changes nothing in the block.
 - In a case that the testbench reaches only with a probe (``make job-walk-parent``), the design
   drops a rebuild job that Shortwing-KDT specification, Rebuild requests asks for, when a
   delete leaves only the deleted leaf's parent unbalanced. Search results and refusals are not

@@ -6,9 +6,10 @@ bench must catch 26 and 14 of them. The capacity change (RTL of commit 1e2d92c) 
 draws into the tile's new update walks. The rebuild's draw passes (in its whole run of
 make signoff at commit c7b25e7). After round 4, the tree model's job sequence, the tile's draw
 of all modules meets the bar (26 of 30, control 19 of 20), and so does the revision tile's
-(27 of 30). The top's draw stays below it and is listed in signoff/pending. Both control draws pass.
-Round 5 catches the top's survivor 8 with a leaf delete in tile 1, but the top's whole draw on
-that bench has not been run to its end.
+(27 of 30). Round 5 catches the top's survivor 8 with a leaf delete in tile 1, and the top's
+draw then meets the bar too: 26 of 30 and 17 of 20 in control logic, in CI's draw on the bench of
+commit 739da69 (``signoff run signoff/kdt_top.toml --only ...,mutants``). Every control draw
+passes, and no mutant row is left in signoff/pending.
 
 Rounds of tests
 ---------------
@@ -25,9 +26,9 @@ round   change to the bench                                  tile, all       top
 4       tree model in the capacity run: jobs_done after      26 of 30        25 of 30
         the reclaim fill and after each step of a
         sequence in tile 0
-5       a leaf delete in tile 1 at the end of the job        -               8 caught, the
-        sequence, which only the sizes after the splice                      whole draw not
-        answer with a job                                                    finished
+5       a leaf delete in tile 1 at the end of the job        -               26 of 30
+        sequence, which only the sizes after the splice
+        answer with a job
 ======  ===================================================  ==============  ==============
 
 The capacity run's deleted-node phase made no reclaim job, since its deletes of nodes with one
@@ -79,8 +80,9 @@ this bench (commit 7b94d5a). Its run of mutant 8 fails at the new step::
 
     BENCH FAIL capacity: job sequence, tile 1 leaf delete at alpha_bal 9: jobs_done 27, the tree model has 28
 
-The draw was stopped before its end, so the top's count for round 5 and the control draw are
-not recorded yet. The other four survivors of round 4 are argued unreachable and are not
+That draw was stopped before its end. CI's draw on the bench of commit 739da69, which differs
+only by a plusarg that is off in every sign-off run, went to its end: 26 of 30, and 17 of 20 in
+control logic. The other four survivors of round 4 are argued unreachable and are not
 touched by this step. The tile's draw (tile 0 alone) was not run again, and neither was the
 revision's bench on the regenerated eco/tb.patch.
 
@@ -152,7 +154,7 @@ No.    change                                                      why no run fa
 
 What is left: tile survivors 12 and 19 change only which rebuild jobs run and when, and the
 job sequence does not reach them. Survivor 19's spurious request is always dropped.
-Top survivor 8 is caught by the round 5 step, once the top's draw is run to its end.
+Top survivor 8 is caught by the round 5 step.
 
 Where the specification is silent the model takes the design's reading, and these cases are
 open questions for the specification: the order of the reclaim walk (left child first), reclaim

@@ -21,8 +21,8 @@ of the top on the south edge in red. Wires and the supply mesh are left out.
 This commit declares release 1.0 of Shortwing-KDT. Its RTL, constraints and flow are those of
 commit `1a12ffe`, whose make signoff below built the released layouts. It holds two revisions of
 the block, the base revision and the box-delete revision, which was laid out as an ECO on the
-base's frozen floorplan. The release is not signed off at every level: the base top is open on
-its mutant draw (or signed off on the later bench, as the status table says), and the box-delete
+base's frozen floorplan. The release is not signed off at every level: the base top's whole run in
+the make signoff was open on its mutant draw, which the later bench meets, and the box-delete
 revision's top has no whole sign-off run with a verdict.
 Each has GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and a stand-alone SDC for
 each mode and corner at every level it changes (`make handoff` and `make box-handoff`). The
@@ -41,7 +41,7 @@ where a row names that run.
 |---|---|---|---|---|
 | `kdt_tile` | base | SIGNOFF PASS, 28 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 24 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
 | `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
-| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | started at `86577e5` on the round 5 bench, no verdict at this commit | mutants 25 of 30 in the make signoff's run (`signoff/pending`) |
+| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | started at `86577e5` on the round 5 bench, no verdict at this commit | a whole run on the round 5 bench to a verdict |
 | `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
 | `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run at `86577e5` was stopped, since it could not end within the working session | not run | a whole run to a verdict |
 
@@ -75,7 +75,7 @@ top reached a verdict, so its figures are the flow's final report, or not judged
 | clock slew at TT | 60 ps | 28.9 ps tile, 28.6 ps rebuild, 31.6 ps top | 28.6 ps tile, not judged top | whole runs |
 | router and deck markers | 0 | 0 on every level | 0 tile, 0 in the router, deck not judged top | whole runs |
 | line and branch coverage | 90% | 96.9% and 93.9% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 97.4% and 94.5% tile, passed at `86577e5` (not recorded) top | whole runs |
-| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; the round 5 step catches top mutant 8 in its own run, whole draw on that bench not judged at this commit | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; top 26 and 17 on the round 5 bench (CI's draw at `739da69`) | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
 | power at SS on the workload | none | 76.4 mW tile, 38.6 mW rebuild, 364.3 mW whole block | 76.7 mW tile, not judged whole block | whole runs |
 
 ## What is closed and what is open
@@ -95,15 +95,11 @@ targets, the bump table and the revision's frozen layout.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- `kdt_top:mutants:all`: 25 of 30 against 26 in the make signoff's run at `1a12ffe`. Round 5 of the
-  bench (commit `7b94d5a`) adds a step in tile 1 that catches survivor 8 in its own run; the top's
-  whole draw on that bench was not judged at this commit. The other four survivors are argued
-  unreachable at the ports (`runs/mutants.rst`).
 - `job-walk-parent`: the design disagrees with Shortwing-KDT specification, Rebuild requests.
   The job's walk tests the last node of the kept path for the deleted share alone, so a splicing
   delete that leaves only the leaf's parent unbalanced gets its job dropped (`jobs_done` 28
-  against the tree model's 29 in `make job-walk-parent`). Results are not affected, since the
-  parent is found again by the next update through it, but the RTL is not fixed in this release.
+  against the tree model's 29 in `make job-walk-parent`). Results are not affected, and a later
+  update through the parent can still ask for its job, but the RTL is not fixed in this release.
 
 Also open, not in `signoff/pending`:
 
@@ -115,7 +111,8 @@ Also open, not in `signoff/pending`:
 - The design keeps up with about a million inserts a second when a window drifts steadily,
   since one rebuild job runs at a time and balance jobs cost about 9 rebuilt points an insert
   (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
-- The sign-off bench takes about 44 s against the 40 s guide (about 49 s with the box phases).
+- The sign-off bench takes about 44 s against the 40 s guide (about 49 s with the box phases),
+  and 52 s in CI's run at `739da69` beside other work.
 - The scan flush tests shifting, not capture, and no test patterns are delivered.
 - Flat timing across the hierarchy runs on the base revision only.
 - Release bars: `kdt_rebuild` passes them (29 checks, commit `1a12ffe`). The release runs of
