@@ -35,7 +35,8 @@ built to GDS from an empty build folder, the own checks, the sign-off command on
 configurations and both revisions' hand-off views. Every build step, own check and hand-off step
 passed. The own check `make job-walk-parent`, added after it, fails on the design as a listed miss. Later commits changed the testbench (a tree model that checks the rebuild job sequence),
 `signoff/pending` and documents only, so the same layouts were judged again on the later bench,
-where a row names that run.
+where a row names that run. CI (`make ci` through `.ci/run`) on a clean clone of commit `09322eb`
+with an empty HOME passed all 15 steps in 23 minutes, the top's mutant draw among them.
 
 | level | revision | whole sign-off run | release run | open items |
 |---|---|---|---|---|
@@ -129,8 +130,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and coverage checks on every level with
-mutants at the top, the reference model's tests, the tile's flow through global placement with
+It runs the sign-off command's lock, design, bench and coverage checks on every level and on the
+box-delete revision's tile, with mutants at the top, the reference model's tests, the drift run
+at full length, the tile's flow through global placement with
 its equivalence proof, the early constraint checks on every level, and the floorplan check.
 
 `make signoff` builds every level of both revisions to GDS (the partitions, their views at SS,
