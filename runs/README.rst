@@ -71,7 +71,7 @@ release      f22cd4f  kdt_tile     revision whole, PASS  +52.7     0    +11.5   
 job_walk     1b7b8cc  kdt_tile     probe run, FAIL       -         -    -         -         -    jobs_done 28, model 29
 release      86577e5  kdt_top      revision, stopped     -         -    -         -         -    out of memory, then out of time
 release      f22cd4f  kdt_tile     release runs, stopped -         -    -         -         -    out of memory, both revisions
-TOPRELROW
+release      86577e5  kdt_top      release run, FAIL     +125.3    0    +12.4     0         -    stale pending row; DRC unfinished
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

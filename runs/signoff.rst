@@ -404,3 +404,51 @@ end within the working session. The second run's log was overwritten by it.
    N/A   antenna      the kit has no antenna rules
    PASS  equiv        6 of 6 items passed, 121 s
    PASS  bench        16 of 16 items passed, 645 s
+
+kdt_top, release run at 86577e5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started while the pending row of the top's mutant draw was still listed. The draw caught 26 of 30,
+so the row matched nothing and failed the check; the row left signoff/pending in commit 09322eb.
+DRC was still running when these lines were taken.
+
+::
+
+   signoff 1.6d: kdt_top (block, asap7); logs in build/release/kdt_top
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 798 s
+   PASS  rtl          7 of 7 items passed, 842 s
+   PASS  coverage     3 of 3 items passed, 964 s
+   PASS  lvs          7 of 7 items passed, 1230 s
+   PASS  grid         7 of 7 items passed, 1467 s
+   PASS  crossings    5 of 5 items passed, 1557 s
+   PASS  placement    4 of 4 items passed, 1603 s
+   PASS  gatesim      24 of 24 items passed, 1696 s
+   PASS  electrical   13 of 13 items passed, 2685 s
+   PASS  parasitics   3 of 3 items passed, 2690 s
+   PASS  slack        42 of 42 items passed, 2691 s
+   PASS  corners      11 of 11 items passed, 2691 s
+   PASS  power        4 of 4 items passed, 2852 s
+   PASS  clocks       16 of 16 items passed, 3234 s
+   PASS  constrained  19 of 19 items passed, 3234 s
+   PASS  exceptions   3 of 3 items passed, 3234 s
+   PASS  sdc          23 of 23 items passed, 3235 s
+   PASS  ir           2 of 2 items passed, 3868 s
+   PASS  macros       19 of 19 items passed, 3987 s
+   PASS  routing      6 of 6 items passed, 4263 s
+   FAIL  mutants      2 of 3 items passed, 5161 s
+           fail pending/all: nothing fails under the pending row kdt_top:mutants:all: remove the row
+           note: survivor 4 (all): rtl/kdt_top_search_switch.sv:289: 'home_beats[d] != '0' stuck at 0 as the condition of 'req_valid[d] = 1'b1;', in the logic of g_tile[2].u_search_down.data_in
+           note: survivor 21 (all): rtl/kdt_top_link_stage.sv:22: 'control_stage[i] <= '0' stuck at 0, in the logic of g_tile[0].u_search_down.control_stage
+           note: survivor 22 (all): rtl/kdt_reset_sync.sv:14: u_fe_reset_core.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 3)
+           note: survivor 31 (all): rtl/kdt_tile_distance.sv:47: bit 1 of 'lo - q' stuck at 1 in 'lo_minus_q != '0', in the logic of u_tile0.u_search.u_distance.box_delta (Yosys's $reduce_bool, pin A,
+           note: survivor 100 (control): rtl/kdt_rebuild_merge.sv:219: u_rebuild.u_merge.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_rebuild.u_merge.lo
+           note: survivor 101 (control): rtl/kdt_tile_update.sv:843: the case match for 'if (n.deleted != '0 && fits) begin' stuck at 0, in the logic of u_tile3.u_update.depth
+           note: survivor 104 (control): rtl/kdt_tile_update.sv:567: 'request_served && request_read' stuck at 1 in 'request_served && request_read && v2', in the logic of u_tile2.u_update.node_word

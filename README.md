@@ -42,7 +42,7 @@ with an empty HOME passed all 15 steps in 23 minutes, the top's mutant draw amon
 |---|---|---|---|---|
 | `kdt_tile` | base | SIGNOFF PASS, 28 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 24 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
 | `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
-| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | started at `86577e5` on the round 5 bench, no verdict at this commit | a whole run on the round 5 bench to a verdict |
+| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | at `86577e5` on the round 5 bench: mutants FAIL only on the pending row for the top's draw, stale once that draw caught 26 of 30 (the row has since left `signoff/pending`); every other check passed but DRC, still running at this commit | a whole run on the round 5 bench to a verdict |
 | `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
 | `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run at `86577e5` was stopped, since it could not end within the working session | not run | a whole run to a verdict |
 
@@ -118,7 +118,7 @@ Also open, not in `signoff/pending`:
 - Flat timing across the hierarchy runs on the base revision only.
 - Release bars: `kdt_rebuild` passes them (29 checks, commit `1a12ffe`). The release runs of
   both revisions' tiles at `f22cd4f` were stopped by the out-of-memory killer and not run again,
-  and the revision's top has none.
+  and the revision's top has none. The base top's release run failed on a stale pending row (status table).
 - The box-delete revision's top has no whole sign-off run with a verdict: two runs were stopped
   by the out-of-memory killer and a third for lack of time (`runs/signoff.rst`). Its layout passed sign-off's frozen,
   placement, macros, grid, slack and DRC checks in a partial run of an earlier commit
