@@ -101,6 +101,9 @@ Open, each listed with its figure in `signoff/pending`:
   delete that leaves only the leaf's parent unbalanced gets its job dropped (`jobs_done` 28
   against the tree model's 29 in `make job-walk-parent`). Results are not affected, and a later
   update through the parent can still ask for its job, but the RTL is not fixed in this release.
+- `box-top-whole-run`: no whole sign-off run of the box-delete revision's top reached a verdict
+  (status table).
+- `release-runs`: the release bars were judged only on `kdt_rebuild` (status table).
 
 Also open, not in `signoff/pending`:
 
