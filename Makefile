@@ -261,6 +261,8 @@ box-sources:
 # runs, and the target fails if any of them failed. The tops run one at a time, since a top's
 # run takes up to 15 GB and two of them beside other work overran a 47 GB machine.
 SIGNOFF_JOBS ?= 4
+# A top's run has the machine to itself, so it may take more threads
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS ?= kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box
 OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks \
@@ -291,7 +293,7 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
 	for config in $(signoff_tops); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-logs/$$config.log 2>&1 \
 	    || failed+=" signoff-$$config"; \
 	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \

@@ -289,7 +289,7 @@ case worked. The findings are below, with their status in this revision.
        exception for reinserted points to the meeting row.
      - Fixed in the interface (Node store, Meeting requests)
 
-Two changes to the tile's design came after the review. Neither changes a port, word or
+Three changes to the tile's design came after the review. None changes a port, word or
 outcome of the top. The tile's offer and accept fields now name buffer entries (Shortwing-KDT
 interface, Partition ports).
 
@@ -311,3 +311,15 @@ interface, Partition ports).
        that cannot win.
      - Checked by the full bench
      - every run, ``workload`` for the rate
+   * - The job walk tests the last node of the kept path for balance too: from its size when
+       it has at most one child, and from its left child's size, read in one more step, when it
+       has two. A delete that flags a router tests that router's own balance in the same way
+       before it finishes.
+     - Shortwing-KDT specification, Rebuild requests, takes the highest node of the kept path
+       that is unbalanced or deleted-heavy. The design tested the path's last node for the
+       deleted share alone, so a splicing delete that unbalanced only the leaf's parent had its
+       job dropped (jobs_done 28 against the tree model's 29), and a flagged router's own
+       balance raised no request.
+     - Fixed in the tile's RTL
+     - ``make job-walk-parent`` (the ``capacity`` run with the parent as the one qualifying
+       node); the tree model's job checks in every ``capacity`` run

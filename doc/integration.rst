@@ -259,10 +259,6 @@ The README lists what is signed off. At release 1.0 these items are open, with t
 
 - The top's whole sign-off run of commit ``1a12ffe`` caught 25 of its 30 mutants against 26. The
   later testbench catches 26, which concerns verification only and changes nothing in the block.
-- In a case that the testbench reaches only with a probe (``make job-walk-parent``), the design
-  drops a rebuild job that Shortwing-KDT specification, Rebuild requests asks for, when a
-  delete leaves only the deleted leaf's parent unbalanced. Search results and refusals are not
-  affected, and a later update that passes through the parent can still ask for its job.
 - The box-delete revision was not timed flat across its hierarchy, and its scan chains were not
   flushed in simulation. Sign-off's timing of each of its levels passed.
 

@@ -69,6 +69,8 @@ module kdt_tile_update
     S_DEL_WALK1,
     S_DEL_WALK2,
     S_JOB_WALK,
+    S_JOB_LAST,
+    S_DEL_BALANCE,
     S_RECLAIM_NODE,
     S_RECLAIM_POP,
     S_RECLAIM_PATH,
@@ -777,15 +779,19 @@ module kdt_tile_update
             post_write(current, 3'b100, pack_node(counted));
             live <= live - 1'b1;
             flagged <= flagged + 1'b1;
+            step <= S_FINISH;
             if (!path_valid) begin
               path_length <= depth;
               if (qualified || previous_qualifies || heavy(deleted_plus, n.size, alpha_del)) begin
                 path_valid <= 1'b1;
                 path_deep <= 1'b0;
                 rb_req <= 1'b1;
+              end else begin
+                // The flagged router has both children: its own balance needs one child's size.
+                previous_size <= n.size;
+                issue_read(n.left[IDX_W-1:0], S_DEL_BALANCE);
               end
             end
-            step <= S_FINISH;
           end else begin
             if (found_splice && depth + 5'd1 == splice_depth) begin
               if (goes_right) begin
@@ -814,12 +820,21 @@ module kdt_tile_update
             job_deleted <= previous_deleted;
             start_flatten(previous_index);
           end else if (depth + 5'd1 == path_length) begin
-            if ((heavy(n.deleted, n.size, alpha_del) || path_deep) && fits) begin
+            // The last node of the path: with at most one child its balance follows from its
+            // size, with two it needs the left child's size.
+            if ((heavy(n.deleted, n.size, alpha_del) || path_deep
+                 || (!(n.left[IDX_W] && n.right[IDX_W]) && unbalanced(n.size, '0, alpha_bal))) && fits) begin
               job_level <= depth;
               job_root <= current;
               job_right <= current_right;
               job_deleted <= n.deleted;
               start_flatten(current);
+            end else if (n.left[IDX_W] && n.right[IDX_W] && fits) begin
+              previous_size <= n.size;
+              previous_deleted <= n.deleted;
+              previous_index <= current;
+              previous_right <= current_right;
+              issue_read(n.left[IDX_W-1:0], S_JOB_LAST);
             end else begin
               step <= S_JOB_DROP;
             end
@@ -835,6 +850,29 @@ module kdt_tile_update
             depth <= depth + 5'd1;
             issue_read(next_on_path, S_JOB_WALK);
           end
+        end
+
+        // The last node of the path, from its left child's size
+        S_JOB_LAST: begin
+          if (unbalanced(previous_size, n.size, alpha_bal)) begin
+            job_level <= depth;
+            job_root <= previous_index;
+            job_right <= previous_right;
+            job_deleted <= previous_deleted;
+            start_flatten(previous_index);
+          end else begin
+            step <= S_JOB_DROP;
+          end
+        end
+
+        // The flagged router of a delete, from its left child's size
+        S_DEL_BALANCE: begin
+          if (unbalanced(previous_size, n.size, alpha_bal)) begin
+            path_valid <= 1'b1;
+            path_deep <= 1'b0;
+            rb_req <= 1'b1;
+          end
+          step <= S_FINISH;
         end
 
         // Reclaim job: depth-first over the subtrees that hold flagged routers, to the first

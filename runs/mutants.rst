@@ -176,3 +176,20 @@ The cause was found by reading the job's walk. The RTL is unchanged, and the ben
 leaves the parent out and takes its request from a node higher on the path. A map in which a
 delete leaves only its parent unbalanced therefore keeps that imbalance until a later update
 through the parent, which the specification does not allow for.
+
+The RTL was then fixed (Shortwing-KDT design review, design changes after the review): the job
+walk tests the last node of the kept path for balance as well, from its size when it has at most
+one child and from its left child's size, read in one more step, when it has two, and a flagging
+delete tests its router's balance in the same way. ``make job-walk-parent`` (the capacity run
+with ``+job_probe=parent``) passed on the fixed RTL and still fails on the earlier RTL
+(``jobs_done 28, the tree model has 29``), so it stays among the own checks.
+
+Two faults of the capacity run's bench came out with the fix, since the extra read steps moved
+the bench's random draws. The reclaim fill drew a point whose leaf landed at ``DEEP_LEVEL``, and
+the tree model, which places no job outside a stepped phase, stopped on the deep insert's
+request; the fill now brings the tree model up to date and draws again where a leaf would land
+that deep. The churn then deleted a point that the job sequence had inserted and deleted again,
+missed it, and the tile, one point fuller than the bench held, refused an insert at 768 live
+points; the churn now leaves such points out. With the fill mended and the churn not, the earlier
+RTL failed the churn in the same way (one insert refused at 768 live points), so the fault was
+the bench's.

@@ -1703,8 +1703,15 @@ module kdt_tb;
     for (int i = 0; i < LIVE_LIMIT - (built - wanted); i++) begin
       for (int t = 0; t < TILES; t++) begin
         point_t p;
-        do p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
-        while (used.exists(p));
+        int depth_path[$];
+        // With the tree model on, its tree is brought up to date and a point whose leaf would
+        // land at DEEP_LEVEL or deeper is drawn again: a deep insert's request outside a stepped
+        // phase has no job that the model can place in time, so the fill keeps to reclaim jobs.
+        if (model_on) while (model_queue.size() > 0) @(posedge clk_core);
+        do begin
+          p = random_point_in_tile(t, -2048, 2047, -2048, 2047, -300, 300);
+          if (model_on) insert_path(t, p, depth_path);
+        end while (used.exists(p) || (model_on && depth_path.size() + 1 >= DEEP_LEVEL));
         used[p] = 1'b1;
         insert(p);
         held[t].push_back(p);
@@ -1764,9 +1771,10 @@ module kdt_tb;
         if (!gone.exists(p)) kept.push_back(p);
       end
       held[0] = kept;
+      // A point that the job sequence inserted and then deleted again is not held.
       foreach (added[i]) begin
         used[added[i]] = 1'b1;
-        held[0].push_back(added[i]);
+        if (!gone.exists(added[i])) held[0].push_back(added[i]);
       end
       refused_before[0] = refused_total[0];
       refused_before[1] = refused_total[1];
@@ -2650,10 +2658,9 @@ module kdt_tb;
   // alpha_bal balance with the sizes after the splice, and not with those before it, nor with
   // the node's size after the splice against its path child's size before. That node must fit
   // a job, and every other node of the path, the parent too, must stay clear of the thresholds
-  // by one node, so only the sizes after the splice make the request and its job. The parent is
-  // left out, since the design's job walk tests the last node of a kept path for the deleted
-  // share alone. With +job_probe=parent the parent is the one node that must qualify, which the
-  // specification asks for and the design does not do (a listed miss, make job-walk-parent).
+  // by one node, so only the sizes after the splice make the request and its job. The parent,
+  // the last node of the kept path, is left out here; with +job_probe=parent it is the one node
+  // that must qualify, and the job walk must take it (make job-walk-parent).
   function automatic bit model_balance_leaf(int tile, output int balance, output point_t p);
     string probe = "";
     bit parent_only;
