@@ -20,9 +20,9 @@ drift-long:
 	@$(BENCH_SIM) drift-long
 
 # The capacity run with its tile 1 step on a leaf whose own parent is the one node that the
-# sizes after the splice unbalance. The specification's job walk takes that parent; the design's
-# tests the last node of a kept path for the deleted share alone and drops the job, so this run
-# fails on the design and stands in signoff/pending.
+# sizes after the splice unbalance. The specification's job walk takes that parent, the last node
+# of the kept path; a job walk that tests that node for the deleted share alone drops the job,
+# and the run fails (jobs_done 28 against the tree model's 29).
 job-walk-parent:
 	@BENCH_RUN="+test=capacity +seed=4 +job_probe=parent" BENCH_RUN_NAME=job_walk_parent $(BENCH_SIM) bench-run
 
