@@ -9,7 +9,9 @@ box_base  = $(BUILD)/kdt_tile/final.odb \
   $(if $(filter kdt_top handoff,$(1)),$(BUILD)/kdt_top/final.odb abstracts $(BUILD)/kdt_rebuild/final.gds)
 
 # make box-LEVEL or box-LEVEL-STAGE, as for the base. The revision's make sees its own folder
-# as BUILD, and only its floorplan stage differs from the base's.
+# as BUILD, and only its floorplan stage differs from the base's. The own checks that read the
+# final layouts run the same way (box-scan-flush, box-reset-x-final, box-flat-timing), with the
+# tile and top from the revision's folder and the rebuild partition from the base's build.
 box-%: $$(call box_base,$$(call box_level,$$*)) $$(if $$(filter $$(BOX_SRC)/rtl,$$(BOX_RTL_DIR)),box-sources)
 	@$(MAKE) --no-print-directory BUILD=$(BOX_BUILD) RTL_DIR=$(BOX_RTL_DIR) ECO_BASE=$(BUILD) \
 	  PARTITION_DIR_kdt_rebuild=$(BUILD)/kdt_rebuild $*
@@ -58,3 +60,9 @@ $(addprefix box-frozen-,$(BOX_LEVELS)): box-frozen-%:
 box-frozen-bad:
 	@python3 tests/frozen_layout_bad.py --level kdt_tile --base $(BUILD)/kdt_tile/final.def \
 	  --revision $(BOX_BUILD)/kdt_tile/final.def --out $(BOX_BUILD)/frozen_bad
+
+# The scan flush on bad copies of the revision tile's final netlist
+.PHONY: box-scan-flush-bad
+box-scan-flush-bad:
+	@python3 tests/scan_flush_bad.py --level kdt_tile --netlist $(BOX_BUILD)/kdt_tile/final.v \
+	  --out $(BOX_BUILD)/scanflush/bad --simulator "$(SCAN_FLUSH_SIM)"

@@ -6,8 +6,10 @@ CHECK_THREADS  ?= 2
 
 include tools/scan_flush.mk
 
-# The top's netlist runs with the partitions' final netlists.
-final_netlists = $(BUILD)/$(1)/final.v $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.v))
+# The top's netlist runs with the partitions' final netlists. A partition that the revision takes
+# over from the base is read from the base's build.
+final_netlists = $(call partition_dir,$(1))/final.v \
+  $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(call partition_dir,$(p))/final.v))
 targets_lefs   = $(CELL_LEFS) $(MACRO_LEFS) $(call abstract_lefs,$(1))
 TARGETS_RUN    = openroad -exit -no_splash -threads $(CHECK_THREADS)
 TARGETS_NOISE  = '^\[INFO\|^\[WARNING ODB\|^OpenROAD\|^Features\|^This program\|^license'
@@ -85,12 +87,13 @@ flat_sdc    = $(or $(FLAT_SDC_$(1)),$(call sdc_of,$(1)))
 # target is a mark of its own.
 define flat_rule
 $(FLAT_OUT)/$(3)/$(1)/$(2)/passed: scripts/flat_timing.tcl $(call flat_sdc,$(4)) \
-  $(foreach level,$(4) $(5),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_$(2).spef)
+  $(foreach level,$(4) $(5),$(call partition_dir,$(level))/final.odb $(call partition_dir,$(level))/final_$(2).spef)
 	@echo "flat timing $(3) $(1) $(2)"
 	@mkdir -p $$(dir $$@)
 	@rm -f $$@ $$(dir $$@)timing.rpt
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BUILD=$(BUILD) FLAT_OUT=$$(dir $$@) PLATFORM=$(PLATFORM) \
 	FLAT_TOP=$(4) FLAT_PARTITIONS="$(5)" FLAT_SDC=$(call flat_sdc,$(4)) \
+	$(foreach level,$(4) $(5),FLAT_DIR_$(level)=$(call partition_dir,$(level))) \
 	FLAT_LIBS="$$(call cell_libs,$(2)) $$(MACRO_LIBS)" \
 	  $$(PNR) -log $$(dir $$@)timing.log scripts/flat_timing.tcl > /dev/null \
 	  || { grep -h '^$(call flat_tag,$(1),$(2),$(3),$(4),$(5)) .*\(FAIL\|WNS\)' $$(dir $$@)timing.log; exit 1; }

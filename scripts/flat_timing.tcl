@@ -64,6 +64,16 @@ set top $::env(FLAT_TOP)
 set partitions $::env(FLAT_PARTITIONS)
 set out $::env(FLAT_OUT)
 file mkdir $out
+
+# A level's routed files come from FLAT_DIR_<level> where that is set, as for the base's rebuild
+# partition in the revision, and from the build folder otherwise.
+proc level_dir {level} {
+  if {[info exists ::env(FLAT_DIR_$level)]} {
+    return $::env(FLAT_DIR_$level)
+  }
+  return $::build/$level
+}
+
 if {[llength $partitions] > 0} {
   set tag "flat $mode $corner"
 } else {
@@ -84,7 +94,7 @@ if {[llength $libs] == 0} {
 }
 set inputs [concat $libs [list $::env(FLAT_SDC)]]
 foreach level [concat $partitions [list $top]] {
-  lappend inputs $build/$level/final.v $build/$level/final_$corner.spef
+  lappend inputs [level_dir $level]/final.v [level_dir $level]/final_$corner.spef
 }
 foreach file $inputs {
   if {![file isfile $file] || [file size $file] == 0} {
@@ -103,9 +113,9 @@ foreach lib $libs {
   read_liberty $lib
 }
 foreach level $partitions {
-  read_verilog $build/$level/final.v
+  read_verilog [level_dir $level]/final.v
 }
-read_verilog $build/$top/final.v
+read_verilog [level_dir $top]/final.v
 link_design $top
 
 # partition copies
@@ -124,9 +134,9 @@ foreach level $partitions {
 # Parasitics are read again after the constraints, since a load that the SDC sets later is timed
 # wrongly until then.
 proc read_parasitics {} {
-  read_spef $::build/$::top/final_$::corner.spef
+  read_spef [level_dir $::top]/final_$::corner.spef
   dict for {copy level} $::copies {
-    read_spef -path $copy $::build/$level/final_$::corner.spef
+    read_spef -path $copy [level_dir $level]/final_$::corner.spef
   }
 }
 read_parasitics
@@ -203,7 +213,7 @@ proc note {line} {
   puts $::summary "$::tag $line"
   puts "$::tag $line"
 }
-note "netlists [join [lmap level [concat [list $top] $partitions] {file normalize $build/$level/final.v}] {, }]"
+note "netlists [join [lmap level [concat [list $top] $partitions] {file normalize [level_dir $level]/final.v}] {, }]"
 note "copies [join [lmap {copy level} $copies {string cat $copy " " $level}] {, }]"
 note "unannotated drivers $unannotated, none with a load"
 note "port budgets count from [join $references {, }]"
