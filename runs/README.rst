@@ -70,8 +70,11 @@ release      f22cd4f  kdt_tile     whole sign-off, PASS  +51.7     0    +12.2   
 release      f22cd4f  kdt_tile     revision whole, PASS  +52.7     0    +11.5     0         0    mutants 27/30, round 4 bench
 job_walk     1b7b8cc  kdt_tile     probe run, FAIL       -         -    -         -         -    jobs_done 28, model 29
 release      86577e5  kdt_top      revision, stopped     -         -    -         -         -    out of memory, then out of time
-release      f22cd4f  kdt_tile     release runs, stopped -         -    -         -         -    out of memory, both revisions
+release      f22cd4f  kdt_tile     release runs stopped  -         -    -         -         -    out of memory, both revisions
 release      86577e5  kdt_top      release run, FAIL     +125.3    0    +12.4     0         -    stale pending row; DRC unfinished
+box_eco      fe27914  all levels   revision flat timing  +36.8     0    +10.3     -         -    func and shift, PASS
+box_eco      fe27914  all levels   revision scan flush   -         -    -         -         -    95 chains at the top, PASS
+box_eco      fe27914  all levels   revision reset check  -         -    -         -         -    final netlists, PASS
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

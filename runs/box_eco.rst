@@ -222,11 +222,118 @@ beside three other sign-off runs. A third was stopped after its bench check, sin
 end within the working session. So the revision's top has no whole run with a verdict, and its
 figures in the README are the flow's own.
 
+Own checks on the final layouts
+-------------------------------
+
+The scan flush, the four-state reset check and flat timing run on the revision as ``make
+box-scan-flush``, ``make box-reset-x-final`` and ``make box-flat-timing``, and ``make signoff``
+runs them among its own checks. They are the base's targets, run by the revision's make, so they
+read the tile and the top from ``build/box/``, the rebuild partition from the base's build and the
+RTL from the revision's copy. Flat timing takes each level's folder from the make, since one run
+reads levels from both builds. The base's checks run the same commands as before.
+
+All figures are from the layouts of commit ``fe27914``, on 4 threads. The revision's parasitics in
+the build had been extracted before that commit's tile change made its tile and top again, so the
+flat target extracted them afresh at all three corners first, which took 12 s. The three checks
+then took 10 s, 6 s and 1 min 35 s, and all three passed.
+
+Scan flush
+~~~~~~~~~~
+
+=============================  ======  ==========  ==========  ===========  ======
+level                          chains  scan flops  lengths     clock gates  result
+=============================  ======  ==========  ==========  ===========  ======
+``kdt_tile``, revision         18      9,732       540 to 541  6            PASS
+``kdt_rebuild``, the base's    6       2,353       392 to 393  1            PASS
+``kdt_top`` with partitions    95      46,660      134 to 541  56           PASS
+=============================  ======  ==========  ==========  ===========  ======
+
+At the top, 72 chains pass through the tiles, 6 through the rebuild partition and 17 stay in the
+top (134 to 328 flops). Every chain showed its pattern after its traced length and polarity, and
+every clock gate takes its ``SE`` from ``scan_en``.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The check ran the revision's top and tile netlists and the base's rebuild netlist, with the
+revision's package:
+
+.. code-block:: text
+
+   reset_x_tb: after both resets from time 0, q_ready first 1 at clk_core edge 5 and u_ready at clk_fe edge 5
+   reset_x_tb: after rst_core_n alone, q_ready first 1 at clk_core edge 5 and u_ready at clk_fe edge 5
+   reset_x_tb: after rst_fe_n alone, q_ready first 1 at clk_core edge 1 and u_ready at clk_fe edge 5
+   reset_x_tb PASS: 1223 clk_core and 765 clk_fe samples, no unknown control output
+
+Flat timing
+~~~~~~~~~~~
+
+The engine flat, under the top's constraints, slack in ps:
+
+=====  ======  ==============  =============  ============  ===========
+mode   corner  clk_core setup  clk_core hold  clk_fe setup  clk_fe hold
+=====  ======  ==============  =============  ============  ===========
+func   SS      +36.8           +29.1          +371.5        +42.7
+func   TT      +253.3          +17.5          +622.6        +28.7
+func   FF      +329.7          +10.3          +760.6        +15.4
+shift  SS      +258.3          +29.1          +849.1        +42.7
+shift  TT      +590.9          +17.5          +981.9        +28.7
+shift  FF      +770.2          +10.3          +1,052.0      +15.4
+=====  ======  ==============  =============  ============  ===========
+
+Worst slack flat against each partition alone under its own constraints, in ps:
+
+=====  ======  ==========  =========  ==========  =========  =============  ============
+mode   corner  flat setup  flat hold  tile setup  tile hold  rebuild setup  rebuild hold
+=====  ======  ==========  =========  ==========  =========  =============  ============
+func   SS      +36.8       +29.1      +36.8       +29.1      +94.6          +22.8
+func   TT      +253.3      +17.5      +228.3      +17.5      +197.7         +16.5
+func   FF      +329.7      +10.3      +295.4      +10.3      +252.5         +10.3
+shift  SS      +258.3      +29.1      +5,612.7    +29.1      +5,594.6       +22.8
+shift  TT      +590.9      +17.5      +5,728.3    +17.5      +5,697.6       +16.5
+shift  FF      +770.2      +10.3      +5,795.4    +10.3      +5,752.5       +10.3
+=====  ======  ==========  =========  ==========  =========  =============  ============
+
+As in the base, the paths inside each partition read the same flat and alone to 0.01 ps, in both
+modes and at every corner. The tile's worst inside path (``u_search.ring[2][590]`` to
+``u_search.u_distance.low_low_q[79]``, +36.76 ps at SS) sets the engine's functional setup figure,
+and hold is +10.3 ps at FF in both partitions. Flat setup across the tile's edge is worse than
+alone at SS in func (+104.31 against +112.74 ps), on the path from ``scan_in[0]`` straight into
+tile 0's first scan flop, and across either partition's edge in every shift case.
+
+In shift the worst setup path is again the raw reset into a link stage's control register, now
+``g_tile[1].u_search_up.control_stage[0][1]``: ``rst_core_n`` arrives at 961.2 ps against 1,219.5 ps
+required under the top's 1,250 ps reset limit, +258.3 ps. In the base's record of commit
+``07190eb`` the same kind of path arrived at 820.6 ps (+396.6 ps).
+
+Bad inputs
+~~~~~~~~~~
+
+Each check of the revision was run once on a bad input, in a folder of its own under
+``build/box/``.
+
+===========================  ==============================================  ===========================================
+check                        bad input                                       outcome
+===========================  ==============================================  ===========================================
+scan flush                   ``make box-scan-flush-bad``: the revision       the good copy passes; fails: "no pattern"
+                             tile's final netlist with every clock gate's    on all 18 chains, "no scan paths after 140
+                             ``SE`` tied to 0, one scan input tied to 0,     flops", "pattern after 539 cycles, inverted",
+                             one flop bypassed, one flop clocked from        "flops of clocks clk_core and rst_core_n",
+                             ``rst_core_n``, the limit at 300, no netlist    "540 flops, over 300", "missing or empty"
+flat timing                  ``make box-flat-timing`` with                   fails: "clk_core setup slack -13.2 ps"
+                             ``FLAT_SDC_kdt_top`` naming a copy of the       (func at SS, TNS -294.6 ps)
+                             top's constraints with ``clk_core`` at
+                             1,200 ps, and ``FLAT_OUT`` a folder of its own
+four-state reset check       ``make box-reset-x-final`` with                 fails: "r_valid is x at clk_core edge 4",
+                             ``RESET_X_FINAL`` naming a copy of the          1,205 unknown control outputs
+                             revision top's final netlist with the reset
+                             of ``u_result_port.u_out.state`` tied off
+===========================  ==============================================  ===========================================
+
 Not checked
 -----------
 
-The revision was not timed flat across its hierarchy, its scan chains were not flushed in
-simulation and its netlists were not put through the four-state reset check, since those own
-checks read the base's build folder only. The bench cannot show at the ports that a box landed
-between a job's swap and its release.
+The base's levels were not timed flat again at commit ``fe27914``, so the base's flat figures are
+still those of ``0753dab``. The bench cannot show at the ports that a box landed between a job's
+swap and its release.
 
