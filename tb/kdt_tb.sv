@@ -1542,12 +1542,104 @@ module kdt_tb;
     end
   endtask
 
+  // While tile 3's longest job holds the rebuild, tile 0 takes a leaf delete that asks for
+  // nothing and then one that asks for a job, which must wait for the grant and run after it.
+  // The delete before them asks from a node two or more levels above its leaf's parent, so an
+  // update walk that kept its finding into the next delete would raise a request for nothing
+  // there and leave no room for the one that counts.
+  task automatic busy_rebuild_deletes(ref point_t removed[$]);
+    int leaves[$];
+    int path[$];
+    int job;
+    bit high;
+    int longest = 0;
+    int quiet_path[$];
+    point_t asking;
+    point_t long_leaf;
+    point_t quiet;
+    point_t wanted;
+    bit found = 1'b0;
+
+    // a delete whose request comes from above the parent
+    model_leaves(0, leaves);
+    foreach (leaves[i]) begin
+      if (leaf_outcome(0, leaves[i], job, high, path) && job >= 0 && high) begin
+        asking = node_point[leaves[i]];
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail("job sequence: no leaf of tile 0 whose delete asks from above its parent");
+      return;
+    end
+    delete_point(asking);
+    removed.push_back(asking);
+    model_check("leaf delete that asks from above its parent", 0);
+
+    // tile 3's longest job at a low deleted share, under way before the thresholds go back
+    set_thresholds(15, 3);
+    while (model_queue.size() > 0) @(posedge clk_core);
+    model_leaves(3, leaves);
+    foreach (leaves[i]) begin
+      if (leaf_outcome(3, leaves[i], job, high, path) && job >= 0
+          && node_size[job] - node_deleted[job] > longest) begin
+        longest = node_size[job] - node_deleted[job];
+        long_leaf = node_point[leaves[i]];
+      end
+    end
+    if (longest > 0) begin
+      delete_point(long_leaf);
+      sync_quiet();
+    end
+    set_thresholds(13, 5);
+    while (model_queue.size() > 0) @(posedge clk_core);
+
+    // the quiet delete and the asking one in tile 0
+    found = 1'b0;
+    model_leaves(0, leaves);
+    foreach (leaves[i]) begin
+      if (leaf_outcome(0, leaves[i], job, high, quiet_path) && job == -1) begin
+        quiet = node_point[leaves[i]];
+        found = 1'b1;
+        break;
+      end
+    end
+    if (longest == 0 || !found) begin
+      fail($sformatf("job sequence: no job in tile 3 (%0d points) or no quiet leaf delete in tile 0", longest));
+      return;
+    end
+    found = 1'b0;
+    foreach (leaves[i]) begin
+      bit apart = 1'b1;
+      if (!leaf_outcome(0, leaves[i], job, high, path) || job < 0) continue;
+      foreach (quiet_path[k]) if (quiet_path[k] == job || quiet_path[k] == leaves[i]) apart = 1'b0;
+      if (apart) begin
+        wanted = node_point[leaves[i]];
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail("job sequence: no leaf of tile 0 whose job lies off the quiet delete's path");
+      return;
+    end
+    delete_point(quiet);
+    delete_point(wanted);
+    removed.push_back(quiet);
+    removed.push_back(wanted);
+    model_check($sformatf("quiet and asking deletes in tile 0 behind a job of %0d points in tile 3", longest), 0);
+    insert(long_leaf);
+    model_check("tile 3 leaf inserted again", 0);
+  endtask
+
   // Tile 0 at 768 live points with flagged routers left from the reclaim fill. Deletes of
   // routers and refills make reclaim jobs, a deleted-share request over a router too large
   // for the free nodes must be dropped, and leaf deletes, each spliced out, are tested with
-  // the sizes after the splice. Other tiles take no update until a last leaf delete in tile 1,
-  // whose request comes from the sizes after the splice alone, so jobs_done counts one tile at a
-  // time.
+  // the sizes after the splice. Other tiles take no update until the last steps: a leaf delete
+  // in tile 1, whose request comes from the sizes after the splice alone, and a router delete in
+  // tile 2, whose router is the one node of its path out of balance. So jobs_done counts one tile
+  // at a time, but for the tile 3 job that keeps the rebuild busy behind tile 0's deletes.
   task automatic job_sequence(output point_t removed[$], output point_t added[$]);
     point_t picks[$];
     point_t leaf;
@@ -1604,6 +1696,7 @@ module kdt_tb;
       removed.push_back(picks[i]);
       model_check($sformatf("leaf delete %0d", i), 0);
     end
+    busy_rebuild_deletes(removed);
     set_thresholds(15, 15);
     sync_quiet();
     need = LIVE_LIMIT - tile_live[0];
@@ -1625,6 +1718,19 @@ module kdt_tb;
       model_check("tile 1 leaf inserted again", 0);
     end else begin
       fail("job sequence: no leaf of tile 1 whose delete unbalances a node with the sizes after the splice alone");
+    end
+
+    // tile 2: a flagging delete of a router that is the one node of its path out of balance,
+    // so the job's walk must read the router's child to take it
+    if (model_balance_router(2, balance, leaf)) begin
+      set_thresholds(balance, 15);
+      delete_point(leaf);
+      model_check($sformatf("tile 2 router delete at alpha_bal %0d", balance), 0);
+      set_thresholds(15, 15);
+      insert(leaf);
+      model_check("tile 2 router point inserted again", 0);
+    end else begin
+      fail("job sequence: no router of tile 2 that is the one node of its path out of balance");
     end
     note($sformatf("job sequence: %0d jobs, %0d of them reclaim jobs, %0d dropped", model_jobs, model_reclaim_jobs, model_dropped));
     model_stepped = 1'b0;
@@ -2654,6 +2760,50 @@ module kdt_tb;
     return 1'b0;
   endfunction
 
+  // Live leaves of a tile below a live parent, breadth-first
+  function automatic void model_leaves(int tile, output int leaves[$]);
+    int nodes[$];
+    leaves.delete();
+    if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
+    while (nodes.size() > 0) begin
+      int node = nodes.pop_front();
+      if (node_left[node] >= 0) nodes.push_back(node_left[node]);
+      if (node_right[node] >= 0) nodes.push_back(node_right[node]);
+      if (!node_flagged[node] && node_left[node] < 0 && node_right[node] < 0 && node != tile_root[tile]) leaves.push_back(node);
+    end
+  endfunction
+
+  // What the delete of a leaf would ask for under the thresholds in force, with the sizes after
+  // the splice: the node that its job takes (-1 when no node qualifies, -2 when none that
+  // qualifies fits), whether a node two or more levels above the leaf's parent qualifies, and
+  // the leaf's path. A leaf whose path holds a node within one of fitting is not taken.
+  function automatic bit leaf_outcome(int tile, int leaf, output int job, output bit high, output int path[$]);
+    int parent;
+    bit sure = 1'b1;
+    job = -1;
+    high = 1'b0;
+    insert_path(tile, node_point[leaf], path);
+    if (path[path.size() - 1] != leaf || path.size() < 2 || node_flagged[path[path.size() - 2]]) return 1'b0;
+    void'(path.pop_back());
+    parent = path[path.size() - 1];
+    foreach (path[i]) node_size[path[i]]--;
+    if (node_left[parent] == leaf) node_left[parent] = -1;
+    else node_right[parent] = -1;
+    foreach (path[i]) begin
+      int live = node_size[path[i]] - node_deleted[path[i]];
+      if (!qualifies(path[i])) continue;
+      if (i + 1 < path.size()) high = 1'b1;
+      if (job < 0 && live <= job_room(tile) - 1) job = path[i];
+      else if (job < 0 && live <= job_room(tile) + 1) sure = 1'b0;
+      else if (job == -1) job = -2;
+    end
+    foreach (path[i]) node_size[path[i]]++;
+    if (order_before(node_point[leaf], node_point[parent], node_axis[parent])) node_left[parent] = leaf;
+    else node_right[parent] = leaf;
+    path.push_back(leaf);
+    return sure;
+  endfunction
+
   // A live leaf below a live parent whose delete leaves one node above the parent unbalanced at
   // alpha_bal balance with the sizes after the splice, and not with those before it, nor with
   // the node's size after the splice against its path child's size before. That node must fit
@@ -2695,6 +2845,46 @@ module kdt_tb;
           else clear = 1'b0;
         end
         if (clear && found == 1) begin
+          balance = alpha;
+          p = node_point[node];
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A live router whose flagging delete leaves it the one node of its path that qualifies, by
+  // its own balance at the highest alpha_bal that allows it, with alpha_del at 15. Its size
+  // does not change, so the delete walk and the job's walk must both test it from its child.
+  function automatic bit model_balance_router(int tile, output int balance, output point_t p);
+    for (int alpha = 15; alpha >= 8; alpha--) begin
+      int nodes[$];
+      if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
+      while (nodes.size() > 0) begin
+        int node = nodes.pop_front();
+        int path[$];
+        int at = -1;
+        bit clear = 1'b1;
+        int larger;
+        if (node_left[node] >= 0) nodes.push_back(node_left[node]);
+        if (node_right[node] >= 0) nodes.push_back(node_right[node]);
+        if (node_flagged[node] || node_left[node] < 0 || node_right[node] < 0) continue;
+        insert_path(tile, node_point[node], path);
+        foreach (path[i]) begin
+          if (at < 0 && node_point[path[i]] == node_point[node] && !node_flagged[path[i]]) at = i;
+        end
+        if (at < 0 || path[at] != node) continue;
+        for (int i = 0; i < at; i++) begin
+          int above = path[i];
+          int wider = child_size(node_left[above]) > child_size(node_right[above]) ? child_size(node_left[above])
+                                                                                  : child_size(node_right[above]);
+          if (16 * wider > alpha * node_size[above] || 16 * (node_deleted[above] + 1) > 15 * node_size[above]) clear = 1'b0;
+        end
+        larger = child_size(node_left[node]) > child_size(node_right[node]) ? child_size(node_left[node])
+                                                                            : child_size(node_right[node]);
+        if (clear && 16 * larger > alpha * node_size[node] && 16 * (node_deleted[node] + 1) <= 15 * node_size[node]
+            && node_size[node] - node_deleted[node] - 1 <= job_room(tile) - 1) begin
           balance = alpha;
           p = node_point[node];
           return 1'b1;
