@@ -181,7 +181,7 @@ tile. The update context reads a node in each round of the last phase that it wi
 alternates with the follow-up context while both have work. Every walk follows one total
 order: the split coordinate first, then the other two in a fixed rotation, with an equal point
 going right. Identical points therefore all lie on the one path that an insert of that point
-would take, and a delete finds any copy there.
+would take, and a delete takes the highest live copy there, the first that its walk meets.
 
 An insert is refused at once when the tile holds ``LIVE_LIMIT`` live points or has no free
 node. Otherwise it makes two walks. The first walk reads the path down to the place of the
@@ -250,11 +250,16 @@ makes a reclaim request when an insert finds fewer than ``RECLAIM_NODES`` (64) f
 while the tree holds flagged routers. The insert then stays pending in the tile until that job
 has ended, while the update context serves, in turn, a release of retired nodes that is ready,
 a granted job, and then the pending update. A reclaim job walks the tree depth-first from the
-root, skips every subtree whose deleted count is zero, and takes the first node whose subtree
-holds a flagged router and whose live points fit the free nodes and ``JOB_LIMIT``. It then walks
-from the root along the insert path of that node's point to record the path for the swap, since
-by the total order the node lies on that path. If the walk finds no such node, the job is
-dropped and the insert goes on.
+root, left child before right, skips every subtree whose deleted count is zero, and takes the
+first node whose subtree holds a flagged router and whose live points fit the free nodes and
+``JOB_LIMIT``. It then walks from the root along the insert path of that node's point to record
+the path for the swap, since by the total order the node lies on that path. If the walk finds
+no such node, the job is dropped and the insert goes on.
+
+When a reclaim job has ended, the waiting insert asks for another while fewer than
+``RECLAIM_NODES`` nodes are free and flagged routers remain, so one insert may wait for several
+reclaim jobs. A dropped reclaim job ends the series, and the tile asks for no reclaim job again
+until the next update arrives.
 
 The tree never holds all 1,024 nodes, since a 10-bit size could not count them. An insert never
 takes the last free node. With one free node left, no retired node waiting and the reclaim
