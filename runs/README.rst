@@ -75,6 +75,9 @@ release      86577e5  kdt_top      release run, FAIL     +125.3    0    +12.4   
 box_eco      fe27914  all levels   revision flat timing  +36.8     0    +10.3     -         -    func and shift, PASS
 box_eco      fe27914  all levels   revision scan flush   -         -    -         -         -    95 chains at the top, PASS
 box_eco      fe27914  all levels   revision reset check  -         -    -         -         -    final netlists, PASS
+job_walk     fe27914  kdt_tile     probe run, PASS       -         -    -         -         -    jobs_done equal to the model's
+mutants      b56e903  kdt_tile     mutants, round 6      -         -    -         -         -    26/30, control 18/20
+mutants      b56e903  kdt_top      mutants, round 6      -         -    -         -         -    26/30, control 14/20
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

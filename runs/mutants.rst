@@ -29,6 +29,8 @@ round   change to the bench                                  tile, all       top
 5       a leaf delete in tile 1 at the end of the job        -               26 of 30
         sequence, which only the sizes after the splice
         answer with a job
+6       job walk fix (new draws); a router delete in tile    26 of 30        26 of 30
+        2 and a busy rebuild behind tile 0's deletes
 ======  ===================================================  ==============  ==============
 
 The capacity run's deleted-node phase made no reclaim job, since its deletes of nodes with one
@@ -193,3 +195,51 @@ missed it, and the tile, one point fuller than the bench held, refused an insert
 points; the churn now leaves such points out. With the fill mended and the churn not, the earlier
 RTL failed the churn in the same way (one insert refused at 768 live points), so the fault was
 the bench's.
+
+Round 6: the job walk fix
+-------------------------
+
+The job walk fix (Shortwing-KDT design review, design changes after the review) changed the
+tile's update unit, and the draws took some of its new expressions. On the bench of round 5
+(``signoff run ... --only mutants`` on the fixed RTL, commit fe27914) the tile caught 25 of
+30 and the top 13 of 20 in control logic, both under the bar. The new survivors were the job
+walk's test of a last node with two children inverted (top 109), an update walk that keeps its
+finding into the next delete (tile 18) and a request raised after every insert (tile 24).
+
+Two steps were added at the end of the job sequence. Tile 2 deletes a router that is, at the
+highest ``alpha_bal`` that allows it, the one node of its path out of balance; its size does
+not change, so the delete walk and the job's walk must both read the router's child. A copy of
+the RTL with that branch of the job walk inverted in every tile fails there (``tile 2 router
+delete at alpha_bal 10: jobs_done 32, the tree model has 33``). Sign-off's top 109 inverts it only
+in the logic of tile 0's ``previous_deleted`` and still survives; the control draw meets the bar
+without it. Then a
+leaf delete in tile 0 asks for a job from a node two or more levels above its parent, tile 3
+starts its longest job at ``alpha_del`` 3 (54 points on the design), and while that job holds
+the rebuild, tile 0 takes a leaf delete that asks for nothing and one that asks for a job off the
+first one's path. A request kept from the earlier walk then stands in for the later one, is
+dropped at its grant, and the later job is lost, which catches tile 18 (shown on a copy of the
+RTL with the walk's reset of ``qualified`` removed)::
+
+    BENCH FAIL capacity: job sequence, quiet and asking deletes in tile 0 behind a job of 54 points in tile 3: jobs_done 30, the tree model has 31
+
+Tile 24 (a request after every insert) changes nothing but timing: its requests carry no path
+and are dropped at the grant, and a request that counts is still kept behind them. A check of
+the rebuild link on the partition ports was tried and taken out, since sign-off's mutant runs
+build the bench on a flattened netlist where the bench cannot name a partition's ports.
+
+Draws on this bench (commit b56e903, ``--only mutants`` on the working layouts):
+
+=================  ==========  ==============  ============================================
+level              all         control         survivors (all)
+=================  ==========  ==============  ============================================
+``kdt_tile``       26 of 30    18 of 20        9, 12, 24, 25
+``kdt_rebuild``    27 of 30    16 of 20        4, 15, 26
+``kdt_top``        26 of 30    14 of 20        4, 21, 22, 31 (as in round 5)
+``kdt_tile_box``   27 of 30    19 of 20        10, 12, 25 (the base tile's 9, 12, 24)
+=================  ==========  ==============  ============================================
+
+Tile 9 clears a delete's run register on an empty tree, where the delete misses anyway; 12
+clears the reclaim flag while the job's last write is pending, which is every time; 25 is the
+swap's splice of a flagged router left with no child, which needs a job with no live point, and
+the base revision never makes one (a flagged router has two children and every leaf is live).
+The top's control draw meets the bar by one.
