@@ -178,10 +178,10 @@ bumps should land on them.
 The block's IR-drop limit of 3% per rail is shared as 2% in the top's grid and 1% in each
 partition, counted from the bump sites. Any drop in the chip's supply network above the bumps
 comes on top of that. In the whole sign-off runs of release 1.0 (make signoff at commit
-``1a12ffe``) the top's grid read 1.14% on VDD and 1.45% on VSS, the tile's own grid 0.57% and the
+``79c3a31``) the top's grid read 1.14% on VDD and 1.45% on VSS, the tile's own grid 0.57% and the
 rebuild's 0.32%. The box-delete revision's tile reads 0.57% as well. At the slow corner on the
-testbench's workload the block draws 364 mW, about 580 mA: 76.4 mW a tile (76.7 mW in the
-box-delete revision), 38.6 mW the rebuild, and the rest in the top's own logic and memories. The
+testbench's workload the block draws 363 mW, about 580 mA (365 mW in the box-delete revision):
+76.2 mW a tile (76.7 mW in the box-delete revision), 38.6 mW the rebuild, and the rest in the top's own logic and memories. The
 63 SRAMs' stated power is 182 mW of that (Shortwing-KDT specification, Power and IR drop).
 
 What the block expects of its neighbors
@@ -257,8 +257,6 @@ Open items
 
 The README lists what is signed off. At release 1.0 these items are open, with their figures.
 
-- The top's whole sign-off run of commit ``1a12ffe`` caught 25 of its 30 mutants against 26. The
-  later testbench catches 26, which concerns verification only and changes nothing in the block.
-- The box-delete revision was not timed flat across its hierarchy, and its scan chains were not
-  flushed in simulation. Sign-off's timing of each of its levels passed.
+- Every level of both revisions passed a whole sign-off run in the make signoff at commit
+  ``79c3a31``. The release bars were judged only on the rebuild partition.
 

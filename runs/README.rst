@@ -78,6 +78,11 @@ box_eco      fe27914  all levels   revision reset check  -         -    -       
 job_walk     fe27914  kdt_tile     probe run, PASS       -         -    -         -         -    jobs_done equal to the model's
 mutants      b56e903  kdt_tile     mutants, round 6      -         -    -         -         -    26/30, control 18/20
 mutants      b56e903  kdt_top      mutants, round 6      -         -    -         -         -    26/30, control 14/20
+release      79c3a31  kdt_tile     whole sign-off, PASS  +36.9     0    +11.1     0         0    33,196 cells, mutants 26/30
+release      79c3a31  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8      0         0    10,713 cells, mutants 27/30
+release      79c3a31  kdt_tile     revision whole, PASS  +48.4     0    +10.1     0         0    mutants 27/30
+release      79c3a31  kdt_top      whole sign-off, PASS  +34.3     0    +12.5     0         0    18,639 cells, IR 1.45%
+release      79c3a31  kdt_top      revision whole, PASS  +121.3    0    +12.7     0         0    19,102 cells, IR 1.45%
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -15,47 +15,65 @@ kdt_rebuild,timed_endpoints,10756
 kdt_rebuild,wire_length_um,108497
 kdt_tile,bench_searches_per_tile,5
 kdt_tile,bench_visits_per_kcycle,3022
-kdt_tile,cell_area_um2,6362.9
+kdt_tile,cell_area_um2,6199.75
 kdt_tile,core_area_um2,29934.2
 kdt_tile,die_area_um2,30713.4
 kdt_tile,excepted_endpoints,0
 kdt_tile,exceptions,4
-kdt_tile,hold_slack_ns,0.01223
+kdt_tile,hold_slack_ns,0.011125
 kdt_tile,period_ns,1.25
-kdt_tile,power_mw,76.4419
-kdt_tile,setup_slack_ns,0.051661
-kdt_tile,synth_cells,33152
+kdt_tile,power_mw,76.1631
+kdt_tile,setup_slack_ns,0.036928
+kdt_tile,synth_cells,33215
 kdt_tile,timed_endpoints,40736
-kdt_tile,wire_length_um,368146
+kdt_tile,wire_length_um,364007
 kdt_tile_box,bench_box_visits_per_kcycle,2906
 kdt_tile_box,bench_searches_per_tile,5
 kdt_tile_box,bench_visits_per_kcycle,3022
-kdt_tile_box,cell_area_um2,6494.63
+kdt_tile_box,cell_area_um2,6393.97
 kdt_tile_box,core_area_um2,29934.2
 kdt_tile_box,die_area_um2,30713.4
 kdt_tile_box,excepted_endpoints,0
 kdt_tile_box,exceptions,4
-kdt_tile_box,hold_slack_ns,0.011502
+kdt_tile_box,hold_slack_ns,0.010055
 kdt_tile_box,period_ns,1.25
-kdt_tile_box,power_mw,76.7499
-kdt_tile_box,setup_slack_ns,0.052669
-kdt_tile_box,synth_cells,34309
+kdt_tile_box,power_mw,76.6673
+kdt_tile_box,setup_slack_ns,0.048375
+kdt_tile_box,synth_cells,34775
 kdt_tile_box,timed_endpoints,41380
-kdt_tile_box,wire_length_um,386971
+kdt_tile_box,wire_length_um,383245
 kdt_top,bench_searches_per_tile,5
 kdt_top,bench_visits_per_kcycle,3022
-kdt_top,cell_area_um2,3961.33
+kdt_top,cell_area_um2,3983.45
 kdt_top,core_area_um2,73407.8
 kdt_top,die_area_um2,208619
 kdt_top,die_aspect,1.6009
 kdt_top,excepted_endpoints,1677
 kdt_top,exceptions,11
-kdt_top,hold_slack_ns,0.012439
+kdt_top,hold_slack_ns,0.012518
 kdt_top,max_delays_ns,1.25
 kdt_top,period_ns,1.25
-kdt_top,power_mw,364.298
-kdt_top,setup_slack_ns,0.125305
+kdt_top,power_mw,363.09
+kdt_top,setup_slack_ns,0.034341
 kdt_top,synth_cells,18658
 kdt_top,timed_endpoints,24820
 kdt_top,visit_efficiency_pct,90.66
-kdt_top,wire_length_um,520406
+kdt_top,wire_length_um,519611
+kdt_top_box,bench_box_visits_per_kcycle,2906
+kdt_top_box,bench_searches_per_tile,5
+kdt_top_box,bench_visits_per_kcycle,3022
+kdt_top_box,cell_area_um2,4047.23
+kdt_top_box,core_area_um2,73407.8
+kdt_top_box,die_area_um2,208619
+kdt_top_box,die_aspect,1.6009
+kdt_top_box,excepted_endpoints,1677
+kdt_top_box,exceptions,11
+kdt_top_box,hold_slack_ns,0.012703
+kdt_top_box,max_delays_ns,1.25
+kdt_top_box,period_ns,1.25
+kdt_top_box,power_mw,365.315
+kdt_top_box,setup_slack_ns,0.121339
+kdt_top_box,synth_cells,19121
+kdt_top_box,timed_endpoints,25204
+kdt_top_box,visit_efficiency_pct,90.66
+kdt_top_box,wire_length_um,518932

@@ -1,6 +1,43 @@
 Sign-off runs of release 1.0
 ============================
 
+Release 1.0 at 79c3a31
+----------------------
+
+The released layouts were built by one ``make signoff SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_TOP_JOBS=8``, run as one command from a clean checkout of commit ``79c3a31`` with an empty
+build folder. It built every level of both revisions to GDS, passed every own check (the
+revision's scan flush, reset check and flat timing among them), ran the sign-off command whole on
+all five configurations and collected both revisions' hand-off views, and ended with ``make
+signoff: every step passed`` after 3 hours 35 minutes on 15 cores. A second whole run of
+``kdt_top_box`` on the same build folder, started beside the base top's run with its own output
+folder, also passed (30 checks). Summary lines of the five runs::
+
+    SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_tile_box: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kdt_top_box: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=================  ==========  ========  ======  ============  =============  ==============
+configuration      setup SS    hold FF   IR      power (SS)    mutants        cells (limit)
+=================  ==========  ========  ======  ============  =============  ==============
+``kdt_tile``       +36.9 ps    +11.1 ps  0.57%   76.2 mW       26/30, 18/20   33,196 (44,000)
+``kdt_rebuild``    +93.6 ps    +9.8 ps   0.32%   38.6 mW       27/30, 16/20   10,713 (36,000)
+``kdt_tile_box``   +48.4 ps    +10.1 ps  0.57%   76.7 mW       27/30, 19/20   -
+``kdt_top``        +34.3 ps    +12.5 ps  1.45%   363.1 mW      26/30, 14/20   18,639 (20,000)
+``kdt_top_box``    +121.3 ps   +12.7 ps  1.45%   365.3 mW      26/30, 15/20   19,102 (20,000)
+=================  ==========  ========  ======  ============  =============  ==============
+
+Power of the tops is the whole block on the workload run. Flat timing of the base (own check):
++36.8 ps setup at SS and +10.3 ps hold at FF in the functional mode. Line and branch coverage:
+tile 97.0% and 94.0%, top 97.9% and 96.3%, revision top 98.7% and 97.1%. The release runs of
+``kdt_tile`` and ``kdt_tile_box`` on this build were started after the record and stopped
+unfinished; the tops' release runs were not run.
+
+Earlier runs
+------------
+
 The layouts of release 1.0 were built by one ``make signoff SIGNOFF_ARGS=--record THREADS=8
 SIGNOFF_JOBS=4``, run as one command from a clean checkout of commit ``1a12ffe`` with an empty
 build folder. It built every level of both revisions to GDS, passed every own check, ran the

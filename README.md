@@ -19,32 +19,30 @@ of the top on the south edge in red. Wires and the supply mesh are left out.
 ## Release 1.0
 
 This commit declares release 1.0 of Shortwing-KDT. Its RTL, constraints and flow are those of
-commit `1a12ffe`, whose make signoff below built the released layouts. It holds two revisions of
+commit `79c3a31`, whose make signoff below built the released layouts. It holds two revisions of
 the block, the base revision and the box-delete revision, which was laid out as an ECO on the
-base's frozen floorplan. The release is not signed off at every level: the base top's whole run in
-the make signoff was open on its mutant draw, which the later bench meets, and the box-delete
-revision's top has no whole sign-off run with a verdict.
-Each has GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and a stand-alone SDC for
-each mode and corner at every level it changes (`make handoff` and `make box-handoff`). The
-box-delete revision's rebuild partition is the base's layout. Chip integration reads
-Shortwing-KDT integration notes.
+base's frozen floorplan. Every level of both revisions has SIGNOFF PASS in a whole sign-off run.
+The release bars (`signoff run --release`) were passed only by `kdt_rebuild` (at `1a12ffe`, on the
+same layout); the other levels' release runs were not finished (`signoff/pending`).
+Each level has GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and a stand-alone SDC
+for each mode and corner (`make handoff` and `make box-handoff`). The box-delete revision's
+rebuild partition is the base's layout. Chip integration reads Shortwing-KDT integration notes.
 
-The layouts and most figures below come from one `make signoff SIGNOFF_ARGS=--record` run from
-a clean checkout of commit `1a12ffe`, as one command, end to end: every level of both revisions
-built to GDS from an empty build folder, the own checks, the sign-off command on all five
-configurations and both revisions' hand-off views. Every build step, own check and hand-off step
-passed. The own check `make job-walk-parent`, added after it, fails on the design as a listed miss. Later commits changed the testbench (a tree model that checks the rebuild job sequence),
-`signoff/pending` and documents only, so the same layouts were judged again on the later bench,
-where a row names that run. CI (`make ci` through `.ci/run`) on a clean clone of commit `09322eb`
-with an empty HOME passed all 15 steps in 23 minutes, the top's mutant draw among them.
+The figures below come from one `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_TOP_JOBS=8`
+run from a clean checkout of commit `79c3a31`, as one command, end to end, from an empty build
+folder: every level of both revisions built to GDS, every own check passed, the sign-off command
+gave SIGNOFF PASS on all five configurations, and both revisions' hand-off views were collected
+(`make signoff: every step passed`, 3 hours 35 minutes on 15 cores; `runs/signoff.rst`). CI
+(`make ci` through `.ci/run`) on a clean clone of commit `79c3a31` with an empty HOME passed all
+15 steps in 26 minutes. Later commits change documents and run records only.
 
-| level | revision | whole sign-off run | release run | open items |
+| level | revision | whole sign-off run (make signoff at `79c3a31`) | release run | open items |
 |---|---|---|---|---|
-| `kdt_tile` | base | SIGNOFF PASS, 28 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 24 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
-| `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed, make signoff at `1a12ffe` | SIGNOFF PASS, 29 checks passed, at `1a12ffe` | none |
-| `kdt_top` | base | SIGNOFF OPEN, 27 checks passed, make signoff at `1a12ffe` (mutants 25 of 30, and levels since that run's tile was OPEN) | at `86577e5` on the round 5 bench: mutants FAIL only on the pending row for the top's draw, stale once that draw caught 26 of 30 (the row has since left `signoff/pending`); every other check passed but DRC, still running at this commit | a whole run on the round 5 bench to a verdict |
-| `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed, bench of `f22cd4f`; SIGNOFF OPEN in make signoff at `1a12ffe` (mutants 25 of 30) | not judged: the run at `f22cd4f` was stopped by the out-of-memory killer | none |
-| `kdt_top` | box-delete | no verdict: stopped by the out-of-memory killer in the make signoff at `1a12ffe` (frozen, bench and coverage had passed) and again at `86577e5` (gate simulation had passed as well); a third run at `86577e5` was stopped, since it could not end within the working session | not run | a whole run to a verdict |
+| `kdt_tile` | base | SIGNOFF PASS, 28 checks passed | stopped unfinished | release run |
+| `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks, at `1a12ffe` on the same layout | none |
+| `kdt_top` | base | SIGNOFF PASS, 29 checks passed | not run | release run |
+| `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed | stopped unfinished | release run |
+| `kdt_top` | box-delete | SIGNOFF PASS, 30 checks passed | not run | release run |
 
 Die sizes are the same in both revisions: tile 134.46 x 228.42 um, rebuild 200.448 x 73.44 um,
 top 577.908 x 360.99 um. The revision's tile and top keep the base's outline, pins, pin order,
@@ -53,31 +51,26 @@ on both, and `make box-frozen` found every macro, tap cell and supply wire of th
 
 ## Targets and results
 
-Each figure is from the whole sign-off run of its level in the make signoff at `1a12ffe`, unless
-the row names another run. The layouts are the same in every run. No whole run of the revision's
-top reached a verdict, so its figures are the flow's final report, or not judged.
+Each figure is from the whole sign-off run of its level in the make signoff at `79c3a31`, unless
+the row names another run.
 
 | target | limit | base revision | box-delete revision | run |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV | 1.25 ns | setup slack +51.7 ps tile, +93.6 ps rebuild, +125.3 ps top; flat across the hierarchy +44.4 ps | +52.7 ps tile, +74.6 ps (flow timer) top | whole runs; flat timing own check in the make signoff |
-| hold at SS, TT and FF | 0 ps | +12.2 ps tile, +9.8 ps rebuild, +12.4 ps top; flat +10.3 ps at FF | +11.5 ps tile, +12.7 ps (flow timer) top | whole runs; flat timing own check |
-| front-end clock | 2.0 ns | flat +355.5 ps setup at SS, +14.8 ps hold at FF | not timed flat | flat timing own check |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 3,022 on the base workload, 2,906 (87.2%) with box deletes in the mix | bench of every whole run |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 33,152 synthesized, 41,306 routed | 34,309 synthesized, 42,148 routed | tile whole runs |
-| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,720 synthesized, 12,138 routed | the base's | rebuild whole run |
-| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,658 synthesized, 28,758 routed with taps and tree | 31,715 routed with taps and tree (flow report) | top whole runs |
-| utilization, tile | 52% | 50.9% | 51.4% | tile whole runs |
-| utilization, rebuild | 54% | 52.8% | the base's | rebuild whole run |
-| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
-| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
-| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | not flushed | scan flush and targets own checks |
-| SLVT share per level | 32% | 6.2% tile, 2.9% rebuild, 5.2% top | 4.5% tile, 4.7% top | targets own check; revision from the flow's final report |
-| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, not judged top | whole runs |
-| clock slew at TT | 60 ps | 28.9 ps tile, 28.6 ps rebuild, 31.6 ps top | 28.6 ps tile, not judged top | whole runs |
-| router and deck markers | 0 | 0 on every level | 0 tile, 0 in the router, deck not judged top | whole runs |
-| line and branch coverage | 90% | 96.9% and 93.9% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 97.4% and 94.5% tile, passed at `86577e5` (not recorded) top | whole runs |
-| mutants caught | 26 of 30, 14 of 20 | tile 26 and 19 (bench of `f22cd4f`), rebuild 27 and 16, top 25 (miss) and 15; top 26 and 17 on the round 5 bench (CI's draw at `739da69`) | tile 27 and 19 (bench of `f22cd4f`), top not judged | whole runs |
-| power at SS on the workload | none | 76.4 mW tile, 38.6 mW rebuild, 364.3 mW whole block | 76.7 mW tile, not judged whole block | whole runs |
+| core clock at SS, 5% OCV | 1.25 ns | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +36.8 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps (layouts of `fe27914`) | whole runs; flat timing own checks |
+| hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps | whole runs; flat timing own checks |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 2,906 (87.2%) with box deletes in the mix | bench of every whole run |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | see `runs/box_eco.rst` | tile whole runs |
+| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | rebuild whole run |
+| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | top whole runs |
+| utilization, tile | 52% | 50.4% (flow at `fe27914`) | see `runs/box_eco.rst` | targets own check |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | whole runs |
+| line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | whole runs |
+| power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | whole runs |
+
+Die sizes, pin order, macro places and the supply grid are those of the base's first closure;
+the plan's other targets (die aspect, channels, scan chain length, SLVT share) are checked by
+`make targets` in every make signoff and passed at `79c3a31`.
 
 ## What is closed and what is open
 
@@ -96,36 +89,23 @@ targets, the bump table and the revision's frozen layout.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- `job-walk-parent`: the design disagrees with Shortwing-KDT specification, Rebuild requests.
-  The job's walk tests the last node of the kept path for the deleted share alone, so a splicing
-  delete that leaves only the leaf's parent unbalanced gets its job dropped (`jobs_done` 28
-  against the tree model's 29 in `make job-walk-parent`). Results are not affected, and a later
-  update through the parent can still ask for its job, but the RTL is not fixed in this release.
-- `box-top-whole-run`: no whole sign-off run of the box-delete revision's top reached a verdict
-  (status table).
-- `release-runs`: the release bars were judged only on `kdt_rebuild` (status table).
+- `release-runs`: the release bars were judged only on `kdt_rebuild`; the release runs of the
+  tiles on the layouts of `79c3a31` were stopped unfinished and the tops' were not run.
 
 Also open, not in `signoff/pending`:
 
-- Where the specification is silent, the bench's tree model follows the design: the reclaim
-  walk takes the left child first, one insert may start reclaim jobs until 64 nodes are free or
-  one is dropped, and a delete finds the highest copy of an identical point
-  (`runs/mutants.rst`). The specification should state them.
 - The bench cannot show at the ports that a box landed between a job's swap and its release.
+- Mutant survivors (`runs/mutants.rst`, round 6): tile 24 (a request raised after every insert)
+  changes only timing; tile 9 and 12 change nothing a port shows; tile 25 needs a job with no
+  live point, which the base never makes. The top's control draw meets its bar by one.
 - The design keeps up with about a million inserts a second when a window drifts steadily,
-  since one rebuild job runs at a time and balance jobs cost about 9 rebuilt points an insert
-  (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
-- The sign-off bench takes about 44 s against the 40 s guide (about 49 s with the box phases),
-  and 52 s in CI's run at `739da69` beside other work.
+  since one rebuild job runs at a time (Shortwing-KDT specification, Rebuild job). The
+  requirements state no update rate.
+- The sign-off bench takes about 44 s against the 40 s guide.
 - The scan flush tests shifting, not capture, and no test patterns are delivered.
-- Flat timing across the hierarchy runs on the base revision only.
-- Release bars: `kdt_rebuild` passes them (29 checks, commit `1a12ffe`). The release runs of
-  both revisions' tiles at `f22cd4f` were stopped by the out-of-memory killer and not run again,
-  and the revision's top has none. The base top's release run failed on a stale pending row (status table).
-- The box-delete revision's top has no whole sign-off run with a verdict: two runs were stopped
-  by the out-of-memory killer and a third for lack of time (`runs/signoff.rst`). Its layout passed sign-off's frozen,
-  placement, macros, grid, slack and DRC checks in a partial run of an earlier commit
-  (`runs/box_eco.rst`), and frozen, bench, coverage and gate simulation in the stopped runs.
+- The picture above is of earlier layouts; it was not drawn again from those of `79c3a31`.
+- Duplicates kept in the bench: the job sequence's two refill loops, and the tree walks of
+  `model_balance_leaf` and `model_balance_router`.
 
 ## Building and testing
 
@@ -141,14 +121,15 @@ its equivalence proof, the early constraint checks on every level, and the floor
 `make signoff` builds every level of both revisions to GDS (the partitions, their views at SS,
 TT and FF, the top, then the box-delete revision's tile and top), runs the own checks
 (`scan-flush`, `targets`, `bump-sources-check`, `reset-x-final`, `flat-timing`, `exceptions`,
-`reset-random`, `rebuild-banks`, `drift-long`, `box-frozen`), runs the sign-off command whole on
+`reset-random`, `rebuild-banks`, `drift-long`, `box-frozen`, `box-scan-flush`,
+`box-reset-x-final`, `box-flat-timing`, `job-walk-parent`), runs the sign-off command whole on
 `kdt_tile`, `kdt_rebuild` and `kdt_tile_box` side by side and then on `kdt_top` and `kdt_top_box` in turn
 (`SIGNOFF_CONFIGS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and collects
 the hand-off views with `make handoff` and `make box-handoff`: GDS, LEF, Liberty per corner,
 netlist, SPEF per corner and a stand-alone SDC for each mode and corner of each level, with a
 manifest, in `build/handoff/` and `build/box/handoff/`. It fails if any step fails. From an empty
-build folder it took 2 hours 50 minutes on 15 cores at `SIGNOFF_JOBS=4` (commit `1a12ffe`), with the
-five sign-off runs sharing 47 GB, which one of them overran (`runs/signoff.rst`). The release bars are a run of their
+build folder it took 3 hours 35 minutes on 15 cores at `SIGNOFF_JOBS=4 SIGNOFF_TOP_JOBS=8` (commit
+`79c3a31`); the tops run one at a time, since a top's run takes up to 15 GB. The release bars are a run of their
 own after the record, as `signoff run signoff/<config>.toml --release --out build/release/<config>`.
 
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
