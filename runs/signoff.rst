@@ -29,8 +29,8 @@ configuration      setup SS    hold FF   IR      power (SS)    mutants        ce
 ``kdt_top_box``    +121.3 ps   +12.7 ps  1.45%   365.3 mW      26/30, 15/20   19,102 (20,000)
 =================  ==========  ========  ======  ============  =============  ==============
 
-Power of the tops is the whole block on the workload run. Flat timing of the base (own check):
-+36.8 ps setup at SS and +10.3 ps hold at FF in the functional mode. Line and branch coverage:
+Power of the tops is the whole block on the workload run. Flat timing (own checks, functional
+mode): base +22.7 ps setup at SS and +10.3 ps hold at FF, revision +36.8 ps and +10.3 ps. Line and branch coverage:
 tile 97.0% and 94.0%, top 97.9% and 96.3%, revision top 98.7% and 97.1%. The release runs of
 ``kdt_tile`` and ``kdt_tile_box`` on this build were started after the record and stopped
 unfinished; the tops' release runs were not run.

@@ -56,21 +56,26 @@ the row names another run.
 
 | target | limit | base revision | box-delete revision | run |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV | 1.25 ns | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +36.8 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps (layouts of `fe27914`) | whole runs; flat timing own checks |
-| hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps | whole runs; flat timing own checks |
+| core clock at SS, 5% OCV | 1.25 ns | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +22.7 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps | whole runs; flat timing own checks in the make signoff |
+| hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps at FF | whole runs; flat timing own checks |
+| front-end clock | 2.0 ns | flat +303.0 ps setup at SS, +16.3 ps hold at FF | flat +350.7 ps setup at SS, +14.2 ps hold at FF | flat timing own checks |
 | sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 2,906 (87.2%) with box deletes in the mix | bench of every whole run |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | see `runs/box_eco.rst` | tile whole runs |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | 34,756 | tile whole runs |
 | cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | rebuild whole run |
 | cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | top whole runs |
-| utilization, tile | 52% | 50.4% (flow at `fe27914`) | see `runs/box_eco.rst` | targets own check |
+| utilization, tile | 52% | 50.4% | see `runs/box_eco.rst` | targets own check |
+| utilization, rebuild | 54% | 52.8% | the base's | targets own check |
+| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
+| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
+| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | all flush | scan flush and targets own checks |
+| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | not measured | targets own check |
+| clock slew at TT | 60 ps | 28.5 ps tile, 28.6 ps rebuild, 35.5 ps top | 28.2 ps tile, 36.8 ps top | whole runs |
 | static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | whole runs |
 | mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | whole runs |
 | line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | whole runs |
 | power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | whole runs |
 
-Die sizes, pin order, macro places and the supply grid are those of the base's first closure;
-the plan's other targets (die aspect, channels, scan chain length, SLVT share) are checked by
-`make targets` in every make signoff and passed at `79c3a31`.
+Die sizes, pin order, macro places and the supply grid are those of the base's first closure.
 
 ## What is closed and what is open
 
