@@ -9,8 +9,9 @@ SRAM macros.
 
 ![Routed top level](runs/layout.png)
 
-The picture shows the routed top level of the capacity change's layouts (RTL of commit
-`1e2d92c`) with each partition's routed layout placed inside it, as `make pictures` draws it:
+The picture shows the base revision's routed top level of release 1.0 (the layouts that the make
+signoff at `79c3a31` built) with each partition's routed layout placed inside it, as `make
+pictures` draws it:
 the four tiles across the north and the rebuild partition at the west end of the band below
 them, the SRAMs and the register file in orange, the standard cells in grey-blue and every pin
 of the top on the south edge in red. Wires and the supply mesh are left out.
@@ -108,7 +109,6 @@ Also open, not in `signoff/pending`:
   requirements state no update rate.
 - The sign-off bench takes about 44 s against the 40 s guide.
 - The scan flush tests shifting, not capture, and no test patterns are delivered.
-- The picture above is of earlier layouts; it was not drawn again from those of `79c3a31`.
 - Duplicates kept in the bench: the job sequence's two refill loops, and the tree walks of
   `model_balance_leaf` and `model_balance_router`.
 
