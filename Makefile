@@ -266,7 +266,7 @@ SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS ?= kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box
 OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks \
-                drift-long box-frozen box-scan-flush box-reset-x-final box-flat-timing job-walk-parent
+                drift-long box-frozen box-targets box-scan-flush box-reset-x-final box-flat-timing job-walk-parent
 signoff_tops  = $(filter kdt_top%,$(SIGNOFF_CONFIGS))
 signoff_parts = $(filter-out $(signoff_tops),$(SIGNOFF_CONFIGS))
 

@@ -61,6 +61,11 @@ box-frozen-bad:
 	@python3 tests/frozen_layout_bad.py --level kdt_tile --base $(BUILD)/kdt_tile/final.def \
 	  --revision $(BOX_BUILD)/kdt_tile/final.def --out $(BOX_BUILD)/frozen_bad
 
+# The plan's floorplan targets on the revision's final layouts (utilization, SLVT share, pins,
+# macros, channels, scan chains), by the base's targets check in the revision's make
+.PHONY: box-targets
+box-targets: $(addprefix box-targets-,$(BOX_LEVELS))
+
 # The scan flush on bad copies of the revision tile's final netlist
 .PHONY: box-scan-flush-bad
 box-scan-flush-bad:

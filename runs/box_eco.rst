@@ -62,6 +62,12 @@ outline books, and the tile reads 51.4% against its 52% target. The targets chec
 utilization row still adds the booked 8% to whatever it measures, so on this layout it reads
 53.1% and no longer applies.
 
+On the released layouts (the make signoff at ``79c3a31``), ``make box-targets`` read the
+revision's tile at 51.0% (6,489 um2 of cells and taps) against the base tile's 50.4%, with an
+SLVT share of 6.1% of 40,737 cells, and the revision's top's own cells at 6.8% SLVT of 30,102;
+the top's channels, pins, macros and scan chains are those of the base. The second utilization
+row reads 52.7% there and does not apply, as above.
+
 The revision's top
 ------------------
 
