@@ -255,8 +255,9 @@ README says so and lists the open items.
 Open items
 ----------
 
-The README lists what is signed off. At release 1.0 these items are open, with their figures.
-
-- Every level of both revisions passed a whole sign-off run in the make signoff at commit
-  ``79c3a31``. The release bars were judged only on the rebuild partition.
+The README lists what is signed off and what is open. Every level of both revisions passed a
+whole sign-off run in the make signoff at commit ``79c3a31``, and the release bars (``signoff run
+--release``) on the same build, so release 1.0 has no open sign-off item. The known limits above
+stand, and the README lists the bench's known weaknesses (mutant survivors, the scan flush's reach,
+the bench's length).
 

@@ -83,6 +83,12 @@ release      79c3a31  kdt_rebuild  whole sign-off, PASS  +93.6     0    +9.8    
 release      79c3a31  kdt_tile     revision whole, PASS  +48.4     0    +10.1     0         0    mutants 27/30
 release      79c3a31  kdt_top      whole sign-off, PASS  +34.3     0    +12.5     0         0    18,639 cells, IR 1.45%
 release      79c3a31  kdt_top      revision whole, PASS  +121.3    0    +12.7     0         0    19,102 cells, IR 1.45%
+release      79c3a31  kdt_tile     release run, PASS     +36.9     0    +11.1     0         0    29 checks passed
+release      79c3a31  kdt_rebuild  release run, PASS     +93.6     0    +9.8      0         0    29 checks passed
+release      79c3a31  kdt_tile     revision rel., PASS   +48.4     0    +10.1     0         0    30 checks passed
+release      79c3a31  kdt_top      release run, PASS     +34.3     0    +12.5     0         0    30 checks passed
+release      79c3a31  kdt_top      revision rel., PASS   +121.3    0    +12.7     0         0    31 checks passed
+box_eco      79c3a31  kdt_tile     revision targets      -         -    -         -         -    51.0%, SLVT 6.1%, top 6.8%
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -31,9 +31,273 @@ configuration      setup SS    hold FF   IR      power (SS)    mutants        ce
 
 Power of the tops is the whole block on the workload run. Flat timing (own checks, functional
 mode): base +22.7 ps setup at SS and +10.3 ps hold at FF, revision +36.8 ps and +10.3 ps. Line and branch coverage:
-tile 97.0% and 94.0%, top 97.9% and 96.3%, revision top 98.7% and 97.1%. The release runs of
-``kdt_tile`` and ``kdt_tile_box`` on this build were started after the record and stopped
-unfinished; the tops' release runs were not run.
+tile 97.0% and 94.0%, top 97.9% and 96.3%, revision top 98.7% and 97.1%. The release runs on this build
+follow.
+
+Release runs at 79c3a31
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the record, ``signoff run signoff/<config>.toml --release --out build/release/<config>``
+ran on every configuration in the same clean checkout of ``79c3a31`` and its build folder, with no
+stage out of date: the tiles of both revisions and the base top side by side at ``-j 5`` each,
+then the revision's top and the rebuild partition side by side at ``-j 5``. The release bars
+compare each run's figures with runs/signoff.csv (the record check) and allow no open item. All
+five passed::
+
+   SIGNOFF PASS kdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kdt_rebuild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kdt_tile_box: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kdt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kdt_top_box: 31 passed; not applicable: antenna, rebuilt, faults
+
+The mutant draws are those of the whole runs: the same survivors, explained in runs/mutants.rst
+(round 6). Summary lines of each release run, with the notes left out but for the survivors:
+
+kdt_tile, release run at 79c3a31
+""""""""""""""""""""""""""""""""
+
+::
+
+   signoff 1.6d: kdt_tile (block, asap7); logs in build/release/kdt_tile
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 223 s
+   PASS  crossings    2 of 2 items passed, 302 s
+   PASS  equiv        6 of 6 items passed, 428 s
+   PASS  grid         7 of 7 items passed, 465 s
+   PASS  routing      6 of 6 items passed, 671 s
+   PASS  parasitics   3 of 3 items passed, 1350 s
+   PASS  electrical   13 of 13 items passed, 1350 s
+   PASS  corners      11 of 11 items passed, 1353 s
+   PASS  slack        36 of 36 items passed, 1353 s
+   PASS  power        3 of 3 items passed, 1376 s
+   PASS  bench        15 of 15 items passed, 1399 s
+   PASS  rtl          7 of 7 items passed, 1541 s
+   PASS  coverage     3 of 3 items passed, 1663 s
+   PASS  macros       11 of 11 items passed, 1779 s
+   PASS  exceptions   3 of 3 items passed, 1979 s
+   PASS  constrained  19 of 19 items passed, 1980 s
+   PASS  clocks       10 of 10 items passed, 1980 s
+   PASS  sdc          20 of 20 items passed, 1982 s
+   PASS  ir           2 of 2 items passed, 2669 s
+   PASS  drc          3 of 3 items passed, 3296 s
+   PASS  gatesim      24 of 24 items passed, 3301 s
+   PASS  mutants      2 of 2 items passed, 3929 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+           note: survivor 9 (all): rtl/kdt_tile_update.sv:533: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): rtl/kdt_tile_update.sv:1097: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.reclaim
+           note: survivor 24 (all): rtl/kdt_tile_update.sv:658: the value after 'if (rb_grant) begin' stuck at 1 in 'if (!write_pending) begin', in the logic of u_update.rb_req
+           note: survivor 25 (all): rtl/kdt_tile_update.sv:1033: bit 9 of 'path[depth-5'd1]' stuck at 1 in 'if (depth == '0) begin', in the logic of u_update.request_index (Yosys's $mux, pin A, bit 9 
+           note: survivor 92 (control): rtl/kdt_tile_update.sv:708: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in the logic of u_update.pivot_top
+           note: survivor 109 (control): rtl/kdt_tile_update.sv:172: '{larger, 4'd0} > (14'(alpha) * 14'(size))' stuck at 1, in the logic of u_update.path_deep
+
+kdt_rebuild, release run at 79c3a31
+"""""""""""""""""""""""""""""""""""
+
+::
+
+   signoff 1.6d: kdt_rebuild (block, asap7); logs in build/release/kdt_rebuild
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  lvs          7 of 7 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  macros       7 of 7 items passed, 184 s
+   PASS  routing      6 of 6 items passed, 202 s
+   PASS  rtl          6 of 6 items passed, 203 s
+   PASS  parasitics   3 of 3 items passed, 242 s
+   PASS  electrical   13 of 13 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  corners      11 of 11 items passed, 243 s
+   PASS  crossings    2 of 2 items passed, 329 s
+   PASS  power        3 of 3 items passed, 483 s
+   PASS  ir           2 of 2 items passed, 625 s
+   PASS  constrained  19 of 19 items passed, 639 s
+   PASS  exceptions   3 of 3 items passed, 639 s
+   PASS  clocks       10 of 10 items passed, 639 s
+   PASS  sdc          20 of 20 items passed, 639 s
+   PASS  coverage     3 of 3 items passed, 664 s
+   PASS  bench        15 of 15 items passed, 713 s
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  gatesim      24 of 24 items passed, 862 s
+   PASS  mutants      2 of 2 items passed, 1153 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kdt_rebuild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+           note: survivor 4 (all): rtl/kdt_rebuild.sv:106: u_control.busy stuck at 1 in 'busy || beat_valid', in the logic of linger
+           note: survivor 15 (all): rtl/kdt_rebuild_gather.sv:51: bit 7 of the value after 'if (first) begin' stuck at 0 in 'if (tap_valid) begin', in the logic of u_gather.first_run (Yosys's $mux, pi
+           note: survivor 26 (all): rtl/kdt_rebuild_merge.sv:206: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_merge.scan_pass
+           note: survivor 94 (control): rtl/kdt_rebuild_control.sv:491: the value after 'S_PUSH: begin' inverted, in the logic of u_control.stack_shift
+           note: survivor 105 (control): rtl/kdt_rebuild_control.sv:303: the arm 'if (count == '0 || count > 10'(BUILD_LIMIT)) begin' is never taken, in the logic of u_control.busy (Yosys's $pmux, pin
+           note: survivor 107 (control): rtl/kdt_rebuild_control.sv:491: the case match for 'S_PUSH: begin' stuck at 1, in the logic of u_control.stack_lo
+           note: survivor 113 (control): rtl/kdt_rebuild_control.sv:478: bit 6 of 'first_run - 10'd1' stuck at 0 in 'if (left_size == '0) begin', in the logic of u_control.seg_run (Yosys's $mux, pin B
+
+kdt_tile_box, release run at 79c3a31
+""""""""""""""""""""""""""""""""""""
+
+::
+
+   signoff 1.6d: kdt_tile_box (block, asap7); logs in build/release/kdt_tile_box
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  frozen       4 of 4 items passed, 200 s
+   PASS  grid         7 of 7 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  placement    4 of 4 items passed, 217 s
+   PASS  lvs          7 of 7 items passed, 376 s
+   PASS  crossings    2 of 2 items passed, 778 s
+   PASS  rtl          7 of 7 items passed, 1406 s
+   PASS  routing      6 of 6 items passed, 1538 s
+   PASS  power        3 of 3 items passed, 1576 s
+   PASS  coverage     3 of 3 items passed, 1617 s
+   PASS  electrical   13 of 13 items passed, 1630 s
+   PASS  parasitics   3 of 3 items passed, 1631 s
+   PASS  corners      11 of 11 items passed, 1634 s
+   PASS  slack        36 of 36 items passed, 1634 s
+   PASS  bench        15 of 15 items passed, 1698 s
+   PASS  ir           2 of 2 items passed, 2219 s
+   PASS  exceptions   3 of 3 items passed, 2502 s
+   PASS  constrained  19 of 19 items passed, 2503 s
+   PASS  clocks       10 of 10 items passed, 2503 s
+   PASS  sdc          20 of 20 items passed, 2504 s
+   PASS  macros       11 of 11 items passed, 2512 s
+   PASS  drc          3 of 3 items passed, 3726 s
+   PASS  gatesim      24 of 24 items passed, 3868 s
+   PASS  mutants      2 of 2 items passed, 4406 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kdt_tile_box: 30 passed; not applicable: antenna, rebuilt, levels, faults
+           note: survivor 10 (all): build/box/src/rtl/kdt_tile_update.sv:615: the case match for 'if (!root_valid) begin' stuck at 0, in the logic of u_update.run_valid
+           note: survivor 12 (all): build/box/src/rtl/kdt_tile_update.sv:1213: u_update.write_pending inverted in 'if (!write_pending) begin', in the logic of u_update.reclaim
+           note: survivor 25 (all): build/box/src/rtl/kdt_tile_update.sv:771: the value after 'if (rb_grant) begin' stuck at 1 in 'if (!write_pending) begin', in the logic of u_update.rb_req
+           note: survivor 93 (control): build/box/src/rtl/kdt_tile_update.sv:824: u_update.child[10] inverted as the condition of 'end else if (child[IDX_W]) begin', in the logic of u_update.pivot_top
+
+kdt_top, release run at 79c3a31
+"""""""""""""""""""""""""""""""
+
+::
+
+   signoff 1.6d: kdt_top (block, asap7); logs in build/release/kdt_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 116 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          7 of 7 items passed, 429 s
+   PASS  bench        16 of 16 items passed, 641 s
+   PASS  coverage     3 of 3 items passed, 641 s
+   PASS  grid         7 of 7 items passed, 1186 s
+   PASS  gatesim      24 of 24 items passed, 1278 s
+   PASS  crossings    5 of 5 items passed, 2436 s
+   PASS  placement    4 of 4 items passed, 2585 s
+   PASS  electrical   13 of 13 items passed, 2740 s
+   PASS  parasitics   3 of 3 items passed, 2743 s
+   PASS  slack        42 of 42 items passed, 2744 s
+   PASS  corners      11 of 11 items passed, 2744 s
+   PASS  power        4 of 4 items passed, 2945 s
+   PASS  lvs          7 of 7 items passed, 3134 s
+   PASS  clocks       16 of 16 items passed, 4083 s
+   PASS  exceptions   3 of 3 items passed, 4083 s
+   PASS  constrained  19 of 19 items passed, 4083 s
+   PASS  sdc          23 of 23 items passed, 4084 s
+   PASS  macros       19 of 19 items passed, 4235 s
+   PASS  ir           2 of 2 items passed, 4586 s
+   PASS  mutants      2 of 2 items passed, 4885 s
+   PASS  routing      6 of 6 items passed, 4945 s
+   PASS  drc          3 of 3 items passed, 5657 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kdt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+           note: survivor 4 (all): rtl/kdt_top_search_switch.sv:289: 'home_beats[d] != '0' stuck at 0 as the condition of 'req_valid[d] = 1'b1;', in the logic of g_tile[2].u_search_down.data_in
+           note: survivor 21 (all): rtl/kdt_top_link_stage.sv:22: 'control_stage[i] <= '0' stuck at 0, in the logic of g_tile[0].u_search_down.control_stage
+           note: survivor 22 (all): rtl/kdt_reset_sync.sv:14: u_fe_reset_core.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 3)
+           note: survivor 31 (all): rtl/kdt_tile_distance.sv:47: bit 1 of 'lo - q' stuck at 1 in 'lo_minus_q != '0', in the logic of u_tile0.u_search.u_distance.box_delta (Yosys's $reduce_bool, pin A,
+           note: survivor 98 (control): rtl/kdt_tile_search.sv:800: 'v5.last && |need' stuck at 0, in the logic of u_tile2.u_search.last_turn
+           note: survivor 100 (control): rtl/kdt_rebuild_merge.sv:219: u_rebuild.u_merge.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_rebuild.u_merge.lo
+           note: survivor 101 (control): rtl/kdt_tile_update.sv:881: the case match for 'if (n.deleted != '0 && fits) begin' stuck at 0, in the logic of u_tile3.u_update.depth
+           note: survivor 104 (control): rtl/kdt_tile_update.sv:569: 'request_served && request_read' stuck at 1 in 'request_served && request_read && v2', in the logic of u_tile2.u_update.node_word
+           note: survivor 105 (control): rtl/kdt_rebuild_control.sv:375: bit 0 of a constant inverted in 'delay == 2'd1', in the logic of u_rebuild.u_control.state
+           note: survivor 109 (control): rtl/kdt_tile_update.sv:832: 'n.left[IDX_W] && n.right[IDX_W] && fits' inverted as the condition of 'end else if (n.left[IDX_W] && n.right[IDX_W] && fits) begin
+
+kdt_top_box, release run at 79c3a31
+"""""""""""""""""""""""""""""""""""
+
+::
+
+   signoff 1.6d: kdt_top_box (block, asap7); logs in build/release/kdt_top_box
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  design       14 of 14 items passed, 83 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 316 s
+   PASS  placement    4 of 4 items passed, 423 s
+   PASS  frozen       4 of 4 items passed, 434 s
+   PASS  coverage     3 of 3 items passed, 788 s
+   PASS  rtl          7 of 7 items passed, 795 s
+   PASS  bench        16 of 16 items passed, 934 s
+   PASS  lvs          7 of 7 items passed, 1118 s
+   PASS  crossings    5 of 5 items passed, 1224 s
+   PASS  gatesim      24 of 24 items passed, 1472 s
+   PASS  parasitics   3 of 3 items passed, 2423 s
+   PASS  electrical   13 of 13 items passed, 2423 s
+   PASS  slack        42 of 42 items passed, 2423 s
+   PASS  corners      11 of 11 items passed, 2424 s
+   PASS  grid         7 of 7 items passed, 2652 s
+   PASS  power        4 of 4 items passed, 2974 s
+   PASS  constrained  19 of 19 items passed, 3231 s
+   PASS  exceptions   3 of 3 items passed, 3231 s
+   PASS  clocks       16 of 16 items passed, 3231 s
+   PASS  sdc          23 of 23 items passed, 3232 s
+   PASS  ir           2 of 2 items passed, 3890 s
+   PASS  macros       19 of 19 items passed, 4025 s
+   PASS  routing      6 of 6 items passed, 4388 s
+   PASS  mutants      2 of 2 items passed, 4626 s
+   PASS  drc          3 of 3 items passed, 5065 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kdt_top_box: 31 passed; not applicable: antenna, rebuilt, faults
+           note: survivor 4 (all): build/box/src/rtl/kdt_top_search_switch.sv:289: 'home_beats[d] != '0' stuck at 0 as the condition of 'req_valid[d] = 1'b1;', in the logic of g_tile[2].u_search_down.
+           note: survivor 21 (all): build/box/src/rtl/kdt_top_link_stage.sv:22: 'control_stage[i] <= '0' stuck at 0, in the logic of g_tile[0].u_search_down.control_stage
+           note: survivor 22 (all): build/box/src/rtl/kdt_reset_sync.sv:14: u_fe_reset_core.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 3)
+           note: survivor 31 (all): build/box/src/rtl/kdt_tile_distance.sv:47: bit 1 of 'lo - q' stuck at 1 in 'lo_minus_q != '0', in the logic of u_tile0.u_search.u_distance.box_delta (Yosys's $reduc
+           note: survivor 98 (control): build/box/src/rtl/kdt_tile_search.sv:800: 'v5.last && |need' stuck at 0, in the logic of u_tile2.u_search.last_turn
+           note: survivor 100 (control): build/box/src/rtl/kdt_rebuild_merge.sv:219: u_rebuild.u_merge.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_rebuild.u_merge.lo
+           note: survivor 103 (control): build/box/src/rtl/kdt_tile_update.sv:657: 'request_served && request_read' stuck at 1 in 'request_served && request_read && v2', in the logic of u_tile2.u_upda
+           note: survivor 104 (control): build/box/src/rtl/kdt_rebuild_control.sv:375: bit 0 of a constant inverted in 'delay == 2'd1', in the logic of u_rebuild.u_control.state
+           note: survivor 108 (control): build/box/src/rtl/kdt_tile_update.sv:948: 'n.left[IDX_W] && n.right[IDX_W] && fits' inverted as the condition of 'end else if (n.left[IDX_W] && n.right[IDX_W] 
 
 Earlier runs
 ------------

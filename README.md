@@ -23,8 +23,9 @@ This commit declares release 1.0 of Shortwing-KDT. Its RTL, constraints and flow
 commit `79c3a31`, whose make signoff below built the released layouts. It holds two revisions of
 the block, the base revision and the box-delete revision, which was laid out as an ECO on the
 base's frozen floorplan. Every level of both revisions has SIGNOFF PASS in a whole sign-off run.
-The release bars (`signoff run --release`) were passed only by `kdt_rebuild` (at `1a12ffe`, on the
-same layout); the other levels' release runs were not finished (`signoff/pending`).
+Every level of both revisions also passed the release bars (`signoff run --release`) on the
+same build: SIGNOFF PASS on all five configurations, so every level is signed off
+(`runs/signoff.rst`, release runs at `79c3a31`).
 Each level has GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and a stand-alone SDC
 for each mode and corner (`make handoff` and `make box-handoff`). The box-delete revision's
 rebuild partition is the base's layout. Chip integration reads Shortwing-KDT integration notes.
@@ -35,15 +36,16 @@ folder: every level of both revisions built to GDS, every own check passed, the 
 gave SIGNOFF PASS on all five configurations, and both revisions' hand-off views were collected
 (`make signoff: every step passed`, 3 hours 35 minutes on 15 cores; `runs/signoff.rst`). CI
 (`make ci` through `.ci/run`) on a clean clone of commit `79c3a31` with an empty HOME passed all
-15 steps in 26 minutes. Later commits change documents and run records only.
+15 steps in 26 minutes. Later commits change documents and run records, and add the `box-targets`
+own check (the base's targets check read on the revision's layouts) to make signoff.
 
-| level | revision | whole sign-off run (make signoff at `79c3a31`) | release run | open items |
+| level | revision | whole sign-off run (make signoff at `79c3a31`) | release run (same build, after the record) | open items |
 |---|---|---|---|---|
-| `kdt_tile` | base | SIGNOFF PASS, 28 checks passed | stopped unfinished | release run |
-| `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks, at `1a12ffe` on the same layout | none |
-| `kdt_top` | base | SIGNOFF PASS, 29 checks passed | not run | release run |
-| `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed | stopped unfinished | release run |
-| `kdt_top` | box-delete | SIGNOFF PASS, 30 checks passed | not run | release run |
+| `kdt_tile` | base | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | none |
+| `kdt_rebuild` | both | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | none |
+| `kdt_top` | base | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
+| `kdt_tile` | box-delete | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
+| `kdt_top` | box-delete | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | none |
 
 Die sizes are the same in both revisions: tile 134.46 x 228.42 um, rebuild 200.448 x 73.44 um,
 top 577.908 x 360.99 um. The revision's tile and top keep the base's outline, pins, pin order,
@@ -64,12 +66,12 @@ the row names another run.
 | cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | 34,756 | tile whole runs |
 | cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | rebuild whole run |
 | cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | top whole runs |
-| utilization, tile | 52% | 50.4% | see `runs/box_eco.rst` | targets own check |
+| utilization, tile | 52% | 50.4% | 51.0% | targets own checks (`targets`, `box-targets`) |
 | utilization, rebuild | 54% | 52.8% | the base's | targets own check |
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
 | scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | all flush | scan flush and targets own checks |
-| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | not measured | targets own check |
+| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | 6.1% tile, 6.8% top | targets own checks (`targets`, `box-targets`) |
 | clock slew at TT | 60 ps | 28.5 ps tile, 28.6 ps rebuild, 35.5 ps top | 28.2 ps tile, 36.8 ps top | whole runs |
 | static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | whole runs |
 | mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | whole runs |
@@ -80,7 +82,8 @@ Die sizes, pin order, macro places and the supply grid are those of the base's f
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the RTL of all three levels with the capacity change,
+Closed: sign-off of every level of both revisions, in whole runs and release runs; the
+specification and interface, the RTL of all three levels with the capacity change,
 the box-delete revision's RTL and bench as patches in `eco/`, the self-checking testbench (twelve
 runs, with a tree model that checks the rebuild job sequence), the reference model with the
 box-delete command, the constraints for the functional and shift modes, the flow from synthesis
@@ -91,14 +94,9 @@ its bumps, the hand-off views of both revisions with stand-alone SDCs per level,
 and the own checks: scan flush through every chain, four-state reset on the final netlists, the
 reset run from six random starts, the rebuild bank cover, the drift run at full length with its
 job profile, flat timing across the hierarchy in both modes, the exceptions record, the plan's
-targets, the bump table and the revision's frozen layout.
+targets on both revisions' layouts, the bump table and the revision's frozen layout.
 
-Open, each listed with its figure in `signoff/pending`:
-
-- `release-runs`: the release bars were judged only on `kdt_rebuild`; the release runs of the
-  tiles on the layouts of `79c3a31` were stopped unfinished and the tops' were not run.
-
-Also open, not in `signoff/pending`:
+`signoff/pending` lists no open item. Open, and listed here:
 
 - The bench cannot show at the ports that a box landed between a job's swap and its release.
 - Mutant survivors (`runs/mutants.rst`, round 6): tile 24 (a request raised after every insert)
@@ -126,7 +124,7 @@ its equivalence proof, the early constraint checks on every level, and the floor
 `make signoff` builds every level of both revisions to GDS (the partitions, their views at SS,
 TT and FF, the top, then the box-delete revision's tile and top), runs the own checks
 (`scan-flush`, `targets`, `bump-sources-check`, `reset-x-final`, `flat-timing`, `exceptions`,
-`reset-random`, `rebuild-banks`, `drift-long`, `box-frozen`, `box-scan-flush`,
+`reset-random`, `rebuild-banks`, `drift-long`, `box-frozen`, `box-targets`, `box-scan-flush`,
 `box-reset-x-final`, `box-flat-timing`, `job-walk-parent`), runs the sign-off command whole on
 `kdt_tile`, `kdt_rebuild` and `kdt_tile_box` side by side and then on `kdt_top` and `kdt_top_box` in turn
 (`SIGNOFF_CONFIGS` picks fewer, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and collects
