@@ -37,7 +37,8 @@ gave SIGNOFF PASS on all five configurations, and both revisions' hand-off views
 (`make signoff: every step passed`, 3 hours 35 minutes on 15 cores; `runs/signoff.rst`). CI
 (`make ci` through `.ci/run`) on a clean clone of commit `79c3a31` with an empty HOME passed all
 15 steps in 26 minutes. Later commits change documents and run records, and add the `box-targets`
-own check (the base's targets check read on the revision's layouts) to make signoff.
+own check (the base's targets check read on the revision's layouts) to make signoff; CI on a clean
+clone of commit `89f0a6e` with an empty HOME passed all 15 steps.
 
 | level | revision | whole sign-off run (make signoff at `79c3a31`) | release run (same build, after the record) | open items |
 |---|---|---|---|---|
@@ -66,19 +67,17 @@ the row names another run.
 | cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | 34,756 | tile whole runs |
 | cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | rebuild whole run |
 | cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | top whole runs |
-| utilization, tile | 52% | 50.4% | 51.0% | targets own checks (`targets`, `box-targets`) |
+| utilization, tile | 52% | 50.4% | 51.0% | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
 | utilization, rebuild | 54% | 52.8% | the base's | targets own check |
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
 | scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | all flush | scan flush and targets own checks |
-| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | 6.1% tile, 6.8% top | targets own checks (`targets`, `box-targets`) |
+| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | 6.1% tile, 6.8% top | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
 | clock slew at TT | 60 ps | 28.5 ps tile, 28.6 ps rebuild, 35.5 ps top | 28.2 ps tile, 36.8 ps top | whole runs |
 | static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | whole runs |
 | mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | whole runs |
 | line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | whole runs |
 | power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | whole runs |
-
-Die sizes, pin order, macro places and the supply grid are those of the base's first closure.
 
 ## What is closed and what is open
 
