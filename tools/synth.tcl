@@ -23,6 +23,17 @@ read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn takes an SDC line that fails as a warning only, so a level without its clocks stops here.
+set clock_count [llength [all_clocks]]
+if {$clock_count == 0} {
+  error "synthesis: the SDC $::env(SYNTH_SDC) defined no clock"
+}
+
+# A speed grade's own synthesis settings, where its make names them
+if {[info exists ::env(SYNTH_GRADE_TCL)] && $::env(SYNTH_GRADE_TCL) ne ""} {
+  source $::env(SYNTH_GRADE_TCL)
+}
+
 # Instantiated clock gates stay, also those whose enable is constant.
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates] > 0} {
