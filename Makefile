@@ -14,6 +14,21 @@ BUILD      ?= build
 
 include tools/flow.mk
 
+# Speed grade: release 1.0 is the 800 MHz grade and names no GRADE. A derivative grade builds in its
+# own folder (flow/grade.mk) with the SDC's grade file of its number and its own settings, hooks and
+# RTL patches in grade/NUMBER. The SDCs and the layout scripts read the grade from the environment.
+GRADE       ?=
+SPEED_GRADE := $(or $(GRADE),800)
+GRADE_DIR   := $(if $(GRADE),grade/$(GRADE))
+GRADE_SDC   := constraints/grade_$(SPEED_GRADE).tcl
+FLOW_GRADE_DIR := $(GRADE_DIR)
+export SPEED_GRADE FLOW_GRADE_DIR
+# a grade's layout files for a stage: settings, the hooks after loading the stage before (3) and
+# before saving the stage (1), of every level and of this one (2)
+grade_files = $(if $(GRADE_DIR),$(wildcard $(foreach name,settings $(1) $(if $(3),load_$(3)),\
+  $(GRADE_DIR)/$(name).tcl $(GRADE_DIR)/$(name)_$(2).tcl)))
+SYNTH_GRADE_TCL := $(if $(GRADE_DIR),$(wildcard $(GRADE_DIR)/synth.tcl))
+
 # kit
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR   := $(PLATFORM)/lib/NLDM
@@ -28,6 +43,8 @@ MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64
 RTL_DIR   ?= rtl
 RTL_FILES  = $(RTL_DIR)/kdt_pkg.sv $(filter-out $(RTL_DIR)/kdt_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 sdc_of     = $(or $(SDC_$(1)),$(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/sdc/$(1).sdc))
+# what a stage's constraints read: the SDC and the grade's file
+sdc_inputs = $(call sdc_of,$(1)) $(GRADE_SDC)
 blackboxes_of = $(if $(filter kdt_top,$(1)),$(PARTITIONS))
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not
@@ -47,12 +64,12 @@ FORCE:
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(call sdc_of,$*) $(SYNTH_SCRIPT) tools/flow.mk,\
+	$(call stamp,$@,$(RTL_FILES) $(call sdc_inputs,$*) $(SYNTH_SCRIPT) $(SYNTH_GRADE_TCL) tools/flow.mk,\
 	  $(call cell_libs,SS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(call blackboxes_of,$*))
 
 # level, output folder
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
-  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(call sdc_of,$(1)) \
+  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(call sdc_of,$(1)) SYNTH_GRADE_TCL="$(SYNTH_GRADE_TCL)" \
   SYNTH_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(call blackboxes_of,$(1))"
 
@@ -87,8 +104,8 @@ FLOORPLAN_TCL := flow/common/floorplan.tcl flow/common/pdn_partition.tcl flow/co
 # its repair and sign-off read the fast and typical ones as well.
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$(call abstract_lefs,$$*) \
   $$(foreach corner,SS TT FF,$$(call abstract_libs,$$*,$$(corner))) FORCE
-	$(call stamp,$@,$(BUILD)/$*/synth/netlist.v $(call sdc_of,$*) $(COMMON_TCL) $(FLOORPLAN_TCL) \
-	  $(call level_tcl,$*) $(call abstract_lefs,$*) \
+	$(call stamp,$@,$(BUILD)/$*/synth/netlist.v $(call sdc_inputs,$*) $(COMMON_TCL) $(FLOORPLAN_TCL) \
+	  $(call level_tcl,$*) $(call grade_files,2_floorplan,$*) $(call abstract_lefs,$*) \
 	  $(foreach corner,SS TT FF,$(call abstract_libs,$*,$(corner))),$(MACRO_LEFS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -103,7 +120,8 @@ $(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD)/%/2_floorplan.odb
 GLOBAL_TCL := flow/common/place_global.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl
 
 $(BUILD)/%/place_global.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$@,$(BUILD)/$*/2_floorplan.odb $(call sdc_of,$*) $(COMMON_TCL) $(GLOBAL_TCL) flow/$*/settings.tcl)
+	$(call stamp,$@,$(BUILD)/$*/2_floorplan.odb $(call sdc_inputs,$*) $(COMMON_TCL) $(GLOBAL_TCL) flow/$*/settings.tcl \
+	  $(call grade_files,3_place_global,$*,2_floorplan))
 
 $(BUILD)/%/3_place_global.odb: $(BUILD)/%/place_global.stamp
 	@echo "global placement $*"
@@ -118,7 +136,8 @@ $(addsuffix -place_global,$(LEVELS)): %-place_global: $(BUILD)/%/3_place_global.
 DETAIL_TCL := flow/common/place_detail.tcl flow/common/report_timing.tcl
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/3_place_global.odb FORCE
-	$(call stamp,$@,$(BUILD)/$*/3_place_global.odb $(call sdc_of,$*) $(COMMON_TCL) $(DETAIL_TCL) flow/$*/settings.tcl)
+	$(call stamp,$@,$(BUILD)/$*/3_place_global.odb $(call sdc_inputs,$*) $(COMMON_TCL) $(DETAIL_TCL) flow/$*/settings.tcl \
+	  $(call grade_files,4_place,$*,3_place_global))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/place.stamp
 	@echo "detailed placement $*"
@@ -138,8 +157,9 @@ STAGE_TCL := flow/common/corners.tcl flow/common/report_timing.tcl
 # stage, database, previous database, script, message
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(3).odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$$*/$(3).odb $$(call sdc_of,$$*) $(COMMON_TCL) $(STAGE_TCL) \
-	  flow/common/$(4).tcl $(PNR_HOOKS) flow/$$*/settings.tcl $$(call abstract_libs,$$*,FF))
+	$$(call stamp,$$@,$(BUILD)/$$*/$(3).odb $$(call sdc_inputs,$$*) $(COMMON_TCL) $(STAGE_TCL) \
+	  flow/common/$(4).tcl $(PNR_HOOKS) flow/$$*/settings.tcl $$(call abstract_libs,$$*,FF) \
+	  $$(call grade_files,$(2),$$*,$(3)))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(1).stamp
 	@echo "$(5) $$*"
@@ -198,7 +218,8 @@ CORNERS := SS TT FF
 
 define abstract_rules
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/final.odb $(call sdc_of,$(1)) $(COMMON_TCL) flow/common/abstract.tcl $(PNR_HOOKS))
+	$$(call stamp,$$@,$(BUILD)/$(1)/final.odb $(call sdc_inputs,$(1)) $(COMMON_TCL) flow/common/abstract.tcl $(PNR_HOOKS) \
+	  $(call grade_files,,$(1),final))
 
 $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
 	@echo "abstract $(1) $$*"
@@ -264,9 +285,11 @@ SIGNOFF_JOBS ?= 4
 # A top's run has the machine to itself, so it may take more threads
 SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS ?= kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box
+SIGNOFF_CONFIGS ?= $(if $(GRADE),$(addsuffix _$(GRADE),$(LEVELS)),kdt_tile kdt_rebuild kdt_tile_box kdt_top kdt_top_box)
 OWN_CHECKS   := scan-flush targets bump-sources-check reset-x-final flat-timing exceptions reset-random rebuild-banks \
                 drift-long box-frozen box-targets box-scan-flush box-reset-x-final box-flat-timing job-walk-parent
+# a speed grade's make runs the grade's own checks (flow/grade.mk)
+signoff_own_checks = $(if $(GRADE),$(GRADE_OWN_CHECKS),$(OWN_CHECKS))
 signoff_tops  = $(filter kdt_top%,$(SIGNOFF_CONFIGS))
 signoff_parts = $(filter-out $(signoff_tops),$(SIGNOFF_CONFIGS))
 
@@ -277,9 +300,9 @@ signoff:
 	@$(MAKE) --no-print-directory $(PARTITIONS)
 	@$(MAKE) --no-print-directory abstracts
 	@$(MAKE) --no-print-directory kdt_top
-	@$(MAKE) --no-print-directory $(addprefix box-,$(BOX_LEVELS))
+	@$(if $(GRADE),true,$(MAKE) --no-print-directory $(addprefix box-,$(BOX_LEVELS)))
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(signoff_own_checks); do \
 	  $(MAKE) --no-print-directory $$check || failed+=" $$check"; \
 	done; \
 	mkdir -p $(BUILD)/signoff-logs; \
@@ -298,7 +321,7 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff-logs/$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed+=" handoff"; \
-	$(MAKE) --no-print-directory box-handoff || failed+=" box-handoff"; \
+	$(if $(GRADE),,$(MAKE) --no-print-directory box-handoff || failed+=" box-handoff";) \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -319,6 +342,9 @@ include flow/checks.mk
 
 # box-delete revision's layouts
 include flow/box.mk
+
+# speed grades of the box-delete revision
+include flow/grade.mk
 
 # cells and flops per unit
 include flow/unit_sizes.mk

@@ -8,11 +8,26 @@ if {[info exists ::env(TIMING_MODE)]} {
   set timing_mode $::env(TIMING_MODE)
 }
 
+# Speed grade
+# The core period and the budgets come from the grade's file beside this one: grade_800.tcl (release 1.0)
+# unless SPEED_GRADE names another.
+set speed_grade 800
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set grade_file [file join [file dirname [file normalize [info script]]] grade_$speed_grade.tcl]
+if {![file exists $grade_file]} {
+  # A copy of this file in another folder, such as the one that a partition's timing views are written
+  # from, reads the project's grade file.
+  set grade_file [file join constraints grade_$speed_grade.tcl]
+}
+source $grade_file
+
 # Clock
 if {$timing_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1250
+  set core_period $grade_core_period
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 40 [get_clocks clk_core]
@@ -46,14 +61,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Budgets
-# Every link is registered on both sides, and the top gets 750 ps of the period at each pin.
+# Every link is registered on both sides, and the top gets the grade's share of the period at each pin.
 # While shifting, every port gets the tester's 4 ns.
 if {$timing_mode eq "shift"} {
   set link_in 4000
   set link_out 4000
 } else {
-  set link_in 750
-  set link_out 750
+  set link_in $grade_link
+  set link_out $grade_link
 }
 
 # Reset from the top's pipeline

@@ -8,12 +8,27 @@ if {[info exists ::env(TIMING_MODE)]} {
   set timing_mode $::env(TIMING_MODE)
 }
 
+# Speed grade
+# The core period and the budgets come from the grade's file beside this one: grade_800.tcl (release 1.0)
+# unless SPEED_GRADE names another.
+set speed_grade 800
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set grade_file [file join [file dirname [file normalize [info script]]] grade_$speed_grade.tcl]
+if {![file exists $grade_file]} {
+  # A copy of this file in another folder, such as the one that a partition's timing views are written
+  # from, reads the project's grade file.
+  set grade_file [file join constraints grade_$speed_grade.tcl]
+}
+source $grade_file
+
 # Clocks
 if {$timing_mode eq "shift"} {
   set core_period 10000
   set fe_period 10000
 } else {
-  set core_period 1250
+  set core_period $grade_core_period
   set fe_period 2000
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -58,10 +73,10 @@ if {$timing_mode eq "shift"} {
   set front_end_in 4000
   set front_end_out 4000
 } else {
-  set estimator_in 560
-  set estimator_out 625
-  set front_end_in 800
-  set front_end_out 1000
+  set estimator_in $grade_estimator_in
+  set estimator_out $grade_estimator_out
+  set front_end_in $grade_front_end_in
+  set front_end_out $grade_front_end_out
 }
 
 # Query port, clk_core
@@ -117,7 +132,7 @@ if {$timing_mode eq "flow"} {
 # Raw resets
 # Both resets are asynchronous and reach only the reset synchronizers and their scan bypass. We bound them
 # to one core period without clock latency and drop hold, which an asynchronous edge doesn't have.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
+set_max_delay $grade_crossing_max -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
 
 # An asserted reset clears u_ready, q_ready and r_valid at once through the synchronizers' asynchronous clear.
@@ -129,7 +144,7 @@ set_false_path -from [get_ports {rst_core_n rst_fe_n}] -to [all_outputs]
 # The update queue's Gray pointers cross through two-stage synchronizers. We bound every path between the
 # clocks to one core period without clock latency, so that a pointer's bits reach the first stage within one
 # capture edge of each other, and drop hold, which asynchronous clocks don't have.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_max_delay $grade_crossing_max -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_max_delay $grade_crossing_max -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

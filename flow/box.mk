@@ -36,7 +36,7 @@ $(BUILD)/$(1)/base_floorplan.def: $(BUILD)/$(1)/base_floorplan.stamp
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def \
   $(call abstract_lefs,$(1)) $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))) FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def $(call sdc_of,$(1)) \
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def $(call sdc_inputs,$(1)) \
 	  $(COMMON_TCL) $(ECO_FLOORPLAN_TCL) flow/$(1)/settings.tcl $(wildcard eco/$(1).tcl) \
 	  $(call abstract_lefs,$(1)) \
 	  $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))),$(MACRO_LEFS))

@@ -50,11 +50,12 @@ targets-bad:
 
 # The top's supply bump feed points in its sign-off configuration, from its grid
 .PHONY: bump-sources bump-sources-check
+TOP_CONFIG ?= signoff/kdt_top$(if $(GRADE),_$(GRADE)).toml
 bump-sources: $(BUILD)/kdt_top/2_floorplan.def
-	@python3 scripts/bump_sources.py --def $< --config signoff/kdt_top.toml
+	@python3 scripts/bump_sources.py --def $< --config $(TOP_CONFIG)
 
 bump-sources-check: $(BUILD)/kdt_top/2_floorplan.def
-	@python3 scripts/bump_sources.py --def $< --config signoff/kdt_top.toml --check
+	@python3 scripts/bump_sources.py --def $< --config $(TOP_CONFIG) --check
 
 # Timing exceptions of every level in each mode of its sign-off configuration, with the endpoints
 # each covers. EXCEPTIONS_SDC=LEVEL=FILE times one level with another SDC, for the bad-input runs.
@@ -86,7 +87,7 @@ flat_sdc    = $(or $(FLAT_SDC_$(1)),$(call sdc_of,$(1)))
 # Mode, corner, run name, top level and partitions. The report of a failed run stays, so the
 # target is a mark of its own.
 define flat_rule
-$(FLAT_OUT)/$(3)/$(1)/$(2)/passed: scripts/flat_timing.tcl $(call flat_sdc,$(4)) \
+$(FLAT_OUT)/$(3)/$(1)/$(2)/passed: scripts/flat_timing.tcl $(call flat_sdc,$(4)) $(GRADE_SDC) \
   $(foreach level,$(4) $(5),$(call partition_dir,$(level))/final.odb $(call partition_dir,$(level))/final_$(2).spef)
 	@echo "flat timing $(3) $(1) $(2)"
 	@mkdir -p $$(dir $$@)

@@ -33,7 +33,7 @@ LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints 'flow/common/
   $(foreach level,$(LEVELS),flow/$(level)) tools/synth.tcl tools/layout_hooks.tcl tools/flow.mk)
 
 define path_rule
-$(PATHS_OUT)/$(1).rst: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_SS.spef $(call sdc_of,$(1)) \
+$(PATHS_OUT)/$(1).rst: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_SS.spef $(call sdc_inputs,$(1)) \
   scripts/worst_path.tcl $(call abstract_libs,$(1),SS)
 	@mkdir -p $$(dir $$@)
 	@PATH_LEVEL=$(1) PATH_MODE=func PATH_CORNER=SS PATH_SDC=$(call sdc_of,$(1)) \

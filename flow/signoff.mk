@@ -7,7 +7,8 @@ spef_files = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
 # every call.
 define spef_rule
 $(BUILD)/%/spef_$(1).stamp: $(BUILD)/%/final.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$$*/final.odb $(COMMON_TCL) flow/common/spef.tcl $(PNR_HOOKS),$$(call cell_libs,$(1)))
+	$$(call stamp,$$@,$(BUILD)/$$*/final.odb $(COMMON_TCL) flow/common/spef.tcl $(PNR_HOOKS) \
+	  $$(call grade_files,,$$*,final),$$(call cell_libs,$(1)))
 
 $(BUILD)/%/final_$(1).spef: $(BUILD)/%/spef_$(1).stamp
 	@echo "parasitics $$* $(1)"
@@ -25,7 +26,8 @@ $(addprefix spef-,$(LEVELS)): spef-%: $$(call spef_files,$$*)
 # The top's own views, written as the partitions' are, with its partitions' views at the same corner
 define top_abstract_rule
 $(BUILD)/kdt_top/abstract_$(1).stamp: $(BUILD)/kdt_top/final.odb $(call abstract_libs,kdt_top,$(1)) FORCE
-	$$(call stamp,$$@,$(BUILD)/kdt_top/final.odb $(call sdc_of,kdt_top) $(COMMON_TCL) flow/common/abstract.tcl \
+	$$(call stamp,$$@,$(BUILD)/kdt_top/final.odb $(call sdc_inputs,kdt_top) $(COMMON_TCL) flow/common/abstract.tcl \
+	  $(call grade_files,,kdt_top,final) \
 	  $(PNR_HOOKS) $(call abstract_libs,kdt_top,$(1)),$$(call cell_libs,$(1)))
 
 $(BUILD)/kdt_top/abstract/kdt_top_$(1).lib: $(BUILD)/kdt_top/abstract_$(1).stamp
@@ -57,7 +59,7 @@ ALONE_TCL       := scripts/handoff_sdc.tcl scripts/handoff_sdc_slack.tcl
 # level, mode, corner
 define alone_rule
 $(call alone_dir,$(1))/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(3).spef \
-  $(call sdc_of,$(1)) $(ALONE_TCL) $(call abstract_libs,$(1),$(3))
+  $(call sdc_inputs,$(1)) $(ALONE_TCL) $(call abstract_libs,$(1),$(3))
 	@echo "stand-alone SDC $(1) $(2) $(3)"
 	@mkdir -p $$(dir $$@)
 	@$(call alone_env,$(1),$(2),$(3)) SDC_SOURCE=$(call sdc_of,$(1)) SDC_OUT=$$@ \
@@ -91,7 +93,7 @@ handoff-sdc-bad: $(call alone_dir,kdt_rebuild)/kdt_rebuild_func_SS.sdc
 # revision's make hands off only the levels that the revision changes.
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LEVELS ?= $(if $(ECO_BASE),$(BOX_LEVELS),$(LEVELS))
-HANDOFF_REVISION = $(if $(ECO_BASE),box-delete revision,base revision)
+HANDOFF_REVISION = $(if $(GRADE),$(GRADE) MHz speed grade of the box-delete revision,$(if $(ECO_BASE),box-delete revision,base revision))
 HANDOFF_SHARED   = $(if $(ECO_BASE),$(if $(filter kdt_top,$(1)), The revision's top holds the revision's tiles and the base revision's kdt_rebuild$(comma) whose views are those of the base revision's hand-off.))
 view_lef  = $(BUILD)/$(1)/abstract/$(1).lef
 view_libs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)

@@ -7,7 +7,7 @@ UNIT_SIZES ?= doc/unit_sizes.rst
 
 # synthesis with every module kept, from the inputs of the flow's
 $(UNITS_DIR)/%/units.stamp: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(call sdc_of,$*) $(SYNTH_SCRIPT) $(UNIT_SYNTH_SCRIPT),\
+	$(call stamp,$@,$(RTL_FILES) $(call sdc_inputs,$*) $(SYNTH_SCRIPT) $(UNIT_SYNTH_SCRIPT),\
 	  $(call cell_libs,SS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(call blackboxes_of,$*))
 
 $(UNITS_DIR)/%/units.v: $(UNITS_DIR)/%/units.stamp

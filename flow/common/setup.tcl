@@ -15,6 +15,24 @@ foreach lib $::env(FLOW_LIBS) {
 source flow/common/settings.tcl
 source flow/$level/settings.tcl
 
+# Speed grade
+# A grade other than release 1.0's keeps its own layout settings and stage hooks in the folder that
+# FLOW_GRADE_DIR names: settings.tcl and settings_LEVEL.tcl follow the level's settings,
+# load_STAGE.tcl and load_STAGE_LEVEL.tcl run once a stage's database is read, and STAGE.tcl and
+# STAGE_LEVEL.tcl before it is saved. Release 1.0 names no folder, and none of them runs.
+proc grade_hook {name} {
+  if {![info exists ::env(FLOW_GRADE_DIR)] || $::env(FLOW_GRADE_DIR) eq ""} {
+    return
+  }
+  foreach file [list $::env(FLOW_GRADE_DIR)/$name.tcl $::env(FLOW_GRADE_DIR)/${name}_$::level.tcl] {
+    if {[file exists $file]} {
+      puts "grade_hook: $file"
+      uplevel #0 [list source $file]
+    }
+  }
+}
+grade_hook settings
+
 proc load_netlist {} {
   read_verilog $::env(FLOW_NETLIST)
   link_design $::level
@@ -22,6 +40,7 @@ proc load_netlist {} {
 
 proc load_stage {name} {
   read_db $::out/$name.odb
+  grade_hook load_$name
 }
 
 proc read_constraints {} {
@@ -31,6 +50,7 @@ proc read_constraints {} {
 }
 
 proc save_stage {name} {
+  grade_hook $name
   write_db $::out/$name.odb
   write_def $::out/$name.def
   write_verilog $::out/$name.v
