@@ -348,3 +348,10 @@ include flow/grade.mk
 
 # cells and flops per unit
 include flow/unit_sizes.mk
+
+# A script in a level's layout session from the clock tree on (both corners), for reading a stage:
+# make LEVEL-script SCRIPT=FILE; its log is $(BUILD)/LEVEL/script.log
+.PHONY: $(addsuffix -script,$(LEVELS))
+$(addsuffix -script,$(LEVELS)): %-script:
+	@$(call layout_env,$*) $(call corner_env,$*) $(PNR) -log $(BUILD)/$*/script.log $(SCRIPT) > /dev/null \
+	  || { tail -20 $(BUILD)/$*/script.log; exit 1; }

@@ -8,6 +8,10 @@ CI_CHECKS  ?= lock,design,bench,coverage
 # Mutants are drawn at the top, whose RTL holds every module. Each partition's own draw runs in the full sign-off.
 CI_TOP_CHECKS ?= $(CI_CHECKS),mutants
 
+# The 900 MHz grade: the locked bench on the grade's RTL at its top, whose bench covers every
+# level, and each level's synthesis with its early constraint checks.
+CI_GRADE_CHECKS ?= lock,design,bench
+
 # The tile is placed in CI, the other levels only synthesized.
 CI_PLACED    ?= $(BUILD)/kdt_tile/3_place_global.def
 CI_FLOORPLAN ?= $(MAKE) check-floorplan-kdt_tile CHECK_STAGE=3_place_global
@@ -50,5 +54,13 @@ ci:
 	$(call ci_step,synth-kdt_top,$(MAKE) kdt_top-synth)
 	$(call ci_step,early-kdt_top,$(call ci_signoff,kdt_top,early) --early $(call ci_netlist,kdt_top))
 
+	$(call ci_step,grade-sources-900,$(MAKE) grade-sources-900)
+	$(call ci_step,signoff-kdt_top_900,$(call ci_signoff,kdt_top_900,signoff) --only $(CI_GRADE_CHECKS))
+	$(call ci_step,synth-kdt_tile_900,$(MAKE) g900-kdt_tile-synth)
+	$(call ci_step,early-kdt_tile_900,$(call ci_signoff,kdt_tile_900,early) --early $(BUILD)/g900/kdt_tile/synth/netlist.v)
+	$(call ci_step,synth-kdt_rebuild_900,$(MAKE) g900-kdt_rebuild-synth)
+	$(call ci_step,early-kdt_rebuild_900,$(call ci_signoff,kdt_rebuild_900,early) --early $(BUILD)/g900/kdt_rebuild/synth/netlist.v)
+	$(call ci_step,synth-kdt_top_900,$(MAKE) g900-kdt_top-synth)
+	$(call ci_step,early-kdt_top_900,$(call ci_signoff,kdt_top_900,early) --early $(BUILD)/g900/kdt_top/synth/netlist.v)
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
 	@test ! -s $(CI_OUT)/failed

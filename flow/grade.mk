@@ -17,19 +17,19 @@ grade_src   = $(call grade_build,$(1))/src
 define grade_sources_rule
 .PHONY: grade-sources-$(1)
 grade-sources-$(1):
-	@rm -rf $(call grade_build,$(1))/src.new
-	@mkdir -p $(call grade_build,$(1))/src.new $(call grade_src,$(1))
-	@cp -r rtl tb $(call grade_build,$(1))/src.new/
-	@for patch in $$$$(ls eco/*.patch) $$$$(ls grade/$(1)/*.patch 2>/dev/null || true); do \
+	@mkdir -p $(call grade_src,$(1))
+	@new=$$$$(mktemp -d $(call grade_build,$(1))/src.new.XXXXXX); \
+	cp -r rtl tb $$$$new/; \
+	for patch in $$$$(ls eco/*.patch) $$$$(ls grade/$(1)/*.patch 2>/dev/null || true); do \
 	  if [ "$$$${patch#grade/}" != "$$$$patch" ] && grep '^+++ ' $$$$patch | grep -qv '^+++ b/rtl/'; then \
-	    echo "grade-sources-$(1): $$$$patch changes files outside rtl/"; exit 1; \
+	    echo "grade-sources-$(1): $$$$patch changes files outside rtl/"; rm -rf $$$$new; exit 1; \
 	  fi; \
-	  patch -d $(call grade_build,$(1))/src.new -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -s < $$$$patch \
-	    || { echo "grade-sources-$(1): $$$$patch does not apply"; exit 1; }; \
+	  patch -d $$$$new -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -s < $$$$patch \
+	    || { echo "grade-sources-$(1): $$$$patch does not apply"; rm -rf $$$$new; exit 1; }; \
 	  echo "grade-sources-$(1): applied $$$$patch"; \
-	done
-	@rsync -rc --delete $(call grade_build,$(1))/src.new/ $(call grade_src,$(1))/
-	@rm -rf $(call grade_build,$(1))/src.new
+	done; \
+	rsync -rc --delete $$$$new/ $(call grade_src,$(1))/; \
+	rm -rf $$$$new
 endef
 
 # The grade's own checks, run by its make. The frozen check compares the grade's final layouts with
@@ -61,4 +61,47 @@ release_def = $(RELEASE_BUILD)/$(if $(filter kdt_rebuild,$(1)),,box/)$(1)/final.
 grade-frozen: $(addprefix grade-frozen-,$(LEVELS))
 $(addprefix grade-frozen-,$(LEVELS)): grade-frozen-%:
 	@python3 scripts/frozen_layout.py --level $* --base $(call release_def,$*) --revision $(BUILD)/$*/final.def
+endif
+
+# Baseline of the grade: setup endpoints by unit and worst paths of the grade's synthesized netlists
+# (ideal clocks) and of release 1.0's final layouts of the box-delete revision, timed at the grade's
+# period. The top's synthesized netlist reads release 1.0's partition views.
+ifneq ($(GRADE),)
+UNITS_OUT    := $(BUILD)/units
+UNITS_BAR    ?= 0
+UNITS_RUN     = sta -no_splash -exit -threads $(CHECK_THREADS)
+release_dir   = $(RELEASE_BUILD)/$(if $(filter kdt_rebuild,$(1)),,box/)$(1)
+release_views = $(if $(filter kdt_top,$(1)),$(foreach p,$(PARTITIONS),$(call release_dir,$(p))/abstract/$(p)_SS.lib))
+
+# level, netlist, parasitics or empty, partition views, report
+define units_run
+	@mkdir -p $(UNITS_OUT)
+	@UNITS_LEVEL=$(1) UNITS_NETLIST=$(2) UNITS_SPEF="$(3)" UNITS_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(4)" \
+	UNITS_SDC=$(call sdc_of,$(1)) UNITS_BAR=$(UNITS_BAR) UNITS_OUT=$(5) \
+	  $(UNITS_RUN) scripts/endpoint_units.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+	@grep -q '^endpoint_units $(1): done' $(5) || { echo "endpoint_units $(1): no report in $(5)"; exit 1; }
+	@grep -h '^endpoint_units' $(5).log
+endef
+
+.PHONY: grade-units $(addprefix grade-units-synth-,$(LEVELS)) $(addprefix grade-units-release-,$(LEVELS))
+grade-units: $(addprefix grade-units-synth-,$(LEVELS)) $(addprefix grade-units-release-,$(LEVELS))
+$(addprefix grade-units-synth-,$(LEVELS)): grade-units-synth-%: $(BUILD)/%/synth/netlist.v
+	$(call units_run,$*,$<,,$(call release_views,$*),$(UNITS_OUT)/synth_$*.txt)
+$(addprefix grade-units-release-,$(LEVELS)): grade-units-release-%:
+	$(call units_run,$*,$(call release_dir,$*)/final.v,$(call release_dir,$*)/final_SS.spef,\
+	  $(call release_views,$*),$(UNITS_OUT)/release_$*.txt)
+endif
+
+# Hold buffers of each final layout by what they feed (scan shift paths, registers, memories, ports)
+ifneq ($(GRADE),)
+HOLD_OUT := $(BUILD)/hold
+.PHONY: grade-hold-buffers $(addprefix grade-hold-buffers-,$(LEVELS))
+grade-hold-buffers: $(addprefix grade-hold-buffers-,$(LEVELS))
+$(addprefix grade-hold-buffers-,$(LEVELS)): grade-hold-buffers-%: $(BUILD)/%/final.odb
+	@mkdir -p $(HOLD_OUT)
+	@HOLD_LEVEL=$* HOLD_DEF=$(BUILD)/$*/final.def HOLD_OUT=$(HOLD_OUT)/$*.txt \
+	HOLD_LEFS="$(call targets_lefs,$*)" \
+	  $(TARGETS_RUN) scripts/hold_buffers.tcl > $(HOLD_OUT)/$*.log 2>&1 || { tail -5 $(HOLD_OUT)/$*.log; exit 1; }
+	@grep -q '^hold_buffers $*: done' $(HOLD_OUT)/$*.txt || { echo "hold_buffers $*: no report"; exit 1; }
+	@grep -h '^hold_buffers' $(HOLD_OUT)/$*.log
 endif
