@@ -3,7 +3,8 @@ Shortwing-KDT specification
 
 Shortwing-KDT is the map engine of the lidar-inertial odometry SoC. It keeps the local map,
 up to 3,072 points, as four k-d trees and answers five-nearest-neighbor queries against all
-of them while the front end inserts and deletes points. It runs at 800 MHz in ASAP7 and is
+of them while the front end inserts and deletes points. It runs at 800 MHz in ASAP7, and its
+box-delete revision also at 900 MHz as a speed grade (900 MHz speed grade), and is
 built as three levels: the top ``kdt_top``, four copies of the hardened search tile
 ``kdt_tile`` (``u_tile0`` to ``u_tile3``) and one hardened rebuild partition ``kdt_rebuild``
 (``u_rebuild``).
@@ -695,6 +696,102 @@ The search stages get no new logic. The subtree-deleted flag is already a prune 
 the base, and the walk's writes go through the update context's write buffer like every other
 update. V3 to V5 therefore keep the slack of the base layouts.
 
+900 MHz speed grade
+-------------------
+
+The 900 MHz speed grade is the box-delete revision at a core period of 1.111 ns, for the chip's
+next speed bin, dropped into the same place on the chip. Every port, word, latency and the
+six-stage barrel stay as in release 1.0, and the grade has no RTL change of its own: at 1.111 ns
+its layouts met timing without one (see Timing of the grade), so no path asked for one. The top
+keeps release 1.0's outline, ports, pins and pin order, and each partition its outline, pins,
+macro places, taps and supply grid, all drawn by the same floorplan scripts. The grade builds in
+its own folder (``make g900-TARGET``, ``make signoff-900``), from the box-delete revision's
+sources. Its period and budgets are in ``constraints/grade_900.tcl``, which each level's SDC
+reads when ``SPEED_GRADE`` is 900, and its layout changes are the stage hooks in ``grade/900``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Each level's SDC takes the core period and every budget from one grade file:
+``constraints/grade_800.tcl`` for release 1.0, whose figures are derived under Port budgets and
+Link budgets above, and ``constraints/grade_900.tcl`` for this grade.
+
+=============  ==============  ============================================================
+clock          period          reaches
+=============  ==============  ============================================================
+``clk_core``   1.111 ns        as in release 1.0
+``clk_fe``     2.0 ns, async   as in release 1.0
+shift mode     10 ns, both     every scan flop, chains of at most 600 flops
+=============  ==============  ============================================================
+
+The top's port budgets are release 1.0's for the estimator's ports scaled to the period and
+rounded up, and release 1.0's for the front end's port, whose clock does not change.
+
+==========================  ========  =================  ============================
+port                        clock     outside budget     left inside
+==========================  ========  =================  ============================
+``q_valid``, ``q_data``     core      input 500 ps       1,111 - 500 - 40 = 571 ps
+``q_ready``                 core      output 556 ps      1,111 - 556 - 40 = 515 ps
+``r_ready``                 core      input 500 ps       571 ps
+``r_valid``, ``r_data``     core      output 556 ps      515 ps
+``u_valid``, ``u_data``     fe        input 800 ps       1,140 ps
+``u_ready``                 fe        output 1,000 ps    940 ps
+resets, crossings                     max delay 1.111 ns to the synchronizers
+scan pins                   shift     4 ns each way      5.96 ns
+==========================  ========  =================  ============================
+
+In the functional mode the scan pins take the estimator's budgets, as in release 1.0.
+
+The partitions' link budget is derived as in Link budgets, at the new period. Release 1.0 gave
+the top 750 ps of 1,250 outside each partition pin, 60% of the period; the grade keeps that
+share, 0.6 x 1,111 = 667 ps. Inside a partition that leaves 1,111 - 667 - 40 = 404 ps for the pin
+and the register next to it, of which such a register uses about 100 ps. On the top's side a
+link has the period less 40 ps of uncertainty, 30 ps of skew between the two registers, about
+100 ps inside the partition and about 30 ps of setup, about 910 ps for the top's wire and
+buffers, against 1,050 ps in release 1.0: about 350 um of channel, which every link's one or two
+register stages in the top still cover. The top's budgets toward its partitions come from the
+partitions' timing views, so the figure only has to be the same in the partitions' SDCs and
+their sign-off configurations (``kdt_tile_900`` and ``kdt_rebuild_900``, 0.667 ns each way).
+The grade's runs met it on both sides. In the flat timing of the grade's third run, the paths
+that cross a tile's pins had +75.7 ps of setup slack at SS under the tile's own budgets and
++28.8 ps in the whole engine, and the rebuild's +35.7 ps and +99.3 ps (runs/, the 900 MHz
+grade's runs).
+
+Scan chains by clock-tree leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stitches the chains by location after the first global placement, before there is a
+clock tree. After the tree, half of the shift paths join flops on different leaves, and nearly
+all of those with less than the 10 ps hold margin do: in the tile at 1.111 ns, 1,737 of 1,751
+such shift paths at FF after the tree were between leaves and 14 within one. Hold repair spent
+4,531 of the tile's 5,559 hold buffers on shift paths (Planned and present sizes gives the whole
+engine's count in release 1.0).
+
+The grade stitches the chains again once the tree is built (``grade/900/5_clock_tree.tcl``).
+Each clock domain's flops are cut into the same number of chains as before, leaf by leaf: the
+leaves are sorted west to east by their centre and cut into groups of about equal flop count,
+one a chain. A chain runs north through the west half of its leaves and back south through the
+east half, and takes each leaf's flops in a row, so it changes leaf only about once per leaf,
+some 25 times in a chain of 550 flops. The chains keep their scan ports, clock and length limit,
+and none ends on a synchronizer's first stage. The hold buffers and utilization before and after
+are in runs/, the 900 MHz grade's runs; in the tile, hold buffers fell to about a fifth and those
+on shift paths to about one in twenty.
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Timed at 1.111 ns with no change, release 1.0's layouts of the box-delete revision miss in three
+families: the tile's distance unit, whose V2 partial products from the context registers end
+98 ps short, and the update unit's request paths, 91 ps short; the rebuild's buffer address
+from the segment size, 18 ps short; and the top's switch follow-up and pool logic from the update
+queue's output, 8 ps short. Synthesized for 1.111 ns, the tile's netlist meets the period with
+ideal clocks (its worst path is the V3 square sum, 75 ps to spare), and the rebuild's misses
+only on its reset input budget. The grade's own layouts, repaired at the new period, meet it at
+every level with the same RTL. Their worst paths are the V3 square sums in the tile, the reset
+input of the rebuild and an offer router's compare in the top (the grade's worst setup paths
+record). No register moved and no module changed, so there is nothing for the equivalence
+checker to prove beyond sign-off's own equivalence and RTL checks of each level.
+
 Known limits
 ------------
 
@@ -830,8 +927,9 @@ synthesis and 41,306 as placed.
   12,138 and the top's own 29,943), the count of sign-off's placement figures, and 63 macros.
   That is 71% over 116,000, and 157,670 after synthesis, 36% over. Hold buffers are 32,558 of
   the placed cells, and 21,602 of them lie on scan shift paths from one flop to the next scan
-  input. Ordering the chains so that neighbors share a clock branch could remove many of them;
-  that has not been tried.
+  input. Ordering the chains so that neighbors share a clock branch removes most of them; the
+  900 MHz grade does so (900 MHz speed grade, Scan chains by clock-tree leaf), and release 1.0
+  keeps its chains.
 
 The limits' ceilings (44,000 per tile, 36,000 for the rebuild, 20,000 of the top's own) hold all
 three levels.

@@ -29,8 +29,12 @@ pictures: runs/layout.png runs/layout_tile.png runs/layout_rebuild.png
 # or the layout scripts.
 PATHS_OUT     := $(BUILD)/paths
 PATHS_EXCERPT ?= 16
+# a speed grade's record is its own file
+PATHS_FILE    ?= runs/paths$(if $(GRADE),_$(GRADE)).rst
+PATHS_TITLE   ?= Worst setup paths$(if $(GRADE), of the $(GRADE) MHz grade)
 LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints 'flow/common/*.tcl' \
-  $(foreach level,$(LEVELS),flow/$(level)) tools/synth.tcl tools/layout_hooks.tcl tools/flow.mk)
+  $(foreach level,$(LEVELS),flow/$(level)) tools/synth.tcl tools/layout_hooks.tcl tools/flow.mk $(GRADE_DIR) \
+  $(if $(GRADE),eco))
 
 define path_rule
 $(PATHS_OUT)/$(1).rst: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_SS.spef $(call sdc_inputs,$(1)) \
@@ -49,10 +53,10 @@ $(foreach level,$(LEVELS),$(eval $(call path_rule,$(level))))
 paths: $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst)
 	@test -n "$(LAYOUT_COMMIT)" || { echo "paths: no commit found for the layouts"; exit 1; }
 	@{ \
-	  echo "Worst setup paths"; \
-	  echo "================="; \
+	  echo "$(PATHS_TITLE)"; \
+	  echo "$(PATHS_TITLE)" | tr '[:print:]' '='; \
 	  echo; \
-	  echo "This record is written by \`\`make paths\`\`, which runs \`\`scripts/worst_path.tcl\`\` on each"; \
+	  echo "This record is written by \`\`make $(if $(GRADE),g$(GRADE)-)paths\`\`, which runs \`\`scripts/worst_path.tcl\`\` on each"; \
 	  echo "level; change the script rather than this file. Each level is timed from its routed netlist and"; \
 	  echo "the parasitics that the flow extracts, at SS in the functional mode, with the level's own SDC and"; \
 	  echo "propagated clocks, as sign-off times it. Sign-off extracts its own parasitics, so its slack"; \
@@ -67,5 +71,5 @@ paths: $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst)
 	  echo "===============  ==========================  =================  ==========="; \
 	  echo; \
 	  cat $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst); \
-	} | sed -e 's/[[:space:]]*$$//' > runs/paths.rst
-	@echo "paths: runs/paths.rst, layouts of commit $(LAYOUT_COMMIT)"
+	} | sed -e 's/[[:space:]]*$$//' > $(PATHS_FILE)
+	@echo "paths: $(PATHS_FILE), layouts of commit $(LAYOUT_COMMIT)"

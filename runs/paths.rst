@@ -11,9 +11,9 @@ differs by some ps (see the whole sign-off runs record). Each excerpt shows the 
 ===============  ==========================  =================  ===========
 level            script                      layouts of commit  slack (ps)
 ===============  ==========================  =================  ===========
-``kdt_tile``     ``scripts/worst_path.tcl``  ``482af29``        +44.4
-``kdt_rebuild``  ``scripts/worst_path.tcl``  ``482af29``        +94.6
-``kdt_top``      ``scripts/worst_path.tcl``  ``482af29``        +118.9
+``kdt_tile``     ``scripts/worst_path.tcl``  ``e26ffe7``        +22.7
+``kdt_rebuild``  ``scripts/worst_path.tcl``  ``e26ffe7``        +94.6
+``kdt_top``      ``scripts/worst_path.tcl``  ``e26ffe7``        +30.5
 ===============  ==========================  =================  ===========
 
 kdt_tile
@@ -23,47 +23,47 @@ kdt_tile
    :widths: 1 3
 
    * - start point
-     - ``u_search.u_distance.low_low_q[33]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_SL)
+     - ``u_search.ring[2][587]$_DFFE_PP_/QN`` (SDFHx1_ASAP7_75t_L)
    * - end point
-     - ``u_search.u_distance.point_distance[31]$_DFF_P_/D``
+     - ``u_search.u_distance.high_low_q[31]$_DFF_P_/D``
    * - path group
      - clk_core
    * - stages
-     - 35 cells after the start point: 22 FAx1, 3 MAJx2, 3 INVx1, 1 NOR2xp33, 6 others
+     - 29 cells after the start point: 5 FAx1, 4 MAJx2, 3 OR2x2, 2 INVx1, 15 others
    * - data arrival
-     - 1464.3 ps
+     - 1459.5 ps
    * - required time
-     - 1508.6 ps
+     - 1482.2 ps
    * - slack
-     - +44.4 ps
+     - +22.7 ps
    * - clock arrival
-     - 342.9 ps at the start point, 294.4 ps at the end point, common path credit 37.7 ps
+     - 336.7 ps at the start point, 284.1 ps at the end point, common path credit 21.0 ps
    * - data path
-     - 1121.4 ps: 63.0 ps at the start point, 1054.7 ps in cells, 3.1 ps in wires
+     - 1122.8 ps: 62.3 ps at the start point, 1053.8 ps in cells, 6.7 ps in wires
    * - limited by
-     - a chain of 35 logic levels, 1054.7 ps of cell delay in the 1121.4 ps data path, with the end point's clock 48.5 ps ahead of the start point's (37.7 ps of it given back as common path credit)
+     - a chain of 29 logic levels, 1053.8 ps of cell delay in the 1122.8 ps data path, with the end point's clock 52.6 ps ahead of the start point's (21.0 ps of it given back as common path credit)
    * - other groups
      - none
 
 ::
 
-        5   63.0  406.0 ^ u_search.u_distance.low_low_q[33]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
-             0.2  406.2 ^ _38263_/A (NOR2xp33_ASAP7_75t_SL)
-        2   44.3  450.5 v _38263_/Y (NOR2xp33_ASAP7_75t_SL)
-             0.1  450.6 v _38264_/B (AO21x1_ASAP7_75t_SL)
-        1   36.0  486.5 v _38264_/Y (AO21x1_ASAP7_75t_SL)
-             0.0  486.6 v _38265_/A (FAx1_ASAP7_75t_SL)
-        1   32.7  519.2 ^ _38265_/CON (FAx1_ASAP7_75t_SL)
-             0.1  519.4 ^ _38267_/A (FAx1_ASAP7_75t_SL)
-      ... 57 lines left out ...
-             0.0 1378.1 ^ _38528_/A (MAJx2_ASAP7_75t_SL)
-        2   30.4 1408.5 ^ _38528_/Y (MAJx2_ASAP7_75t_SL)
-             0.1 1408.6 ^ _38536_/A (MAJx2_ASAP7_75t_SL)
-        3   26.2 1434.8 ^ _38536_/Y (MAJx2_ASAP7_75t_SL)
-             0.1 1435.0 ^ remap6833/B (XNOR2xp5_ASAP7_75t_R)
-        1   29.3 1464.2 ^ remap6833/Y (XNOR2xp5_ASAP7_75t_R)
-             0.0 1464.3 ^ u_search.u_distance.point_distance[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                 1464.3   data arrival time
+        1   62.3  399.0 v u_search.ring[2][587]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+             0.0  399.0 v _40075_/A (INVx1_ASAP7_75t_SL)
+        5   25.0  424.0 ^ _40075_/Y (INVx1_ASAP7_75t_SL)
+             0.3  424.3 ^ _40445_/A (OR2x2_ASAP7_75t_L)
+        3   35.7  460.0 ^ _40445_/Y (OR2x2_ASAP7_75t_L)
+             0.3  460.3 ^ _40470_/A (MAJx2_ASAP7_75t_L)
+        2   30.2  490.5 ^ _40470_/Y (MAJx2_ASAP7_75t_L)
+             0.1  490.6 ^ _40472_/B1 (AO22x1_ASAP7_75t_SL)
+      ... 45 lines left out ...
+             0.1 1368.4 ^ _41955_/A2 (AOI21xp5_ASAP7_75t_SL)
+        2   21.2 1389.6 v _41955_/Y (AOI21xp5_ASAP7_75t_SL)
+             0.1 1389.7 v _41962_/CI (FAx1_ASAP7_75t_L)
+        1   35.0 1424.7 ^ _41962_/CON (FAx1_ASAP7_75t_L)
+             0.0 1424.7 ^ _41964_/B (XOR2xp5_ASAP7_75t_L)
+        1   34.7 1459.5 ^ _41964_/Y (XOR2xp5_ASAP7_75t_L)
+             0.0 1459.5 ^ u_search.u_distance.high_low_q[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 1459.5   data arrival time
 
 kdt_rebuild
 -----------
@@ -118,45 +118,40 @@ kdt_top
    :widths: 1 3
 
    * - start point
-     - ``g_route[2].u_route.fifth_low2[14]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_R)
+     - ``scan_in[3]`` (port)
    * - end point
-     - ``g_route[2].u_route.near_xy3$_DFF_P_/D``
+     - ``u_tile0/scan_in[3]``
    * - path group
      - clk_core
    * - stages
-     - 14 cells after the start point: 3 INVxp33, 3 FAx1, 2 AND4x1, 1 NOR2xp33, 5 others
+     - 4 cells after the start point: 3 BUFx12f, 1 BUFx6f
    * - data arrival
-     - 1708.2 ps
+     - 1506.2 ps
    * - required time
-     - 1827.1 ps
+     - 1536.6 ps
    * - slack
-     - +118.9 ps
+     - +30.5 ps
    * - clock arrival
-     - 674.3 ps at the start point, 588.2 ps at the end point, common path credit 60.1 ps
+     - 706.1 ps at the reference register, 267.2 ps at the end point, common path credit 0.0 ps
    * - data path
-     - 1033.9 ps: 92.9 ps at the start point, 939.6 ps in cells, 1.5 ps in wires
+     - 240.1 ps: 9.5 ps at the start point, 123.2 ps in cells, 107.3 ps in wires
    * - limited by
-     - a chain of 14 logic levels, 939.6 ps of cell delay in the 1033.9 ps data path, with the end point's clock 86.1 ps ahead of the start point's (60.1 ps of it given back as common path credit)
+     - the input budget: data leaves the port 560.0 ps after the reference register's clock, with the end point's clock 438.9 ps ahead of the reference register's
    * - other groups
-     - asynchronous +1148.4 ps, path delay +1075.7 ps, clk_fe +355.5 ps
+     - asynchronous +1087.7 ps, path delay +1063.4 ps, clk_fe +303.0 ps
 
 ::
 
-        2   92.9  767.3 v g_route[2].u_route.fifth_low2[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-             0.0  767.3 v _33605_/A (INVxp33_ASAP7_75t_R)
-        2   77.9  845.2 ^ _33605_/Y (INVxp33_ASAP7_75t_R)
-             0.2  845.4 ^ _33606_/CI (FAx1_ASAP7_75t_R)
-        3  168.7 1014.1 v _33606_/SN (FAx1_ASAP7_75t_R)
-             0.2 1014.2 v _33607_/CI (FAx1_ASAP7_75t_R)
-        1  130.3 1144.5 v _33607_/SN (FAx1_ASAP7_75t_R)
-             0.1 1144.6 v _33608_/A (FAx1_ASAP7_75t_R)
-      ... 15 lines left out ...
-             0.3 1610.2 v _33690_/A (INVxp33_ASAP7_75t_L)
-        1   24.0 1634.2 ^ _33690_/Y (INVxp33_ASAP7_75t_L)
-             0.0 1634.2 ^ _33787_/A2 (OA21x2_ASAP7_75t_R)
-        1   36.7 1670.9 ^ _33787_/Y (OA21x2_ASAP7_75t_R)
-             0.1 1671.0 ^ _33803_/B2 (OA33x2_ASAP7_75t_R)
-        1   37.1 1708.1 ^ _33803_/Y (OA33x2_ASAP7_75t_R)
-             0.1 1708.2 ^ g_route[2].u_route.near_xy3$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
-                 1708.2   data arrival time
+           560.0 1266.1 v input external delay
+        1    9.5 1275.6 v scan_in[3] (in)
+             0.8 1276.4 v rebuffer114/A (BUFx6f_ASAP7_75t_SL)
+        1   22.8 1299.1 v rebuffer114/Y (BUFx6f_ASAP7_75t_SL)
+             9.4 1308.5 v rebuffer116/A (BUFx12f_ASAP7_75t_SL)
+        1   24.5 1333.0 v rebuffer116/Y (BUFx12f_ASAP7_75t_SL)
+            11.7 1344.8 v rebuffer115/A (BUFx12f_ASAP7_75t_SL)
+        1   26.7 1371.5 v rebuffer115/Y (BUFx12f_ASAP7_75t_SL)
+            81.6 1453.1 v rebuffer4444/A (BUFx12f_ASAP7_75t_SL)
+        1   49.2 1502.4 v rebuffer4444/Y (BUFx12f_ASAP7_75t_SL)
+             3.8 1506.2 v u_tile0/scan_in[3] (kdt_tile)
+                 1506.2   data arrival time
 
