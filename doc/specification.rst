@@ -1132,6 +1132,13 @@ V2 and V3 and the compares of V4 in the tile, the merge compare and its pointer 
 rebuild, and the cell distances of the follow-up routing and the result saturation in the top.
 They are a small share of each level's cells.
 
+The 900 MHz grade gives SLVT back where routing left the slack for it. After the routed repair,
+each SLVT cell with more than 20 ps of setup slack at its output goes to its LVT twin, which has
+the same footprint and pins, and stays there only if every pin of the cell keeps 20 ps at both
+corners and no slew limit breaks (``grade/900/8_detail_route.tcl``). Each SLVT cell that stays is
+listed with its reason in the level's ``8_detail_route_slvt.rpt``. In the rebuild partition that
+took 360 of 386 SLVT cells back to LVT (runs/, the 900 MHz grade's runs).
+
 Throughput
 ~~~~~~~~~~
 

@@ -11,17 +11,19 @@ grade_build = $(BUILD)/g$(1)
 grade_src   = $(call grade_build,$(1))/src
 
 # The grade's sources: the base RTL and bench, patched by every patch in eco/ (the box-delete
-# revision) and then by those in grade/NNN, which may change rtl/ only. The copy is made aside and
+# revision) and then by those in grade/NNN, which may change rtl/ only. GRADE_PATCH_DIR_NNN names
+# another folder of grade patches, for the bad-input run (make grade-sources-bad). The copy is made aside and
 # synchronized by content, so that a run that reads the sources sees them change only where a patch
 # changed.
 define grade_sources_rule
+GRADE_PATCH_DIR_$(1) ?= grade/$(1)
 .PHONY: grade-sources-$(1)
 grade-sources-$(1):
 	@mkdir -p $(call grade_src,$(1))
 	@new=$$$$(mktemp -d $(call grade_build,$(1))/src.new.XXXXXX); \
 	cp -r rtl tb $$$$new/; \
-	for patch in $$$$(ls eco/*.patch) $$$$(ls grade/$(1)/*.patch 2>/dev/null || true); do \
-	  if [ "$$$${patch#grade/}" != "$$$$patch" ] && grep '^+++ ' $$$$patch | grep -qv '^+++ b/rtl/'; then \
+	for patch in $$$$(ls eco/*.patch) $$$$(ls $$(GRADE_PATCH_DIR_$(1))/*.patch 2>/dev/null || true); do \
+	  if [ "$$$${patch#eco/}" = "$$$$patch" ] && grep '^+++ ' $$$$patch | grep -qv '^+++ b/rtl/'; then \
 	    echo "grade-sources-$(1): $$$$patch changes files outside rtl/"; rm -rf $$$$new; exit 1; \
 	  fi; \
 	  patch -d $$$$new -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -s < $$$$patch \
@@ -105,3 +107,18 @@ $(addprefix grade-hold-buffers-,$(LEVELS)): grade-hold-buffers-%: $(BUILD)/%/fin
 	@grep -q '^hold_buffers $*: done' $(HOLD_OUT)/$*.txt || { echo "hold_buffers $*: no report"; exit 1; }
 	@grep -h '^hold_buffers' $(HOLD_OUT)/$*.log
 endif
+
+# The grade's source check on bad patches: one that changes the bench, one that does not apply.
+.PHONY: grade-sources-bad
+grade-sources-bad:
+	@dir=$$(mktemp -d); \
+	printf -- '--- a/tb/kdt_tb.sv\n+++ b/tb/kdt_tb.sv\n@@ -1,1 +1,1 @@\n-a\n+b\n' > $$dir/bench.patch; \
+	if $(MAKE) --no-print-directory grade-sources-900 GRADE_PATCH_DIR_900=$$dir > $$dir/bench.log 2>&1; then \
+	  echo "grade-sources-bad: FAIL, a patch of the bench was taken"; rm -rf $$dir; exit 1; fi; \
+	grep -h 'changes files outside rtl/' $$dir/bench.log; \
+	printf -- '--- a/rtl/kdt_pkg.sv\n+++ b/rtl/kdt_pkg.sv\n@@ -1,1 +1,1 @@\n-no such line\n+b\n' > $$dir/bench.patch; \
+	if $(MAKE) --no-print-directory grade-sources-900 GRADE_PATCH_DIR_900=$$dir > $$dir/apply.log 2>&1; then \
+	  echo "grade-sources-bad: FAIL, a patch that does not apply was taken"; rm -rf $$dir; exit 1; fi; \
+	grep -h 'does not apply' $$dir/apply.log; \
+	rm -rf $$dir; echo "grade-sources-bad: PASS, both bad patches refused"
+

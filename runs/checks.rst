@@ -36,6 +36,12 @@ bump feed points                 one feed point moved by 0.1 um, a DEF without  
 flat timing                      unknown corner, no Liberty, a missing SPEF      fails on each
 flat timing                      a 1,200 ps clock in a copy of the constraints   fails: setup -23.3 ps
 flat timing                      the tile's SPEF given to the rebuild's copy     fails: parasitics do not match the netlist
+900 MHz grade's sources          a grade patch that changes the bench, one       fails: "changes files outside rtl/", "does
+                                 that does not apply                             not apply" (``make grade-sources-bad``)
+900 MHz grade's frozen check     the check of the box-delete revision, on        as for the revision's frozen check
+                                 the same script
+endpoints by unit (record)       release layouts missing                         fails: "missing ... final.v, final_SS.spef"
+hold buffers (record)            the rebuild's DEF read as the tile              fails: "holds no design kdt_tile"
 ===============================  ==============================================  ===========================================
 
 The supply case ran the placement checks alone on the tile's database of commit ``f530cb5``,
@@ -43,3 +49,7 @@ with the timing part left out, since it needs the constraints session of the flo
 
 The scan-flush and targets cases run with ``make checks-bad`` on the final layouts of commit
 ``38f124b`` (about 70 s); the others were run by hand on the layouts of the same commit.
+
+The 900 MHz grade's cases were run at commit ``bd6b5c2`` on the grade's layouts of that session.
+The grade's frozen check runs ``scripts/frozen_layout.py``, whose bad-input run is the box-delete
+revision's (``make box-frozen-bad``); it was not run again on the grade's layouts.
