@@ -220,6 +220,44 @@ Known limits
   path. Another path to the same port can read up to the difference in credit more optimistic,
   since the check compared worst figures only.
 
+900 MHz speed grade
+-------------------
+
+Release 1.1 adds a 900 MHz speed grade of the box-delete revision for the chip's next speed bin.
+It drops into the same place as release 1.0's box-delete revision: the same outline, pins and pin
+order, supply pins and bump sites, and inside it the same partition places, macro places and
+grids (sign-off's frozen check on each level against release 1.0's final layouts, and the grade's
+frozen check of every macro, tap cell and supply wire). The behavior at the ports is the same,
+cycle for cycle: the RTL is the box-delete revision's, unchanged.
+
+What differs for the chip:
+
+=====================================  =========================  ==============================
+item                                   release 1.0                900 MHz grade
+=====================================  =========================  ==============================
+``clk_core``                           800 MHz (1.25 ns)          900 MHz (1.111 ns)
+``q_valid``, ``q_data``, ``r_ready``   input delay 560 ps         input delay 500 ps
+``q_ready``, ``r_valid``, ``r_data``   output delay 625 ps        output delay 556 ps
+``u_*``                                800 ps in, 1,000 ps out    the same (``clk_fe`` stays
+                                                                  500 MHz)
+resets and crossings                   max delay 1.25 ns          max delay 1.111 ns
+scan                                   100 MHz, 4 ns each way     the same
+=====================================  =========================  ==============================
+
+The estimator's budgets are release 1.0's scaled to the period, so the logic outside the block
+keeps the same share of the cycle. Inside the block the partitions' link budgets are 667 ps of
+the period outside each partition pin (Shortwing-KDT specification, 900 MHz speed grade). The
+grade's scan chains are stitched after the clock tree, so their order differs from release
+1.0's; the chains, their ports and their lengths' limit are the same.
+
+Power rises with the clock. The grade's sign-off counts the SRAMs at their stated power scaled to
+900 MHz (3.375 mW for each 256x64 and 2.25 mW for each 128x64 and the register file) and
+reads the static drop against the same limits, 2% in the top's grid and 1% in each partition; the
+figures of the grade's sign-off runs are in the README.
+
+The grade's hand-off views come from ``make g900-handoff`` into ``build/g900/handoff/``, one
+set for every level, with the same kinds of file as release 1.0 and a manifest.
+
 Hand-off views
 --------------
 

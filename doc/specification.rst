@@ -736,7 +736,7 @@ port                        clock     outside budget     left inside
 ``r_valid``, ``r_data``     core      output 556 ps      515 ps
 ``u_valid``, ``u_data``     fe        input 800 ps       1,140 ps
 ``u_ready``                 fe        output 1,000 ps    940 ps
-resets, crossings                     max delay 1.111 ns to the synchronizers
+resets, crossings                     max 1.111 ns       to the synchronizers
 scan pins                   shift     4 ns each way      5.96 ns
 ==========================  ========  =================  ============================
 

@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates; hold before a clock
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
-flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst. The release rows are
+flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst, grade900.rst,
+paths_900.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns. The release rows are
 the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
@@ -89,6 +90,19 @@ release      79c3a31  kdt_tile     revision rel., PASS   +48.4     0    +10.1   
 release      79c3a31  kdt_top      release run, PASS     +34.3     0    +12.5     0         0    30 checks passed
 release      79c3a31  kdt_top      revision rel., PASS   +121.3    0    +12.7     0         0    31 checks passed
 box_eco      79c3a31  kdt_tile     revision targets      -         -    -         -         -    51.0%, SLVT 6.1%, top 6.8%
+grade900     e26ffe7  kdt_tile     1.0 layout at 1.111   -97.8     -    -         -         -    234 endpoints below 0
+grade900     e26ffe7  kdt_rebuild  1.0 layout at 1.111   -18.1     -    -         -         -    4 endpoints below 0
+grade900     e26ffe7  kdt_top      1.0 layout at 1.111   -8.4      -    -         -         -    3 endpoints below 0
+grade900     9a051ec  kdt_tile     run 1, GDS, flow      +25.2     0    +13.5     0         0    42,073 cells, 5,559 hold buf.
+grade900     9a051ec  kdt_rebuild  run 1, GDS, flow      +66.8     0    +10.2     0         0    12,528 cells, 663 hold buf.
+grade900     9a051ec  kdt_top      run 1, GDS, flow      +21.2     0    +12.2     0         0    30,058 cells, 5,486 hold buf.
+grade900     9a051ec  kdt_tile     run 3, leaf chains    +31.1     0    +12.4     0         0    38,366 cells, 1,089 hold buf.
+grade900     9a051ec  kdt_rebuild  run 3, leaf chains    +34.0     0    +11.2     0         0    12,266 cells, 426 hold buf.
+grade900     9a051ec  kdt_top      run 3, leaf chains    +26.7     0    +12.9     0         0    28,440 cells, 3,538 hold buf.
+grade900     9a051ec  all levels   run 3, own checks     +26.7     0    +10.2     -         -    flat, scan flush, reset, frozen
+grade900     d58de26  kdt_tile     run 4, SLVT recovery  +19.1     0    +12.4     0         0    SLVT 3,418 to 403
+grade900     d58de26  kdt_rebuild  run 4, SLVT recovery  +20.3     0    +12.6     0         0    SLVT 386 to 26
+grade900     d58de26  kdt_top      run 4, SLVT recovery  +16.2     0    +13.3     0         0    SLVT 2,370 to 322
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

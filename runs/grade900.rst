@@ -100,3 +100,30 @@ whose link budgets are 667 ps each way, with the same paths in the whole engine 
 SS): the tile's have +75.7 ps of setup slack alone and +28.8 ps in the engine, the rebuild's
 +35.7 ps and +99.3 ps; hold at FF, +17.4 ps alone and +57.7 ps in the engine for the tile's,
 +16.4 ps and +67.2 ps for the rebuild's.
+
+Run 4: SLVT back to LVT where the slack allows
+----------------------------------------------
+
+``grade/900/8_detail_route.tcl`` at ``d58de26``: after the routed repair, each SLVT cell with more
+than 20 ps of setup slack at its output goes to its LVT twin and stays there only if every pin of
+the cell keeps 20 ps at SS and FF and no slew limit breaks (Shortwing-KDT specification,
+Threshold voltages). The stages before detailed routing are run 3's, but for the top, whose
+partitions' views changed.
+
+===========  ========  ===========  ======  ================  ============  ============  ============
+level        cells     setup SS     hold    SLVT before and   utilization   hold          of them on
+                       (flow)       FF      after recovery                  buffers       shift paths
+===========  ========  ===========  ======  ================  ============  ============  ============
+tile         38,366    +19.1 ps     +12.4   3,418 to 403      50.7%         1,089         214
+rebuild      12,266    +20.3 ps     +12.6   386 to 26         52.9%         426           14
+top          28,371    +16.2 ps     +13.3   2,370 to 322      69.7%         3,779         264
+===========  ========  ===========  ======  ================  ============  ============  ============
+
+No slew or capacitance limit was broken in the final reports. Each level's
+``8_detail_route_slvt.rpt`` lists every SLVT cell kept, with its reason: its output had 20 ps of
+slack or less, or in LVT one of its pins fell under 20 ps. Setup slack fell by 11 to 14 ps in the
+tile and the rebuild, and stayed positive at every level.
+
+From run 1 to run 4, the tile lost 3,707 cells (42,073 to 38,366) and 4,470 hold buffers, and its
+utilization fell from 51.4% to 50.7%; the top's own logic lost 1,687 cells and 1,707 hold
+buffers, the rebuild 262 cells and 237 hold buffers.
