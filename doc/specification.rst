@@ -752,10 +752,11 @@ buffers, against 1,050 ps in release 1.0: about 350 um of channel, which every l
 register stages in the top still cover. The top's budgets toward its partitions come from the
 partitions' timing views, so the figure only has to be the same in the partitions' SDCs and
 their sign-off configurations (``kdt_tile_900`` and ``kdt_rebuild_900``, 0.667 ns each way).
-The grade's runs met it on both sides. In the flat timing of the grade's third run, the paths
-that cross a tile's pins had +75.7 ps of setup slack at SS under the tile's own budgets and
-+28.8 ps in the whole engine, and the rebuild's +35.7 ps and +99.3 ps (runs/, the 900 MHz
-grade's runs).
+The grade's layouts met it on both sides. In the flat timing of the make signoff-900 at
+``d58de26``, the paths that cross a tile's pins had +44.1 ps of setup slack at SS under the
+tile's own budgets and +23.7 ps in the whole engine, and the rebuild's +25.1 ps and +146.4 ps
+(runs/, the 900 MHz grade's runs). The top's real links thus take about 20 ps more than the
+tile's budgets grant at SS, which the slack of those paths covers.
 
 Scan chains by clock-tree leaf
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,12 +17,14 @@ $(2): $(call picture_defs,$(1)) flow/common/picture.py $(foreach p,$(PARTITIONS)
 	  || { grep -v '^Warning' $(BUILD)/$(1)/picture.log | tail -20; exit 1; }
 	@grep -h '^picture' $(BUILD)/$(1)/picture.log
 endef
-$(eval $(call picture_rule,kdt_top,runs/layout.png,700))
-$(eval $(call picture_rule,kdt_tile,runs/layout_tile.png,500))
-$(eval $(call picture_rule,kdt_rebuild,runs/layout_rebuild.png,700))
+# a speed grade's pictures carry its number
+PICTURE_TAG := $(if $(GRADE),_$(GRADE))
+$(eval $(call picture_rule,kdt_top,runs/layout$(PICTURE_TAG).png,700))
+$(eval $(call picture_rule,kdt_tile,runs/layout_tile$(PICTURE_TAG).png,500))
+$(eval $(call picture_rule,kdt_rebuild,runs/layout_rebuild$(PICTURE_TAG).png,700))
 
 .PHONY: pictures
-pictures: runs/layout.png runs/layout_tile.png runs/layout_rebuild.png
+pictures: runs/layout$(PICTURE_TAG).png runs/layout_tile$(PICTURE_TAG).png runs/layout_rebuild$(PICTURE_TAG).png
 
 # Worst setup path of each level at SS in the functional mode, timed as sign-off times it, from the
 # routed netlist and its parasitics. The layouts' commit is the last one that changed their sources

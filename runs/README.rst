@@ -102,7 +102,7 @@ grade900     9a051ec  kdt_top      run 3, leaf chains    +26.7     0    +12.9   
 grade900     9a051ec  all levels   run 3, own checks     +26.7     0    +10.2     -         -    flat, scan flush, reset, frozen
 grade900     d58de26  kdt_tile     run 4, SLVT recovery  +19.1     0    +12.4     0         0    SLVT 3,418 to 403
 grade900     d58de26  kdt_rebuild  run 4, SLVT recovery  +20.3     0    +12.6     0         0    SLVT 386 to 26
-grade900     d58de26  kdt_top      run 4, SLVT recovery  +16.2     0    +13.3     0         0    SLVT 2,370 to 322
+grade900     d58de26  kdt_top      run 4, SLVT recovery  +20.1     0    +12.5     0         0    SLVT 1,861 to 251
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

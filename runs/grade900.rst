@@ -116,8 +116,16 @@ level        cells     setup SS     hold    SLVT before and   utilization   hold
 ===========  ========  ===========  ======  ================  ============  ============  ============
 tile         38,366    +19.1 ps     +12.4   3,418 to 403      50.7%         1,089         214
 rebuild      12,266    +20.3 ps     +12.6   386 to 26         52.9%         426           14
-top          28,371    +16.2 ps     +13.3   2,370 to 322      69.7%         3,779         264
+top          27,936    +20.1 ps     +12.5   1,861 to 251      69.7%         3,087         354
 ===========  ========  ===========  ======  ================  ============  ============  ============
+
+The rows are those of the make signoff-900 build at ``d58de26`` (clean checkout, ``THREADS=8``).
+The same commit built in the working tree, also at 8 threads, gave the same tile and rebuild, bit
+for bit, but another top: its timing-driven global placement sized its virtual repair to
+402.7 um2 where the clean build's took 405.5 um2, from the same floorplan database and stamps, and
+the top ended with 28,371 cells, +16.2 ps, and 2,370 SLVT cells before the recovery and 322 after.
+That global placement of the grade's top does not repeat exactly; the partitions' stages and
+every stage of release 1.0 did.
 
 No slew or capacitance limit was broken in the final reports. Each level's
 ``8_detail_route_slvt.rpt`` lists every SLVT cell kept, with its reason: its output had 20 ps of
@@ -125,5 +133,12 @@ slack or less, or in LVT one of its pins fell under 20 ps. Setup slack fell by 1
 tile and the rebuild, and stayed positive at every level.
 
 From run 1 to run 4, the tile lost 3,707 cells (42,073 to 38,366) and 4,470 hold buffers, and its
-utilization fell from 51.4% to 50.7%; the top's own logic lost 1,687 cells and 1,707 hold
+utilization fell from 51.4% to 50.7%; the top's own logic lost 2,122 cells and 2,399 hold
 buffers, the rebuild 262 cells and 237 hold buffers.
+
+In the make signoff-900 at ``d58de26`` (run 4's layouts), flat timing read, in the functional
+mode, +12.4 ps of setup at SS and +10.1 ps of hold at FF over the whole engine (``clk_fe``
++251.8 ps and +15.1 ps), and in the shift mode +278.6 ps and +10.1 ps. Paths across the pins:
+the tile's +44.1 ps alone and +23.7 ps in the engine at SS, the rebuild's +25.1 ps and
++146.4 ps; hold at FF +15.5 ps and +59.7 ps for the tile's, +16.0 ps and +66.4 ps for the
+rebuild's. The tile's own inside paths read +12.4 ps at SS, the engine's worst.
