@@ -252,8 +252,11 @@ grade's scan chains are stitched after the clock tree, so their order differs fr
 
 Power rises with the clock. The grade's sign-off counts the SRAMs at their stated power scaled to
 900 MHz (3.375 mW for each 256x64 and 2.25 mW for each 128x64 and the register file) and
-reads the static drop against the same limits, 2% in the top's grid and 1% in each partition; the
-figures of the grade's sign-off runs are in the README.
+reads the static drop against the same limits, 2% in the top's grid and 1% in each partition. In
+the grade's whole sign-off runs (make signoff-900 at commit ``d58de26``) the block draws 409.8 mW
+at the slow corner on the testbench's workload (363 mW in release 1.0's base revision), 86.2 mW a
+tile and 43.1 mW the rebuild, and the static drop reads 1.62% in the top's grid, 0.64% in the
+tile's and 0.36% in the rebuild's. The bumps and their sites are release 1.0's.
 
 The grade's hand-off views come from ``make g900-handoff`` into ``build/g900/handoff/``, one
 set for every level, with the same kinds of file as release 1.0 and a manifest.
@@ -293,7 +296,11 @@ README says so and lists the open items.
 Open items
 ----------
 
-The README lists what is signed off and what is open. Every level of both revisions passed a
+The README lists what is signed off and what is open. The 900 MHz grade's levels passed whole
+sign-off runs on the build of the make signoff-900 at commit ``d58de26``, and its partitions the
+release bars on that build; the README gives the state of the top's release run, and release 1.1
+is declared only once every level of the grade has passed the release bars. Every level of both
+revisions of release 1.0 passed a
 whole sign-off run in the make signoff at commit ``79c3a31``, and the release bars (``signoff run
 --release``) on the same build, so release 1.0 has no open sign-off item. The known limits above
 stand, and the README lists the bench's known weaknesses (mutant survivors, the scan flush's reach,

@@ -788,9 +788,10 @@ from the segment size, 18 ps short; and the top's switch follow-up and pool logi
 queue's output, 8 ps short. Synthesized for 1.111 ns, the tile's netlist meets the period with
 ideal clocks (its worst path is the V3 square sum, 75 ps to spare), and the rebuild's misses
 only on its reset input budget. The grade's own layouts, repaired at the new period, meet it at
-every level with the same RTL. Their worst paths are the V3 square sums in the tile, the reset
-input of the rebuild and an offer router's compare in the top (the grade's worst setup paths
-record). No register moved and no module changed, so there is nothing for the equivalence
+every level with the same RTL. In the make signoff-900 at ``d58de26`` their worst paths are the
+V3 square sum in the tile (+12.4 ps, 31 cells), the merge's remaining count from its width in
+the rebuild (+21.1 ps) and the switch's pool logic from the update queue's output in the top
+(+20.1 ps) (the grade's worst setup paths record). No register moved and no module changed, so there is nothing for the equivalence
 checker to prove beyond sign-off's own equivalence and RTL checks of each level.
 
 Known limits

@@ -13,6 +13,20 @@ kdt_rebuild,setup_slack_ns,0.093593
 kdt_rebuild,synth_cells,10720
 kdt_rebuild,timed_endpoints,10756
 kdt_rebuild,wire_length_um,108497
+kdt_rebuild_900,bench_searches_per_tile,5
+kdt_rebuild_900,bench_visits_per_kcycle,2967
+kdt_rebuild_900,cell_area_um2,1798.73
+kdt_rebuild_900,core_area_um2,14134
+kdt_rebuild_900,die_area_um2,14720.9
+kdt_rebuild_900,excepted_endpoints,0
+kdt_rebuild_900,exceptions,4
+kdt_rebuild_900,hold_slack_ns,0.012239
+kdt_rebuild_900,period_ns,1.111
+kdt_rebuild_900,power_mw,43.0817
+kdt_rebuild_900,setup_slack_ns,0.023826
+kdt_rebuild_900,synth_cells,10792
+kdt_rebuild_900,timed_endpoints,10756
+kdt_rebuild_900,wire_length_um,111084
 kdt_tile,bench_searches_per_tile,5
 kdt_tile,bench_visits_per_kcycle,3022
 kdt_tile,cell_area_um2,6199.75
@@ -27,6 +41,21 @@ kdt_tile,setup_slack_ns,0.036928
 kdt_tile,synth_cells,33215
 kdt_tile,timed_endpoints,40736
 kdt_tile,wire_length_um,364007
+kdt_tile_900,bench_box_visits_per_kcycle,3067
+kdt_tile_900,bench_searches_per_tile,5
+kdt_tile_900,bench_visits_per_kcycle,2967
+kdt_tile_900,cell_area_um2,6297.73
+kdt_tile_900,core_area_um2,29934.2
+kdt_tile_900,die_area_um2,30713.4
+kdt_tile_900,excepted_endpoints,0
+kdt_tile_900,exceptions,4
+kdt_tile_900,hold_slack_ns,0.010126
+kdt_tile_900,period_ns,1.111
+kdt_tile_900,power_mw,86.1586
+kdt_tile_900,setup_slack_ns,0.028075
+kdt_tile_900,synth_cells,34672
+kdt_tile_900,timed_endpoints,41380
+kdt_tile_900,wire_length_um,405316
 kdt_tile_box,bench_box_visits_per_kcycle,2906
 kdt_tile_box,bench_searches_per_tile,5
 kdt_tile_box,bench_visits_per_kcycle,3022
@@ -59,6 +88,24 @@ kdt_top,synth_cells,18658
 kdt_top,timed_endpoints,24820
 kdt_top,visit_efficiency_pct,90.66
 kdt_top,wire_length_um,519611
+kdt_top_900,bench_box_visits_per_kcycle,3067
+kdt_top_900,bench_searches_per_tile,5
+kdt_top_900,bench_visits_per_kcycle,2967
+kdt_top_900,cell_area_um2,3982.37
+kdt_top_900,core_area_um2,73407.8
+kdt_top_900,die_area_um2,208619
+kdt_top_900,die_aspect,1.6009
+kdt_top_900,excepted_endpoints,1677
+kdt_top_900,exceptions,11
+kdt_top_900,hold_slack_ns,0.011855
+kdt_top_900,max_delays_ns,1.111
+kdt_top_900,period_ns,1.111
+kdt_top_900,power_mw,409.847
+kdt_top_900,setup_slack_ns,0.020372
+kdt_top_900,synth_cells,19188
+kdt_top_900,timed_endpoints,25204
+kdt_top_900,visit_efficiency_pct,89.01
+kdt_top_900,wire_length_um,525816
 kdt_top_box,bench_box_visits_per_kcycle,2906
 kdt_top_box,bench_searches_per_tile,5
 kdt_top_box,bench_visits_per_kcycle,3022

@@ -1,5 +1,74 @@
-Sign-off runs of release 1.0
-============================
+Sign-off runs
+=============
+
+Release 1.1: the 900 MHz grade at d58de26
+-----------------------------------------
+
+The grade's layouts and checks were built by one ``make signoff-900 SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_JOBS=3 SIGNOFF_TOP_JOBS=6``, run as one command from a clean checkout of commit
+``d58de26`` with an empty build folder, beside release 1.0's make signoff at ``e26ffe7`` and a CI
+run. It rebuilt release 1.0's rebuild partition and box-delete top for the frozen checks, built
+the grade's three levels to GDS, passed every own check (scan flush, four-state reset on the final
+netlists, flat timing, targets, bump table, frozen layouts), ran the partitions' sign-off whole and
+collected the hand-off views of all three levels. It ended after 1 hour 55 minutes with ``make
+signoff: failed: signoff-kdt_top_900``: the kernel's out-of-memory killer stopped the top's
+sign-off run after its gatesim check (16 minutes in, 12.7 GB), while release 1.0's revision top
+and the grade tile's release run shared the machine's 47 GB. The top's run was then started again
+by hand on the same build, with the make's command (``signoff run signoff/kdt_top_900.toml -j 8
+--record``). The release runs (``signoff run signoff/<config>.toml --release --out
+build/release/<config>``) followed each whole run on the same build; the top's started while its
+whole run was still going, at a lower priority. Summary lines::
+
+    SIGNOFF PASS kdt_tile_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_rebuild_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS kdt_tile_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
+    SIGNOFF PASS kdt_rebuild_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
+    (the top's release run had not ended when this was written)
+
+=====================  ==========  ========  ======  ============  =============  ==============
+configuration          setup SS    hold FF   IR      power (SS)    mutants        cells (limit)
+=====================  ==========  ========  ======  ============  =============  ==============
+``kdt_tile_900``       +28.1 ps    +10.1 ps  0.64%   86.2 mW       28/30, 19/20   34,653 (44,000)
+``kdt_rebuild_900``    +23.8 ps    +12.2 ps  0.36%   43.1 mW       27/30, 16/20   10,785 (36,000)
+``kdt_top_900``        +20.4 ps    +11.9 ps  1.62%   409.8 mW      26/30, 16/20   19,169 (37,000)
+=====================  ==========  ========  ======  ============  =============  ==============
+
+The checks that decided something: frozen passed on every level against release 1.0's final
+layouts (ports, pins, pin order, outline); slack at 1.111 ns; ir and power with the SRAMs'
+stated power scaled to 900 MHz; mutants at the bars. Sign-off's rtl check left compare points to
+random cycles, which stand as undecided, not proven: 49 of 30,457 in the tile (the V2 partial
+products of the distance unit, ``u_search.u_distance.high_low_q`` and others) and 37 of 18,305 at the top (the search links' control stage registers, ``g_tile[0].u_search_down.control_stage[0][0]`` and others).
+Mutant survivors, which the locked bench of this job cannot be given better tests for: tile 10
+and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105, 107 and 113
+(control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control), as in release 1.0's
+revision top. Each run's full report is its ``report.json``.
+
+Release 1.0 built again at e26ffe7
+----------------------------------
+
+Commit ``e26ffe7`` gave each level's SDC its period and budgets from a grade file, which changed
+files that release 1.0's build reads (the SDCs, the synthesis script and the layout set-up). One
+``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_TOP_JOBS=8`` ran again from a
+clean checkout of it, with an empty build folder, beside the grade's runs. Its netlists equal the
+released ones of ``79c3a31`` by SHA-256 (``kdt_tile`` 07e5feca2945, ``kdt_rebuild`` f98fc956605c,
+``kdt_top`` 6869a32055a8), and so do its figures:
+
+The make ended with ``make signoff: every step passed`` after 3 hours 14 minutes, with the grade's
+runs on the same machine; its rows of runs/signoff.csv came out equal to the committed ones, so
+the file did not change. Summary lines::
+
+    SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_tile_box: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kdt_top_box: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup and hold slack, IR drop, power, cells and mutant draws are those of the table below, to the
+digit: tile +36.9 and +11.1 ps, rebuild +93.6 and +9.8 ps, revision tile +48.4 and +10.1 ps, top
++34.3 and +12.5 ps, revision top +121.3 and +12.7 ps. At commit ``b71258c``, ``make kdt_tile
+kdt_rebuild abstracts kdt_top box-kdt_tile box-kdt_top`` on that build ran no stage: no input of
+release 1.0's layouts changed after ``e26ffe7``.
 
 Release 1.0 at 79c3a31
 ----------------------

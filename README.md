@@ -5,7 +5,8 @@ map of up to 3,072 points as four k-d trees, one in each of four hardened search
 answers five-nearest-neighbor queries against all of them while points are inserted and
 deleted. A hardened rebuild partition rebalances subtrees in the background. The block is
 implemented in ASAP7 at 800 MHz as `kdt_top`, four `kdt_tile` and one `kdt_rebuild`, with 63
-SRAM macros.
+SRAM macros. Release 1.1 adds a 900 MHz speed grade of the box-delete revision, which drops into
+the same place on the chip (see Release 1.1 below for its state).
 
 ![Routed top level](runs/layout.png)
 
@@ -15,11 +16,53 @@ pictures` draws it:
 the four tiles across the north and the rebuild partition at the west end of the band below
 them, the SRAMs and the register file in orange, the standard cells in grey-blue and every pin
 of the top on the south edge in red. Wires and the supply mesh are left out.
-`runs/layout_tile.png` and `runs/layout_rebuild.png` show the partitions alone.
+`runs/layout_tile.png` and `runs/layout_rebuild.png` show the partitions alone, and
+`runs/layout_900.png`, `runs/layout_tile_900.png` and `runs/layout_rebuild_900.png` the 900 MHz
+grade's layouts of the make signoff-900 at `d58de26`, drawn the same way (`make g900-pictures`).
+
+## Release 1.1: the 900 MHz grade (in progress)
+
+Release 1.1 is not declared yet. It adds the box-delete revision at a core clock of 900 MHz
+(1.111 ns), with release 1.0's outline, pins, pin order, partition places, macro places and grids,
+and the same RTL: at 1.111 ns the grade's own layouts met timing without an RTL change. The
+grade builds in `build/g900/` by `make signoff-900` and `make g900-TARGET`; its period and budgets
+are in `constraints/grade_900.tcl`, which every level's SDC reads, and its layout changes are the
+hooks in `grade/900`: the scan chains stitched again by clock-tree leaf after the tree, and SLVT
+cells given back to LVT after the routed repair where the slack allows (Shortwing-KDT
+specification, 900 MHz speed grade; `runs/grade900.rst`). Release 1.0 keeps building as released:
+`make signoff` reads none of the grade's files.
+
+The grade's sign-off build is one `make signoff-900 SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_TOP_JOBS=6` from a clean checkout of commit `d58de26` (1 hour 55 minutes on 15
+cores, beside other runs): release 1.0's rebuild partition and box-delete top rebuilt for the frozen checks, the
+grade's three levels to GDS, its own checks (scan flush through every chain, four-state reset on
+the final netlists, flat timing in both modes at SS, TT and FF, the targets check, the bump table,
+the frozen check of every macro, tap cell and supply wire against release 1.0's final layouts),
+the sign-off command whole on `kdt_tile_900`, `kdt_rebuild_900` and `kdt_top_900`, and the
+hand-off views. It ended with `make signoff: failed: signoff-kdt_top_900`: the kernel's
+out-of-memory killer stopped the top's sign-off run 16 minutes in, while release 1.0's runs
+shared the machine's 47 GB. Every other step passed. The top's run was started again by hand on
+the same build with the make's command (`signoff run signoff/kdt_top_900.toml -j 8 --record`) and
+passed; a whole make signoff-900 that ends with every step passed is still to be run
+(`runs/signoff.rst`, release 1.1).
+
+| level | whole sign-off run (make signoff-900 at `d58de26`) | release run (same build) | open items |
+|---|---|---|---|
+| `kdt_tile_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
+| `kdt_rebuild_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
+| `kdt_top_900` | SIGNOFF PASS, 30 checks passed (run again by hand on the make's build) | had not ended when this was written | the release run, and a make signoff-900 that passes every step in one go |
+
+Release 1.0 still builds as released: the commit that gave the SDCs their grade files
+(`e26ffe7`) changed files that release 1.0's build reads, so `make signoff SIGNOFF_ARGS=--record`
+ran again from a clean checkout of it. Its netlists equal the released ones of `79c3a31`
+(SHA-256), and it ended with `make signoff: every step passed`, SIGNOFF PASS on all five
+configurations and every recorded figure equal to release 1.0's (`runs/signoff.rst`, release 1.0
+built again at `e26ffe7`). Later commits change no stage input of release 1.0: the make of
+release 1.0's layouts ran no stage on that build at `b71258c` and again at `4899323`.
 
 ## Release 1.0
 
-This commit declares release 1.0 of Shortwing-KDT. Its RTL, constraints and flow are those of
+Release 1.0 of Shortwing-KDT was declared at commit `9c5582a` and stands. Its RTL, constraints and flow are those of
 commit `79c3a31`, whose make signoff below built the released layouts. It holds two revisions of
 the block, the base revision and the box-delete revision, which was laid out as an ECO on the
 base's frozen floorplan. Every level of both revisions has SIGNOFF PASS in a whole sign-off run.
@@ -55,29 +98,31 @@ on both, and `make box-frozen` found every macro, tap cell and supply wire of th
 
 ## Targets and results
 
-Each figure is from the whole sign-off run of its level in the make signoff at `79c3a31`, unless
-the row names another run.
+Each figure of release 1.0 is from the whole sign-off run of its level in the make signoff at
+`79c3a31`, and each of the 900 MHz grade from the make signoff-900 at `d58de26`, unless the row
+names another run.
 
-| target | limit | base revision | box-delete revision | run |
-|---|---|---|---|---|
-| core clock at SS, 5% OCV | 1.25 ns | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +22.7 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps | whole runs; flat timing own checks in the make signoff |
-| hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps at FF | whole runs; flat timing own checks |
-| front-end clock | 2.0 ns | flat +303.0 ps setup at SS, +16.3 ps hold at FF | flat +350.7 ps setup at SS, +14.2 ps hold at FF | flat timing own checks |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 2,906 (87.2%) with box deletes in the mix | bench of every whole run |
-| cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | 34,756 | tile whole runs |
-| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | rebuild whole run |
-| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | top whole runs |
-| utilization, tile | 52% | 50.4% | 51.0% | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
-| utilization, rebuild | 54% | 52.8% | the base's | targets own check |
-| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | targets own check |
-| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | targets own check |
-| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | all flush | scan flush and targets own checks |
-| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | 6.1% tile, 6.8% top | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
-| clock slew at TT | 60 ps | 28.5 ps tile, 28.6 ps rebuild, 35.5 ps top | 28.2 ps tile, 36.8 ps top | whole runs |
-| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | whole runs |
-| mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | whole runs |
-| line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | whole runs |
-| power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | whole runs |
+| target | limit | base revision | box-delete revision | 900 MHz grade (make signoff-900 at `d58de26`) | run |
+| --- | --- | --- | --- | --- | --- |
+| core clock at SS, 5% OCV | 1.25 ns; 1.111 ns for the grade | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +22.7 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps | setup slack +28.1 ps tile, +23.8 ps rebuild, +20.4 ps top; flat +12.4 ps | whole runs; flat timing own checks in the make signoff |
+| hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.2 ps rebuild, +11.9 ps top; flat +10.1 ps at FF | whole runs; flat timing own checks |
+| front-end clock | 2.0 ns | flat +303.0 ps setup at SS, +16.3 ps hold at FF | flat +350.7 ps setup at SS, +14.2 ps hold at FF | flat +251.8 ps setup at SS, +15.1 ps hold at FF | flat timing own checks |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 3,022 (90.7%) | 2,906 (87.2%) with box deletes in the mix | 2,967 (89.0%) with box deletes in the mix | bench of every whole run |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 33,196 | 34,756 | 34,653 | tile whole runs |
+| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | 10,785 | rebuild whole run |
+| cells, top's own | about 10,000 planned, 20,000 ceiling | 18,639 | 19,102 | 19,169 (ceiling 37,000) | top whole runs |
+| utilization, tile | 52% | 50.4% | 51.0% | 50.7% | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
+| utilization, rebuild | 54% | 52.8% | the base's | 52.9% | targets own check |
+| die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | the same outline | targets own check |
+| partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | the same places | targets own check |
+| scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 134 to 328 top; all flush | all flush | 521 to 554 tile, 384 to 406 rebuild, 134 to 345 top, stitched by clock-tree leaf; all flush | scan flush and targets own checks |
+| SLVT share per level | 32% | 4.1% tile, 2.9% rebuild, 3.3% top | 6.1% tile, 6.8% top | 1.1% tile, 0.2% rebuild, 0.9% top, after the recovery to LVT | `targets` in the make signoff; `box-targets` (added at `13e013c`) on the same build |
+| clock slew at TT | 60 ps | 28.5 ps tile, 28.6 ps rebuild, 35.5 ps top | 28.2 ps tile, 36.8 ps top | 28.1 ps tile, 28.2 ps rebuild, 28.9 ps top | whole runs |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.45% top | 0.57% tile, 1.45% top | 0.64% tile, 0.36% rebuild, 1.62% top | whole runs |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | tile 28 and 19, rebuild 27 and 16, top 26 and 16 | whole runs |
+| line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | 97.4% and 94.6% tile, 99.6% and 99.6% rebuild, 98.5% and 96.9% top | whole runs |
+| power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | 86.2 mW tile, 43.1 mW rebuild, 409.8 mW whole block | whole runs |
+| hold buffers, on scan shift paths | none | 32,558 placed, 21,602 on shift paths (whole engine, Shortwing-KDT specification) | - | 7,869, 1,224 on shift paths (four tiles of 1,089 and 214, rebuild 426 and 14, top 3,087 and 354) | `make g900-grade-hold-buffers` on the grade's build |
 
 ## What is closed and what is open
 
@@ -95,7 +140,38 @@ reset run from six random starts, the rebuild bank cover, the drift run at full 
 job profile, flat timing across the hierarchy in both modes, the exceptions record, the plan's
 targets on both revisions' layouts, the bump table and the revision's frozen layout.
 
-`signoff/pending` lists no open item. Open, and listed here:
+The 900 MHz grade of release 1.1: closed are its constraints (one SDC per level, the grade's
+period and budgets in `constraints/grade_900.tcl`), its make (`make signoff-900`, `make
+g900-TARGET`), its layouts of every level at 1.111 ns on release 1.0's floorplan, its scan chains
+stitched by clock-tree leaf, its SLVT recovery, its own checks, and the specification's and
+integration notes' sections on it. Sign-off: SIGNOFF PASS in whole runs of `kdt_tile_900`,
+`kdt_rebuild_900` and `kdt_top_900` on the build of the make signoff-900 at `d58de26`, and in the
+release runs of the two partitions on the same build. CI on a clean clone of `d58de26` with an
+empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs.
+
+Open for the 900 MHz grade, and listed here:
+
+- Release 1.1 is not declared: the top's release run (`signoff run signoff/kdt_top_900.toml
+  --release`) had not ended when this was written, and the make signoff-900 did not end with every step passed, since the
+  top's run was stopped by the out-of-memory killer and run again by hand.
+- Mutant survivors of the grade's draws, which the locked bench of this job cannot be given better
+  tests for: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
+  107 and 113 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control). Every
+  draw meets its bar.
+- Sign-off's RTL check leaves compare points to random cycles, listed as undecided, not proven:
+  49 of 30,457 in the tile (the distance unit's partial products) and 37 of 18,305 in the top (the
+  search links' control stages).
+- The sign-off bench of the grade's top takes 44 s against the 40 s guide, as in release 1.0.
+- The grade's top does not repeat exactly: two builds of the same commit at 8 threads gave
+  different tops from the same floorplan database, in the timing-driven global placement's
+  virtual repair (`runs/grade900.rst`, run 4). The partitions and release 1.0 repeat bit for bit.
+- The grade's RTL is the box-delete revision's: no path of the grade's layouts asked for the
+  restructured square sums or router compares that the grade's plan named, so none was made, and
+  no module needed an equivalence proof of its own. Useful clock skew was not used either.
+- The tile's flat setup slack at SS is +12.4 ps at 1.111 ns, less than release 1.0's margins,
+  after the SLVT recovery took 20 ps of slack as its bar.
+
+`signoff/pending` lists no open item. Open for release 1.0, and listed here:
 
 - The bench cannot show at the ports that a box landed between a job's swap and its release.
 - Mutant survivors (`runs/mutants.rst`, round 6): tile 24 (a request raised after every insert)
@@ -118,7 +194,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench and coverage checks on every level and on the
 box-delete revision's tile, with mutants at the top, the reference model's tests, the drift run
 at full length, the tile's flow through global placement with
-its equivalence proof, the early constraint checks on every level, and the floorplan check.
+its equivalence proof, the early constraint checks on every level, and the floorplan check; and
+for the 900 MHz grade, the lock, design and bench checks of `kdt_top_900` (whose bench runs the
+grade's RTL of every level) and each level's synthesis at 1.111 ns with its early constraint
+checks.
 
 `make signoff` builds every level of both revisions to GDS (the partitions, their views at SS,
 TT and FF, the top, then the box-delete revision's tile and top), runs the own checks
@@ -143,6 +222,19 @@ level), `reset-x` (on the RTL), `unit-sizes` (cells and flops per unit into
 `doc/unit_sizes.rst`, from a synthesis that keeps the hierarchy, the routed netlists in `build/`
 and sign-off's placement figures), with `THREADS=N`. Stages rerun when the content of their
 inputs changes. Results go to `build/`, which should be a link to a scratch folder.
+
+The 900 MHz grade builds in `build/g900/`: `make g900-TARGET` runs any target above in the
+grade's make (the box-delete revision's sources with the patches in `grade/900`, of which there
+are none, `SPEED_GRADE=900` for the SDCs, and the layout hooks in `grade/900`), and `make
+signoff-900` is its sign-off as one command: release 1.0's rebuild partition and box-delete top
+where missing (the frozen checks compare with them), then the grade's levels to GDS, its own
+checks (`scan-flush`, `reset-x-final`, `flat-timing`, `targets`, `bump-sources-check`,
+`grade-frozen`), the sign-off command on `kdt_tile_900` and `kdt_rebuild_900` side by side and
+then on `kdt_top_900`, and its hand-off views in `build/g900/handoff/`. Records of the grade:
+`g900-grade-units` (setup endpoints by unit of the grade's synthesis and of release 1.0's layouts
+at 1.111 ns), `g900-grade-hold-buffers`, `g900-paths` and `g900-pictures` (into
+`runs/paths_900.rst` and `runs/layout*_900.png`), and `grade-sources-bad` (the source check on
+bad patches). Use `THREADS=8`, as the recorded runs did.
 
 The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
 `make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
