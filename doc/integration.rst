@@ -297,9 +297,9 @@ Open items
 ----------
 
 The README lists what is signed off and what is open. The 900 MHz grade's levels passed whole
-sign-off runs on the build of the make signoff-900 at commit ``d58de26``, and its partitions the
-release bars on that build; the README gives the state of the top's release run, and release 1.1
-is declared only once every level of the grade has passed the release bars. Every level of both
+sign-off runs on the build of the make signoff-900 at commit ``d58de26``, and the release bars on
+that build. Release 1.1 is declared once a make signoff-900 passes every step as one command; the
+README gives its state. Every level of both
 revisions of release 1.0 passed a
 whole sign-off run in the make signoff at commit ``79c3a31``, and the release bars (``signoff run
 --release``) on the same build, so release 1.0 has no open sign-off item. The known limits above

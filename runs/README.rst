@@ -5,7 +5,8 @@ One row per run that decided something. Slack is at SS with 5% derates; hold bef
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
 flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst, grade900.rst,
-paths_900.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns. The release rows are
+paths_900.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
+rows its sign-off runs (signoff.rst). The release rows are
 the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
@@ -103,6 +104,14 @@ grade900     9a051ec  all levels   run 3, own checks     +26.7     0    +10.2   
 grade900     d58de26  kdt_tile     run 4, SLVT recovery  +19.1     0    +12.4     0         0    SLVT 3,418 to 403
 grade900     d58de26  kdt_rebuild  run 4, SLVT recovery  +20.3     0    +12.6     0         0    SLVT 386 to 26
 grade900     d58de26  kdt_top      run 4, SLVT recovery  +20.1     0    +12.5     0         0    SLVT 1,861 to 251
+release11    d58de26  kdt_tile     whole sign-off, PASS  +28.1     0    +10.1     0         0    34,653 cells, mutants 28/30
+release11    d58de26  kdt_rebuild  whole sign-off, PASS  +23.8     0    +12.2     0         0    10,785 cells, mutants 27/30
+release11    d58de26  kdt_top      whole, OOM-stopped    -         -    -         -         -    in the make, at 16 minutes
+release11    d58de26  kdt_top      whole sign-off, PASS  +20.4     0    +11.9     0         0    19,169 cells, IR 1.62%
+release11    d58de26  kdt_tile     release run, PASS     +28.1     0    +10.1     0         0    30 checks passed
+release11    d58de26  kdt_rebuild  release run, PASS     +23.8     0    +12.2     0         0    30 checks passed
+release11    d58de26  kdt_top      release run, PASS     +20.4     0    +11.9     0         0    31 checks passed
+release10    e26ffe7  all levels   make signoff again    -         -    -         -         -    every step passed, equal
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -24,7 +24,7 @@ whole run was still going, at a lower priority. Summary lines::
     SIGNOFF PASS kdt_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS kdt_tile_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
     SIGNOFF PASS kdt_rebuild_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
-    (the top's release run had not ended when this was written)
+    SIGNOFF PASS kdt_top_900: 31 passed; not applicable: antenna, rebuilt, faults (release)
 
 =====================  ==========  ========  ======  ============  =============  ==============
 configuration          setup SS    hold FF   IR      power (SS)    mutants        cells (limit)

@@ -50,7 +50,7 @@ passed; a whole make signoff-900 that ends with every step passed is still to be
 |---|---|---|---|
 | `kdt_tile_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
 | `kdt_rebuild_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
-| `kdt_top_900` | SIGNOFF PASS, 30 checks passed (run again by hand on the make's build) | had not ended when this was written | the release run, and a make signoff-900 that passes every step in one go |
+| `kdt_top_900` | SIGNOFF PASS, 30 checks passed (run again by hand on the make's build) | SIGNOFF PASS, 31 checks passed | a make signoff-900 that passes every step in one go |
 
 Release 1.0 still builds as released: the commit that gave the SDCs their grade files
 (`e26ffe7`) changed files that release 1.0's build reads, so `make signoff SIGNOFF_ARGS=--record`
@@ -146,14 +146,16 @@ g900-TARGET`), its layouts of every level at 1.111 ns on release 1.0's floorplan
 stitched by clock-tree leaf, its SLVT recovery, its own checks, and the specification's and
 integration notes' sections on it. Sign-off: SIGNOFF PASS in whole runs of `kdt_tile_900`,
 `kdt_rebuild_900` and `kdt_top_900` on the build of the make signoff-900 at `d58de26`, and in the
-release runs of the two partitions on the same build. CI on a clean clone of `d58de26` with an
+release runs of all three on the same build. CI on a clean clone of `d58de26` with an
 empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs.
 
 Open for the 900 MHz grade, and listed here:
 
-- Release 1.1 is not declared: the top's release run (`signoff run signoff/kdt_top_900.toml
-  --release`) had not ended when this was written, and the make signoff-900 did not end with every step passed, since the
-  top's run was stopped by the out-of-memory killer and run again by hand.
+- Release 1.1 is not declared: every level of the grade passed its whole and its release run on
+  one build, but the make signoff-900 that made that build did not end with every step passed,
+  since the top's run was stopped by the out-of-memory killer and run again by hand. A make
+  signoff-900 with the machine to itself, and the release runs on its build, are still to be run
+  (the grade's top may not repeat exactly, see below).
 - Mutant survivors of the grade's draws, which the locked bench of this job cannot be given better
   tests for: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
   107 and 113 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control). Every
