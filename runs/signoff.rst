@@ -39,7 +39,7 @@ layouts (ports, pins, pin order, outline); slack at 1.111 ns; ir and power with 
 stated power scaled to 900 MHz; mutants at the bars. Sign-off's rtl check left compare points to
 random cycles, which stand as undecided, not proven: 49 of 30,457 in the tile (the V2 partial
 products of the distance unit, ``u_search.u_distance.high_low_q`` and others) and 37 of 18,305 at the top (the search links' control stage registers, ``g_tile[0].u_search_down.control_stage[0][0]`` and others).
-Mutant survivors, which the locked bench of this job cannot be given better tests for: tile 10
+Mutant survivors, for which the bench, locked for the grade, cannot be given better tests: tile 10
 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105, 107 and 113
 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control), as in release 1.0's
 revision top. Each run's full report is its ``report.json``.
@@ -52,9 +52,7 @@ files that release 1.0's build reads (the SDCs, the synthesis script and the lay
 ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_TOP_JOBS=8`` ran again from a
 clean checkout of it, with an empty build folder, beside the grade's runs. Its netlists equal the
 released ones of ``79c3a31`` by SHA-256 (``kdt_tile`` 07e5feca2945, ``kdt_rebuild`` f98fc956605c,
-``kdt_top`` 6869a32055a8), and so do its figures:
-
-The make ended with ``make signoff: every step passed`` after 3 hours 14 minutes, with the grade's
+``kdt_top`` 6869a32055a8), and so do its figures. The make ended with ``make signoff: every step passed`` after 3 hours 14 minutes, with the grade's
 runs on the same machine; its rows of runs/signoff.csv came out equal to the committed ones, so
 the file did not change. Summary lines::
 
@@ -67,8 +65,8 @@ the file did not change. Summary lines::
 Setup and hold slack, IR drop, power, cells and mutant draws are those of the table below, to the
 digit: tile +36.9 and +11.1 ps, rebuild +93.6 and +9.8 ps, revision tile +48.4 and +10.1 ps, top
 +34.3 and +12.5 ps, revision top +121.3 and +12.7 ps. At commit ``b71258c``, ``make kdt_tile
-kdt_rebuild abstracts kdt_top box-kdt_tile box-kdt_top`` on that build ran no stage: no input of
-release 1.0's layouts changed after ``e26ffe7``.
+kdt_rebuild abstracts kdt_top box-kdt_tile box-kdt_top`` on that build ran no stage, and again at
+``4899323``: no input of release 1.0's layouts changed after ``e26ffe7``.
 
 Release 1.0 at 79c3a31
 ----------------------

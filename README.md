@@ -122,7 +122,7 @@ names another run.
 | mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | tile 28 and 19, rebuild 27 and 16, top 26 and 16 | whole runs |
 | line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | 97.4% and 94.6% tile, 99.6% and 99.6% rebuild, 98.5% and 96.9% top | whole runs |
 | power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | 86.2 mW tile, 43.1 mW rebuild, 409.8 mW whole block | whole runs |
-| hold buffers, on scan shift paths | none | 32,558 placed, 21,602 on shift paths (whole engine, Shortwing-KDT specification) | - | 7,869, 1,224 on shift paths (four tiles of 1,089 and 214, rebuild 426 and 14, top 3,087 and 354) | `make g900-grade-hold-buffers` on the grade's build |
+| hold buffers, on scan shift paths | none | 32,558 placed, 21,602 on shift paths (whole engine, Shortwing-KDT specification) | - | 7,869, 1,224 on shift paths (four tiles of 1,089 and 214, rebuild 426 and 14, top 3,087 and 354) | `make g900-grade-hold-buffers` on the make signoff-900 build at `d58de26`; release 1.0 from the specification |
 
 ## What is closed and what is open
 
@@ -156,8 +156,8 @@ Open for the 900 MHz grade, and listed here:
   since the top's run was stopped by the out-of-memory killer and run again by hand. A make
   signoff-900 with the machine to itself, and the release runs on its build, are still to be run
   (the grade's top may not repeat exactly, see below).
-- Mutant survivors of the grade's draws, which the locked bench of this job cannot be given better
-  tests for: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
+- Mutant survivors of the grade's draws, for which the bench, locked for the grade, cannot be
+  given better tests: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
   107 and 113 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control). Every
   draw meets its bar.
 - Sign-off's RTL check leaves compare points to random cycles, listed as undecided, not proven:
