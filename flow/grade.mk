@@ -108,6 +108,26 @@ $(addprefix grade-hold-buffers-,$(LEVELS)): grade-hold-buffers-%: $(BUILD)/%/fin
 	@grep -h '^hold_buffers' $(HOLD_OUT)/$*.log
 endif
 
+# Bad-input run of the scan restitch hook (scripts/restitch_bad.tcl) on a level's clock tree stage of
+# the grade: unspoiled, the hook must run through; with a chain's tail, a chain's head or a scan
+# flop's clock taken off, it must stop with its own error. Nothing is saved.
+ifneq ($(GRADE),)
+RESTITCH_LEVEL ?= kdt_tile
+RESTITCH_OUT   := $(BUILD)/restitch_bad
+.PHONY: grade-restitch-bad
+grade-restitch-bad:
+	@test -f $(BUILD)/$(RESTITCH_LEVEL)/5_clock_tree.odb \
+	  || { echo "grade-restitch-bad: FAIL, no clock tree stage in $(BUILD)/$(RESTITCH_LEVEL)"; exit 1; }
+	@mkdir -p $(RESTITCH_OUT)
+	@for case in none tail head clock; do \
+	  $(call layout_env,$(RESTITCH_LEVEL)) FLOW_HOOKS=$(PNR_HOOKS) RESTITCH_CASE=$$case RESTITCH_OUT=$(RESTITCH_OUT) \
+	  RESTITCH_HOOK=$(GRADE_DIR)/5_clock_tree.tcl \
+	    $(PNR) -log $(RESTITCH_OUT)/$$case.log scripts/restitch_bad.tcl > /dev/null \
+	    && grep -h "^restitch_bad $$case: PASS" $(RESTITCH_OUT)/$$case.log \
+	    || { tail -5 $(RESTITCH_OUT)/$$case.log; echo "grade-restitch-bad: FAIL in case $$case"; exit 1; }; \
+	done; echo "grade-restitch-bad: PASS, the hook ran through the unspoiled stage and refused all three spoiled ones"
+endif
+
 # The grade's source check on bad patches: one that changes the bench, one that does not apply.
 .PHONY: grade-sources-bad
 grade-sources-bad:

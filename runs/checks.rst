@@ -42,6 +42,11 @@ flat timing                      the tile's SPEF given to the rebuild's copy    
                                  the same script
 endpoints by unit (record)       release layouts missing                         fails: "missing ... final.v, final_SS.spef"
 hold buffers (record)            the rebuild's DEF read as the tile              fails: "holds no design kdt_tile"
+900 MHz grade's scan restitch   each level's clock tree stage with the first    refused: "18 chain heads and 17 chain
+(layout hook)                    scan output of an own chain, the first scan     tails", "17 ... and 18", "... has no clock
+                                 input of one, or a scan flop's clock pin taken  port" (tile; likewise rebuild and top);
+                                 off; and unspoiled                              unspoiled, the hook runs through
+                                                                                 (``make g900-grade-restitch-bad``)
 ===============================  ==============================================  ===========================================
 
 The supply case ran the placement checks alone on the tile's database of commit ``f530cb5``,
@@ -53,3 +58,11 @@ The scan-flush and targets cases run with ``make checks-bad`` on the final layou
 The 900 MHz grade's cases were run at commit ``bd6b5c2`` on the grade's layouts of that session.
 The grade's frozen check runs ``scripts/frozen_layout.py``, whose bad-input run is the box-delete
 revision's (``make box-frozen-bad``); it was not run again on the grade's layouts.
+
+The scan restitch cases ran on the clock tree stages of the make signoff-900 build of ``52235b0``
+(``make g900-grade-restitch-bad`` with ``RESTITCH_LEVEL`` of each level, a few seconds each).
+Unspoiled, the hook joined no scan input anew: on its own output it changes nothing. Its first
+version took ``scan_out[0]`` and ``scan_in[0]`` at every level and failed at the top, whose bit 0
+chain runs through a partition and is not the top's to stitch; it now takes the first port of a
+chain of the level's own. Before this run, the hook's errors had been seen only on the faults of
+the grade's runs 2 and 3 (``runs/grade900.rst``).

@@ -235,8 +235,9 @@ checks (`scan-flush`, `reset-x-final`, `flat-timing`, `targets`, `bump-sources-c
 then on `kdt_top_900`, and its hand-off views in `build/g900/handoff/`. Records of the grade:
 `g900-grade-units` (setup endpoints by unit of the grade's synthesis and of release 1.0's layouts
 at 1.111 ns), `g900-grade-hold-buffers`, `g900-paths` and `g900-pictures` (into
-`runs/paths_900.rst` and `runs/layout*_900.png`), and `grade-sources-bad` (the source check on
-bad patches). Use `THREADS=8`, as the recorded runs did.
+`runs/paths_900.rst` and `runs/layout*_900.png`), `grade-sources-bad` (the source check on
+bad patches) and `g900-grade-restitch-bad` (the scan restitch hook on spoiled clock tree stages,
+`RESTITCH_LEVEL=kdt_tile` by default). Use `THREADS=8`, as the recorded runs did.
 
 The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
 `make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
