@@ -1,7 +1,8 @@
 #!/bin/bash
-# Equivalence of a level's placed netlist with its RTL, by eqcheck.
+# Equivalence of a level's placed or routed netlist with its RTL, by eqcheck.
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES_DIR WORK_DIR CLOCKS RESETS -- LIBS -- RTL_FILES
-# RESETS lists NAME=VALUE pairs that hold the design in reset.
+# RESETS lists NAME=VALUE pairs that hold the design in reset. EQUIV_BLACKBOX names modules that
+# both sides keep as black boxes, compared at their pins alone (a top's partitions).
 set -euo pipefail
 
 level=$1 netlist=$2 stages=$3 work=$4 clocks=$5 resets=$6
@@ -19,7 +20,12 @@ rm -rf "$work/ref" "$work/net" "$work/stages"
 mkdir -p "$work/ref" "$work/net"
 cp -r "$stages" "$work/stages"
 
-gatesyn ref --top "$level" --remove-port scan_out -o "$work/ref/ref.v" --findings "$work/findings.txt" \
+blackboxes=()
+for module in ${EQUIV_BLACKBOX:-}; do
+  blackboxes+=(--blackbox "$module")
+done
+
+gatesyn ref --top "$level" "${blackboxes[@]}" --remove-port scan_out -o "$work/ref/ref.v" --findings "$work/findings.txt" \
   $(printf -- '--lib %s ' "${libs[@]}") "${rtl[@]}" > "$work/ref.log" 2>&1
 
 # The scan outputs leave the netlist too: scan_en is held low, so they
