@@ -128,6 +128,47 @@ grade-restitch-bad:
 	done; echo "grade-restitch-bad: PASS, the hook ran through the unspoiled stage and refused all three spoiled ones"
 endif
 
+# Equivalence of each level's final netlist with the grade's RTL (tools' equivalence script, scan
+# held off, from reset): the partitions alone, and the top with its partitions as black boxes,
+# compared at their pins. A record of the grade, run on its sign-off build; sign-off's own RTL check
+# leaves some compare points to random cycles. grade-equiv-bad spoils a copy of the rebuild's
+# final netlist (one AND gate made an OR gate) and must see the check fail.
+ifneq ($(GRADE),)
+EQUIV_OUT := $(BUILD)/equiv_final
+equiv_clocks = $(if $(filter kdt_top,$(1)),clk_core clk_fe,clk_core)
+equiv_resets = $(if $(filter kdt_top,$(1)),rst_core_n=0 rst_fe_n=0,rst_core_n=0)
+
+# level, netlist, work folder
+define equiv_final
+	@test -f $(2) || { echo "grade-equiv $(1): FAIL, missing $(2)"; exit 1; }
+	@EQUIV_BLACKBOX="$(if $(filter kdt_top,$(1)),$(PARTITIONS))" THREADS=$(THREADS) $(EQUIV) $(1) $(2) \
+	  $(BUILD)/$(1)/synth/stages $(3) "$(call equiv_clocks,$(1))" "$(call equiv_resets,$(1))" \
+	  -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES) > $(3).log 2>&1 && status=0 || status=$$?; \
+	verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(3).log | tail -1 || true); \
+	echo "grade-equiv $(1): $${verdict:-no verdict}, $(2)"; test $$status -eq 0
+endef
+
+.PHONY: grade-equiv $(addprefix grade-equiv-,$(LEVELS)) grade-equiv-bad
+grade-equiv: $(addprefix grade-equiv-,$(LEVELS))
+$(addprefix grade-equiv-,$(LEVELS)): grade-equiv-%:
+	@mkdir -p $(EQUIV_OUT)
+	$(call equiv_final,$*,$(BUILD)/$*/final.v,$(EQUIV_OUT)/$*)
+
+grade-equiv-bad:
+	@mkdir -p $(EQUIV_OUT)/bad
+	@test -f $(BUILD)/kdt_rebuild/final.v || { echo "grade-equiv-bad: FAIL, missing $(BUILD)/kdt_rebuild/final.v"; exit 1; }
+	@perl -0pe 's/\bAND2x2_ASAP7_75t_([A-Z]+) /OR2x2_ASAP7_75t_$$1 /' $(BUILD)/kdt_rebuild/final.v > $(EQUIV_OUT)/bad/kdt_rebuild.v
+	@! cmp -s $(BUILD)/kdt_rebuild/final.v $(EQUIV_OUT)/bad/kdt_rebuild.v \
+	  || { echo "grade-equiv-bad: FAIL, no AND gate to spoil"; exit 1; }
+	@if $(MAKE) --no-print-directory grade-equiv-kdt_rebuild-spoiled; then \
+	  echo "grade-equiv-bad: FAIL, the spoiled netlist passed"; exit 1; fi
+	@echo "grade-equiv-bad: PASS, the spoiled netlist failed"
+
+.PHONY: grade-equiv-kdt_rebuild-spoiled
+grade-equiv-kdt_rebuild-spoiled:
+	$(call equiv_final,kdt_rebuild,$(EQUIV_OUT)/bad/kdt_rebuild.v,$(EQUIV_OUT)/bad/kdt_rebuild)
+endif
+
 # The grade's source check on bad patches: one that changes the bench, one that does not apply.
 .PHONY: grade-sources-bad
 grade-sources-bad:

@@ -42,6 +42,9 @@ flat timing                      the tile's SPEF given to the rebuild's copy    
                                  the same script
 endpoints by unit (record)       release layouts missing                         fails: "missing ... final.v, final_SS.spef"
 hold buffers (record)            the rebuild's DEF read as the tile              fails: "holds no design kdt_tile"
+900 MHz grade's final            a copy of the rebuild's final netlist with one  fails: "NOT-EQUIVALENT (exit 1)", the
+equivalence (record)             AND2 gate made an OR2 gate                      checker's suspect next to the spoiled gate
+                                                                                 (``make g900-grade-equiv-bad``)
 900 MHz grade's scan restitch   each level's clock tree stage with the first    refused: "18 chain heads and 17 chain
 (layout hook)                    scan output of an own chain, the first scan     tails", "17 ... and 18", "... has no clock
                                  input of one, or a scan flop's clock pin taken  port" (tile; likewise rebuild and top);
@@ -66,3 +69,7 @@ version took ``scan_out[0]`` and ``scan_in[0]`` at every level and failed at the
 chain runs through a partition and is not the top's to stitch; it now takes the first port of a
 chain of the level's own. Before this run, the hook's errors had been seen only on the faults of
 the grade's runs 2 and 3 (``runs/grade900.rst``).
+
+The final equivalence case ran on the rebuild's final netlist of the same build (12 s). Its first
+version printed no verdict on a failing run, since the make's shell stops at the first failing
+command; the verdict line now prints in both cases.

@@ -142,3 +142,24 @@ mode, +12.4 ps of setup at SS and +10.1 ps of hold at FF over the whole engine (
 the tile's +44.1 ps alone and +23.7 ps in the engine at SS, the rebuild's +25.1 ps and
 +146.4 ps; hold at FF +15.5 ps and +59.7 ps for the tile's, +16.0 ps and +66.4 ps for the
 rebuild's. The tile's own inside paths read +12.4 ps at SS, the engine's worst.
+
+Final equivalence
+-----------------
+
+``make g900-grade-equiv THREADS=4`` on the make signoff-900 build of ``52235b0`` (release 1.1's
+layouts) ran the project's equivalence script on each level's final netlist against the grade's
+RTL: scan_en and scan_mode held at 0, a start from reset (four clk_core cycles; at the top both
+resets at once), registers free rather than paired, and an x that the RTL writes taken as any
+value (every level's RTL has such constants). The top was proven with its partitions as black
+boxes, compared at their pins, and the partitions on their own. Verdicts, 27 s in all::
+
+    grade-equiv kdt_tile: Verdict: EQUIVALENT (exit 0), build/g900/kdt_tile/final.v
+    grade-equiv kdt_rebuild: Verdict: EQUIVALENT (exit 0), build/g900/kdt_rebuild/final.v
+    grade-equiv kdt_top: Verdict: EQUIVALENT (exit 0), build/g900/kdt_top/final.v
+
+This decides the compare points that sign-off's RTL check left to random cycles (49 in the tile,
+37 at the top); sign-off's own check still lists them as undecided. A first try on the whole
+engine flat (the top's netlist with both partitions' netlists) ended INCONCLUSIVE (exit 2) at the
+checker's time budget, with the partitions' SRAMs unpaired; the proof is therefore made level by
+level. ``make g900-grade-equiv-bad`` spoils one gate of a copy of the rebuild's netlist and sees
+the check fail (runs/checks.rst).

@@ -160,9 +160,13 @@ Open for the 900 MHz grade, and listed here:
   given better tests: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
   107 and 113 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control). Every
   draw meets its bar.
-- Sign-off's RTL check leaves compare points to random cycles, listed as undecided, not proven:
-  49 of 30,457 in the tile (the distance unit's partial products) and 37 of 18,305 in the top (the
-  search links' control stages).
+- Sign-off's RTL check leaves compare points to random cycles, listed as undecided, not proven
+  by it: 49 of 30,457 in the tile (the distance unit's partial products) and 37 of 18,305 in the
+  top (the search links' control stages). The grade's own equivalence run (`make
+  g900-grade-equiv` on the make signoff-900 build of `52235b0`) proved each level's final netlist
+  equal to the grade's RTL: EQUIVALENT at all three levels, with scan held off, from reset, an x
+  of the RTL taken as any value, and at the top the partitions as black boxes compared at their
+  pins (`runs/grade900.rst`, final equivalence).
 - The sign-off bench of the grade's top takes 44 s against the 40 s guide, as in release 1.0.
 - The grade's top does not repeat exactly: two builds of the same commit at 8 threads gave
   different tops from the same floorplan database, in the timing-driven global placement's
@@ -236,8 +240,10 @@ then on `kdt_top_900`, and its hand-off views in `build/g900/handoff/`. Records 
 `g900-grade-units` (setup endpoints by unit of the grade's synthesis and of release 1.0's layouts
 at 1.111 ns), `g900-grade-hold-buffers`, `g900-paths` and `g900-pictures` (into
 `runs/paths_900.rst` and `runs/layout*_900.png`), `grade-sources-bad` (the source check on
-bad patches) and `g900-grade-restitch-bad` (the scan restitch hook on spoiled clock tree stages,
-`RESTITCH_LEVEL=kdt_tile` by default). Use `THREADS=8`, as the recorded runs did.
+bad patches), `g900-grade-restitch-bad` (the scan restitch hook on spoiled clock tree stages,
+`RESTITCH_LEVEL=kdt_tile` by default), and `g900-grade-equiv` with its bad-input run
+`g900-grade-equiv-bad` (each level's final netlist against the grade's RTL, into
+`build/g900/equiv_final/`). Use `THREADS=8`, as the recorded runs did.
 
 The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
 `make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
