@@ -253,13 +253,16 @@ grade's scan chains are stitched after the clock tree, so their order differs fr
 Power rises with the clock. The grade's sign-off counts the SRAMs at their stated power scaled to
 900 MHz (3.375 mW for each 256x64 and 2.25 mW for each 128x64 and the register file) and
 reads the static drop against the same limits, 2% in the top's grid and 1% in each partition. In
-the grade's whole sign-off runs (make signoff-900 at commit ``d58de26``) the block draws 409.8 mW
-at the slow corner on the testbench's workload (363 mW in release 1.0's base revision), 86.2 mW a
-tile and 43.1 mW the rebuild, and the static drop reads 1.62% in the top's grid, 0.64% in the
-tile's and 0.36% in the rebuild's. The bumps and their sites are release 1.0's.
+the grade's whole sign-off runs of release 1.1 (make signoff-900 at commit ``52235b0``) the block
+draws 409.8 mW at the slow corner on the testbench's workload (363 mW in release 1.0's base
+revision), 86.2 mW a tile and 43.1 mW the rebuild, and the static drop reads 1.62% in the top's
+grid, 0.64% in the tile's and 0.36% in the rebuild's. The bumps and their sites are release 1.0's.
 
 The grade's hand-off views come from ``make g900-handoff`` into ``build/g900/handoff/``, one
-set for every level, with the same kinds of file as release 1.0 and a manifest.
+set for every level, with the same kinds of file as release 1.0 and a manifest. Each partition's
+Liberty views are written one corner a session, from an SDC without driving cells, so that the
+fast view carries the fast corner's delays: in the tile's views of release 1.1 the rise delays
+of its arcs run from 280 to 760 ps at SS, 201 to 518 ps at TT and 155 to 382 ps at FF.
 
 Hand-off views
 --------------
@@ -296,10 +299,9 @@ README says so and lists the open items.
 Open items
 ----------
 
-The README lists what is signed off and what is open. The 900 MHz grade's levels passed whole
-sign-off runs on the build of the make signoff-900 at commit ``d58de26``, and the release bars on
-that build. Release 1.1 is declared once a make signoff-900 passes every step as one command; the
-README gives its state. Every level of both
+The README lists what is signed off and what is open. Release 1.1, the 900 MHz grade, is signed
+off: every level passed a whole sign-off run in the make signoff-900 at commit ``52235b0``, which
+passed every step as one command, and the release bars on the same build. Every level of both
 revisions of release 1.0 passed a
 whole sign-off run in the make signoff at commit ``79c3a31``, and the release bars (``signoff run
 --release``) on the same build, so release 1.0 has no open sign-off item. The known limits above

@@ -6,7 +6,7 @@ tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records:
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
 flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst, grade900.rst,
 paths_900.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
-rows its sign-off runs (signoff.rst). The release rows are
+rows its sign-off runs (signoff.rst); those of ``52235b0`` are release 1.1's. The release rows are
 the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
 at FF.
@@ -112,6 +112,13 @@ release11    d58de26  kdt_tile     release run, PASS     +28.1     0    +10.1   
 release11    d58de26  kdt_rebuild  release run, PASS     +23.8     0    +12.2     0         0    30 checks passed
 release11    d58de26  kdt_top      release run, PASS     +20.4     0    +11.9     0         0    31 checks passed
 release10    e26ffe7  all levels   make signoff again    -         -    -         -         -    every step passed, equal
+release11    52235b0  all levels   make signoff-900      -         -    -         -         -    every step passed, 2 h 34 min
+release11    52235b0  kdt_tile     whole sign-off, PASS  +28.1     0    +10.1     0         0    final DEF equal to d58de26's
+release11    52235b0  kdt_rebuild  whole sign-off, PASS  +23.8     0    +12.2     0         0    final DEF equal to d58de26's
+release11    52235b0  kdt_top      whole sign-off, PASS  +20.4     0    +11.9     0         0    final DEF equal to d58de26's
+release11    52235b0  kdt_tile     release run, PASS     +28.1     0    +10.1     0         0    30 checks passed
+release11    52235b0  kdt_rebuild  release run, PASS     +23.8     0    +12.2     0         0    30 checks passed
+release11    52235b0  kdt_top      release run, PASS     +20.4     0    +11.9     0         0    31 checks passed
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -124,8 +124,12 @@ The same commit built in the working tree, also at 8 threads, gave the same tile
 for bit, but another top: its timing-driven global placement sized its virtual repair to
 402.7 um2 where the clean build's took 405.5 um2, from the same floorplan database and stamps, and
 the top ended with 28,371 cells, +16.2 ps, and 2,370 SLVT cells before the recovery and 322 after.
-That global placement of the grade's top does not repeat exactly; the partitions' stages and
-every stage of release 1.0 did.
+That global placement of the grade's top did not repeat in the working tree; the partitions'
+stages and every stage of release 1.0 did. The make signoff-900 of release 1.1, from a clean
+checkout of ``52235b0`` (whose stage inputs are ``d58de26``'s), gave final DEFs of all three levels
+equal by SHA-256 to the clean build of ``d58de26`` (tile e9772ed1d12b, rebuild 37450732a101, top
+95486337fe4c); the working tree's top (0aa01b4dfa35) stays the one that differs, for a cause not
+found.
 
 No slew or capacitance limit was broken in the final reports. Each level's
 ``8_detail_route_slvt.rpt`` lists every SLVT cell kept, with its reason: its output had 20 ps of

@@ -1,30 +1,37 @@
 Sign-off runs
 =============
 
-Release 1.1: the 900 MHz grade at d58de26
+Release 1.1: the 900 MHz grade at 52235b0
 -----------------------------------------
 
-The grade's layouts and checks were built by one ``make signoff-900 SIGNOFF_ARGS=--record THREADS=8
-SIGNOFF_JOBS=3 SIGNOFF_TOP_JOBS=6``, run as one command from a clean checkout of commit
-``d58de26`` with an empty build folder, beside release 1.0's make signoff at ``e26ffe7`` and a CI
-run. It rebuilt release 1.0's rebuild partition and box-delete top for the frozen checks, built
-the grade's three levels to GDS, passed every own check (scan flush, four-state reset on the final
-netlists, flat timing, targets, bump table, frozen layouts), ran the partitions' sign-off whole and
-collected the hand-off views of all three levels. It ended after 1 hour 55 minutes with ``make
-signoff: failed: signoff-kdt_top_900``: the kernel's out-of-memory killer stopped the top's
-sign-off run after its gatesim check (16 minutes in, 12.7 GB), while release 1.0's revision top
-and the grade tile's release run shared the machine's 47 GB. The top's run was then started again
-by hand on the same build, with the make's command (``signoff run signoff/kdt_top_900.toml -j 8
---record``). The release runs (``signoff run signoff/<config>.toml --release --out
-build/release/<config>``) followed each whole run on the same build; the top's started while its
-whole run was still going, at a lower priority. Summary lines::
+The released layouts of the grade were built by one ``make signoff-900 SIGNOFF_ARGS=--record
+THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_TOP_JOBS=6``, run as one command from a clean checkout of commit
+``52235b0`` with an empty build folder. It rebuilt release 1.0's layouts that the frozen checks
+compare with, built the grade's three levels to GDS, passed every own check (scan flush through
+every chain, four-state reset on the final netlists, flat timing in both modes at SS, TT and FF,
+targets, bump table, frozen layouts), ran the sign-off command whole on the partitions side by
+side and then on the top, collected the hand-off views of every level, and ended with ``make
+signoff: every step passed`` after 2 hours 34 minutes on 15 cores. The partitions' release runs
+ran beside it once their whole runs had passed (``nice`` and a raised out-of-memory score, so that
+the make's runs kept the memory). Each final DEF equals, by SHA-256, that of the grade's first
+build at ``d58de26`` below (tile e9772ed1d12b, rebuild 37450732a101, top 95486337fe4c), and the
+``--record`` rows came out equal to the committed ones, so runs/signoff.csv did not change.
+
+After each level's whole run, ``signoff run signoff/<config>.toml --release --out
+build/release/<config>`` ran on the same build; the top's began as the make collected the
+hand-off views, after the top's whole run and its record. The
+release bars compare each run's figures with runs/signoff.csv (the record check) and allow no open
+item. Summary lines::
 
     SIGNOFF PASS kdt_tile_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kdt_rebuild_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kdt_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
-    SIGNOFF PASS kdt_tile_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
-    SIGNOFF PASS kdt_rebuild_900: 30 passed; not applicable: antenna, rebuilt, levels, faults (release)
-    SIGNOFF PASS kdt_top_900: 31 passed; not applicable: antenna, rebuilt, faults (release)
+    SIGNOFF PASS kdt_tile_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_rebuild_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed in each (16 items in the rebuild's run, 17 in the tile's, 20 in the
+top's), and the mutant draws are those of the whole runs, with the same survivors.
 
 =====================  ==========  ========  ======  ============  =============  ==============
 configuration          setup SS    hold FF   IR      power (SS)    mutants        cells (limit)
@@ -43,6 +50,18 @@ Mutant survivors, for which the bench, locked for the grade, cannot be given bet
 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105, 107 and 113
 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control), as in release 1.0's
 revision top. Each run's full report is its ``report.json``.
+
+
+The grade's first build at d58de26
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff-900`` with the same arguments from a clean checkout of ``d58de26``, beside
+release 1.0's make signoff at ``e26ffe7`` and a CI run, passed every step up to the top's sign-off
+run, which the kernel's out-of-memory killer stopped 16 minutes in (12.7 GB, with the machine's
+47 GB shared), so the make ended with ``make signoff: failed: signoff-kdt_top_900``. The top's run,
+started again by hand on that build with the make's command, passed (30 checks), and the release
+runs of all three levels passed on that build (30, 30 and 31 checks). Its figures are those of the
+table above.
 
 Release 1.0 built again at e26ffe7
 ----------------------------------

@@ -6,7 +6,7 @@ answers five-nearest-neighbor queries against all of them while points are inser
 deleted. A hardened rebuild partition rebalances subtrees in the background. The block is
 implemented in ASAP7 at 800 MHz as `kdt_top`, four `kdt_tile` and one `kdt_rebuild`, with 63
 SRAM macros. Release 1.1 adds a 900 MHz speed grade of the box-delete revision, which drops into
-the same place on the chip (see Release 1.1 below for its state).
+the same place on the chip.
 
 ![Routed top level](runs/layout.png)
 
@@ -18,39 +18,43 @@ them, the SRAMs and the register file in orange, the standard cells in grey-blue
 of the top on the south edge in red. Wires and the supply mesh are left out.
 `runs/layout_tile.png` and `runs/layout_rebuild.png` show the partitions alone, and
 `runs/layout_900.png`, `runs/layout_tile_900.png` and `runs/layout_rebuild_900.png` the 900 MHz
-grade's layouts of the make signoff-900 at `d58de26`, drawn the same way (`make g900-pictures`).
+grade's layouts of release 1.1 (the make signoff-900 at `52235b0`), drawn the same way (`make
+g900-pictures`).
 
-## Release 1.1: the 900 MHz grade (in progress)
+## Release 1.1: the 900 MHz grade
 
-Release 1.1 is not declared yet. It adds the box-delete revision at a core clock of 900 MHz
-(1.111 ns), with release 1.0's outline, pins, pin order, partition places, macro places and grids,
-and the same RTL: at 1.111 ns the grade's own layouts met timing without an RTL change. The
-grade builds in `build/g900/` by `make signoff-900` and `make g900-TARGET`; its period and budgets
-are in `constraints/grade_900.tcl`, which every level's SDC reads, and its layout changes are the
-hooks in `grade/900`: the scan chains stitched again by clock-tree leaf after the tree, and SLVT
-cells given back to LVT after the routed repair where the slack allows (Shortwing-KDT
-specification, 900 MHz speed grade; `runs/grade900.rst`). Release 1.0 keeps building as released:
-`make signoff` reads none of the grade's files.
+Release 1.1 is declared. It adds the box-delete revision at a core clock of 900 MHz (1.111 ns),
+and its RTL, constraints and flow are those of commit `52235b0`, whose make signoff-900 below
+built the released layouts; every level passed its whole sign-off run in that make and its
+release run on the same build. The grade keeps release 1.0's outline, pins,
+pin order, partition places, macro places and grids, and the box-delete revision's RTL: at 1.111 ns
+the grade's own layouts met timing without an RTL change. The grade builds in `build/g900/` by
+`make signoff-900` and `make g900-TARGET`; its period and budgets are in
+`constraints/grade_900.tcl`, which every level's SDC reads, and its layout changes are the hooks
+in `grade/900`: the scan chains stitched again by clock-tree leaf after the tree, and SLVT cells
+given back to LVT after the routed repair where the slack allows (Shortwing-KDT specification,
+900 MHz speed grade; `runs/grade900.rst`). Release 1.0 keeps building as released: `make
+signoff` reads none of the grade's files.
 
-The grade's sign-off build is one `make signoff-900 SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=3
-SIGNOFF_TOP_JOBS=6` from a clean checkout of commit `d58de26` (1 hour 55 minutes on 15
-cores, beside other runs): release 1.0's rebuild partition and box-delete top rebuilt for the frozen checks, the
-grade's three levels to GDS, its own checks (scan flush through every chain, four-state reset on
-the final netlists, flat timing in both modes at SS, TT and FF, the targets check, the bump table,
-the frozen check of every macro, tap cell and supply wire against release 1.0's final layouts),
-the sign-off command whole on `kdt_tile_900`, `kdt_rebuild_900` and `kdt_top_900`, and the
-hand-off views. It ended with `make signoff: failed: signoff-kdt_top_900`: the kernel's
-out-of-memory killer stopped the top's sign-off run 16 minutes in, while release 1.0's runs
-shared the machine's 47 GB. Every other step passed. The top's run was started again by hand on
-the same build with the make's command (`signoff run signoff/kdt_top_900.toml -j 8 --record`) and
-passed; a whole make signoff-900 that ends with every step passed is still to be run
+The release build is one `make signoff-900 SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_TOP_JOBS=6` from a clean checkout of commit `52235b0` with an empty build folder, as one
+command, end to end: release 1.0's layouts rebuilt for the frozen checks, the grade's three levels
+to GDS, its own checks (scan flush through every chain, four-state reset on the final netlists,
+flat timing in both modes at SS, TT and FF, the targets check, the bump table, the frozen check of
+every macro, tap cell and supply wire against release 1.0's final layouts), the sign-off command
+whole on `kdt_tile_900`, `kdt_rebuild_900` and `kdt_top_900`, and the hand-off views of every
+level. It ended with `make signoff: every step passed` after 2 hours 34 minutes on 15 cores,
+beside the partitions' release runs. Its recorded figures equal those of the grade's first
+build at `d58de26`, and its final layouts are that build's bit for bit (SHA-256 of each final
+DEF), so `runs/signoff.csv` did not change. The release runs (`signoff run
+signoff/<config>.toml --release`) followed on the same build, each after its level's whole run
 (`runs/signoff.rst`, release 1.1).
 
-| level | whole sign-off run (make signoff-900 at `d58de26`) | release run (same build) | open items |
+| level | whole sign-off run (make signoff-900 at `52235b0`) | release run (same build, after the record) | open items |
 |---|---|---|---|
 | `kdt_tile_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
 | `kdt_rebuild_900` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | none |
-| `kdt_top_900` | SIGNOFF PASS, 30 checks passed (run again by hand on the make's build) | SIGNOFF PASS, 31 checks passed | a make signoff-900 that passes every step in one go |
+| `kdt_top_900` | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | none |
 
 Release 1.0 still builds as released: the commit that gave the SDCs their grade files
 (`e26ffe7`) changed files that release 1.0's build reads, so `make signoff SIGNOFF_ARGS=--record`
@@ -58,7 +62,10 @@ ran again from a clean checkout of it. Its netlists equal the released ones of `
 (SHA-256), and it ended with `make signoff: every step passed`, SIGNOFF PASS on all five
 configurations and every recorded figure equal to release 1.0's (`runs/signoff.rst`, release 1.0
 built again at `e26ffe7`). Later commits change no stage input of release 1.0: the make of
-release 1.0's layouts ran no stage on that build at `b71258c` and again at `4899323`.
+release 1.0's layouts ran no stage on that build at `b71258c` and again at `4899323`, and the
+make signoff-900 at `52235b0`, which builds release 1.0's layouts for its frozen checks, gave
+final netlists of the base revision equal to the released ones by SHA-256 (`kdt_tile`
+07e5feca2945, `kdt_rebuild` f98fc956605c, `kdt_top` 6869a32055a8).
 
 ## Release 1.0
 
@@ -99,10 +106,10 @@ on both, and `make box-frozen` found every macro, tap cell and supply wire of th
 ## Targets and results
 
 Each figure of release 1.0 is from the whole sign-off run of its level in the make signoff at
-`79c3a31`, and each of the 900 MHz grade from the make signoff-900 at `d58de26`, unless the row
-names another run.
+`79c3a31`, and each of the 900 MHz grade from the make signoff-900 at `52235b0` (release 1.1;
+the same figures as the grade's first build at `d58de26`), unless the row names another run.
 
-| target | limit | base revision | box-delete revision | 900 MHz grade (make signoff-900 at `d58de26`) | run |
+| target | limit | base revision | box-delete revision | 900 MHz grade (make signoff-900 at `52235b0`) | run |
 | --- | --- | --- | --- | --- | --- |
 | core clock at SS, 5% OCV | 1.25 ns; 1.111 ns for the grade | setup slack +36.9 ps tile, +93.6 ps rebuild, +34.3 ps top; flat across the hierarchy +22.7 ps | +48.4 ps tile, +121.3 ps top; flat +36.8 ps | setup slack +28.1 ps tile, +23.8 ps rebuild, +20.4 ps top; flat +12.4 ps | whole runs; flat timing own checks in the make signoff |
 | hold at SS, TT and FF | 0 ps | +11.1 ps tile, +9.8 ps rebuild, +12.5 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.7 ps top; flat +10.3 ps at FF | +10.1 ps tile, +12.2 ps rebuild, +11.9 ps top; flat +10.1 ps at FF | whole runs; flat timing own checks |
@@ -122,7 +129,7 @@ names another run.
 | mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | tile 28 and 19, rebuild 27 and 16, top 26 and 16 | whole runs |
 | line and branch coverage | 90% | 97.0% and 94.0% tile, 98.1% and 98.3% rebuild, 97.9% and 96.3% top | 98.7% and 97.1% top | 97.4% and 94.6% tile, 99.6% and 99.6% rebuild, 98.5% and 96.9% top | whole runs |
 | power at SS on the workload | none | 76.2 mW tile, 38.6 mW rebuild, 363.1 mW whole block | 76.7 mW tile, 365.3 mW whole block | 86.2 mW tile, 43.1 mW rebuild, 409.8 mW whole block | whole runs |
-| hold buffers, on scan shift paths | none | 32,558 placed, 21,602 on shift paths (whole engine, Shortwing-KDT specification) | - | 7,869, 1,224 on shift paths (four tiles of 1,089 and 214, rebuild 426 and 14, top 3,087 and 354) | `make g900-grade-hold-buffers` on the make signoff-900 build at `d58de26`; release 1.0 from the specification |
+| hold buffers, on scan shift paths | none | 32,558 placed, 21,602 on shift paths (whole engine, Shortwing-KDT specification) | - | 7,869, 1,224 on shift paths (four tiles of 1,089 and 214, rebuild 426 and 14, top 3,087 and 354) | `make g900-grade-hold-buffers` on the make signoff-900 builds at `d58de26` and `52235b0`, equal; release 1.0 from the specification |
 
 ## What is closed and what is open
 
@@ -145,17 +152,15 @@ period and budgets in `constraints/grade_900.tcl`), its make (`make signoff-900`
 g900-TARGET`), its layouts of every level at 1.111 ns on release 1.0's floorplan, its scan chains
 stitched by clock-tree leaf, its SLVT recovery, its own checks, and the specification's and
 integration notes' sections on it. Sign-off: SIGNOFF PASS in whole runs of `kdt_tile_900`,
-`kdt_rebuild_900` and `kdt_top_900` on the build of the make signoff-900 at `d58de26`, and in the
-release runs of all three on the same build. CI on a clean clone of `d58de26` with an
-empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs.
+`kdt_rebuild_900` and `kdt_top_900` in the make signoff-900 at `52235b0`, which passed every step
+as one command, and in the release runs of all three on the same build. CI on a clean clone of
+`d58de26` with an empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs; later
+commits change documents and run records, add the grade's record targets `g900-grade-restitch-bad`
+and `g900-grade-equiv`, and let the equivalence script box named modules (CI's proof of the
+tile's placed netlist, which names none, passed again: EQUIVALENT).
 
 Open for the 900 MHz grade, and listed here:
 
-- Release 1.1 is not declared: every level of the grade passed its whole and its release run on
-  one build, but the make signoff-900 that made that build did not end with every step passed,
-  since the top's run was stopped by the out-of-memory killer and run again by hand. A make
-  signoff-900 with the machine to itself, and the release runs on its build, are still to be run
-  (the grade's top may not repeat exactly, see below).
 - Mutant survivors of the grade's draws, for which the bench, locked for the grade, cannot be
   given better tests: tile 10 and 12 (all modules) and 93 (control); rebuild 4, 15 and 26 (all) and 94, 105,
   107 and 113 (control); top 4, 21, 22 and 31 (all) and 98, 100, 103 and 108 (control). Every
@@ -168,14 +173,21 @@ Open for the 900 MHz grade, and listed here:
   of the RTL taken as any value, and at the top the partitions as black boxes compared at their
   pins (`runs/grade900.rst`, final equivalence).
 - The sign-off bench of the grade's top takes 44 s against the 40 s guide, as in release 1.0.
-- The grade's top does not repeat exactly: two builds of the same commit at 8 threads gave
-  different tops from the same floorplan database, in the timing-driven global placement's
-  virtual repair (`runs/grade900.rst`, run 4). The partitions and release 1.0 repeat bit for bit.
+- The grade's top did not repeat exactly once: a build of `d58de26` in a working tree at 8
+  threads gave another top than the clean checkout's, from the same floorplan database, in the
+  timing-driven global placement's virtual repair (`runs/grade900.rst`, run 4). The clean
+  checkouts of `d58de26` and `52235b0` gave the same final layouts at every level, bit for bit;
+  the cause of the working tree's difference was not found. The partitions and release 1.0
+  repeat bit for bit.
 - The grade's RTL is the box-delete revision's: no path of the grade's layouts asked for the
   restructured square sums or router compares that the grade's plan named, so none was made, and
   no module needed an equivalence proof of its own. Useful clock skew was not used either.
 - The tile's flat setup slack at SS is +12.4 ps at 1.111 ns, less than release 1.0's margins,
   after the SLVT recovery took 20 ps of slack as its bar.
+- The SLVT recovery checks slew limits on each swapped cell, not capacitance limits; sign-off's
+  electrical check, which reads both, passed on every level.
+- The synthesis stamp does not hold the thread count, so a netlist synthesized at another
+  `THREADS` is kept; the recorded builds all ran at `THREADS=8` from an empty build folder.
 
 `signoff/pending` lists no open item. Open for release 1.0, and listed here:
 
@@ -243,7 +255,10 @@ at 1.111 ns), `g900-grade-hold-buffers`, `g900-paths` and `g900-pictures` (into
 bad patches), `g900-grade-restitch-bad` (the scan restitch hook on spoiled clock tree stages,
 `RESTITCH_LEVEL=kdt_tile` by default), and `g900-grade-equiv` with its bad-input run
 `g900-grade-equiv-bad` (each level's final netlist against the grade's RTL, into
-`build/g900/equiv_final/`). Use `THREADS=8`, as the recorded runs did.
+`build/g900/equiv_final/`). Use `THREADS=8`, as the recorded runs did. From an empty build folder
+`make signoff-900 SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_TOP_JOBS=6` took 2 hours
+34 minutes on 15 cores (commit `52235b0`), with the partitions' release runs beside it; give the
+top's sign-off run the machine's memory, as a top's run can take 15 GB and more.
 
 The box-delete revision's tile and top are built in `build/box/` by `make box-kdt_tile` and
 `make box-kdt_top`, or a stage of either as `box-<level>-<stage>`, from the RTL that `make
