@@ -67,5 +67,14 @@ if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
   echo "control_rule: off" >> "$work/job.yaml"
 fi
 
+# The checker's exit status in the project's terms: 0 proven equal, 1 a difference found, any
+# other status (no answer within the budget, a crash) undecided. Only 0 passes.
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+  0) echo "equivalence $level: proven equal" ;;
+  1) echo "equivalence $level: not equal, a difference found" ;;
+  *) echo "equivalence $level: undecided (exit $status)" ;;
+esac
+exit $status
