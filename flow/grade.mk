@@ -144,7 +144,7 @@ define equiv_final
 	@EQUIV_BLACKBOX="$(if $(filter kdt_top,$(1)),$(PARTITIONS))" THREADS=$(THREADS) $(EQUIV) $(1) $(2) \
 	  $(BUILD)/$(1)/synth/stages $(3) "$(call equiv_clocks,$(1))" "$(call equiv_resets,$(1))" \
 	  -- $(call cell_libs,SS) $(MACRO_LIBS) -- $(RTL_FILES) > $(3).log 2>&1 && status=0 || status=$$?; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(3).log | tail -1 || true); \
+	verdict=$$(sed -n 's/^equivalence $(1): //p' $(3).log | tail -1); \
 	echo "grade-equiv $(1): $${verdict:-no verdict}, $(2)"; test $$status -eq 0
 endef
 

@@ -42,8 +42,8 @@ flat timing                      the tile's SPEF given to the rebuild's copy    
                                  the same script
 endpoints by unit (record)       release layouts missing                         fails: "missing ... final.v, final_SS.spef"
 hold buffers (record)            the rebuild's DEF read as the tile              fails: "holds no design kdt_tile"
-900 MHz grade's final            a copy of the rebuild's final netlist with one  fails: "NOT-EQUIVALENT (exit 1)", the
-equivalence (record)             AND2 gate made an OR2 gate                      checker's suspect next to the spoiled gate
+900 MHz grade's final            a copy of the rebuild's final netlist with one  fails: "not equal, a difference found",
+equivalence (record)             AND2 gate made an OR2 gate                      a suspect gate next to the spoiled one
                                                                                  (``make g900-grade-equiv-bad``)
 900 MHz grade's scan restitch   each level's clock tree stage with the first    refused: "18 chain heads and 17 chain
 (layout hook)                    scan output of an own chain, the first scan     tails", "17 ... and 18", "... has no clock
@@ -72,4 +72,5 @@ the grade's runs 2 and 3 (``runs/grade900.rst``).
 
 The final equivalence case ran on the rebuild's final netlist of the same build (12 s). Its first
 version printed no verdict on a failing run, since the make's shell stops at the first failing
-command; the verdict line now prints in both cases.
+command; the verdict line now prints in both cases. The script reads the checker's exit status as
+proven equal (0), not equal (1) or undecided (any other), and only the first passes.

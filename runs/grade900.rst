@@ -157,13 +157,13 @@ resets at once), registers free rather than paired, and an x that the RTL writes
 value (every level's RTL has such constants). The top was proven with its partitions as black
 boxes, compared at their pins, and the partitions on their own. Verdicts, 27 s in all::
 
-    grade-equiv kdt_tile: Verdict: EQUIVALENT (exit 0), build/g900/kdt_tile/final.v
-    grade-equiv kdt_rebuild: Verdict: EQUIVALENT (exit 0), build/g900/kdt_rebuild/final.v
-    grade-equiv kdt_top: Verdict: EQUIVALENT (exit 0), build/g900/kdt_top/final.v
+    grade-equiv kdt_tile: proven equal, build/g900/kdt_tile/final.v
+    grade-equiv kdt_rebuild: proven equal, build/g900/kdt_rebuild/final.v
+    grade-equiv kdt_top: proven equal, build/g900/kdt_top/final.v
 
 This decides the compare points that sign-off's RTL check left to random cycles (49 in the tile,
 37 at the top); sign-off's own check still lists them as undecided. A first try on the whole
-engine flat (the top's netlist with both partitions' netlists) ended INCONCLUSIVE (exit 2) at the
+engine flat (the top's netlist with both partitions' netlists) ended undecided at the
 checker's time budget, with the partitions' SRAMs unpaired; the proof is therefore made level by
 level. ``make g900-grade-equiv-bad`` spoils one gate of a copy of the rebuild's netlist and sees
 the check fail (runs/checks.rst).

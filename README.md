@@ -157,7 +157,7 @@ as one command, and in the release runs of all three on the same build. CI on a 
 `d58de26` with an empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs; later
 commits change documents and run records, add the grade's record targets `g900-grade-restitch-bad`
 and `g900-grade-equiv`, and let the equivalence script box named modules (CI's proof of the
-tile's placed netlist, which names none, passed again: EQUIVALENT).
+tile's placed netlist, which names none, passed again: proven equal).
 
 Open for the 900 MHz grade, and listed here:
 
@@ -169,7 +169,7 @@ Open for the 900 MHz grade, and listed here:
   by it: 49 of 30,457 in the tile (the distance unit's partial products) and 37 of 18,305 in the
   top (the search links' control stages). The grade's own equivalence run (`make
   g900-grade-equiv` on the make signoff-900 build of `52235b0`) proved each level's final netlist
-  equal to the grade's RTL: EQUIVALENT at all three levels, with scan held off, from reset, an x
+  equal to the grade's RTL at all three levels, with scan held off, from reset, an x
   of the RTL taken as any value, and at the top the partitions as black boxes compared at their
   pins (`runs/grade900.rst`, final equivalence).
 - The sign-off bench of the grade's top takes 44 s against the 40 s guide, as in release 1.0.
