@@ -188,6 +188,10 @@ Open for the 900 MHz grade, and listed here:
   electrical check, which reads both, passed on every level.
 - The synthesis stamp does not hold the thread count, so a netlist synthesized at another
   `THREADS` is kept; the recorded builds all ran at `THREADS=8` from an empty build folder.
+- The baseline record `make g900-grade-units` reads release 1.0's extracted parasitics of the
+  final layouts, which make signoff writes and make signoff-900 does not: on the build of a make
+  signoff-900 alone it stops on the missing file (seen on release 1.1's build). The baseline in
+  `runs/grade900.rst` was taken on a build of make signoff.
 
 `signoff/pending` lists no open item. Open for release 1.0, and listed here:
 
