@@ -154,10 +154,9 @@ stitched by clock-tree leaf, its SLVT recovery, its own checks, and the specific
 integration notes' sections on it. Sign-off: SIGNOFF PASS in whole runs of `kdt_tile_900`,
 `kdt_rebuild_900` and `kdt_top_900` in the make signoff-900 at `52235b0`, which passed every step
 as one command, and in the release runs of all three on the same build. CI on a clean clone of
-`d58de26` with an empty HOME passed all 23 steps in 31 minutes, beside the sign-off runs; later
-commits change documents and run records, add the grade's record targets `g900-grade-restitch-bad`
-and `g900-grade-equiv`, and let the equivalence script box named modules (CI's proof of the
-tile's placed netlist, which names none, passed again: proven equal).
+`bc4460a` (release 1.1's documents, the grade's record targets `g900-grade-restitch-bad` and
+`g900-grade-equiv`, and the equivalence script's black boxes and verdict line) with an empty
+HOME passed all 23 steps in 28 minutes; later commits change documents only.
 
 Open for the 900 MHz grade, and listed here:
 
