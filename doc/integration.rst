@@ -261,8 +261,9 @@ grid, 0.64% in the tile's and 0.36% in the rebuild's. The bumps and their sites 
 The grade's hand-off views come from ``make g900-handoff`` into ``build/g900/handoff/``, one
 set for every level, with the same kinds of file as release 1.0 and a manifest. Each partition's
 Liberty views are written one corner a session, from an SDC without driving cells, so that the
-fast view carries the fast corner's delays: in the tile's views of release 1.1 the rise delays
-of its arcs run from 280 to 760 ps at SS, 201 to 518 ps at TT and 155 to 382 ps at FF.
+fast view carries the fast corner's delays: in the tile's views of release 1.1 (make
+signoff-900 at ``52235b0``) the rise delays of its arcs run from 280 to 760 ps at SS, 201 to
+518 ps at TT and 155 to 382 ps at FF.
 
 Hand-off views
 --------------

@@ -64,7 +64,10 @@ revision's (``make box-frozen-bad``); it was not run again on the grade's layout
 
 The scan restitch cases ran on the clock tree stages of the make signoff-900 build of ``52235b0``
 (``make g900-grade-restitch-bad`` with ``RESTITCH_LEVEL`` of each level, a few seconds each).
-Unspoiled, the hook joined no scan input anew: on its own output it changes nothing. Its first
+Unspoiled, the hook joined none of the tile's 9,732, the rebuild's 2,353 and the top's 5,379 scan
+inputs anew, as the script counts by each flop's SI net before and after: on its own output it
+changes nothing. The script picks the port to spoil by its own walk from the port to a scan flop,
+not by the hook's procedures, so that a fault in the hook's walks does not also pick the case. Its first
 version took ``scan_out[0]`` and ``scan_in[0]`` at every level and failed at the top, whose bit 0
 chain runs through a partition and is not the top's to stitch; it now takes the first port of a
 chain of the level's own. Before this run, the hook's errors had been seen only on the faults of

@@ -2,7 +2,7 @@
 #
 # Reads a level's clock tree stage of the grade, spoils it as RESTITCH_CASE says and runs the hook on
 # it in memory; nothing is saved, and the hook's chain report goes to RESTITCH_OUT/CASE.
-#   none   nothing spoiled: the hook must run through
+#   none   nothing spoiled: the hook must run through; the scan inputs it joins anew are counted
 #   tail   the first scan output of an own chain taken off its net: a chain without its tail, which
 #          the hook must refuse
 #   head   the first scan input of an own chain taken off its net: a chain without its head, which
@@ -106,6 +106,19 @@ switch -- $case {
   }
 }
 
+# each scan flop's SI net before the hook, to count the scan inputs that the hook joins anew
+proc si_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SI] getNet]
+      dict set nets [$inst getName] [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
+    }
+  }
+  return $nets
+}
+set before [si_nets]
+
 set failed [catch {uplevel #0 [list source $hook]} message]
 regsub -all {\s+} $message " " message
 if {$case eq "none"} {
@@ -113,7 +126,15 @@ if {$case eq "none"} {
     puts "restitch_bad $case: FAIL, the hook stopped on a good input: $message"
     exit 1
   }
-  puts "restitch_bad $case: PASS, the hook ran through on the unspoiled stage"
+  set after [si_nets]
+  set joined 0
+  dict for {name net} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $net} {
+      incr joined
+    }
+  }
+  puts "restitch_bad $case: PASS, the hook ran through on the unspoiled stage and joined $joined of\
+    [dict size $before] scan inputs anew"
 } else {
   if {!$failed} {
     puts "restitch_bad $case: FAIL, the hook took a stage with $spoiled spoiled"
