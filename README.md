@@ -156,7 +156,8 @@ integration notes' sections on it. Sign-off: SIGNOFF PASS in whole runs of `kdt_
 as one command, and in the release runs of all three on the same build. CI on a clean clone of
 `bc4460a` (release 1.1's documents, the grade's record targets `g900-grade-restitch-bad` and
 `g900-grade-equiv`, and the equivalence script's black boxes and verdict line) with an empty
-HOME passed all 23 steps in 28 minutes; later commits change documents only.
+HOME passed all 23 steps in 28 minutes; later commits change documents and the restitch
+bad-input script, which CI does not run.
 
 Open for the 900 MHz grade, and listed here:
 
