@@ -124,9 +124,6 @@ if {$timing_mode eq "flow"} {
   set_input_delay {*}$core_outside 0 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$fe_outside 0 -add_delay [get_ports {scan_en scan_mode}]
 
-  # Through the reset bypass scan_mode also reaches the handshake outputs, which the tester reads only
-  # after both controls have settled, so these paths carry no output budget.
-  set_false_path -from [get_ports {scan_en scan_mode}] -to [all_outputs]
 }
 
 # Raw resets
@@ -134,11 +131,6 @@ if {$timing_mode eq "flow"} {
 # to one core period without clock latency and drop hold, which an asynchronous edge doesn't have.
 set_max_delay $grade_crossing_max -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
-
-# An asserted reset clears u_ready, q_ready and r_valid at once through the synchronizers' asynchronous clear.
-# The outside samples them against its own clock, which an asynchronous edge has no relation to, so these
-# paths carry no output budget.
-set_false_path -from [get_ports {rst_core_n rst_fe_n}] -to [all_outputs]
 
 # Crossings between clk_fe and clk_core
 # The update queue's Gray pointers cross through two-stage synchronizers. We bound every path between the

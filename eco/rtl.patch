@@ -91,27 +91,29 @@ index 759fbc4..a2514b9 100644
    // V1: bank data and stack refill
    context_t v1;
 diff --git a/rtl/kdt_tile_update.sv b/rtl/kdt_tile_update.sv
-index e9f3dd2..e229386 100644
+index 0b70a46..1e08e75 100644
 --- a/rtl/kdt_tile_update.sv
 +++ b/rtl/kdt_tile_update.sv
-@@ -1,9 +1,10 @@
+@@ -1,10 +1,11 @@
 -// Update context of one tile, for inserts, deletes and the walks of a rebuild job. It reads
 -// nodes in the last phase's rounds that it wins and writes them through a one-node buffer into
 -// banks that no search reads in that cycle. Inserts and deletes walk twice, so that a refused
 -// insert or a missed delete writes nothing. Nodes that a delete or a swap unlinks, and the old
 -// copy of a job's subtree, are freed only after every search that was running at the unlink
--// has finished. An insert that finds the free list short waits here for a reclaim job.
+-// has finished. An insert that finds the free list short waits here for a reclaim job, and one
+-// that would go too deep waits for a job on its own path before it is refused.
 +// Update context of one tile, for inserts, deletes, box deletes and the walks of a rebuild job.
 +// It reads nodes in the last phase's rounds that it wins and writes them through a one-node
 +// buffer into banks that no search reads in that cycle. Inserts and deletes walk twice, so that
 +// a refused insert or a missed delete writes nothing, while a box walks the tree once. Nodes
 +// that a delete or a swap unlinks, and the old copy of a job's subtree, are freed only after
 +// every search that was running at the unlink has finished. An insert that finds the free list
-+// short waits here for a reclaim job.
++// short waits here for a reclaim job, and one that would go too deep waits for a job on its own
++// path before it is refused.
  module kdt_tile_update
    import kdt_pkg::*;
  (
-@@ -15,6 +16,7 @@ module kdt_tile_update
+@@ -16,6 +17,7 @@ module kdt_tile_update
    input  logic                 upd_valid,
    input  logic [3:0]           upd_opcode,
    input  logic [POINT_W-1:0]   upd_point,
@@ -119,7 +121,7 @@ index e9f3dd2..e229386 100644
    input  logic                 rb_grant,
    input  logic                 rt_valid,
    input  logic [3:0]           rt_type,
-@@ -39,12 +41,12 @@ module kdt_tile_update
+@@ -40,12 +42,12 @@ module kdt_tile_update
    output logic                 stack,
    output logic                 stack_write,
    output logic [4:0]           stack_position,
@@ -134,7 +136,7 @@ index e9f3dd2..e229386 100644
    input  logic [7:0]           running,
  
    // node writes
-@@ -64,6 +66,7 @@ module kdt_tile_update
+@@ -65,6 +67,7 @@ module kdt_tile_update
      S_INS_ALLOCATED,
      S_INS_BEGIN2,
      S_INS_WALK2,
@@ -142,7 +144,7 @@ index e9f3dd2..e229386 100644
      S_INS_LINK,
      S_INS_ROOT,
      S_DEL_WALK1,
-@@ -90,7 +93,10 @@ module kdt_tile_update
+@@ -93,7 +96,10 @@ module kdt_tile_update
      S_REL_POP,
      S_JOB_END,
      S_RETIRE_NODE,
@@ -154,7 +156,7 @@ index e9f3dd2..e229386 100644
    } step_t;
  
    typedef struct packed {
-@@ -106,6 +112,13 @@ module kdt_tile_update
+@@ -109,6 +115,13 @@ module kdt_tile_update
      logic [IDX_W-1:0]   deleted;
    } node_t;
  
@@ -168,7 +170,7 @@ index e9f3dd2..e229386 100644
    function automatic node_t unpack_node(logic [3*64-1:0] w);
      node_t n;
      n.point = w[POINT_W-1:0];
-@@ -143,6 +156,15 @@ module kdt_tile_update
+@@ -146,6 +159,15 @@ module kdt_tile_update
      return w;
    endfunction
  
@@ -184,7 +186,7 @@ index e9f3dd2..e229386 100644
    function automatic logic [POINT_W-1:0] widen_low(logic [POINT_W-1:0] low, logic [POINT_W-1:0] p);
      logic [POINT_W-1:0] r;
      for (int k = 0; k < 3; k++) begin
-@@ -188,10 +210,11 @@ module kdt_tile_update
+@@ -191,10 +213,11 @@ module kdt_tile_update
    logic [3:0]            alpha_bal;
    logic [3:0]            alpha_del;
  
@@ -195,9 +197,9 @@ index e9f3dd2..e229386 100644
    logic [POINT_W-1:0]    point;
 +  logic [POINT_W-1:0]    high_corner;
    logic                  grant_pending;
- 
-   // walk
-@@ -210,7 +233,7 @@ module kdt_tile_update
+   logic                  deep_wait;
+   logic                  deep_own;
+@@ -215,7 +238,7 @@ module kdt_tile_update
    logic [IDX_W:0]        pivot_other;
    logic [IDX_W:0]        replacement;
    logic [3*64-1:0]       node_word;
@@ -206,7 +208,7 @@ index e9f3dd2..e229386 100644
    logic                  previous_valid;
    logic [IDX_W-1:0]      previous_size;
    logic [IDX_W-1:0]      previous_deleted;
-@@ -219,6 +242,13 @@ module kdt_tile_update
+@@ -225,6 +248,13 @@ module kdt_tile_update
    logic                  qualified;
    logic                  deep;
    logic [IDX_W-1:0]      new_index;
@@ -220,7 +222,7 @@ index e9f3dd2..e229386 100644
  
    // kept path, or a reclaim request without one
    logic                  path_valid;
-@@ -266,7 +296,7 @@ module kdt_tile_update
+@@ -272,7 +302,7 @@ module kdt_tile_update
    logic                  request_stack;
    logic                  request_stack_write;
    logic [4:0]            request_stack_position;
@@ -229,7 +231,7 @@ index e9f3dd2..e229386 100644
    logic                  request_served;
  
    // write buffer
-@@ -379,6 +409,8 @@ module kdt_tile_update
+@@ -390,6 +420,8 @@ module kdt_tile_update
      widened.low = widen_low(n.low, point);
      widened.high = widen_high(n.high, point);
      widened.size = size_plus;
@@ -238,7 +240,7 @@ index e9f3dd2..e229386 100644
    end
  
    node_t leaf;
-@@ -408,14 +440,62 @@ module kdt_tile_update
+@@ -419,14 +451,62 @@ module kdt_tile_update
      rebuilt.size = rebuilt_size;
    end
  
@@ -303,15 +305,15 @@ index e9f3dd2..e229386 100644
    assign upd_done = step == S_FINISH && !write_pending;
    assign upd_status = status;
    assign rb_done = (step == S_JOB_END && !write_pending) || step == S_JOB_DROP;
-@@ -451,6 +531,7 @@ module kdt_tile_update
-       command_pending <= 1'b0;
-       grant_pending <= 1'b0;
+@@ -464,6 +544,7 @@ module kdt_tile_update
+       deep_wait <= 1'b0;
+       deep_own <= 1'b0;
        rb_req <= 1'b0;
 +      box_request <= 1'b0;
        path_valid <= 1'b0;
        reclaim <= 1'b0;
        collect_valid <= 1'b0;
-@@ -465,6 +546,7 @@ module kdt_tile_update
+@@ -478,6 +559,7 @@ module kdt_tile_update
          command_pending <= 1'b1;
          opcode <= upd_opcode;
          point <= upd_point;
@@ -319,7 +321,7 @@ index e9f3dd2..e229386 100644
          reclaim_tried <= 1'b0;
        end
        if (rb_grant) begin
-@@ -537,6 +619,12 @@ module kdt_tile_update
+@@ -552,6 +634,12 @@ module kdt_tile_update
                    issue_read(root_index, S_DEL_WALK1);
                  end
                end
@@ -332,7 +334,7 @@ index e9f3dd2..e229386 100644
                OP_THRESHOLDS: begin
                  alpha_bal <= point[3:0];
                  alpha_del <= point[7:4];
-@@ -566,7 +654,11 @@ module kdt_tile_update
+@@ -581,7 +669,11 @@ module kdt_tile_update
              request_served <= 1'b1;
            end else if (request_served && request_read && v2) begin
              request_served <= 1'b0;
@@ -345,8 +347,8 @@ index e9f3dd2..e229386 100644
              step <= after;
            end else if (request_served && !request_read && v1) begin
              request_served <= 1'b0;
-@@ -579,6 +671,10 @@ module kdt_tile_update
-           if (!write_pending) begin
+@@ -596,6 +688,10 @@ module kdt_tile_update
+             deep_own <= 1'b0;
              step <= S_IDLE;
            end
 +          if (box_request) begin
@@ -355,8 +357,8 @@ index e9f3dd2..e229386 100644
 +          end
          end
  
-         // first insert walk: place and depth, no writes
-@@ -616,6 +712,7 @@ module kdt_tile_update
+         // First insert walk: place and depth, no writes. An insert that would go too deep is held
+@@ -649,6 +745,7 @@ module kdt_tile_update
          S_INS_BEGIN2: begin
            previous_valid <= 1'b0;
            qualified <= 1'b0;
@@ -364,7 +366,7 @@ index e9f3dd2..e229386 100644
            if (root_valid) begin
              depth <= 5'd1;
              issue_read(root_index, S_INS_WALK2);
-@@ -625,12 +722,17 @@ module kdt_tile_update
+@@ -658,12 +755,17 @@ module kdt_tile_update
            end
          end
  
@@ -384,7 +386,7 @@ index e9f3dd2..e229386 100644
              post_write(current, 3'b111, pack_node(widened));
              previous_valid <= 1'b1;
              previous_size <= size_plus;
-@@ -652,6 +754,17 @@ module kdt_tile_update
+@@ -685,6 +787,17 @@ module kdt_tile_update
            end
          end
  
@@ -402,7 +404,7 @@ index e9f3dd2..e229386 100644
          S_INS_LINK: begin
            if (!write_pending) begin
              node_t linked;
-@@ -703,6 +816,9 @@ module kdt_tile_update
+@@ -736,6 +849,9 @@ module kdt_tile_update
              previous_valid <= 1'b0;
              qualified <= 1'b0;
              issue_read(root_index, S_DEL_WALK2);
@@ -412,7 +414,7 @@ index e9f3dd2..e229386 100644
            end else if (child[IDX_W]) begin
              if (n.point_deleted && other_empty) begin
                run_valid <= 1'b1;
-@@ -853,7 +969,7 @@ module kdt_tile_update
+@@ -925,7 +1041,7 @@ module kdt_tile_update
          end
  
          S_RECLAIM_POP: begin
@@ -421,7 +423,7 @@ index e9f3dd2..e229386 100644
          end
  
          // the found node's path for the swap, down its point's insert path
-@@ -890,7 +1006,7 @@ module kdt_tile_update
+@@ -962,7 +1078,7 @@ module kdt_tile_update
          end
  
          S_FLAT_POP: begin
@@ -430,7 +432,7 @@ index e9f3dd2..e229386 100644
          end
  
          S_FLAT_END: begin
-@@ -1052,7 +1168,7 @@ module kdt_tile_update
+@@ -1124,7 +1240,7 @@ module kdt_tile_update
          end
  
          S_REL_POP: begin
@@ -439,7 +441,7 @@ index e9f3dd2..e229386 100644
          end
  
          S_JOB_END: begin
-@@ -1086,6 +1202,59 @@ module kdt_tile_update
+@@ -1158,6 +1274,59 @@ module kdt_tile_update
            end
          end
  
@@ -499,7 +501,7 @@ index e9f3dd2..e229386 100644
          default: begin
            step <= S_IDLE;
          end
-@@ -1114,6 +1283,53 @@ module kdt_tile_update
+@@ -1186,6 +1355,53 @@ module kdt_tile_update
      write_value <= value;
    endtask
  
@@ -553,7 +555,7 @@ index e9f3dd2..e229386 100644
    task automatic start_flatten(input logic [IDX_W-1:0] index);
      stack_depth <= '0;
      flat_count <= '0;
-@@ -1128,7 +1344,7 @@ module kdt_tile_update
+@@ -1200,7 +1416,7 @@ module kdt_tile_update
        request_stack <= 1'b1;
        request_stack_write <= 1'b1;
        request_stack_position <= stack_depth;

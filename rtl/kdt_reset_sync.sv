@@ -1,7 +1,9 @@
-// Reset synchronizer: asserts at once, releases after STAGES edges of clk.
+// Reset synchronizer: the stages clear at once and release after STAGES edges of clk, and the
+// output follows them through ASSERT_STAGES more edges, so it falls and rises only at an edge.
 // In scan mode the raw reset pin drives the output, so test patterns control it.
 module kdt_reset_sync #(
-  parameter int STAGES = 3
+  parameter int STAGES = 3,
+  parameter int ASSERT_STAGES = 2
 ) (
   input  logic clk,
   input  logic arst_n,
@@ -10,6 +12,7 @@ module kdt_reset_sync #(
 );
 
   logic [STAGES-1:0] stage;
+  logic              settled_n;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -19,10 +22,20 @@ module kdt_reset_sync #(
     end
   end
 
+  // The registers behind the output reset synchronously. With an output that fell at once,
+  // some of them could see it inside their setup window and reset a cycle before the others.
+  kdt_sync #(
+    .WIDTH  (1),
+    .STAGES (ASSERT_STAGES)
+  ) u_assert_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (stage[STAGES-1]),
+    .q     (settled_n)
+  );
+
   // Scan bypass as AND-OR rather than a mux: with scan_mode held at 0 the raw
   // reset is then blocked at one gate, so it reaches only the synchronizer.
-  // A low arst_n clears the stages at once, so in scan mode the output
-  // follows arst_n exactly as a mux would.
-  assign rst_n = stage[STAGES-1] | (scan_mode & arst_n);
+  assign rst_n = (settled_n & !scan_mode) | (scan_mode & arst_n);
 
 endmodule

@@ -3,7 +3,8 @@
 // banks that no search reads in that cycle. Inserts and deletes walk twice, so that a refused
 // insert or a missed delete writes nothing. Nodes that a delete or a swap unlinks, and the old
 // copy of a job's subtree, are freed only after every search that was running at the unlink
-// has finished. An insert that finds the free list short waits here for a reclaim job.
+// has finished. An insert that finds the free list short waits here for a reclaim job, and one
+// that would go too deep waits for a job on its own path before it is refused.
 module kdt_tile_update
   import kdt_pkg::*;
 (
@@ -195,6 +196,8 @@ module kdt_tile_update
   logic [3:0]            opcode;
   logic [POINT_W-1:0]    point;
   logic                  grant_pending;
+  logic                  deep_wait;
+  logic                  deep_own;
 
   // walk
   step_t                 after;
@@ -218,6 +221,7 @@ module kdt_tile_update
   logic [IDX_W-1:0]      previous_deleted;
   logic                  previous_heavy;
   logic                  previous_fits;
+  logic                  previous_room;
   logic                  qualified;
   logic                  deep;
   logic [IDX_W-1:0]      new_index;
@@ -317,6 +321,7 @@ module kdt_tile_update
   logic [IDX_W-1:0] deleted_spliced;
   logic [IDX_W-1:0] live_points;
   logic             fits;
+  logic             room;
   logic [4:0]       path_look;
   logic [POINT_W-1:0] order_point;
   logic             retire_ready;
@@ -355,6 +360,10 @@ module kdt_tile_update
   assign deleted_spliced = n.deleted - IDX_W'(splice_count) + IDX_W'(1);
   assign live_points = n.size - n.deleted;
   assign fits = (IDX_W+1)'(live_points) <= job_limit;
+
+  // A balanced copy of the node's live points, at the job walk's depth, leaves a level below it
+  // for the held insert: live points below 2^(MAX_DEPTH - 1 - depth).
+  assign room = 32'(live_points) < (32'd1 << (5'(MAX_DEPTH - 1) - depth));
   assign other_child = goes_right ? n.left : n.right;
   assign other_empty = !other_child[IDX_W];
   assign retire_ready = wait_valid && (retire_busy & running) == '0;
@@ -452,6 +461,8 @@ module kdt_tile_update
       alpha_del <= ALPHA_DEL_DEFAULT;
       command_pending <= 1'b0;
       grant_pending <= 1'b0;
+      deep_wait <= 1'b0;
+      deep_own <= 1'b0;
       rb_req <= 1'b0;
       path_valid <= 1'b0;
       reclaim <= 1'b0;
@@ -505,6 +516,8 @@ module kdt_tile_update
             end else begin
               step <= S_JOB_DROP;
             end
+          end else if (command_pending && deep_wait && request_pending) begin
+            // The insert that went too deep waits for the tile's job.
           end else if (command_pending && opcode == OP_INSERT && live < IDX_W'(LIVE_LIMIT)
                        && (reclaim_wanted || (free_nodes <= (IDX_W+1)'(1) && (collect_valid || wait_valid)))) begin
             // The insert waits for a job of this tile or for retired nodes.
@@ -579,18 +592,36 @@ module kdt_tile_update
 
         S_FINISH: begin
           if (!write_pending) begin
+            deep_wait <= 1'b0;
+            deep_own <= 1'b0;
             step <= S_IDLE;
           end
         end
 
-        // first insert walk: place and depth, no writes
+        // First insert walk: place and depth, no writes. An insert that would go too deep is held
+        // and walks again after the pending job, or after a job on its own path, which it keeps
+        // and requests. It is refused only when it is still too deep after its own path's job.
         S_INS_WALK1: begin
+          if (!path_valid) begin
+            path[depth-5'd1] <= current;
+          end
           if (child[IDX_W]) begin
             depth <= depth + 5'd1;
             issue_read(child[IDX_W-1:0], S_INS_WALK1);
-          end else if (depth >= 5'(MAX_DEPTH)) begin
+          end else if (depth >= 5'(MAX_DEPTH) && deep_own) begin
             status <= UPD_REFUSED_DEPTH;
             step <= S_FINISH;
+          end else if (depth >= 5'(MAX_DEPTH)) begin
+            command_pending <= 1'b1;
+            deep_wait <= 1'b1;
+            step <= S_IDLE;
+            if (!request_pending) begin
+              deep_own <= 1'b1;
+              path_valid <= 1'b1;
+              path_deep <= 1'b1;
+              path_length <= depth;
+              rb_req <= 1'b1;
+            end
           end else begin
             step <= S_INS_ALLOCATE;
           end
@@ -811,9 +842,11 @@ module kdt_tile_update
         end
 
         // Job: the highest node of the kept path that qualifies and whose live points fit. A
-        // deep insert's path takes its highest node that fits.
+        // deep insert's path takes its highest node that fits, and the path of an insert held
+        // for depth its highest node that fits and leaves the insert room, or else its last.
         S_JOB_WALK: begin
-          if ((previous_qualifies || (path_deep && previous_valid)) && previous_fits) begin
+          if (((previous_qualifies && !deep_own) || (path_deep && previous_valid && (previous_room || !deep_own)))
+              && previous_fits) begin
             job_level <= depth - 5'd1;
             job_root <= previous_index;
             job_right <= previous_right;
@@ -844,6 +877,7 @@ module kdt_tile_update
             previous_deleted <= n.deleted;
             previous_heavy <= heavy(n.deleted, n.size, alpha_del);
             previous_fits <= fits;
+            previous_room <= room;
             previous_index <= current;
             previous_right <= current_right;
             current_right <= n.right[IDX_W] && n.right[IDX_W-1:0] == next_on_path;

@@ -49,7 +49,7 @@ module kdt_top_query_queue
 
   // input register
   assign accept = q_valid & q_ready_q;
-  assign q_ready = q_ready_q & rst_n;
+  assign q_ready = q_ready_q;
 
   kdt_clock_gate u_in_gate (
     .clk       (clk),

@@ -77,7 +77,7 @@ module kdt_top_result_port
   // port side
   assign free = {out_free && !hold_full, hold_free};
 
-  assign r_valid = out_full & rst_n;
+  assign r_valid = out_full;
   assign result_left = out_take && !out_status;
 
 endmodule

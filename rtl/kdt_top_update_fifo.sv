@@ -48,7 +48,7 @@ module kdt_top_update_fifo
 
   // input register
   assign accept = u_valid & u_ready_q;
-  assign u_ready = u_ready_q & write_rst_n;
+  assign u_ready = u_ready_q;
 
   kdt_clock_gate u_in_gate (
     .clk       (clk_fe),
