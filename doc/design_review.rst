@@ -120,10 +120,9 @@ status in this revision.
      - High
      - Before descending, set subtree-deleted on both children, then in one write set the
        node's point-deleted flag and clear its subtree-deleted flag.
-     - Rule for the box-delete revision, not built yet
-     - planned for the box-delete revision: delete a box that covers a whole subtree, insert
-       a point whose path passes through it, and check that queries find the new point and
-       none of the deleted ones
+     - Fixed in the box-delete revision's tile, as an insert's push-down of the flag
+     - ``box_inserts`` of the box-delete revision's bench: a box that flags a whole subtree,
+       inserts through it and deletes of the points it took out, checked by queries
    * - 13
      - Clear map or cell size acting with queries in flight gives duplicate results, a stack
        overrun, or wrong home tiles after the cell size changes.
@@ -174,7 +173,8 @@ and corridor windows at 600 live points over five turnovers.
      - High
      - A splice takes with it every flagged router just above whose other child is empty, and the
        swap's splice after an empty job result cascades up the same way.
-     - ``drift`` (does not finish yet; listed miss)
+     - ``make drift-long`` (five turnovers at 600 live points a tile, every refusal an error)
+       and the sign-off ``drift`` run (150 live points a tile)
    * - N2
      - An insert waiting for its reclaim job meets a clear map: the top stops grants and waits for
        every tile's updates, so the reclaim is never granted and the engine stops.
@@ -189,7 +189,7 @@ and corridor windows at 600 live points over five turnovers.
      - High
      - A splice of a kept-path node invalidates the path at once, and staleness is judged when the
        job starts.
-     - ``capacity``; ``drift`` does not finish yet
+     - ``capacity``; ``make drift-long``
    * - N4
      - An insert held for a retired node's release occupies the update context that the release
        needs, so the tile hangs.
@@ -224,13 +224,14 @@ and corridor windows at 600 live points over five turnovers.
      - Medium
      - An insert that lands at level 15 or deeper raises a request, and its job takes the highest
        node of the path that fits.
-     - ``drift`` (does not finish yet; listed miss)
+     - ``make drift-long`` at 600 live points a tile, every refusal an error; no run holds 700
    * - N9
      - The kept path of a splicing delete includes the spliced node, so every request it raises is
        stale.
      - Low
      - The kept path ends above the spliced nodes.
-     - ``drift`` (does not finish yet; listed miss)
+     - ``make drift-long`` and the sign-off ``drift`` run, whose deletes splice leaves; no
+       directed run checks the kept path itself
    * - N10
      - The swap splice did not say that deleted counts drop too, so live counts above would read
        low.
@@ -323,3 +324,79 @@ interface, Partition ports).
      - Fixed in the tile's RTL
      - ``make job-walk-parent`` (the ``capacity`` run with the parent as the one qualifying
        node); the tree model's job checks in every ``capacity`` run
+
+Two later changes were reviewed in the same way, against the requirements and the changed
+specification and interface alone: an insert that would go too deep waits for a job before it
+is refused, and every reset reaches its domain's registers at a clock edge, so that
+``u_ready``, ``q_ready`` and ``r_valid`` change only at edges of their own clocks. Cases that
+held include 18 copies of a point followed by a 19th copy and by a point just above it, a held
+insert behind a request whose path a splice had made stale, a grant during the held insert's
+first walk, clear map, cell size, status and box delete behind a held insert, round-robin
+grants with every tile holding an insert, each reset alone and both at 16 ns with random
+phase at 500 MHz, and a reset that falls in the cycle of a transfer.
+
+.. list-table:: Findings of the depth and reset review
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The highest node of the held insert's path that fits can be too large: 300 live points at
+       level 10 rebuild into levels 10 to 18, and the insert is refused, while its child of 100
+       live points at level 11 would rebuild into levels 11 to 17 and leave it room.
+     - Medium
+     - The job of a held insert's own path takes the highest node that fits and whose live
+       points number less than 2^(``MAX_DEPTH`` - level), or else the path's last node.
+     - no directed run
+   * - D2
+     - The free nodes cap the job. With 124 free nodes, 300 flagged routers and no node
+       deleted-heavy, a job that a reclaim series would have enlarged is too small, and the
+       insert is refused.
+     - Low
+     - None. Known limits of Shortwing-KDT specification says that the free nodes bound the
+       job. A ready release of retired nodes is served while the insert waits.
+     - no directed run
+   * - D3
+     - Each repeat of a point beyond its run of copies now costs one job, up to about 29,000
+       cycles, before it is refused, and packets for all tiles wait behind it.
+     - Medium
+     - None. Known limits of Shortwing-KDT specification says so.
+     - ``limits`` (18 copies and the point above them)
+   * - R1
+     - The port logic ran on for three edges after registers that fed it had cleared at once,
+       inside its setup window, so a result with a mixed beat could leave as a normal result.
+     - High
+     - Each reset synchronizer passes its output through two more stages without a clear, so
+       every register of a domain resets at one edge and sees a clean reset.
+     - ``reset``, ``reset_sweep``, the port edge monitor of every run
+   * - R2
+     - With the reset reaching the update FIFO's write side up to four ``clk_fe`` edges late, a
+       200 MHz ``clk_fe`` lets the read side leave reset first and read stale entries.
+     - Medium
+     - Each reset is held for at least eight cycles of each clock as well as 16 ns, and the
+       specification derives that from the FIFO's two sides.
+     - no run below 500 MHz
+   * - R3
+     - ``u_ready`` can still rise or fall at the edges before the one at which the reset reaches
+       it, which the first wording denied.
+     - Low
+     - The interface says that the logic runs on until that edge and that what it takes after
+       the reset asserted is dropped.
+     - the port edge monitor of every run
+   * - R4
+     - Two new reset stages outside the scan bypass would leave the reset in capture to flops
+       that scan cannot control.
+     - Low
+     - The bypass follows the two stages, so ``scan_mode`` drives each synchronized reset from
+       its pin.
+     - scan flush own check
+   * - R5
+     - ``rst_fe_n`` alone cleared the FIFO's output register inside the setup window of the
+       running decoder.
+     - Medium
+     - Fixed by R1: the read side's reset also falls at an edge.
+     - ``reset`` (``rst_fe_n`` alone in mid-traffic)

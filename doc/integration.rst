@@ -68,9 +68,8 @@ ports                    clock       budget for the logic outside
 scan pins                shift       4 ns each way at 100 MHz
 =======================  ==========  ===========================================
 
-Every port is registered next to its pin inside the block. ``q_ready``, ``r_valid`` and
-``u_ready`` pass one gate after their register, which forces them low while the logic behind
-them is in reset. A port on ``clk_fe`` gets the front end's clock at the block boundary, and the
+Every port is registered next to its pin inside the block, ``q_ready``, ``r_valid`` and
+``u_ready`` included, so every output changes only at an edge of its clock, resets included. A port on ``clk_fe`` gets the front end's clock at the block boundary, and the
 query and result ports get ``clk_core`` there.
 
 The block's constraints count each port budget from the mean arrival of the clock at the
@@ -86,13 +85,13 @@ exceptions record of runs/.
 Clocks
 ------
 
-=============  ==========  ================================================================
-clock          frequency   notes
-=============  ==========  ================================================================
-``clk_core``   800 MHz     every level, setup uncertainty 40 ps, hold 10 ps
-``clk_fe``     500 MHz     asynchronous to ``clk_core``, setup uncertainty 60 ps, hold 10 ps
-shift          100 MHz     both clock pins, with ``scan_en`` and ``scan_mode`` at 1
-=============  ==========  ================================================================
+=============  =============  =============================================================
+clock          frequency      notes
+=============  =============  =============================================================
+``clk_core``   800 MHz        every level, setup uncertainty 40 ps, hold 10 ps
+``clk_fe``     up to 500 MHz  asynchronous to ``clk_core``, setup uncertainty 60 ps, hold 10 ps
+shift          100 MHz        both clock pins, with ``scan_en`` and ``scan_mode`` at 1
+=============  =============  =============================================================
 
 The two functional clocks are asynchronous, and the only crossings between them are the
 update FIFO's Gray-coded pointers and the reset synchronizers inside the block. The chip
@@ -105,13 +104,16 @@ Resets and sequencing
 ---------------------
 
 Both resets are asynchronous and active low and may be asserted in any order. Each must be held
-low for at least 16 ns with both clocks running (12.8 ``clk_core`` cycles and 8 ``clk_fe``
-cycles). What each reset alone does is given in Shortwing-KDT interface, Reset: ``rst_core_n``
+low for at least 16 ns and for at least eight cycles of each clock, with both clocks running
+(12.8 ``clk_core`` cycles and 8 ``clk_fe`` cycles at 800 and 500 MHz). What each reset alone does is given in Shortwing-KDT interface, Reset: ``rst_core_n``
 empties the map and drops queued queries and updates, and ``rst_fe_n`` alone drops only the
 queued updates. The chip must keep both clocks running while a reset is low, or the
 synchronizers can't release. Neither reset needs the other, and the block comes up from any
-power-up state once both have been applied. ``q_ready``, ``r_valid`` and ``u_ready`` drop as soon as a reset
-that concerns them asserts.
+power-up state once both have been applied. A reset reaches the logic of each clock at the
+third rising edge of that clock after it falls (the fourth where it falls within a setup time
+before an edge), so ``q_ready``, ``r_valid`` and ``u_ready`` fall at an edge of their own clock.
+Updates and queries taken before that edge but after the reset asserted are dropped
+(Shortwing-KDT interface, Reset).
 
 After a reset is released, the block comes up in this order. Edges of ``clk_core`` are counted
 from the release of ``rst_core_n``, and edges of ``clk_fe`` from the later release of the two
@@ -120,11 +122,11 @@ resets.
 ===================  ========================================================================
 edge after release   event
 ===================  ========================================================================
-3 on ``clk_core``    the top's core logic leaves reset
-4 on ``clk_core``    ``q_ready`` rises
-5 on ``clk_core``    the partitions leave reset through the top's two-register pipeline
-3 on ``clk_fe``      the update FIFO's write side leaves reset
-4 on ``clk_fe``      ``u_ready`` rises
+5 on ``clk_core``    the top's core logic leaves reset
+6 on ``clk_core``    ``q_ready`` rises
+7 on ``clk_core``    the partitions leave reset through the top's two-register pipeline
+5 on ``clk_fe``      the update FIFO's write side leaves reset
+6 on ``clk_fe``      ``u_ready`` rises
 ===================  ========================================================================
 
 No port takes a transfer while the logic behind it is in reset, so the chip may offer a query
@@ -204,8 +206,10 @@ Known limits
 ------------
 
 - A tile holds at most 768 live points, and an insert beyond that is refused and counted in
-  ``refused_full``. An insert whose leaf would lie deeper than ``MAX_DEPTH`` levels is refused
-  and counted in ``refused_depth`` (Shortwing-KDT interface, Updates).
+  ``refused_full``. An insert whose leaf would lie deeper than ``MAX_DEPTH`` levels even after a
+  rebuild job on its path is refused and counted in ``refused_depth``. Only runs of copies of one
+  point reach that, and a run of k copies leaves ``MAX_DEPTH`` - k levels for the paths through
+  it (Shortwing-KDT interface, Updates).
 - One rebuild job runs at a time in the whole block. A map whose window drifts steadily keeps up
   with about a million inserts a second, since balance jobs rebuild about nine points for each
   insert (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
@@ -239,7 +243,7 @@ item                                   release 1.0                900 MHz grade
 ``q_valid``, ``q_data``, ``r_ready``   input delay 560 ps         input delay 500 ps
 ``q_ready``, ``r_valid``, ``r_data``   output delay 625 ps        output delay 556 ps
 ``u_*``                                800 ps in, 1,000 ps out    the same (``clk_fe`` stays
-                                                                  500 MHz)
+                                                                  up to 500 MHz)
 resets and crossings                   max delay 1.25 ns          max delay 1.111 ns
 scan                                   100 MHz, 4 ns each way     the same
 =====================================  =========================  ==============================

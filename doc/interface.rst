@@ -19,7 +19,7 @@ transfer.
 port                    dir    clock      meaning
 ======================  =====  =========  ============================================
 ``clk_core``            in                core clock, 800 MHz
-``clk_fe``              in                front-end clock, 500 MHz, asynchronous
+``clk_fe``              in                front-end clock, up to 500 MHz, asynchronous
 ``rst_core_n``          in                core reset, asynchronous, active low
 ``rst_fe_n``            in                front-end reset, asynchronous, active low
 ``q_valid``             in     clk_core   query offered
@@ -105,7 +105,12 @@ k        counter                 counts
 5        ``delete_miss``         deletes of a point that the map does not hold
 6        ``jobs_done``           rebuild jobs that swapped a new copy in
 7        ``cycles``              core clock cycles since reset
-8 to 11  ``visits_0`` to ``_3``  node visits retired by tile 0 to 3
+8 to 11  ``visits_0`` to ``_3``  node reads of tile 0 to 3: every search visit that
+                                 reads a node, pruned ones included (not popped
+                                 entries that are dropped unread), and every node
+                                 read of the update context (inserts, deletes, box
+                                 walks, and a job's flatten, swap and release
+                                 walks)
 =======  ======================  =====================================================
 
 Bits [403:400] hold ``SEARCH_SLOTS`` and [407:404] the cell size c; [415:408] are 0.
@@ -155,14 +160,23 @@ Meeting requests allows.
 
 Insert adds a point. It is refused, and counted, when the home tile already holds 768 live
 points (``refused_full``), or when the new point would sit deeper than ``MAX_DEPTH`` levels,
-the root being level 1 (``refused_depth``). ``MAX_DEPTH`` equals the stack entries of one
-search, 128 / (``SEARCH_SLOTS`` + 2) rounded down, which is 18 at five slots. Below 768 live
-points the tile makes room for the insert by itself, taking deleted points out of its tree
-first, and the insert may then take longer. The depth limit is reached only by more than
-``MAX_DEPTH`` identical points, whose nodes form a chain, and a steadily moving map does not
-reach it. A refused insert changes nothing else: the tile finds the leaf's place in a first
+the root being level 1, even after a rebuild job on its own path (``refused_depth``).
+``MAX_DEPTH`` equals the stack entries of one search, 128 / (``SEARCH_SLOTS`` + 2) rounded
+down, which is 18 at five slots. Below 768 live points the tile makes room for the insert by
+itself, taking deleted points out of its tree first, and the insert may then take longer. An
+insert whose place lies too deep waits in its tile, first for the job that the tile has already
+requested, if any, and then for a job on its own path, after each of which it looks for its
+place again. A refused insert changes nothing else: the tile finds the leaf's place in a first
 walk that writes nothing, and only then walks again to widen bounds, count the new node and
 link it.
+
+A job cannot shorten a run of copies of one point, which it builds as a chain. A point that
+compares greater than the copies at every node of such a run follows the run to its end, so a
+run of k copies leaves ``MAX_DEPTH`` - k levels for the rest of every path through it. In an
+empty tile, 18 copies of p take all 18 levels, and a 19th copy or p + (0, 0, 1) is refused.
+In a populated tile the run starts lower, and fewer copies reach the limit. Each insert refused
+for depth costs one rebuild job in its tile first, and packets for all tiles wait behind it. A
+map of distinct points that moves steadily does not reach the limit.
 
 Delete removes one point equal to its payload in all three coordinates. Where the map holds
 several identical points, exactly one of them is removed, and which one is not specified. A
@@ -177,7 +191,10 @@ Configuration:
   for the updates that follow. A node is unbalanced when its larger child holds more than
   ``alpha_bal``/16 of its subtree, and deleted-heavy when more than ``alpha_del``/16 of its
   subtree is deleted. These only decide when the tree is rebuilt and never change results.
-- Clear map empties the map. Queries accepted after the clear see an empty map.
+- Clear map empties the map and keeps the cell size and thresholds. The clear acts once its
+  word has crossed the update queue and every dispatched query has left. A query dispatched
+  before the clear acts sees the old map, and any other the new one. A query accepted after
+  the result of a status packet sent behind the clear has left at ``r_*`` sees an empty map.
 - Status emits the status result once every earlier update has been applied.
 
 A rebuild keeps the tree balanced without any action from the ports. Searches meanwhile use
@@ -239,32 +256,47 @@ Latency
 -------
 
 On an idle engine, with no other query, update or job in it, a lone query takes a fixed number
-of ``clk_core`` cycles from the cycle of its transfer at ``q_*`` to the first cycle in which
-``r_valid`` shows its result. The figure depends on the node visits of its searches and on the
-phase of the tiles' six-cycle barrel at the transfer. For a home search of five visits and
-follow-ups of one visit each, a query taken at clock edge n, counted from the first
-``clk_core`` edge after the core reset, takes the figure below plus (2 - n) mod 6 cycles.
+of ``clk_core`` cycles, counted from the edge at which it transfers at ``q_*`` to the first
+edge at which ``r_valid`` is 1 with its result. The figure depends on the home tile, on the
+tiles that the search visits after it (its route), on the node visits of each search and on the
+phase of the tiles' six-cycle barrel at the transfer. The table gives the figures for a home
+search of five visits and follow-ups of one visit each. Number the ``clk_core`` edges from
+n = 0 at the first edge after ``rst_core_n`` rises. A query that transfers at edge n then takes
+the figure below plus the phase term of its home tile, (2 - n) mod 6 cycles for tiles 0 and 1
+and (3 - n) mod 6 for tiles 2 and 3.
 
-==========================  =======
-searches                    cycles
-==========================  =======
-home tile only              65
-one follow-up               96
-two follow-ups              123
-three follow-ups            147
-==========================  =======
+==========  ========================  ======
+home tile   route                     cycles
+==========  ========================  ======
+0 or 1      0 or 1 alone              65
+0 or 1      0-1 or 1-0                96
+0 or 1      0-2 or 1-3                93
+0 or 1      0-1-2 or 1-0-3            123
+0 or 1      0-1-2-3 or 1-0-2-3        147
+2 or 3      2 or 3 alone              61
+2 or 3      2-3 or 3-2                86
+2 or 3      2-0 or 3-1                89
+2 or 3      2-0-3 or 3-1-2            116
+2 or 3      2-0-1-3 or 3-0-1-2        146
+==========  ========================  ======
 
-Two home-only queries for tiles 0 and 1, taken at edges n and n + 1, both show their results
-after 67, 71, 71, 70, 69 and 68 cycles for n mod 6 from 0 to 5, the first query's first.
+For example, a home-only query of tile 2 that transfers at an edge with n mod 6 = 3 shows its
+result 61 cycles later.
+
+Two home-only queries, for tile 0 at edge n and for tile 1 at edge n + 1, leave in the other
+order. The second query's result shows first, at edge n + 67, 71, 71, 70, 69 or 68 for n mod 6
+from 0 to 5, and the first query's one cycle later, 68 to 72 cycles after its own transfer.
 
 Reset
 -----
 
-Both resets are asynchronous and active low, and each must be held for at least 16 ns with
-both clocks running, which is 12.8 ``clk_core`` cycles and 8 ``clk_fe`` cycles. The reset
-synchronizers assert at once in both domains. The length covers the two-stage reset pipeline
-to the partitions and gives every register with a synchronous reset several edges of its
-clock while the reset is held, in either clock, with a wide margin.
+Both resets are asynchronous and active low, and each must be held for at least 16 ns and
+for at least eight cycles of each clock, with both clocks running. At 800 and 500 MHz the 16 ns
+are 12.8 ``clk_core`` cycles and 8 ``clk_fe`` cycles. A reset reaches the logic of each clock at
+the third rising edge of that clock after it falls (the fourth where it falls within a setup
+time before an edge), and releases it at the fifth edge after it rises. The length covers the
+two-stage reset pipeline to the partitions and the update queue, whose two sides must each be in
+reset before the other leaves it.
 
 - ``rst_core_n`` alone resets the core domain: the map is emptied, queued and running queries
   are dropped, the configuration returns to its defaults and the counters clear. Because the
@@ -274,10 +306,16 @@ clock while the reset is held, in either clock, with a wide margin.
   applied.
 - Both together reset everything.
 
-While the logic behind a port is in reset, the port accepts nothing: ``q_ready`` and
-``r_valid`` are 0 while the core domain is in reset, and ``u_ready`` is 0 until both domains
-are out of reset. The first transfer can take place in the first cycle after a port's ready
-rises.
+``u_ready``, ``q_ready`` and ``r_valid`` are registers of their port's clock and change only at
+its rising edges, resets included. Until the edge at which a reset reaches a clock's logic, that
+logic runs on: a transfer at that edge or before it takes place, a result taken at ``r_*`` is a
+normal result, and ``u_ready`` may still rise or fall. An update taken after either reset
+asserted is dropped with the queue, and so is a query taken after ``rst_core_n`` asserted.
+``u_ready`` falls at that edge of ``clk_fe`` for either reset, and ``q_ready`` and ``r_valid`` at
+that edge of ``clk_core`` for ``rst_core_n``. While the logic behind a port is in reset, the port accepts nothing:
+``q_ready`` and ``r_valid`` are 0 until the core domain is out of reset, and ``u_ready`` is 0
+until both domains are. The first transfer can take place in the first cycle after a port's
+ready rises.
 
 Meeting requests
 ----------------

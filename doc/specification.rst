@@ -186,8 +186,11 @@ would take, and a delete takes the highest live copy there, the first that its w
 
 An insert is refused at once when the tile holds ``LIVE_LIMIT`` live points or has no free
 node. Otherwise it makes two walks. The first walk reads the path down to the place of the
-new leaf and writes nothing. It finds the depth, and an insert that would go too deep ends
-there with no trace in the tree. The tile then takes a free node. The second walk follows the
+new leaf and writes nothing. It finds the depth. An insert that would go too deep is held in
+the tile and walks again after a job. If the tile has a request pending, it waits for that
+job. Otherwise it keeps its own path as a deep path (see Rebuild requests), raises the request
+and waits for that job. It is refused only when it is still too deep after the job on its own
+path, and then ends with no trace in the tree. The tile then takes a free node. The second walk follows the
 same turns, widens each bound and increments each size on the way down, tests each node for
 the rebuild thresholds, writes the new leaf and links it into its parent last. A search sees
 the tree either with or without the new point.
@@ -289,14 +292,18 @@ free nodes at that moment. A reclaim request takes the subtree of the reclaim wa
 An insert whose new leaf lands at level ``DEEP_LEVEL`` (15) or deeper raises a request even when
 no node on its path qualifies, and a job from such a path takes the highest node of the path
 whose live points fit, whether it qualifies or not, unless a qualifying node that fits lies
-higher. If no node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits the
+higher. An insert held because it would go too deep keeps the path down to its place as a deep
+path of its own. Its job takes the highest node that fits and has fewer than 2^(``MAX_DEPTH`` -
+L) live points, L being the node's level, since a balanced copy of such a node ends at level
+``MAX_DEPTH`` - 1 or above and leaves the insert a level. Failing that it takes the path's last
+node, and a qualifying node does not count. If no node qualifies, the job is dropped at once with ``rb_done``. A job therefore always fits the
 free nodes and the rebuild's slots, and a stale or nested request can never rebuild a subtree
 that is gone. A splice that unlinks a node of the kept path makes the path invalid at once, and a job
 that starts with no valid path and no reclaim request is dropped. Staleness is judged when the
 job starts, after any update that was running at the grant.
 
 The tile starts a granted job only between updates, or while an insert waits for its reclaim
-job. From the grant until the job's release the update context belongs to the job, and an
+job or for a job because it would go too deep. From the grant until the job's release the update context belongs to the job, and an
 update sent to the tile meanwhile waits in the tile until the release. The top sends the tile nothing more until that update's ``upd_done``.
 
 Imbalance in a subtree whose live points exceed ``JOB_LIMIT`` or the free nodes stays. A map
@@ -797,9 +804,15 @@ checker to prove beyond sign-off's own equivalence and RTL checks of each level.
 Known limits
 ------------
 
-An insert is refused by the depth limit only where no rebuild can shorten its path. A run of
-identical points is built as a chain (see Rebuild job), so more than ``MAX_DEPTH`` copies of one
-point reach the limit. Subtrees of more than ``JOB_LIMIT`` live points are not rebuilt, and a
+An insert is refused by the depth limit only where no rebuild can give it a place within
+``MAX_DEPTH`` levels: the job on its own path rebuilds the highest node whose balanced copy
+leaves it a level (see Rebuild requests), and the insert is refused if its place is still too
+deep after that. A run of identical points is built as a chain (see Rebuild job), and a run of
+k copies leaves ``MAX_DEPTH`` - k levels for every path through it, so in a populated tile fewer
+than ``MAX_DEPTH`` copies of one point reach the limit. Each further copy then costs one job
+before it is refused, and packets for all tiles wait behind it. The free nodes bound every job
+as well, so a tile that is short of free nodes and holds flagged routers can refuse an insert
+for which a reclaim job would first have made room. Subtrees of more than ``JOB_LIMIT`` live points are not rebuilt, and a
 tile holds at most 768 live points, so the imbalance that stays is at most a few levels near
 the root.
 
@@ -868,8 +881,8 @@ Clocks, resets and modes
 clock          period          reaches
 =============  ==============  ==========================================================
 ``clk_core``   1.25 ns         every level, everything but the update FIFO's write side
-``clk_fe``     2.0 ns, async   the top's update pins, FIFO write side and its
-                               synchronizers
+``clk_fe``     2.0 ns or more  the top's update pins, FIFO write side and its
+               (async)         synchronizers
 shift mode     10 ns, both     every scan flop, with ``scan_en`` and ``scan_mode`` at 1
 =============  ==============  ==========================================================
 
@@ -890,12 +903,15 @@ ring heads, each beat's field of the result buffers and the ``r_data`` register 
 request fields, the finished-search entries and the whole update context in the tile, and the
 whole rebuild partition, whose clock runs only around a job and in reset.
 
-Each raw reset is synchronized into both clocks, by four three-stage synchronizers that assert
-at once and release after three edges. The update FIFO's write side is reset by either reset as
-seen on ``clk_fe``, and its read side by either reset as seen on ``clk_core``, so a reset of one
-domain clears both pointers and drops the queued updates. ``q_ready`` and ``r_valid`` are
-gated by the synchronized core reset, and ``u_ready`` by the write side's reset, so each drops
-as soon as a reset asserts and not only at the next edge. The partitions get ``rst_core_n``
+Each raw reset is synchronized into both clocks by four reset synchronizers
+(``kdt_reset_sync``). In each, three stages clear at once and release after three edges, and two
+more stages without a clear pass their output on, so the synchronized reset falls at the third
+edge of its clock after the raw reset falls and rises at the fifth after it rises. Every
+register behind it resets synchronously at one edge, and ``u_ready``, ``q_ready`` and
+``r_valid`` come straight from registers, so no register sees the reset inside its setup window
+and no port output changes between edges of its clock. The update FIFO's write side is reset by
+either reset as seen on ``clk_fe``, and its read side by either reset as seen on ``clk_core``, so
+a reset of one domain clears both pointers and drops the queued updates. The partitions get ``rst_core_n``
 from a two-register pipeline in the top and use it as a synchronous reset. They enter and
 leave reset two cycles after the top's logic, so a beat that the top was sending when the reset
 came may arrive cut short just before the partition's own reset. Every path from ``q_*`` or
@@ -1037,8 +1053,8 @@ scan pins                   shift     4 ns each way      10 - 4 - 0.04 = 5.96 ns
 ==========================  ========  =================  ============================
 
 The output budget of ``u_ready`` is half the period, as for the results, because the
-requirements give none. ``q_ready``, ``r_valid`` and ``u_ready`` each pass one AND gate with
-their synchronized reset after the register, which the 585 ps and 940 ps leave room for.
+requirements give none. ``q_ready``, ``r_valid`` and ``u_ready`` come straight from their
+registers.
 
 Link budgets
 ~~~~~~~~~~~~
@@ -1147,9 +1163,15 @@ Throughput
 A tile can retire at most ``SEARCH_SLOTS``/6 node visits per cycle from its search slots,
 capped at one, so the ideal rate at five slots is 5/6 per tile and 3.33 visits per cycle for the
 engine. The sustained workload must reach 80% of it during a rebuild, 2.67 visits per cycle or
-2,667 per 1,000 cycles. The workload run prints the figure as ``visits_per_kcycle``, counted
-over every context of every tile in a window of up to 3,000 cycles that lies inside a rebuild
-job.
+2,667 per 1,000 cycles. The workload run prints the figure as ``visits_per_kcycle``, the rise of
+the four visit counters (Shortwing-KDT interface, Status) over the rise of ``cycles`` between
+two status words, so it counts every node read of every tile, search and update context alike.
+The window between the two words must lie inside a rebuild job, which the ports show only
+through ``jobs_done``. The run therefore waits until ``jobs_done`` stops changing, lowers
+``alpha_bal`` so that its next insert raises a balance job, sends one insert and takes a status
+word, waits 3,000 cycles and takes another, and then a third after restoring the threshold. The
+window counts only if ``jobs_done`` is equal in the first two words and has risen in the third.
+Otherwise the run tries again with half the window, three times at most.
 
 The design keeps the slots busy in these ways.
 
@@ -1170,9 +1192,10 @@ which lies within the 4% that the figure moves from seed to seed.
 Scan chains
 ~~~~~~~~~~~
 
-Chains hold at most 600 flops and one clock domain each. The reset synchronizers' flops, the
-only ones with an asynchronous reset, stay out of the chains and are bypassed by
-``scan_mode``. The flop counts are those of synthesis of this revision.
+Chains hold at most 600 flops and one clock domain each. The reset synchronizers' clearing
+flops, the only ones with an asynchronous reset, stay out of the chains, and ``scan_mode``
+bypasses each synchronizer. Its two assertion stages are ordinary scan flops. The flop counts
+are those of synthesis of this revision.
 
 ===============  ================================  ======  =============
 domain           flops                             chains  flops a chain
@@ -1194,14 +1217,17 @@ Reset minimum length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset must stay low long enough that everything it has to clear sees it, wherever its edges
-fall against the clocks. Every synchronizer clears at once when its raw reset falls and
-releases on the third edge of its clock after the raw reset rises, so its output is low for at
-least two whole cycles of its own clock however short the pulse. The partition pipeline and the
-tile's own reset register follow that output, and the FIFO's pointer synchronizers are reset by
-it, so each of them sees at least two edges in reset as well. No pipeline or handshake
-therefore sets the length. It only has to meet the synchronizer flops' asynchronous clear, and
-the 16 ns minimum of Shortwing-KDT interface, Reset, leaves wide margin for that. The reset
-runs of the testbench use exactly that length.
+fall against the clocks. Every synchronizer's clearing stages go low at once when the raw reset
+falls and release on the third edge of its clock after it rises, so they are low for at least
+two whole cycles of their clock however short the pulse, and the two assertion stages pass that
+on. The partition pipeline, the tile's own reset register and the FIFO's pointer synchronizers
+follow the synchronized reset, so each sees at least two edges in reset as well. The update
+FIFO sets the length: each side must be in reset before the other side leaves reset, or the
+pointers can disagree. A side enters reset at most four edges of its clock after the raw reset
+falls, and the other side leaves it five edges of its own clock after the raw reset rises, so
+a reset held for eight cycles of each clock covers both orders. The 16 ns minimum of
+Shortwing-KDT interface, Reset, is eight ``clk_fe`` cycles at 500 MHz, and a slower ``clk_fe``
+needs eight of its own cycles. The reset runs of the testbench use exactly 16 ns.
 
 Verification
 ------------
