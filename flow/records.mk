@@ -75,3 +75,83 @@ paths: $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst)
 	  cat $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst); \
 	} | sed -e 's/[[:space:]]*$$//' > $(PATHS_FILE)
 	@echo "paths: $(PATHS_FILE), layouts of commit $(LAYOUT_COMMIT)"
+
+# Worst setup and hold slack of the paths that start or end at an SRAM or register file, per
+# sign-off configuration at SS and FF, from the final netlist and the parasitics of the level's
+# last whole sign-off run. Only the project's own make writes the record: it reads the box-delete
+# revision's and the grade's folders too.
+ifeq ($(GRADE)$(ECO_BASE),)
+MEMORY_OUT      := $(BUILD)/memory_paths
+MEMORY_SIGNOFF  ?= build/signoff
+MEMORY_FILE     ?= runs/memory_paths.rst
+MEMORY_CONFIGS  := kdt_tile kdt_rebuild kdt_top kdt_tile_box kdt_top_box kdt_tile_900 kdt_rebuild_900 kdt_top_900
+MEMORY_COMMIT   ?= $(shell git log -1 --format=%h -- rtl constraints 'flow/common/*.tcl' \
+  $(foreach level,$(LEVELS),flow/$(level)) tools/synth.tcl tools/layout_hooks.tcl tools/flow.mk grade eco)
+
+memory_level   = $(firstword $(subst _box, ,$(subst _900, ,$(1))))
+memory_build   = $(BUILD)$(if $(findstring _box,$(1)),/box)$(if $(findstring _900,$(1)),/g900)
+memory_part    = $(if $(and $(findstring _box,$(1)),$(filter kdt_rebuild,$(2))),$(BUILD),$(call memory_build,$(1)))/$(2)
+memory_views   = $(if $(filter kdt_top,$(call memory_level,$(1))),$(foreach p,$(PARTITIONS),$(call memory_part,$(1),$(p))/abstract/$(p)_$(2).lib))
+
+# configuration, corner
+define memory_rule
+$(MEMORY_OUT)/$(1)_$(2).log: $(call memory_build,$(1))/$(call memory_level,$(1))/final.v \
+  $(MEMORY_SIGNOFF)/$(1)/parasitics/$(2).spef constraints/$(call memory_level,$(1)).sdc scripts/memory_paths.tcl \
+  $(call memory_views,$(1),$(2))
+	@mkdir -p $$(dir $$@)
+	@$(if $(findstring _900,$(1)),SPEED_GRADE=900) MEMORY_LEVEL=$(call memory_level,$(1)) MEMORY_CORNER=$(2) \
+	MEMORY_SDC=constraints/$(call memory_level,$(1)).sdc MEMORY_NETLIST=$(call memory_build,$(1))/$(call memory_level,$(1))/final.v \
+	MEMORY_SPEF=$(MEMORY_SIGNOFF)/$(1)/parasitics/$(2).spef \
+	MEMORY_LIBS="$(call cell_libs,$(2)) $(MACRO_LIBS) $(call memory_views,$(1),$(2))" \
+	  $$(PNR) -log $$@.run scripts/memory_paths.tcl > /dev/null \
+	  || { grep -h '^memory_paths' $$@.run; exit 1; }
+	@grep -h '^memory_paths' $$@.run > $$@
+	@test $$$$(grep -c '^memory_paths .* \(setup\|hold\) \(from\|to\) ' $$@) -eq 4 \
+	  || { echo "memory-paths: $(1) $(2) gave no full set of four lines"; cat $$@; rm -f $$@; exit 1; }
+endef
+$(foreach config,$(MEMORY_CONFIGS),$(foreach corner,SS FF,$(eval $(call memory_rule,$(config),$(corner)))))
+
+.PHONY: memory-paths
+memory-paths: $(foreach config,$(MEMORY_CONFIGS),$(foreach corner,SS FF,$(MEMORY_OUT)/$(config)_$(corner).log))
+	@test -n "$(MEMORY_COMMIT)" || { echo "memory-paths: no commit found for the layouts"; exit 1; }
+	@{ \
+	  echo "Memory paths"; \
+	  echo "============"; \
+	  echo; \
+	  echo "This record is written by \`\`make memory-paths\`\`, which runs \`\`scripts/memory_paths.tcl\`\` on each"; \
+	  echo "configuration at SS and FF; change the script rather than this file. Each level is timed in the"; \
+	  echo "functional mode from its final netlist and the parasitics that its last whole sign-off run"; \
+	  echo "extracted, with its own SDC and propagated clocks, layouts of commit \`\`$(MEMORY_COMMIT)\`\`. The"; \
+	  echo "SRAMs and the register file have a typical view only, read at every corner with 10% of derate"; \
+	  echo "each way, so every slack below is an estimate. \"From\" is the worst path that starts at a"; \
+	  echo "memory output, \"to\" the worst that ends at a memory input. Slack in ps."; \
+	  echo; \
+	  echo "===================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==========="; \
+	  echo "configuration        setup SS     setup SS     hold SS      hold SS      setup FF     setup FF     hold FF      hold FF"; \
+	  echo "                     from         to           from         to           from         to           from         to"; \
+	  echo "===================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==========="; \
+	  for config in $(MEMORY_CONFIGS); do \
+	    row=$$(printf '%-19s' "\`\`$$config\`\`"); \
+	    for corner in SS FF; do \
+	      for check in setup hold; do \
+	        for side in from to; do \
+	          value=$$(awk -v c=$$check -v s=$$side '$$4 == c && $$5 == s {print $$6}' $(MEMORY_OUT)/$${config}_$$corner.log); \
+	          row="$$row  $$(printf '%-11s' $$value)"; \
+	        done; \
+	      done; \
+	    done; \
+	    echo "$$row"; \
+	  done; \
+	  echo "===================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==========="; \
+	  echo; \
+	  echo "Worst paths, as start and end:"; \
+	  echo; \
+	  for config in $(MEMORY_CONFIGS); do \
+	    for corner in SS FF; do \
+	      awk -v n=$$config '$$4 != "" && ($$5 == "from" || $$5 == "to") {printf "- %s %s %s %s: %s ps, ``%s`` to ``%s``\n", n, $$3, $$4, $$5, $$6, $$7, $$8}' \
+	        $(MEMORY_OUT)/$${config}_$$corner.log; \
+	    done; \
+	  done; \
+	} | sed -e 's/[[:space:]]*$$//' > $(MEMORY_FILE)
+	@echo "memory-paths: $(MEMORY_FILE), layouts of commit $(MEMORY_COMMIT)"
+endif

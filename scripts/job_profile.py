@@ -4,7 +4,8 @@
 Usage: job_profile.py LOG
 
 Prints the jobs by kind (balance or deleted share, deep insert, reclaim) and by size, with
-their core cycles, and exits 1 when the log holds no JOB line or a line it cannot read.
+their core cycles, and exits 1 when the log holds no JOB line or a line it cannot read, or when
+the JOB lines do not number the jobs that the bench counted in jobs_done.
 """
 import re
 import sys
@@ -16,8 +17,12 @@ FIELDS = ("kind", "points", "deleted", "flatten", "build", "swap", "release")
 def main(path):
     jobs = []
     drops = 0
+    counted = None
     with open(path) as log:
         for line in log:
+            bench = re.search(r"^note drift: .* (\d+) jobs \(core cycle", line)
+            if bench:
+                counted = int(bench.group(1))
             if line.startswith("DROP "):
                 drops += 1
                 continue
@@ -30,6 +35,13 @@ def main(path):
             jobs.append({field: int(values[field]) for field in FIELDS})
     if not jobs:
         print(f"job_profile: no JOB line in {path}")
+        return 1
+    # A probe whose step codes no longer match the update context prints other lines.
+    if counted is None:
+        print(f"job_profile: no jobs_done figure of the bench in {path}")
+        return 1
+    if len(jobs) != counted:
+        print(f"job_profile: {len(jobs)} JOB lines against {counted} jobs in jobs_done")
         return 1
     total = 0
     print("kind                        jobs   points   cycles   cycles/point")

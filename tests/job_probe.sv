@@ -1,8 +1,8 @@
 // Job probe, bound into each tile's update context for the drift run at full length. For every
 // rebuild job it prints one JOB line when the job ends, and a DROP line for a job dropped at
 // its start; scripts/job_profile.py sums them. It reads internal signals and checks nothing.
-// The step codes are the positions of S_JOB_DROP (16), S_FLAT_END (19), S_SWAP_START (25),
-// S_RELEASE_WAIT (29) and S_JOB_END (32) in kdt_tile_update's step list.
+// The step codes are the positions of S_JOB_DROP (18), S_FLAT_END (21), S_SWAP_START (27),
+// S_RELEASE_WAIT (31) and S_JOB_END (34) in the base revision's step list of kdt_tile_update.
 module kdt_job_probe (
   input logic       clk,
   input logic [5:0] step,
@@ -32,15 +32,15 @@ module kdt_job_probe (
       kind = reclaim ? 2 : path_deep ? 1 : 0;
     end
     if (step != last_step) begin
-      if (step == 6'd19) flattened = cycle;
-      if (step == 6'd25) swapped = cycle;
-      if (step == 6'd29) released = cycle;
-      if (step == 6'd32) begin
+      if (step == 6'd21) flattened = cycle;
+      if (step == 6'd27) swapped = cycle;
+      if (step == 6'd31) released = cycle;
+      if (step == 6'd34) begin
         $display("JOB %m cycle=%0d kind=%0d level=%0d deleted=%0d points=%0d flatten=%0d build=%0d swap=%0d release=%0d live=%0d free=%0d flagged=%0d",
                  cycle, kind, job_level, job_deleted, flat_count, flattened - granted, swapped - flattened,
                  released - swapped, cycle - released, live, free_nodes, flagged);
       end
-      if (step == 6'd16) begin
+      if (step == 6'd18) begin
         $display("DROP %m cycle=%0d kind=%0d live=%0d free=%0d flagged=%0d", cycle, kind, live, free_nodes, flagged);
       end
     end
