@@ -79,6 +79,40 @@ module kdt_tb;
   bit in_reset_fe = 1'b0;
   bit checks_on = 1'b0;
 
+  // A reset's window at a port runs from the reset's assertion to the edge of the port's own
+  // clock at which its ready falls, the third after the assertion or the fourth where the reset
+  // fell within a setup time before the first. Updates and queries taken inside it are dropped,
+  // and results taken inside it count as usual. The interface gives no figure for the setup
+  // time, so we take 50 ps, more than the kit's flops need.
+  localparam int RESET_SETUP_PS = 50;
+
+  bit core_window = 1'b0;
+  longint core_window_ps = 0;
+  int core_window_edges = 0;
+  bit core_window_setup = 1'b0;
+  bit core_port_down = 1'b0;
+  bit core_port_started = 1'b0;
+  int core_fall_edge = 0;
+  bit [1:5] q_ready_seen;
+  bit [1:5] r_valid_seen;
+
+  bit fe_window = 1'b0;
+  longint fe_window_ps = 0;
+  int fe_window_edges = 0;
+  bit fe_window_setup = 1'b0;
+  bit fe_port_down = 1'b0;
+  int fe_fall_edge = 0;
+  bit [1:5] u_ready_seen;
+
+  longint queries_dropped = 0;
+  logic [U_W-1:0] dropped_updates[$];
+
+  // first transfer after a port's ready rises
+  bit q_rise_pending = 1'b0;
+  bit u_rise_pending = 1'b0;
+  bit q_first_taken = 1'b0;
+  bit u_first_taken = 1'b0;
+
   longint total_cycles = 0;
   longint watchdog_cycles = 600000;
 
@@ -95,6 +129,13 @@ module kdt_tb;
 
   function automatic void note(string message);
     $display("note %s: %s (core cycle %0d)", test_name, message, core_cycle);
+  endfunction
+
+  // Time in ps. $realtime goes through a variable, because one of the simulators takes it as
+  // whole ns inside an expression.
+  function automatic longint time_ps();
+    real now = $realtime;
+    return longint'($floor(now * 1000.0 + 0.5));
   endfunction
 
   // random numbers
@@ -220,6 +261,7 @@ module kdt_tb;
   int u_gap_percent = 0;
   int r_ready_mode = 0;
   int r_stretch = 0;
+  bit r_ready_held = 1'b0;
 
   // query port driver
   bit q_hold = 1'b0;
@@ -235,10 +277,15 @@ module kdt_tb;
     if (q_valid && q_ready) begin
       q_transfers++;
       tag = int'(q_data[63:48]);
-      // The result watchdog counts from the last result or, after a time with no query in
-      // the engine, from this one.
-      if (outstanding.size() == 0) last_result_cycle = core_cycle;
-      outstanding[tag] = '{point: q_data[47:0], window_low: confirmed, accepted_cycle: core_cycle};
+      if (core_window) begin
+        queries_dropped++;
+        tag_busy.delete(tag);
+      end else begin
+        // The result watchdog counts from the last result or, after a time with no query in
+        // the engine, from this one.
+        if (outstanding.size() == 0) last_result_cycle = core_cycle;
+        outstanding[tag] = '{point: q_data[47:0], window_low: confirmed, accepted_cycle: core_cycle};
+      end
       void'(q_fifo.pop_front());
       q_hold = 1'b0;
     end
@@ -267,10 +314,20 @@ module kdt_tb;
       entry.payload = u_data[95:0];
       entry.maybe_dropped = 1'b0;
       entry.sent_cycle = core_cycle;
-      if (entry.opcode == OP_STATUS) begin
-        status_index[int'(u_data[15:0])] = update_log.size();
+      if (fe_window) begin
+        automatic point_t p = entry.payload[47:0];
+        dropped_updates.push_back(u_data);
+        if (entry.opcode == OP_STATUS) tag_busy.delete(int'(u_data[15:0]));
+        if (entry.opcode == OP_DELETE && pending_delete.exists(p)) begin
+          pending_delete[p]--;
+          if (pending_delete[p] <= 0) pending_delete.delete(p);
+        end
+      end else begin
+        if (entry.opcode == OP_STATUS) begin
+          status_index[int'(u_data[15:0])] = update_log.size();
+        end
+        update_log.push_back(entry);
       end
-      update_log.push_back(entry);
       void'(u_fifo.pop_front());
       u_hold = 1'b0;
     end
@@ -289,7 +346,7 @@ module kdt_tb;
   // result port: ready pattern and monitor
   always @(posedge clk_core) begin
     if (r_valid === 1'b1 && result_shown < 0) result_shown = core_cycle;
-    if (r_valid && r_ready && rst_core_n && checks_on) begin
+    if (r_valid && r_ready && core_port_started && !core_port_down && checks_on) begin
       take_result(r_data);
     end
     if (r_valid && r_ready) result_shown = -1;
@@ -297,6 +354,7 @@ module kdt_tb;
     case (r_ready_mode)
       0: r_ready <= 1'b1;
       1: r_ready <= chance(70);
+      3: r_ready <= r_ready_held;
       default: begin
         // long stretches low, short ones high
         if (r_stretch > 0) begin
@@ -313,25 +371,71 @@ module kdt_tb;
   logic r_valid_prev = 1'b0;
   logic r_ready_prev = 1'b0;
   logic [R_W-1:0] r_data_prev = '0;
-  logic rst_core_prev = 1'b0;
 
+  // The three port signals are registers of their own clocks, so any change between two rising
+  // edges of that clock is an error, whether or not a reset is asserted.
+  always @(u_ready) begin
+    automatic longint t = time_ps();
+    if (checks_on && (t < FE_OFFSET_PS || (t - FE_OFFSET_PS) % (2 * FE_HALF_PS) != 0)) begin
+      fail($sformatf("u_ready changed to %b between rising edges of clk_fe", u_ready));
+    end
+  end
+
+  always @(q_ready) begin
+    if (checks_on && time_ps() % (2 * core_half_ps) != core_half_ps) begin
+      fail($sformatf("q_ready changed to %b between rising edges of clk_core", q_ready));
+    end
+  end
+
+  always @(r_valid) begin
+    if (checks_on && time_ps() % (2 * core_half_ps) != core_half_ps) begin
+      fail($sformatf("r_valid changed to %b between rising edges of clk_core", r_valid));
+    end
+  end
+
+  // Samples at the edges after rst_core_n asserted: q_ready and r_valid are seen low from the
+  // fourth edge, or from the fifth when the reset fell within a setup time of the first edge.
   always @(posedge clk_core) begin
+    if (core_window) begin
+      core_window_edges++;
+      if (core_window_edges == 1) core_window_setup = time_ps() - core_window_ps < RESET_SETUP_PS;
+      if (core_window_edges <= 5) begin
+        q_ready_seen[core_window_edges] = q_ready === 1'b1;
+        r_valid_seen[core_window_edges] = r_valid === 1'b1;
+      end
+      if (core_window_edges >= 4 && !(core_window_edges == 4 && core_window_setup && (q_ready === 1'b1 || r_valid === 1'b1))) begin
+        if (checks_on && (q_ready === 1'b1 || r_valid === 1'b1)) begin
+          fail($sformatf("q_ready %b and r_valid %b after clk_core edge %0d of the core reset", q_ready, r_valid,
+                         core_window_edges - 1));
+        end
+        core_fall_edge = core_window_edges - 1;
+        core_window = 1'b0;
+        core_port_down = 1'b1;
+        core_port_started = 1'b1;
+        reset_core_model();
+      end
+    end
+
     if (checks_on) begin
-      if (!rst_core_n) begin
+      if (core_port_down) begin
         assert (q_ready !== 1'b1) else fail("q_ready high while the core domain is in reset");
         assert (r_valid !== 1'b1) else fail("r_valid high while the core domain is in reset");
-      end else begin
+      end
+      if (rst_core_n) begin
         assert (!$isunknown(q_ready) && !$isunknown(r_valid)) else fail("q_ready or r_valid unknown after reset");
-        if (r_valid_prev && !r_ready_prev && rst_core_prev) begin
-          assert (r_valid === 1'b1) else fail("r_valid dropped before the transfer");
-          assert (r_data === r_data_prev) else fail("r_data changed before the transfer");
-        end
+      end
+      if (r_valid_prev && !r_ready_prev && core_port_started && !core_port_down) begin
+        assert (r_valid === 1'b1) else fail("r_valid dropped before the transfer");
+        assert (r_data === r_data_prev) else fail("r_data changed before the transfer");
+      end
+      if (q_rise_pending && q_ready === 1'b1) begin
+        q_first_taken = q_valid === 1'b1;
+        q_rise_pending = 1'b0;
       end
     end
     r_valid_prev <= r_valid;
     r_ready_prev <= r_ready;
     r_data_prev <= r_data;
-    rst_core_prev <= rst_core_n;
   end
 
   logic q_valid_prev = 1'b0;
@@ -351,12 +455,29 @@ module kdt_tb;
   logic u_ready_prev = 1'b0;
   logic [U_W-1:0] u_data_prev = '0;
 
+  // Samples at the edges after either reset asserted, as for the core's ports
   always @(posedge clk_fe) begin
+    if (fe_window) begin
+      fe_window_edges++;
+      if (fe_window_edges == 1) fe_window_setup = time_ps() - fe_window_ps < RESET_SETUP_PS;
+      if (fe_window_edges <= 5) u_ready_seen[fe_window_edges] = u_ready === 1'b1;
+      if (fe_window_edges >= 4 && !(fe_window_edges == 4 && fe_window_setup && u_ready === 1'b1)) begin
+        if (checks_on && u_ready === 1'b1) fail($sformatf("u_ready high after clk_fe edge %0d of the reset", fe_window_edges - 1));
+        fe_fall_edge = fe_window_edges - 1;
+        fe_window = 1'b0;
+        fe_port_down = 1'b1;
+      end
+    end
+
     if (checks_on) begin
-      if (!rst_core_n || !rst_fe_n) begin
+      if (fe_port_down) begin
         assert (u_ready !== 1'b1) else fail("u_ready high while a domain is in reset");
       end else if (!in_reset_fe && !in_reset_core) begin
         assert (!$isunknown(u_ready)) else fail("u_ready unknown after reset");
+      end
+      if (u_rise_pending && u_ready === 1'b1) begin
+        u_first_taken = u_valid === 1'b1;
+        u_rise_pending = 1'b0;
       end
       if (u_valid_prev && !u_ready_prev) begin
         assert (u_valid && u_data == u_data_prev) else fail("update not held until its transfer");
@@ -976,7 +1097,7 @@ module kdt_tb;
   endfunction
 
   task automatic wait_until_ps(longint t_ps);
-    longint now_ps = longint'($realtime * 1000.0);
+    longint now_ps = time_ps();
     if (t_ps > now_ps) #((t_ps - now_ps) * 1ps);
   endtask
 
@@ -984,22 +1105,37 @@ module kdt_tb;
   int log_size_at_reset = 0;
 
   task automatic pulse_reset(bit core, bit fe, longint length_ps);
-    longint start_ps = off_grid(longint'($realtime * 1000.0) + 1);
+    longint start_ps = off_grid(time_ps() + 1);
     wait_until_ps(start_ps);
     log_size_at_reset = update_log.size();
     if (core) begin
       rst_core_n = 1'b0;
       in_reset_core = 1'b1;
-      reset_core_model();
+      core_window = 1'b1;
+      core_window_ps = start_ps;
+      core_window_edges = 0;
+      q_ready_seen = '0;
+      r_valid_seen = '0;
     end
     if (fe) begin
       rst_fe_n = 1'b0;
       in_reset_fe = 1'b1;
     end
+    fe_window = 1'b1;
+    fe_window_ps = start_ps;
+    fe_window_edges = 0;
+    u_ready_seen = '0;
     if (fe && !core) reset_fe_model();
     wait_until_ps(off_grid(start_ps + length_ps));
+    if (core_window || fe_window) fail("reset released before its ports fell");
     rst_core_n = 1'b1;
     rst_fe_n = 1'b1;
+    core_port_down = 1'b0;
+    fe_port_down = 1'b0;
+    q_rise_pending = core;
+    u_rise_pending = 1'b1;
+    q_first_taken = 1'b0;
+    u_first_taken = 1'b0;
     if (core) begin
       core_cycle = 0;
       last_result_cycle = 0;
@@ -1026,6 +1162,12 @@ module kdt_tb;
         in_reset_fe = 1'b0;
       end
     join
+  endtask
+
+  // The monitors note the first transfer after a ready rises at an edge that may come after
+  // pulse_reset has returned.
+  task automatic wait_first_transfers();
+    for (int i = 0; i < 8 && (q_rise_pending || u_rise_pending); i++) @(negedge clk_fe);
   endtask
 
   // figures and the workload window
@@ -2060,6 +2202,7 @@ module kdt_tb;
     end
 
     empty_tiles();
+    deep_stream();
     lone_latency();
     clear_map();
     sync_quiet();
@@ -2143,6 +2286,35 @@ module kdt_tb;
     split_axis_visits();
     home_only_visits();
     released_nodes_reused();
+  endtask
+
+  // Distinct points along a line through all four tiles, sent as fast as u_ready takes them,
+  // with a query near every third. Each tile takes its points in sorted order, so its paths grow
+  // past MAX_DEPTH before the one rebuild partition can serve every request, and each insert
+  // that goes too deep must wait for a job rather than be refused. x passes 32767 at the last
+  // four points and wraps, which keeps them distinct.
+  localparam int DEEP_STREAM_POINTS = 600;
+
+  task automatic deep_stream();
+    logic [R_W-1:0] earlier;
+    logic [R_W-1:0] later;
+    clear_map();
+    sync(earlier);
+    for (int i = 0; i < DEEP_STREAM_POINTS; i++) begin
+      int x = -25000 + 97 * i;
+      int y = -25000 + 89 * i;
+      int z = -25000 + 83 * i;
+      insert(make_point(x, y, z));
+      if (i % 3 == 2) void'(query(make_point(x + 5, y - 3, z + 2)));
+    end
+    sync(later);
+    wait_queries();
+    note($sformatf("deep stream: %0d jobs, %0d inserts refused by depth and %0d as full", counter_of(later, 6) - counter_of(earlier, 6),
+                   counter_of(later, 1) - counter_of(earlier, 1), counter_of(later, 0) - counter_of(earlier, 0)));
+    if (counter_of(later, 1) != counter_of(earlier, 1) || counter_of(later, 0) != counter_of(earlier, 0)) begin
+      fail($sformatf("deep stream: %0d of %0d inserts refused by depth and %0d as full", counter_of(later, 1) - counter_of(earlier, 1),
+                     DEEP_STREAM_POINTS, counter_of(later, 0) - counter_of(earlier, 0)));
+    end
   endtask
 
   // In each tile, a root with six points on its right takes one on its left. Its larger child
@@ -3390,22 +3562,121 @@ module kdt_tb;
     traffic_on = 1'b0;
     wait_queries();
     for (int kind = 0; kind < 3; kind++) begin
+      point_t p = random_point(-3000, 2999, -3000, 2999, -300, 300);
       wait_core(20);
       fork
         pulse_reset(kind != 1, kind != 0, RESET_MIN_PS);
         begin
-          #(2ns);
+          // Offered once the readies have fallen, since a word taken before would be dropped.
+          do @(posedge clk_fe); while (core_window || fe_window);
           void'(query(random_point(-3000, 2999, -3000, 2999, -300, 300)));
-          insert(random_point(-3000, 2999, -3000, 2999, -300, 300));
+          insert(p);
         end
       join
+      wait_first_transfers();
+      if (kind != 1 && !q_first_taken) fail($sformatf("reset kind %0d: held query not taken in the first cycle of q_ready", kind));
+      if (!u_first_taken) fail($sformatf("reset kind %0d: held update not taken in the first cycle of u_ready", kind));
       wait_queries();
       settle();
+      query_wait(p, word);
     end
+
+    reset_near_fe_edge();
+    reset_under_queries(1'b0);
+    reset_under_queries(1'b1);
     traffic_on = 1'b1;
     fill(100, 3000, 300);
     sync_quiet();
     traffic_on = 1'b0;
+  endtask
+
+  // rst_core_n a few tens of ps before a rising edge of clk_fe while inserts stream in, one a
+  // cycle. u_ready must stay high up to the third edge, or the fourth since the reset fell
+  // inside a setup time, and fall there. Each insert taken at those edges must be lost, and
+  // those that the bench still held must be applied after the reset.
+  localparam int RESET_NEAR_EDGE_PS = 30;
+
+  task automatic reset_near_fe_edge();
+    logic [R_W-1:0] word;
+    point_t stream[$];
+    int dropped_from = dropped_updates.size();
+    longint edge_ps;
+    int taken;
+    wait_queries();
+    sync_quiet();
+    for (int i = 0; i < 12; i++) begin
+      point_t p = make_point(-2900 + 500 * i, 2700 - 450 * i, 350 + i);
+      stream.push_back(p);
+      insert(p);
+    end
+    while (u_fifo.size() > 9) @(posedge clk_fe);
+
+    // a rising edge of clk_fe at least one cycle ahead
+    edge_ps = time_ps() + 2 * FE_HALF_PS;
+    edge_ps += 2 * FE_HALF_PS - (edge_ps - FE_OFFSET_PS) % (2 * FE_HALF_PS);
+    wait_until_ps(edge_ps - RESET_NEAR_EDGE_PS - 1);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_PS);
+    wait_first_transfers();
+    taken = dropped_updates.size() - dropped_from;
+    note($sformatf("core reset %0d ps before a clk_fe edge: u_ready seen %b at edges 1 to 5, fell at edge %0d, %0d updates dropped",
+                   edge_ps - fe_window_ps, u_ready_seen, fe_fall_edge, taken));
+    if (u_ready_seen[1:3] != 3'b111) fail($sformatf("u_ready fell before the third clk_fe edge of the core reset (seen %b)", u_ready_seen));
+    if (taken != fe_fall_edge) fail($sformatf("%0d updates taken between the core reset and the fall of u_ready, expected %0d", taken, fe_fall_edge));
+    if (!u_first_taken) fail("held update not taken in the first cycle of u_ready after the core reset");
+
+    // Every insert taken before the fall is gone with the map or the queue.
+    sync_quiet();
+    foreach (stream[i]) begin
+      bit present;
+      query_wait(stream[i], word);
+      present = word[16 + 48 +: 32] == 32'd0;
+      if (present != (min_of(stream[i]) > 0)) begin
+        fail($sformatf("insert %0d of the stream at %s %s after the core reset", i, point_text(stream[i]), present ? "applied" : "lost"));
+      end
+    end
+  endtask
+
+  // rst_core_n between edges of clk_core while queries stream in and a result waits at r_*.
+  // q_ready and r_valid must stay high up to the third edge and fall there. The queries taken
+  // at those edges are dropped, and the waiting result is either taken at the third edge as a
+  // normal result or falls there untaken.
+  task automatic reset_under_queries(bit take_at_fall);
+    longint dropped_from;
+    int checked_from;
+    int taken;
+    wait_queries();
+    r_ready_held = 1'b0;
+    r_ready_mode = 3;
+    void'(query(make_point(0, 0, 0)));
+    while (r_valid !== 1'b1) @(posedge clk_core);
+    repeat (10) void'(query(random_point(-3000, 2999, -3000, 2999, -300, 300)));
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    #(200ps);
+    dropped_from = queries_dropped;
+    checked_from = results_checked;
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_MIN_PS);
+      if (take_at_fall) begin
+        // r_ready set after the first edge is seen at the third
+        @(posedge clk_core);
+        @(negedge clk_core);
+        r_ready_held = 1'b1;
+      end
+    join
+    wait_first_transfers();
+    taken = int'(queries_dropped - dropped_from);
+    note($sformatf("core reset between clk_core edges: q_ready seen %b and r_valid %b at edges 1 to 5, fell at edge %0d, %0d queries dropped, %0d results taken",
+                   q_ready_seen, r_valid_seen, core_fall_edge, taken, results_checked - checked_from));
+    if (q_ready_seen[1:3] != 3'b111) fail($sformatf("q_ready fell before the third clk_core edge of the core reset (seen %b)", q_ready_seen));
+    if (r_valid_seen[1:3] != 3'b111) fail($sformatf("r_valid fell before the third clk_core edge of the core reset (seen %b)", r_valid_seen));
+    if (taken != 3) fail($sformatf("%0d queries taken between the core reset and the fall of q_ready, expected 3", taken));
+    if (results_checked - checked_from != int'(take_at_fall)) begin
+      fail($sformatf("%0d results taken in the core reset's window, expected %0d", results_checked - checked_from, take_at_fall));
+    end
+    if (!q_first_taken) fail("held query not taken in the first cycle of q_ready after the core reset");
+    r_ready_mode = 0;
+    wait_queries();
   endtask
 
   // a reset edge swept across an update's crossing, front-end reset then core reset
@@ -3416,6 +3687,9 @@ module kdt_tb;
     longint start_ps;
     int count[3];
     int sent_before;
+    int dropped_from;
+    int in_window;
+    int window_total = 0;
     int applied = 0;
     int dropped = 0;
     covers("6 (a reset in each cycle of a transfer between clocks)");
@@ -3431,20 +3705,28 @@ module kdt_tb;
         insert(fresh[i]);
       end
       while (update_log.size() == size_before) @(posedge clk_fe);
-      start_ps = longint'($realtime * 1000.0);
+      start_ps = time_ps();
       wait_until_ps(off_grid(start_ps + 5 + (step % 32) * 430));
+      dropped_from = dropped_updates.size();
       pulse_reset(core, !core, RESET_MIN_PS);
       sent_before = log_size_at_reset - size_before;
+      in_window = dropped_updates.size() - dropped_from;
+      window_total += in_window;
       settle();
       foreach (fresh[i]) begin
         count[i] = min_of(fresh[i]);
         if (count[i] != max_of(fresh[i])) fail($sformatf("step %0d: insert %0d still uncertain after its probe", step, i));
       end
 
-      // Words that crossed before a front-end reset are applied as a prefix of the queue, and
-      // the words still held by the bench are sent after it. A core reset empties the map.
+      // Words that crossed before a front-end reset are applied as a prefix of the queue, those
+      // taken between the reset and the fall of u_ready are dropped, and the words still held by
+      // the bench are sent after it. A core reset empties the map.
       for (int i = 0; i < 3; i++) begin
-        if (i >= sent_before && count[i] != 1) fail($sformatf("step %0d: insert %0d sent after the reset was lost", step, i));
+        if (i >= sent_before + in_window && count[i] != 1) fail($sformatf("step %0d: insert %0d sent after the reset was lost", step, i));
+        if (i >= sent_before && i < sent_before + in_window) begin
+          query_wait(fresh[i], word);
+          if (word[16 + 48 +: 32] == 32'd0) fail($sformatf("step %0d: insert %0d taken after the reset asserted was applied", step, i));
+        end
         if (i > 0 && i < sent_before && count[i] > count[i - 1]) begin
           fail($sformatf("step %0d: inserts applied %0d %0d %0d are not a prefix of the queue", step, count[0], count[1], count[2]));
         end
@@ -3456,6 +3738,7 @@ module kdt_tb;
       if (core) fill(10, 3000, 300);
     end
     $display("front-end resets: the first insert was applied in %0d steps and dropped in %0d", applied, dropped);
+    $display("%0d inserts taken between a reset and the fall of u_ready, each dropped", window_total);
   endtask
 
   // sustained workload with a rebuild running
