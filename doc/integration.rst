@@ -110,9 +110,9 @@ empties the map and drops queued queries and updates, and ``rst_fe_n`` alone dro
 queued updates. The chip must keep both clocks running while a reset is low, or the
 synchronizers can't release. Neither reset needs the other, and the block comes up from any
 power-up state once both have been applied. A reset reaches the logic of each clock at the
-third rising edge of that clock after it falls (the fourth where it falls within a setup time
-before an edge), so ``q_ready``, ``r_valid`` and ``u_ready`` fall at an edge of their own clock.
-Updates and queries taken before that edge but after the reset asserted are dropped
+third rising edge of that clock after it falls (the third or fourth where it falls less than
+50 ps before an edge), so ``q_ready``, ``r_valid`` and ``u_ready`` fall at an edge of their own clock.
+Updates and queries taken after the reset asserted, up to and including that edge, are dropped
 (Shortwing-KDT interface, Reset).
 
 After a reset is released, the block comes up in this order. Edges of ``clk_core`` are counted

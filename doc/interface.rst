@@ -262,8 +262,8 @@ tiles that the search visits after it (its route), on the node visits of each se
 phase of the tiles' six-cycle barrel at the transfer. The table gives the figures for a home
 search of five visits and follow-ups of one visit each. Number the ``clk_core`` edges from
 n = 0 at the first edge after ``rst_core_n`` rises. A query that transfers at edge n then takes
-the figure below plus the phase term of its home tile, (2 - n) mod 6 cycles for tiles 0 and 1
-and (3 - n) mod 6 for tiles 2 and 3.
+the figure below plus the phase term of its home tile, (4 - n) mod 6 cycles for tiles 0 and 1
+and (5 - n) mod 6 for tiles 2 and 3.
 
 ==========  ========================  ======
 home tile   route                     cycles
@@ -280,11 +280,11 @@ home tile   route                     cycles
 2 or 3      2-0-1-3 or 3-0-1-2        146
 ==========  ========================  ======
 
-For example, a home-only query of tile 2 that transfers at an edge with n mod 6 = 3 shows its
+For example, a home-only query of tile 2 that transfers at an edge with n mod 6 = 5 shows its
 result 61 cycles later.
 
 Two home-only queries, for tile 0 at edge n and for tile 1 at edge n + 1, leave in the other
-order. The second query's result shows first, at edge n + 67, 71, 71, 70, 69 or 68 for n mod 6
+order. The second query's result shows first, at edge n + 69, 68, 67, 71, 71 or 70 for n mod 6
 from 0 to 5, and the first query's one cycle later, 68 to 72 cycles after its own transfer.
 
 Reset
@@ -293,10 +293,10 @@ Reset
 Both resets are asynchronous and active low, and each must be held for at least 16 ns and
 for at least eight cycles of each clock, with both clocks running. At 800 and 500 MHz the 16 ns
 are 12.8 ``clk_core`` cycles and 8 ``clk_fe`` cycles. A reset reaches the logic of each clock at
-the third rising edge of that clock after it falls (the fourth where it falls within a setup
-time before an edge), and releases it at the fifth edge after it rises. The length covers the
-two-stage reset pipeline to the partitions and the update queue, whose two sides must each be in
-reset before the other leaves it.
+the third rising edge of that clock after it falls, or at the third or fourth where it falls
+less than 50 ps before an edge, and releases it at the fifth edge after it rises. The length
+covers the two-stage reset pipeline to the partitions and the update queue, whose two sides must
+each be in reset before the other leaves it.
 
 - ``rst_core_n`` alone resets the core domain: the map is emptied, queued and running queries
   are dropped, the configuration returns to its defaults and the counters clear. Because the
