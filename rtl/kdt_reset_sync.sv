@@ -1,6 +1,5 @@
 // Reset synchronizer: the stages clear at once and release after STAGES edges of clk, and the
 // output follows them through ASSERT_STAGES more edges, so it falls and rises only at an edge.
-// In scan mode the raw reset pin drives the output, so test patterns control it.
 module kdt_reset_sync #(
   parameter int STAGES = 3,
   parameter int ASSERT_STAGES = 2
@@ -34,8 +33,10 @@ module kdt_reset_sync #(
     .q     (settled_n)
   );
 
-  // Scan bypass as AND-OR rather than a mux: with scan_mode held at 0 the raw
-  // reset is then blocked at one gate, so it reaches only the synchronizer.
-  assign rst_n = (settled_n & !scan_mode) | (scan_mode & arst_n);
+  // Scan bypass as an AND into an OR rather than a mux: with scan_mode held at 0 the raw reset
+  // is blocked at one gate, so it reaches only the synchronizer, where a mux folded into the
+  // logic behind it was timed as a path from the pin to every register. In scan mode a high pin
+  // releases the reset, and a low one leaves it to the assertion stages, which are scan flops.
+  assign rst_n = settled_n | (scan_mode & arst_n);
 
 endmodule
