@@ -38,7 +38,7 @@ $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_
   $(call abstract_lefs,$(1)) $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))) FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/base_floorplan.def $(call sdc_inputs,$(1)) \
 	  $(COMMON_TCL) $(ECO_FLOORPLAN_TCL) flow/$(1)/settings.tcl $(wildcard eco/$(1).tcl) \
-	  $(call abstract_lefs,$(1)) \
+	  $(wildcard flow/$(1)/rebuild_m7_blockage.tcl) $(call abstract_lefs,$(1)) \
 	  $(foreach corner,SS TT FF,$(call abstract_libs,$(1),$(corner))),$(MACRO_LEFS))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp

@@ -82,3 +82,5 @@ foreach master {fakeregfile_128x64 fakeram7_128x64} {
 }
 
 pdngen
+
+source flow/kdt_top/rebuild_m7_blockage.tcl
