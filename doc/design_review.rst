@@ -391,8 +391,10 @@ phase at 500 MHz, and a reset that falls in the cycle of a transfer.
      - Two new reset stages outside the scan bypass would leave the reset in capture to flops
        that scan cannot control.
      - Low
-     - The bypass follows the two stages, so ``scan_mode`` drives each synchronized reset from
-       its pin.
+     - The two stages are scan flops, which the chains set, and in scan mode a high reset pin
+       releases the reset over them. A full mux as the bypass was tried and gave way to an AND
+       into an OR: folded into the logic behind it, the mux left a timed path from the reset pin
+       to every register, which sign-off's crossing check failed.
      - scan flush own check
    * - R5
      - ``rst_fe_n`` alone cleared the FIFO's output register inside the setup window of the

@@ -153,9 +153,10 @@ chains     level                 domain
 =========  ====================  ================
 
 The partitions' chains run straight from the top's pins to the partitions' pins, with no logic
-in the top. ``scan_en`` shifts every chain and forces the clock gates open. ``scan_mode``
-connects the reset pins straight to the synchronizer outputs, so the reset pins control the
-reset of every flop during test. The reset synchronizers' own flops are not scanned. In
+in the top. ``scan_en`` shifts every chain and forces the clock gates open. With
+``scan_mode`` at 1 a high reset pin releases the reset of every flop, and a low one leaves it to
+each synchronizer's two assertion stages, which are scan flops that the chains set. The
+synchronizers' clearing flops are not scanned. In
 functional operation both ``scan_en`` and ``scan_mode`` must be tied to 0.
 
 The block has two timing modes, functional and shift. Capture, with ``scan_en`` at 0 and

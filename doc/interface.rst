@@ -32,7 +32,7 @@ port                    dir    clock      meaning
 ``u_ready``             out    clk_fe     update accepted
 ``u_data[127:0]``       in     clk_fe     update word
 ``scan_en``             in                scan shift enable
-``scan_mode``           in                test mode: reset synchronizers bypassed
+``scan_mode``           in                test mode: a high reset pin releases the reset
 ``scan_in[N-1:0]``      in                scan chain inputs, ``N = TOP_CHAINS``
 ``scan_out[N-1:0]``     out               scan chain outputs
 ======================  =====  =========  ============================================

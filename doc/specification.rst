@@ -917,7 +917,9 @@ leave reset two cycles after the top's logic, so a beat that the top was sending
 came may arrive cut short just before the partition's own reset. Every path from ``q_*`` or
 ``u_*`` to a link is longer than the pipeline, so the top sends nothing to a partition that is
 still in reset. What each reset alone does is given in Shortwing-KDT interface, Reset. In
-``scan_mode`` the reset pins drive the synchronizer outputs directly.
+``scan_mode`` a high reset pin releases the synchronized reset, and a low one leaves it to the
+two assertion stages, which are scan flops and so set by the chains. The bypass is an AND into
+an OR, so that with ``scan_mode`` at 0 the raw reset is stopped at one gate.
 
 Sizes and margins
 -----------------
@@ -1193,9 +1195,8 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains hold at most 600 flops and one clock domain each. The reset synchronizers' clearing
-flops, the only ones with an asynchronous reset, stay out of the chains, and ``scan_mode``
-bypasses each synchronizer. Its two assertion stages are ordinary scan flops. The flop counts
-are those of synthesis of this revision.
+flops, the only ones with an asynchronous reset, stay out of the chains. Their two assertion
+stages are ordinary scan flops. The flop counts are those of synthesis of this revision.
 
 ===============  ================================  ======  =============
 domain           flops                             chains  flops a chain
