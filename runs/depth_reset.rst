@@ -92,7 +92,8 @@ which the revision's ECO floorplan sources too, and every top routes with no ove
 The grade's routed top then failed sign-off's slack check by 3.3 ps (setup at SS, ``scan_in[69]``
 to tile 3's ``scan_in[15]``), a path of two buffers and some 200 um of wire that the flow's own
 extraction read at +9.7 ps. The grade's top now repairs setup to a margin of 25 ps rather than 10,
-and sign-off's slack check then passed with +7.8 ps setup and +10.2 ps hold.
+and sign-off's slack check then passed with +7.8 ps setup and +10.2 ps hold, and with +20.3 ps
+and +11.0 ps on the top that followed the two changes below.
 
 The first form of the new scan bypass, a mux of the assertion stages and the reset pin, was folded
 by synthesis into the AND of two synchronized resets in front of the update FIFO's read side. The
