@@ -80,10 +80,9 @@ module kdt_tb;
   bit checks_on = 1'b0;
 
   // A reset's window at a port runs from the reset's assertion to the edge of the port's own
-  // clock at which its ready falls, the third after the assertion or the fourth where the reset
-  // fell within a setup time before the first. Updates and queries taken inside it are dropped,
-  // and results taken inside it count as usual. The interface gives no figure for the setup
-  // time, so we take 50 ps, more than the kit's flops need.
+  // clock at which its ready falls, the third after the assertion, or the third or fourth where
+  // the reset fell less than 50 ps before the first (Shortwing-KDT interface, Reset). Updates
+  // and queries taken inside it are dropped, and results taken inside it count as usual.
   localparam int RESET_SETUP_PS = 50;
 
   bit core_window = 1'b0;
@@ -394,7 +393,7 @@ module kdt_tb;
   end
 
   // Samples at the edges after rst_core_n asserted: q_ready and r_valid are seen low from the
-  // fourth edge, or from the fifth when the reset fell within a setup time of the first edge.
+  // fourth edge, or from the fourth or fifth when the reset fell less than 50 ps before the first.
   always @(posedge clk_core) begin
     if (core_window) begin
       core_window_edges++;
@@ -1785,6 +1784,7 @@ module kdt_tb;
   task automatic job_sequence(output point_t removed[$], output point_t added[$]);
     point_t picks[$];
     point_t leaf;
+    point_t shaped[$];
     int need;
     int balance;
     removed.delete();
@@ -1850,7 +1850,9 @@ module kdt_tb;
     end
     model_check("refill", 0);
 
-    // tile 1: a leaf delete that one node above the parent answers only with the sizes after the splice
+    // tile 1: a leaf delete that one node above the parent answers only with the sizes after the
+    // splice, from a tree cut down to such a case where it holds none
+    for (int round = 0; round < 4 && !model_balance_leaf(1, balance, leaf); round++) shape_balance_leaf(1, shaped);
     if (model_balance_leaf(1, balance, leaf)) begin
       set_thresholds(balance, 15);
       delete_point(leaf);
@@ -1859,7 +1861,12 @@ module kdt_tb;
       insert(leaf);
       model_check("tile 1 leaf inserted again", 0);
     end else begin
-      fail("job sequence: no leaf of tile 1 whose delete unbalances a node with the sizes after the splice alone");
+      fail($sformatf("job sequence: no leaf of tile 1 whose delete unbalances a node with the sizes after the splice alone, %0d leaves cut",
+                     shaped.size()));
+    end
+    if (shaped.size() > 0) begin
+      while (shaped.size() > 0) insert(shaped.pop_back());
+      model_check("tile 1 points of the case inserted again", 0);
     end
 
     // tile 2: a flagging delete of a router that is the one node of its path out of balance,
@@ -2976,6 +2983,12 @@ module kdt_tb;
     return sure;
   endfunction
 
+  function automatic bit job_probe_parent();
+    string probe = "";
+    void'($value$plusargs("job_probe=%s", probe));
+    return probe == "parent";
+  endfunction
+
   // A live leaf below a live parent whose delete leaves one node above the parent unbalanced at
   // alpha_bal balance with the sizes after the splice, and not with those before it, nor with
   // the node's size after the splice against its path child's size before. That node must fit
@@ -2984,10 +2997,7 @@ module kdt_tb;
   // the last node of the kept path, is left out here; with +job_probe=parent it is the one node
   // that must qualify, and the job walk must take it (make job-walk-parent).
   function automatic bit model_balance_leaf(int tile, output int balance, output point_t p);
-    string probe = "";
-    bit parent_only;
-    void'($value$plusargs("job_probe=%s", probe));
-    parent_only = probe == "parent";
+    bit parent_only = job_probe_parent();
     for (int alpha = 15; alpha >= 8; alpha--) begin
       int nodes[$];
       if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
@@ -3025,6 +3035,130 @@ module kdt_tb;
     end
     return 1'b0;
   endfunction
+
+  // The largest size up to most for the other side of a node with on_path nodes on its leaf's
+  // side, such that the leaf's splice unbalances the node at alpha with the sizes after it and
+  // not with those before, nor with the mixed ones (model_balance_leaf). 0 when none.
+  function automatic int balance_other_side(int alpha, int on_path, int most);
+    for (int off_path = most < 64 ? most : 64; off_path > 0; off_path--) begin
+      int size = 1 + on_path + off_path;
+      int spliced = on_path - 1 > off_path ? on_path - 1 : off_path;
+      int whole = on_path > off_path ? on_path : off_path;
+      int mixed = on_path > off_path - 1 ? on_path : off_path - 1;
+      if (16 * spliced > alpha * (size - 1) && 16 * whole <= alpha * size && 16 * mixed <= alpha * (size - 1)) return off_path;
+    end
+    return 0;
+  endfunction
+
+  // The node to shape into a case for model_balance_leaf with the fewest nodes cut. Its leaf
+  // side keeps a live child with two leaves, or one leaf when the parent must qualify, and its
+  // other side keeps other_size nodes. Every node above it must stay clear of alpha_bal alpha
+  // by one node once the cut nodes are gone.
+  function automatic bit plan_balance_case(int tile, bit parent_only, output int node, output bit leaf_right,
+                                           output int alpha, output int other_size);
+    int nodes[$];
+    int best = NODES;
+    int on_path = parent_only ? 1 : 3;
+    if (tile_root[tile] >= 0) nodes.push_back(tile_root[tile]);
+    while (nodes.size() > 0) begin
+      int candidate = nodes.pop_front();
+      int path[$];
+      int at = -1;
+      if (node_left[candidate] >= 0) nodes.push_back(node_left[candidate]);
+      if (node_right[candidate] >= 0) nodes.push_back(node_right[candidate]);
+      insert_path(tile, node_point[candidate], path);
+      foreach (path[i]) if (at < 0 && path[i] == candidate) at = i;
+      if (at < 0 || (parent_only && (at == 0 || node_flagged[candidate]))) continue;
+      for (int side = 0; side < 2; side++) begin
+        int kept = side ? node_right[candidate] : node_left[candidate];
+        int other = side ? node_left[candidate] : node_right[candidate];
+        if (kept < 0) continue;
+        if (!parent_only && (node_flagged[kept] || node_left[kept] < 0 || node_right[kept] < 0)) continue;
+        for (int a = 15; a >= 8; a--) begin
+          int size = balance_other_side(a, on_path, child_size(other));
+          int cut = node_size[candidate] - 1 - on_path - size;
+          bit clear = 1'b1;
+          if (size == 0 || cut >= best || on_path + size > job_room(tile) - 1) continue;
+          for (int i = 0; i < at; i++) begin
+            int above = node_size[path[i]] - cut;
+            int on_side = child_size(path[i + 1]) - cut;
+            int off_side = node_size[path[i]] - 1 - child_size(path[i + 1]);
+            int larger = on_side > off_side ? on_side : off_side;
+            if (16 * larger > a * (above - 1) || 16 * node_deleted[path[i]] > 15 * (above - 1)) clear = 1'b0;
+          end
+          if (!clear) continue;
+          best = cut;
+          node = candidate;
+          leaf_right = side;
+          alpha = a;
+          other_size = size;
+        end
+      end
+    end
+    return best < NODES;
+  endfunction
+
+  // The leaf to delete next below top: the deepest, and one under a live parent before one under
+  // a router, which would go with it.
+  function automatic int deepest_leaf(int top);
+    int nodes[$];
+    int parents[$];
+    int pick = -1;
+    nodes.push_back(top);
+    parents.push_back(top);
+    for (int i = 0; i < nodes.size(); i++) begin
+      int n = nodes[i];
+      if (node_left[n] >= 0) begin
+        nodes.push_back(node_left[n]);
+        parents.push_back(n);
+      end
+      if (node_right[n] >= 0) begin
+        nodes.push_back(node_right[n]);
+        parents.push_back(n);
+      end
+      if (node_left[n] < 0 && node_right[n] < 0 && (pick < 0 || node_flagged[parents[pick]] || !node_flagged[parents[i]])) pick = i;
+    end
+    return nodes[pick];
+  endfunction
+
+  task automatic cut_leaf(int leaf, ref point_t cut[$]);
+    delete_point(node_point[leaf]);
+    cut.push_back(node_point[leaf]);
+    model_check($sformatf("leaf delete %0d that shapes a case", cut.size()), 0);
+  endtask
+
+  // A case for model_balance_leaf cut out of a tile that holds none. The other side is cut
+  // first and the leaf side after it, the larger half first, so that no node passes alpha_bal
+  // 15 on the way. A job would move the nodes, so the cut stops at one. The points cut are
+  // added to cut in the order of their deletes.
+  task automatic shape_balance_leaf(int tile, ref point_t cut[$]);
+    int node;
+    bit leaf_right;
+    int alpha;
+    int other_size;
+    int kept;
+    int cut_before = cut.size();
+    int jobs = model_jobs;
+    bit parent_only = job_probe_parent();
+    if (!plan_balance_case(tile, parent_only, node, leaf_right, alpha, other_size)) return;
+    while (model_jobs == jobs && child_size(leaf_right ? node_left[node] : node_right[node]) > other_size) begin
+      cut_leaf(deepest_leaf(leaf_right ? node_left[node] : node_right[node]), cut);
+    end
+    if (parent_only) begin
+      while (model_jobs == jobs && child_size(leaf_right ? node_right[node] : node_left[node]) > 1) begin
+        cut_leaf(deepest_leaf(leaf_right ? node_right[node] : node_left[node]), cut);
+      end
+    end else begin
+      kept = leaf_right ? node_right[node] : node_left[node];
+      while (model_jobs == jobs && (child_size(node_left[kept]) > 1 || child_size(node_right[kept]) > 1)) begin
+        cut_leaf(deepest_leaf(child_size(node_left[kept]) > child_size(node_right[kept]) ? node_left[kept] : node_right[kept]), cut);
+      end
+    end
+    note($sformatf("job sequence: tile %0d cut by %0d leaf deletes to a node with %0d and %0d nodes on its sides for alpha_bal %0d",
+                   tile, cut.size() - cut_before, child_size(leaf_right ? node_right[node] : node_left[node]),
+                   child_size(leaf_right ? node_left[node] : node_right[node]), alpha));
+    if (model_jobs != jobs) note($sformatf("job sequence: a job in tile %0d stopped the cut", tile));
+  endtask
 
   // A live router whose flagging delete leaves it the one node of its path that qualifies, by
   // its own balance at the highest alpha_bal that allows it, with alpha_del at 15. Its size
@@ -3357,32 +3491,66 @@ module kdt_tb;
   endtask
 
   // Latency of lone searches on an idle engine (Shortwing-KDT interface, Latency). Each map
-  // holds five points near the query in home tile 0 and one point in every other tile, so
+  // holds five points near the query in its home tile and one point in every other tile, so
   // the home search makes five visits and each follow-up one. The query is taken in each of
-  // the six cycles of the barrel's turn, counted from the first clk_core edge after the
-  // core reset, and the latency must be the table's figure plus (2 - n) mod 6 at edge n.
-  localparam int LATENCY_LONE[4] = '{65, 96, 123, 147};
+  // the six cycles of the barrel's turn, counted from the first clk_core edge after the core
+  // reset. At edge n the latency must be the route's figure plus (4 - n) mod 6 for home tiles
+  // 0 and 1, and plus (5 - n) mod 6 for home tiles 2 and 3.
+  localparam int LATENCY_ROUTES = 10;
+  localparam int LATENCY_PHASE[2] = '{4, 5};
 
-  // Two home-only searches in tiles 0 and 1, taken at edges n and n + 1, by n mod 6. Both
-  // show their results after the same latency, the first query's first.
-  localparam int LATENCY_PAIR[PHASES] = '{67, 71, 71, 70, 69, 68};
+  // Two home-only searches in tiles 0 and 1, taken at edges n and n + 1, leave in the other
+  // order: the second one's result shows at edge n plus the figure for n mod 6, and the first
+  // one's at the edge after.
+  localparam int LATENCY_PAIR[PHASES] = '{69, 68, 67, 71, 71, 70};
+
+  // Query, radius of the five points, tiles searched and figure of each route. The five points
+  // sit at distances from radius^2 up to a fifth of 4 + (radius + 4)^2, and the comments give the
+  // distance from the query to each other tile's nearest cell at c = 10.
+  function automatic void latency_route(int index, output point_t q, output int radius, output bit [TILES-1:0] route,
+                                        output int cycles);
+    case (index)
+      // tiles 1 and 2 at 24^2, tile 3 at 2 x 24^2
+      0: begin q = make_point(1000, 1000, 0); radius = 10; route = 4'b0001; cycles = 65; end
+      1: begin q = make_point(1000, 1000, 0); radius = 28; route = 4'b0111; cycles = 123; end
+      2: begin q = make_point(1000, 1000, 0); radius = 36; route = 4'b1111; cycles = 147; end
+      // tile 1 at 24^2, tiles 2 and 3 far
+      3: begin q = make_point(1000, 500, 0); radius = 28; route = 4'b0011; cycles = 96; end
+      // tile 2 at 24^2, tiles 1 and 3 far
+      4: begin q = make_point(500, 1000, 0); radius = 28; route = 4'b0101; cycles = 93; end
+      // home tile 2: tile 3 at 24^2, tile 0 at 77^2
+      5: begin q = make_point(1000, 1100, 0); radius = 10; route = 4'b0100; cycles = 61; end
+      6: begin q = make_point(1000, 1100, 0); radius = 28; route = 4'b1100; cycles = 86; end
+      // tile 0 at 7^2, tiles 1 and 3 far
+      7: begin q = make_point(500, 1030, 0); radius = 10; route = 4'b0101; cycles = 89; end
+      // tile 0 at 7^2, tile 3 at 24^2, tile 1 at 25^2
+      8: begin q = make_point(1000, 1030, 0); radius = 20; route = 4'b1101; cycles = 116; end
+      default: begin q = make_point(1000, 1030, 0); radius = 28; route = 4'b1111; cycles = 146; end
+    endcase
+  endfunction
 
   task automatic lone_latency();
     logic [R_W-1:0] earlier;
     logic [R_W-1:0] later;
     logic [R_W-1:0] word;
-    for (int follow = 0; follow < 4; follow++) begin
-      // fifth distance 14^2; 32^2 with tile 1 at 24^2 and tile 2 far; 32^2 with tiles 1 and
-      // 2 at 24^2 and tile 3 at 2 x 24^2; 40^2 for all three
-      point_t q = (follow == 1) ? make_point(1000, 500, 0) : make_point(1000, 1000, 0);
-      int radius = (follow == 0) ? 10 : (follow == 3) ? 36 : 28;
+    for (int index = 0; index < LATENCY_ROUTES; index++) begin
+      point_t q;
+      int radius;
+      bit [TILES-1:0] route;
+      int cycles;
+      int home;
+      string name;
       int low = 1 << 30;
       int high = 0;
+      latency_route(index, q, radius, route, cycles);
+      home = tile_of(q);
+      name = $sformatf("%0d", home);
+      for (int t = 0; t < TILES; t++) if (route[t] && t != home) name = $sformatf("%s-%0d", name, t);
       clear_map();
       for (int i = 0; i < NEIGHBORS; i++) insert(make_point($signed(q[15:0]) + ((i % 2) ? 1 : -1) * (i / 2), $signed(q[31:16]), radius + i));
-      insert(make_point(1500, 300, 500));
-      insert(make_point(300, 1500, 500));
-      insert(make_point(1500, 1500, 500));
+      for (int t = 0; t < TILES; t++) begin
+        if (t != home) insert(make_point((t & 1) ? 1500 : 300, (t >> 1) ? 1500 : 300, 500));
+      end
       sync_quiet();
       for (int phase = 0; phase < PHASES; phase++) begin
         int latency;
@@ -3395,18 +3563,18 @@ module kdt_tb;
         sync(later);
         for (int t = 0; t < TILES; t++) begin
           int seen = counter_of(later, 8 + t) - counter_of(earlier, 8 + t);
-          int visits = (t == 0) ? NEIGHBORS : (t <= follow) ? 1 : 0;
-          if (seen != visits) fail($sformatf("latency, %0d follow-ups: tile %0d retired %0d visits, expected %0d", follow, t, seen, visits));
+          int visits = (t == home) ? NEIGHBORS : route[t] ? 1 : 0;
+          if (seen != visits) fail($sformatf("latency, route %s: tile %0d retired %0d visits, expected %0d", name, t, seen, visits));
         end
-        due = LATENCY_LONE[follow] + (2 - edge_index % PHASES + PHASES) % PHASES;
+        due = cycles + (LATENCY_PHASE[home / 2] - edge_index % PHASES + PHASES) % PHASES;
         if (latency != due) begin
-          fail($sformatf("lone search with %0d follow-ups taken at edge %0d: latency %0d cycles, expected %0d", follow,
-                         edge_index, latency, due));
+          fail($sformatf("lone search on route %s taken at edge %0d (n mod 6 = %0d): latency %0d cycles, expected %0d", name,
+                         edge_index, edge_index % PHASES, latency, due));
         end
         if (latency < low) low = latency;
         if (latency > high) high = latency;
       end
-      $display("latency of a lone search with %0d follow-ups: %0d to %0d cycles", follow, low, high);
+      $display("latency of a lone search on route %s: %0d to %0d cycles", name, low, high);
     end
 
     // two home-only searches at once
@@ -3421,17 +3589,19 @@ module kdt_tb;
       sync_quiet();
       for (int phase = 0; phase < PHASES; phase++) begin
         int tag[2];
-        int due;
+        longint shown[2];
+        longint due;
         do @(negedge clk_core); while (core_cycle % PHASES != phase);
         foreach (tag[k]) begin
           tag[k] = query(q[k]);
           want_result[tag[k]] = 1'b1;
         end
         foreach (tag[k]) while (!finished.exists(tag[k])) @(posedge clk_core);
-        due = LATENCY_PAIR[accepted_of[tag[0]] % PHASES];
-        if (accepted_of[tag[1]] != accepted_of[tag[0]] + 1 || latency_of[tag[0]] != due || latency_of[tag[1]] != due) begin
-          fail($sformatf("two searches taken at edges %0d and %0d: latencies %0d and %0d cycles, expected %0d each",
-                         accepted_of[tag[0]], accepted_of[tag[1]], latency_of[tag[0]], latency_of[tag[1]], due));
+        foreach (tag[k]) shown[k] = accepted_of[tag[k]] + latency_of[tag[k]];
+        due = accepted_of[tag[0]] + LATENCY_PAIR[accepted_of[tag[0]] % PHASES];
+        if (accepted_of[tag[1]] != accepted_of[tag[0]] + 1 || shown[1] != due || shown[0] != due + 1) begin
+          fail($sformatf("two searches taken at edges %0d and %0d (n mod 6 = %0d): results shown at edges %0d and %0d, expected %0d and %0d",
+                         accepted_of[tag[0]], accepted_of[tag[1]], accepted_of[tag[0]] % PHASES, shown[0], shown[1], due + 1, due));
         end
         foreach (tag[k]) begin
           finished.delete(tag[k]);
