@@ -1,8 +1,8 @@
 diff --git a/tb/kdt_tb.sv b/tb/kdt_tb.sv
-index 25e5c07..ffa71ce 100644
+index 54e754f..7f0f337 100644
 --- a/tb/kdt_tb.sv
 +++ b/tb/kdt_tb.sv
-@@ -510,6 +510,47 @@
+@@ -509,6 +509,47 @@
      end
    endfunction
  
@@ -50,7 +50,7 @@ index 25e5c07..ffa71ce 100644
    function automatic int min_of(point_t p);
      return count_min.exists(p) ? count_min[p] : 0;
    endfunction
-@@ -606,8 +647,12 @@
+@@ -605,8 +646,12 @@
            end
          end
          OP_BOX_DELETE: begin
@@ -65,7 +65,7 @@ index 25e5c07..ffa71ce 100644
          end
          OP_CELL_SIZE: begin
            if (!inserted_max && sure == 1) begin
-@@ -663,7 +708,7 @@
+@@ -662,7 +707,7 @@
        note($sformatf("status %0d: %0d inserts refused as full and %0d by depth, %0d predicted",
                       index, delta[0], delta[1], expect_high[0]));
        foreach (tentative[j]) begin
@@ -74,7 +74,7 @@ index 25e5c07..ffa71ce 100644
        end
        inserted_min = inserted_at_start;
      end
-@@ -740,6 +785,8 @@
+@@ -739,6 +784,8 @@
      bit clear_in_window = 1'b0;
      int last_clear = 0;
      int after_clear[point_t];
@@ -83,7 +83,7 @@ index 25e5c07..ffa71ce 100644
      bit all_after = 1'b1;
      bit all_before = 1'b1;
      int present = 0;
-@@ -768,6 +815,20 @@
+@@ -767,6 +814,20 @@
          if (i < confirmed) extra_up[p] = (extra_up.exists(p) ? extra_up[p] : 0) + 1;
          else extra_down[p] = (extra_down.exists(p) ? extra_down[p] : 0) + 1;
        end
@@ -104,7 +104,7 @@ index 25e5c07..ffa71ce 100644
      end
  
      // form of each neighbor
-@@ -833,6 +894,9 @@
+@@ -832,6 +893,9 @@
          if (squared_distance(p, q.point) < fifth) begin
            int must = count_min[p] - (extra_down.exists(p) ? extra_down[p] : 0);
            int got = result_count.exists(p) ? result_count[p] : 0;
@@ -114,7 +114,7 @@ index 25e5c07..ffa71ce 100644
            if (got < must) begin
              fail($sformatf("%s: missed %s at %0d (fifth %0d, %0d present)", where, point_text(p),
                             squared_distance(p, q.point), fifth, present));
-@@ -932,9 +996,10 @@
+@@ -931,9 +995,10 @@
  
    function automatic void send_update(logic [3:0] opcode, logic [95:0] payload, int used_bits);
      logic [123:0] filler = {next_random(), next_random(), next_random(), next_random()};
@@ -128,7 +128,7 @@ index 25e5c07..ffa71ce 100644
      if (model_on) model_queue.push_back({opcode, payload[47:0]});
    endfunction
  
-@@ -1064,6 +1129,7 @@
+@@ -1063,6 +1128,7 @@
      status_index.delete();
      finished.delete();
      update_log.delete();
@@ -136,7 +136,7 @@ index 25e5c07..ffa71ce 100644
      before_clear.delete();
      before_clear_end = -1;
      confirmed = 0;
-@@ -3478,8 +3544,27 @@
+@@ -3648,8 +3714,27 @@
      fill(200, 8192, 300);
      sync(word);
  
@@ -165,7 +165,7 @@ index 25e5c07..ffa71ce 100644
      for (int op = 8; op < 16; op++) send_update(4'(op), {next_random(), next_random(), next_random()}, 96);
      repeat (2) send_update(OP_NOP, {next_random(), next_random(), next_random()}, 96);
      repeat (5) delete_point(absent_point());
-@@ -3813,8 +3898,740 @@
+@@ -3983,8 +4068,740 @@
               cycles > 0 ? 1000 * visits / cycles : 0);
    endtask
  
@@ -907,7 +907,7 @@ index 25e5c07..ffa71ce 100644
        "random": test_random();
        "rebuild": test_rebuild();
        "grid": test_grid();
-@@ -3827,7 +4644,16 @@
+@@ -3997,7 +4814,16 @@
        "reset": test_reset();
        "reset_sweep": test_reset_sweep();
        "workload": test_workload();
@@ -925,7 +925,7 @@ index 25e5c07..ffa71ce 100644
      endcase
    endtask
  
-@@ -3893,6 +4719,8 @@
+@@ -4063,6 +4889,8 @@
               results_checked, results_across_clear, statuses_checked, probes_resolved);
      $display("ports: %0d queries taken, q_ready low for %0d offered cycles, u_ready low for %0d, r_valid held for %0d",
               q_transfers, q_stalls, u_stalls, r_held);
