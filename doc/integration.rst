@@ -211,14 +211,20 @@ Known limits
   rebuild job on its path is refused and counted in ``refused_depth``. Only runs of copies of one
   point reach that, and a run of k copies leaves ``MAX_DEPTH`` - k levels for the paths through
   it (Shortwing-KDT interface, Updates).
-- One rebuild job runs at a time in the whole block. A map whose window drifts steadily keeps up
-  with about a million inserts a second, since balance jobs rebuild about nine points for each
-  insert (Shortwing-KDT specification, Rebuild job). The requirements state no update rate.
+- One rebuild job runs at a time in the whole block. A window that drifts steadily at 600 live
+  points a tile took 0.91 million inserts a second at 800 MHz in the drift run at full length,
+  since balance jobs rebuild about ten points for each insert (Shortwing-KDT specification,
+  Rebuild job). That is a measured figure of one drift, and the ports promise no update rate.
 - A clear-map or cell-size packet holds ``q_ready`` low until every query in flight has left and
   any rebuild job has been released.
 - Distances leave the block saturated to 32 bits.
 - The SRAMs and the register file are the kit's placeholder macros, which are empty cells in the
   GDS. The chip's memories must replace them with the same pins and footprint.
+- The memories have a typical view only, which every corner reads with 10% of derate each way.
+  Every timing figure of these notes and of the hand-off Liberty views that rests on a path
+  starting or ending at a memory is an estimate; the worst such slack of each level at SS and FF
+  is given in Shortwing-KDT specification, Memory views. The chip's memories must be timed
+  again with their own views at every corner.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - Each stand-alone SDC gives one output delay per port, with the clock credit of the port's worst

@@ -366,14 +366,15 @@ total                                                            about 17,900
 
 In the engine each index takes longer to return, through the links and the tile's allocation,
 and the flatten and release walks take one node per round that the update context wins, every
-6 to 12 cycles. In the drift run at full length (``make drift-long``, RTL of commit 1e2d92c) the
-engine ran 3,613 jobs over 138,141 points in 11.4 million core cycles, about 82 cycles a point:
+6 to 12 cycles. In the drift run at full length (``make drift-long``, RTL of commit 517c91a) the
+engine ran 4,087 jobs over 158,168 points in 13.0 million core cycles, about 82 cycles a point:
 76% of them sorting, building and writing back, 13% flattening and 11% releasing. Almost all
-were balance jobs (3,579, 36 points on average); 34 were deep-insert jobs (306 points on
+were balance jobs (4,084, 38 points on average); 3 were deep-insert jobs (374 points on
 average), and none was a reclaim job. Since one job runs at a time in the engine, a window that
 drifts steadily at 600 live points a tile takes an insert and a delete in each tile about every
-3,000 core cycles in all (about 9 points rebuilt per insert), about a million inserts a second
-at 800 MHz.
+3,500 core cycles (about 10 points rebuilt per insert). The run took 15,200 inserts in 13.4
+million core cycles, 0.91 million inserts a second at 800 MHz. That is a figure of this drift,
+measured in simulation, and not a rate that the ports promise.
 
 Top
 ---
@@ -1075,6 +1076,39 @@ links reach the west half of the band and keep one stage, with 320 ps or more to
 placement. The update word and the rebuild link's data are the same for every tile, so one
 register set in the top feeds all four, and only the valids and grants are kept per tile. The
 rebuild's link has one stage each way.
+
+Memory views
+~~~~~~~~~~~~
+
+The kit's SRAMs and register file (``fakeram_256x64``, ``fakeram7_128x64`` and
+``fakeregfile_128x64``) come with one Liberty view each, characterized at the typical corner
+(0.7 V, 25 C), and every level reads it at SS, TT and FF alike, with 10% of derate each way on
+the memories' cells in its SDC. In the kit's own cells the SS delay is about 1.42 to 1.52 times
+the typical one and the FF delay about 0.72 to 0.75 times (``BUFx2_ASAP7_75t_R``,
+``DFFHQNx1_ASAP7_75t_R``), so at SS a 256x64 read could take some 76 ps more than the 240 ps that
+is timed. Every timing figure in this document and in the run records that rests on a path that
+starts or ends at a memory is therefore an estimate on a typical-only view with a 10% derate. The
+worst such paths of the build at ``517c91a``, timed from sign-off's own extraction of each final
+layout (``make memory-paths``, ``runs/memory_paths.rst``), leave this slack in ps:
+
+===================  ========  =======  ========  =======
+configuration        setup SS  hold SS  setup FF  hold FF
+===================  ========  =======  ========  =======
+``kdt_tile``         +185.6    +65.2    +703.4    +19.4
+``kdt_rebuild``      +531.0    +108.6   +757.2    +21.7
+``kdt_top``          +196.9    +118.7   +640.5    +31.8
+``kdt_tile_box``     +212.7    +76.8    +713.3    +17.6
+``kdt_top_box``      +149.9    +108.2   +638.0    +19.9
+``kdt_tile_900``     +165.0    +97.1    +559.9    +25.4
+``kdt_rebuild_900``  +412.2    +102.4   +629.3    +19.6
+``kdt_top_900``      +125.6    +119.1   +555.3    +26.2
+===================  ========  =======  ========  =======
+
+The read paths keep the most margin, since every read lands in a register. The closest are the
+setup of the memories' inputs at SS (+125.6 ps in the grade's top, at the query queue SRAM's
+address) and their hold at FF (+17.6 ps in the box-delete revision's tile, at a bank's address).
+The kit has
+no memory view of the SS or FF corner, so these figures stay estimates.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -78,8 +78,8 @@ paths: $(foreach level,$(LEVELS),$(PATHS_OUT)/$(level).rst)
 
 # Worst setup and hold slack of the paths that start or end at an SRAM or register file, per
 # sign-off configuration at SS and FF, from the final netlist and the parasitics of the level's
-# last whole sign-off run. Only the project's own make writes the record: it reads the box-delete
-# revision's and the grade's folders too.
+# last sign-off run in MEMORY_SIGNOFF (a whole run, or the slack check alone). Only the project's
+# own make writes the record: it reads the box-delete revision's and the grade's folders too.
 ifeq ($(GRADE)$(ECO_BASE),)
 MEMORY_OUT      := $(BUILD)/memory_paths
 MEMORY_SIGNOFF  ?= build/signoff
@@ -120,8 +120,9 @@ memory-paths: $(foreach config,$(MEMORY_CONFIGS),$(foreach corner,SS FF,$(MEMORY
 	  echo; \
 	  echo "This record is written by \`\`make memory-paths\`\`, which runs \`\`scripts/memory_paths.tcl\`\` on each"; \
 	  echo "configuration at SS and FF; change the script rather than this file. Each level is timed in the"; \
-	  echo "functional mode from its final netlist and the parasitics that its last whole sign-off run"; \
-	  echo "extracted, with its own SDC and propagated clocks, layouts of commit \`\`$(MEMORY_COMMIT)\`\`. The"; \
+	  echo "functional mode from its final netlist and the parasitics that sign-off extracted in its last"; \
+	  echo "run in MEMORY_SIGNOFF ($(MEMORY_SIGNOFF)), with its own SDC and propagated clocks, layouts of"; \
+	  echo "commit \`\`$(MEMORY_COMMIT)\`\`. The"; \
 	  echo "SRAMs and the register file have a typical view only, read at every corner with 10% of derate"; \
 	  echo "each way, so every slack below is an estimate. \"From\" is the worst path that starts at a"; \
 	  echo "memory output, \"to\" the worst that ends at a memory input. Slack in ps."; \

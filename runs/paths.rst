@@ -11,9 +11,9 @@ differs by some ps (see the whole sign-off runs record). Each excerpt shows the 
 ===============  ==========================  =================  ===========
 level            script                      layouts of commit  slack (ps)
 ===============  ==========================  =================  ===========
-``kdt_tile``     ``scripts/worst_path.tcl``  ``e26ffe7``        +22.7
-``kdt_rebuild``  ``scripts/worst_path.tcl``  ``e26ffe7``        +94.6
-``kdt_top``      ``scripts/worst_path.tcl``  ``e26ffe7``        +30.5
+``kdt_tile``     ``scripts/worst_path.tcl``  ``ddac3a0``        +42.9
+``kdt_rebuild``  ``scripts/worst_path.tcl``  ``ddac3a0``        +94.6
+``kdt_top``      ``scripts/worst_path.tcl``  ``ddac3a0``        +80.6
 ===============  ==========================  =================  ===========
 
 kdt_tile
@@ -23,47 +23,47 @@ kdt_tile
    :widths: 1 3
 
    * - start point
-     - ``u_search.ring[2][587]$_DFFE_PP_/QN`` (SDFHx1_ASAP7_75t_L)
+     - ``u_search.u_distance.low_low_q[34]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
    * - end point
-     - ``u_search.u_distance.high_low_q[31]$_DFF_P_/D``
+     - ``u_search.u_distance.point_distance[32]$_DFF_P_/D``
    * - path group
      - clk_core
    * - stages
-     - 29 cells after the start point: 5 FAx1, 4 MAJx2, 3 OR2x2, 2 INVx1, 15 others
+     - 32 cells after the start point: 15 FAx1, 5 AO21x1, 3 MAJIxp5, 2 MAJx2, 7 others
    * - data arrival
-     - 1459.5 ps
+     - 1485.8 ps
    * - required time
-     - 1482.2 ps
+     - 1528.6 ps
    * - slack
-     - +22.7 ps
+     - +42.9 ps
    * - clock arrival
-     - 336.7 ps at the start point, 284.1 ps at the end point, common path credit 21.0 ps
+     - 356.6 ps at the start point, 307.8 ps at the end point, common path credit 39.0 ps
    * - data path
-     - 1122.8 ps: 62.3 ps at the start point, 1053.8 ps in cells, 6.7 ps in wires
+     - 1129.2 ps: 83.0 ps at the start point, 1043.0 ps in cells, 3.5 ps in wires
    * - limited by
-     - a chain of 29 logic levels, 1053.8 ps of cell delay in the 1122.8 ps data path, with the end point's clock 52.6 ps ahead of the start point's (21.0 ps of it given back as common path credit)
+     - a chain of 32 logic levels, 1043.0 ps of cell delay in the 1129.2 ps data path, with the end point's clock 48.8 ps ahead of the start point's (39.0 ps of it given back as common path credit)
    * - other groups
      - none
 
 ::
 
-        1   62.3  399.0 v u_search.ring[2][587]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-             0.0  399.0 v _40075_/A (INVx1_ASAP7_75t_SL)
-        5   25.0  424.0 ^ _40075_/Y (INVx1_ASAP7_75t_SL)
-             0.3  424.3 ^ _40445_/A (OR2x2_ASAP7_75t_L)
-        3   35.7  460.0 ^ _40445_/Y (OR2x2_ASAP7_75t_L)
-             0.3  460.3 ^ _40470_/A (MAJx2_ASAP7_75t_L)
-        2   30.2  490.5 ^ _40470_/Y (MAJx2_ASAP7_75t_L)
-             0.1  490.6 ^ _40472_/B1 (AO22x1_ASAP7_75t_SL)
-      ... 45 lines left out ...
-             0.1 1368.4 ^ _41955_/A2 (AOI21xp5_ASAP7_75t_SL)
-        2   21.2 1389.6 v _41955_/Y (AOI21xp5_ASAP7_75t_SL)
-             0.1 1389.7 v _41962_/CI (FAx1_ASAP7_75t_L)
-        1   35.0 1424.7 ^ _41962_/CON (FAx1_ASAP7_75t_L)
-             0.0 1424.7 ^ _41964_/B (XOR2xp5_ASAP7_75t_L)
-        1   34.7 1459.5 ^ _41964_/Y (XOR2xp5_ASAP7_75t_L)
-             0.0 1459.5 ^ u_search.u_distance.high_low_q[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                 1459.5   data arrival time
+        3   83.0  439.5 ^ u_search.u_distance.low_low_q[34]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+             0.2  439.7 ^ _38952_/B (FAx1_ASAP7_75t_L)
+        1   78.2  517.8 v _38952_/SN (FAx1_ASAP7_75t_L)
+             0.1  518.0 v _38953_/CI (FAx1_ASAP7_75t_SL)
+        1   44.6  562.6 ^ _38953_/CON (FAx1_ASAP7_75t_SL)
+             0.2  562.8 ^ _38958_/A (FAx1_ASAP7_75t_SL)
+        1   28.2  590.9 v _38958_/CON (FAx1_ASAP7_75t_SL)
+             0.1  591.0 v _38960_/A (FAx1_ASAP7_75t_SL)
+      ... 51 lines left out ...
+             0.0 1418.1 v _39222_/A1 (OA21x2_ASAP7_75t_SL)
+        2   23.8 1441.9 v _39222_/Y (OA21x2_ASAP7_75t_SL)
+             0.1 1442.0 v _39223_/C (AO331x1_ASAP7_75t_SL)
+        1   34.3 1476.3 v _39223_/Y (AO331x1_ASAP7_75t_SL)
+             0.0 1476.3 v _39224_/A (INVx1_ASAP7_75t_SL)
+        1    9.4 1485.7 ^ _39224_/Y (INVx1_ASAP7_75t_SL)
+             0.0 1485.8 ^ u_search.u_distance.point_distance[32]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 1485.8   data arrival time
 
 kdt_rebuild
 -----------
@@ -118,40 +118,40 @@ kdt_top
    :widths: 1 3
 
    * - start point
-     - ``scan_in[3]`` (port)
+     - ``scan_in[55]`` (port)
    * - end point
-     - ``u_tile0/scan_in[3]``
+     - ``u_tile3/scan_in[1]``
    * - path group
      - clk_core
    * - stages
-     - 4 cells after the start point: 3 BUFx12f, 1 BUFx6f
+     - 4 cells after the start point: 2 INVx2, 1 HB1xp67, 1 BUFx2
    * - data arrival
-     - 1506.2 ps
+     - 1432.1 ps
    * - required time
-     - 1536.6 ps
+     - 1512.7 ps
    * - slack
-     - +30.5 ps
+     - +80.6 ps
    * - clock arrival
-     - 706.1 ps at the reference register, 267.2 ps at the end point, common path credit 0.0 ps
+     - 645.3 ps at the reference register, 212.8 ps at the end point, common path credit 0.0 ps
    * - data path
-     - 240.1 ps: 9.5 ps at the start point, 123.2 ps in cells, 107.3 ps in wires
+     - 226.8 ps: 26.5 ps at the start point, 165.9 ps in cells, 34.4 ps in wires
    * - limited by
-     - the input budget: data leaves the port 560.0 ps after the reference register's clock, with the end point's clock 438.9 ps ahead of the reference register's
+     - the input budget: data leaves the port 560.0 ps after the reference register's clock, with the end point's clock 432.5 ps ahead of the reference register's
    * - other groups
-     - asynchronous +1087.7 ps, path delay +1063.4 ps, clk_fe +303.0 ps
+     - asynchronous +1137.7 ps, path delay +1069.9 ps, clk_fe +252.7 ps
 
 ::
 
-           560.0 1266.1 v input external delay
-        1    9.5 1275.6 v scan_in[3] (in)
-             0.8 1276.4 v rebuffer114/A (BUFx6f_ASAP7_75t_SL)
-        1   22.8 1299.1 v rebuffer114/Y (BUFx6f_ASAP7_75t_SL)
-             9.4 1308.5 v rebuffer116/A (BUFx12f_ASAP7_75t_SL)
-        1   24.5 1333.0 v rebuffer116/Y (BUFx12f_ASAP7_75t_SL)
-            11.7 1344.8 v rebuffer115/A (BUFx12f_ASAP7_75t_SL)
-        1   26.7 1371.5 v rebuffer115/Y (BUFx12f_ASAP7_75t_SL)
-            81.6 1453.1 v rebuffer4444/A (BUFx12f_ASAP7_75t_SL)
-        1   49.2 1502.4 v rebuffer4444/Y (BUFx12f_ASAP7_75t_SL)
-             3.8 1506.2 v u_tile0/scan_in[3] (kdt_tile)
-                 1506.2   data arrival time
+           560.0 1205.3 ^ input external delay
+        1   26.5 1231.8 ^ scan_in[55] (in)
+             2.9 1234.6 ^ rebuffer150/A (HB1xp67_ASAP7_75t_SL)
+        1   29.3 1264.0 ^ rebuffer150/Y (HB1xp67_ASAP7_75t_SL)
+             0.0 1264.0 ^ rebuffer8085/A (INVx2_ASAP7_75t_SL)
+        1   34.7 1298.8 v rebuffer8085/Y (INVx2_ASAP7_75t_SL)
+             9.9 1308.6 v rebuffer152/A (BUFx2_ASAP7_75t_SL)
+        1   52.9 1361.6 v rebuffer152/Y (BUFx2_ASAP7_75t_SL)
+            11.4 1372.9 v rebuffer8086/A (INVx2_ASAP7_75t_SL)
+        1   49.0 1421.9 ^ rebuffer8086/Y (INVx2_ASAP7_75t_SL)
+            10.2 1432.1 ^ u_tile3/scan_in[1] (kdt_tile)
+                 1432.1   data arrival time
 

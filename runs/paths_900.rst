@@ -11,9 +11,9 @@ differs by some ps (see the whole sign-off runs record). Each excerpt shows the 
 ===============  ==========================  =================  ===========
 level            script                      layouts of commit  slack (ps)
 ===============  ==========================  =================  ===========
-``kdt_tile``     ``scripts/worst_path.tcl``  ``d58de26``        +12.4
-``kdt_rebuild``  ``scripts/worst_path.tcl``  ``d58de26``        +21.1
-``kdt_top``      ``scripts/worst_path.tcl``  ``d58de26``        +20.1
+``kdt_tile``     ``scripts/worst_path.tcl``  ``ddac3a0``        +5.6
+``kdt_rebuild``  ``scripts/worst_path.tcl``  ``ddac3a0``        +21.1
+``kdt_top``      ``scripts/worst_path.tcl``  ``ddac3a0``        +19.3
 ===============  ==========================  =================  ===========
 
 kdt_tile
@@ -23,47 +23,47 @@ kdt_tile
    :widths: 1 3
 
    * - start point
-     - ``u_search.u_distance.low_low_q[33]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+     - ``u_search.u_distance.low_low_q[17]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
    * - end point
      - ``u_search.u_distance.point_distance[32]$_DFF_P_/D``
    * - path group
      - clk_core
    * - stages
-     - 31 cells after the start point: 10 FAx1, 4 MAJx2, 4 AOI21xp5, 3 AO21x1, 10 others
+     - 31 cells after the start point: 7 MAJx2, 7 MAJIxp5, 5 FAx1, 3 AOI21xp5, 9 others
    * - data arrival
-     - 1329.3 ps
+     - 1359.6 ps
    * - required time
-     - 1341.7 ps
+     - 1365.2 ps
    * - slack
-     - +12.4 ps
+     - +5.6 ps
    * - clock arrival
-     - 340.2 ps at the start point, 288.6 ps at the end point, common path credit 14.6 ps
+     - 357.4 ps at the start point, 311.5 ps at the end point, common path credit 14.8 ps
    * - data path
-     - 989.1 ps: 85.6 ps at the start point, 900.5 ps in cells, 2.8 ps in wires
+     - 1002.2 ps: 85.7 ps at the start point, 913.8 ps in cells, 2.7 ps in wires
    * - limited by
-     - a chain of 31 logic levels, 900.5 ps of cell delay in the 989.1 ps data path, with the end point's clock 51.6 ps ahead of the start point's (14.6 ps of it given back as common path credit)
+     - a chain of 31 logic levels, 913.8 ps of cell delay in the 1002.2 ps data path, with the end point's clock 45.9 ps ahead of the start point's (14.8 ps of it given back as common path credit)
    * - other groups
      - none
 
 ::
 
-        3   85.6  425.8 ^ u_search.u_distance.low_low_q[33]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-             0.2  426.0 ^ _40457_/B (FAx1_ASAP7_75t_L)
-        2   82.5  508.6 v _40457_/SN (FAx1_ASAP7_75t_L)
-             0.1  508.7 v _40459_/B (NAND2xp5_ASAP7_75t_L)
-        2   39.8  548.4 ^ _40459_/Y (NAND2xp5_ASAP7_75t_L)
-             0.1  548.5 ^ _40464_/A (FAx1_ASAP7_75t_L)
-        2   27.2  575.8 v _40464_/CON (FAx1_ASAP7_75t_L)
-             0.1  575.9 v remap6675/C (AO221x1_ASAP7_75t_SL)
+        3   85.7  443.1 ^ u_search.u_distance.low_low_q[17]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+             0.2  443.3 ^ _40477_/B (FAx1_ASAP7_75t_L)
+        2   83.2  526.5 v _40477_/SN (FAx1_ASAP7_75t_L)
+             0.1  526.6 v _40478_/B (NAND2xp5_ASAP7_75t_L)
+        2   40.1  566.6 ^ _40478_/Y (NAND2xp5_ASAP7_75t_L)
+             0.2  566.8 ^ _40493_/A (FAx1_ASAP7_75t_L)
+        2   25.8  592.6 v _40493_/CON (FAx1_ASAP7_75t_L)
+             0.0  592.7 v _40497_/B3 (OA331x1_ASAP7_75t_L)
       ... 49 lines left out ...
-             0.1 1277.4 ^ _40889_/A1 (AO21x1_ASAP7_75t_SL)
-        2   21.5 1298.9 ^ _40889_/Y (AO21x1_ASAP7_75t_SL)
-             0.1 1299.0 ^ _40893_/A2 (AOI21xp5_ASAP7_75t_SL)
-        2   13.9 1312.9 v _40893_/Y (AOI21xp5_ASAP7_75t_SL)
-             0.1 1313.0 v _40894_/B (AOI21xp5_ASAP7_75t_SL)
-        1   16.2 1329.2 ^ _40894_/Y (AOI21xp5_ASAP7_75t_SL)
-             0.0 1329.3 ^ u_search.u_distance.point_distance[32]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                 1329.3   data arrival time
+             0.2 1298.2 v remap10326/A3 (AO31x2_ASAP7_75t_SL)
+        3   24.7 1323.0 v remap10326/Y (AO31x2_ASAP7_75t_SL)
+             0.1 1323.1 v remap10329/A2 (AO21x1_ASAP7_75t_SL)
+        2   22.3 1345.4 v remap10329/Y (AO21x1_ASAP7_75t_SL)
+             0.0 1345.5 v _40833_/B (AOI21xp5_ASAP7_75t_SL)
+        1   14.1 1359.6 ^ _40833_/Y (AOI21xp5_ASAP7_75t_SL)
+             0.0 1359.6 ^ u_search.u_distance.point_distance[32]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 1359.6   data arrival time
 
 kdt_rebuild
 -----------
@@ -121,45 +121,45 @@ kdt_top
    :widths: 1 3
 
    * - start point
-     - ``u_update_fifo.out_data[125]$_DFF_P_/QN`` (SDFHx2_ASAP7_75t_SL)
+     - ``scan_in[1]`` (port)
    * - end point
-     - ``u_switch.pool_free[10]$_SDFF_PP1_/D``
+     - ``u_tile0/scan_in[1]``
    * - path group
      - clk_core
    * - stages
-     - 29 cells after the start point: 4 INVx1, 2 AND2x2, 2 OA33x2, 2 OR2x2, 19 others
+     - 9 cells after the start point: 8 INVx8, 1 BUFx6f
    * - data arrival
-     - 1622.8 ps
+     - 1322.3 ps
    * - required time
-     - 1642.9 ps
+     - 1341.6 ps
    * - slack
-     - +20.1 ps
+     - +19.3 ps
    * - clock arrival
-     - 651.4 ps at the start point, 558.3 ps at the end point, common path credit 36.0 ps
+     - 623.3 ps at the reference register, 211.4 ps at the end point, common path credit 0.0 ps
    * - data path
-     - 971.4 ps: 66.3 ps at the start point, 894.8 ps in cells, 10.2 ps in wires
+     - 199.0 ps: 12.4 ps at the start point, 142.7 ps in cells, 43.9 ps in wires
    * - limited by
-     - a chain of 29 logic levels, 894.8 ps of cell delay in the 971.4 ps data path, with the end point's clock 93.1 ps ahead of the start point's (36.0 ps of it given back as common path credit)
+     - the input budget: data leaves the port 500.0 ps after the reference register's clock, with the end point's clock 411.9 ps ahead of the reference register's
    * - other groups
-     - asynchronous +967.4 ps, path delay +911.7 ps, clk_fe +251.8 ps
+     - asynchronous +1002.0 ps, path delay +916.5 ps, clk_fe +277.5 ps
 
 ::
 
-        5   66.3  717.6 v u_update_fifo.out_data[125]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
-             1.0  718.6 v _22838_/A (INVx1_ASAP7_75t_SL)
-        5   27.0  745.6 ^ _22838_/Y (INVx1_ASAP7_75t_SL)
-             0.1  745.7 ^ _22841_/B (AND3x2_ASAP7_75t_SL)
-        3   35.9  781.7 ^ _22841_/Y (AND3x2_ASAP7_75t_SL)
-             0.7  782.4 ^ _26229_/B (AND4x1_ASAP7_75t_SL)
-        1   30.9  813.2 ^ _26229_/Y (AND4x1_ASAP7_75t_SL)
-             0.1  813.3 ^ _26231_/B (AND2x4_ASAP7_75t_SL)
-      ... 46 lines left out ...
-        2   44.1 1555.0 ^ _30223_/Y (XOR2xp5_ASAP7_75t_L)
-             0.1 1555.1 ^ _30227_/CI (FAx1_ASAP7_75t_SL)
-        2   23.9 1579.0 v _30227_/CON (FAx1_ASAP7_75t_SL)
-        1   18.7 1597.7 ^ _30227_/SN (FAx1_ASAP7_75t_SL)
-             0.0 1597.8 ^ _30228_/A (OR2x2_ASAP7_75t_SL)
-        1   25.0 1622.8 ^ _30228_/Y (OR2x2_ASAP7_75t_SL)
-             0.0 1622.8 ^ u_switch.pool_free[10]$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_L)
-                 1622.8   data arrival time
+           500.0 1123.3 ^ input external delay
+        1   12.4 1135.8 ^ scan_in[1] (in)
+             1.0 1136.8 ^ rebuffer68/A (BUFx6f_ASAP7_75t_L)
+        1   29.4 1166.2 ^ rebuffer68/Y (BUFx6f_ASAP7_75t_L)
+             5.2 1171.4 ^ rebuffer7942/A (INVx8_ASAP7_75t_L)
+        1   12.6 1184.0 v rebuffer7942/Y (INVx8_ASAP7_75t_L)
+             3.5 1187.4 v rebuffer7943/A (INVx8_ASAP7_75t_L)
+        1   13.9 1201.4 ^ rebuffer7943/Y (INVx8_ASAP7_75t_L)
+      ... 6 lines left out ...
+             5.4 1265.5 v rebuffer7947/A (INVx8_ASAP7_75t_L)
+        1   19.0 1284.5 ^ rebuffer7947/Y (INVx8_ASAP7_75t_L)
+             6.5 1291.0 ^ rebuffer7948/A (INVx8_ASAP7_75t_SL)
+        1   10.9 1301.9 v rebuffer7948/Y (INVx8_ASAP7_75t_SL)
+             5.4 1307.3 v rebuffer7949/A (INVx8_ASAP7_75t_L)
+        1   13.3 1320.6 ^ rebuffer7949/Y (INVx8_ASAP7_75t_L)
+             1.8 1322.3 ^ u_tile0/scan_in[1] (kdt_tile)
+                 1322.3   data arrival time
 
