@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at SS with 5% derates; hold bef
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
 flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst, grade900.rst,
-paths_900.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
+paths_900.rst, depth_reset.rst, memory_paths.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
 rows its sign-off runs (signoff.rst); those of ``52235b0`` are release 1.1's. The release rows are
 the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
@@ -119,6 +119,22 @@ release11    52235b0  kdt_top      whole sign-off, PASS  +20.4     0    +11.9   
 release11    52235b0  kdt_tile     release run, PASS     +28.1     0    +10.1     0         0    30 checks passed
 release11    52235b0  kdt_rebuild  release run, PASS     +23.8     0    +12.2     0         0    30 checks passed
 release11    52235b0  kdt_top      release run, PASS     +20.4     0    +11.9     0         0    31 checks passed
+depth_reset  edc9b0c  all levels   bench, limits/reset   -         -    -         -         -    fail: 72 refused, ready between edges
+depth_reset  71f56a3  kdt_top      grade: global route   -         -    -         1         -    M7 strap at rebuild edge
+depth_reset  8b6bfdf  kdt_top      grade: slack, FAIL    -3.3      0    +12.8     0         -    scan_in[69] to tile 3
+depth_reset  738eb5d  kdt_top      grade: slack, PASS    +7.8      0    +10.2     0         -    setup margin 25 ps
+depth_reset  517c91a  kdt_top      box: whole, preview   -         -    -         0         -    crossings FAIL: mux bypass
+depth_reset  a5d338e  kdt_top      crossings check       -         -    -         0         -    PASS, AND-OR bypass
+depth_reset  a5d338e  kdt_top      global route, stops   -         -    -         1         -    M7 strap at rebuild edge
+depth_reset  517c91a  all levels   own checks, CI        -         -    -         0         0    all passed; CI 23 of 23
+signoff      517c91a  kdt_tile     whole, unfinished     -         -    -         -         -    run still going at the record
+signoff      517c91a  kdt_rebuild  whole, PASS           +93.6     0    +9.8      0         0    10,713 cells, IR 0.32%
+signoff      517c91a  kdt_top      whole, FAIL           +84.0     0    +7.6      0         0    19,008 cells, IR 1.01%, levels failed
+signoff      517c91a  kdt_top      box: whole, FAIL      +48.4     0    +12.3     0         0    19,010 cells, IR 1.01%, levels failed
+signoff      517c91a  kdt_tile     box: OOM-stopped      -         -    -         -         -    at 7 minutes; slack +50.1/+12.7
+signoff      517c91a  kdt_tile     grade: slack, PASS    +28.2     0    +11.9     0         -    no whole run
+signoff      517c91a  kdt_rebuild  grade: slack, PASS    +23.8     0    +12.2     0         -    no whole run
+signoff      517c91a  kdt_top      grade: slack, PASS    +20.3     0    +11.0     0         -    no whole run
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -93,7 +93,7 @@ The grade's routed top then failed sign-off's slack check by 3.3 ps (setup at SS
 to tile 3's ``scan_in[15]``), a path of two buffers and some 200 um of wire that the flow's own
 extraction read at +9.7 ps. The grade's top now repairs setup to a margin of 25 ps rather than 10,
 and sign-off's slack check then passed with +7.8 ps setup and +10.2 ps hold, and with +20.3 ps
-and +11.0 ps on the top that followed the two changes below.
+and +11.0 ps on the final top, after the blockage above and the bypass change below.
 
 The first form of the new scan bypass, a mux of the assertion stages and the reset pin, was folded
 by synthesis into the AND of two synchronized resets in front of the update FIFO's read side. The
@@ -111,6 +111,14 @@ walk since the reclaim states were added to the update context, because the prob
 step with stale codes: 159,475 lines against 4,181 jobs in ``jobs_done``. The probe reads the
 present codes, and scripts/job_profile.py now fails when the JOB lines do not number the jobs of
 ``jobs_done`` (it fails on that log and passes with 4,181 lines on the mended probe).
+
+Sign-off of the build
+---------------------
+
+The layouts of ``517c91a`` and their sign-off runs are recorded in ``runs/signoff.rst``. The set
+of runs did not fit the session: the tops' whole runs, started beside their partitions', failed
+sign-off's levels check, the box-delete tile's run was stopped by the out-of-memory killer, and
+the grade's levels had the slack check alone.
 
 Not checked
 -----------

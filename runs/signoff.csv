@@ -1,6 +1,6 @@
 name,figure,value
 kdt_rebuild,bench_searches_per_tile,5
-kdt_rebuild,bench_visits_per_kcycle,3022
+kdt_rebuild,bench_visits_per_kcycle,2782
 kdt_rebuild,cell_area_um2,1784.49
 kdt_rebuild,core_area_um2,14134
 kdt_rebuild,die_area_um2,14720.9
@@ -8,7 +8,7 @@ kdt_rebuild,excepted_endpoints,0
 kdt_rebuild,exceptions,4
 kdt_rebuild,hold_slack_ns,0.009838
 kdt_rebuild,period_ns,1.25
-kdt_rebuild,power_mw,38.5703
+kdt_rebuild,power_mw,38.8449
 kdt_rebuild,setup_slack_ns,0.093593
 kdt_rebuild,synth_cells,10720
 kdt_rebuild,timed_endpoints,10756
@@ -72,22 +72,22 @@ kdt_tile_box,synth_cells,34775
 kdt_tile_box,timed_endpoints,41380
 kdt_tile_box,wire_length_um,383245
 kdt_top,bench_searches_per_tile,5
-kdt_top,bench_visits_per_kcycle,3022
-kdt_top,cell_area_um2,3983.45
+kdt_top,bench_visits_per_kcycle,2782
+kdt_top,cell_area_um2,3979.76
 kdt_top,core_area_um2,73407.8
 kdt_top,die_area_um2,208619
 kdt_top,die_aspect,1.6009
-kdt_top,excepted_endpoints,1677
-kdt_top,exceptions,11
-kdt_top,hold_slack_ns,0.012518
+kdt_top,excepted_endpoints,1668
+kdt_top,exceptions,10
+kdt_top,hold_slack_ns,0.007623
 kdt_top,max_delays_ns,1.25
 kdt_top,period_ns,1.25
-kdt_top,power_mw,363.09
-kdt_top,setup_slack_ns,0.034341
-kdt_top,synth_cells,18658
-kdt_top,timed_endpoints,24820
-kdt_top,visit_efficiency_pct,90.66
-kdt_top,wire_length_um,519611
+kdt_top,power_mw,19.8874
+kdt_top,setup_slack_ns,0.084027
+kdt_top,synth_cells,19027
+kdt_top,timed_endpoints,24852
+kdt_top,visit_efficiency_pct,83.46
+kdt_top,wire_length_um,524226
 kdt_top_900,bench_box_visits_per_kcycle,3067
 kdt_top_900,bench_searches_per_tile,5
 kdt_top_900,bench_visits_per_kcycle,2967
@@ -106,21 +106,21 @@ kdt_top_900,synth_cells,19188
 kdt_top_900,timed_endpoints,25204
 kdt_top_900,visit_efficiency_pct,89.01
 kdt_top_900,wire_length_um,525816
-kdt_top_box,bench_box_visits_per_kcycle,2906
+kdt_top_box,bench_box_visits_per_kcycle,2972
 kdt_top_box,bench_searches_per_tile,5
-kdt_top_box,bench_visits_per_kcycle,3022
-kdt_top_box,cell_area_um2,4047.23
+kdt_top_box,bench_visits_per_kcycle,2782
+kdt_top_box,cell_area_um2,4084.67
 kdt_top_box,core_area_um2,73407.8
 kdt_top_box,die_area_um2,208619
 kdt_top_box,die_aspect,1.6009
-kdt_top_box,excepted_endpoints,1677
-kdt_top_box,exceptions,11
-kdt_top_box,hold_slack_ns,0.012703
+kdt_top_box,excepted_endpoints,1668
+kdt_top_box,exceptions,10
+kdt_top_box,hold_slack_ns,0.012339
 kdt_top_box,max_delays_ns,1.25
 kdt_top_box,period_ns,1.25
-kdt_top_box,power_mw,365.315
-kdt_top_box,setup_slack_ns,0.121339
-kdt_top_box,synth_cells,19121
-kdt_top_box,timed_endpoints,25204
-kdt_top_box,visit_efficiency_pct,90.66
-kdt_top_box,wire_length_um,518932
+kdt_top_box,power_mw,20.1927
+kdt_top_box,setup_slack_ns,0.048431
+kdt_top_box,synth_cells,19029
+kdt_top_box,timed_endpoints,25236
+kdt_top_box,visit_efficiency_pct,83.46
+kdt_top_box,wire_length_um,518725

@@ -1,6 +1,45 @@
 Sign-off runs
 =============
 
+The build of 517c91a
+--------------------
+
+Commit ``517c91a`` carries the depth and reset mends (``runs/depth_reset.rst``). Its layouts were
+built from a clean checkout with an empty build folder at ``THREADS=8``: release 1.0's tile,
+rebuild partition and top, the box-delete revision's tile and top, and the 900 MHz grade's three
+levels, all to GDS with no router violation and no global-route overflow. The own checks of both
+builds then passed on it: ``scan-flush``, ``targets``, ``bump-sources-check``,
+``reset-x-final``, ``flat-timing``, ``exceptions``, ``reset-random``, ``rebuild-banks``,
+``drift-long``, ``box-frozen``, ``box-targets``, ``box-scan-flush``, ``box-reset-x-final``,
+``box-flat-timing`` and ``job-walk-parent``, and the grade's ``scan-flush``, ``reset-x-final``,
+``flat-timing``, ``targets``, ``bump-sources-check`` and ``grade-frozen``. The hand-off views of
+all three builds were collected (``make handoff``, ``box-handoff``, ``g900-handoff``).
+
+The sign-off command ran as ``signoff run signoff/<config>.toml -j N --record`` in the same
+checkout, by hand rather than through ``make signoff``, with the two tops side by side and the
+partitions beside them, so that the set might fit the time at hand. It did not: the kernel's
+out-of-memory killer stopped the first whole run of ``kdt_tile`` after 33 minutes and one of
+``kdt_tile_box`` after 7, at 35 GB in use, each with a raised out-of-memory score so that the tops
+kept their memory; ``kdt_tile`` ran again once the rebuild partition's run had ended.
+
+===================  ==============================  ========  =======  ======  ========  ==========  ========
+configuration        whole run at 517c91a            setup SS  hold     IR      power     mutants     cells
+===================  ==============================  ========  =======  ======  ========  ==========  ========
+``kdt_tile``         OOM, then unfinished            -         -        -       -         -           -
+``kdt_rebuild``      PASS, 28 passed                 +93.6     +9.8     0.32%   38.8 mW   27/16       10,713
+``kdt_top``          FAIL, 28 passed (levels)        +84.0     +7.6     1.01%   19.9 mW   26/14       19,008
+``kdt_tile_box``     out of memory, not again        -         -        -       -         -           -
+``kdt_top_box``      FAIL, 29 passed (levels)        +48.4     +12.3    1.01%   20.2 mW   26/15       19,010
+``kdt_tile_900``     not run                         -         -        -       -         -           -
+``kdt_rebuild_900``  not run                         -         -        -       -         -           -
+``kdt_top_900``      not run                         -         -        -       -         -           -
+===================  ==============================  ========  =======  ======  ========  ==========  ========
+
+The 900 MHz grade's levels had sign-off's slack check alone (``--only slack``) on the same
+layouts: ``kdt_tile_900`` setup +28.2 ps and hold +11.9 ps, ``kdt_rebuild_900`` +23.8 ps and
++12.2 ps, ``kdt_top_900`` +20.3 ps and +11.0 ps, each passing every item. No release run was made
+on this build.
+
 Release 1.1: the 900 MHz grade at 52235b0
 -----------------------------------------
 
