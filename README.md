@@ -62,7 +62,8 @@ was made on the new layouts.
 
 The tops' whole runs started beside their partitions' runs, so sign-off's levels check found no
 passing run of the partitions' GDS and failed, which `make signoff` avoids by running the
-partitions first. Their power and IR figures count the top's own logic alone for the same reason.
+partitions first. Their power figure counts the top's own logic alone for the same reason, and their IR drop
+(1.01%, against release 1.0's 1.45%) probably does too; that was not checked.
 
 Releases 1.0 (RTL, constraints and flow of `79c3a31`, both revisions) and 1.1 (the 900 MHz grade,
 `52235b0`) stand as released at their commits, with the two defects above. Their sign-off runs,
