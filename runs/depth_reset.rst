@@ -87,7 +87,9 @@ tracks above straps that end 72 nm short of that edge (a repair buffer chain fro
 floorplan has blocked those tracks since its own first route met the same case; the base and the
 grade build their tops from release 1.0's floorplan scripts and had no blockage. The blockage is
 now a script of the top's floorplan (``flow/kdt_top/rebuild_m7_blockage.tcl``, 10 strap widths),
-which the revision's ECO floorplan sources too, and every top routes with no overflow.
+and every top routes with no overflow. The revision's ECO floorplan sources the script too,
+although it already takes the base's blockages, so its top holds each rectangle twice (20 in its
+floorplan DEF against the base's 10); equal copies, left for the next layout run.
 
 The grade's routed top then failed sign-off's slack check by 3.3 ps (setup at SS, ``scan_in[69]``
 to tile 3's ``scan_in[15]``), a path of two buffers and some 200 um of wire that the flow's own

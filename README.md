@@ -103,7 +103,7 @@ the memories' typical views with 10% of derate at every corner, so their figures
 Timing figures of paths that start or end at an SRAM or the register file are estimates: the
 kit's memories have a typical view only, which every corner reads with 10% of derate each way.
 The worst such paths, at SS and FF for every configuration, are in `runs/memory_paths.rst`
-(`make memory-paths`, from sign-off's own extraction):
+(`make memory-paths` on the build of `517c91a`, from sign-off's own extraction):
 
 | configuration | setup SS | hold SS | setup FF | hold FF |
 | --- | --- | --- | --- | --- |
@@ -144,7 +144,7 @@ Open, and listed here:
   reclaim job would first have made room for, and each insert refused for depth costs one job
   while packets for all tiles wait. No directed run makes the case of D1, and no run holds a
   `clk_fe` slower than 500 MHz (R2).
-- The workload's visits per 1,000 cycles on the sign-off bench fell to 2,782 in the base revision
+- The workload's visits per 1,000 cycles on the sign-off bench at `517c91a` fell to 2,782 in the base revision
   (2,972 box-delete, 2,954 grade) from release 1.0's 3,022, above the 2,667 of the target. The
   cause was not looked for.
 - The sign-off bench of the box-delete and grade tops takes 46 to 47 s, and the base's 33 s,
@@ -163,6 +163,11 @@ Open, and listed here:
 - The memories have no view of the SS or FF corner in the kit, so every timing figure of a path
   that starts or ends at a memory is an estimate (table above; Shortwing-KDT specification, Memory
   views).
+- The box-delete revision's top holds each M7 blockage rectangle over the rebuild partition twice
+  (20 rectangles in its floorplan, against the base's 10): the ECO floorplan takes the base's
+  blockages, and `eco/kdt_top.tcl` makes them again, whose comment wrongly says the base's are
+  not taken. The copies are equal, so routing sees the same blocked area; the source line goes
+  with the next layout run, since removing it now would change the layout that was signed off.
 - `signoff/pending` holds one row of the project's own for the incomplete sign-off at `517c91a`.
 
 ## Building and testing
@@ -229,8 +234,9 @@ The box-delete revision's tile and top are built in `build/box/` by `make box-kd
 box-sources` patches (`BOX_RTL_DIR=DIR` takes other RTL). The floorplan is an ECO on the base's
 final layout and every later stage is the base's (`runs/box_eco.rst`). A level's own ECO
 floorplan settings go in `eco/<level>.tcl`. The top's sources the M7 blockage over the rebuild
-partition, which the base's floorplan makes too, since the ECO floorplan takes no blockages from
-the base. The top reads the
+partition, which the base's floorplan also makes and the ECO floorplan takes over from it, so
+the revision's top at `517c91a` holds each of the 10 blockage rectangles twice (listed as open).
+The top reads the
 revision's tile views and the base rebuild's. `make box-frozen` compares the fixed cells and the
 supply wiring of the revision's final layouts with the base's, and `box-frozen-bad` shows that
 check failing on damaged copies.
