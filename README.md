@@ -152,7 +152,8 @@ Open, and listed here:
 - The 900 MHz grade's flat setup slack at SS is +5.6 ps (own check `g900-flat-timing`, with the
   flow's extraction), and its top repairs to a 25 ps margin because the flow's extraction read a
   port path 13 ps better than sign-off's.
-- The drift run at full length took 0.91 million inserts a second at 800 MHz on the new RTL; the
+- The drift run at full length (`make drift-long` on the build of `517c91a`) took 0.91 million
+  inserts a second at 800 MHz; the
   ports promise no update rate.
 - Release 1.1's open list stands for the grade (mutant survivors of its draws, undecided points
   of sign-off's RTL check, no RTL change or useful skew of its own, the SLVT recovery's slew-only
