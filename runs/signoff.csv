@@ -14,7 +14,7 @@ kdt_rebuild,synth_cells,10720
 kdt_rebuild,timed_endpoints,10756
 kdt_rebuild,wire_length_um,108497
 kdt_rebuild_900,bench_searches_per_tile,5
-kdt_rebuild_900,bench_visits_per_kcycle,2967
+kdt_rebuild_900,bench_visits_per_kcycle,2954
 kdt_rebuild_900,cell_area_um2,1798.73
 kdt_rebuild_900,core_area_um2,14134
 kdt_rebuild_900,die_area_um2,14720.9
@@ -22,55 +22,55 @@ kdt_rebuild_900,excepted_endpoints,0
 kdt_rebuild_900,exceptions,4
 kdt_rebuild_900,hold_slack_ns,0.012239
 kdt_rebuild_900,period_ns,1.111
-kdt_rebuild_900,power_mw,43.0817
+kdt_rebuild_900,power_mw,43.5199
 kdt_rebuild_900,setup_slack_ns,0.023826
 kdt_rebuild_900,synth_cells,10792
 kdt_rebuild_900,timed_endpoints,10756
 kdt_rebuild_900,wire_length_um,111084
 kdt_tile,bench_searches_per_tile,5
-kdt_tile,bench_visits_per_kcycle,3022
-kdt_tile,cell_area_um2,6199.75
+kdt_tile,bench_visits_per_kcycle,2782
+kdt_tile,cell_area_um2,6213.27
 kdt_tile,core_area_um2,29934.2
 kdt_tile,die_area_um2,30713.4
 kdt_tile,excepted_endpoints,0
 kdt_tile,exceptions,4
-kdt_tile,hold_slack_ns,0.011125
+kdt_tile,hold_slack_ns,0.012806
 kdt_tile,period_ns,1.25
-kdt_tile,power_mw,76.1631
-kdt_tile,setup_slack_ns,0.036928
-kdt_tile,synth_cells,33215
-kdt_tile,timed_endpoints,40736
-kdt_tile,wire_length_um,364007
-kdt_tile_900,bench_box_visits_per_kcycle,3067
+kdt_tile,power_mw,76.3337
+kdt_tile,setup_slack_ns,0.050874
+kdt_tile,synth_cells,33264
+kdt_tile,timed_endpoints,40748
+kdt_tile,wire_length_um,370569
+kdt_tile_900,bench_box_visits_per_kcycle,3061
 kdt_tile_900,bench_searches_per_tile,5
-kdt_tile_900,bench_visits_per_kcycle,2967
-kdt_tile_900,cell_area_um2,6297.73
+kdt_tile_900,bench_visits_per_kcycle,2954
+kdt_tile_900,cell_area_um2,6301.02
 kdt_tile_900,core_area_um2,29934.2
 kdt_tile_900,die_area_um2,30713.4
 kdt_tile_900,excepted_endpoints,0
 kdt_tile_900,exceptions,4
-kdt_tile_900,hold_slack_ns,0.010126
+kdt_tile_900,hold_slack_ns,0.011925
 kdt_tile_900,period_ns,1.111
-kdt_tile_900,power_mw,86.1586
-kdt_tile_900,setup_slack_ns,0.028075
-kdt_tile_900,synth_cells,34672
-kdt_tile_900,timed_endpoints,41380
-kdt_tile_900,wire_length_um,405316
-kdt_tile_box,bench_box_visits_per_kcycle,2906
+kdt_tile_900,power_mw,85.9575
+kdt_tile_900,setup_slack_ns,0.028248
+kdt_tile_900,synth_cells,34878
+kdt_tile_900,timed_endpoints,41392
+kdt_tile_900,wire_length_um,404933
+kdt_tile_box,bench_box_visits_per_kcycle,2972
 kdt_tile_box,bench_searches_per_tile,5
-kdt_tile_box,bench_visits_per_kcycle,3022
-kdt_tile_box,cell_area_um2,6393.97
+kdt_tile_box,bench_visits_per_kcycle,2782
+kdt_tile_box,cell_area_um2,6444.8
 kdt_tile_box,core_area_um2,29934.2
 kdt_tile_box,die_area_um2,30713.4
 kdt_tile_box,excepted_endpoints,0
 kdt_tile_box,exceptions,4
-kdt_tile_box,hold_slack_ns,0.010055
+kdt_tile_box,hold_slack_ns,0.012675
 kdt_tile_box,period_ns,1.25
-kdt_tile_box,power_mw,76.6673
-kdt_tile_box,setup_slack_ns,0.048375
-kdt_tile_box,synth_cells,34775
-kdt_tile_box,timed_endpoints,41380
-kdt_tile_box,wire_length_um,383245
+kdt_tile_box,power_mw,77.4623
+kdt_tile_box,setup_slack_ns,0.050099
+kdt_tile_box,synth_cells,34333
+kdt_tile_box,timed_endpoints,41392
+kdt_tile_box,wire_length_um,382228
 kdt_top,bench_searches_per_tile,5
 kdt_top,bench_visits_per_kcycle,2782
 kdt_top,cell_area_um2,3979.76
@@ -82,7 +82,7 @@ kdt_top,exceptions,10
 kdt_top,hold_slack_ns,0.007623
 kdt_top,max_delays_ns,1.25
 kdt_top,period_ns,1.25
-kdt_top,power_mw,19.8874
+kdt_top,power_mw,364.067
 kdt_top,setup_slack_ns,0.084027
 kdt_top,synth_cells,19027
 kdt_top,timed_endpoints,24852
@@ -118,7 +118,7 @@ kdt_top_box,exceptions,10
 kdt_top_box,hold_slack_ns,0.012339
 kdt_top_box,max_delays_ns,1.25
 kdt_top_box,period_ns,1.25
-kdt_top_box,power_mw,20.1927
+kdt_top_box,power_mw,368.887
 kdt_top_box,setup_slack_ns,0.048431
 kdt_top_box,synth_cells,19029
 kdt_top_box,timed_endpoints,25236
