@@ -88,24 +88,24 @@ kdt_top,synth_cells,19027
 kdt_top,timed_endpoints,24852
 kdt_top,visit_efficiency_pct,83.46
 kdt_top,wire_length_um,524226
-kdt_top_900,bench_box_visits_per_kcycle,3067
+kdt_top_900,bench_box_visits_per_kcycle,3061
 kdt_top_900,bench_searches_per_tile,5
-kdt_top_900,bench_visits_per_kcycle,2967
-kdt_top_900,cell_area_um2,3982.37
+kdt_top_900,bench_visits_per_kcycle,2954
+kdt_top_900,cell_area_um2,3908.42
 kdt_top_900,core_area_um2,73407.8
 kdt_top_900,die_area_um2,208619
 kdt_top_900,die_aspect,1.6009
-kdt_top_900,excepted_endpoints,1677
-kdt_top_900,exceptions,11
-kdt_top_900,hold_slack_ns,0.011855
+kdt_top_900,excepted_endpoints,1668
+kdt_top_900,exceptions,10
+kdt_top_900,hold_slack_ns,0.010974
 kdt_top_900,max_delays_ns,1.111
 kdt_top_900,period_ns,1.111
-kdt_top_900,power_mw,409.847
-kdt_top_900,setup_slack_ns,0.020372
-kdt_top_900,synth_cells,19188
-kdt_top_900,timed_endpoints,25204
-kdt_top_900,visit_efficiency_pct,89.01
-kdt_top_900,wire_length_um,525816
+kdt_top_900,power_mw,409.492
+kdt_top_900,setup_slack_ns,0.020308
+kdt_top_900,synth_cells,19256
+kdt_top_900,timed_endpoints,25236
+kdt_top_900,visit_efficiency_pct,88.62
+kdt_top_900,wire_length_um,522163
 kdt_top_box,bench_box_visits_per_kcycle,2972
 kdt_top_box,bench_searches_per_tile,5
 kdt_top_box,bench_visits_per_kcycle,2782
