@@ -1,6 +1,7 @@
 # Bench runs in poppy that the sign-off command does not make: the reset run from random
-# starts of kdt_top, the rebuild run with cover points on every rebuild buffer SRAM, and the
-# drift run at full length (600 live points a tile, five turnovers), too long for the sign-off bench
+# starts of kdt_top, the rebuild run with cover points on every rebuild buffer SRAM, the
+# drift run at full length (600 live points a tile, five turnovers), too long for the sign-off
+# bench, and the limits run with the room probe on the jobs of inserts held for depth
 
 BUILD              ?= build
 RTL_DIR            ?= rtl
@@ -9,7 +10,8 @@ BENCH_SIM_THREADS  ?= 4
 RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6
 BENCH_SIM = SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(RTL_DIR) SIM_DIR=$(BENCH_SIM_DIR) THREADS=$(BENCH_SIM_THREADS) tools/bench_sim.sh
 
-.PHONY: reset-random rebuild-banks reset-random-bad drift-long drift-long-bad job-walk-parent
+.PHONY: reset-random rebuild-banks reset-random-bad drift-long drift-long-bad job-walk-parent \
+        room-rule room-rule-bad
 reset-random:
 	@$(BENCH_SIM) reset-random $(RESET_RANDOM_SEEDS)
 
@@ -47,3 +49,25 @@ reset-random-bad:
 	  tools/bench_sim.sh reset-random $(RESET_RANDOM_SEEDS) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "reset-random-bad: the damaged copy failed, as it must"; \
 	else echo "reset-random-bad: exit status $$status, where only a failed run (1) is right"; exit 1; fi
+
+# Every job of an insert held for depth, judged by the room probe against the specification's
+# rule: the highest node of the held path that fits and leaves the insert a level, else the
+# path's last node. The limits run holds two such inserts, copies of one point, and the room
+# test decides neither job, so the probe also checks the context's room flag on every job walk.
+room-rule:
+	@$(BENCH_SIM) room-rule
+
+# A damaged copy of the RTL whose job walk no longer takes each node's room test as it passes
+# the node. The flag stays unknown, so a held insert's job falls back to the path's last node.
+# The bench passes on it, and the room probe must fail.
+ROOM_RULE_BAD := $(BENCH_SIM_DIR)/room_bad_rtl
+
+room-rule-bad:
+	@rm -rf $(ROOM_RULE_BAD) && mkdir -p $(ROOM_RULE_BAD) && cp $(RTL_DIR)/*.sv $(ROOM_RULE_BAD)/
+	@test "$$(grep -c '^            previous_room <= room;$$' $(ROOM_RULE_BAD)/kdt_tile_update.sv)" = 1
+	@sed -i '/^            previous_room <= room;$$/d' $(ROOM_RULE_BAD)/kdt_tile_update.sv
+	@status=0; SIM_TOOL=$(SIM_TOOL) RTL_DIR=$(ROOM_RULE_BAD) SIM_DIR=$(BENCH_SIM_DIR)/room_bad THREADS=$(BENCH_SIM_THREADS) \
+	  tools/bench_sim.sh room-rule || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^ROOM FAIL' $(BENCH_SIM_DIR)/room_bad/room_rule/sim.log; then \
+	  echo "room-rule-bad: the room probe failed on the damaged copy, as it must"; \
+	else echo "room-rule-bad: exit status $$status without ROOM FAIL, where only the probe's failure is right"; exit 1; fi

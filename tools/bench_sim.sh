@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run
+# Bench runs in poppy: tools/bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run | room-rule
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -17,11 +17,13 @@ TIME_LIMIT=${TIME_LIMIT:-600}
 RESET_RUN=${RESET_RUN:-+test=reset +seed=10}
 BANKS_RUN=${BANKS_RUN:-+test=rebuild +seed=2}
 DRIFT_RUN=${DRIFT_RUN:-+test=drift +seed=6 +drift_live=600 +drift_inserts=15200}
+ROOM_RUN=${ROOM_RUN:-+test=limits +seed=8}
 BENCH=tb/kdt_tb.sv
 COVER=tests/rebuild_bank_cover.sv
 PROBE=tests/job_probe.sv
+ROOM_PROBE=tests/room_probe.sv
 
-[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run"
+[ $# -ge 1 ] || stop "usage: bench_sim.sh reset-random SEED... | rebuild-banks | drift-long | bench-run | room-rule"
 mode=$1
 shift
 command -v "$SIM_TOOL" > /dev/null || stop "$SIM_TOOL not found"
@@ -46,6 +48,10 @@ case "$mode" in
     [ -n "${BENCH_RUN:-}" ] || stop "bench-run needs BENCH_RUN, the run's plusargs"
     RUN_DIR=$SIM_DIR/${BENCH_RUN_NAME:-bench_run}
     ;;
+  room-rule)
+    [ -f "$ROOM_PROBE" ] || stop "$ROOM_PROBE missing"
+    RUN_DIR=$SIM_DIR/${ROOM_RUN_NAME:-room_rule}
+    ;;
   *)
     stop "unknown mode $mode"
     ;;
@@ -64,6 +70,7 @@ FILE_LIST=$RUN_DIR/files.f
   echo "$BENCH"
   [ "$mode" = rebuild-banks ] && echo "$COVER"
   [ "$mode" = drift-long ] && echo "$PROBE"
+  [ "$mode" = room-rule ] && echo "$ROOM_PROBE"
 } > "$FILE_LIST"
 
 base=("$SIM_TOOL" sim -f "$FILE_LIST" --top kdt_tb --threads "$THREADS" --build-threads "$THREADS"
@@ -149,6 +156,24 @@ case "$mode" in
     fi
     grep -m 3 'BENCH FAIL' "$log"
     echo "bench_sim: FAIL, $BENCH_RUN, exit status $status (log $log)"
+    exit 1
+    ;;
+  room-rule)
+    # The room probe judges every job of an insert held for depth and ends with one ROOM PASS
+    # or ROOM FAIL line; a run without it fails.
+    log=$RUN_DIR/sim.log
+    command=("${base[@]}" --seed 1 $ROOM_RUN +period_ns=1.25)
+    echo "bench_sim: running: ${command[*]}"
+    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
+    status=$?
+    grep -E '^ROOM ' "$log"
+    verdict=$(grep -E '^ROOM (PASS|FAIL)' "$log" | tail -1)
+    if bench_passed "$status" "$log" && [ "${verdict%%:*}" = "ROOM PASS" ]; then
+      echo "bench_sim: PASS, room rule over $ROOM_RUN (log $log)"
+      exit 0
+    fi
+    grep -m 3 'BENCH FAIL' "$log"
+    echo "bench_sim: FAIL, room rule over $ROOM_RUN, exit status $status (log $log)"
     exit 1
     ;;
 esac
