@@ -43,6 +43,8 @@ ci:
 
 	$(call ci_step,pytest,python3 -m pytest -q tests)
 	$(call ci_step,drift-long,$(MAKE) drift-long)
+	$(call ci_step,room-rule,$(MAKE) room-rule)
+	$(call ci_step,room-rule-bad,$(MAKE) room-rule-bad)
 
 	$(call ci_step,place-kdt_tile,$(MAKE) ci-place)
 	$(call ci_step,equiv-kdt_tile,$(MAKE) ci-equiv)
