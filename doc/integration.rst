@@ -180,11 +180,12 @@ bumps should land on them.
 
 The block's IR-drop limit of 3% per rail is shared as 2% in the top's grid and 1% in each
 partition, counted from the bump sites. Any drop in the chip's supply network above the bumps
-comes on top of that. In the whole sign-off runs of release 1.0 (make signoff at commit
-``79c3a31``) the top's grid read 1.14% on VDD and 1.45% on VSS, the tile's own grid 0.57% and the
-rebuild's 0.32%. The box-delete revision's tile reads 0.57% as well. At the slow corner on the
-testbench's workload the block draws 363 mW, about 580 mA (365 mW in the box-delete revision):
-76.2 mW a tile (76.7 mW in the box-delete revision), 38.6 mW the rebuild, and the rest in the top's own logic and memories. The
+comes on top of that. In the sign-off runs of release 1.2 (on the build of ``517c91a``) the
+top's grid read 1.15% on VDD and 1.46% on VSS, the tile's own grid 0.57% and the rebuild's
+0.32%. The box-delete revision's tile reads 0.57% as well. At the slow corner on the testbench's
+workload the block draws 364 mW, about 580 mA (369 mW in the box-delete revision): 76.3 mW a
+tile (77.5 mW in the box-delete revision), 38.8 mW the rebuild, and the rest in the top's own
+logic and memories. The
 63 SRAMs' stated power is 182 mW of that (Shortwing-KDT specification, Power and IR drop).
 
 What the block expects of its neighbors
@@ -264,10 +265,10 @@ grade's scan chains are stitched after the clock tree, so their order differs fr
 Power rises with the clock. The grade's sign-off counts the SRAMs at their stated power scaled to
 900 MHz (3.375 mW for each 256x64 and 2.25 mW for each 128x64 and the register file) and
 reads the static drop against the same limits, 2% in the top's grid and 1% in each partition. In
-the grade's whole sign-off runs of release 1.1 (make signoff-900 at commit ``52235b0``) the block
-draws 409.8 mW at the slow corner on the testbench's workload (363 mW in release 1.0's base
-revision), 86.2 mW a tile and 43.1 mW the rebuild, and the static drop reads 1.62% in the top's
-grid, 0.64% in the tile's and 0.36% in the rebuild's. The bumps and their sites are release 1.0's.
+the grade's whole sign-off runs of release 1.2 (on the build of ``517c91a``) the block draws
+409.5 mW at the slow corner on the testbench's workload (364 mW in the base revision), 86.0 mW a
+tile and 43.5 mW the rebuild, and the static drop reads 1.64% in the top's grid, 0.64% in the
+tile's and 0.36% in the rebuild's. The bumps and their sites are release 1.0's.
 
 The grade's hand-off views come from ``make g900-handoff`` into ``build/g900/handoff/``, one
 set for every level, with the same kinds of file as release 1.0 and a manifest. Each partition's
@@ -311,12 +312,12 @@ README says so and lists the open items.
 Open items
 ----------
 
-The README lists what is signed off and what is open. Release 1.1, the 900 MHz grade, is signed
-off: every level passed a whole sign-off run in the make signoff-900 at commit ``52235b0``, which
-passed every step as one command, and the release bars on the same build. Every level of both
-revisions of release 1.0 passed a
-whole sign-off run in the make signoff at commit ``79c3a31``, and the release bars (``signoff run
---release``) on the same build, so release 1.0 has no open sign-off item. The known limits above
-stand, and the README lists the bench's known weaknesses (mutant survivors, the scan flush's reach,
-the bench's length).
+The README lists what is signed off and what is open. Release 1.2 (the RTL of ``517c91a``, both
+revisions and the 900 MHz grade, laid out again on the same floorplans) is signed off: every
+configuration passed the release bars (``signoff run --release``) on the build of ``517c91a``,
+the partitions and the grade's top after a passing whole run, the base and box-delete tops in
+their release runs alone. Releases 1.0 and 1.1 were signed off at ``79c3a31`` and ``52235b0``
+and keep the two defects that release 1.2 mends. The known limits above stand, and the README
+lists the bench's known weaknesses (mutant survivors, the scan flush's reach, the bench's
+length).
 

@@ -5,7 +5,8 @@ One row per run that decided something. Slack is at SS with 5% derates; hold bef
 tree is with ideal clocks. Hold is the worst of SS and FF after a tree. Records: slots.rst, throughput.rst,
 placement.rst, routed.rst, checks.rst, closure.rst, signoff.rst, paths.rst, exceptions.rst,
 flat_timing.rst, capacity_tests.rst, box_eco.rst, handoff_sdc.rst, mutants.rst, grade900.rst,
-paths_900.rst, depth_reset.rst, memory_paths.rst. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
+paths_900.rst, depth_reset.rst, memory_paths.rst. The release12 rows are release 1.2's sign-off
+runs on the build of ``517c91a`` (signoff.rst), in a checkout of the commit named. The grade900 rows are the 900 MHz grade's runs, timed at 1.111 ns, and the release11
 rows its sign-off runs (signoff.rst); those of ``52235b0`` are release 1.1's. The release rows are
 the sign-off runs of release 1.0 (signoff.rst); "revision" marks the box-delete revision's level. The handoff rows are the stand-alone SDCs of both modes at every corner, read
 alone against the project's SDC; their figures are the functional mode's, setup at SS and hold
@@ -127,7 +128,6 @@ depth_reset  517c91a  kdt_top      box: whole, preview   -         -    -       
 depth_reset  a5d338e  kdt_top      crossings check       -         -    -         0         -    PASS, AND-OR bypass
 depth_reset  a5d338e  kdt_top      global route, stops   -         -    -         1         -    M7 strap at rebuild edge
 depth_reset  517c91a  all levels   own checks, CI        -         -    -         0         0    all passed; CI 23 of 23
-signoff      517c91a  kdt_tile     whole, unfinished     -         -    -         -         -    run still going at the record
 signoff      517c91a  kdt_rebuild  whole, PASS           +93.6     0    +9.8      0         0    10,713 cells, IR 0.32%
 signoff      517c91a  kdt_top      whole, FAIL           +84.0     0    +7.6      0         0    19,008 cells, IR 1.01%, levels failed
 signoff      517c91a  kdt_top      box: whole, FAIL      +48.4     0    +12.3     0         0    19,010 cells, IR 1.01%, levels failed
@@ -135,6 +135,22 @@ signoff      517c91a  kdt_tile     box: OOM-stopped      -         -    -       
 signoff      517c91a  kdt_tile     grade: slack, PASS    +28.2     0    +11.9     0         -    no whole run
 signoff      517c91a  kdt_rebuild  grade: slack, PASS    +23.8     0    +12.2     0         -    no whole run
 signoff      517c91a  kdt_top      grade: slack, PASS    +20.3     0    +11.0     0         -    no whole run
+release12    6116472  kdt_tile     whole sign-off, PASS  +50.9     0    +12.8     0         0    33,245 cells, IR 0.57%
+release12    6116472  kdt_tile     box: whole, PASS      +50.1     0    +12.7     0         0    34,314 cells, IR 0.57%
+release12    6116472  kdt_tile     grade: whole, PASS    +28.2     0    +11.9     0         0    34,859 cells, IR 0.64%
+release12    6116472  kdt_rebuild  grade: whole, PASS    +23.8     0    +12.2     0         0    10,785 cells, IR 0.36%
+release12    6116472  kdt_top      grade: whole, PASS    +20.3     0    +11.0     0         0    19,237 cells, IR 1.64%
+release12    6116472  kdt_top      power alone, both     -         -    -         -         -    364.1 and 368.9 mW
+release12    6116472  kdt_rebuild  release run, PASS     +93.6     0    +9.8      0         0    29 checks passed
+release12    6116472  kdt_rebuild  grade: release, PASS  +23.8     0    +12.2     0         0    30 checks passed
+release12    6116472  kdt_tile     release run, PASS     +50.9     0    +12.8     0         0    29 checks passed
+release12    6116472  kdt_top      release run, PASS     +84.0     0    +7.6      0         0    30 checks, IR 1.46%, 364.1 mW
+release12    c966663  kdt_top      grade: release, PASS  +20.3     0    +11.0     0         0    31 checks passed
+release12    c966663  kdt_tile     box: release, PASS    +50.1     0    +12.7     0         0    30 checks passed
+release12    c966663  kdt_tile     grade: release, PASS  +28.2     0    +11.9     0         0    30 checks passed
+release12    c1972d9  kdt_top      box: release, PASS    +48.4     0    +12.3     0         0    31 checks, IR 1.46%, 368.9 mW
+depth_reset  517c91a  all levels   bench, workload       -         -    -         -         -    window moves with the stimulus
+room_rule    8f3995d  kdt_tile     room probe, limits    -         -    -         -         -    2 jobs, none decided by room
 ===========  =======  ===========  ====================  ========  ===  ========  ========  ===  ==============================
 
 The workload figure of the testbench, per commit: 1,754 visits per 1,000 cycles at ``23ef36f``,

@@ -114,6 +114,66 @@ step with stale codes: 159,475 lines against 4,181 jobs in ``jobs_done``. The pr
 present codes, and scripts/job_profile.py now fails when the JOB lines do not number the jobs of
 ``jobs_done`` (it fails on that log and passes with 4,181 lines on the mended probe).
 
+Search rate during a rebuild
+----------------------------
+
+Sign-off's bench check read 2,782 visits per 1,000 cycles in the workload's window on the RTL of
+``517c91a``, against 3,022 on release 1.0's (seed 12, both revisions' tiles). The cause is the
+stimulus, not the engine. The bench draws the map, the queries, the trigger point and the port
+drivers' idle and hold decisions from one random generator, and the drivers draw on every idle
+cycle of a port, so a reset released two edges later (the new assertion stages) shifts every
+later draw: the first inserted point, the fill and the window all change. Runs of the workload
+with the project's simulator (``tools/bench_sim.sh bench-run``, ``+test=workload +seed=12``, one
+thread), each a bench and an RTL of the commits named:
+
+==============================  ==============================================  ============
+bench                           RTL                                             visits/kcycle
+==============================  ==============================================  ============
+``79c3a31``                     ``79c3a31``                                     3,189
+``517c91a``                     ``79c3a31``                                     3,189
+``79c3a31``, ``517c91a``        ``517c91a``                                     3,175
+``517c91a``                     ``517c91a``, tile update file of ``79c3a31``    3,175
+``517c91a``                     ``517c91a``, reset files of ``79c3a31``         3,189
+``517c91a``                     ``79c3a31``, reset synchronizer of ``517c91a``  3,175
+``517c91a``                     ``79c3a31``, port files of ``517c91a``          3,189
+==============================  ==============================================  ============
+
+The reset synchronizer alone decides the figure. In both cases the window lies in the flatten
+phase of tile 0's job over its whole tree (392 points on the new RTL, 391 on the old), and no
+insert is held for depth in any of these runs. A scratch copy of the bench whose port drivers
+draw from a generator of their own gave both RTLs the same fill, the same 280 jobs within two
+cycles of each other, and the same figure (3,201 at seed 12, 3,066 at seed 13).
+
+The figure moves with the stimulus by up to about 500 either way. With the bench of ``517c91a``,
+seeds 13, 14 and 15 gave 2,843, 3,144 and 3,173 on the RTL of ``517c91a``, and 3,122, 2,771 and
+2,666 on release 1.0's, whose seed 15 fails the bench's 80% check. Sign-off's own build of the
+bench (Verilator) gives other numbers for the same seed (2,782 and 3,022, against 3,175 and 3,189
+above), which were not reproduced here, and why some stimuli give a window near 2,700 rather than
+3,100 was not analysed. The 80% target is met by sign-off's seed on every configuration, not
+shown for every seed.
+
+A bench check that depends on job timing
+----------------------------------------
+
+The ``limits`` run fails at seed 16 on the RTL of ``517c91a`` (sign-off runs seed 8, which
+passes), with the project's simulator::
+
+    BENCH FAIL limits: tile 3 retired 51 visits for 40 searches that tile 0 settles alone (core cycle 308459, 385614375)
+
+A probe bound into tile 3 logged every node read in that window: all 51 are flatten reads of a
+rebuild job over tile 3's whole tree (113 live points), and no search reached tile 3. The last
+insert of the check's fill made tile 3's root unbalanced at ``alpha_bal`` 15 (106 of 113 points
+in one child), the job was granted as tile 2's ended, and about 62 of its 113 flatten reads had
+been counted when the status packet sampled the counters. The status packet waits for every
+earlier update, not for a job (Shortwing-KDT interface, Updates), and a job's flatten, swap and
+release walks count as visits, so the design is right and the check's assumption that the map
+is quiet after its fill is wrong. The check's own guard compares ``jobs_done`` before and after,
+and that job swapped only after its last status packet. On a scratch copy of the bench that
+waits for the jobs to end before it takes the first counters, the ``limits`` run at seed 16
+passes. At seed 8 the last job before the check happens to end before the fill's status
+packet. The bench is not changed here: the check stays as a known weakness, open until the next
+change of the bench.
+
 Sign-off of the build
 ---------------------
 

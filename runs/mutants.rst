@@ -243,3 +243,59 @@ clears the reclaim flag while the job's last write is pending, which is every ti
 swap's splice of a flagged router left with no child, which needs a job with no live point, and
 the base revision never makes one (a flagged router has two children and every leaf is live).
 The top's control draw meets the bar by one.
+
+Draws on the depth and reset mends
+----------------------------------
+
+The whole runs of sign-off on the build of ``517c91a`` (runs/signoff.rst) drew on the RTL with
+the held insert and the reset assertion stages, and on the bench of ``517c91a``. Every draw
+meets its bar. Numbers are each draw's own:
+
+=====================  ==========  ==============  ==============  =====================================
+level                  all         control         survivors, all  survivors, control
+=====================  ==========  ==============  ==============  =====================================
+``kdt_tile``           26 of 30    18 of 20        1, 11, 23, 25   92, 107
+``kdt_rebuild``        27 of 30    16 of 20        4, 15, 26       94, 105, 107, 113 (106 set aside)
+``kdt_top``            26 of 30    14 of 20        4, 21, 22, 31   98, 100, 101, 104, 105, 109
+``kdt_tile_box``       27 of 30    19 of 20        1, 11, 26       93
+``kdt_top_box``        26 of 30    15 of 20        4, 21, 22, 31   98, 100, 103, 104, 108
+``kdt_tile_900``       27 of 30    19 of 20        1, 11, 26       93
+``kdt_rebuild_900``    27 of 30    16 of 20        4, 15, 26       94, 105, 107, 113 (106 set aside)
+``kdt_top_900``        26 of 30    15 of 20        4, 21, 22, 31   98, 100, 103, 104, 108
+=====================  ==========  ==============  ==============  =====================================
+
+The tile's survivors, by the mutant's text and the RTL (no proof was run on any of them):
+
+- 1 (box-delete and grade tile 1): a delete on an empty tree clears ``run_valid`` too, as the
+  earlier draws' 9; the delete misses anyway.
+- 11 (box-delete and grade 11): the reclaim flag is cleared at a job's end while its last write
+  is pending, as the earlier draws' 12.
+- 23: bit 9 of the path entry stuck at 1 in the swap's splice, as the earlier draws' 25; it needs
+  a job over a subtree with no live point, which the base revision never makes.
+- 25 (box-delete and grade 26): new, in the job walk's choice for an insert held for depth. The
+  mutant keeps ``previous_room`` from an earlier node instead of the node just passed, so a held
+  insert's job may start at a node that does not leave the insert room, or pass over one that
+  does. No check of the bench fails: the deep stream in ``limits`` still loses no insert. A probe
+  bound into each tile's update context (``tests/room_probe.sv``, ``make room-rule``) now judges
+  every job of a held insert against the room rule (Shortwing-KDT specification, Tile) and the
+  context's room flag on every job walk. On the design it passes (``ROOM PASS: 2 held-insert jobs
+  checked, 0 mismatched, 0 decided by room, 2 above the path's last node; room flag 500
+  checked, 0 without room, 0 wrong``). With the line that takes each node's room test deleted
+  (``make room-rule-bad``) the bench still passes and the probe fails (``ROOM FAIL: 2
+  held-insert jobs checked, 2 mismatched ...; room flag 526 checked, 2 without room, 526
+  wrong``). The catch is weak: the two jobs are those of the 19th and 20th copies of one point,
+  the room test decides neither, and the mutant is caught only because the flag it leaves stale
+  is unknown in the four-state simulation, so the job falls back to the path's last node. A
+  flag held at 1 instead would take the highest node that fits, which the rule also names on
+  every job that the bench makes. No existing test makes a held insert whose highest fitting
+  node lacks room (all twelve tests over seeds 1 to 9, ``limits`` over seeds 1 to 40 and the
+  drift run at four fill levels were tried), so the weak spot stays open.
+- 92 (box-delete and grade 93), control: the delete walk's test of the path child inverted where
+  ``pivot_top`` is kept; not analysed further.
+- 107, control: the balance test of the insert path stuck at 1, so every insert's path looks
+  deep and asks for a job; like the earlier draws' 24, this changes which jobs run and when, and
+  no result.
+
+The rebuild partition's survivors are those of release 1.0's draw. The top's draw over all
+modules has release 1.0's four survivors (Top survivors, above); its control survivors were not
+analysed one by one. The mutant texts are in each run's ``mutants/mutants.csv``.

@@ -15,30 +15,74 @@ builds then passed on it: ``scan-flush``, ``targets``, ``bump-sources-check``,
 ``flat-timing``, ``targets``, ``bump-sources-check`` and ``grade-frozen``. The hand-off views of
 all three builds were collected (``make handoff``, ``box-handoff``, ``g900-handoff``).
 
-The sign-off command ran as ``signoff run signoff/<config>.toml -j N --record`` in the same
-checkout, by hand rather than through ``make signoff``, with the two tops side by side and the
-partitions beside them, so that the set might fit the time at hand. It did not: the kernel's
-out-of-memory killer stopped the first whole run of ``kdt_tile`` after 33 minutes and one of
-``kdt_tile_box`` after 7, at 35 GB in use, each with a raised out-of-memory score so that the tops
-kept their memory; ``kdt_tile`` ran again once the rebuild partition's run had ended.
+Release 1.2 is this build. The sign-off command judged it in lanes of its own, each started by
+hand as ``signoff run signoff/<config>.toml -j N`` with ``--record`` for a whole run or with
+``--release --out build/release/<config>``, in one clean checkout whose build folder held the
+build, rather than through ``make signoff``, so that the set might fit the machine's 47 GB and
+the time at hand. The checkout was at ``517c91a`` for the first runs, then at ``6116472``, and
+moved to ``c1972d9`` and ``c966663`` only by the commits of the renewed rows of runs/signoff.csv;
+no stage of the build was out of date at any of them.
 
-===================  ==============================  ========  =======  ======  ========  ==========  ========
-configuration        whole run at 517c91a            setup SS  hold     IR      power     mutants     cells
-===================  ==============================  ========  =======  ======  ========  ==========  ========
-``kdt_tile``         OOM, then unfinished            -         -        -       -         -           -
-``kdt_rebuild``      PASS, 28 passed                 +93.6     +9.8     0.32%   38.8 mW   27/16       10,713
-``kdt_top``          FAIL, 28 passed (levels)        +84.0     +7.6     1.01%   19.9 mW   26/14       19,008
-``kdt_tile_box``     out of memory, not again        -         -        -       -         -           -
-``kdt_top_box``      FAIL, 29 passed (levels)        +48.4     +12.3    1.01%   20.2 mW   26/15       19,010
-``kdt_tile_900``     not run                         -         -        -       -         -           -
-``kdt_rebuild_900``  not run                         -         -        -       -         -           -
-``kdt_top_900``      not run                         -         -        -       -         -           -
-===================  ==============================  ========  =======  ======  ========  ==========  ========
+The first round, at ``517c91a``, ran the two tops side by side with the partitions beside them.
+The kernel's out-of-memory killer stopped the whole run of ``kdt_tile`` after 33 minutes and one
+of ``kdt_tile_box`` after 7, at 35 GB in use, each with a raised out-of-memory score so that the
+tops kept their memory, and the tops' runs failed the levels check alone, since no partition
+run had passed on their GDS when they judged it. ``kdt_rebuild`` passed whole.
 
-The 900 MHz grade's levels had sign-off's slack check alone (``--only slack``) on the same
-layouts: ``kdt_tile_900`` setup +28.2 ps and hold +11.9 ps, ``kdt_rebuild_900`` +23.8 ps and
-+12.2 ps, ``kdt_top_900`` +20.3 ps and +11.0 ps, each passing every item. No release run was made
-on this build.
+The second round ran the four other partitions whole, side by side at ``-j 3``, beside the
+rebuild partition's release run. Once they had passed, the tops' power figure was renewed alone
+(``signoff run ... --only power --record --out build/power_only/<config>``), since a top counts
+each partition at its own run's power and the first round had counted the top's own logic only
+(19.9 mW and 20.2 mW, against 364.1 mW and 368.9 mW with the partitions). The grade's top then
+ran whole, and every other configuration had its release run, at most two tops at a time, with
+the partitions' release runs beside them at a raised out-of-memory score. One release run of
+``kdt_tile_box`` was stopped by hand three minutes in, when the machine had 8 GB left beside
+two tops and a tile, and ran again later. The summary lines::
+
+    SIGNOFF PASS kdt_rebuild: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kdt_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL kdt_top_box (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS kdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_tile_box: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_tile_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_rebuild_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kdt_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and of the release runs::
+
+    SIGNOFF PASS kdt_rebuild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_rebuild_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kdt_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kdt_tile_box: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_tile_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kdt_top_box: 31 passed; not applicable: antenna, rebuilt, faults
+
+The base and box-delete tops passed only in their release runs, which run every check of a whole
+run and the release bars; no whole run of either has passed on these layouts.
+
+===================  =========  =========  ======  =========  ==========  ==========  ========
+configuration        setup SS   hold       IR      power      mutants     coverage    cells
+===================  =========  =========  ======  =========  ==========  ==========  ========
+``kdt_tile``         +50.9 ps   +12.8 ps   0.57%   76.3 mW    26, 18      97.0, 94.1  33,245
+``kdt_rebuild``      +93.6 ps   +9.8 ps    0.32%   38.8 mW    27, 16      98.1, 98.3  10,713
+``kdt_top``          +84.0 ps   +7.6 ps    1.46%   364.1 mW   26, 14      98.0, 96.4  19,008
+``kdt_tile_box``     +50.1 ps   +12.7 ps   0.57%   77.5 mW    27, 19      97.5, 94.6  34,314
+``kdt_top_box``      +48.4 ps   +12.3 ps   1.46%   368.9 mW   26, 15      98.5, 96.9  19,010
+``kdt_tile_900``     +28.2 ps   +11.9 ps   0.64%   86.0 mW    27, 19      97.5, 94.6  34,859
+``kdt_rebuild_900``  +23.8 ps   +12.2 ps   0.36%   43.5 mW    27, 16      99.6, 99.6  10,785
+``kdt_top_900``      +20.3 ps   +11.0 ps   1.64%   409.5 mW   26, 15      98.5, 96.9  19,237
+===================  =========  =========  ======  =========  ==========  ==========  ========
+
+Figures are those of the whole runs, and of the release runs for the base and box-delete tops.
+Setup is at SS and hold the worst of SS and FF; power is at SS on the bench's workload with each
+partition at its own run's power; mutants are caught of 30 over all modules and of 20 in control
+logic; coverage is lines and branches; cells leave buffers and ties aside. The survivors are in
+runs/mutants.rst (Draws on the depth and reset mends); tile survivor 25 of the base draw (26 in
+the box-delete and grade tiles) is new and shows a weak spot of the bench in the room rule of a
+held insert's job, which the own check ``make room-rule`` covers only weakly. Each run's full
+report is its ``report.json`` in the build folder.
 
 Release 1.1: the 900 MHz grade at 52235b0
 -----------------------------------------

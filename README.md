@@ -21,8 +21,9 @@ g900-pictures`).
 
 ## State of the design
 
-The RTL of commit `517c91a` mends two defects of the released RTL, in every level that holds
-them (the tile of both revisions and of the 900 MHz grade, and every top):
+Release 1.2 is the RTL, constraints and flow of commit `517c91a`, signed off on that commit's
+build. It mends two defects of releases 1.0 and 1.1 in every level that
+holds them (the tile of both revisions and of the 900 MHz grade, and every top):
 
 - An insert that would go deeper than `MAX_DEPTH` levels is held in its tile for a rebuild job
   and walks again after it. It is refused only when still too deep after the job on its own
@@ -40,62 +41,67 @@ scripts of release 1.0 (outline, pins, pin order, macro places and supply grid),
 adds one routing blockage. Sign-off's frozen check on the revision's top and the own checks
 `box-frozen` and `grade-frozen` found every pin, macro, tap cell and supply wire of the base of
 the same build in place; the layouts were not compared with release 1.0's released ones, whose
-build was not at hand. Later
-commits change documents, run records and the box-delete revision's bench patch, whose patched
-bench is the same byte for byte.
+build was not at hand. Later commits change documents, run records and the box-delete revision's
+bench patch, whose patched bench is the same byte for byte, and add the room probe, an own check
+outside the sign-off bench; none changes an input of a layout, or of a sign-off run other than
+its record rows.
 
-The design is not signed off at `517c91a`. On that build every own check passed and CI passed,
-and the sign-off command ran whole on the configurations below, by hand in parallel lanes rather
-than as one `make signoff`, since the whole set did not fit in the time at hand. No release run
-was made on the new layouts.
+Every configuration passed the sign-off command's release run on these layouts, and every
+partition and the grade's top a whole run as well:
 
-| configuration | whole run at `517c91a` | slack check alone (setup, hold at SS/FF) | release run |
-| --- | --- | --- | --- |
-| `kdt_tile` | stopped by the out-of-memory killer after 33 minutes; the second run had passed 27 checks and failed none when this record was made | - | not run |
-| `kdt_rebuild` | SIGNOFF PASS, 28 checks passed | +93.6 ps, +9.8 ps (whole run) | not run |
-| `kdt_top` | SIGNOFF FAIL, 28 checks passed, failed: levels | +84.0 ps, +7.6 ps (whole run) | not run |
-| `kdt_tile_box` | stopped by the out-of-memory killer after 7 minutes; not run again | +50.1 ps, +12.7 ps | not run |
-| `kdt_top_box` | SIGNOFF FAIL, 29 checks passed, failed: levels | +48.4 ps, +12.3 ps (whole run) | not run |
-| `kdt_tile_900` | not run | +28.2 ps, +11.9 ps | not run |
-| `kdt_rebuild_900` | not run | +23.8 ps, +12.2 ps | not run |
-| `kdt_top_900` | not run | +20.3 ps, +11.0 ps | not run |
+| configuration | whole run | release run |
+| --- | --- | --- |
+| `kdt_tile` | SIGNOFF PASS, 28 checks (`6116472`) | SIGNOFF PASS, 29 checks (`6116472`) |
+| `kdt_rebuild` | SIGNOFF PASS, 28 checks (`517c91a`) | SIGNOFF PASS, 29 checks (`6116472`) |
+| `kdt_top` | SIGNOFF FAIL on levels alone, 28 checks passed (`517c91a`) | SIGNOFF PASS, 30 checks (`6116472`) |
+| `kdt_tile_box` | SIGNOFF PASS, 29 checks (`6116472`) | SIGNOFF PASS, 30 checks (`c966663`) |
+| `kdt_top_box` | SIGNOFF FAIL on levels alone, 29 checks passed (`517c91a`) | SIGNOFF PASS, 31 checks (`c1972d9`) |
+| `kdt_tile_900` | SIGNOFF PASS, 29 checks (`6116472`) | SIGNOFF PASS, 30 checks (`c966663`) |
+| `kdt_rebuild_900` | SIGNOFF PASS, 29 checks (`6116472`) | SIGNOFF PASS, 30 checks (`6116472`) |
+| `kdt_top_900` | SIGNOFF PASS, 30 checks (`6116472`) | SIGNOFF PASS, 31 checks (`c966663`) |
 
-The tops' whole runs started beside their partitions' runs, so sign-off's levels check found no
-passing run of the partitions' GDS and failed, which `make signoff` avoids by running the
-partitions first. Their power figure counts the top's own logic alone for the same reason, and their IR drop
-(1.01%, against release 1.0's 1.45%) probably does too; that was not checked.
+Each run is `signoff run signoff/<config>.toml`, whole with `--record` or with `--release --out
+build/release/<config>`, started by hand in lanes of its own in one clean checkout whose build
+folder held the build of `517c91a`, with no stage out of date. The commit in the table is the
+checkout's. It moved from `6116472` to `c966663` only by the commits of the renewed rows of
+`runs/signoff.csv`, and each release run read its configuration's rows as its whole run had
+written them. The base and box-delete tops passed only in their release runs, which run every
+check of a whole run and the release bars: their whole runs had started beside their
+partitions' runs, so the levels check found no passing partition run, and their power figure,
+which counts each partition at its own run's power, was renewed alone (`--only power --record`)
+once the partitions had passed. Sign-off ran this way rather than as one `make signoff`, to fit
+the machine's memory and the time at hand (`runs/signoff.rst`).
 
 Releases 1.0 (RTL, constraints and flow of `79c3a31`, both revisions) and 1.1 (the 900 MHz grade,
-`52235b0`) stand as released at their commits, with the two defects above. Their sign-off runs,
-whole and release, are recorded in `runs/signoff.rst`, and their figures in `runs/signoff.csv`
-except where the runs at `517c91a` renewed them.
+`52235b0`) stand as released at their commits, with the two defects above. Their sign-off runs
+are recorded in `runs/signoff.rst`.
 
 ## Targets and results
 
-Figures of the build at `517c91a`: sign-off's whole runs where the table above lists one, its
-slack check alone for the grade's levels (`signoff run ... --only slack`), and the own checks of
-that build. Release 1.0's and release 1.1's figures are in `runs/signoff.rst`.
+Figures of release 1.2 (the build at `517c91a`): sign-off's whole runs, and the release runs
+for the base and box-delete tops, as in the table above, and the own checks of that build.
+Release 1.0's and release 1.1's figures are in `runs/signoff.rst`.
 
 | target | limit | base revision | box-delete revision | 900 MHz grade | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS, 5% OCV | 1.25 ns; 1.111 ns for the grade | setup slack +50.9 ps tile (slack check of its unfinished whole run), +93.6 ps rebuild, +84.0 ps top; flat +42.9 ps | +50.1 ps tile (slack check), +48.4 ps top; flat +34.2 ps | +28.2 ps tile, +23.8 ps rebuild, +20.3 ps top (slack checks); flat +5.6 ps | sign-off runs at `517c91a`; flat timing own checks with the flow's extraction |
-| hold at SS, TT and FF | 0 ps | +12.8 ps tile (as above), +9.8 ps rebuild, +7.6 ps top; flat +10.3 ps at FF | +12.7 ps tile (slack check), +12.3 ps top; flat +10.3 ps | +11.9 ps tile, +12.2 ps rebuild, +11.0 ps top; flat +12.5 ps | as above |
+| core clock at SS, 5% OCV | 1.25 ns; 1.111 ns for the grade | setup slack +50.9 ps tile, +93.6 ps rebuild, +84.0 ps top; flat +42.9 ps | +50.1 ps tile, +48.4 ps top; flat +34.2 ps | +28.2 ps tile, +23.8 ps rebuild, +20.3 ps top; flat +5.6 ps | sign-off runs; flat timing own checks with the flow's extraction |
+| hold at SS, TT and FF | 0 ps | +12.8 ps tile, +9.8 ps rebuild, +7.6 ps top; flat +10.3 ps at FF | +12.7 ps tile, +12.3 ps top; flat +10.3 ps | +11.9 ps tile, +12.2 ps rebuild, +11.0 ps top; flat +12.5 ps | as above |
 | front-end clock | 2.0 ns | flat +252.7 ps setup at SS, +11.2 ps hold at FF | flat +460.6 ps, +17.2 ps | flat +277.5 ps, +15.7 ps | flat timing own checks |
-| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 2,782 (83.5%) | 2,972 (89.2%) with box deletes in the mix | 2,954 (88.6%) | sign-off bench at `517c91a` |
-| cells, tile | about 22,000 planned, 44,000 ceiling | not finished | not run | not run | sign-off size check |
-| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | not run | sign-off size check |
-| cells, top's own | about 10,000 planned, 20,000 ceiling | 19,008 | 19,010 | not run | sign-off size check |
+| sustained search rate during a rebuild | 80% of ideal, 2,667 visits per 1,000 cycles | 2,782 (83.5%) | 2,972 (89.2%) with box deletes in the mix | 2,954 (88.6%) | sign-off bench, seed 12 |
+| cells, tile | about 22,000 planned, 44,000 ceiling | 33,245 | 34,314 | 34,859 | sign-off size check |
+| cells, rebuild | about 18,000 planned, 36,000 ceiling | 10,713 | the base's | 10,785 | sign-off size check |
+| cells, top's own | about 10,000 planned, 20,000 ceiling (37,000 for the grade) | 19,008 | 19,010 | 19,237 | sign-off size check |
 | utilization, tile | 52% | 50.4% | 51.2% | 50.7% | targets own checks |
 | utilization, rebuild | 54% | 52.8% | the base's | 52.9% | targets own checks |
 | die aspect | 1.59 to 1.61 | 1.601 (577.908 x 360.99 um) | the same outline | the same outline | targets own checks |
 | partition channels | 12 um | 11.844 to 11.892 um between tiles, 11.904 um above the rebuild | the same places | the same places | targets own checks |
 | scan chain length | 600 flops | 531 to 532 tile, 392 to 393 rebuild, 138 to 329 top; all flush | 540 to 541 tile; all flush | 521 to 554 tile, 384 to 406 rebuild, 138 to 345 top; all flush | scan flush and targets own checks |
 | SLVT share per level | 32% | 3.9% tile, 2.9% rebuild, 4.2% top | 5.4% tile, 6.4% top | 1.0% tile, 0.2% rebuild, 0.9% top | targets own checks |
-| clock slew at TT | 60 ps | not finished tile, 28.6 ps rebuild, 33.4 ps top | 41.1 ps top | not run | sign-off clocks check |
-| static IR drop | 1% per partition, 2% top | not finished tile, 0.32% rebuild, 1.01% top | 1.01% top | not run | sign-off ir check |
-| mutants caught | 26 of 30, 14 of 20 | tile not finished, rebuild 27 and 16, top 26 and 14 | top 26 and 15 | not run | sign-off mutants check |
-| line and branch coverage | 90% | not finished tile, 98.1% and 98.3% rebuild, 98.0% and 96.4% top | 98.5% and 96.9% top | not run | sign-off coverage check |
-| power at SS on the workload | none | not finished tile, 38.8 mW rebuild, 19.9 mW top's own | 20.2 mW top's own | not run | sign-off power check |
+| clock slew at TT | 60 ps | 29.2 ps tile, 28.6 ps rebuild, 33.4 ps top | 28.6 ps tile, 41.1 ps top | 28.3 ps tile, 28.2 ps rebuild, 36.0 ps top | sign-off clocks check |
+| static IR drop | 1% per partition, 2% top | 0.57% tile, 0.32% rebuild, 1.46% top | 0.57% tile, 1.46% top | 0.64% tile, 0.36% rebuild, 1.64% top | sign-off ir check |
+| mutants caught | 26 of 30, 14 of 20 | tile 26 and 18, rebuild 27 and 16, top 26 and 14 | tile 27 and 19, top 26 and 15 | tile 27 and 19, rebuild 27 and 16, top 26 and 15 | sign-off mutants check |
+| line and branch coverage | 90% | 97.0% and 94.1% tile, 98.1% and 98.3% rebuild, 98.0% and 96.4% top | 97.5% and 94.6% tile, 98.5% and 96.9% top | 97.5% and 94.6% tile, 99.6% and 99.6% rebuild, 98.5% and 96.9% top | sign-off coverage check |
+| power at SS on the workload | none | 76.3 mW tile, 38.8 mW rebuild, 364.1 mW block | 77.5 mW tile, 368.9 mW block | 86.0 mW tile, 43.5 mW rebuild, 409.5 mW block | sign-off power check |
 
 None of the worst setup or hold paths above starts or ends at a memory. Paths that do are timed on
 the memories' typical views with 10% of derate at every corner, so their figures are estimates.
@@ -128,39 +134,52 @@ own check on that build (scan flush through every chain, four-state reset on the
 netlists, six random reset starts, the rebuild bank cover, the drift run at full length with its
 job profile, flat timing in both modes at SS, TT and FF, the exceptions record, targets, the bump
 table, the frozen layouts of the box-delete revision and of the grade, `job-walk-parent`); the
-hand-off views of all three builds (`make handoff`, `box-handoff`, `g900-handoff`); and CI on a
-clean clone of `517c91a` with an empty HOME: 23 passed, 0 failed, in 31 minutes beside the
-sign-off runs.
+hand-off views of all three builds (`make handoff`, `box-handoff`, `g900-handoff`); CI on a
+clean clone of `517c91a` with an empty HOME (23 passed, 0 failed); the room probe on the
+limits run with its bad-input run (`make room-rule`, `room-rule-bad`, both in CI since
+`b2e4555`); and sign-off of release 1.2,
+every configuration with SIGNOFF PASS in its release run, as in the table above.
 
 Open, and listed here:
 
-- Sign-off of `517c91a` is not complete: `kdt_tile` and `kdt_tile_box` had no finished whole run, the grade's levels had none, the tops' whole runs
-  failed only the levels check (their partitions' runs had not passed when they started), and no
-  configuration had a release run. The next step is `make signoff SIGNOFF_ARGS=--record` and
-  `make signoff-900` on a clean checkout, then the release runs. Until they pass, the design at `517c91a` is not signed off, and the released
-  layouts of releases 1.0 and 1.1 keep the two defects.
+- The base and box-delete tops have SIGNOFF PASS in their release runs only. Their whole runs,
+  started beside their partitions' runs, failed the levels check alone, and were not run again.
+- A new mutant survivor lies in the room rule of a held insert's job (tile 25 in the base draw,
+  26 in the box-delete and grade draws), since no test of the sign-off bench checks which node
+  such a job takes. Every draw meets its bar. The own check `make room-rule` (a probe bound into
+  each tile's update context on the limits run) judges every job of a held insert against the
+  rule, and `make room-rule-bad` shows it failing on a copy of the RTL with the mutant's change.
+  The catch is weak: the limits run holds two such inserts, the room test decides neither job,
+  and the mutant is seen only because the stale flag is unknown in the four-state simulation. No
+  existing test makes a job that the room test decides (runs/mutants.rst).
 - Review findings D2 and D3 stand as known limits (Shortwing-KDT specification, Known limits): the
   free nodes bound a held insert's job, so a tile short of them can refuse an insert that a
   reclaim job would first have made room for, and each insert refused for depth costs one job
   while packets for all tiles wait. No directed run makes the case of D1, and no run holds a
   `clk_fe` slower than 500 MHz (R2).
-- The workload's visits per 1,000 cycles on the sign-off bench at `517c91a` fell to 2,782 in the base revision
-  (2,972 box-delete, 2,954 grade) from release 1.0's 3,022, above the 2,667 of the target. The
-  cause was not looked for.
+- The sustained search rate in the workload's window depends on the random stimulus, which one
+  generator draws for the map, the queries and the port drivers. Its fall from release 1.0's
+  3,022 to 2,782 visits per 1,000 cycles comes from the reset's release two edges later, which
+  shifts every later draw; with the same stimulus both RTLs give the same figure. Over other
+  seeds the figure moves by up to about 500 either way, and the target is met at sign-off's
+  seed, not shown for every seed (`runs/depth_reset.rst`, Search rate during a rebuild).
+- The bench's home-only visits check in the `limits` run assumes that the map is quiet after
+  its fill, and fails at seed 16 (sign-off runs seed 8) when a rebuild job in another tile is
+  still flattening; the design follows the interface there (`runs/depth_reset.rst`, A bench
+  check that depends on job timing). The bench is not changed yet.
 - The sign-off bench of the box-delete and grade tops takes 46 to 47 s, and the base's 33 s,
   against the 40 s guide.
 - The 900 MHz grade's flat setup slack at SS is +5.6 ps (own check `g900-flat-timing`, with the
   flow's extraction), and its top repairs to a 25 ps margin because the flow's extraction read a
   port path 13 ps better than sign-off's.
 - The drift run at full length (`make drift-long` on the build of `517c91a`) took 0.91 million
-  inserts a second at 800 MHz; the
-  ports promise no update rate.
+  inserts a second at 800 MHz; the ports promise no update rate.
 - Release 1.1's open list stands for the grade (mutant survivors of its draws, undecided points
   of sign-off's RTL check, no RTL change or useful skew of its own, the SLVT recovery's slew-only
   guard, the synthesis stamp without the thread count, `g900-grade-units` needing release 1.0's
   parasitics), and release 1.0's for both revisions (a box between swap and release not seen at
   the ports, its mutant survivors, scan capture untested and no patterns, duplicates kept in the
-  bench). The mutant figures of the new runs are in the table above.
+  bench).
 - The memories have no view of the SS or FF corner in the kit, so every timing figure of a path
   that starts or ends at a memory is an estimate (table above; Shortwing-KDT specification, Memory
   views).
@@ -169,7 +188,6 @@ Open, and listed here:
   blockages, and `eco/kdt_top.tcl` makes them again, whose comment wrongly says the base's are
   not taken. The copies are equal, so routing sees the same blocked area; the source line goes
   with the next layout run, since removing it now would change the layout that was signed off.
-- `signoff/pending` holds one row of the project's own for the incomplete sign-off at `517c91a`.
 
 ## Building and testing
 
@@ -179,7 +197,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench and coverage checks on every level and on the
 box-delete revision's tile, with mutants at the top, the reference model's tests, the drift run
-at full length, the tile's flow through global placement with
+at full length, the room probe on the limits run and on a damaged copy of the RTL, the tile's flow through global placement with
 its equivalence proof, the early constraint checks on every level, and the floorplan check; and
 for the 900 MHz grade, the lock, design and bench checks of `kdt_top_900` (whose bench runs the
 grade's RTL of every level) and each level's synthesis at 1.111 ns with its early constraint
@@ -202,7 +220,9 @@ own after the record, as `signoff run signoff/<config>.toml --release --out buil
 Other targets: `make <level>` (to GDS), the stages `<level>-synth`, `-floorplan`,
 `-place_global`, `-place`, `-clock_tree`, `-clock_repair`, `-global_route`, `-detail_route`,
 `-fill`, `-final`, `-gds`, and `abstracts`, `spef`, `check-floorplan`, `checks-bad` (the own
-checks on damaged copies of the layouts), `handoff-sdc` and `handoff-sdc-bad` (the stand-alone
+checks on damaged copies of the layouts), `room-rule` and `room-rule-bad` (the room probe on the
+limits run, and on a copy of the RTL whose job walk drops each node's room test),
+`handoff-sdc` and `handoff-sdc-bad` (the stand-alone
 SDCs and their check on damaged copies), `pictures`, `paths` (the worst setup path of each
 level), `reset-x` (on the RTL), `unit-sizes` (cells and flops per unit into
 `doc/unit_sizes.rst`, from a synthesis that keeps the hierarchy, the routed netlists in `build/`
