@@ -209,9 +209,11 @@ Known limits
 
 - A tile holds at most 768 live points, and an insert beyond that is refused and counted in
   ``refused_full``. An insert whose leaf would lie deeper than ``MAX_DEPTH`` levels even after a
-  rebuild job on its path is refused and counted in ``refused_depth``. Only runs of copies of one
-  point reach that, and a run of k copies leaves ``MAX_DEPTH`` - k levels for the paths through
-  it (Shortwing-KDT interface, Updates).
+  rebuild job on its path is refused and counted in ``refused_depth``. Two cases reach that: a run
+  of k copies of one point leaves ``MAX_DEPTH`` - k levels for the paths that follow it to its end
+  (Shortwing-KDT interface, Updates), and a tile that is short of free nodes and holds flagged
+  routers can refuse an insert for which a reclaim job would first have made room (Shortwing-KDT
+  specification, Known limits).
 - One rebuild job runs at a time in the whole block. A window that drifts steadily at 600 live
   points a tile took 0.91 million inserts a second at 800 MHz in the drift run at full length,
   since balance jobs rebuild about ten points for each insert (Shortwing-KDT specification,

@@ -170,13 +170,15 @@ place again. A refused insert changes nothing else: the tile finds the leaf's pl
 walk that writes nothing, and only then walks again to widen bounds, count the new node and
 link it.
 
-A job cannot shorten a run of copies of one point, which it builds as a chain. A point that
-compares greater than the copies at every node of such a run follows the run to its end, so a
-run of k copies leaves ``MAX_DEPTH`` - k levels for the rest of every path through it. In an
-empty tile, 18 copies of p take all 18 levels, and a 19th copy or p + (0, 0, 1) is refused.
-In a populated tile the run starts lower, and fewer copies reach the limit. Each insert refused
-for depth costs one rebuild job in its tile first, and packets for all tiles wait behind it. A
-map of distinct points that moves steadily does not reach the limit.
+A job cannot shorten a run of copies of one point, which it builds as a chain. A point that is
+not below the copies on any axis follows the run to its end, and one below them on every axis
+leaves it at its first node. For any other point it depends on the split axes of the run's
+nodes, which are not specified (see the order under Node store). A run of k copies leaves
+``MAX_DEPTH`` - k levels for the rest of every path that follows it to its end. In an empty
+tile, 18 copies of p take all 18 levels, and a 19th copy or p + (0, 0, 1) is refused. In a
+populated tile the run starts lower, and fewer copies reach the limit. Each insert refused for
+depth costs one rebuild job in its tile first, and packets for all tiles wait behind it. A map
+of distinct points that moves steadily does not reach the limit.
 
 Delete removes one point equal to its payload in all three coordinates. Where the map holds
 several identical points, exactly one of them is removed, and which one is not specified. A

@@ -805,17 +805,16 @@ checker to prove beyond sign-off's own equivalence and RTL checks of each level.
 Known limits
 ------------
 
-An insert is refused by the depth limit only where no rebuild can give it a place within
-``MAX_DEPTH`` levels: the job on its own path rebuilds the highest node whose balanced copy
-leaves it a level (see Rebuild requests), and the insert is refused if its place is still too
-deep after that. A run of identical points is built as a chain (see Rebuild job), and a run of
-k copies leaves ``MAX_DEPTH`` - k levels for every path through it, so in a populated tile fewer
-than ``MAX_DEPTH`` copies of one point reach the limit. Each further copy then costs one job
-before it is refused, and packets for all tiles wait behind it. The free nodes bound every job
-as well, so a tile that is short of free nodes and holds flagged routers can refuse an insert
-for which a reclaim job would first have made room. Subtrees of more than ``JOB_LIMIT`` live points are not rebuilt, and a
-tile holds at most 768 live points, so the imbalance that stays is at most a few levels near
-the root.
+An insert is refused by the depth limit when its place is still too deep after the job on its
+own path, whose node must fit the free nodes (see Rebuild requests). A run of identical points
+is built as a chain (see Rebuild job), and a run of k copies leaves ``MAX_DEPTH`` - k levels for
+every path that follows it to its end (Shortwing-KDT interface, Updates), so in a populated tile
+fewer than ``MAX_DEPTH`` copies of one point reach the limit. Since the free nodes bound every
+job, a tile that is short of free nodes and holds flagged routers can also refuse an insert of a
+distinct point for which a reclaim job would first have made room. Each insert refused for depth
+costs one job before it is refused, and packets for all tiles wait behind it. Subtrees of more
+than ``JOB_LIMIT`` live points are not rebuilt, and a tile holds at most 768 live points, so the
+imbalance that stays is at most a few levels near the root.
 
 An insert is refused below 768 live points only if the reclaim walk finds no subtree that fits,
 which the counting bound under Free nodes and capacity rules out for a tree of at most 18
