@@ -84,6 +84,29 @@ bench_passed() {
   [ "$status" -eq 0 ] && ! grep -q 'BENCH FAIL' "$log" && [ "$(grep '^BENCH ' "$log" | tail -1)" = "BENCH PASS" ]
 }
 
+# One run of the bench at seed 1 with the plusargs given, logged to $RUN_DIR/sim.log; sets log
+# and status.
+run_once() {
+  log=$RUN_DIR/sim.log
+  command=("${base[@]}" --seed 1 "$@" +period_ns=1.25)
+  echo "bench_sim: running: ${command[*]}"
+  timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
+  status=$?
+}
+
+# The verdict of one run, which ends the script: PASS only when the mode's own check held
+# ($1 = 1) and the bench passed.
+judge() {
+  local own=$1 what=$2
+  if [ "$own" = 1 ] && bench_passed "$status" "$log"; then
+    echo "bench_sim: PASS, $what (log $log)"
+    exit 0
+  fi
+  grep -m 3 'BENCH FAIL' "$log"
+  echo "bench_sim: FAIL, $what, exit status $status (log $log)"
+  exit 1
+}
+
 case "$mode" in
   reset-random)
     # Every register and memory word of kdt_top starts from a random value drawn with the
@@ -109,71 +132,36 @@ case "$mode" in
     ;;
   rebuild-banks)
     # The bound cover module reports each SRAM of both buffers, eight lines in all.
-    log=$RUN_DIR/sim.log
-    command=("${base[@]}" --seed 1 $BANKS_RUN +period_ns=1.25)
-    echo "bench_sim: running: ${command[*]}"
-    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
-    status=$?
+    run_once $BANKS_RUN
     grep '^BANK ' "$log"
     covered=$(grep -c '^BANK COVERED' "$log")
-    if bench_passed "$status" "$log" && [ "$covered" -eq 8 ] && ! grep -q '^BANK MISSED' "$log"; then
-      echo "bench_sim: PASS, 8 of 8 SRAMs written and read (log $log)"
-      exit 0
-    fi
-    grep -m 3 'BENCH FAIL' "$log"
-    echo "bench_sim: FAIL, $covered of 8 SRAMs written and read, exit status $status (log $log)"
-    exit 1
+    own=0
+    [ "$covered" -eq 8 ] && ! grep -q '^BANK MISSED' "$log" && own=1
+    judge "$own" "$covered of 8 SRAMs written and read"
     ;;
   drift-long)
     # The drift run at full length: about 600 live points a tile over five turnovers.
-    log=$RUN_DIR/sim.log
-    command=("${base[@]}" --seed 1 $DRIFT_RUN +period_ns=1.25)
-    echo "bench_sim: running: ${command[*]}"
-    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
-    status=$?
+    run_once $DRIFT_RUN
     grep -E '^note drift|^drift:' "$log"
     # the job probe's lines, summed; a log without them fails the check
-    python3 scripts/job_profile.py "$log" || status=1
-    if bench_passed "$status" "$log"; then
-      echo "bench_sim: PASS, drift run at full length (log $log)"
-      exit 0
-    fi
-    grep -m 3 'BENCH FAIL' "$log"
-    echo "bench_sim: FAIL, drift run at full length, exit status $status (log $log)"
-    exit 1
+    own=1
+    python3 scripts/job_profile.py "$log" || own=0
+    judge "$own" "drift run at full length"
     ;;
   bench-run)
     # one run of the bench with the plusargs of BENCH_RUN
-    log=$RUN_DIR/sim.log
-    command=("${base[@]}" --seed 1 $BENCH_RUN +period_ns=1.25)
-    echo "bench_sim: running: ${command[*]}"
-    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
-    status=$?
+    run_once $BENCH_RUN
     grep -E '^note (job sequence|tree model)' "$log"
-    if bench_passed "$status" "$log"; then
-      echo "bench_sim: PASS, $BENCH_RUN (log $log)"
-      exit 0
-    fi
-    grep -m 3 'BENCH FAIL' "$log"
-    echo "bench_sim: FAIL, $BENCH_RUN, exit status $status (log $log)"
-    exit 1
+    judge 1 "$BENCH_RUN"
     ;;
   room-rule)
     # The room probe judges every job of an insert held for depth and ends with one ROOM PASS
     # or ROOM FAIL line; a run without it fails.
-    log=$RUN_DIR/sim.log
-    command=("${base[@]}" --seed 1 $ROOM_RUN +period_ns=1.25)
-    echo "bench_sim: running: ${command[*]}"
-    timeout "$TIME_LIMIT" "${command[@]}" > "$log" 2>&1
-    status=$?
+    run_once $ROOM_RUN
     grep -E '^ROOM ' "$log"
     verdict=$(grep -E '^ROOM (PASS|FAIL)' "$log" | tail -1)
-    if bench_passed "$status" "$log" && [ "${verdict%%:*}" = "ROOM PASS" ]; then
-      echo "bench_sim: PASS, room rule over $ROOM_RUN (log $log)"
-      exit 0
-    fi
-    grep -m 3 'BENCH FAIL' "$log"
-    echo "bench_sim: FAIL, room rule over $ROOM_RUN, exit status $status (log $log)"
-    exit 1
+    own=0
+    [ "${verdict%%:*}" = "ROOM PASS" ] && own=1
+    judge "$own" "room rule over $ROOM_RUN"
     ;;
 esac
