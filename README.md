@@ -42,9 +42,9 @@ adds one routing blockage. Sign-off's frozen check on the revision's top and the
 `box-frozen` and `grade-frozen` found every pin, macro, tap cell and supply wire of the base of
 the same build in place; the layouts were not compared with release 1.0's released ones, whose
 build was not at hand. Later commits change documents, run records and the box-delete revision's
-bench patch, whose patched bench is the same byte for byte, and add the room probe, an own check
-outside the sign-off bench; none changes an input of a layout, or of a sign-off run other than
-its record rows.
+bench patch, whose patched bench is the same byte for byte, add the room probe, an own check
+outside the sign-off bench, and rework the script of the own bench runs; none changes an input of
+a layout, or of a sign-off run other than its record rows.
 
 Every configuration passed the sign-off command's release run on these layouts, and every
 partition and the grade's top a whole run as well:
